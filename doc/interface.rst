@@ -1,0 +1,230 @@
+Ibarra-DPD interface
+====================
+
+This is what is seen at the ports and registers of ``dpd_top``, fully enough to
+verify the block from. The function behind it is given in *Ibarra-DPD
+specification*. Edges are rising edges of the named clock. A value "sampled at
+edge n" was on the pin in the cycle before edge n.
+
+Ports
+-----
+
+================= ===== ====== ======= =========================================================
+Port              Width Dir    Clock   Use
+================= ===== ====== ======= =========================================================
+``clk``           1     in             compute clock, 1.125 GHz
+``rst_n``         1     in             compute reset, active low
+``code_in``       224   in     clk     phase p at bits 14p+13 to 14p, two's complement
+``code_out``      224   out    clk     corrected codes, same order
+``obs_data``      48    in     clk     four 12-bit ADC samples, sample i at bits 12i+11 to 12i
+``obs_valid``     1     in     clk     ``obs_data`` holds samples
+``frame_strobe``  1     in     clk     frame strobe, one strobe for each cycle it is high
+``hclk``          1     in             fabric clock, 250 MHz
+``hresetn``       1     in             fabric reset, active low
+``ahb_hsel``      1     in     hclk    slave select
+``ahb_haddr``     16    in     hclk    byte address
+``ahb_htrans``    2     in     hclk    IDLE, BUSY, NONSEQ, SEQ
+``ahb_hwrite``    1     in     hclk    write
+``ahb_hsize``     3     in     hclk    byte, halfword, word
+``ahb_hburst``    3     in     hclk    not used by the slave
+``ahb_hprot``     4     in     hclk    not used by the slave
+``ahb_hwdata``    32    in     hclk    write data
+``ahb_hready``    1     in     hclk    the bus's HREADY
+``ahb_hreadyout`` 1     out    hclk    the slave's HREADYOUT
+``ahb_hrdata``    32    out    hclk    read data
+``ahb_hresp``     1     out    hclk    0 OKAY, 1 ERROR
+``irq``           1     out    hclk    interrupt, active high, level
+``test_mode``     1     in             1 in test: reset synchronisers bypassed
+``scan_en``       1     in             scan shift enable
+``scan_in``       17    in             chains 15 to 0 of ``clk``, chain 16 of ``hclk``
+``scan_out``      17    out            chain ends; bits 15 to 0 on the east edge
+================= ===== ====== ======= =========================================================
+
+``test_mode`` is 0 and ``scan_en`` is 0 in functional operation. ``ahb_hburst``
+and ``ahb_hprot`` are accepted and ignored: a burst is served as its single
+transfers.
+
+Timing at the ports
+~~~~~~~~~~~~~~~~~~~
+
+================================== ===================================== ====================
+Ports                              Budget                                Counted from
+================================== ===================================== ====================
+``code_in``                        input delay 0 to 355 ps               mean ``clk`` arrival
+``code_out``                       output delay 0 to 310 ps              mean ``clk`` arrival
+``obs_data``, ``obs_valid``        input delay 0 to 445 ps               mean ``clk`` arrival
+``frame_strobe``                   input delay 0 to 445 ps               mean ``clk`` arrival
+``ahb_*`` inputs                   input delay 0 to 2.0 ns               mean ``hclk`` arrival
+``ahb_*`` outputs, ``irq``         output delay 0 to 2.0 ns              mean ``hclk`` arrival
+================================== ===================================== ====================
+
+Codes and latency
+-----------------
+
+The vector on ``code_in`` in the cycle before edge n is corrected with the
+coefficient set that is active for it, and the 16 results are on ``code_out``
+in the cycle after edge n + 11, 12 cycles later. The kernel is defined in the
+specification's Kernel section. ``code_out`` is undefined for the first 12
+cycles after power-up and is unaffected by the resets after that, except that
+the coefficients return to the unity set.
+
+After ``rst_n`` both coefficient sets of every tile are the unity set, so
+``code_out`` equals ``code_in`` 12 cycles earlier, until the first swap.
+
+Frame strobe and swap
+---------------------
+
+``frame_strobe`` is sampled at every edge. Each edge f at which it is sampled
+high is one strobe, which is accepted or dropped:
+
+- It is dropped if an accepted strobe was sampled at any of the 15 edges before
+  f (the swap window).
+- It is dropped if a load is running (from the cycle that the load starts until
+  the cycle after its last load word leaves the top).
+- It is ignored, and neither accepted nor counted, while the compute side is in
+  reset or holding the tiles' reset.
+
+An accepted strobe at edge f makes the standby set of every tile active for the
+vector sampled at edge f + 12 and every later one. The vector sampled at edge
+f + 11 and every earlier one use the previous active set. Accepted strobes are
+counted in SWAP_COUNT and dropped ones in DROP_COUNT.
+
+Register map
+------------
+
+The slave decodes ``ahb_haddr[15:0]``. Every address not listed gets an ERROR
+response.
+
+=============== =============== ====== =====================================================
+Address         Name            Access Contents
+=============== =============== ====== =====================================================
+0x0000          ID              R      0x4450 in bits 31:16, version 0x01 in 15:8, K in 7:0
+0x0004          STATUS          R      see below
+0x0008          LOAD            W      load command, see below; reads 0
+0x000C          CAPTURE         W      capture command, any data; reads 0
+0x0010          IRQ_STATUS      R/W1C  bit 0 load done, bit 1 capture done
+0x0014          IRQ_ENABLE      R/W    bits 1:0 enable the IRQ_STATUS bits onto ``irq``
+0x0018          DROP_COUNT      R      bits 15:0, strobes dropped since ``rst_n``, wrapping
+0x001C          SWAP_COUNT      R      bits 15:0, strobes accepted since ``rst_n``, wrapping
+0x0800-0x0BFF   BANK0           R/W    bank 0 word w at 0x0800 + 8w (bits 31:0) and +4 (63:32)
+0x0C00-0x0FFF   BANK1           R/W    bank 1, the same layout
+0x1000-0x17FF   ADC_CAPTURE     R      word w at 0x1000 + 8w (bits 31:0) and +4 (63:32)
+0x2000-0x3FFF   CODE_CAPTURE    R      word w at 0x2000 + 32w + 4i, bits 32i+31 to 32i
+=============== =============== ====== =====================================================
+
+Unused bits read 0. STATUS:
+
+===== ================= ===============================================================
+Bits  Field             Meaning
+===== ================= ===============================================================
+0     LOAD_BUSY         a load command was accepted and its completion not yet received
+1     CAPTURE_BUSY      a capture command was accepted and its completion not yet received
+2     COMPUTE_READY     the compute side is out of reset and its tile reset has ended
+4     LOAD_BANK         bank of the running or last load
+6:5   LOAD_SET          set of the running or last load
+===== ================= ===============================================================
+
+LOAD takes bank in bit 0 and set in bits 2:1 of the write data. A set of 3 is an
+error. IRQ_STATUS bits are set when a load or capture completion reaches the
+``hclk`` side, and cleared by writing 1. ``irq`` is high while any bit of
+IRQ_STATUS AND IRQ_ENABLE is set.
+
+A coefficient set j of a bank starts at word 3·(3 + K)·j, with term t of all
+tiles in words 3t to 3t + 2 as one 192-bit group (word 3t in the low bits) and
+tile p's 12-bit coefficient at bits 12p + 11 to 12p of the group. Terms 0 to 2
+are c1 to c3, terms 3 to 2 + K are d_1 to d_K. Words 9·(3 + K) to 127 are
+storage that the loader never reads.
+
+An ADC capture word holds sample i at bits 12i + 11 to 12i, ``obs_valid`` at bit
+48, and zeros above. A code capture word holds phase p at bits 14p + 13 to 14p
+and zeros in bits 255 to 224.
+
+Transfers
+---------
+
+A transfer is taken in the cycle in which ``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans[1]`` are high. IDLE and BUSY transfers and cycles without
+``ahb_hsel`` get OKAY with no wait state. An ERROR response takes two cycles,
+the first with ``ahb_hreadyout`` low, as AHB-Lite requires, and the transfer
+has no effect.
+
+=============================================== ============= =================================
+Transfer                                        Wait states   Response
+=============================================== ============= =================================
+read or write of ID, STATUS, LOAD, CAPTURE,     none          OKAY, or ERROR as listed below
+IRQ_STATUS, IRQ_ENABLE
+write of a bank word                            none          OKAY, or ERROR as listed below
+read of a bank word, a capture word,            6 or more     OKAY, or ERROR as listed below
+DROP_COUNT or SWAP_COUNT
+=============================================== ============= =================================
+
+Any ``ahb_hsize`` up to word is accepted for reads, which return the whole
+aligned 32-bit word. Writes to a bank honour the byte lanes of a byte or
+halfword write, and every other write must be a word write.
+
+ERROR responses
+~~~~~~~~~~~~~~~
+
+- any address that is not in the map;
+- ``ahb_hsize`` above word, or an address that is not aligned to the size;
+- a write to ID, STATUS, DROP_COUNT, SWAP_COUNT or a capture SRAM;
+- a byte or halfword write to a register;
+- a LOAD write with a set of 3, or while LOAD_BUSY is 1, or while COMPUTE_READY
+  is 0;
+- a CAPTURE write while CAPTURE_BUSY is 1 or COMPUTE_READY is 0;
+- a write to a word of the bank and set of a running load (LOAD_BUSY is 1, and
+  the word lies in the set named by LOAD_BANK and LOAD_SET);
+- a read of a bank word, DROP_COUNT or SWAP_COUNT while COMPUTE_READY is 0;
+- a read of a capture SRAM while CAPTURE_BUSY is 1 or COMPUTE_READY is 0;
+- a read that is waiting when the compute side enters reset.
+
+Requests that meet
+------------------
+
+=========================================================== ==============================================================
+Case                                                        Outcome
+=========================================================== ==============================================================
+write to the bank and set under load                        ERROR, nothing written; the load sends the old contents
+write to another set, or the other bank, during a load      written; the load is unaffected
+write immediately after the LOAD write, to the loaded set   ERROR: the lock is taken in the cycle that accepts LOAD
+read of a bank during a load                                served; the loader has priority on the read port, the
+                                                            read waits for a free cycle and returns the stored word
+read of a capture SRAM during a capture                     ERROR
+write of a bank word, then a read of it                     the read returns the written data
+LOAD while a load is running                                ERROR
+CAPTURE while a capture is running                          ERROR
+LOAD and CAPTURE running together                           both run; they share nothing
+frame strobe during a load                                  dropped and counted
+frame strobe within 15 edges after an accepted one          dropped and counted
+strobes 16 or more edges apart                              each accepted
+a load that is taken while a swap window runs               the loader waits for the window to end
+a strobe and the start of a load in one cycle               the strobe is accepted; the load waits for its window
+=========================================================== ==============================================================
+
+Resets
+------
+
+Both resets are synchronised, assertion and release alike, so each takes effect
+two or three edges of its clock after the pin changes. Each must be held low for
+at least 12 ns with both clocks running.
+
+======================= ====================================================================================
+Event                   What is seen
+======================= ====================================================================================
+``hresetn`` low         ``ahb_hreadyout`` 1, ``ahb_hresp`` OKAY, ``ahb_hrdata`` 0, ``irq`` 0; every
+                        register of the map returns to its reset value; a running load stops, leaving the
+                        tiles' standby sets partly written; a running capture stops; a waiting read is
+                        abandoned. The active sets and ``code_out`` are not affected.
+``hresetn`` rises       transfers taken in the first three ``hclk`` cycles are ignored (OKAY, read data 0);
+                        from the fourth cycle on the slave works
+``rst_n`` low           both coefficient sets of every tile become the unity set; a running load or capture
+                        stops; DROP_COUNT and SWAP_COUNT clear; COMPUTE_READY falls and every access to a
+                        ``clk``-side resource gets ERROR; a read that is waiting ends with ERROR; LOAD_BUSY
+                        and CAPTURE_BUSY clear. Register, bank and IRQ state on ``hclk`` is kept.
+``rst_n`` rises         COMPUTE_READY rises about 35 ``clk`` cycles plus three ``hclk`` cycles later;
+                        until then ``clk``-side accesses get ERROR; frame strobes are ignored until the tile
+                        reset ends
+======================= ====================================================================================
+
+Reset values: IRQ_STATUS 0, IRQ_ENABLE 0, LOAD_BANK and LOAD_SET 0, counters 0.
+The bank and capture SRAMs are not cleared by either reset.

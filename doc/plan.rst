@@ -1,0 +1,517 @@
+Ibarra-DPD specification
+========================
+
+Ibarra-DPD predistorts one channel of the 18 GS/s DAC. It is a strip of 16
+identical hardened tiles (``dpd_tile``), one for each of the 16 phases that the
+DAC takes in every compute cycle, with the control logic and four SRAMs at the
+west end (``dpd_top``). Each tile computes a truncated Volterra kernel of memory
+depth three over its own code and the codes of the two preceding phases, so
+every compute cycle produces 16 corrected codes with no stall. Coefficients are
+written by firmware over AHB-Lite into two coefficient banks, loaded into the
+standby set of every tile and made active at a frame strobe. A capture engine
+records 256 cycles of input codes and observation ADC samples for the block RLS
+that runs in firmware.
+
+This document is the specification. The ports and registers as seen from
+outside are given in *Ibarra-DPD interface*, the review findings in
+*Ibarra-DPD design review*, and what chip integration needs in *Ibarra-DPD
+integration notes*.
+
+Levels, clocks and modes
+------------------------
+
+============== ============ ==================================================
+Item           Name         Notes
+============== ============ ==================================================
+top level      ``dpd_top``  one instance per channel, two on the die
+tile level     ``dpd_tile`` hardened once, placed 16 times, all in R0
+compute clock  ``clk``      1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C
+fabric clock   ``hclk``     250 MHz (4.0 ns), asynchronous to ``clk``
+compute reset  ``rst_n``    active low, see Resets
+fabric reset   ``hresetn``  active low, see Resets
+modes          ``func``     both clocks at their functional periods
+\              ``shift``    scan shift, both clock ports at 100 MHz
+============== ============ ==================================================
+
+The tile has only ``clk``, and every register of the tile is in the ``clk``
+domain. All crossings between ``clk`` and ``hclk`` are in the top.
+
+Kernel
+------
+
+Let x0 be the tile's own 14-bit two's-complement code, x1 the code of the
+preceding phase and x2 the one before that. Phase 0 takes the codes of phases
+15 and 14 of the previous compute cycle as x1 and x2, and phase 1 takes phase 0
+of the same cycle and phase 15 of the previous one. The 10 MSBs of each code,
+m0, m1 and m2, are the code shifted right arithmetically by four
+(``m = x >>> 4``, range -512 to 511).
+
+The nonlinear products n_k are taken in this fixed order, and the parameter
+``NUM_NONLINEAR`` (K) of ``dpd_tile`` selects the first K of them:
+
+=== ============ ======== === ============ ========
+k   Product      Class    k   Product      Class
+=== ============ ======== === ============ ========
+1   m0·m0        square   7   m0·m0·m0     cube
+2   m1·m1        square   8   m1·m1·m1     cube
+3   m2·m2        square   9   m2·m2·m2     cube
+4   m0·m1        square   10  m0·m0·m1     cube
+5   m0·m2        square   11  m0·m1·m1     cube
+6   m1·m2        square
+=== ============ ======== === ============ ========
+
+K may be 6 to 11. Twelve is out of range because three sets at K = 12 need
+8,640 bits and a coefficient bank holds 8,192. The design is built with K = 9,
+the default of the parameter, which is never overridden at instantiation.
+
+Every coefficient is a 12-bit two's-complement integer. The coefficients of one
+set are numbered by term: terms 0 to 2 are the linear coefficients c1, c2 and c3
+of x0, x1 and x2, and term 3 + k - 1 is d_k, the coefficient of n_k. Each class
+has its own binary point, chosen so that one coefficient LSB has the same
+meaning for every code:
+
+=========== ================= ======================= ===========================
+Class       Coefficient value Term in output LSBs     Weight into the sum S
+=========== ================= ======================= ===========================
+linear      c / 2^10          c·x / 2^10              c·x·2^15
+square      d / 2^11          d·n / 2^16              d·n·2^9
+cube        d / 2^11          d·n / 2^25              d·n
+=========== ================= ======================= ===========================
+
+A linear coefficient of 1024 is a gain of exactly one. A square or cube
+coefficient of d scales the normalised term (code / 8192)^2 or ^3 by d / 2^11,
+up to 1.0 of full scale. The sum
+
+    S = 2^15·(c1·x0 + c2·x1 + c3·x2) + 2^9·Σ(square terms d_k·n_k) + Σ(cube terms d_k·n_k)
+
+is formed without truncation. Every product keeps all its bits (a square is 20
+bits, a cube 28, a linear term 26, a weighted square 32, a weighted cube 40),
+and S fits in 44 bits for every K up to 11. The output is
+
+    y = saturate( (S + 2^24 - sign(S)) >>> 25 )
+
+where sign(S) is 1 for a negative S and 0 otherwise. This rounds S / 2^25 to
+the nearest integer with ties away from zero. Saturation clips the result to
+-8192 and 8191. With c1 = 1024 and every other coefficient zero, y = x0 exactly.
+
+The Python reference model in ``model/dpd_model.py`` implements this definition
+bit-exactly for any K from 6 to 11, and the testbench checks every code of
+every phase against it.
+
+Tile
+----
+
+Ports
+~~~~~
+
+================ ===== ====== ==========================================================
+Port             Width Edge   Use
+================ ===== ====== ==========================================================
+``clk``          1     north  compute clock from the top's tree
+``code_in``      14    north  this phase's code, from the die's north pins
+``tile_index``   4     north  strap, tied at the top to the phase number
+``code_out``     14    south  corrected code, to the die's south pins
+``hist_in``      28    west   {x of phase p-2, x of phase p-1} from the west neighbour
+``hist_out``     28    east   {W1 register, input register} to the east neighbour
+``wrap_in``      28    east   wrap lanes from the east, combinational
+``wrap_out``     28    west   wrap lanes to the west, buffered copy of ``wrap_in``
+``capt_in``      210   east   capture bus from the east neighbour
+``capt_out``     224   west   {``capt_in`` registered, own code registered}
+``coef_in``      21    west   load bus {valid, tile[3:0], term[3:0], value[11:0]}
+``coef_out``     21    east   ``coef_in`` registered
+``ctrl_in``      3     west   {capture enable, swap strobe, reset}, bit 0 the reset
+``ctrl_out``     3     east   ``ctrl_in`` registered
+``scan_in``      16    west   scan chains, from the west neighbour or the top
+``scan_out``     16    east   scan chains, to the east neighbour
+``scan_en_in``   1     west   scan enable
+``scan_en_out``  1     east   buffered copy of ``scan_en_in``
+================ ===== ====== ==========================================================
+
+Every east-edge pin lies at the same y as its partner on the west edge
+(``hist_out[i]`` with ``hist_in[i]``, ``wrap_in[i]`` with ``wrap_out[i]``,
+``capt_in[i]`` with ``capt_out[i]``, ``coef_out[i]`` with ``coef_in[i]``,
+``ctrl_out[i]`` with ``ctrl_in[i]``, ``scan_out[i]`` with ``scan_in[i]``,
+``scan_en_out`` with ``scan_en_in``), so that every net that crosses a channel
+is a straight horizontal wire as long as the channel is wide.
+``capt_out[223:210]`` has no partner: only tile 0 drives it, into the top.
+
+Every east-west signal is registered at every tile boundary, flop to flop with
+no logic between, except the wrap lanes and the scan enable, which are buffered
+feedthroughs. In the RTL ``scan_out`` is tied low and the chains are stitched in
+the layout.
+
+Alignment and the wrap
+~~~~~~~~~~~~~~~~~~~~~~
+
+Register numbers below count clock edges after the input register of the same
+vector: the input register samples ``code_in`` at edge 0. The tile holds
+
+- the input register (edge 0), which drives ``hist_out[13:0]`` and the capture
+  insert;
+- W1 (edge 1), which samples ``hist_in[13:0]`` and drives ``hist_out[27:14]``;
+- W2 (edge 2), which samples ``hist_in[27:14]``.
+
+The own code is delayed by two registers and W1 by one, so that x0, x1 and x2 of
+one vector are aligned at edge 2.
+
+Phases 0 and 1 need codes of the previous cycle. Tile 15's ``hist_out`` is
+looped at the east end into its own ``wrap_in``, runs west through all 16 tiles
+on the wrap lanes, and is looped at the west end from tile 0's ``wrap_out`` into
+tile 0's ``hist_in``. In tile 0, W1 therefore samples phase 15 and W2 phase 14
+of the same vector, and in tile 1 W2 samples, through tile 0's W1, phase 15 of
+the same vector. Each of these three operands takes one more register (W1 and W2
+in tile 0, W2 in tile 1), selected by a multiplexer that ``tile_index`` sets,
+so that these tiles use the codes of the previous vector. The tiles stay
+identical. The wrap's launch registers (input register and W1 of tile 15) and
+capture registers (W1 and W2 of tile 0, W2 of tile 1) are SLVT, as are the 28
+repeater chains of the wrap lanes.
+
+Pipeline
+~~~~~~~~
+
+The latency is counted from pin to pin and is 12 cycles, the specification's
+maximum. The input register samples ``code_in`` at edge 0, and the output
+register drives ``code_out`` from edge 11. A code that is on the input pins in
+the cycle before edge 0 is therefore on the output pins in the cycle after edge
+11, which is 12 cycles later, and all 16 phases of one vector leave together.
+The tile has no reset on its datapath registers, so ``code_out`` is undefined
+for the first 12 cycles after power-up and holds a defined value from then on,
+whatever the reset does.
+
+=========== ================================================================
+Edge        Register contents
+=========== ================================================================
+0           input register
+1 to 2      W1, W2, alignment delays and the wrap registers
+3 to 5      product generator: squares and cross products, then cubes
+6 to 8      coefficient multiply, partial sums kept in split form
+9 to 10     sum tree and final carry-propagate adder (S)
+11          output register, after round and saturate
+=========== ================================================================
+
+The boundaries between edges 3 and 10 belong to the implementation, with two
+rules: the active coefficient registers are read by exactly one stage, the
+logic that registers at edge 6, and no register after edge 5 depends on a
+coefficient except through that stage. A swap therefore never splits a vector
+between two sets.
+
+Coefficient registers and the swap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tile holds an active set and a standby set of 3 + K coefficients of 12
+bits. Each set has its own clock gate.
+
+The load bus writes the standby set. A load word {valid, tile, term, value}
+with valid set and ``tile`` equal to ``tile_index`` writes ``value`` into
+standby coefficient ``term`` at the edge that registers it into the tile's
+``coef_out`` register. A term of 3 + K or more is ignored.
+
+The swap strobe (``ctrl[1]``) travels east through the ``ctrl`` registers. The
+top's ``ctrl`` register issues it at edge s, tile p's ``ctrl_out`` register
+holds it after edge s + p + 1, and tile p then counts 15 - p further edges, so
+that every tile copies its standby set into its active set at edge s + 16. A
+vector whose input register is loaded at edge n reads the active set at edge
+n + 6, so the first vector computed with the new set is the one with
+n + 5 >= s + 16, that is n = s + 11, in every phase. The copy leaves the standby
+set unchanged.
+
+The tile reset (``ctrl[0]``) is synchronous. While a tile's ``ctrl_out[0]`` is
+set, the tile sets both coefficient sets to the unity set (c1 = 1024, every
+other coefficient zero), stops a swap countdown and clears its load and
+control registers (``coef_out`` valid bit, ``ctrl_out[2:1]``). The capture,
+history and datapath registers have no reset.
+
+Capture insert
+~~~~~~~~~~~~~~
+
+``capt_out[13:0]`` is a register that loads the input register's code while
+``ctrl_out[2]`` (capture enable) is set and holds otherwise. The other slots,
+``capt_out[223:14]``, are a register of ``capt_in`` that loads while the same
+enable is set. Both use one clock gate. Slot q of ``capt_in`` is phase p + 1 + q,
+so slot p of the bus at the top holds phase p, delayed p + 1 cycles after that
+phase's input register.
+
+Top
+---
+
+========================= ============================================================ ==================
+Unit                      Function                                                     Clock
+========================= ============================================================ ==================
+AHB-Lite slave            32-bit slave, registers, address decode, error responses     ``hclk``
+coefficient banks         two ``fakeregfile_128x64``, written by AHB, read by loader   write ``hclk``, read ``clk``
+loader                    reads one set from a bank and drives the load bus            ``clk``
+swap control              samples ``frame_strobe``, runs the swap window, issues swaps ``clk``
+capture engine            deskews the capture bus, writes both capture SRAMs           ``clk``
+read server               serves AHB reads of ``clk``-side memories and counters      ``clk``
+crossings                 toggle handshakes for commands, reads and completions        both
+reset and test            reset synchronisers with ``test_mode`` bypass, scan ports    both
+tile row                  16 ``dpd_tile`` instances, straps, loops at both row ends    ``clk``
+========================= ============================================================ ==================
+
+Memories
+~~~~~~~~
+
+Each memory sits behind a wrapper in the RTL. The macros are the kit's, with
+Liberty at the typical corner only, so every timing and power figure that rests
+on them is an estimate. The register file's shipped models do not match its LEF,
+so the project has its own model with the LEF's pins and an honoured write mask.
+
+========================= ====================== ================== ================ ================================================
+Memory                    Macro                  Size (um)          Clocks           Contents
+========================= ====================== ================== ================ ================================================
+coefficient bank 0 and 1  ``fakeregfile_128x64`` 8.36 x 33.6        write ``hclk``,  three coefficient sets
+                                                                    read ``clk``
+code capture              ``fakeram7_256x256``   33.25 x 84.0       ``clk``          one vector of 16 codes a word
+ADC capture               ``fakeram_256x64``     16.72 x 42.0       ``clk``          four samples and the valid bit a word
+========================= ====================== ================== ================ ================================================
+
+A set holds 16·(3 + K) coefficients, exactly 3·(3 + K) words of 64 bits (36
+words at K = 9). Set j of a bank starts at word 3·(3 + K)·j. Within a set, words
+3t to 3t + 2 hold term t of all 16 tiles as one 192-bit group, word 3t in bits
+63:0, and tile p's coefficient is at bits 12p + 11 to 12p of the group. The
+coefficients of tiles 5 and 10 span two words of the bank, and those of tiles
+2, 5, 10 and 13 span two 32-bit AHB words.
+
+Every macro input (enables, addresses, masks and write data) is driven by a
+wrapper register that has no asynchronous reset and is cleared synchronously.
+The reset that clears it, and the reset of every register that feeds it, is
+asserted and released synchronously (see Resets), so that a reset that falls
+near a clock edge can't write a word that was never addressed.
+
+Loader
+~~~~~~
+
+A load command names a bank and a set. The loader waits, if a swap window is
+running, until it ends, and then sends the set's terms in order 0 to 2 + K. For
+each term it reads the three words of the group (three read cycles) and then
+sends 16 load words, one a cycle, for tiles 0 to 15. A load of K = 9 therefore
+takes 12 x 19 = 228 cycles from its first read to its last word. The load is
+running from the cycle that the loader takes the command until the cycle after
+its last word leaves the top. The loader has priority on the bank's read port.
+
+Swap control
+~~~~~~~~~~~~
+
+``frame_strobe`` is registered at the pin. Each edge f at which the register
+samples a 1 is one strobe. A strobe is accepted when no swap window is running
+and no load is running; swap control then issues the swap strobe at edge
+s = f + 1 and a swap window runs for the 16 edges s to s + 15. A strobe that is
+not accepted is dropped and counted. An accepted strobe at edge f makes the
+vector whose codes the input registers sample at edge f + 12 the first computed
+with the new set. A strobe held high for several cycles is several strobes: the
+first is accepted and the rest fall in its window.
+
+Capture engine
+~~~~~~~~~~~~~~
+
+A capture command raises the capture enable (``ctrl[2]`` at the top's ``ctrl``
+register) at edge e. The enable reaches tile p's ``ctrl_out`` register after
+edge e + p + 1, and its capture registers load from edge e + p + 2 on, so that
+the first vector that is complete in every slot is the one whose input
+registers sampled ``code_in`` at edge n0 = e + 16. Slot p of that vector reaches
+the top after edge n0 + p + 1. The engine delays slot p by 15 - p further
+registers (1,680 flip-flops in all), so that all 16 slots of one vector stand
+together after edge n0 + 16, and its write registers take 256 consecutive
+vectors, the first at edge n0 + 17 (e + 33), into addresses 0 to 255 of the
+code capture SRAM. The ADC capture SRAM's write registers take the pin
+registers of ``obs_valid`` and ``obs_data`` at the same edges. The enable falls
+after the last write.
+
+Word w of the code capture therefore holds the vector that was on the
+``code_in`` pins in the cycle before edge n0 + w, and word w of the ADC capture
+holds the ``obs_valid`` and ``obs_data`` that were on their pins in the cycle
+before edge n0 + 16 + w, 16 cycles later. Neither SRAM is cleared before a
+capture.
+
+Read server
+~~~~~~~~~~~
+
+AHB reads of the banks' read side, of the capture SRAMs and of the ``clk``-side
+counters cross into ``clk`` by a request and acknowledge toggle handshake, with
+wait states on the bus. The ``clk`` side takes the request, reads the source in
+the first cycle in which its port is free (a bank's port is free in every cycle
+in which the loader does not read it), holds the 32-bit result in a register
+and returns the acknowledge toggle. The ``hclk`` side then returns the held
+word. A read costs 6 to 8 ``hclk`` cycles of wait states when the port is free.
+
+Crossings
+~~~~~~~~~
+
+================= ====================== ======================================================
+Signal            Direction              Scheme
+================= ====================== ======================================================
+load command      ``hclk`` to ``clk``    toggle and two-register synchroniser, bank and set held
+capture command   ``hclk`` to ``clk``    toggle and two-register synchroniser
+read request      ``hclk`` to ``clk``    toggle, address held until acknowledged
+read acknowledge  ``clk`` to ``hclk``    toggle, data held until the next request
+load done         ``clk`` to ``hclk``    toggle
+capture done      ``clk`` to ``hclk``    toggle
+bank write        ``hclk`` to the macro  the bank's own write clock
+bank read data    macro to ``clk``       the bank's own read clock
+resets            each into the other    two-register synchroniser
+================= ====================== ======================================================
+
+The ``hclk`` side keeps the load lock. The cycle that accepts a load command
+locks the named bank and set; an AHB write to any word of a locked set gets an
+ERROR response, and so does a second load command. The lock is released when the
+load-done toggle arrives. A bank read of a locked set is served, with the
+loader's priority on the port.
+
+Resets
+------
+
+Both resets are synchronised before use, assertion and release alike, and every
+register that uses a reset uses it synchronously. The synchronisers are the only
+registers that see a raw reset pin, and ``test_mode`` bypasses them, so that the
+tester drives each domain's reset from its pin.
+
+========================== =============================================================
+Reset                      Clears
+========================== =============================================================
+``rst_n``                  every ``clk`` register of the top that has a reset, the tiles
+                           through ``ctrl[0]``, and the ``clk`` end of every handshake
+``hresetn``                every ``hclk`` register, and the ``clk`` end of every
+                           handshake with the loader, capture engine and read server
+``rst_n`` seen in ``hclk`` the ``hclk`` end of every handshake and the load lock
+========================== =============================================================
+
+A fabric reset alone therefore ends a running load or capture: the loader stops
+sending words, so some tiles may hold a partly loaded standby set, and the
+capture stops writing. A compute reset alone ends them too, and the slave
+answers every access to a ``clk``-side resource (bank reads, capture reads,
+counters and commands) with ERROR until it has seen the compute side out of
+reset. A read that is waiting when the compute reset arrives ends with ERROR.
+Bank writes are served in a compute reset, since the write port is on ``hclk``.
+
+The top holds the tiles' reset (``ctrl[0]``) for 32 cycles after its own
+synchronised reset falls, so that every tile sees at least 16 reset cycles
+after any load word or strobe that was on the row has left it.
+
+Each reset must be held low for at least 12 ns (three ``hclk`` periods) with
+both clocks running. That covers the two-register synchroniser of the slower
+clock, into which each reset also crosses. The ``clk`` side is out of reset 3
+``clk`` cycles after ``rst_n`` rises, the tiles 35 cycles after it, and the
+``hclk`` side sees the compute side ready 3 ``hclk`` cycles after that.
+``hresetn`` releases the slave 3 ``hclk`` cycles after it rises.
+
+Clocks
+------
+
+``clk`` enters at the west end. A balanced tree in the north margin drives the
+top's registers and the ``clk`` pin of every tile with equal wire length, so
+that every tile receives the same insertion delay, and each tile builds its own
+tree from that pin. ``hclk`` is used only in the top region. The clock gates are
+the kit's integrated clock gates behind a wrapper, and each takes ``scan_en`` on
+its test enable.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, except the reset synchronisers, which
+``test_mode`` bypasses. The flip-flops are swapped for scan flip-flops after the
+floorplan and stitched by location after a first global placement. Each tile has
+16 chains, which run east from tile to tile as neighbour hops. At the top,
+``scan_in[15:0]`` on the west edge feed the top's own ``clk`` flip-flops, one
+top chain ahead of each tile chain, and the tile chains end at
+``scan_out[15:0]`` on the east edge. The top's ``hclk`` flip-flops form one
+chain from ``scan_in[16]`` to ``scan_out[16]``, both on the west edge. In the
+RTL the scan outputs are tied low. 16 chains keep a chain under about 5,000
+flip-flops while a tile has fewer than about 290 flip-flops a chain.
+
+Floorplan
+---------
+
+The die is a strip of about 5:1, read from west to east as the top region,
+tiles 0 to 15 in phase order, and a narrow east margin. The first numbers come
+from the estimate of 26,000 cells of about 0.14 um2 each, and are corrected from
+the first synthesis.
+
+========================== =========================================================
+Item                       Value
+========================== =========================================================
+tile outline               42.336 x 146.88 um (784 sites by 544 rows)
+tile core utilisation      58% at the start
+channel between tiles      3.888 um (at most 10 um)
+tile pitch                 46.224 um, a multiple of 0.432 um
+top region at the west end about 65 um
+north and south margins    about 8 and 5 um
+die                        about 805 x 161 um
+========================== =========================================================
+
+The tile pitch is a whole number of M1, M3 and M5 pitches, so every tile
+instance's pins sit on the top's tracks. The outline is a whole number of rows
+(0.27 um) and sites (0.054 um).
+
+The code capture SRAM stands against the west edge in the north half, mirrored
+so that its pins face east toward tile 0's capture pins. The ADC capture SRAM
+and the two banks stand in the south half, also facing east. The top's logic
+fills the band between the SRAMs and tile 0, and the west-edge pins route to it
+over the SRAMs on M5 to M7. Each ``code_in`` pin on the north edge lies over its
+own tile's input pins, and each ``code_out`` pin under its output pins.
+
+Inside a tile the input registers and alignment sit along the north edge, the
+feedthrough band (wrap, history, capture, load and control) lies just below
+them, and the datapath runs south to the output registers at the south edge.
+
+Tiles route on M1 to M6 and the top on M1 to M7, using M7 only above the tiles.
+M8 and M9 carry power. The tile grid has M1 and M2 rails, M5 straps and M6
+straps with pins on M6. The top adds M7, M8 and M9 straps and is fed at points
+on M9 at a 50 um pitch for each rail.
+
+Budgets
+-------
+
+============================ =========================== ========================================================
+Figure                       Budget                      Split
+============================ =========================== ========================================================
+insertion delay              at most 595 ps              top tree 330 ps, tile tree 220 ps, margin 45 ps
+skew across all tiles        at most 100 ps              top tree 20 ps between tile pins, tile tree 60 ps,
+                                                         margin 20 ps
+wrap path                    one cycle                   see below
+latency                      12 cycles, pin to pin       the specification's maximum
+static IR drop               3% a rail in all            1.0% inside the tile, 2.0% in the top's grid
+SLVT share                   at most 35% of cells        at each level
+hold buffers                 under 8% of cell area       at each level
+============================ =========================== ========================================================
+
+The wrap launches in tile 15 and captures in tile 0, which share only the trunk
+of the clock tree. At SS an SLVT scan flip-flop takes about 69 ps from clock to
+output and 21 ps of setup. The trees hold the wrap's launch and capture
+registers within 35 ps of each other (20 ps between the top tree's tile pins,
+15 ps between those register groups inside a tile), and 5% OCV on about 385 ps
+of unshared clock path on each side costs about 38 ps. That leaves
+
+    (888.9 - 27 - 69 - 21 - 35 - 38) / 1.05 = 665 ps
+
+for about 790 um of wire and repeaters. It is shared out as follows.
+
+===================================================== ==========
+Segment                                               Budget
+===================================================== ==========
+tile 15, launch register to ``hist_out`` pin           25 ps
+east loop, ``hist_out`` to ``wrap_in`` of tile 15      30 ps
+16 wrap feedthroughs, ``wrap_in`` to ``wrap_out``      16 x 30 ps
+west loop, ``wrap_out`` to ``hist_in`` of tile 0       60 ps
+tile 0, ``hist_in`` pin to the W1 and W2 registers     25 ps
+margin                                                 45 ps
+===================================================== ==========
+
+Port budgets count from the mean clock arrival at the port registers, not from
+the ``clk`` pin, so the insertion delay does not enter them. The input and
+output registers of all 16 tiles must therefore arrive within 30 ps of their
+mean, which the equal-length top tree and the identical tiles give. With a
+minimum input delay of zero, each ``code_in`` bit needs a small hold pad at its
+input register.
+
+The neighbour hops (``hist``, ``capt``, ``coef``, ``ctrl``, ``scan``) are flop
+to flop across a 3.9 um channel. The tile gives each registered output at most
+0.40 of the period from the mean clock arrival to the pin, and each registered
+input at most 0.40 of the period from the pin to the register, setup included.
+The remaining 0.20 of the period covers the channel wire and the skew between
+neighbouring tiles.
+
+Sizing
+------
+
+K is set from the first synthesis to come nearest 26,000 cells a tile, within 6
+to 11. The counts for each K tried are in the run records.

@@ -1,0 +1,23 @@
+# dpd_tile: one phase of the predistortion kernel, hardened once and placed 16 times
+kind = "block"
+kit = "asap7"
+cells = 52000                  # twice the specification's estimate of 26,000 cells per tile
+
+[limits]
+ir_drop_pct = 1.0              # the tile's share of the 3% static drop per rail; the top's grid takes 2.0
+
+[routing]
+top_layer = "M6"               # tiles route on M1 to M6
+top_supply_layer = "M6"        # M7 and above belong to the top
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0               # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.88889            # compute clock, 1.125 GHz at SS 0.63 V 100 C
+uncertainty_ns = [0.008, 0.027]
