@@ -1,0 +1,17 @@
+BUILD_DIR := build
+TOOLS_DIR := tools
+
+.PHONY: all FORCE
+all: tile-place
+
+include tools/tools.mk
+
+# $(call content_stamp,FILES,WORDS): a recipe that rewrites the stamp $@ only when
+# the content of FILES or the WORDS change, so that stages follow content, not dates
+content_stamp = @mkdir -p $(@D); \
+	sums=$$(sha256sum $(1)) || exit 1; \
+	sum=$$(printf '%s\n%s\n' "$$sums" '$(strip $(2))' | sha256sum); \
+	[ "$$(cat $@ 2>/dev/null)" = "$$sum" ] || echo "$$sum" > $@
+
+include flow/tile.mk
+-include flow/top.mk

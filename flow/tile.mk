@@ -1,0 +1,94 @@
+TILE := dpd_tile
+TILE_BUILD := $(BUILD_DIR)/$(TILE)
+TILE_STAMPS := $(TILE_BUILD)/stamps
+TILE_LOGS := $(TILE_BUILD)/logs
+TILE_FLOW := flow/tile
+
+# kit views at the slow corner; the first threshold gives the flops
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB_DIR := $(ASAP7_DIR)/lib/NLDM
+TILE_VTS := L R SL
+vt_libs = $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(1)VT_SS_nldm_211120.lib.gz \
+          $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(1)VT_SS_nldm_220122.lib.gz \
+          $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(1)VT_SS_nldm_211120.lib.gz \
+          $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(1)VT_SS_nldm_220123.lib \
+          $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)VT_SS_nldm_211120.lib.gz
+TILE_LIBS := $(foreach vt,$(TILE_VTS),$(call vt_libs,$(vt)))
+TILE_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,$(TILE_VTS),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export TILE_LIBS TILE_LEFS
+
+# flops of the first threshold only, each with a scan twin; the kit's own list
+# keeps out weak cells, scan flops and clock gates
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+                 DFFHQx4* DFFLQx4* DFFASRHQN* DFFLQN* DHL* DLL* \
+                 DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
+
+TILE_RTL := rtl/common/dpd_clock_gate.sv $(sort $(wildcard rtl/tile/*_pkg.sv)) \
+            $(filter-out %_pkg.sv,$(sort $(wildcard rtl/tile/*.sv)))
+TILE_NETLIST := $(TILE_BUILD)/synth/$(TILE).v
+TILE_SETTINGS := $(TILE_FLOW)/settings.tcl
+
+tile_pnr = mkdir -p $(TILE_LOGS) && TILE_BUILD=$(TILE_BUILD) $(PNR_CMD) $(TILE_FLOW)/$(1).tcl \
+	> $(TILE_LOGS)/$(1).log 2>&1 || (tail -20 $(TILE_LOGS)/$(1).log; exit 1)
+
+# synthesis
+$(TILE_STAMPS)/synth: FORCE
+	$(call content_stamp,$(TILE_RTL) constraints/dpd_tile_func.sdc $(SYNTH_SCRIPT),\
+		$(SYNTH_CMD) $(SYNTH_THREADS) $(TILE_LIBS) $(TILE_DONT_USE))
+
+$(TILE_NETLIST): $(TILE_STAMPS)/synth
+	mkdir -p $(@D) $(TILE_LOGS)
+	SYNTH_TOP=$(TILE) SYNTH_FILES="$(TILE_RTL)" SYNTH_SDC=constraints/dpd_tile_func.sdc SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_LIBS="$(TILE_LIBS)" SYNTH_DONT_USE="$(TILE_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_OUT=$@ $(SYNTH_CMD) > $(TILE_LOGS)/synth.log 2>&1 || (tail -20 $(TILE_LOGS)/synth.log; exit 1)
+
+# floorplan, scan flops, grid
+$(TILE_STAMPS)/floorplan: $(TILE_NETLIST) FORCE
+	$(call content_stamp,$< $(TILE_SETTINGS) $(TILE_FLOW)/floorplan.tcl,$(PNR_CMD) $(TILE_LEFS) $(TILE_LIBS))
+
+$(TILE_BUILD)/1_floorplan.odb: $(TILE_STAMPS)/floorplan
+	$(call tile_pnr,floorplan)
+
+$(TILE_STAMPS)/scan_replace: $(TILE_BUILD)/1_floorplan.odb FORCE
+	$(call content_stamp,$< $(TILE_SETTINGS) $(TILE_FLOW)/scan_replace.tcl,$(PNR_CMD))
+
+$(TILE_BUILD)/2_scan.odb: $(TILE_STAMPS)/scan_replace
+	$(call tile_pnr,scan_replace)
+
+$(TILE_STAMPS)/pdn: $(TILE_BUILD)/2_scan.odb FORCE
+	$(call content_stamp,$< $(TILE_SETTINGS) $(TILE_FLOW)/pdn.tcl,$(PNR_CMD))
+
+$(TILE_BUILD)/3_pdn.odb: $(TILE_STAMPS)/pdn
+	$(call tile_pnr,pdn)
+
+# placement and scan stitch
+$(TILE_STAMPS)/place: $(TILE_BUILD)/3_pdn.odb FORCE
+	$(call content_stamp,$< $(TILE_SETTINGS) $(TILE_FLOW)/place.tcl $(TILE_FLOW)/scan_stitch.tcl constraints/dpd_tile_func.sdc,$(PNR_CMD))
+
+$(TILE_BUILD)/4_place.odb $(TILE_BUILD)/4_place.def &: $(TILE_STAMPS)/place
+	$(call tile_pnr,place)
+
+.PHONY: tile-synth tile-floorplan tile-place tile-placed-def tile-early tile-check tile-check-bad
+tile-synth: $(TILE_NETLIST)
+tile-floorplan: $(TILE_BUILD)/3_pdn.odb
+tile-place: $(TILE_BUILD)/4_place.odb
+tile-placed-def: $(TILE_BUILD)/4_place.def
+
+tile-early: $(TILE_BUILD)/4_place.def
+	signoff run signoff/$(TILE).toml --early $<
+
+tile-check: $(TILE_BUILD)/4_place.def $(TILE_NETLIST)
+	python3 scripts/check_floorplan.py --def $< --netlist $(TILE_NETLIST) --settings $(TILE_SETTINGS)
+
+# the check must fail on the planted faults of the bad case, and name each of them
+TILE_BAD_FAULTS := 'FAIL pins on their planned layers: wrap_in[3]' \
+                   'FAIL east pins at the y of their west partners: capt_out[5]' \
+                   'FAIL scan chain 7 '
+tile-check-bad:
+	@out=$$(python3 scripts/check_floorplan.py --def tests/cases/bad_tile.def \
+		--settings tests/cases/bad_tile_settings.tcl); status=$$?; echo "$$out"; \
+	[ $$status -eq 1 ] || { echo "the check passed a bad tile"; exit 1; }; \
+	for fault in $(TILE_BAD_FAULTS); do \
+		echo "$$out" | grep -qF "$$fault" || { echo "planted fault not found: $$fault"; exit 1; }; \
+	done; echo "the check failed on the bad tile, as it must"

@@ -1,0 +1,60 @@
+source flow/tile/settings.tcl
+read_db $build/3_pdn.odb
+read_tile_libs
+read_tile_timing
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# first placement, then the chains by location and a second pass to shorten them
+global_placement -timing_driven -density $place_density
+source flow/tile/scan_stitch.tcl
+global_placement -incremental -timing_driven -density $place_density
+
+# ports and electrical repair; scan_en_in is held by case analysis yet still needs its tree
+estimate_parasitics -placement
+buffer_ports -buffer_cell $port_buffer
+
+# the history lanes belong to the wrap path, whose budgets need SLVT port buffers
+set fast_master [[ord::get_db] findMaster $fast_port_buffer]
+foreach port [[ord::get_db_block] getBTerms] {
+    if {![string match hist_* [$port getName]]} continue
+    foreach iterm [[$port getNet] getITerms] {
+        set cell [$iterm getInst]
+        if {[[$cell getMaster] getName] eq $port_buffer} { $cell swapMaster $fast_master }
+    }
+}
+repair_design -case_ports
+detailed_placement
+
+# timing repair on the placed estimate
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# SLVT share of the cells, taps left out
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_WELLTAP"} continue
+    incr cells
+    if {[string match "*$slvt_suffix" [$master getName]]} { incr slvt }
+}
+set share [expr {double($slvt) / $cells}]
+puts [format "slvt share: %d of %d cells, %.1f%%" $slvt $cells [expr {100 * $share}]]
+if {$share > $slvt_share_limit} { error "SLVT share [format %.3f $share] is over $slvt_share_limit" }
+
+# reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $build/4_place.setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build/4_place.hold.rpt
+check_setup -verbose
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $build/4_place.odb
+write_def $build/4_place.def

@@ -1,0 +1,84 @@
+foreach name {TILE_LIBS TILE_LEFS TILE_BUILD FLOW_HOME} {
+    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+        error "flow/tile/settings.tcl: $name is not set"
+    }
+}
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tile_libs $::env(TILE_LIBS)
+set tile_lefs $::env(TILE_LEFS)
+set site_name asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+
+# design
+set top dpd_tile
+set build $::env(TILE_BUILD)
+set netlist $build/synth/dpd_tile.v
+set sdc_func constraints/dpd_tile_func.sdc
+
+# floorplan
+set tile_sites 784
+set tile_rows 320
+set tile_width [expr {$tile_sites * $site_width}]
+set tile_height [expr {$tile_rows * $row_height}]
+set tile_pitch 46.224
+set tile_grid 0.432
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# pins
+set side_pin_layer M4
+set wrap_pin_layer M6
+set edge_pin_layer M5
+# the feedthrough band starts this far below the north edge, under the input registers
+set band_offset 6.0
+set side_pin_pitch 0.096
+set wrap_pin_pitch 0.96
+set north_pin_margin 2.0
+
+# scan
+set scan_chains 16
+set scan_map {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set scan_column_width 2.16
+
+# wrap lanes and their registers
+set wrap_register_patterns {*.input_q* *.w1_q* *.w2_q* *.w1_wrap_q* *.w2_wrap_q*}
+# one repeater a lane: two SLVT buffers take 35 ps or more at the slow corner
+set wrap_repeater BUFx6f_ASAP7_75t_SL
+set slvt_suffix _SL
+set slvt_share_limit 0.35
+
+# power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# placement
+set place_density 0.70
+set port_buffer BUFx3_ASAP7_75t_L
+set fast_port_buffer BUFx4f_ASAP7_75t_SL
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DFFLQN* DHL* DLL*}
+
+proc read_tile_views {} {
+    foreach lef $::tile_lefs { read_lef $lef }
+    read_tile_libs
+}
+
+proc read_tile_libs {} {
+    foreach lib $::tile_libs { read_liberty $lib }
+}
+
+proc read_tile_timing {} {
+    read_sdc $::sdc_func
+    source $::platform_dir/setRC.tcl
+}

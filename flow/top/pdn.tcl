@@ -1,0 +1,44 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+read_top_views
+read_db $build/pins/dpd_top.odb
+
+# supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+proc strap {grid layer values} {
+    dict with values {
+        add_pdn_stripe -grid $grid -layer $layer -width $width -spacing $spacing \
+            -pitch $pitch -offset $offset -snap_to_grid
+    }
+}
+
+# rails in the top region and the margins, straps over the whole die; the
+# tiles bring their own grid up to M6
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
+strap top M7 $m7_strap
+strap top M8 $m8_strap
+strap top M9 $m9_strap
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+
+# tiles: their M6 straps under the top's M7
+define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+
+# memories: their M4 pins under the top's M7
+define_pdn_grid -name memories -macro -cells [list $code_capture_master $adc_capture_master $bank_master] \
+    -voltage_domains CORE -halo $macro_halo
+add_pdn_connect -grid memories -layers {M4 M7}
+
+pdngen
+
+write_db $build/pdn/dpd_top.odb

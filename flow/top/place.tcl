@@ -1,0 +1,223 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+read_top_views
+read_db $build/pdn/dpd_top.odb
+read_top_timing
+set_dont_use $dont_use_cells
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+file mkdir $build/reports
+
+proc is_flop {inst} {
+    expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm D] ne "NULL"}
+}
+
+# what drives a pin, looked up through buffers and inverters: {port NAME},
+# {inst INSTANCE} or nothing
+proc source_of {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq ""} { return {} }
+        set inputs {}
+        foreach pin [$driver getITerms] {
+            if {[$pin isInputSignal]} { lappend inputs $pin }
+        }
+        if {[is_flop $driver] || [llength $inputs] != 1} { return [list inst $driver] }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return {}
+}
+
+# reset synchronisers: the two stages behind each raw reset pin stay plain
+# flops, because test_mode bypasses them
+set reset_stages {}
+foreach inst [$block getInsts] {
+    if {![is_flop $inst]} continue
+    lassign [source_of [$inst findITerm D]] kind source
+    if {$kind eq "port" && $source in $raw_reset_ports} { dict set reset_stages [$inst getName] 1 }
+}
+foreach inst [$block getInsts] {
+    if {![is_flop $inst]} continue
+    lassign [source_of [$inst findITerm D]] kind source
+    if {$kind eq "inst" && [dict exists $reset_stages [$source getName]]} { dict set reset_stages [$inst getName] 1 }
+}
+if {[dict size $reset_stages] != 2 * [llength $raw_reset_ports]} {
+    error "place: found [dict size $reset_stages] reset synchroniser stages, expected [expr {2 * [llength $raw_reset_ports]}]"
+}
+
+# scan flops: every other flop becomes its scan twin under its own name
+set scan_enable [[$block findBTerm $scan_enable_port] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $scan_map $master] || [dict exists $reset_stages [$inst getName]]} continue
+    set twin [$db findMaster [dict get $scan_map $master]]
+    set name [$inst getName]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$iterm isSpecial]} { dict set pins [[$iterm getMTerm] getName] $net }
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block $twin $name]
+    dict for {pin net} $pins { [$scan findITerm $pin] connect $net }
+    [$scan findITerm SE] connect $scan_enable
+    incr swapped
+}
+set plain {}
+foreach inst [$block getInsts] {
+    if {[is_flop $inst] && ![string match SDF* [[$inst getMaster] getName]] && ![dict exists $reset_stages [$inst getName]]} {
+        lappend plain [$inst getName]
+    }
+}
+if {[llength $plain]} { error "place: flops without a scan twin: [lrange $plain 0 9]" }
+global_connect
+puts "place: $swapped flops swapped for scan flops, [dict size $reset_stages] reset synchroniser stages kept"
+
+# global placement
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_placement -timing_driven -routability_driven -density $place_density \
+    -pad_left $place_padding -pad_right $place_padding
+
+# scan chains by location
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+# a chain runs west to east in columns, up and down in turn
+proc snake {insts} {
+    set keyed {}
+    foreach inst $insts {
+        lassign [centre $inst] x y
+        set column [expr {int($x / $::scan_column_width)}]
+        lappend keyed [list $inst $column [expr {$column % 2 ? -$y : $y}]]
+    }
+    lmap entry [lsort -integer -index 1 [lsort -real -index 2 $keyed]] { lindex $entry 0 }
+}
+
+set domain {}
+set scan_flops {}
+foreach clock {clk hclk} {
+    foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || ![is_flop $inst]} continue
+        dict set domain [$inst getName] $clock
+        if {[string match SDF* [[$inst getMaster] getName]]} { dict lappend scan_flops $clock $inst }
+    }
+}
+set stitched [expr {[llength [dict get $scan_flops clk]] + [llength [dict get $scan_flops hclk]]}]
+if {$stitched != $swapped} { error "place: $stitched scan flops on clk and hclk, but $swapped were swapped" }
+
+# no chain ends on the first stage of a synchroniser, so such flops move to the front
+proc crossing_first_stage {inst} {
+    lassign [source_of [$inst findITerm D]] kind source
+    if {$kind ne "inst" || ![dict exists $::domain [$source getName]]} { return 0 }
+    expr {[dict get $::domain [$source getName]] ne [dict get $::domain [$inst getName]]}
+}
+
+proc link_chain {head_net flops} {
+    for {set moved 0} {$moved < [llength $flops] && [crossing_first_stage [lindex $flops end]]} {incr moved} {
+        set flops [linsert [lrange $flops 0 end-1] 0 [lindex $flops end]]
+    }
+    if {[crossing_first_stage [lindex $flops end]]} { error "place: every flop of a chain is a synchroniser's first stage" }
+    set net $head_net
+    foreach inst $flops {
+        [$inst findITerm SI] connect $net
+        set out [$inst findITerm QN]
+        set net [$out getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $::block "scan_[$inst getName]"]
+            $out connect $net
+        }
+    }
+    return $net
+}
+
+proc port_net {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} { error "place: no port $name" }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# compute chains: one top segment ahead of each tile chain, in bands by height
+set first_tile ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_master} continue
+    if {$first_tile eq "" || [[$inst getBBox] xMin] < [[$first_tile getBBox] xMin]} { set first_tile $inst }
+}
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set pin [[[$block findBTerm "scan_in\[$chain\]"] getBBox] yMin]
+    lappend chains [list $chain $pin]
+}
+set chains [lsort -integer -index 1 $chains]
+set compute [lsort -real -index 1 [lmap inst [dict get $scan_flops clk] { list $inst [lindex [centre $inst] 1] }]]
+set count [llength $compute]
+set lengths {}
+set band 0
+foreach entry $chains {
+    set chain [lindex $entry 0]
+    set members [lrange $compute [expr {$band * $count / $scan_chains}] [expr {($band + 1) * $count / $scan_chains - 1}]]
+    set head [port_net "scan_in\[$chain\]"]
+    set tile_input [$first_tile findITerm "scan_in\[$chain\]"]
+    if {[$tile_input getNet] ne $head} { error "place: scan_in\[$chain\] does not reach [$first_tile getName]" }
+    $tile_input disconnect
+    set tail [link_chain $head [snake [lmap member $members { lindex $member 0 }]]]
+    $tile_input connect $tail
+    lappend lengths [llength $members]
+    incr band
+}
+
+# fabric chain, in place of the RTL's tie on its output
+set head [port_net "scan_in\[$scan_chains\]"]
+set tail [link_chain $head [snake [dict get $scan_flops hclk]]]
+set out [$block findBTerm "scan_out\[$scan_chains\]"]
+set old [$out getNet]
+if {$old ne "NULL"} {
+    foreach iterm [$old getITerms] {
+        set cell [$iterm getInst]
+        if {![string match TIE* [[$cell getMaster] getName]]} {
+            error "place: scan_out\[$scan_chains\] is driven by [$cell getName], not a tie cell"
+        }
+        odb::dbInst_destroy $cell
+    }
+    $out disconnect
+    odb::dbNet_destroy $old
+}
+$out connect $tail
+puts "place: compute segments of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops,\
+    fabric chain of [llength [dict get $scan_flops hclk]]"
+
+# port buffers, electrical repair and legal places
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+check_placement -verbose
+
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build/reports/place_setup.txt
+report_checks -path_delay min -group_path_count 10 > $build/reports/place_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/place_electrical.txt
+report_wns > $build/reports/place_summary.txt
+report_tns >> $build/reports/place_summary.txt
+report_design_area >> $build/reports/place_summary.txt
+
+write_db $build/place/dpd_top.odb
+write_def $build/place/dpd_top.def

@@ -1,0 +1,70 @@
+include = "signoff/dpd_tile.limits.toml"
+design = "designs/dpd_tile.json"
+
+[files]
+synth = "build/dpd_tile/synth/dpd_tile.v"
+def = "build/dpd_tile/final/dpd_tile.def"
+gds = "build/dpd_tile/final/dpd_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpd_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpd_tile_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en_in = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
+
+# port budgets of the tile, derived in the specification's Budgets section
+[[timing.port]]
+name = "code_in*"
+modes = ["func"]
+input_ns = [0.0, 0.375]
+driver = "BUFx3_ASAP7_75t_L"
+
+[[timing.port]]
+name = "code_out*"
+modes = ["func"]
+output_ns = [0.0, 0.330]
+load_ff = 2.0
+
+[[timing.port]]
+name = "hist_in*"
+modes = ["func"]
+input_ns = [0.0, 0.8146]
+driver = "BUFx4f_ASAP7_75t_SL"
+
+[[timing.port]]
+name = "hist_out*"
+modes = ["func"]
+output_ns = [0.0, 0.7632]
+load_ff = 2.0
+
+[[timing.port]]
+name = "wrap_*"
+driver = "BUFx6f_ASAP7_75t_SL"
+load_ff = 2.0
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*_in*"
+input_pct = [0, 60]
+driver = "BUFx3_ASAP7_75t_L"
+
+[[timing.port]]
+name = "tile_index*"
+input_pct = [0, 60]
+driver = "BUFx3_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*_out*"
+output_pct = [0, 60]
+load_ff = 2.0
