@@ -1,0 +1,79 @@
+EQUIV_THREADS ?= 8
+EQUIV_WALL_S ?= 900
+
+TILE_EQUIV := $(TILE_BUILD)/equiv
+TILE_EQUIV_JOB := $(TOOLS_DIR)/equiv_tile.yaml
+TILE_EQUIV_NETLIST ?= $(TILE_BUILD)/4_place.v
+
+# placed netlist
+$(TILE_BUILD)/4_place.v: $(TILE_BUILD)/4_place.odb $(TILE_FLOW)/netlist.tcl
+	$(call tile_pnr,netlist)
+
+# reference without the scan outputs, which the RTL ties low
+$(TILE_STAMPS)/equiv_ref: FORCE
+	$(call content_stamp,$(TILE_RTL),$(GATESYN) ref $(EQUIV_THREADS) $(TILE_LIBS))
+
+$(TILE_EQUIV)/ref.v: $(TILE_STAMPS)/equiv_ref
+	mkdir -p $(@D) $(TILE_LOGS)
+	$(GATESYN) ref --top $(TILE) $(foreach lib,$(TILE_LIBS),--lib $(lib)) --remove-port scan_out \
+		--findings $(@D)/ref.findings --threads $(EQUIV_THREADS) -o $@ $(TILE_RTL) \
+		> $(TILE_LOGS)/equiv_ref.log 2>&1 || (tail -20 $(TILE_LOGS)/equiv_ref.log; exit 1)
+
+# netlist copy with scan_out as an inner wire, made anew each time
+$(TILE_EQUIV)/net.v: $(TILE_EQUIV_NETLIST) FORCE
+	mkdir -p $(@D)
+	sed -e '/^    scan_out,$$/d' -e 's/^ output \[15:0\] scan_out;$$/ wire [15:0] scan_out;/' $< > $@.part
+	grep -q '^ wire \[15:0\] scan_out;$$' $@.part && ! sed -n '1,/;/p' $@.part | grep -q scan_out \
+		|| { echo "$<: scan_out is not declared where the writer puts it"; exit 1; }
+	mv $@.part $@
+
+# copy with every scan input tied low
+$(TILE_EQUIV)/guard.v: $(TILE_EQUIV)/net.v
+	sed -E "s/\.SI\([^()]*\)/.SI(1'b0)/" $< > $@.part
+	flops=$$(grep -c '^ SDFH' $@.part); ties=$$(grep -c "\.SI(1'b0)" $@.part); \
+	[ "$$flops" -gt 0 ] && [ "$$ties" -eq "$$flops" ] \
+		|| { echo "$<: $$ties scan inputs tied for $$flops scan flops"; exit 1; }
+	mv $@.part $@
+
+# $(call equiv_run,FOLDER,NETLIST,JOB LINES): eqcheck runs in the real folder, since it
+# refuses paths through the build link, and leaves its exit code and seconds there
+equiv_run = rm -rf $(1) && mkdir -p $(1)/in && \
+	cp $(TILE_EQUIV)/ref.v $(TILE_EQUIV)/ref.v.boxes $(1)/in/ && cp $(2) $(1)/in/net.v && \
+	{ cat $(TILE_EQUIV_JOB); printf '%s\n' $(3) 'threads: $(EQUIV_THREADS)' 'budget_wall_s: $(EQUIV_WALL_S)' \
+		"liberty_files: [$$(echo $(TILE_LIBS) | sed 's/ /, /g')]"; } > $(1)/job.yaml && \
+	cd "$$(readlink -f $(1))" && start=$$(date +%s) && \
+	{ $(EQCHECK) --config job.yaml > run.log 2>&1; echo $$? > status; } && \
+	echo $$(($$(date +%s) - start)) > seconds
+
+equiv_verdict = $$(sed -n 's/.*Verdict: //p' $(1)/run.log | tail -1)
+
+# The control rule takes each scan link for a new path into a register even with
+# scan_en_in held, so the proof runs without it. The guard keeps the rule on the copy
+# whose scan inputs are tied low; its clocks and resets are those of the proof.
+.PHONY: tile-equiv tile-equiv-bad
+tile-equiv: $(TILE_EQUIV)/ref.v $(TILE_EQUIV)/net.v $(TILE_EQUIV)/guard.v
+	@$(call equiv_run,$(TILE_EQUIV)/proof,$(TILE_EQUIV)/net.v,'control_rule: off')
+	@$(call equiv_run,$(TILE_EQUIV)/guard,$(TILE_EQUIV)/guard.v)
+	@failed=0; for job in proof guard; do \
+		status=$$(cat $(TILE_EQUIV)/$$job/status); \
+		if [ "$$status" != 0 ]; then \
+			echo "tile-equiv: FAIL, $$job: eqcheck exit $$status: $(call equiv_verdict,$(TILE_EQUIV)/$$job)"; \
+			failed=1; \
+		fi; \
+	done; [ $$failed = 0 ] || exit 1; \
+	echo "tile-equiv: pass, $(TILE_EQUIV_NETLIST) equals the RTL register by register" \
+		"(proof $$(cat $(TILE_EQUIV)/proof/seconds) s, guard $$(cat $(TILE_EQUIV)/guard/seconds) s, $(EQUIV_THREADS) threads)"; \
+	echo "  proof: $(call equiv_verdict,$(TILE_EQUIV)/proof)"; \
+	echo "  guard: $(call equiv_verdict,$(TILE_EQUIV)/guard)"
+
+# one AND2 of the netlist made an OR2: eqcheck must answer not equivalent (exit 1)
+tile-equiv-bad: $(TILE_EQUIV)/ref.v $(TILE_EQUIV)/net.v
+	python3 tests/cases/make_bad_netlist.py $(TILE_EQUIV)/net.v $(TILE_EQUIV)/bad.v
+	@$(call equiv_run,$(TILE_EQUIV)/bad,$(TILE_EQUIV)/bad.v,'control_rule: off')
+	@status=$$(cat $(TILE_EQUIV)/bad/status); \
+	if [ "$$status" != 1 ]; then \
+		echo "tile-equiv-bad: FAIL, eqcheck exit $$status on the bad netlist, 1 expected: $(call equiv_verdict,$(TILE_EQUIV)/bad)"; \
+		exit 1; \
+	fi; \
+	echo "tile-equiv-bad: pass, the bad netlist is not equivalent ($$(cat $(TILE_EQUIV)/bad/seconds) s):" \
+		"$(call equiv_verdict,$(TILE_EQUIV)/bad)"
