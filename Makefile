@@ -15,3 +15,10 @@ content_stamp = @mkdir -p $(@D); \
 
 include flow/tile.mk
 -include flow/top.mk
+include tools/equiv.mk
+
+# landing check: function, the tile's flow through placement with its
+# equivalence proof, early sign-off and the floorplan check at both levels
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# steps of the landing check; each one's log is in build/ci/STEP.log
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED in $((SECONDS - start)) s; last lines of build/ci/$name.log:"
+    tail -n 30 "build/ci/$name.log" | sed 's/^/    /'
+  fi
+}
+
+step tile_function signoff run signoff/dpd_tile.toml --out build/ci/signoff_tile --only lock,design,bench,mutants -j 8
+step top_function signoff run signoff/dpd_top.toml --out build/ci/signoff_top --only lock,design,bench,mutants -j 8
+step tile_place make tile-place
+step tile_equiv make tile-equiv
+step tile_early make tile-early
+step tile_floorplan make tile-check
+step tile_floorplan_bad make tile-check-bad
+step top_place make top-place
+step top_early make top-early
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
