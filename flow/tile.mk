@@ -69,11 +69,83 @@ $(TILE_STAMPS)/place: $(TILE_BUILD)/3_pdn.odb FORCE
 $(TILE_BUILD)/4_place.odb $(TILE_BUILD)/4_place.def &: $(TILE_STAMPS)/place
 	$(call tile_pnr,place)
 
+# clock tree and timing repair
+$(TILE_STAMPS)/cts: $(TILE_BUILD)/4_place.odb FORCE
+	$(call content_stamp,$< $(TILE_SETTINGS) $(TILE_FLOW)/cts.tcl $(TILE_FLOW)/measure.tcl \
+		$(wildcard $(TOOLS_DIR)/hooks/clock_tree.tcl) constraints/dpd_tile_func.sdc,$(PNR_CMD))
+
+$(TILE_BUILD)/5_cts.odb: $(TILE_STAMPS)/cts
+	$(call tile_pnr,cts)
+
+# global and detailed route, fill
+$(TILE_STAMPS)/route: $(TILE_BUILD)/5_cts.odb FORCE
+	$(call content_stamp,$< $(TILE_SETTINGS) $(TILE_FLOW)/route.tcl $(TILE_FLOW)/measure.tcl constraints/dpd_tile_func.sdc,$(PNR_CMD))
+
+$(TILE_BUILD)/6_route.odb $(TILE_BUILD)/6_route.spef &: $(TILE_STAMPS)/route
+	$(call tile_pnr,route)
+
+# last repairs on extracted wires
+$(TILE_STAMPS)/eco: $(TILE_BUILD)/6_route.odb $(TILE_BUILD)/6_route.spef FORCE
+	$(call content_stamp,$(TILE_BUILD)/6_route.odb $(TILE_BUILD)/6_route.spef $(TILE_SETTINGS) $(TILE_FLOW)/eco.tcl \
+		$(TILE_FLOW)/measure.tcl constraints/dpd_tile_func.sdc,$(PNR_CMD))
+
+$(TILE_BUILD)/7_eco.odb: $(TILE_STAMPS)/eco
+	$(call tile_pnr,eco)
+
+# final layout, netlist, abstract and constraints
+TILE_FINAL := $(TILE_BUILD)/final
+TILE_VIEWS := $(TILE_BUILD)/views
+TILE_CORNERS := SS TT FF
+
+$(TILE_STAMPS)/final: $(TILE_BUILD)/7_eco.odb FORCE
+	$(call content_stamp,$< $(TILE_SETTINGS) $(TILE_FLOW)/final.tcl constraints/dpd_tile_func.sdc,$(PNR_CMD))
+
+$(TILE_FINAL)/$(TILE).odb $(TILE_FINAL)/$(TILE).def $(TILE_FINAL)/$(TILE).v $(TILE_FINAL)/$(TILE)_model.sdc \
+$(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE).sdc &: $(TILE_STAMPS)/final
+	$(call tile_pnr,final)
+
+# timing views and parasitics, each corner in a session of its own
+.PRECIOUS: $(TILE_STAMPS)/views-%
+$(TILE_STAMPS)/views-%: $(TILE_FINAL)/$(TILE).odb $(TILE_FINAL)/$(TILE)_model.sdc FORCE
+	$(call content_stamp,$(TILE_FINAL)/$(TILE).odb $(TILE_FINAL)/$(TILE)_model.sdc $(TILE_SETTINGS) $(TILE_FLOW)/views.tcl,$(PNR_CMD) $*)
+
+$(TILE_VIEWS)/$(TILE)_%.lib $(TILE_VIEWS)/$(TILE)_%.spef &: $(TILE_STAMPS)/views-%
+	mkdir -p $(TILE_LOGS) && TILE_BUILD=$(TILE_BUILD) TILE_CORNER=$* $(PNR_CMD) $(TILE_FLOW)/views.tcl \
+		> $(TILE_LOGS)/views_$*.log 2>&1 || (tail -20 $(TILE_LOGS)/views_$*.log; exit 1)
+
+# GDS: the DEF merged with the cells' layouts, which stay instances
+KLAYOUT ?= klayout
+TILE_LAYER_MAP := $(ASAP7_DIR)/KLayout/asap7.lyt
+TILE_CELL_GDS := $(foreach vt,$(TILE_VTS),$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TILE_STAMPS)/gds: $(TILE_FINAL)/$(TILE).def FORCE
+	$(call content_stamp,$< $(TILE_FLOW)/gds.py $(TILE_LAYER_MAP) $(TILE_LEFS) $(TILE_CELL_GDS),$(KLAYOUT))
+
+$(TILE_FINAL)/$(TILE).gds: $(TILE_STAMPS)/gds
+	$(KLAYOUT) -zz -r $(TILE_FLOW)/gds.py -rd design_def=$(TILE_FINAL)/$(TILE).def -rd out=$@ \
+		-rd tech=$(TILE_LAYER_MAP) -rd lefs="$(TILE_LEFS)" -rd cells="$(TILE_CELL_GDS)" \
+		> $(TILE_LOGS)/gds.log 2>&1 || (tail -20 $(TILE_LOGS)/gds.log; exit 1)
+
+# picture of the routed tile
+OPENROAD ?= openroad
+runs/$(TILE).png: $(TILE_FINAL)/$(TILE).def $(TILE_FLOW)/picture.tcl
+	TILE_BUILD=$(TILE_BUILD) TILE_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash \
+		$(TILE_FLOW)/picture.tcl > $(TILE_LOGS)/picture.log 2>&1 || (tail -20 $(TILE_LOGS)/picture.log; exit 1)
+
 .PHONY: tile-synth tile-floorplan tile-place tile-placed-def tile-early tile-check tile-check-bad
+.PHONY: tile-cts tile-route tile-eco tile-final tile-views tile-gds tile-picture tile-all
 tile-synth: $(TILE_NETLIST)
 tile-floorplan: $(TILE_BUILD)/3_pdn.odb
 tile-place: $(TILE_BUILD)/4_place.odb
 tile-placed-def: $(TILE_BUILD)/4_place.def
+tile-cts: $(TILE_BUILD)/5_cts.odb
+tile-route: $(TILE_BUILD)/6_route.odb
+tile-eco: $(TILE_BUILD)/7_eco.odb
+tile-final: $(TILE_FINAL)/$(TILE).def
+tile-views: $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/$(TILE)_$(corner).lib)
+tile-gds: $(TILE_FINAL)/$(TILE).gds
+tile-picture: runs/$(TILE).png
+tile-all: tile-final tile-views tile-gds
 
 tile-early: $(TILE_BUILD)/4_place.def
 	signoff run signoff/$(TILE).toml --early $<

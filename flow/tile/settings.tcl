@@ -12,6 +12,12 @@ set site_name asap7sc7p5t
 set site_width 0.054
 set row_height 0.27
 
+# corners: the fast and typical views follow the slow ones by name
+set corner_libs [dict create \
+    SS $tile_libs \
+    TT [string map {_SS_ _TT_} $tile_libs] \
+    FF [string map {_SS_ _FF_} $tile_libs]]
+
 # design
 set top dpd_tile
 set build $::env(TILE_BUILD)
@@ -68,6 +74,35 @@ set place_density 0.70
 set port_buffer BUFx3_ASAP7_75t_L
 set fast_port_buffer BUFx4f_ASAP7_75t_SL
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DFFLQN* DHL* DLL*}
+
+# clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_slew 50
+set hold_margin 10
+set hold_buffer_share_limit 0.08
+set wrap_spread_limit 15
+set port_offset_limit 30
+
+# routing and fill
+set route_adjustment 0.25
+set bottom_route_layer M2
+set top_route_layer M6
+set fill_cells {}
+foreach vt {L R SL} {
+    foreach master {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${master}_ASAP7_75t_$vt
+    }
+}
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+proc read_tile_corners {corners} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [dict get $::corner_libs $corner] { read_liberty -corner $corner $lib }
+    }
+}
 
 proc read_tile_views {} {
     foreach lef $::tile_lefs { read_lef $lef }

@@ -1,0 +1,89 @@
+source flow/tile/settings.tcl
+source flow/tile/measure.tcl
+read_db $build/6_route.odb
+read_tile_corners {SS FF}
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+read_spef $build/6_route.spef
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+
+proc worst_slack {side} {
+    with_output_to_variable text { report_worst_slack -$side -digits 3 }
+    lindex $text end
+}
+
+# setup, hold, slew and load misses on extracted wires
+proc misses {} {
+    dict create setup [worst_slack max] hold [worst_slack min] \
+        slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]
+}
+
+proc cell_places {} {
+    set places {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+}
+
+set before [misses]
+puts "eco: before $before"
+if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
+    && [dict get $before slew] == 0 && [dict get $before capacitance] == 0} {
+    puts "eco: nothing to repair"
+    file copy -force $build/6_route.odb $build/7_eco.odb
+    file copy -force $build/6_route.spef $build/7_eco.spef
+} else {
+    set places [cell_places]
+
+    # repair on the extracted wires, with the fill out of the way
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+
+    # every net at a new, resized or moved cell is routed again
+    set touched {}
+    dict for {name place} [cell_places] {
+        if {[dict exists $places $name] && [dict get $places $name] eq $place} continue
+        foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco: [dict size $touched] nets to route again"
+    global_route -end_incremental
+
+    filler_placement $fill_cells
+    global_connect
+    check_placement
+    detailed_route -output_drc $build/7_eco.drc.rpt -bottom_routing_layer $bottom_route_layer \
+        -top_routing_layer $top_route_layer -verbose 1
+    check_antennas -report_file $build/7_eco.antenna.rpt
+    write_db $build/7_eco.odb
+
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $build/7_eco.spef
+    read_spef $build/7_eco.spef
+    puts "eco: after [misses]"
+}
+
+# reports
+report_tile_clock {SS FF}
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $build/7_eco.setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $build/7_eco.hold.rpt
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
