@@ -1,0 +1,59 @@
+module dpd_sram_256x64 #(
+  parameter int USED_BITS = 64
+) (
+  input  logic                 clk,
+  input  logic                 reset_n,
+  input  logic                 enable,
+  input  logic                 write,
+  input  logic [7:0]           address,
+  input  logic [USED_BITS-1:0] write_data,
+  output logic [63:0]          read_data
+);
+
+  logic                 enable_q;
+  logic                 write_q;
+  logic [7:0]           address_q;
+  logic [USED_BITS-1:0] write_data_q;
+  logic [63:0]          macro_data;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      enable_q <= 1'b0;
+    else
+      enable_q <= enable;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_q <= 1'b0;
+      address_q <= '0;
+    end else if (enable) begin
+      write_q <= write;
+      address_q <= address;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      write_data_q <= '0;
+    else
+      write_data_q <= write_data;
+  end
+
+  // bits above the used ones are stored as zeros
+  if (USED_BITS < 64) begin : padded
+    assign macro_data = {{(64 - USED_BITS){1'b0}}, write_data_q};
+  end else begin : full
+    assign macro_data = write_data_q;
+  end
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (enable_q),
+    .we_in   (write_q),
+    .addr_in (address_q),
+    .wd_in   (macro_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

@@ -1,0 +1,97 @@
+module dpd_capture_engine (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         reset_n,
+  input  logic         compute_reset_n,
+  input  logic         command_toggle,
+  input  logic [223:0] capture_bus,
+  input  logic [47:0]  obs_data,
+  input  logic         obs_valid,
+  output logic         capture_enable,
+  output logic         write_enable,
+  output logic [7:0]   write_address,
+  output logic [223:0] code_data,
+  output logic [48:0]  adc_data,
+  output logic         done_toggle
+);
+
+  logic       arrived;
+  logic       take;
+  logic       finish;
+  logic [8:0] count;
+  logic       deskew_clk;
+
+  // command
+  dpd_toggle_receiver u_command (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .toggle_in (command_toggle),
+    .take      (take),
+    .arrived   (arrived)
+  );
+
+  assign take = arrived && !capture_enable;
+
+  // the count starts at -32, so the first write, 33 edges after the enable rises, goes to address 0
+  assign write_enable = capture_enable && !count[8];
+  assign write_address = count[7:0];
+  assign finish = capture_enable && count == 9'd256;
+
+  always_ff @(posedge clk) begin
+    if (take)
+      count <= 9'd480;
+    else if (capture_enable)
+      count <= count + 9'd1;
+  end
+
+  // enable bit of the top's ctrl register, lowered after the last write
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      capture_enable <= 1'b0;
+    else if (take)
+      capture_enable <= 1'b1;
+    else if (finish)
+      capture_enable <= 1'b0;
+  end
+
+  // cleared by the compute reset only, like every toggle sent from this side
+  always_ff @(posedge clk) begin
+    if (!compute_reset_n)
+      done_toggle <= 1'b0;
+    else if (finish)
+      done_toggle <= !done_toggle;
+  end
+
+  // the deskew runs only while a capture does, since its words are written then alone
+  dpd_clock_gate u_deskew_gate (
+    .clk         (clk),
+    .enable      (capture_enable),
+    .test_enable (scan_en),
+    .gated_clk   (deskew_clk)
+  );
+
+  // deskew, 15 - p registers for slot p
+  for (genvar p = 0; p < 16; p++) begin : slot
+    localparam int DEPTH = 15 - p;
+
+    if (DEPTH == 0) begin : direct
+      assign code_data[14*p +: 14] = capture_bus[14*p +: 14];
+    end else begin : delayed
+      logic [13:0] stage [DEPTH];
+
+      always_ff @(posedge deskew_clk) begin
+        stage[0] <= capture_bus[14*p +: 14];
+        for (int i = 1; i < DEPTH; i++)
+          stage[i] <= stage[i-1];
+      end
+
+      assign code_data[14*p +: 14] = stage[DEPTH-1];
+    end
+  end
+
+  // observation pin registers
+  always_ff @(posedge clk) begin
+    adc_data <= {obs_valid, obs_data};
+  end
+
+endmodule
