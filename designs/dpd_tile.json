@@ -23,9 +23,6 @@
  "bench": {
   "top": "dpd_top_tb",
   "files": [
-   "macros/fakeram7_256x256.sv",
-   "macros/fakeram_256x64.sv",
-   "macros/fakeregfile_128x64.sv",
    "rtl/common/dpd_regfile_128x64.sv",
    "rtl/common/dpd_reset_sync.sv",
    "rtl/common/dpd_sram_256x256.sv",
@@ -41,6 +38,9 @@
    "rtl/top/dpd_swap_control.sv",
    "rtl/top/dpd_toggle_receiver.sv",
    "rtl/top/dpd_top.sv",
+   "macros/fakeram7_256x256.sv",
+   "macros/fakeram_256x64.sv",
+   "macros/fakeregfile_128x64.sv",
    "tb/ahb_slave_checker.sv",
    "tb/dpd_top_tb.sv"
   ],
