@@ -151,14 +151,17 @@ has no effect.
 =============================================== ============= =================================
 Transfer                                        Wait states   Response
 =============================================== ============= =================================
-read or write of ID, STATUS, LOAD, CAPTURE,     none          OKAY, or ERROR as listed below
-IRQ_STATUS, IRQ_ENABLE
+read or write of ID, STATUS, CAPTURE,          none          OKAY, or ERROR as listed below
+IRQ_STATUS, IRQ_ENABLE, and a read of LOAD
+write of LOAD                                   one           OKAY, or ERROR as listed below
 write of a bank word                            none          OKAY, or ERROR as listed below
 read of a bank word, a capture word,            6 or more     OKAY, or ERROR as listed below
 DROP_COUNT or SWAP_COUNT
 =============================================== ============= =================================
 
-Any ``ahb_hsize`` up to word is accepted for reads, which return the whole
+A LOAD write takes one wait state because its set field, which decides
+between OKAY and ERROR, arrives with the write data. Any ``ahb_hsize`` up to
+word is accepted for reads, which return the whole
 aligned 32-bit word. Writes to a bank honour the byte lanes of a byte or
 halfword write, and every other write must be a word write.
 
@@ -212,19 +215,24 @@ at least 12 ns with both clocks running.
 Event                   What is seen
 ======================= ====================================================================================
 ``hresetn`` low         ``ahb_hreadyout`` 1, ``ahb_hresp`` OKAY, ``ahb_hrdata`` 0, ``irq`` 0; every
-                        register of the map returns to its reset value; a running load stops, leaving the
+                        ``hclk`` register of the map returns to its reset value, while DROP_COUNT and
+                        SWAP_COUNT, which are on ``clk``, keep counting; a running load stops, leaving the
                         tiles' standby sets partly written; a running capture stops; a waiting read is
                         abandoned. The active sets and ``code_out`` are not affected.
-``hresetn`` rises       transfers taken in the first three ``hclk`` cycles are ignored (OKAY, read data 0);
-                        from the fourth cycle on the slave works
+``hresetn`` rises       transfers taken at the first two ``hclk`` edges after the rise are ignored (OKAY,
+                        read data 0); one taken at the third edge is ignored or served, depending on where
+                        the rise falls in the cycle; from the fourth edge on the slave works
 ``rst_n`` low           both coefficient sets of every tile become the unity set; a running load or capture
                         stops; DROP_COUNT and SWAP_COUNT clear; COMPUTE_READY falls and every access to a
-                        ``clk``-side resource gets ERROR; a read that is waiting ends with ERROR; LOAD_BUSY
-                        and CAPTURE_BUSY clear. Register, bank and IRQ state on ``hclk`` is kept.
+                        ``clk``-side resource gets ERROR; a read that is waiting when the reset reaches the
+                        ``hclk`` side ends with ERROR, while one whose data has already crossed ends with
+                        OKAY; LOAD_BUSY and CAPTURE_BUSY clear. Register, bank and IRQ state on ``hclk`` is
+                        kept.
 ``rst_n`` rises         COMPUTE_READY rises about 35 ``clk`` cycles plus three ``hclk`` cycles later;
                         until then ``clk``-side accesses get ERROR; frame strobes are ignored until the tile
                         reset ends
 ======================= ====================================================================================
 
-Reset values: IRQ_STATUS 0, IRQ_ENABLE 0, LOAD_BANK and LOAD_SET 0, counters 0.
+A load or capture that a reset ends sets no IRQ_STATUS bit. Reset values:
+IRQ_STATUS 0, IRQ_ENABLE 0, LOAD_BANK and LOAD_SET 0, counters 0.
 The bank and capture SRAMs are not cleared by either reset.

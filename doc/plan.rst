@@ -217,9 +217,12 @@ set unchanged.
 
 The tile reset (``ctrl[0]``) is synchronous. While a tile's ``ctrl_out[0]`` is
 set, the tile sets both coefficient sets to the unity set (c1 = 1024, every
-other coefficient zero), stops a swap countdown and clears its load and
-control registers (``coef_out`` valid bit, ``ctrl_out[2:1]``). The capture,
-history and datapath registers have no reset.
+other coefficient zero), ignores load words and stops a swap countdown. The
+feedthrough registers (``coef_out``, ``ctrl_out``, capture, history) and the
+datapath registers have no reset. After power-up they may hold any value, but
+the top drives an idle load bus and control word behind the reset bit, which
+travels east at the same speed, so every stale word and strobe has left the
+row before any tile leaves reset.
 
 Capture insert
 ~~~~~~~~~~~~~~
@@ -475,26 +478,49 @@ hold buffers                 under 8% of cell area       at each level
 ============================ =========================== ========================================================
 
 The wrap launches in tile 15 and captures in tile 0, which share only the trunk
-of the clock tree. At SS an SLVT scan flip-flop takes about 69 ps from clock to
-output and 21 ps of setup. The trees hold the wrap's launch and capture
-registers within 35 ps of each other (20 ps between the top tree's tile pins,
-15 ps between those register groups inside a tile), and 5% OCV on about 385 ps
-of unshared clock path on each side costs about 38 ps. That leaves
+of the clock tree. At SS an SLVT scan flip-flop of the kit takes about 69 ps
+from clock to output and 25 ps of setup. The trees hold the wrap's launch and
+capture registers within 35 ps of each other (20 ps between the top tree's tile
+pins, 15 ps between those register groups inside a tile), and 5% OCV on about
+385 ps of unshared clock path on each side costs about 38 ps. That leaves
 
-    (888.9 - 27 - 69 - 21 - 35 - 38) / 1.05 = 665 ps
+    (888.9 - 27 - 69 - 25 - 35 - 38) / 1.05 = 662 ps
 
 for about 790 um of wire and repeaters. It is shared out as follows.
 
 ===================================================== ==========
 Segment                                               Budget
 ===================================================== ==========
-tile 15, launch register to ``hist_out`` pin           25 ps
-east loop, ``hist_out`` to ``wrap_in`` of tile 15      30 ps
+tile 15, launch register to ``hist_out`` pin           40 ps
+east loop, ``hist_out`` to ``wrap_in`` of tile 15      20 ps
 16 wrap feedthroughs, ``wrap_in`` to ``wrap_out``      16 x 30 ps
-west loop, ``wrap_out`` to ``hist_in`` of tile 0       60 ps
-tile 0, ``hist_in`` pin to the W1 and W2 registers     25 ps
-margin                                                 45 ps
+west loop, ``wrap_out`` to ``hist_in`` of tile 0       30 ps
+tile 0, ``hist_in`` pin to the W1 and W2 registers     40 ps
+margin                                                 52 ps
 ===================================================== ==========
+
+The two tile segments of 40 ps hold a port buffer and the wire to the register,
+about 20 to 26 ps for an SLVT buffer at SS with its derate. Both loops are short,
+because ``hist_out`` and ``wrap_in`` of tile 15 lie on its east edge at equal
+height, as do ``wrap_out`` and ``hist_in`` of tile 0 on its west edge.
+
+At the tile's own ports these segments become the following budgets, each
+counted from the mean clock arrival at the tile's registers, with the 27 ps
+setup uncertainty taken once:
+
+======================== ====================== =========================================
+Ports                    Delay outside the tile Derivation
+======================== ====================== =========================================
+``wrap_in`` (input)      0 to 355.6 ps          0.40 of the period, any split serves
+``wrap_out`` (output)    0 to 476.3 ps          888.9 - 355.6 - 30 - 27, so 30 ps inside
+``hist_in`` (input)      20 to 796.9 ps         888.9 - 27 - 25 - 40; the minimum is the
+                                                west neighbour's clock to output at FF
+``hist_out`` (output)    0 to 752.9 ps          888.9 - 27 - 69 - 40
+``code_in`` (input)      0 to 375 ps            355 ps at the die's pin and 20 ps of wire
+``code_out`` (output)    0 to 330 ps            310 ps at the die's pin and 20 ps of wire
+other inputs             0 to 533.3 ps          0.60 of the period (neighbour hop)
+other outputs            0 to 533.3 ps          0.60 of the period (neighbour hop)
+======================== ====================== =========================================
 
 Port budgets count from the mean clock arrival at the port registers, not from
 the ``clk`` pin, so the insertion delay does not enter them. The input and
@@ -503,12 +529,13 @@ mean, which the equal-length top tree and the identical tiles give. With a
 minimum input delay of zero, each ``code_in`` bit needs a small hold pad at its
 input register.
 
-The neighbour hops (``hist``, ``capt``, ``coef``, ``ctrl``, ``scan``) are flop
-to flop across a 3.9 um channel. The tile gives each registered output at most
-0.40 of the period from the mean clock arrival to the pin, and each registered
-input at most 0.40 of the period from the pin to the register, setup included.
-The remaining 0.20 of the period covers the channel wire and the skew between
-neighbouring tiles.
+The neighbour hops (``capt``, ``coef``, ``ctrl``, ``scan``) are flop to flop
+across a 3.9 um channel. The tile gives each registered output at most 0.40 of
+the period from the mean clock arrival to the pin, and each registered input at
+most 0.40 of the period from the pin to the register, setup included. The
+remaining 0.20 of the period covers the channel wire and the skew between
+neighbouring tiles. The history hop is tighter, as the table above gives,
+because the same ports carry the wrap at the row's ends.
 
 Sizing
 ------
