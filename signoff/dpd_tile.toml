@@ -25,25 +25,49 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched by loc
 name = "code_in*"
 modes = ["func"]
 input_ns = [0.0, 0.375]
-driver = "BUFx3_ASAP7_75t_L"
 
 [[timing.port]]
 name = "code_out*"
 modes = ["func"]
 output_ns = [0.0, 0.330]
-load_ff = 2.0
 
 [[timing.port]]
 name = "hist_in*"
 modes = ["func"]
-input_ns = [0.0, 0.8146]
-driver = "BUFx4f_ASAP7_75t_SL"
+input_ns = [0.020, 0.7969]
 
 [[timing.port]]
 name = "hist_out*"
 modes = ["func"]
-output_ns = [0.0, 0.7632]
-load_ff = 2.0
+output_ns = [0.0, 0.7529]
+
+[[timing.port]]
+name = "wrap_in*"
+modes = ["func"]
+input_ns = [0.0, 0.3556]
+
+[[timing.port]]
+name = "wrap_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4763]
+
+[[timing.port]]
+name = "*_in*"
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "tile_index*"
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "*_out*"
+output_pct = [0, 60]
+
+# drivers and loads: SLVT buffers on the wrap and history lanes, as the
+# neighbouring tile's own port buffers are
+[[timing.port]]
+name = "clk"
+driver = "BUFx8_ASAP7_75t_L"
 
 [[timing.port]]
 name = "wrap_*"
@@ -51,20 +75,11 @@ driver = "BUFx6f_ASAP7_75t_SL"
 load_ff = 2.0
 
 [[timing.port]]
-name = "clk"
-driver = "BUFx8_ASAP7_75t_L"
+name = "hist_*"
+driver = "BUFx4f_ASAP7_75t_SL"
+load_ff = 2.0
 
 [[timing.port]]
-name = "*_in*"
-input_pct = [0, 60]
+name = "*"
 driver = "BUFx3_ASAP7_75t_L"
-
-[[timing.port]]
-name = "tile_index*"
-input_pct = [0, 60]
-driver = "BUFx3_ASAP7_75t_L"
-
-[[timing.port]]
-name = "*_out*"
-output_pct = [0, 60]
 load_ff = 2.0
