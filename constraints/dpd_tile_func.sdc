@@ -34,29 +34,24 @@ set_input_delay {*}$outside -min 0 $hop_inputs
 set_output_delay {*}$outside -max $hop_delay $hop_outputs
 set_output_delay {*}$outside -min 0 $hop_outputs
 
-# history lanes carry the wrap: 25 ps of wire past the launch register's
-# 69 ps clock-to-output, and 25 ps from the pin to the 21 ps setup of W1 and W2,
-# each under the late derate. The uncertainty is handed back because the wrap
-# path counts it once, in the capturing tile.
-set hist_out_delay [expr {$period - 27 - (69 + 25) * 1.05}]
-set hist_in_delay [expr {$period - 27 - 21 - 25 * 1.05}]
-set_output_delay {*}$outside -max $hist_out_delay [get_ports hist_out*]
+# History and wrap lanes carry the wrap path at the row's ends, so they take its
+# segment budgets rather than the hop split. Each figure is the delay outside
+# the tile: hist_out 888.9 - 27 - 69 - 40, hist_in 888.9 - 27 - 25 - 40 with the
+# west neighbour's clock to output at the fast corner as its minimum, wrap_in
+# 0.40 of the period, and wrap_out what is left after 30 ps inside and the
+# uncertainty. Both lane ports count from the same register, so the one-cycle
+# check itself holds the feedthrough to 30 ps.
+set_output_delay {*}$outside -max 752.9 [get_ports hist_out*]
 set_output_delay {*}$outside -min 0 [get_ports hist_out*]
-set_input_delay {*}$outside -max $hist_in_delay [get_ports hist_in*]
-set_input_delay {*}$outside -min 0 [get_ports hist_in*]
+set_input_delay {*}$outside -max 796.9 [get_ports hist_in*]
+set_input_delay {*}$outside -min 20 [get_ports hist_in*]
+set_input_delay {*}$outside -max 355.6 [get_ports wrap_in*]
+set_input_delay {*}$outside -min 0 [get_ports wrap_in*]
+set_output_delay {*}$outside -max 476.3 [get_ports wrap_out*]
+set_output_delay {*}$outside -min 0 [get_ports wrap_out*]
 
-# codes: the top's port budgets plus its port buffer and the short wire over the margin
-set top_wire 20
-set_input_delay {*}$outside -max [expr {355 + $top_wire}] [get_ports code_in*]
+# codes: the top's port budgets plus 20 ps of wire over the margin
+set_input_delay {*}$outside -max 375 [get_ports code_in*]
 set_input_delay {*}$outside -min 0 [get_ports code_in*]
-set_output_delay {*}$outside -max [expr {310 + $top_wire}] [get_ports code_out*]
+set_output_delay {*}$outside -max 330 [get_ports code_out*]
 set_output_delay {*}$outside -min 0 [get_ports code_out*]
-
-# wrap lanes
-set_input_delay {*}$outside 0 [get_ports wrap_in*]
-set_output_delay {*}$outside 0 [get_ports wrap_out*]
-# Each lane is a buffered feedthrough with 30 ps of the one-cycle wrap budget in
-# every tile, so the bound replaces the single-cycle check. The clock's
-# uncertainty, which the bound would also take, is handed back: the wrap path
-# counts it once, at its capture in tile 0.
-set_max_delay [expr {30 + 27}] -from [get_ports wrap_in*] -to [get_ports wrap_out*]

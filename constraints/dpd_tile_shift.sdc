@@ -27,16 +27,18 @@ set outside [at_mean_arrival clk]
 
 # every registered port keeps 0.40 of the period on each side of the pin
 set port_delay [expr {0.60 * $period}]
-set registered_inputs [get_ports {code_in* tile_index* hist_in* capt_in* coef_in* ctrl_in* scan_in* scan_en_in}]
+set registered_inputs [get_ports {code_in* tile_index* capt_in* coef_in* ctrl_in* scan_in* scan_en_in}]
 set registered_outputs [get_ports {code_out* hist_out* capt_out* coef_out* ctrl_out* scan_out* scan_en_out}]
 set_input_delay {*}$outside -max $port_delay $registered_inputs
 set_input_delay {*}$outside -min 0 $registered_inputs
 set_output_delay {*}$outside -max $port_delay $registered_outputs
 set_output_delay {*}$outside -min 0 $registered_outputs
 
-# wrap lanes
-set_input_delay {*}$outside 0 [get_ports wrap_in*]
-set_output_delay {*}$outside 0 [get_ports wrap_out*]
-# The lanes are buffered feedthroughs held to the functional wrap budget here
-# too, with the uncertainty handed back as in the functional constraints.
-set_max_delay [expr {30 + 27}] -from [get_ports wrap_in*] -to [get_ports wrap_out*]
+# history and wrap lanes keep their functional figures, since the minimum on
+# hist_in is the west neighbour's clock to output in every mode
+set_input_delay {*}$outside -max $port_delay [get_ports hist_in*]
+set_input_delay {*}$outside -min 20 [get_ports hist_in*]
+set_input_delay {*}$outside -max 355.6 [get_ports wrap_in*]
+set_input_delay {*}$outside -min 0 [get_ports wrap_in*]
+set_output_delay {*}$outside -max 476.3 [get_ports wrap_out*]
+set_output_delay {*}$outside -min 0 [get_ports wrap_out*]

@@ -71,7 +71,7 @@ $(TILE_BUILD)/4_place.odb $(TILE_BUILD)/4_place.def &: $(TILE_STAMPS)/place
 
 # clock tree and timing repair
 $(TILE_STAMPS)/cts: $(TILE_BUILD)/4_place.odb FORCE
-	$(call content_stamp,$< $(TILE_SETTINGS) $(TILE_FLOW)/cts.tcl $(TILE_FLOW)/measure.tcl \
+	$(call content_stamp,$< $(TILE_SETTINGS) $(TILE_FLOW)/cts.tcl $(TILE_FLOW)/lanes.tcl $(TILE_FLOW)/measure.tcl \
 		$(wildcard $(TOOLS_DIR)/hooks/clock_tree.tcl) constraints/dpd_tile_func.sdc,$(PNR_CMD))
 
 $(TILE_BUILD)/5_cts.odb: $(TILE_STAMPS)/cts
@@ -87,7 +87,7 @@ $(TILE_BUILD)/6_route.odb $(TILE_BUILD)/6_route.spef &: $(TILE_STAMPS)/route
 # last repairs on extracted wires
 $(TILE_STAMPS)/eco: $(TILE_BUILD)/6_route.odb $(TILE_BUILD)/6_route.spef FORCE
 	$(call content_stamp,$(TILE_BUILD)/6_route.odb $(TILE_BUILD)/6_route.spef $(TILE_SETTINGS) $(TILE_FLOW)/eco.tcl \
-		$(TILE_FLOW)/measure.tcl constraints/dpd_tile_func.sdc,$(PNR_CMD))
+		$(TILE_FLOW)/lanes.tcl $(TILE_FLOW)/measure.tcl constraints/dpd_tile_func.sdc,$(PNR_CMD))
 
 $(TILE_BUILD)/7_eco.odb: $(TILE_STAMPS)/eco
 	$(call tile_pnr,eco)

@@ -29,11 +29,14 @@ TOP_TILE_LAYER = 6
 
 def read_settings(path):
     values = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", line)
-            if match:
-                values[match.group(1)] = match.group(2).strip("{}").strip()
+    text = open(path).read()
+    for line in text.splitlines():
+        match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", line)
+        if match:
+            values[match.group(1)] = match.group(2).strip("{}").strip()
+    scan_map = re.search(r"^\s*set\s+scan_map\s+\{([^}]*)\}", text, re.M)
+    words = scan_map.group(1).split() if scan_map else []
+    values["scan_map"] = dict(zip(words[::2], words[1::2]))
     return values
 
 
@@ -189,14 +192,17 @@ def main():
     site_w = round(float(settings["site_width"]) * units)
     row_h = round(float(settings["row_height"]) * units)
     sites = int(settings["tile_sites"])
-    row_count = int(settings["tile_rows"])
+    # the floorplan derives the rows from the cell area unless the settings fix them
+    row_count = int(settings["tile_rows"]) if "tile_rows" in settings else len(rows)
     width, height = die[2] - die[0], die[3] - die[1]
     report.check(die[:2] == [0, 0] and width == sites * site_w and height == row_count * row_h,
-                 "outline is the settings' sites by rows", f"{width / units} x {height / units} um")
+                 "outline is the settings' sites by whole rows", f"{width / units} x {height / units} um")
     grid_ok = len(rows) == row_count and all(
         int(x) == 0 and int(y) == index * row_h and int(count) == sites and int(step) == site_w
         for index, (_, x, y, count, _, step, _) in enumerate(sorted(rows, key=lambda r: int(r[2]))))
     report.check(grid_ok, "rows fill the die, core equal to die", f"{len(rows)} rows")
+    step = int(settings.get("row_step", 1))
+    report.check(row_count % step == 0, f"rows a multiple of {step}, the pin grid", f"{row_count} rows")
 
     # pitch on the common grid
     grid = round(float(settings["tile_grid"]) * units)
@@ -218,9 +224,10 @@ def main():
     print(f"INFO placed utilisation {100 * placed / core:.1f}% (cells and taps over the core)")
     if args.netlist:
         cells = re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s+\S+\s*\(", open(args.netlist).read(), re.M)
-        start = 100 * sum(sizes.get(c, 0.0) for c in cells) / core
+        twins = settings["scan_map"]
+        start = 100 * sum(sizes.get(twins.get(c, c), 0.0) for c in cells) / core
         report.check(abs(start - TARGET_UTILISATION) <= UTILISATION_SLACK,
-                     "starting utilisation near 58%", f"{start:.1f}% of the synthesized netlist")
+                     "starting utilisation near 58%", f"{start:.1f}% of the synthesized netlist, flops as scan flops")
     else:
         report.check(False, "starting utilisation near 58%", "no netlist given")
 

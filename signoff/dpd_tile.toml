@@ -33,7 +33,6 @@ output_ns = [0.0, 0.330]
 
 [[timing.port]]
 name = "hist_in*"
-modes = ["func"]
 input_ns = [0.020, 0.7969]
 
 [[timing.port]]
@@ -43,12 +42,10 @@ output_ns = [0.0, 0.7529]
 
 [[timing.port]]
 name = "wrap_in*"
-modes = ["func"]
 input_ns = [0.0, 0.3556]
 
 [[timing.port]]
 name = "wrap_out*"
-modes = ["func"]
 output_ns = [0.0, 0.4763]
 
 [[timing.port]]

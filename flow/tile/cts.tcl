@@ -23,6 +23,11 @@ read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# history lanes ahead of repair
+source flow/tile/lanes.tcl
+centre_history_lanes
+estimate_parasitics -placement
+
 # timing repair: setup at the slow corner, hold at the fast one
 repair_design
 repair_timing -setup

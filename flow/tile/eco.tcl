@@ -1,5 +1,6 @@
 source flow/tile/settings.tcl
 source flow/tile/measure.tcl
+source flow/tile/lanes.tcl
 read_db $build/6_route.odb
 read_tile_corners {SS FF}
 set ::clock_tree_built 1
@@ -43,6 +44,7 @@ if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
     # repair on the extracted wires, with the fill out of the way
     remove_fillers
     global_route -start_incremental
+    centre_history_lanes
     repair_design
     repair_timing -setup
     repair_timing -hold -hold_margin $hold_margin

@@ -3,14 +3,30 @@ read_tile_views
 read_verilog $netlist
 link_design $top
 
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set db [ord::get_db]
+set dbu [$tech getDbUnitsPerMicron]
+
+# height from the cell area, each flop counted at the size of its scan twin
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $scan_map [$master getName]]} {
+        set master [$db findMaster [dict get $scan_map [$master getName]]]
+    }
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set rows [expr {$cell_area / ($start_utilisation * $tile_width * $row_height)}]
+set tile_rows [expr {int(ceil($rows / $row_step - 1e-9)) * $row_step}]
+set tile_height [expr {$tile_rows * $row_height}]
+puts [format "floorplan: %.1f um2 of cells with scan, %d rows, %.3f x %.3f um, %.1f%% utilisation" \
+    $cell_area $tile_rows $tile_width $tile_height [expr {100 * $cell_area / ($tile_width * $tile_height)}]]
+
 # outline: core and die are one, so tiles abut their channels with no margin
 set outline [list 0 0 $tile_width $tile_height]
 initialize_floorplan -die_area $outline -core_area $outline -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
-
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set dbu [$tech getDbUnitsPerMicron]
 
 # strap edges in um across the straps; pdngen centres the first strap of each pair on the offset
 proc strap_spans {strap extent} {
@@ -127,30 +143,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 
 # wrap repeaters: the synthesized feedthrough buffer of each lane becomes an SLVT
 # repeater, fixed on a free site mid-way along the lane and kept from repair
-proc free_site {row_index x width} {
-    set row [lindex [$::block getRows] $row_index]
-    set row_y [lindex [$row getOrigin] 1]
-    set spans {}
-    foreach inst [$::block getInsts] {
-        if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
-        set box [$inst getBBox]
-        if {[$box yMin] == $row_y} { lappend spans [list [$box xMin] [$box xMax]] }
-    }
-    set site [$row getSpacing]
-    set start [expr {round($x * $::dbu / $site) * $site}]
-    for {set step 0} {$step < 200} {incr step} {
-        foreach left [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
-            set clear 1
-            foreach span $spans {
-                if {$left < [lindex $span 1] && $left + $width > [lindex $span 0]} { set clear 0; break }
-            }
-            if {$clear} { return [list $left $row_y [$row getOrient]] }
-        }
-    }
-    error "no free site in row $row_index near $x um"
-}
-
-set repeater [[ord::get_db] findMaster $wrap_repeater]
+set repeater [$db findMaster $wrap_repeater]
 for {set i 0} {$i < 28} {incr i} {
     set port [$block findBTerm "wrap_out\[$i\]"]
     set driver ""
@@ -165,7 +158,7 @@ for {set i 0} {$i < 28} {incr i} {
 
     set box [$port getBBox]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    lassign [free_site [expr {int($y / $row_height)}] [expr {$tile_width / 2}] [$repeater getWidth]] x row_y orient
+    lassign [free_site $block [expr {int($y / $row_height)}] [expr {$tile_width / 2}] [$repeater getWidth]] x row_y orient
     $driver setOrient $orient
     $driver setLocation $x $row_y
     $driver setPlacementStatus FIRM

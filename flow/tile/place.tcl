@@ -5,6 +5,28 @@ read_tile_timing
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# wrap registers, fixed beside their pins ahead of placement
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set registers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(.*?)\\?\[(\d+)\\?\]\$} [$inst getName] -> base bit]} { dict set registers $base $bit $inst }
+}
+foreach {base port first side} $wrap_register_places {
+    if {![dict exists $registers $base]} { error "no registers $base" }
+    dict for {bit inst} [dict get $registers $base] {
+        set box [[$block findBTerm "$port\[[expr {$first + $bit}]\]"] getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set width [[$inst getMaster] getWidth]
+        set x [dict get [list middle [expr {$tile_width / 2}] \
+            east [expr {$tile_width - 0.5 - double($width) / $dbu}]] $side]
+        lassign [free_site $block [expr {int($y / $row_height)}] $x $width] x row_y orient
+        $inst setOrient $orient
+        $inst setLocation $x $row_y
+        $inst setPlacementStatus FIRM
+    }
+}
+
 # first placement, then the chains by location and a second pass to shorten them
 global_placement -timing_driven -density $place_density
 source flow/tile/scan_stitch.tcl

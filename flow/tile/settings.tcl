@@ -24,11 +24,12 @@ set build $::env(TILE_BUILD)
 set netlist $build/synth/dpd_tile.v
 set sdc_func constraints/dpd_tile_func.sdc
 
-# floorplan
+# floorplan; the rows follow from the cell area at the starting utilisation, in
+# steps of 8 rows (2.16 um, 45 M4 tracks), so that the top's grid keeps the pins on track
 set tile_sites 784
-set tile_rows 320
 set tile_width [expr {$tile_sites * $site_width}]
-set tile_height [expr {$tile_rows * $row_height}]
+set start_utilisation 0.58
+set row_step 8
 set tile_pitch 46.224
 set tile_grid 0.432
 set tap_master TAPCELL_ASAP7_75t_L
@@ -55,6 +56,14 @@ set scan_column_width 2.16
 
 # wrap lanes and their registers
 set wrap_register_patterns {*.input_q* *.w1_q* *.w2_q* *.w1_wrap_q* *.w2_wrap_q*}
+# launch and capture registers of the wrap, each fixed in the row of its port
+# pin. The input registers stand at the east edge. W1 and W2 stand midway,
+# since a history input needs about 20 um of wire to meet hold with its port buffer.
+set wrap_register_places {
+    u_alignment.input_q hist_out 0 east
+    u_alignment.w1_q hist_in 0 middle
+    u_alignment.w2_q hist_in 14 middle
+}
 # one repeater a lane: two SLVT buffers take 35 ps or more at the slow corner
 set wrap_repeater BUFx6f_ASAP7_75t_SL
 set slvt_suffix _SL
@@ -73,11 +82,16 @@ set clock_layers M4-M6
 set place_density 0.70
 set port_buffer BUFx3_ASAP7_75t_L
 set fast_port_buffer BUFx4f_ASAP7_75t_SL
+# history inputs pick the one of these that centres their setup and hold slack
+set history_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DFFLQN* DHL* DLL*}
 
 # clock tree
 set clock_wire_layer M5
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# SLVT clock buffers: the timer takes 5% of the insertion on each side of a
+# history input with no common-path credit, and a faster tree leaves those lanes
+# about 9 ps more between setup and hold
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_max_skew 30
 set clock_max_slew 50
 set hold_margin 10
@@ -96,6 +110,34 @@ foreach vt {L R SL} {
     }
 }
 set extraction_rules $platform_dir/rcx_patterns.rules
+
+# {x y orient} in database units of the free site in a row nearest x um, for a
+# cell of the given width; placed and fixed cells count as taken
+proc free_site {block row_index x width} {
+    set row [lindex [$block getRows] $row_index]
+    set row_box [$row getBBox]
+    set row_y [$row_box yMin]
+    set spans {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+        set box [$inst getBBox]
+        if {[$box yMin] == $row_y} { lappend spans [list [$box xMin] [$box xMax]] }
+    }
+    set site [$row getSpacing]
+    set dbu [[$block getTech] getDbUnitsPerMicron]
+    set start [expr {round($x * $dbu / $site) * $site}]
+    for {set step 0} {$step < 800} {incr step} {
+        foreach left [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+            if {$left < [$row_box xMin] || $left + $width > [$row_box xMax]} continue
+            set clear 1
+            foreach span $spans {
+                if {$left < [lindex $span 1] && $left + $width > [lindex $span 0]} { set clear 0; break }
+            }
+            if {$clear} { return [list $left $row_y [$row getOrient]] }
+        }
+    }
+    error "no free site in row $row_index near $x um"
+}
 
 proc read_tile_corners {corners} {
     define_corners {*}$corners
