@@ -424,21 +424,25 @@ flip-flops while a tile has fewer than about 290 flip-flops a chain.
 Floorplan
 ---------
 
-The die is a strip of about 5:1, read from west to east as the top region,
-tiles 0 to 15 in phase order, and a narrow east margin. The first numbers come
-from the estimate of 26,000 cells of about 0.14 um2 each, and are corrected from
-the first synthesis.
+The die is a strip of about 6:1, read from west to east as the top region,
+tiles 0 to 15 in phase order, and a narrow east margin. The plan's first
+numbers came from an estimate of 26,000 cells of about 0.14 um2 each. The trial
+synthesis (see the run records) gave 17,436 cells and about 2,600 um2 at
+K = 11, so the tile's height is derived in the floorplan script from the
+synthesized area, with every flip-flop counted at its scan flip-flop's size, at
+58% utilisation, rounded up to a multiple of eight rows (2.16 um, the top's
+grid in y). The width and the pitch stay as planned.
 
 ========================== =========================================================
 Item                       Value
 ========================== =========================================================
-tile outline               42.336 x 146.88 um (784 sites by 544 rows)
-tile core utilisation      58% at the start
+tile outline               42.336 x 116.64 um (784 sites by 432 rows)
+tile core utilisation      57.2% at the start
 channel between tiles      3.888 um (at most 10 um)
 tile pitch                 46.224 um, a multiple of 0.432 um
-top region at the west end about 65 um
-north and south margins    about 8 and 5 um
-die                        about 805 x 161 um
+top region at the west end about 65 um, as the SRAMs and the top's logic need
+north and south margins    about 8 and 4 um
+die                        about 805 x 130 um
 ========================== =========================================================
 
 The tile pitch is a whole number of M1, M3 and M5 pitches, so every tile
