@@ -15,6 +15,7 @@ content_stamp = @mkdir -p $(@D); \
 
 include flow/tile.mk
 -include flow/top.mk
+-include flow/checks.mk
 include tools/equiv.mk
 
 # landing check: function, the tile's flow through placement with its

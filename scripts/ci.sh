@@ -32,6 +32,8 @@ step tile_floorplan make tile-check
 step tile_floorplan_bad make tile-check-bad
 step top_place make top-place
 step top_early make top-early
+step top_structure make check-structure
+step top_structure_bad make check-structure-bad
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

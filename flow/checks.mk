@@ -1,0 +1,217 @@
+include $(TOOLS_DIR)/checks.mk
+
+CHECK_DIR := $(BUILD_DIR)/checks
+CHECK_CASES := $(CHECK_DIR)/cases
+
+# the levels' final products; CORNER in a parasitics file's name stands for SS or FF
+CHECK_TILE_BUILD := $(BUILD_DIR)/dpd_tile
+CHECK_TOP_BUILD := $(BUILD_DIR)/dpd_top
+CHECK_TILE_NETLIST ?= $(CHECK_TILE_BUILD)/final/dpd_tile.v
+CHECK_TILE_DEF ?= $(CHECK_TILE_BUILD)/final/dpd_tile.def
+CHECK_TILE_LEF ?= $(CHECK_TILE_BUILD)/views/dpd_tile.lef
+CHECK_TILE_SPEF ?= $(CHECK_TILE_BUILD)/views/dpd_tile_CORNER.spef
+CHECK_TOP_NETLIST ?= $(CHECK_TOP_BUILD)/views/dpd_top.v
+CHECK_TOP_DEF ?= $(CHECK_TOP_BUILD)/final/dpd_top.def
+CHECK_TOP_SPEF ?= $(CHECK_TOP_BUILD)/views/dpd_top_CORNER.spef
+CHECK_TILE_SYNTH ?= $(CHECK_TILE_BUILD)/synth/dpd_tile.v
+CHECK_TOP_SYNTH ?= $(CHECK_TOP_BUILD)/synth/dpd_top.v
+
+# kit views: the tile's cells at a corner and the memories' single view
+CHECK_MEMORIES := fakeregfile_128x64 fakeram7_256x256 fakeram_256x64
+CHECK_MEMORY_LIBS := $(foreach memory,$(CHECK_MEMORIES),$(ASAP7_LIB_DIR)/$(memory).lib)
+CHECK_MEMORY_LEFS := $(foreach memory,$(CHECK_MEMORIES),$(ASAP7_DIR)/lef/$(memory).lef)
+CHECK_MEMORY_MODELS := $(foreach memory,$(CHECK_MEMORIES),macros/$(memory).sv)
+check_libs = $(subst _SS_,_$(1)_,$(TILE_LIBS)) $(CHECK_MEMORY_LIBS)
+
+# After a command, $(call check_verdict,LOG,NAME) prints the log's verdict lines and
+# sets failed. A run that stops without a FAIL line, or ends without a PASS
+# line, fails too.
+check_verdict = status=$$?; grep -E '^(PASS|FAIL|INFO) ' $(1); \
+	if grep -q '^FAIL ' $(1); then status=1; fi; \
+	if [ $$status -ne 0 ] && ! grep -q '^FAIL ' $(1); then echo "FAIL $(2): stopped with exit $$status, see $(1)"; fi; \
+	if [ $$status -eq 0 ] && ! grep -q '^PASS ' $(1); then echo "FAIL $(2): no verdict, see $(1)"; status=1; fi; \
+	echo "INFO $(2): $$(($$(date +%s) - start)) s"; \
+	[ $$status -eq 0 ] || failed=1
+
+# After a check on a bad input, $(call check_expect_failure,LOG,NAME,PATTERNS) passes
+# only if the check failed and named each planted fault.
+check_expect_failure = status=$$?; grep -E '^(PASS|FAIL) ' $(1); \
+	if [ $$status -eq 0 ]; then echo "FAIL $(2): the check passed a bad input"; failed=1; fi; \
+	for pattern in $(3); do \
+		grep -qE "$$pattern" $(1) || { echo "FAIL $(2): no line for the planted fault $$pattern"; failed=1; }; \
+	done; \
+	[ $$failed -eq 1 ] || echo "PASS $(2): the check failed on the bad input, as it must"
+
+.PHONY: checks checks-bad
+checks: check-channels check-budgets check-flat-timing check-scan check-reset
+checks-bad: check-channels-bad check-budgets-bad check-flat-timing-bad check-scan-bad check-reset-bad
+
+# channels between the tiles
+.PHONY: check-channels check-channels-bad
+check-channels:
+	@mkdir -p $(CHECK_DIR); failed=0; start=$$(date +%s); \
+	python3 scripts/check_channels.py --def $(CHECK_TOP_DEF) --lef $(CHECK_TILE_LEF) > $(CHECK_DIR)/channels.log 2>&1; \
+	$(call check_verdict,$(CHECK_DIR)/channels.log,channels); exit $$failed
+
+check-channels-bad:
+	@mkdir -p $(CHECK_CASES); failed=0; start=$$(date +%s); \
+	python3 tests/cases/make_channel_cases.py $(CHECK_CASES)/channels_good && \
+	python3 tests/cases/make_channel_cases.py --bad $(CHECK_CASES)/channels_bad || exit 1; \
+	python3 scripts/check_channels.py --def $(CHECK_CASES)/channels_good/dpd_top.def \
+		--lef $(CHECK_CASES)/channels_good/dpd_tile.lef > $(CHECK_CASES)/channels_good.log 2>&1; \
+	$(call check_verdict,$(CHECK_CASES)/channels_good.log,channels on the good row); \
+	python3 scripts/check_channels.py --def $(CHECK_CASES)/channels_bad/dpd_top.def \
+		--lef $(CHECK_CASES)/channels_bad/dpd_tile.lef > $(CHECK_CASES)/channels_bad.log 2>&1; \
+	$(call check_expect_failure,$(CHECK_CASES)/channels_bad.log,channels on the bad row,\
+		'^FAIL channel width: ' '^FAIL pin offsets: .*capt_out\[5\]' \
+		'^FAIL crossing nets join .*ctrl_out\[1\] to .*spare_buffer/A' '^FAIL routed length .*coef_out\[3\]'); \
+	exit $$failed
+
+# SLVT share, hold buffers and the tile's starting utilisation
+CHECK_BUDGET_LEFS := $(TILE_LEFS) $(CHECK_MEMORY_LEFS) $(CHECK_TILE_LEF)
+
+.PHONY: check-budgets check-budgets-bad
+check-budgets:
+	@mkdir -p $(CHECK_DIR); failed=0; start=$$(date +%s); \
+	python3 scripts/check_budgets.py --level tile=$(CHECK_TILE_DEF) --level top=$(CHECK_TOP_DEF) \
+		--lef $(CHECK_BUDGET_LEFS) --netlist $(CHECK_TILE_SYNTH) --tile-def $(CHECK_TILE_DEF) \
+		--settings $(TILE_SETTINGS) > $(CHECK_DIR)/budgets.log 2>&1; \
+	$(call check_verdict,$(CHECK_DIR)/budgets.log,budgets); exit $$failed
+
+check-budgets-bad:
+	@mkdir -p $(CHECK_CASES); failed=0; start=$$(date +%s); \
+	python3 tests/cases/make_budget_cases.py $(CHECK_CASES)/budgets_good && \
+	python3 tests/cases/make_budget_cases.py --bad $(CHECK_CASES)/budgets_bad || exit 1; \
+	for case in good bad; do \
+		python3 scripts/check_budgets.py --level tile=$(CHECK_CASES)/budgets_$$case/dpd_tile.def --lef $(TILE_LEFS) \
+			--netlist $(CHECK_CASES)/budgets_$$case/dpd_tile.v --tile-def $(CHECK_CASES)/budgets_$$case/dpd_tile.def \
+			--settings $(TILE_SETTINGS) > $(CHECK_CASES)/budgets_$$case.log 2>&1; \
+		if [ $$case = good ]; then \
+			$(call check_verdict,$(CHECK_CASES)/budgets_good.log,budgets on the good tile); \
+		else \
+			$(call check_expect_failure,$(CHECK_CASES)/budgets_bad.log,budgets on the bad tile,\
+				'^FAIL SLVT share ' '^FAIL hold buffers ' '^FAIL starting utilisation '); \
+		fi; \
+	done; exit $$failed
+
+# flat timing of the array, one mode and corner a session: setup at SS, hold at SS and FF
+CHECK_TIMING := $(CHECK_DIR)/flat_timing
+CHECK_SESSIONS := func:SS func:FF shift:SS shift:FF
+
+# $(call flat_timing,MODE,CORNER,SDC,LOG)
+flat_timing = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBS="$(call check_libs,$(2))" CHECK_SDC=$(strip $(3)) \
+	CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
+	CHECK_TOP_SPEF=$(if $(filter none,$(CHECK_TOP_SPEF)),none,$(subst CORNER,$(2),$(CHECK_TOP_SPEF))) \
+	CHECK_TILE_SPEF=$(subst CORNER,$(2),$(CHECK_TILE_SPEF)) \
+	$(CHECK_PNR_CMD) scripts/check_flat_timing.tcl > $(strip $(4)) 2>&1
+
+# $(call flat_session,MODE CORNER)
+flat_session = start=$$(date +%s); \
+	$(call flat_timing,$(word 1,$(1)),$(word 2,$(1)),constraints/dpd_top_$(word 1,$(1)).sdc,$(CHECK_TIMING)/$(word 1,$(1))_$(word 2,$(1)).log); \
+	$(call check_verdict,$(CHECK_TIMING)/$(word 1,$(1))_$(word 2,$(1)).log,flat timing $(word 1,$(1)) $(word 2,$(1)))
+
+.PHONY: check-flat-timing check-flat-timing-bad
+check-flat-timing:
+	@mkdir -p $(CHECK_TIMING); failed=0; \
+	$(foreach session,$(CHECK_SESSIONS),$(call flat_session,$(subst :, ,$(session)));) \
+	exit $$failed
+
+# a clock period of 400 ps, 300 ps of hold uncertainty, 700 ps of source
+# latency, every cell of tile 15 three times as slow, and one control hop untimed
+CHECK_BAD_TIMING := 'set_clock_uncertainty -hold 300 [get_clocks clk]' \
+	'set_false_path -through [get_pins {tile\[3\].u_tile/ctrl_in\[1\]}]' \
+	'set_clock_latency -source 700 [get_clocks clk]' \
+	'set_timing_derate -early -cell_delay 3.0 [get_cells {tile\[15\].u_tile/*}]' \
+	'set_timing_derate -late -cell_delay 3.0 [get_cells {tile\[15\].u_tile/*}]'
+
+check-flat-timing-bad:
+	@mkdir -p $(CHECK_CASES); failed=0; \
+	sed -e 's/^set clk_period 888.89$$/set clk_period 400/' constraints/dpd_top_func.sdc > $(CHECK_CASES)/timing_bad.sdc; \
+	printf '%s\n' $(CHECK_BAD_TIMING) >> $(CHECK_CASES)/timing_bad.sdc; \
+	grep -q '^set clk_period 400$$' $(CHECK_CASES)/timing_bad.sdc || { echo "FAIL flat timing bad: period not found"; exit 1; }; \
+	$(call flat_timing,func,SS,$(CHECK_CASES)/timing_bad.sdc,$(CHECK_CASES)/timing_bad.log); \
+	$(call check_expect_failure,$(CHECK_CASES)/timing_bad.log,flat timing under bad constraints,\
+		'^FAIL setup func SS capt' '^FAIL hold func SS hist' '^FAIL setup func SS wrap:' '^FAIL insertion func SS' \
+		'^FAIL skew func SS' '^FAIL wrap registers func SS' '^FAIL port registers func SS' \
+		'^FAIL setup func SS ctrl: 1 of 45 receiving pins on no timed path'); \
+	exit $$failed
+
+# scan: each chain traced in the router, then flushed in the simulator with the kit's cell models
+CHECK_SCAN := $(CHECK_DIR)/scan
+CHECK_CELLS := $(CHECK_DIR)/cells
+
+$(CHECK_CELLS)/cells.f: tests/sim/cell_models.py
+	python3 tests/sim/cell_models.py $(ASAP7_DIR)/verilog/stdcell $(@D)
+
+# $(call scan_check,NAME,TOP,CHAINS,FLOPS WITHOUT SCAN,NETLISTS,MODELS,DEFINES)
+scan_check = start=$$(date +%s); \
+	CHECK_LIBS="$(call check_libs,SS)" CHECK_NETLISTS="$(5)" CHECK_TOP=$(2) CHECK_CHAINS=$(3) CHECK_PLAIN_FLOPS=$(4) \
+	CHECK_TABLE=$(CHECK_SCAN)/$(1)_chains.txt $(CHECK_PNR_CMD) scripts/trace_scan_chains.tcl > $(CHECK_SCAN)/$(1)_trace.log 2>&1; \
+	$(call check_verdict,$(CHECK_SCAN)/$(1)_trace.log,scan trace $(1)); \
+	start=$$(date +%s); \
+	{ cat $(CHECK_CELLS)/cells.f; printf '%s\n' $(6) $(5) tb/scan_flush_tb.sv; } > $(CHECK_SCAN)/$(1).f; \
+	$(call check_sim,$(CHECK_SCAN)/$(1).f,scan_flush_tb,$(7),,chains=$(CHECK_SCAN)/$(1)_chains.txt) \
+		> $(CHECK_SCAN)/$(1)_flush.log 2>&1; \
+	$(call check_verdict,$(CHECK_SCAN)/$(1)_flush.log,scan flush $(1))
+
+.PHONY: check-scan check-scan-tile check-scan-top check-scan-bad
+check-scan: check-scan-tile check-scan-top
+
+check-scan-tile: $(CHECK_CELLS)/cells.f
+	@mkdir -p $(CHECK_SCAN); failed=0; \
+	$(call scan_check,tile,dpd_tile,16,0,$(CHECK_TILE_NETLIST)); exit $$failed
+
+# the top's reset synchronisers are its only flops without scan
+check-scan-top: $(CHECK_CELLS)/cells.f
+	@mkdir -p $(CHECK_SCAN); failed=0; \
+	$(call scan_check,top,dpd_top,17,4,$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST),$(CHECK_MEMORY_MODELS),SCAN_TOP); \
+	exit $$failed
+
+check-scan-bad: $(CHECK_CELLS)/cells.f
+	@mkdir -p $(CHECK_SCAN) $(CHECK_CASES); failed=0; \
+	python3 tests/cases/make_bad_scan_netlist.py $(CHECK_TILE_NETLIST) $(CHECK_CASES)/scan_bad_tile.v || exit 1; \
+	{ $(call scan_check,bad,dpd_tile,16,0,$(CHECK_CASES)/scan_bad_tile.v); } > /dev/null; \
+	cat $(CHECK_SCAN)/bad_trace.log $(CHECK_SCAN)/bad_flush.log > $(CHECK_CASES)/scan_bad.log; \
+	check_failed=$$failed; failed=0; (exit $$check_failed); \
+	$(call check_expect_failure,$(CHECK_CASES)/scan_bad.log,scan check on the bad tile,\
+		'^FAIL scan chain [0-9]+: open after' '^FAIL scan flush chain [0-9]+: 19[01] flops' \
+		'^FAIL scan flush chain [0-9]+: not in the chain table'); \
+	exit $$failed
+
+# reset: four states from unknown, on the synthesized netlists of both levels
+CHECK_RESET := $(CHECK_DIR)/reset
+
+# $(call reset_check,NAME,TOP NETLIST,TILE NETLIST)
+reset_check = start=$$(date +%s); mkdir -p $(CHECK_RESET)/$(1); \
+	python3 tests/sim/reset_probes.py $(3) $(CHECK_RESET)/$(1)/reset_probes.svh > $(CHECK_RESET)/$(1).log 2>&1 \
+		|| { cat $(CHECK_RESET)/$(1).log; exit 1; }; \
+	{ cat $(CHECK_CELLS)/cells.f; printf '%s\n' $(CHECK_MEMORY_MODELS) $(3) $(2) tb/reset_x_tb.sv; } > $(CHECK_RESET)/$(1).f; \
+	$(call check_sim,$(CHECK_RESET)/$(1).f,reset_x_tb,,$(CHECK_RESET)/$(1)) >> $(CHECK_RESET)/$(1).log 2>&1; \
+	$(call check_verdict,$(CHECK_RESET)/$(1).log,reset $(1))
+
+.PHONY: check-reset check-reset-bad
+check-reset: $(CHECK_CELLS)/cells.f
+	@failed=0; $(call reset_check,synth,$(CHECK_TOP_SYNTH),$(CHECK_TILE_SYNTH)); exit $$failed
+
+check-reset-bad: $(CHECK_CELLS)/cells.f
+	@mkdir -p $(CHECK_CASES); failed=0; \
+	python3 tests/cases/make_bad_reset_netlists.py $(CHECK_TOP_SYNTH) $(CHECK_TILE_SYNTH) \
+		$(CHECK_CASES)/reset_bad_top.v $(CHECK_CASES)/reset_bad_tile.v || exit 1; \
+	{ $(call reset_check,bad,$(CHECK_CASES)/reset_bad_top.v,$(CHECK_CASES)/reset_bad_tile.v); } > /dev/null; \
+	check_failed=$$failed; failed=0; (exit $$check_failed); \
+	$(call check_expect_failure,$(CHECK_RESET)/bad.log,reset check on the bad netlists,\
+		'^FAIL reset: AHB response' '^FAIL reset: tile\[[0-9]+\] u_coefficients.active_q\[2\]\[3\]' '^FAIL reset: scan outputs'); \
+	exit $$failed
+
+# registers at the macro inputs and no asynchronous register, on the top's netlist
+.PHONY: check-structure check-structure-bad
+check-structure: $(CHECK_TOP_SYNTH)
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/check_structure.py $(CHECK_TOP_SYNTH)
+
+check-structure-bad: $(CHECK_TOP_SYNTH)
+	@mkdir -p $(CHECK_CASES)
+	python3 tests/cases/make_bad_structure.py $(CHECK_TOP_SYNTH) $(CHECK_CASES)/bad_structure.v
+	@if python3 scripts/check_structure.py $(CHECK_CASES)/bad_structure.v; then \
+		echo "FAIL structure: the check passed a bad input"; exit 1; \
+	else echo "PASS structure: the check failed on the bad input, as it must"; fi
