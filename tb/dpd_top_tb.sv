@@ -4,7 +4,7 @@ module dpd_top_tb;
 
     localparam int PHASES = 16;
     localparam int MAX_RANDOM = 4096;
-    localparam int MAX_EXTREME = 512;
+    localparam int MAX_EXTREME = 1024;
     localparam int MAX_SETS = 12;
     localparam int MAX_RANDOM_SETS = 6;
     localparam int MAX_SET_WORDS = 42;
@@ -1034,11 +1034,17 @@ module dpd_top_tb;
         write_set(6, 0, 1);
         write_set(7, 1, 0);
         write_set(8, 1, 1);
+        write_set(9, 0, 2);
+        write_set(10, 1, 2);
         clk_cycles(40);
         load_and_swap(0, 0, 80);
         load_and_swap(0, 1, 80);
         load_and_swap(1, 0, 80);
         load_and_swap(1, 1, 80);
+
+        // the rounding-tie sets, each active for a whole pass of the stream and so of its ties
+        load_and_swap(0, 2, stream_length + 24);
+        load_and_swap(1, 2, stream_length + 24);
         check_counts();
     endtask
 
@@ -1464,6 +1470,29 @@ module dpd_top_tb;
         read_check(IRQ_ENABLE_ADDR, 32'h0);
         check_counts();
         load_and_swap(1, 0, 40);
+
+        // test mode bypasses the reset synchronisers, so irq falls at the first edge of hresetn
+        write_ok(IRQ_ENABLE_ADDR, 32'h1);
+        start_load(0, 0);
+        wait_load_done();
+        hclk_cycles(1);
+        if (irq !== 1'b1)
+            fail("irq low with load done enabled");
+        test_mode = 1'b1;
+        @(negedge hclk);
+        hresetn = 1'b0;
+        @(posedge hclk);
+        #0.5;
+        if (irq !== 1'b0)
+            fail("irq still high one hclk edge into a fabric reset in test mode");
+        @(negedge hclk);
+        hclk_cycles(2);
+        hresetn = 1'b1;
+        test_mode = 1'b0;
+        hclk_cycles(4);
+        read_check(IRQ_STATUS_ADDR, 32'h0);
+        read_check(IRQ_ENABLE_ADDR, 32'h0);
+        swap_and_settle(30);
     endtask
 
     // a reset in each cycle of a transfer between the clocks
@@ -1535,6 +1564,38 @@ module dpd_top_tb;
             swap_and_settle(30);
             check_counts();
         end
+
+        // compute reset inside a load. Counted from the hclk edge that takes the LOAD, the
+        // loader's first read comes four clk edges later and each term takes 19, so rst_n falling
+        // after edge 19t + p + 4 leaves the word for tile p and term t on the load bus. The word
+        // is not valid, and no tile may take it once its reset ends.
+        for (int i = 0; i < 16 + k_terms - 1; i++) begin
+            int tile = i < 16 ? i : 0;
+            int term = i < 16 ? i % k_terms : i - 15;
+            logic [31:0] data;
+            bit error;
+            int waits;
+            fork
+                transfer(LOAD_ADDR, 1, 3'd2, 32'h2, data, error, waits);
+                begin
+                    int accept_edge;
+                    @(posedge hclk iff (ahb_htrans == NONSEQ && ahb_hsel && ahb_haddr == LOAD_ADDR));
+                    @(posedge hclk);
+                    accept_edge = edge_count;
+                    while (edge_count < accept_edge + 19 * term + tile + 4)
+                        @(negedge clk);
+                    compute_reset_assert();
+                    #(12.0);
+                    compute_reset_release();
+                end
+            join
+            if (error)
+                fail("LOAD of bank 0 set 1 got ERROR");
+            wait_ready();
+            swap_and_settle(18);
+        end
+        clk_cycles(12);
+        check_counts();
 
         // fabric reset across the LOAD handshake
         for (int i = 0; i < 10; i++) begin

@@ -12,6 +12,8 @@ import dpd_model as model  # noqa: E402
 SEED = 20240611
 RANDOM_VECTORS = 4096
 EXTREME_VECTORS = 512
+TIE_VECTORS = 48
+TIE_RESIDUES = (0x7FFF, 0x8000, 0x8001)
 GENERATOR = "tests/cases/gen_cases.py"
 
 
@@ -112,6 +114,81 @@ def extreme_stream(rng, count):
     return vectors
 
 
+# rounding ties
+
+# A tie tile has c1 = 1024, odd square coefficients and cube coefficients in multiples of 512,
+# so S = 2^25 x0 + 2^9 F and y = x0 + round(F / 2^16). Its codes put F at 2^15 modulo 2^16 or
+# next to it, where one LSB of error in any product moves y. The unity tiles between the tie
+# tiles give the free x1 operands.
+
+def tie_set(rng, k, parity):
+    sets = []
+    for p in range(model.PHASES):
+        row = [model.UNITY_GAIN] + [0] * (model.terms(k) - 1)
+        if p % 2 == parity:
+            for t in range(3, 3 + model.SQUARES):
+                row[t] = rng.choice((-1, 1)) * rng.randrange(1, 1024, 2)
+            for t in range(3 + model.SQUARES, model.terms(k)):
+                row[t] = rng.choice((-1024, -512, 512, 1024))
+        sets.append(row)
+    return sets
+
+
+def tie_weights(row, k):
+    return [row[3 + i] if i < model.SQUARES else row[3 + i] // 512 for i in range(k)]
+
+
+def tie_cubic(weights, m1, m2):
+    def value(m0):
+        return sum(w * n for w, n in zip(weights, model.products(m0, m1, m2)))
+    f0, f1, fm, f2 = value(0), value(1), value(-1), value(2)
+    a2 = (f1 + fm) // 2 - f0
+    odd = (f1 - fm) // 2
+    a3 = (f2 - 4 * a2 - f0 - 2 * odd) // 6
+    return a3, a2, odd - a3, f0
+
+
+def tie_roots(cubic, residue):
+    a3, a2, a1, a0 = cubic
+
+    def value(m0):
+        return ((a3 * m0 + a2) * m0 + a1) * m0 + a0
+
+    # F mod 2^j depends on m0 mod 2^j alone, so the roots are found a bit at a time
+    roots = [0]
+    for bit in range(10):
+        mask = (2 << bit) - 1
+        roots = [c | b << bit for c in roots for b in (0, 1) if (value(c | b << bit) - residue) & mask == 0]
+    signed = [v - 1024 if v >= 512 else v for v in roots]
+    return [m0 for m0 in signed if (value(m0) - residue) % 65536 == 0]
+
+
+def tie_phase(rng, row, k, x2):
+    weights = tie_weights(row, k)
+    m2 = x2 >> 4
+    while True:
+        m1 = rng.randint(-512, 511)
+        cubic = tie_cubic(weights, m1, m2)
+        roots = [m0 for residue in TIE_RESIDUES for m0 in tie_roots(cubic, residue)]
+        if roots:
+            x0 = 16 * rng.choice(roots) + rng.randrange(16)
+            x1 = 16 * m1 + rng.randrange(16)
+            if abs(model.kernel_sum(x0, x1, x2, row, k)) < (model.CODE_MAX - 1) << 25:
+                return x0, x1
+
+
+def tie_stream(rng, tile_sets, k, parity, count):
+    vectors = [[rng.randint(model.CODE_MIN, model.CODE_MAX) for _ in range(model.PHASES)] for _ in range(count + 1)]
+    for index in range(1, count + 1):
+        for p in range(parity, model.PHASES, 2):
+            helper = (index, p - 1) if p else (index - 1, model.PHASES - 1)
+            fixed = (index, p - 2) if p > 1 else (index - 1, model.PHASES + p - 2)
+            x0, x1 = tie_phase(rng, tile_sets[p], k, vectors[fixed[0]][fixed[1]])
+            vectors[index][p] = x0
+            vectors[helper[0]][helper[1]] = x1
+    return vectors
+
+
 # files
 
 def header(what, k):
@@ -128,9 +205,14 @@ def build(k):
     all_sets = random_sets + extreme_sets
     random_codes = random_stream(rng, RANDOM_VECTORS)
     extreme_codes = extreme_stream(rng, EXTREME_VECTORS)
+    tie_rng = random.Random(SEED + 1)
+    for parity in (0, 1):
+        tile_sets = tie_set(tie_rng, k, parity)
+        all_sets.append((f"ties on {'even' if parity == 0 else 'odd'} phases", tile_sets))
+        extreme_codes += tie_stream(tie_rng, tile_sets, k, parity, TIE_VECTORS)
 
     files = {}
-    params = [k, RANDOM_VECTORS, EXTREME_VECTORS, len(random_sets), len(all_sets), model.set_words(k)]
+    params = [k, RANDOM_VECTORS, len(extreme_codes), len(random_sets), len(all_sets), model.set_words(k)]
     names = ", ".join(f"{index} {name}" for index, (name, _) in enumerate(all_sets))
     files["params.hex"] = (header("K, random vectors, extreme vectors, random-stream sets, sets, words per set", k)
                            + hex_lines(params, 8))
