@@ -7,6 +7,7 @@ module dpd_reset_sync (
 
   logic first_stage;
   logic second_stage;
+  logic functional_mode;
 
   // assertion and release both pass the two stages
   always_ff @(posedge clk) begin
@@ -14,7 +15,20 @@ module dpd_reset_sync (
     second_stage <= first_stage;
   end
 
-  // the tester drives the reset from its pin
-  assign reset_n_out = test_mode ? reset_n_in : second_stage;
+  // The tester drives the reset from its pin. The bypass is a kit cell, so that
+  // synthesis can't fold the pin into the logic behind it, where the
+  // functional mode's case analysis would no longer cut it off.
+  INVx1_ASAP7_75t_R u_mode_inverter (
+    .A (test_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (reset_n_in),
+    .B1 (functional_mode),
+    .B2 (second_stage),
+    .Y  (reset_n_out)
+  );
 
 endmodule
