@@ -1,4 +1,4 @@
-include = "signoff/dpd_top.limits.toml"
+include = ["signoff/dpd_top.limits.toml", "signoff/dpd_top.power.toml"]
 design = "designs/dpd_top.json"
 patience = 3
 
@@ -69,3 +69,44 @@ output_ns = [0.0, 2.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2.0
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "scan_in[16]"]
+reason = "an AHB-Lite slave serves a burst as single transfers and needs neither the burst kind, the protection bits nor the NONSEQ and SEQ distinction; scan_in[16] feeds the hclk chain only once it is stitched"
+
+# crossings between clk and hclk, and the reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture_engine.done_toggle", "u_load_lock.request_toggle", "u_loader.done_toggle", "u_read_client.request_toggle", "u_read_server.ack_toggle", "u_reset_hold.tile_reset", "u_slave.capture_toggle"]
+reason = "toggles of the command, completion and read handshakes, and the tile reset hold seen from hclk, each into a two-register synchroniser"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "hresetn"]
+reason = "the reset pins, synchronised for assertion and release in their own domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_compute_reset.second_stage", "u_fabric_reset.second_stage"]
+reason = "each domain's synchronised reset, synchronised again into the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_read_client.address"]
+to = ["u_read_server.address"]
+reason = "held in hclk from the request toggle until the acknowledge; taken on clk under the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_read_server.read_data"]
+to = ["u_read_client.result"]
+reason = "held in clk from the acknowledge toggle until the next request; taken on hclk under the synchronised acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_load_lock.bank", "u_load_lock.set"]
+to = ["u_loader.read_bank", "u_loader.read_address"]
+reason = "held in hclk while the load is locked; taken on clk under the synchronised load request"
