@@ -23,8 +23,8 @@ step() {
   fi
 }
 
-step tile_function signoff run signoff/dpd_tile.toml --out build/ci/signoff_tile --only lock,design,bench,mutants -j 8
-step top_function signoff run signoff/dpd_top.toml --out build/ci/signoff_top --only lock,design,bench,mutants -j 8
+step tile_function signoff run signoff/dpd_tile.toml --out build/ci/signoff_tile --only lock,design,bench,mutants,coverage -j 8
+step top_function signoff run signoff/dpd_top.toml --out build/ci/signoff_top --only lock,design,bench,mutants,coverage -j 8
 step tile_place make tile-place
 step tile_equiv make tile-equiv
 step tile_early make tile-early

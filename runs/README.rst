@@ -1,0 +1,22 @@
+Runs
+====
+
+One row for each run that decided something. WNS, TNS and hold are the
+functional mode's worst figures at SS (setup) and over all corners (hold), as
+the run's own report gave them. Overflow is the global router's, and DRC
+counts the router's and the sign-off deck's violations, stock markers aside.
+Area is the placed cell area.
+
+==== ======== ============================== =================== ========= ========= ======== ======== ===== ============ ==========================
+Run  Level    Stage reached                  Commit              WNS (ps)  TNS (ns)  Hold     Overflow DRC   Area (um2)   Record
+==== ======== ============================== =================== ========= ========= ======== ======== ===== ============ ==========================
+1    tile     synthesis, K = 6, 9, 11        4164336             -85       n/a       n/a      n/a      n/a   1,384-2,602  ``trial_synthesis.rst``
+2    tile     placement, K = 9               8dd42d4             -1.3      n/a       +2.0     n/a      n/a   2,411        ``trial_synthesis.rst``
+3    tile     sign-off, FAIL                 f6a1f4d             -147      -5.9      +3.0     0        0     3,030        ``tile_signoff_1.rst``
+4    tile     sign-off, FAIL                 3b9494e             +1.8      0         -16.7    0        0     3,012        ``tile_signoff_2.rst``
+5    tile     sign-off, PASS                 3b9494e             +1.8      0         +3.3     0        0     3,012        ``tile_signoff_3.rst``
+==== ======== ============================== =================== ========= ========= ======== ======== ===== ============ ==========================
+
+Runs 3 and 4 were made from the working tree of the commit named, with the
+layout changes that the next commit then carried; their records say what
+differed.
