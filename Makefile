@@ -23,3 +23,12 @@ include tools/equiv.mk
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
+.PHONY: handoff signoff
+handoff: tile-all top-all
+
+# every level from this checkout to GDS, the sign-off command on each, and the
+# project's own checks; run outside CI
+signoff:
+	scripts/signoff.sh

@@ -39,17 +39,22 @@ endif
 TOP_NETLIST := $(TOP_BUILD)/synth/$(TOP).v
 TOP_SETTINGS := $(TOP_FLOW)/settings.tcl
 
-# the tile's abstract comes from its latest database with pins and grid
-TOP_TILE_DB := $(firstword $(wildcard $(TOP_TILE_BUILD)/4_place.odb $(TOP_TILE_BUILD)/3_pdn.odb))
+# the tile's hand-off views (make tile-views). The top takes them as they
+# stand, by content, and never rebuilds the tile itself.
+TOP_TILE_VIEWS := $(TOP_TILE_BUILD)/views
+TOP_TILE_LEF := $(TOP_TILE_VIEWS)/dpd_tile.lef
 TOP_TILE_ABSTRACT ?= $(TOP_BUILD)/tile/dpd_tile.lef
+TOP_TILE_GDS := $(TOP_TILE_BUILD)/final/dpd_tile.gds
 
+# $(call top_pnr,STAGE[,VARIABLES[,LOG]])
 top_pnr = mkdir -p $(TOP_LOGS) $(TOP_BUILD)/$(1) && \
-	TOP_BUILD=$(TOP_BUILD) TILE_ABSTRACT=$(TOP_TILE_ABSTRACT) PNR_THREADS=$(PNR_THREADS) $(PNR_CMD) $(TOP_FLOW)/$(1).tcl \
-	> $(TOP_LOGS)/$(1).log 2>&1 || (tail -20 $(TOP_LOGS)/$(1).log; exit 1)
+	TOP_BUILD=$(TOP_BUILD) TILE_ABSTRACT=$(TOP_TILE_ABSTRACT) PNR_THREADS=$(PNR_THREADS) $(2) \
+	$(PNR_CMD) $(TOP_FLOW)/$(1).tcl \
+	> $(TOP_LOGS)/$(or $(3),$(1)).log 2>&1 || (tail -20 $(TOP_LOGS)/$(or $(3),$(1)).log; exit 1)
 
 # synthesis of the top's own logic
 $(TOP_STAMPS)/synth: FORCE
-	$(call content_stamp,$(TOP_SYNTH_FILES) constraints/dpd_top_func.sdc $(SYNTH_SCRIPT) tools/tools.mk flow/top.mk $(TOP_TILE_VIEW),\
+	$(call content_stamp,$(TOP_SYNTH_FILES) constraints/dpd_top_func.sdc $(SYNTH_SCRIPT) tools/tools.mk $(TOP_TILE_VIEW),\
 		$(TOP_LIBS) $(TOP_DONT_USE) $(TOP_BLACKBOXES) $(SYNTH_THREADS))
 
 $(TOP_NETLIST): $(TOP_STAMPS)/synth
@@ -59,15 +64,13 @@ $(TOP_NETLIST): $(TOP_STAMPS)/synth
 	SYNTH_LIBS="$$TOP_LIBS" SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_OUT=$@ $(SYNTH_CMD) > $(TOP_LOGS)/synth.log 2>&1 || (tail -20 $(TOP_LOGS)/synth.log; exit 1)
 
-# tile abstract
+# the tile's abstract, its obstructions cut back to its outline
 $(TOP_STAMPS)/abstract: FORCE
-	@[ -n "$(TOP_TILE_DB)" ] || (echo "no tile database in $(TOP_TILE_BUILD): run make tile-floorplan, or give TOP_TILE_ABSTRACT"; exit 1)
-	$(call content_stamp,$(TOP_TILE_DB) $(TOP_FLOW)/abstract.tcl,$(TOP_TILE_DB))
+	@[ -f $(TOP_TILE_LEF) ] || (echo "no $(TOP_TILE_LEF): run make tile-views"; exit 1)
+	$(call content_stamp,$(TOP_TILE_LEF) $(TOP_FLOW)/clip_abstract.py)
 
 $(TOP_BUILD)/tile/dpd_tile.lef: $(TOP_STAMPS)/abstract
-	mkdir -p $(@D) $(TOP_LOGS)
-	TILE_DB=$(TOP_TILE_DB) TILE_ABSTRACT=$@ $(PNR_CMD) $(TOP_FLOW)/abstract.tcl \
-		> $(TOP_LOGS)/abstract.log 2>&1 || (tail -20 $(TOP_LOGS)/abstract.log; exit 1)
+	mkdir -p $(@D) && python3 $(TOP_FLOW)/clip_abstract.py $(TOP_TILE_LEF) $@
 
 # floorplan, pins, grid
 $(TOP_STAMPS)/floorplan: $(TOP_NETLIST) $(TOP_TILE_ABSTRACT) FORCE
@@ -96,11 +99,99 @@ $(TOP_STAMPS)/place: $(TOP_BUILD)/pdn/$(TOP).odb FORCE
 $(TOP_BUILD)/place/$(TOP).odb $(TOP_BUILD)/place/$(TOP).def &: $(TOP_STAMPS)/place
 	$(call top_pnr,place)
 
-.PHONY: top-synth top-abstract top-floorplan top-place top-early
+# clock trees and timing repair; the fast view of the tile counts from here on
+TOP_TILE_CORNER_VIEWS := $(wildcard $(TOP_TILE_VIEWS)/dpd_tile_FF.lib $(TOP_TILE_VIEWS)/dpd_tile_TT.lib)
+
+$(TOP_STAMPS)/cts: $(TOP_BUILD)/place/$(TOP).odb FORCE
+	$(call content_stamp,$< $(TOP_SETTINGS) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/trunk.tcl $(TOP_FLOW)/measure.tcl \
+		$(wildcard $(TOOLS_DIR)/hooks/clock_tree.tcl) constraints/dpd_top_func.sdc $(TOP_TILE_CORNER_VIEWS),$(PNR_THREADS))
+
+$(TOP_BUILD)/cts/$(TOP).odb: $(TOP_STAMPS)/cts
+	$(call top_pnr,cts)
+
+# global and detailed route, fill
+$(TOP_STAMPS)/route: $(TOP_BUILD)/cts/$(TOP).odb FORCE
+	$(call content_stamp,$< $(TOP_SETTINGS) $(TOP_FLOW)/route.tcl $(TOP_FLOW)/measure.tcl constraints/dpd_top_func.sdc,$(PNR_THREADS))
+
+$(TOP_BUILD)/route/$(TOP).odb $(TOP_BUILD)/route/$(TOP).spef &: $(TOP_STAMPS)/route
+	$(call top_pnr,route)
+
+# last repairs on extracted wires: the functional constraints, then hold in scan shift
+$(TOP_STAMPS)/eco-func: $(TOP_BUILD)/route/$(TOP).odb $(TOP_BUILD)/route/$(TOP).spef FORCE
+	$(call content_stamp,$(TOP_BUILD)/route/$(TOP).odb $(TOP_BUILD)/route/$(TOP).spef $(TOP_SETTINGS) \
+		$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/measure.tcl constraints/dpd_top_func.sdc,$(PNR_THREADS))
+
+$(TOP_BUILD)/eco/func.odb $(TOP_BUILD)/eco/func.spef &: $(TOP_STAMPS)/eco-func
+	$(call top_pnr,eco,TOP_ECO_MODE=func,eco_func)
+
+$(TOP_STAMPS)/eco-shift: $(TOP_BUILD)/eco/func.odb $(TOP_BUILD)/eco/func.spef FORCE
+	$(call content_stamp,$(TOP_BUILD)/eco/func.odb $(TOP_BUILD)/eco/func.spef $(TOP_SETTINGS) \
+		$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/measure.tcl constraints/dpd_top_shift.sdc,$(PNR_THREADS))
+
+$(TOP_BUILD)/eco/$(TOP).odb: $(TOP_STAMPS)/eco-shift
+	$(call top_pnr,eco,TOP_ECO_MODE=shift,eco_shift)
+
+# final layout and hand-off views: netlist, abstract, constraints, and the
+# parasitics of each corner in a session of its own
+TOP_FINAL := $(TOP_BUILD)/final
+TOP_VIEWS := $(TOP_BUILD)/views
+TOP_CORNERS := SS TT FF
+
+$(TOP_STAMPS)/final: $(TOP_BUILD)/eco/$(TOP).odb FORCE
+	$(call content_stamp,$< $(TOP_SETTINGS) $(TOP_FLOW)/final.tcl $(TOP_FLOW)/clip_abstract.py constraints/dpd_top_func.sdc,$(PNR_THREADS))
+
+$(TOP_FINAL)/$(TOP).odb $(TOP_FINAL)/$(TOP).def $(TOP_VIEWS)/$(TOP).v $(TOP_VIEWS)/$(TOP).sdc \
+$(TOP_VIEWS)/$(TOP).lef &: $(TOP_STAMPS)/final
+	$(call top_pnr,final)
+	python3 $(TOP_FLOW)/clip_abstract.py $(TOP_FINAL)/$(TOP)_abstract.lef $(TOP_VIEWS)/$(TOP).lef
+
+.PRECIOUS: $(TOP_STAMPS)/views-%
+$(TOP_STAMPS)/views-%: $(TOP_FINAL)/$(TOP).odb FORCE
+	$(call content_stamp,$< $(TOP_SETTINGS) $(TOP_FLOW)/views.tcl constraints/dpd_top_func.sdc,$* $(PNR_THREADS))
+
+$(TOP_VIEWS)/$(TOP)_%.spef: $(TOP_STAMPS)/views-%
+	$(call top_pnr,views,TOP_CORNER=$*,views_$*)
+
+# GDS: the DEF merged with the layouts of the cells and the tile, which stay
+# instances; the kit's memories have none and stay empty
+TOP_LAYER_MAP := $(TOP_KIT)/KLayout/asap7.lyt
+TOP_CELL_GDS := $(foreach vt,$(TOP_VTS),$(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_TILE_GDS)
+TOP_EMPTY_CELLS := fake.*
+
+$(TOP_STAMPS)/gds: $(TOP_FINAL)/$(TOP).def FORCE
+	$(call content_stamp,$< $(TOP_FLOW)/gds.py $(TOP_LAYER_MAP) $(TOP_LEFS) $(TOP_TILE_ABSTRACT) $(TOP_CELL_GDS),$(KLAYOUT) $(TOP_EMPTY_CELLS))
+
+$(TOP_FINAL)/$(TOP).gds: $(TOP_STAMPS)/gds
+	$(KLAYOUT) -zz -r $(TOP_FLOW)/gds.py -rd design_def=$(TOP_FINAL)/$(TOP).def -rd out=$@ \
+		-rd tech=$(TOP_LAYER_MAP) -rd lefs="$(TOP_LEFS) $(TOP_TILE_ABSTRACT)" -rd cells="$(TOP_CELL_GDS)" \
+		-rd allow_empty='$(TOP_EMPTY_CELLS)' > $(TOP_LOGS)/gds.log 2>&1 || (tail -20 $(TOP_LOGS)/gds.log; exit 1)
+
+# picture of a layout of the top; the final one by default
+TOP_PICTURE_DEF ?= $(TOP_BUILD)/final/$(TOP).def
+runs/$(TOP).png: $(TOP_PICTURE_DEF) $(TOP_FLOW)/picture.tcl
+	mkdir -p $(TOP_LOGS) && TOP_BUILD=$(TOP_BUILD) TILE_ABSTRACT=$(TOP_TILE_ABSTRACT) TOP_PICTURE_DEF=$(TOP_PICTURE_DEF) \
+	TOP_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash $(TOP_FLOW)/picture.tcl \
+		> $(TOP_LOGS)/picture.log 2>&1 || (tail -20 $(TOP_LOGS)/picture.log; exit 1)
+
+# feed points of the grid for the static drop, from the final layout
+TOP_POWER_SOURCES := signoff/$(TOP).power.toml
+$(TOP_POWER_SOURCES): $(TOP_FINAL)/$(TOP).def scripts/power_sources.py
+	python3 scripts/power_sources.py --def $< --out $@
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-views top-gds top-picture top-power
+.PHONY: top-all top-early
 top-synth: $(TOP_NETLIST)
-top-abstract: $(TOP_TILE_ABSTRACT)
 top-floorplan: $(TOP_BUILD)/pdn/$(TOP).odb
 top-place: $(TOP_BUILD)/place/$(TOP).odb
+top-cts: $(TOP_BUILD)/cts/$(TOP).odb
+top-route: $(TOP_BUILD)/route/$(TOP).odb
+top-eco: $(TOP_BUILD)/eco/$(TOP).odb
+top-final: $(TOP_FINAL)/$(TOP).def
+top-views: $(TOP_VIEWS)/$(TOP).lef $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).spef)
+top-gds: $(TOP_FINAL)/$(TOP).gds
+top-picture: runs/$(TOP).png
+top-power: $(TOP_POWER_SOURCES)
+top-all: top-final top-views top-gds top-picture top-power
 
 top-early: $(TOP_BUILD)/place/$(TOP).def
 	signoff run signoff/$(TOP).toml --early $<

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
-"""Write the feed points of a block's power grid for sign-off.
+"""Feed points of a block's supply grid for the static drop.
 
-Each rail is fed on its straps of the top layer the way the bumps above it
-would feed it. The points of one rail lie on its own straps, every pitch
-microns along them, and those of the second rail half a pitch from the rows of
-the first, so that the bumps of the two rails stand on a checkerboard.
+Each bump stands on a strap of its rail on the top layer and feeds it over the
+length of its pad. The bumps of one rail are a pitch apart along its straps,
+and those of the second rail half a pitch along from the first, so that the
+bumps of the two rails form a checkerboard.
 """
 
 import argparse

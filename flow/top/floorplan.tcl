@@ -150,7 +150,9 @@ foreach place $places {
 }
 
 # blockages over the memories' column and over the tile row, with the rows
-# under them cut away so that no tap or end cap lands there
+# under them cut away so that no tap or end cap lands there. The rows east of
+# the last tile stay, so that the ties of its open capture inputs stand next
+# to their pins rather than in the margins.
 set memory_edge 0
 foreach inst [concat $code_capture $adc_capture $banks] {
     set memory_edge [expr {max($memory_edge, [[$inst getBBox] xMax])}]
@@ -158,8 +160,9 @@ foreach inst [concat $code_capture $adc_capture $banks] {
 set memory_edge [expr {$memory_edge + round($halo_x * $dbu)}]
 set die [$block getDieArea]
 set first_tile [[lindex $row_order 0] getBBox]
+set last_tile [[lindex $row_order end] getBBox]
 set blocked [list [list 0 0 $memory_edge [$die yMax]] \
-    [list [$first_tile xMin] [$first_tile yMin] [$die xMax] [$first_tile yMax]]]
+    [list [$first_tile xMin] [$first_tile yMin] [$last_tile xMax] [$first_tile yMax]]]
 
 set pieces 0
 foreach row [$block getRows] {

@@ -26,7 +26,7 @@ strap top M7 $m7_strap
 strap top M8 $m8_strap
 strap top M9 $m9_strap
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
@@ -34,10 +34,17 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
-# memories: their M4 pins under the top's M7
+# memories: their M4 pins joined by M5 straps, and those by M6 straps to the
+# top's M7 straps that cross the memory. Stacks from every M4 pin straight to
+# M7 would close half the M6 tracks over the memories, where the wires of the
+# memories behind them and of the west edge cross.
 define_pdn_grid -name memories -macro -cells [list $code_capture_master $adc_capture_master $bank_master] \
     -voltage_domains CORE -halo $macro_halo
-add_pdn_connect -grid memories -layers {M4 M7}
+strap memories M5 $memory_m5_strap
+strap memories M6 $memory_m6_strap
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
 pdngen
 

@@ -84,11 +84,15 @@ if {[llength $plain]} { error "place: flops without a scan twin: [lrange $plain 
 global_connect
 puts "place: $swapped flops swapped for scan flops, [dict size $reset_stages] reset synchroniser stages kept"
 
-# global placement
+# global placement; the scan inputs stay plain wires to tile 0 until the
+# chains are stitched, since the placer's repair would buffer them
+set chain_heads [get_nets -of_objects [get_ports scan_in*]]
+set_dont_touch $chain_heads
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_placement -timing_driven -routability_driven -density $place_density \
     -pad_left $place_padding -pad_right $place_padding
+unset_dont_touch $chain_heads
 
 # scan chains by location
 proc centre {inst} {

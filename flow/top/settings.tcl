@@ -9,16 +9,25 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set top_libs $::env(TOP_LIBS)
 set top_lefs $::env(TOP_LEFS)
 set site_name asap7sc7p5t
+set site_width 0.054
 set row_height 0.27
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set threads [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 8}]
+
+# corners: the fast and typical views follow the slow ones by name, the
+# memories' typical view serves at all three
+set corner_libs [dict create \
+    SS $top_libs \
+    TT [string map {_SS_ _TT_ _SS.lib _TT.lib} $top_libs] \
+    FF [string map {_SS_ _FF_ _SS.lib _FF.lib} $top_libs]]
 
 # design
 set top dpd_top
 set build $::env(TOP_BUILD)
 set netlist $build/synth/dpd_top.v
 set sdc_func constraints/dpd_top_func.sdc
+set sdc_shift constraints/dpd_top_shift.sdc
 set tile_master dpd_tile
 set tile_abstract $::env(TILE_ABSTRACT)
 
@@ -32,7 +41,10 @@ set tile_channel 3.888
 # logic between the memories' halo and tile 0
 set logic_band 29.5
 set north_margin_rows 30
-set south_margin_rows 16
+# The tile row starts 32 rows (8.64 um) up, the least height at which rows, M4
+# tracks (0.048 um) and M6 tracks (0.064 um) meet again, so that the tile's
+# side pins on M4 and M6 lie on the top's tracks.
+set south_margin_rows 32
 # the tile order follows this hop from each tile to its east neighbour
 set tile_hop {ctrl_out[0] ctrl_in[0]}
 set code_capture_master fakeram7_256x256
@@ -50,10 +62,15 @@ set west_ports {ahb_* obs_* frame_strobe clk hclk rst_n hresetn irq test_mode sc
 set east_ports {scan_out[*]}
 
 # power grid
+# A pair of M7 straps crosses every memory (8.36 um wide at least), since a
+# memory's own straps end at its outline. Each memory draws its 2 mW from a
+# few square microns, and the wide M8 carries it to M9 straps up to 25 um away.
 set rail_width 0.018
-set m7_strap {width 0.544 spacing 0.096 pitch 10.8 offset 2.0}
-set m8_strap {width 1.6 spacing 2.0 pitch 20.0 offset 4.0}
+set m7_strap {width 0.544 spacing 0.096 pitch 5.4 offset 2.0}
+set m8_strap {width 2.0 spacing 1.0 pitch 6.0 offset 3.0}
 set m9_strap {width 1.6 spacing 23.4 pitch 50.0 offset 10.0}
+set memory_m5_strap {width 0.312 spacing 0.768 pitch 2.16 offset 0.5}
+set memory_m6_strap {width 0.544 spacing 0.096 pitch 5.4 offset 2.0}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 
@@ -76,10 +93,76 @@ set scan_map {
     DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
 }
 
-proc read_top_views {} {
+# clock tree
+# The register tree is the tree builder's. The tile pins hang on a trunk of
+# placed buffers: from the west edge to the middle of the row in the north
+# margin, then a binary tree of equal branches over the 16 pins.
+set clock_wire_layer M5
+set clock_max_skew 15
+set clock_max_slew 50
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+# a stage over 100 um of routed wire takes about as long as one over 230 um
+# at the slow corner, so the trunk takes few long stages
+set trunk_step 200
+set trunk_row_offset 1.5
+# The register tree hangs on the wire into the westmost node of this level of
+# the binary tree, through a buffer of its own beside that node, so that the
+# wire sees one small load more than its peers. Delay buffers at its root
+# then bring the registers' mean arrival to this many ps after that of the
+# tiles' registers at the fast corner, where hold into the tiles (code_in and
+# the top's load bus) and out of them (code_out, capture, scan) balance.
+set register_tap_level 1
+set tap_buffer BUFx12f_ASAP7_75t_SL
+set register_offset 12
+# Each memory's clock pin (25 fF) gets a buffer of its own beside the memory.
+# The memories' inputs need about 50 ps of hold, and a memory that leads the
+# registers it talks to by about that much needs few hold buffers on its
+# 1,000 inputs.
+set memory_clock_buffer BUFx12f_ASAP7_75t_SL
+set memory_masters [list $code_capture_master $adc_capture_master $bank_master]
+set memory_clock_pins {clk rclk wclk}
+set delay_buffer BUFx4_ASAP7_75t_SL
+set delay_buffers_most 4
+set gate_lead_limit 10
+# the kit's delay cells serve hold repair from the tree on; the weak-cell
+# pattern of the placement keeps them out before
+set hold_cells {*/HB1xp67* */HB2xp67* */HB3xp67* */HB4xp67*}
+set hold_margin 5
+set tile_pin_spread_limit 20
+set tile_skew_limit 100
+set insertion_limit 595
+set hold_buffer_share_limit 0.08
+set slvt_suffix _SL
+set slvt_share_limit 0.35
+
+# routing and fill
+set route_adjustment 0.25
+set bottom_route_layer M2
+set top_route_layer M7
+set fill_cells {}
+foreach vt {L R SL} {
+    foreach master {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${master}_ASAP7_75t_$vt
+    }
+}
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+proc read_top_lefs {} {
     foreach lef $::top_lefs { read_lef $lef }
     read_lef $::tile_abstract
+}
+
+proc read_top_views {} {
+    read_top_lefs
     foreach lib $::top_libs { read_liberty $lib }
+}
+
+proc read_top_corners {corners} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [dict get $::corner_libs $corner] { read_liberty -corner $corner $lib }
+    }
 }
 
 proc read_top_timing {} {

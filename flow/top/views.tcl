@@ -1,0 +1,25 @@
+source [file join [file dirname [info script]] settings.tcl]
+if {![info exists ::env(TOP_CORNER)] || ![dict exists $corner_libs $::env(TOP_CORNER)]} {
+    error "flow/top/views.tcl: TOP_CORNER must be one of [dict keys $corner_libs]"
+}
+set corner $::env(TOP_CORNER)
+set_thread_count $threads
+
+# one corner in the session, so that no other corner's delays reach the reports
+read_top_lefs
+read_top_corners [list $corner]
+read_db $build/final/dpd_top.odb
+source $platform_dir/setRC.tcl
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build/views/dpd_top_$corner.spef
+
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+read_spef $build/views/dpd_top_$corner.spef
+foreach clock {clk hclk} {
+    foreach side {max min} {
+        report_checks -path_delay $side -path_group $clock -digits 1 -format end
+    }
+}
+report_tns -digits 1
