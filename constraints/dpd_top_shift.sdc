@@ -57,6 +57,11 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 # other side has taken it.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] 888.89
 set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] 888.89
+# In shift the bypass takes each reset pin straight to the other domain's
+# synchroniser of that reset. The pin already spends the tester's delay, so its
+# bound is that delay plus the functional crossing bound.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks hclk] [expr {$tester_delay + 888.89}]
+set_max_delay -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk] [expr {$tester_delay + 888.89}]
 # the tester's two clocks are taken as unrelated, so no hold relation holds across a crossing
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -9,7 +9,7 @@ gds = "build/dpd_top/final/dpd_top.gds"
 
 [[macro]]
 name = "dpd_tile"
-lef = "build/dpd_tile/views/dpd_tile.lef"
+lef = "build/dpd_top/tile/dpd_tile.lef"
 gds = "build/dpd_tile/final/dpd_tile.gds"
 lib = { slow = "build/dpd_tile/views/dpd_tile_SS.lib", typical = "build/dpd_tile/views/dpd_tile_TT.lib", fast = "build/dpd_tile/views/dpd_tile_FF.lib" }
 
@@ -35,9 +35,9 @@ sdc = ["constraints/dpd_top_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "tile[0].u_tile/scan_in*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement; the top's own chains end at the first tile's scan inputs"
 
 [[timing.port]]
 name = "frame_strobe"
@@ -72,8 +72,8 @@ load_ff = 2.0
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "scan_in[16]"]
-reason = "an AHB-Lite slave serves a burst as single transfers and needs neither the burst kind, the protection bits nor the NONSEQ and SEQ distinction; scan_in[16] feeds the hclk chain only once it is stitched"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "an AHB-Lite slave serves a burst as single transfers and needs neither the burst kind, the protection bits nor the NONSEQ and SEQ distinction"
 
 # crossings between clk and hclk, and the reset pins
 [[crossing]]
