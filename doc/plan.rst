@@ -440,13 +440,15 @@ tile outline               42.336 x 116.64 um (784 sites by 432 rows)
 tile core utilisation      57.2% at the start
 channel between tiles      3.888 um (at most 10 um)
 tile pitch                 46.224 um, a multiple of 0.432 um
-top region at the west end about 65 um, as the SRAMs and the top's logic need
-north and south margins    about 8 and 4 um
-die                        about 805 x 130 um
+top region at the west end 80.784 um, for the SRAMs and the top's logic
+north and south margins    8.1 and 8.64 um (30 and 32 rows)
+die                        820.368 x 133.38 um
 ========================== =========================================================
 
 The tile pitch is a whole number of M1, M3 and M5 pitches, so every tile
-instance's pins sit on the top's tracks. The outline is a whole number of rows
+instance's pins sit on the top's tracks. The south margin of 32 rows is the
+smallest at which the tiles' origin lies on the rows and on the M4 and M6
+tracks at once, so that the tiles' horizontal pins are on track too. The outline is a whole number of rows
 (0.27 um) and sites (0.054 um).
 
 The code capture SRAM stands against the west edge in the north half, mirrored
