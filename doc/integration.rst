@@ -84,4 +84,4 @@ pins bit by bit. Phase p occupies bits 14p + 13 to 14p, in phase order from
 west to east, and every bit of phase p lies over (``code_in``, north edge) or
 under (``code_out``, south edge) tile p's own pins. The x position of every
 bit is listed in ``doc/pin_order.csv``, which ``scripts/pin_order.py`` writes
-from the top's placed layout.
+from the top's final layout (make pin-order).

@@ -215,3 +215,8 @@ check-structure-bad: $(CHECK_TOP_SYNTH)
 	@if python3 scripts/check_structure.py $(CHECK_CASES)/bad_structure.v; then \
 		echo "FAIL structure: the check passed a bad input"; exit 1; \
 	else echo "PASS structure: the check failed on the bad input, as it must"; fi
+
+# pin order for the neighbours' owners, from the top's final layout
+.PHONY: pin-order
+pin-order: $(CHECK_TOP_DEF)
+	python3 scripts/pin_order.py $(CHECK_TOP_DEF) doc/pin_order.csv
