@@ -181,11 +181,11 @@ def tie_stream(rng, tile_sets, k, parity, count):
     vectors = [[rng.randint(model.CODE_MIN, model.CODE_MAX) for _ in range(model.PHASES)] for _ in range(count + 1)]
     for index in range(1, count + 1):
         for p in range(parity, model.PHASES, 2):
-            helper = (index, p - 1) if p else (index - 1, model.PHASES - 1)
+            neighbour = (index, p - 1) if p else (index - 1, model.PHASES - 1)
             fixed = (index, p - 2) if p > 1 else (index - 1, model.PHASES + p - 2)
             x0, x1 = tie_phase(rng, tile_sets[p], k, vectors[fixed[0]][fixed[1]])
             vectors[index][p] = x0
-            vectors[helper[0]][helper[1]] = x1
+            vectors[neighbour[0]][neighbour[1]] = x1
     return vectors
 
 
