@@ -10,8 +10,8 @@ Hand-off views
 --------------
 
 ``make handoff`` builds, for the tile and for the top, the views below under
-``build/dpd_tile/views/`` and ``build/dpd_top/views/``. None of them is
-committed. Timing views rest on the SRAMs' typical-corner Liberty and are
+``build/dpd_tile/`` and ``build/dpd_top/`` (the GDS and the tile's netlist in
+``final/``, the rest in ``views/``). None of them is committed. Timing views rest on the SRAMs' typical-corner Liberty and are
 estimates where an SRAM is on the path.
 
 =============== ================================================================

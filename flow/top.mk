@@ -149,7 +149,7 @@ $(TOP_VIEWS)/$(TOP).lef &: $(TOP_STAMPS)/final
 $(TOP_STAMPS)/views-%: $(TOP_FINAL)/$(TOP).odb FORCE
 	$(call content_stamp,$< $(TOP_SETTINGS) $(TOP_FLOW)/views.tcl constraints/dpd_top_func.sdc,$* $(PNR_THREADS))
 
-$(TOP_VIEWS)/$(TOP)_%.spef: $(TOP_STAMPS)/views-%
+$(TOP_VIEWS)/$(TOP)_%.spef $(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_STAMPS)/views-%
 	$(call top_pnr,views,TOP_CORNER=$*,views_$*)
 
 # GDS: the DEF merged with the layouts of the cells and the tile, which stay
@@ -187,7 +187,7 @@ top-cts: $(TOP_BUILD)/cts/$(TOP).odb
 top-route: $(TOP_BUILD)/route/$(TOP).odb
 top-eco: $(TOP_BUILD)/eco/$(TOP).odb
 top-final: $(TOP_FINAL)/$(TOP).def
-top-views: $(TOP_VIEWS)/$(TOP).lef $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).spef)
+top-views: $(TOP_VIEWS)/$(TOP).lef $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).spef $(TOP_VIEWS)/$(TOP)_$(corner).lib)
 top-gds: $(TOP_FINAL)/$(TOP).gds
 top-picture: runs/$(TOP).png
 top-power: $(TOP_POWER_SOURCES)

@@ -13,8 +13,19 @@ source $platform_dir/setRC.tcl
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build/views/dpd_top_$corner.spef
 
+# The timing view is written from the constraints without set_driving_cell,
+# since the timing model would count each port's driver into its arcs.
+set source [open $sdc_func]
+set model_sdc $build/views/dpd_top_model_$corner.sdc
+set model [open $model_sdc w]
+foreach line [split [read $source] \n] {
+    if {![string match set_driving_cell* [string trim $line]]} { puts $model $line }
+}
+close $source
+close $model
+
 set ::clock_tree_built 1
-read_sdc $sdc_func
+read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 read_spef $build/views/dpd_top_$corner.spef
 foreach clock {clk hclk} {
@@ -23,3 +34,5 @@ foreach clock {clk hclk} {
     }
 }
 report_tns -digits 1
+
+write_timing_model -library_name dpd_top_$corner -cell_name dpd_top $build/views/dpd_top_$corner.lib
