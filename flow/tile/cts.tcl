@@ -30,7 +30,7 @@ estimate_parasitics -placement
 
 # timing repair: setup at the slow corner, hold at the fast one
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -33,7 +33,7 @@ proc cell_places {} {
 
 set before [misses]
 puts "eco: before $before"
-if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
+if {[dict get $before setup] >= $setup_margin && [dict get $before hold] >= 0
     && [dict get $before slew] == 0 && [dict get $before capacitance] == 0} {
     puts "eco: nothing to repair"
     file copy -force $build/6_route.odb $build/7_eco.odb
@@ -46,7 +46,7 @@ if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
     global_route -start_incremental
     centre_history_lanes
     repair_design
-    repair_timing -setup
+    repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
 

@@ -19,7 +19,7 @@ report_worst_slack -min -digits 1
 # repair on the global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -94,6 +94,10 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_max_skew 30
 set clock_max_slew 50
+# The hand-off view's minimum period comes from the worst register path with
+# the clock port ideal, about 3 ps tighter than the flow's own timing, so
+# repair aims 10 ps past the setup limit.
+set setup_margin 10
 set hold_margin 10
 set hold_buffer_share_limit 0.08
 set wrap_spread_limit 15

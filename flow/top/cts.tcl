@@ -188,6 +188,7 @@ estimate_parasitics -global_routing
 report_top_clock {SS FF}
 
 # timing repair: setup at the slow corner, hold at the fast one
+keep_channel_nets
 global_route -start_incremental
 repair_design
 repair_timing -setup

@@ -60,6 +60,7 @@ if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
 
     # repair on the extracted wires, with the fill out of the way
     remove_fillers
+    keep_channel_nets
     global_route -start_incremental
     if {$mode eq "func"} {
         repair_design

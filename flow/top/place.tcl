@@ -211,6 +211,7 @@ puts "place: compute segments of [tcl::mathfunc::min {*}$lengths] to [tcl::mathf
 
 # port buffers, electrical repair and legal places
 estimate_parasitics -placement
+keep_channel_nets
 buffer_ports
 repair_design
 detailed_placement

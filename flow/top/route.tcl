@@ -22,6 +22,7 @@ report_wns -digits 1
 report_worst_slack -min -digits 1
 
 # repair on the global routes
+keep_channel_nets
 global_route -start_incremental
 repair_design
 repair_timing -setup

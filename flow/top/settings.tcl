@@ -165,6 +165,23 @@ proc read_top_corners {corners} {
     }
 }
 
+# Every net between two tile pins must stay a plain wire across its channel,
+# so the repairs leave these nets alone and their hold closes inside the tiles.
+proc keep_channel_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [llength [$net getBTerms]] || [llength [$net getITerms]] < 2} continue
+        set tile_pins_only 1
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] ne $::tile_master} { set tile_pins_only 0; break }
+        }
+        if {$tile_pins_only} { lappend nets [get_nets [$net getName]] }
+    }
+    if {![llength $nets]} { error "no nets between tile pins" }
+    set_dont_touch $nets
+    puts "channel nets kept from repair: [llength $nets]"
+}
+
 proc read_top_timing {} {
     read_sdc $::sdc_func
     source $::platform_dir/setRC.tcl
