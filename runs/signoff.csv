@@ -1,15 +1,15 @@
 name,figure,value
 dpd_tile,bench_codes_per_cycle,16
 dpd_tile,bench_cycles,2751
-dpd_tile,cell_area_um2,3011.89
+dpd_tile,cell_area_um2,3014.12
 dpd_tile,core_area_um2,4938.07
 dpd_tile,die_area_um2,4938.07
 dpd_tile,excepted_endpoints,0
 dpd_tile,exceptions,2
-dpd_tile,hold_slack_ns,0.003291
+dpd_tile,hold_slack_ns,0.003547
 dpd_tile,period_ns,0.88889
-dpd_tile,power_mw,11.6768
-dpd_tile,setup_slack_ns,0.00184
+dpd_tile,power_mw,11.7071
+dpd_tile,setup_slack_ns,0.001022
 dpd_tile,synth_cells,17436
 dpd_tile,timed_endpoints,12858
-dpd_tile,wire_length_um,86473.7
+dpd_tile,wire_length_um,86424

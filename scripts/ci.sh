@@ -30,6 +30,8 @@ step tile_equiv make tile-equiv
 step tile_early make tile-early
 step tile_floorplan make tile-check
 step tile_floorplan_bad make tile-check-bad
+# the top places the tile by its abstract and times it by its views
+step tile_views make tile-views
 step top_place make top-place
 step top_early make top-early
 step top_structure make check-structure
