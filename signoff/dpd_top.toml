@@ -35,9 +35,9 @@ sdc = ["constraints/dpd_top_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "tile[0].u_tile/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement; the top's own chains end at the first tile's scan inputs"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
 
 [[timing.port]]
 name = "frame_strobe"
