@@ -15,8 +15,16 @@ Run  Level    Stage reached                  Commit              WNS (ps)  TNS (
 3    tile     sign-off, FAIL                 f6a1f4d             -147      -5.9      +3.0     0        0     3,030        ``tile_signoff_1.rst``
 4    tile     sign-off, FAIL                 3b9494e             +1.8      0         -16.7    0        0     3,012        ``tile_signoff_2.rst``
 5    tile     sign-off, PASS                 3b9494e             +1.8      0         +3.3     0        0     3,012        ``tile_signoff_3.rst``
+6    tile     sign-off, PASS                 027e204             +1.8      0         +3.3     0        0     3,012        ``tile_signoff_3.rst``
+7    top      sign-off, FAIL                 e5ca32c             +92.9     0         +9.9     0        16,518 1,489       ``top_signoff_1.rst``
+8    top      sign-off, FAIL                 698d2af             +92.9     0         +9.6     0        539   1,489        ``top_signoff_2.rst``
+9    tile     sign-off, PASS                 e72b440             +1.0      0         +3.5     0        0     3,014        ``tile_signoff_4.rst``
+10   top      sign-off, FAIL                 db3e97f             +90.8     0         +8.1     0        0     1,507        ``top_signoff_3.rst``
 ==== ======== ============================== =================== ========= ========= ======== ======== ===== ============ ==========================
 
-Runs 3 and 4 were made from the working tree of the commit named, with the
-layout changes that the next commit then carried; their records say what
-differed.
+Runs 3, 4, 7 and 8 were made from the working tree of the commit named, with
+the layout changes that the next commit then carried; their records say what
+differed. Run 6 repeated the tile's sign-off after the reset synchroniser
+changed, with the same figures. In run 7 the DRC count is the deck's V6
+spacing markers; in run 8 it is the router's markers against the uncut tile
+abstract.

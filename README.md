@@ -14,48 +14,53 @@ corrected codes every cycle with no stall.
 
 ## Status
 
-The tile is signed off: its whole sign-off run ends in SIGNOFF PASS (run 6 in
-`runs/README.rst`). The top is not signed off. Its last whole run fails on the
-items listed in `signoff/pending`: the equivalence and RTL checks on tile 0's
-scan inputs, which the top's scan stitch rewires, a tile clock-pin
-minimum-period arc 0.8 ps short, and the top's first record row. The project's
-own channel check fails on 9 channel nets that carry hold buffers. Every other
-check of both levels passes, and so do the flat timing, scan, reset, structure
-and budget checks. The RTL is frozen at commit 698d2af, its last change: a later RTL change
-names the report, review or failing test that calls for it.
+The tile is signed off: its whole sign-off run at commit e72b440 ends in
+SIGNOFF PASS (run 9 in `runs/README.rst`). The top is not signed off. Its last
+whole run (run 10, commit db3e97f) passed 27 checks, layout, timing, drop, DRC
+and LVS among them, and failed the equivalence and RTL checks, which the
+configuration of that commit stopped from running. Those two checks stay open
+in `signoff/pending`: the top's scan stitch ends its own chain segments on
+tile 0's scan inputs, which the RTL ties to the ports, and the fix is a scan
+chain of its own for the top's `clk` flip-flops. The top's record row waits
+for its first passing run. Every project check passes: flat timing, channels,
+budgets, scan flush, reset and structure. No single `make signoff` run has yet
+covered both levels; the figures below come from the separate runs named. The
+RTL is frozen at commit 698d2af, its last change: a later RTL change names the
+report, review or failing test that calls for it.
 
 ## Targets and measured results
 
-Figures come from the runs named in the last column (`runs/README.rst`), at the
-commits given there.
+Figures come from the runs named in the last column (`runs/README.rst`); the
+project checks' figures are from `make -k checks` on the layout of commit
+e72b440.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| compute clock, tile, setup at SS | 888.9 ps | +1.8 ps slack | 6, tile sign-off |
-| compute clock, top's own paths, setup at SS | 888.9 ps | +92.9 ps slack | 7, top sign-off |
-| fabric clock, setup at SS | 4.0 ns | +1,075 ps slack | 7, top sign-off |
-| hold, all modes and corners | 0 | tile +3.3 ps, top +9.6 ps | 6, 7 |
-| scan shift at 100 MHz | 10 ns | tile +3.66 ns setup; top met after the reset-pin bound | 6, 7 |
-| setup and hold uncertainty | 27 ps, 8 ps | in the constraints; sign-off's sdc check passes | 6, 7 |
-| port budgets (code_in 355, obs 445, code_out 310 ps, AHB 2.0 ns) | as given | sdc and slack checks pass at the top | 7 |
+| compute clock, tile, setup at SS | 888.9 ps | +1.0 ps slack | 9, tile sign-off |
+| compute clock, top's own paths, setup at SS | 888.9 ps | +90.8 ps slack | 10, top sign-off |
+| fabric clock | 4.0 ns | met (slack check passes) | 10 |
+| hold, all modes and corners | 0 | tile +3.5 ps, top +8.1 ps | 9, 10 |
+| scan shift at 100 MHz | 10 ns | tile +3.67 ns, top +0.20 ns setup | 9, 10 |
+| setup and hold uncertainty | 27 ps, 8 ps | in the constraints; sdc check passes | 9, 10 |
+| port budgets (code_in 355, obs 445, code_out 310 ps, AHB 2.0 ns) | as given | sdc and slack checks pass at the top | 10 |
 | latency, pin to pin | at most 12 cycles | 12 cycles, checked at the ports | bench |
 | throughput | 16 codes a cycle | 16.00 | bench, workload run |
-| tile starting utilisation | 58% | 57.2% (61.6% routed) | 6, budget check |
+| tile starting utilisation | 58% | 57.2% (61.7% routed) | 9, budget check |
 | channel width | at most 10 um | 3.888 um | channel check |
-| SLVT share | at most 35% a level | tile 13.2%, top 5.2% | budget check |
-| insertion delay | at most 595 ps | 408.8 to 436.9 ps at SS | flat timing check |
-| skew across all tiles | at most 100 ps | 28.1 ps at SS | flat timing check |
-| wrap launch and capture registers | within 35 ps | 6.5 ps | flat timing check |
-| port registers of all tiles | within 30 ps of their mean | 15.3 ps | flat timing check |
-| hold buffers | under 8% of cell area | tile 2.7%, top 6.6% | budget check |
-| static IR drop | 3% a rail (tile 1.0%, top 2.0%) | tile 0.35%; top VDD 1.09%, VSS 1.64% | 6, 7 |
-| channel nets: same offsets, length within 2 um | all nets | offsets equal on all 4,605; 4,596 routed 3.920 to 3.968 um; 9 carry hold buffers (open) | channel check |
-| flat timing, neighbour and wrap paths | setup at SS, hold at SS and FF | met: wrap setup +254.6 ps, worst hold +16.7 ps (history, FF) | flat timing check |
-| cells | tile about 26,000, top about 13,000 | tile 17,436 at K = 11, top 6,548 logic cells | 6, 7, trial synthesis |
+| SLVT share | at most 35% a level | tile 14.5%, top 4.5% | budget check |
+| insertion delay | at most 595 ps | 407.8 to 451.4 ps at SS | flat timing check |
+| skew across all tiles | at most 100 ps | 43.6 ps at SS | flat timing check |
+| wrap launch and capture registers | within 35 ps | 21.3 ps | flat timing check |
+| port registers of all tiles | within 30 ps of their mean | 23.3 ps | flat timing check |
+| hold buffers | under 8% of cell area | tile 2.8%, top 7.5% | budget check |
+| static IR drop | 3% a rail (tile 1.0%, top 2.0%) | tile 0.33%, top 1.64% | 9, 10 |
+| channel nets: same offsets, length within 2 um | all nets | all 4,605: offsets equal, 3.920 to 3.968 um, no buffer | channel check |
+| flat timing, neighbour and wrap paths | setup at SS, hold at SS and FF | met: wrap setup +279.4 ps, worst hold +17.3 ps (history, FF) | flat timing check |
+| cells | tile about 26,000, top about 13,000 | tile 17,436 at K = 11, top 6,549 | 9, 10, trial synthesis |
 
 Timing figures that rest on the SRAMs use their typical-only Liberty and are
-estimates. The own checks' figures are from `make -k checks` on the layout of
-commit 027e204.
+estimates. The top's drop is taken at feed points on its M9 straps at a 50 um
+pitch, and the tile's from its own M6 pins; they add to 1.97% of the 3%.
 
 ## Documents
 
