@@ -151,7 +151,7 @@ has no effect.
 =============================================== ============= =================================
 Transfer                                        Wait states   Response
 =============================================== ============= =================================
-read or write of ID, STATUS, CAPTURE,          none          OKAY, or ERROR as listed below
+read or write of ID, STATUS, CAPTURE,           none          OKAY, or ERROR as listed below
 IRQ_STATUS, IRQ_ENABLE, and a read of LOAD
 write of LOAD                                   one           OKAY, or ERROR as listed below
 write of a bank word                            none          OKAY, or ERROR as listed below

@@ -245,7 +245,7 @@ coefficient banks         two ``fakeregfile_128x64``, written by AHB, read by lo
 loader                    reads one set from a bank and drives the load bus            ``clk``
 swap control              samples ``frame_strobe``, runs the swap window, issues swaps ``clk``
 capture engine            deskews the capture bus, writes both capture SRAMs           ``clk``
-read server               serves AHB reads of ``clk``-side memories and counters      ``clk``
+read server               AHB reads of ``clk``-side memories and counters              ``clk``
 crossings                 toggle handshakes for commands, reads and completions        both
 reset and test            reset synchronisers with ``test_mode`` bypass, scan ports    both
 tile row                  16 ``dpd_tile`` instances, straps, loops at both row ends    ``clk``
@@ -497,12 +497,12 @@ for about 790 um of wire and repeaters. It is shared out as follows.
 ===================================================== ==========
 Segment                                               Budget
 ===================================================== ==========
-tile 15, launch register to ``hist_out`` pin           40 ps
-east loop, ``hist_out`` to ``wrap_in`` of tile 15      20 ps
-16 wrap feedthroughs, ``wrap_in`` to ``wrap_out``      16 x 30 ps
-west loop, ``wrap_out`` to ``hist_in`` of tile 0       30 ps
-tile 0, ``hist_in`` pin to the W1 and W2 registers     40 ps
-margin                                                 52 ps
+tile 15, launch register to ``hist_out`` pin          40 ps
+east loop, ``hist_out`` to ``wrap_in`` of tile 15     20 ps
+16 wrap feedthroughs, ``wrap_in`` to ``wrap_out``     16 x 30 ps
+west loop, ``wrap_out`` to ``hist_in`` of tile 0      30 ps
+tile 0, ``hist_in`` pin to the W1 and W2 registers    40 ps
+margin                                                52 ps
 ===================================================== ==========
 
 The two tile segments of 40 ps hold a port buffer and the wire to the register,

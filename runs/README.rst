@@ -16,7 +16,7 @@ Run  Level    Stage reached                  Commit              WNS (ps)  TNS (
 4    tile     sign-off, FAIL                 3b9494e             +1.8      0         -16.7    0        0     3,012        ``tile_signoff_2.rst``
 5    tile     sign-off, PASS                 3b9494e             +1.8      0         +3.3     0        0     3,012        ``tile_signoff_3.rst``
 6    tile     sign-off, PASS                 027e204             +1.8      0         +3.3     0        0     3,012        ``tile_signoff_3.rst``
-7    top      sign-off, FAIL                 e5ca32c             +92.9     0         +9.9     0        16,518 1,489       ``top_signoff_1.rst``
+7    top      sign-off, FAIL                 e5ca32c             +92.9     0         +9.9     0        16518 1,489        ``top_signoff_1.rst``
 8    top      sign-off, FAIL                 698d2af             +92.9     0         +9.6     0        539   1,489        ``top_signoff_2.rst``
 9    tile     sign-off, PASS                 e72b440             +1.0      0         +3.5     0        0     3,014        ``tile_signoff_4.rst``
 10   top      sign-off, FAIL                 db3e97f             +90.8     0         +8.1     0        0     1,507        ``top_signoff_3.rst``
@@ -28,3 +28,9 @@ differed. Run 6 repeated the tile's sign-off after the reset synchroniser
 changed, with the same figures. In run 7 the DRC count is the deck's V6
 spacing markers; in run 8 it is the router's markers against the uncut tile
 abstract.
+
+A partial run of the equivalence and RTL checks on the top at commit
+cebc6aa (the ``[[inserted]]`` entry cut to ports) left both
+OPEN: every item passed but ``macros``, where 16 of 5,850 macro inputs, tile
+0's scan inputs, differ from the RTL, as ``signoff/pending`` lists. With run 10
+this puts every check of the top at PASS or on the pending list.

@@ -24,8 +24,8 @@ The equivalence and RTL checks did not run: the configuration named tile 0's
 scan input pins under ``[[inserted]]``, which takes ports only. That entry
 was removed in the next commit. Both checks are then expected to fail on the
 16 tile scan inputs that the top's stitch rewires, as ``signoff/pending``
-lists; a partial run of the two checks on the corrected configuration is
-recorded in ``README.rst`` of this folder. The fix is a chain of its own for
+lists; a partial run of the two checks on the corrected configuration (commit
+cebc6aa) left both OPEN, with every item passed but those 16 inputs. The fix is a chain of its own for
 the top's ``clk`` flip-flops, so that tile 0's scan inputs stay on the ports,
 which changes the scan ports and needs the same review as the plan.
 

@@ -18,8 +18,8 @@ The tile is signed off: its whole sign-off run at commit e72b440 ends in
 SIGNOFF PASS (run 9 in `runs/README.rst`). The top is not signed off. Its last
 whole run (run 10, commit db3e97f) passed 27 checks, layout, timing, drop, DRC
 and LVS among them, and failed the equivalence and RTL checks, which the
-configuration of that commit stopped from running. Those two checks stay open
-in `signoff/pending`: the top's scan stitch ends its own chain segments on
+configuration of that commit stopped from running; run again at cebc6aa they
+pass every item but one, which stays open in `signoff/pending`: the top's scan stitch ends its own chain segments on
 tile 0's scan inputs, which the RTL ties to the ports, and the fix is a scan
 chain of its own for the top's `clk` flip-flops. The top's record row waits
 for its first passing run. Every project check passes: flat timing, channels,
