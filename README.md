@@ -43,8 +43,8 @@ e72b440.
 | scan shift at 100 MHz | 10 ns | tile +3.67 ns, top +0.20 ns setup | 9, 10 |
 | setup and hold uncertainty | 27 ps, 8 ps | in the constraints; sdc check passes | 9, 10 |
 | port budgets (code_in 355, obs 445, code_out 310 ps, AHB 2.0 ns) | as given | sdc and slack checks pass at the top | 10 |
-| latency, pin to pin | at most 12 cycles | 12 cycles, checked at the ports | bench |
-| throughput | 16 codes a cycle | 16.00 | bench, workload run |
+| latency, pin to pin | at most 12 cycles | 12 cycles, checked at the ports | bench, in runs 9 and 10 |
+| throughput | 16 codes a cycle | 16.00 | bench workload run, in runs 9 and 10 |
 | tile starting utilisation | 58% | 57.2% (61.7% routed) | 9, budget check |
 | channel width | at most 10 um | 3.888 um | channel check |
 | SLVT share | at most 35% a level | tile 14.5%, top 4.5% | budget check |
