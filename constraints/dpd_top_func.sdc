@@ -46,10 +46,10 @@ set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 2000 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
-# scan ports: chains 0 to 15 run on clk, chain 16 on hclk
+# scan ports: chains 0 to 15 and 17 run on clk, chain 16 on hclk
 set compute_scan_in {}
 set compute_scan_out {}
-for {set chain 0} {$chain < 16} {incr chain} {
+foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 17} {
     lappend compute_scan_in [get_ports "scan_in\[$chain\]"]
     lappend compute_scan_out [get_ports "scan_out\[$chain\]"]
 }

@@ -29,11 +29,11 @@ set_load 2.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# compute clock ports, the compute reset and chains 0 to 15
+# compute clock ports, the compute reset and chains 0 to 15 and 17
 set compute [at_mean_arrival clk]
 set compute_inputs [get_ports {code_in* obs_* frame_strobe rst_n}]
 set compute_outputs [get_ports code_out*]
-for {set chain 0} {$chain < 16} {incr chain} {
+foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 17} {
     lappend compute_inputs [get_ports "scan_in\[$chain\]"]
     lappend compute_outputs [get_ports "scan_out\[$chain\]"]
 }

@@ -63,8 +63,8 @@ Second review
 13 The banks' single read port serves both the loader and AHB       medium   The loader has priority on the read port, and an AHB bank read     bench run ``ahb``: bank reads throughout a load, checked against
    reads, with no rule for a collision, so an AHB read can take the          waits for a free cycle.                                            the written data, and the loaded values checked in the outputs
    port in a cycle that the loader needs.
-14 The top's scan stitch runs each top chain segment into tile 0's  medium   Open. The top's clk flip-flops are to get a scan chain of their    sign-off's equiv and rtl checks at the top, listed as open until
-   scan inputs, which the RTL ties to the scan_in ports, so the              own, with its own ports, so that tile 0's scan inputs stay on the  the new chain is built
-   equivalence of the top's netlist can't be shown with scan held            ports. This changes the scan ports and gets this review.
-   off.
+14 The top's scan stitch ran each top chain segment into tile 0's   medium   The top's clk flip-flops form chain 17 of their own, from the new  sign-off's equiv and rtl checks at the top (the macros item); the
+   scan inputs, which the RTL ties to the scan_in ports, so the              port scan_in[17] to scan_out[17], both on the west edge, so tile   scan trace, which requires chains 0 to 15 to pass the tiles only
+   equivalence of the top's netlist couldn't be shown with scan              0's scan inputs stay on the scan_in ports as in the RTL. This
+   held off.                                                                 changes the scan ports (18 chains at the top).
 == ================================================================ ======== ================================================================== ==================================================================

@@ -69,12 +69,14 @@ Scan
 ----
 
 ``scan_in[15:0]`` on the west edge and ``scan_out[15:0]`` on the east edge are
-the 16 chains of the ``clk`` domain, each passing the top's own flip-flops and
-then all 16 tiles. ``scan_in[16]`` and ``scan_out[16]``, both on the west edge,
-are the chain of the ``hclk`` domain. Chains are stitched with the kit's scan
-flip-flops, which have only an inverted output, so a chain may invert: the
-parity of each chain is given with the chain lengths in the run records. Both
-clocks run at 100 MHz in shift, with ``scan_en`` high and ``test_mode`` high.
+the 16 tile chains of the ``clk`` domain, each passing all 16 tiles.
+``scan_in[17]`` and ``scan_out[17]``, both on the west edge, are the chain of
+the top's own ``clk`` flip-flops, and ``scan_in[16]`` and ``scan_out[16]``, also
+on the west edge, the chain of the ``hclk`` domain. Chains are stitched with the
+kit's scan flip-flops, which have only an inverted output, so a chain may
+invert: the parity of each chain is given with the chain lengths in the run
+records. Both clocks run at 100 MHz in shift, with ``scan_en`` high and
+``test_mode`` high.
 
 Pin order
 ---------

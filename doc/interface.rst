@@ -36,8 +36,8 @@ Port              Width Dir    Clock   Use
 ``irq``           1     out    hclk    interrupt, active high, level
 ``test_mode``     1     in             1 in test: reset synchronisers bypassed
 ``scan_en``       1     in             scan shift enable
-``scan_in``       17    in             chains 15 to 0 of ``clk``, chain 16 of ``hclk``
-``scan_out``      17    out            chain ends; bits 15 to 0 on the east edge
+``scan_in``       18    in             chains 15 to 0 and 17 of ``clk``, chain 16 of ``hclk``
+``scan_out``      18    out            chain ends; bits 15 to 0 on the east edge
 ================= ===== ====== ======= =========================================================
 
 ``test_mode`` is 0 and ``scan_en`` is 0 in functional operation. ``ahb_hburst``

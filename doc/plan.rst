@@ -414,11 +414,14 @@ Every flip-flop is a scan flip-flop, except the reset synchronisers, which
 ``test_mode`` bypasses. The flip-flops are swapped for scan flip-flops after the
 floorplan and stitched by location after a first global placement. Each tile has
 16 chains, which run east from tile to tile as neighbour hops. At the top,
-``scan_in[15:0]`` on the west edge feed the top's own ``clk`` flip-flops, one
-top chain ahead of each tile chain, and the tile chains end at
-``scan_out[15:0]`` on the east edge. The top's ``hclk`` flip-flops form one
-chain from ``scan_in[16]`` to ``scan_out[16]``, both on the west edge. In the
-RTL the scan outputs are tied low. 16 chains keep a chain under about 5,000
+``scan_in[15:0]`` on the west edge feed tile 0's chains directly, as the RTL
+connects them, and the tile chains end at ``scan_out[15:0]`` on the east edge.
+The top's own ``clk`` flip-flops form chain 17, from ``scan_in[17]`` to
+``scan_out[17]``, and its ``hclk`` flip-flops chain 16, from ``scan_in[16]`` to
+``scan_out[16]``, all four ports on the west edge. In the RTL the top's scan
+outputs 16 and 17 are tied low and the layout stitches them; a top segment
+ahead of each tile chain would change tile 0's scan inputs from the RTL's, which
+the equivalence of the top's netlist can't accept (design review, row 14). 16 chains keep a chain under about 5,000
 flip-flops while a tile has fewer than about 290 flip-flops a chain.
 
 Floorplan

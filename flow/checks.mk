@@ -164,7 +164,7 @@ check-scan-tile: $(CHECK_CELLS)/cells.f
 # the top's reset synchronisers are its only flops without scan
 check-scan-top: $(CHECK_CELLS)/cells.f
 	@mkdir -p $(CHECK_SCAN); failed=0; \
-	$(call scan_check,top,dpd_top,17,4,$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST),$(CHECK_MEMORY_MODELS),SCAN_TOP); \
+	$(call scan_check,top,dpd_top,18,4,$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST),$(CHECK_MEMORY_MODELS),SCAN_TOP); \
 	exit $$failed
 
 check-scan-bad: $(CHECK_CELLS)/cells.f

@@ -87,14 +87,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set failed 1
         continue
     }
-    # at the top, a compute chain runs through its top segment and then tiles 0
-    # to 15, and the fabric chain stays in the top
+    # at the top, chains 0 to 15 run through tiles 0 to 15 and no top flop,
+    # and the chains of the top's own flops stay in the top
     set through ""
     if {$tiles} {
         set expected top
         if {$chain < 16} {
+            set expected {}
             for {set phase 0} {$phase < $tiles} {incr phase} { lappend expected $phase }
-            set through ", through the top and tiles 0 to [expr {$tiles - 1}]"
+            set through ", through tiles 0 to [expr {$tiles - 1}]"
         }
         if {$segments ne $expected} {
             puts "FAIL scan chain $chain: runs through {$segments}, not {$expected}"

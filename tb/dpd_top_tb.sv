@@ -60,8 +60,8 @@ module dpd_top_tb;
     wire  irq;
     logic test_mode = 1'b0;
     logic scan_en = 1'b0;
-    logic [16:0] scan_in = '0;
-    wire  [16:0] scan_out;
+    logic [17:0] scan_in = '0;
+    wire  [17:0] scan_out;
 
     // another slave's data phase on the shared bus
     logic other_phase = 1'b0;

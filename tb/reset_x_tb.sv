@@ -13,7 +13,7 @@ module reset_x_tb;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   wire ahb_hreadyout, ahb_hresp, irq;
-  wire [16:0] scan_out;
+  wire [17:0] scan_out;
 
   dpd_top dut (
     .clk(clk), .hclk(hclk), .rst_n(rst_n), .hresetn(hresetn), .test_mode(test_mode), .scan_en(scan_en),
@@ -100,7 +100,7 @@ module reset_x_tb;
       $display("FAIL reset: scan outputs unknown at %0d of 8 shift edges (%b)", shift_unknown, scan_out);
       failures++;
     end else begin
-      $display("PASS reset: scan_out[16:0] known at 8 shift edges after reset (%b)", scan_out);
+      $display("PASS reset: scan_out[17:0] known at 8 shift edges after reset (%b)", scan_out);
     end
     if (failures) $error("FAIL reset: %0d checks", failures);
     $finish;

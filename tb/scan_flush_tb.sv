@@ -5,7 +5,7 @@
 module scan_flush_tb;
 
 `ifdef SCAN_TOP
-  localparam int CHAINS = 17;
+  localparam int CHAINS = 18;
 `else
   localparam int CHAINS = 16;
 `endif

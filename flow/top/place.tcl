@@ -160,54 +160,43 @@ proc port_net {name} {
     return $net
 }
 
-# compute chains: one top segment ahead of each tile chain, in bands by height
+# The tile chains run from scan_in[0..15] straight into the first tile, as the
+# RTL connects them. The top's clk flops form chain 17 and its hclk flops
+# chain 16; each replaces the RTL's tie on its scan output.
 set first_tile ""
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $tile_master} continue
     if {$first_tile eq "" || [[$inst getBBox] xMin] < [[$first_tile getBBox] xMin]} { set first_tile $inst }
 }
-set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set pin [[[$block findBTerm "scan_in\[$chain\]"] getBBox] yMin]
-    lappend chains [list $chain $pin]
-}
-set chains [lsort -integer -index 1 $chains]
-set compute [lsort -real -index 1 [lmap inst [dict get $scan_flops clk] { list $inst [lindex [centre $inst] 1] }]]
-set count [llength $compute]
-set lengths {}
-set band 0
-foreach entry $chains {
-    set chain [lindex $entry 0]
-    set members [lrange $compute [expr {$band * $count / $scan_chains}] [expr {($band + 1) * $count / $scan_chains - 1}]]
     set head [port_net "scan_in\[$chain\]"]
-    set tile_input [$first_tile findITerm "scan_in\[$chain\]"]
-    if {[$tile_input getNet] ne $head} { error "place: scan_in\[$chain\] does not reach [$first_tile getName]" }
-    $tile_input disconnect
-    set tail [link_chain $head [snake [lmap member $members { lindex $member 0 }]]]
-    $tile_input connect $tail
-    lappend lengths [llength $members]
-    incr band
+    if {[[$first_tile findITerm "scan_in\[$chain\]"] getNet] ne $head} {
+        error "place: scan_in\[$chain\] does not reach [$first_tile getName]"
+    }
 }
 
-# fabric chain, in place of the RTL's tie on its output
-set head [port_net "scan_in\[$scan_chains\]"]
-set tail [link_chain $head [snake [dict get $scan_flops hclk]]]
-set out [$block findBTerm "scan_out\[$scan_chains\]"]
-set old [$out getNet]
-if {$old ne "NULL"} {
-    foreach iterm [$old getITerms] {
-        set cell [$iterm getInst]
-        if {![string match TIE* [[$cell getMaster] getName]]} {
-            error "place: scan_out\[$scan_chains\] is driven by [$cell getName], not a tie cell"
+proc own_chain {chain flops} {
+    set tail [link_chain [port_net "scan_in\[$chain\]"] [snake $flops]]
+    set out [$::block findBTerm "scan_out\[$chain\]"]
+    if {$out eq "NULL"} { error "place: no port scan_out\[$chain\]" }
+    set old [$out getNet]
+    if {$old ne "NULL"} {
+        foreach iterm [$old getITerms] {
+            set cell [$iterm getInst]
+            if {![string match TIE* [[$cell getMaster] getName]]} {
+                error "place: scan_out\[$chain\] is driven by [$cell getName], not a tie cell"
+            }
+            odb::dbInst_destroy $cell
         }
-        odb::dbInst_destroy $cell
+        $out disconnect
+        odb::dbNet_destroy $old
     }
-    $out disconnect
-    odb::dbNet_destroy $old
+    $out connect $tail
 }
-$out connect $tail
-puts "place: compute segments of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops,\
-    fabric chain of [llength [dict get $scan_flops hclk]]"
+own_chain $fabric_chain [dict get $scan_flops hclk]
+own_chain $compute_chain [dict get $scan_flops clk]
+puts "place: [llength [dict get $scan_flops clk]] clk flops on chain $compute_chain,\
+    [llength [dict get $scan_flops hclk]] hclk flops on chain $fabric_chain"
 
 # port buffers, electrical repair and legal places
 estimate_parasitics -placement

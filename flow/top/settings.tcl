@@ -58,7 +58,7 @@ set macro_halo {2.0 0.54}
 set code_pin_layer M5
 set west_pin_layer M6
 set east_pin_layer M4
-set west_ports {ahb_* obs_* frame_strobe clk hclk rst_n hresetn irq test_mode scan_en scan_in* scan_out[16]}
+set west_ports {ahb_* obs_* frame_strobe clk hclk rst_n hresetn irq test_mode scan_en scan_in* scan_out[16] scan_out[17]}
 set east_ports {scan_out[*]}
 
 # power grid
@@ -86,6 +86,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRH
 set raw_reset_ports {rst_n hresetn}
 set scan_enable_port scan_en
 set scan_chains 16
+set fabric_chain 16
+set compute_chain 17
 set scan_column_width 2.16
 set scan_map {
     DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L

@@ -23,8 +23,8 @@ module dpd_top (
   output logic         irq,
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [16:0]  scan_in,
-  output logic [16:0]  scan_out
+  input  logic [17:0]  scan_in,
+  output logic [17:0]  scan_out
 );
 
   // must equal the default of dpd_tile
@@ -368,9 +368,10 @@ module dpd_top (
     assign unused_capture[p] = capt[p+1][223:210];
   end
 
-  // chains are stitched in the layout
-  assign scan_out = {1'b0, scan_bus[16]};
+  // Chains 0 to 15 run through the tiles. The layout stitches the top's own
+  // scan flip-flops, hclk on chain 16 and clk on chain 17, in place of these ties.
+  assign scan_out = {2'b0, scan_bus[16]};
 
-  assign unused_pins = &{1'b0, scan_in[16], ahb_htrans[0], ahb_hburst, ahb_hprot, coef_bus[16], ctrl_bus[16], scan_enable[16]};
+  assign unused_pins = &{1'b0, scan_in[17:16], ahb_htrans[0], ahb_hburst, ahb_hprot, coef_bus[16], ctrl_bus[16], scan_enable[16]};
 
 endmodule
