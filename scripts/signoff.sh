@@ -1,14 +1,15 @@
 #!/usr/bin/env bash
-# every level to GDS and its views, then the sign-off command and the own checks
+# every level to GDS and its views, then the sign-off command and the own checks.
+# SIGNOFF_FLAGS goes to the sign-off command (--record renews runs/signoff.csv).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 status=0
 
 make tile-all tile-picture || status=1
-signoff run signoff/dpd_tile.toml -j 8 || status=1
+signoff run signoff/dpd_tile.toml -j 8 ${SIGNOFF_FLAGS:-} || status=1
 
 make top-all || status=1
-signoff run signoff/dpd_top.toml -j 8 || status=1
+signoff run signoff/dpd_top.toml -j 8 ${SIGNOFF_FLAGS:-} || status=1
 
 make -k checks || status=1
 make -k checks-bad || status=1

@@ -202,7 +202,7 @@ puts "place: [llength [dict get $scan_flops clk]] clk flops on chain $compute_ch
 estimate_parasitics -placement
 keep_channel_nets
 buffer_ports
-repair_design
+repair_design -slew_margin $slew_margin
 detailed_placement
 check_placement -verbose
 

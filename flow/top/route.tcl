@@ -24,8 +24,10 @@ report_worst_slack -min -digits 1
 # repair on the global routes
 keep_channel_nets
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
+set_dont_use [get_lib_cells $hold_cells]
 repair_timing -setup
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

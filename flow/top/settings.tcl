@@ -112,11 +112,14 @@ set trunk_row_offset 1.5
 # the binary tree, through a buffer of its own beside that node, so that the
 # wire sees one small load more than its peers. Delay buffers at its root
 # then bring the registers' mean arrival to this many ps after that of the
-# tiles' registers at the fast corner, where hold into the tiles (code_in and
-# the top's load bus) and out of them (code_out, capture, scan) balance.
+# tiles' registers at the fast corner, as the tree stage estimates it. The
+# routed layout reads about 13 ps more: an aim of 0 here gave 12.7 ps routed,
+# where hold into the tiles (code_in and the top's load bus) and out of them
+# (code_out, capture) balance, and 5.8% of the cell area in hold buffers; an
+# aim of 12 added a delay buffer, gave 28 ps routed and 8.4%.
 set register_tap_level 1
 set tap_buffer BUFx12f_ASAP7_75t_SL
-set register_offset 12
+set register_offset 0
 # Each memory's clock pin (25 fF) gets a buffer of its own beside the memory.
 # The memories' inputs need about 50 ps of hold, and a memory that leads the
 # registers it talks to by about that much needs few hold buffers on its
@@ -128,9 +131,14 @@ set delay_buffer BUFx4_ASAP7_75t_SL
 set delay_buffers_most 4
 set gate_lead_limit 10
 # the kit's delay cells serve hold repair from the tree on; the weak-cell
-# pattern of the placement keeps them out before
+# pattern of the placement keeps them out before. Setup repair doesn't get
+# them: it once took one as a buffer with seven loads, whose slew sign-off
+# read over the limit.
 set hold_cells {*/HB1xp67* */HB2xp67* */HB3xp67* */HB4xp67*}
 set hold_margin 5
+# Sign-off's extraction read slews up to 1.5% above the flow's, so electrical
+# repair keeps 5% of each limit in hand.
+set slew_margin 5
 set tile_pin_spread_limit 20
 set tile_skew_limit 100
 set insertion_limit 595
