@@ -20,6 +20,11 @@ Run  Level    Stage reached                  Commit              WNS (ps)  TNS (
 8    top      sign-off, FAIL                 698d2af             +92.9     0         +9.6     0        539   1,489        ``top_signoff_2.rst``
 9    tile     sign-off, PASS                 e72b440             +1.0      0         +3.5     0        0     3,014        ``tile_signoff_4.rst``
 10   top      sign-off, FAIL                 db3e97f             +90.8     0         +8.1     0        0     1,507        ``top_signoff_3.rst``
+11   top      GDS, partial sign-off, FAIL    15287bb             +54.6     0         +4.2     0        n/a   1,525        ``top_scan_chain.rst``
+12a  top      GDS, register tree aim 12      22a6989             +46.7     0         +10.5    0        n/a   1,515        ``top_scan_chain.rst``
+12b  top      GDS, register tree aim 0       22a6989             +73.9     0         +10.3    0        n/a   1,470        ``top_scan_chain.rst``
+13   tile     make signoff, PASS             22a6989             +1.0      0         +3.5     0        0     3,014        ``make_signoff_1.rst``
+14   top      make signoff, PASS             22a6989             +74.5     0         +10.1    0        0     1,470        ``make_signoff_1.rst``
 ==== ======== ============================== =================== ========= ========= ======== ======== ===== ============ ==========================
 
 Runs 3, 4, 7 and 8 were made from the working tree of the commit named, with
@@ -32,5 +37,10 @@ abstract.
 A partial run of the equivalence and RTL checks on the top at commit
 cebc6aa (the ``[[inserted]]`` entry cut to ports) left both
 OPEN: every item passed but ``macros``, where 16 of 5,850 macro inputs, tile
-0's scan inputs, differ from the RTL, as ``signoff/pending`` lists. With run 10
-this puts every check of the top at PASS or on the pending list.
+0's scan inputs, differ from the RTL. Run 11 gave the top's ``clk``
+flip-flops a chain of their own and ran only some checks, and its electrical
+check failed; in run 12 the WNS and hold are the flow's own figures before
+and after its ECO stage, and 12a was the working tree with the register
+tree's aim set back to 12 ps, 12b the commit as it stands, each at 7
+threads. Runs 13 and 14 are one ``make signoff`` run from a clean checkout,
+which recorded both levels' figures in ``signoff.csv``.

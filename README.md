@@ -14,49 +14,72 @@ corrected codes every cycle with no stall.
 
 ## Status
 
-The tile is signed off: its whole sign-off run at commit e72b440 ends in
-SIGNOFF PASS (run 9 in `runs/README.rst`). The top is not signed off. Its last
-whole run (run 10, commit db3e97f) passed 27 checks, layout, timing, drop, DRC
-and LVS among them, and failed the equivalence and RTL checks, which the
-configuration of that commit stopped from running; run again at cebc6aa they
-pass every item but one, which stays open in `signoff/pending`: the top's scan stitch ends its own chain segments on
-tile 0's scan inputs, which the RTL ties to the ports, and the fix is a scan
-chain of its own for the top's `clk` flip-flops. The top's record row waits
-for its first passing run. Every project check passes: flat timing, channels,
-budgets, scan flush, reset and structure. No single `make signoff` run has yet
-covered both levels; the figures below come from the separate runs named. The
-RTL is frozen at commit 698d2af, its last change: a later RTL change names the
-report, review or failing test that calls for it.
+Both levels are signed off. One `make signoff` run from a clean checkout of
+commit 22a6989 built the tile and the top to GDS and their hand-off views,
+and the sign-off command ended in SIGNOFF PASS on each: the tile with 26
+checks passed, the top with 29, each with the rest not applicable (runs 13
+and 14 in `runs/README.rst`, record `runs/make_signoff_1.rst`). The same run
+passed every own check (flat timing, channels, budgets, scan flush, reset),
+and each of them failed on its planted bad input as it must. The run recorded
+both levels' figures in `runs/signoff.csv`; nothing is pending.
+
+The RTL was frozen at commit 698d2af. One change followed, at 15287bb: the
+top's scan ports widened from 17 to 18 chains, so that the top's own `clk`
+flip-flops have a chain of their own and tile 0's scan inputs stay on the
+ports, for the equivalence and RTL checks' `macros` item (design review, row
+14). A later RTL change names the report, review or failing test that calls
+for it.
+
+Open and weak points, as run:
+
+- The tile's setup slack at SS is +1.0 ps and its hold slack +3.5 ps; both
+  meet the limits with little margin, and flat timing inside a hardened block
+  can read a few ps worse than the block alone.
+- The rtl check proved the next state of 1,890 of the tile's 3,046 registers;
+  the other 1,156 (in the cube sums) rest on 64 random runs of 20,000 cycles.
+- One top mutant survives (the first stage of the capture engine's command
+  synchroniser inverted). The receiver's `seen` register follows the
+  synchronised toggle in reset, so the inversion cancels after any reset;
+  no bench test of a reset block can tell them apart.
+- SRAM timing uses the kit's typical-only views: paths through the memories
+  are estimates.
+- The two capture SRAM wrappers and their models, and the tile and top GDS
+  and ECO scripts, repeat each other's structure.
 
 ## Targets and measured results
 
-Figures come from the runs named in the last column (`runs/README.rst`); the
-project checks' figures are from `make -k checks` on the layout of commit
-e72b440.
+Every figure comes from the `make signoff` run at commit 22a6989 (runs 13 and
+14): the sign-off command's reports for the first rows, the own checks
+(`make -k checks` in the same run) where the last column says so.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | From |
 |---|---|---|---|
-| compute clock, tile, setup at SS | 888.9 ps | +1.0 ps slack | 9, tile sign-off |
-| compute clock, top's own paths, setup at SS | 888.9 ps | +90.8 ps slack | 10, top sign-off |
-| fabric clock | 4.0 ns | met (slack check passes) | 10 |
-| hold, all modes and corners | 0 | tile +3.5 ps, top +8.1 ps | 9, 10 |
-| scan shift at 100 MHz | 10 ns | tile +3.67 ns, top +0.20 ns setup | 9, 10 |
-| setup and hold uncertainty | 27 ps, 8 ps | in the constraints; sdc check passes | 9, 10 |
-| port budgets (code_in 355, obs 445, code_out 310 ps, AHB 2.0 ns) | as given | sdc and slack checks pass at the top | 10 |
-| latency, pin to pin | at most 12 cycles | 12 cycles, checked at the ports | bench, in runs 9 and 10 |
-| throughput | 16 codes a cycle | 16.00 | bench workload run, in runs 9 and 10 |
-| tile starting utilisation | 58% | 57.2% (61.7% routed) | 9, budget check |
-| channel width | at most 10 um | 3.888 um | channel check |
-| SLVT share | at most 35% a level | tile 14.5%, top 4.5% | budget check |
-| insertion delay | at most 595 ps | 407.8 to 451.4 ps at SS | flat timing check |
-| skew across all tiles | at most 100 ps | 43.6 ps at SS | flat timing check |
-| wrap launch and capture registers | within 35 ps | 21.3 ps | flat timing check |
-| port registers of all tiles | within 30 ps of their mean | 23.3 ps | flat timing check |
-| hold buffers | under 8% of cell area | tile 2.8%, top 7.5% | budget check |
-| static IR drop | 3% a rail (tile 1.0%, top 2.0%) | tile 0.33%, top 1.64% | 9, 10 |
+| compute clock, tile, setup at SS | 888.9 ps | +1.0 ps slack | tile sign-off, slack |
+| compute clock, top, setup at SS | 888.9 ps | +74.5 ps slack | top sign-off, slack |
+| fabric clock | 4.0 ns | met (slack check passes) | top sign-off, slack |
+| hold, all modes and corners | 0 | tile +3.5 ps, top +10.1 ps | both sign-offs, slack |
+| scan shift at 100 MHz | 10 ns | tile +3.67 ns, top +0.28 ns setup at SS | both sign-offs, slack |
+| setup and hold uncertainty | 27 ps, 8 ps | in the constraints; sdc check passes | both sign-offs, sdc |
+| port budgets (code_in 355, obs 445, code_out 310 ps, AHB 2.0 ns) | as given | sdc and slack checks pass at the top | top sign-off |
+| latency, pin to pin | at most 12 cycles | 12 cycles, checked at the ports | bench, both sign-offs |
+| throughput | 16 codes a cycle | 16 (bench_codes_per_cycle) | bench, goals check at the top |
+| tile starting utilisation | 58% | 57.18% | budget check |
+| channel width | at most 10 um | 3.888 um, all 15 | channel check |
+| SLVT share | at most 35% a level | tile 14.5%, top 4.1% | budget check |
+| insertion delay | at most 595 ps | 408.5 to 441.5 ps at SS | flat timing check |
+| skew across all tiles | at most 100 ps | 33.0 ps at SS | flat timing check |
+| wrap launch and capture registers | within 35 ps | 12.8 ps | flat timing check |
+| port registers of all tiles | within 30 ps of their mean | 18.5 ps | flat timing check |
+| hold buffers | under 8% of cell area | tile 2.77%, top 5.75% | budget check |
+| static IR drop | 3% a rail (tile 1.0%, top 2.0%) | tile 0.33%, top 1.64% | both sign-offs, ir |
 | channel nets: same offsets, length within 2 um | all nets | all 4,605: offsets equal, 3.920 to 3.968 um, no buffer | channel check |
-| flat timing, neighbour and wrap paths | setup at SS, hold at SS and FF | met: wrap setup +279.4 ps, worst hold +17.3 ps (history, FF) | flat timing check |
-| cells | tile about 26,000, top about 13,000 | tile 17,436 at K = 11, top 6,549 | 9, 10, trial synthesis |
+| flat timing, neighbour and wrap paths | setup at SS, hold at SS and FF | met: wrap setup +272.5 ps, worst hold +19.6 ps (history, FF) | flat timing check |
+| scan | every flop on a chain but the reset synchronisers | tile 16 chains, top 18; 64 bits flushed through each | scan check |
+| reset | no control output unknown after reset | met at both clocks and in shift | reset check |
+| cells | tile about 26,000, top about 13,000 | tile 17,436 at K = 11, top 6,555 (synthesis) | both sign-offs, figures |
+| coverage | 90% of lines and branches | tile 100%, 100%; top 99.2%, 99.1% | both sign-offs, coverage |
+| mutants | 85% | tile 100%, top 96.7% (one survivor, above) | both sign-offs, mutants |
+| power at TT on the workload | none given | tile 11.71 mW, top with 16 tiles 212 mW | both sign-offs, power |
 
 Timing figures that rest on the SRAMs use their typical-only Liberty and are
 estimates. The top's drop is taken at feed points on its M9 straps at a 50 um
