@@ -133,7 +133,7 @@ check-flat-timing-bad:
 	$(call check_expect_failure,$(CHECK_CASES)/timing_bad.log,flat timing under bad constraints,\
 		'^FAIL setup func SS capt' '^FAIL hold func SS hist' '^FAIL setup func SS wrap:' '^FAIL insertion func SS' \
 		'^FAIL skew func SS' '^FAIL wrap registers func SS' '^FAIL port registers func SS' \
-		'^FAIL setup func SS ctrl: 1 of 45 receiving pins on no timed path'); \
+		'^FAIL setup func SS ctrl: 1 of 45 receiving pins on no timed path' '^FAIL hold func SS every path'); \
 	exit $$failed
 
 # scan: each chain traced in the router, then flushed in the simulator with the kit's cell models

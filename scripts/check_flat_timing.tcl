@@ -180,6 +180,46 @@ foreach side $sides {
     foreach group [dict keys $groups] { judge_group $group $side }
 }
 
+# every path of the array, and each tile's own paths, since a tile alone is
+# timed with ideal neighbours and its own view of the clock
+set launch {}
+set capture {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set phase [phase_of [get_full_name $pin]]
+    if {$phase ne ""} { dict lappend launch $phase $pin }
+}
+foreach pin [all_registers -edge_triggered -data_pins] {
+    set phase [phase_of [get_full_name $pin]]
+    if {$phase ne ""} { dict lappend capture $phase $pin }
+}
+proc worst_of {paths} {
+    set worst ""
+    foreach path $paths {
+        if {$worst eq "" || [get_property $path slack] < [lindex $worst 0]} {
+            set worst [list [get_property $path slack] \
+                "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"]
+        }
+    }
+    return $worst
+}
+foreach side $sides {
+    set kind [expr {$side eq "max" ? "setup" : "hold"}]
+    set worst [worst_of [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1]]
+    set inside ""
+    for {set phase 0} {$phase < $tiles} {incr phase} {
+        if {![dict exists $launch $phase] || ![dict exists $capture $phase]} continue
+        set own [worst_of [find_timing_paths -from [dict get $launch $phase] -to [dict get $capture $phase] \
+            -path_delay $side -group_path_count 1 -endpoint_path_count 1]]
+        if {$own ne "" && ($inside eq "" || [lindex $own 0] < [lindex $inside 0])} { set inside $own }
+    }
+    if {$worst eq "" || $inside eq ""} {
+        verdict 0 "$kind $label every path: [expr {$worst eq "" ? "no timed path" : "no timed path inside a tile"}]"
+        continue
+    }
+    verdict [expr {[lindex $worst 0] >= 0 && [lindex $inside 0] >= 0}] \
+        "$kind $label every path: worst [ps [lindex $worst 0]] ps ([lindex $worst 1]), inside a tile [ps [lindex $inside 0]] ps ([lindex $inside 1])"
+}
+
 # clock arrival at every register of the tiles, midway between early and late
 if {$mode eq "func"} {
     set arrival {}
