@@ -190,11 +190,7 @@ report_top_clock {SS FF}
 # timing repair: setup at the slow corner, hold at the fast one
 keep_channel_nets
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
-set_dont_use [get_lib_cells $hold_cells]
-repair_timing -setup
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
+repair_all 1
 detailed_placement
 global_route -end_incremental
 check_placement

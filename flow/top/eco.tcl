@@ -62,13 +62,7 @@ if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
     remove_fillers
     keep_channel_nets
     global_route -start_incremental
-    if {$mode eq "func"} {
-        repair_design -slew_margin $slew_margin
-        set_dont_use [get_lib_cells $hold_cells]
-        repair_timing -setup
-        unset_dont_use [get_lib_cells $hold_cells]
-    }
-    repair_timing -hold -hold_margin $hold_margin
+    repair_all [expr {$mode eq "func"}]
     detailed_placement
 
     # every net at a new, resized or moved cell is routed again

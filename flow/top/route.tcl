@@ -24,11 +24,7 @@ report_worst_slack -min -digits 1
 # repair on the global routes
 keep_channel_nets
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
-set_dont_use [get_lib_cells $hold_cells]
-repair_timing -setup
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
+repair_all 1
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

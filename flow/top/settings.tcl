@@ -158,6 +158,17 @@ foreach vt {L R SL} {
 }
 set extraction_rules $platform_dir/rcx_patterns.rules
 
+# electrical repair, then setup without the delay cells, then hold with them
+proc repair_all {with_setup} {
+    if {$with_setup} {
+        repair_design -slew_margin $::slew_margin
+        set_dont_use [get_lib_cells $::hold_cells]
+        repair_timing -setup
+        unset_dont_use [get_lib_cells $::hold_cells]
+    }
+    repair_timing -hold -hold_margin $::hold_margin
+}
+
 proc read_top_lefs {} {
     foreach lef $::top_lefs { read_lef $lef }
     read_lef $::tile_abstract
