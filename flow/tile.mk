@@ -119,10 +119,10 @@ TILE_LAYER_MAP := $(ASAP7_DIR)/KLayout/asap7.lyt
 TILE_CELL_GDS := $(foreach vt,$(TILE_VTS),$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(TILE_STAMPS)/gds: $(TILE_FINAL)/$(TILE).def FORCE
-	$(call content_stamp,$< $(TILE_FLOW)/gds.py $(TILE_LAYER_MAP) $(TILE_LEFS) $(TILE_CELL_GDS),$(KLAYOUT))
+	$(call content_stamp,$< flow/gds.py $(TILE_LAYER_MAP) $(TILE_LEFS) $(TILE_CELL_GDS),$(KLAYOUT))
 
 $(TILE_FINAL)/$(TILE).gds: $(TILE_STAMPS)/gds
-	$(KLAYOUT) -zz -r $(TILE_FLOW)/gds.py -rd design_def=$(TILE_FINAL)/$(TILE).def -rd out=$@ \
+	$(KLAYOUT) -zz -r flow/gds.py -rd design_def=$(TILE_FINAL)/$(TILE).def -rd out=$@ \
 		-rd tech=$(TILE_LAYER_MAP) -rd lefs="$(TILE_LEFS)" -rd cells="$(TILE_CELL_GDS)" \
 		> $(TILE_LOGS)/gds.log 2>&1 || (tail -20 $(TILE_LOGS)/gds.log; exit 1)
 

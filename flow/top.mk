@@ -159,10 +159,10 @@ TOP_CELL_GDS := $(foreach vt,$(TOP_VTS),$(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_2201
 TOP_EMPTY_CELLS := fake.*
 
 $(TOP_STAMPS)/gds: $(TOP_FINAL)/$(TOP).def FORCE
-	$(call content_stamp,$< $(TOP_FLOW)/gds.py $(TOP_LAYER_MAP) $(TOP_LEFS) $(TOP_TILE_ABSTRACT) $(TOP_CELL_GDS),$(KLAYOUT) $(TOP_EMPTY_CELLS))
+	$(call content_stamp,$< flow/gds.py $(TOP_LAYER_MAP) $(TOP_LEFS) $(TOP_TILE_ABSTRACT) $(TOP_CELL_GDS),$(KLAYOUT) $(TOP_EMPTY_CELLS))
 
 $(TOP_FINAL)/$(TOP).gds: $(TOP_STAMPS)/gds
-	$(KLAYOUT) -zz -r $(TOP_FLOW)/gds.py -rd design_def=$(TOP_FINAL)/$(TOP).def -rd out=$@ \
+	$(KLAYOUT) -zz -r flow/gds.py -rd design_def=$(TOP_FINAL)/$(TOP).def -rd out=$@ \
 		-rd tech=$(TOP_LAYER_MAP) -rd lefs="$(TOP_LEFS) $(TOP_TILE_ABSTRACT)" -rd cells="$(TOP_CELL_GDS)" \
 		-rd allow_empty='$(TOP_EMPTY_CELLS)' > $(TOP_LOGS)/gds.log 2>&1 || (tail -20 $(TOP_LOGS)/gds.log; exit 1)
 
