@@ -86,7 +86,7 @@ $(TILE_BUILD)/6_route.odb $(TILE_BUILD)/6_route.spef &: $(TILE_STAMPS)/route
 
 # last repairs on extracted wires
 $(TILE_STAMPS)/eco: $(TILE_BUILD)/6_route.odb $(TILE_BUILD)/6_route.spef FORCE
-	$(call content_stamp,$(TILE_BUILD)/6_route.odb $(TILE_BUILD)/6_route.spef $(TILE_SETTINGS) $(TILE_FLOW)/eco.tcl \
+	$(call content_stamp,$(TILE_BUILD)/6_route.odb $(TILE_BUILD)/6_route.spef $(TILE_SETTINGS) $(TILE_FLOW)/eco.tcl flow/eco_nets.tcl \
 		$(TILE_FLOW)/lanes.tcl $(TILE_FLOW)/measure.tcl constraints/dpd_tile_func.sdc,$(PNR_CMD))
 
 $(TILE_BUILD)/7_eco.odb: $(TILE_STAMPS)/eco

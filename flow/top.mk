@@ -119,14 +119,14 @@ $(TOP_BUILD)/route/$(TOP).odb $(TOP_BUILD)/route/$(TOP).spef &: $(TOP_STAMPS)/ro
 # last repairs on extracted wires: the functional constraints, then hold in scan shift
 $(TOP_STAMPS)/eco-func: $(TOP_BUILD)/route/$(TOP).odb $(TOP_BUILD)/route/$(TOP).spef FORCE
 	$(call content_stamp,$(TOP_BUILD)/route/$(TOP).odb $(TOP_BUILD)/route/$(TOP).spef $(TOP_SETTINGS) \
-		$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/measure.tcl constraints/dpd_top_func.sdc,$(PNR_THREADS))
+		$(TOP_FLOW)/eco.tcl flow/eco_nets.tcl $(TOP_FLOW)/measure.tcl constraints/dpd_top_func.sdc,$(PNR_THREADS))
 
 $(TOP_BUILD)/eco/func.odb $(TOP_BUILD)/eco/func.spef &: $(TOP_STAMPS)/eco-func
 	$(call top_pnr,eco,TOP_ECO_MODE=func,eco_func)
 
 $(TOP_STAMPS)/eco-shift: $(TOP_BUILD)/eco/func.odb $(TOP_BUILD)/eco/func.spef FORCE
 	$(call content_stamp,$(TOP_BUILD)/eco/func.odb $(TOP_BUILD)/eco/func.spef $(TOP_SETTINGS) \
-		$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/measure.tcl constraints/dpd_top_shift.sdc,$(PNR_THREADS))
+		$(TOP_FLOW)/eco.tcl flow/eco_nets.tcl $(TOP_FLOW)/measure.tcl constraints/dpd_top_shift.sdc,$(PNR_THREADS))
 
 $(TOP_BUILD)/eco/$(TOP).odb: $(TOP_STAMPS)/eco-shift
 	$(call top_pnr,eco,TOP_ECO_MODE=shift,eco_shift)

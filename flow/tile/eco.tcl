@@ -1,6 +1,7 @@
 source flow/tile/settings.tcl
 source flow/tile/measure.tcl
 source flow/tile/lanes.tcl
+source flow/eco_nets.tcl
 read_db $build/6_route.odb
 read_tile_corners {SS FF}
 set ::clock_tree_built 1
@@ -23,14 +24,6 @@ proc misses {} {
         slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]
 }
 
-proc cell_places {} {
-    set places {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    return $places
-}
-
 set before [misses]
 puts "eco: before $before"
 if {[dict get $before setup] >= $setup_margin && [dict get $before hold] >= 0
@@ -50,20 +43,7 @@ if {[dict get $before setup] >= $setup_margin && [dict get $before hold] >= 0
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
 
-    # every net at a new, resized or moved cell is routed again
-    set touched {}
-    dict for {name place} [cell_places] {
-        if {[dict exists $places $name] && [dict get $places $name] eq $place} continue
-        foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-        }
-    }
-    foreach net [dict values $touched] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "eco: [dict size $touched] nets to route again"
+    unroute_changed_nets $places
     global_route -end_incremental
 
     filler_placement $fill_cells

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] measure.tcl]
+source flow/eco_nets.tcl
 set_thread_count $threads
 
 # Two rounds: the functional constraints first, then scan shift, where the
@@ -38,14 +39,6 @@ proc misses {} {
         slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]
 }
 
-proc cell_places {} {
-    set places {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    return $places
-}
-
 set before [misses]
 puts "eco: $mode before $before"
 if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
@@ -65,20 +58,7 @@ if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
     repair_all [expr {$mode eq "func"}]
     detailed_placement
 
-    # every net at a new, resized or moved cell is routed again
-    set touched {}
-    dict for {name place} [cell_places] {
-        if {[dict exists $places $name] && [dict get $places $name] eq $place} continue
-        foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-        }
-    }
-    foreach net [dict values $touched] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "eco: [dict size $touched] nets to route again"
+    unroute_changed_nets $places
     global_route -end_incremental
 
     filler_placement $fill_cells
