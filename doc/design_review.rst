@@ -68,3 +68,25 @@ Second review
    equivalence of the top's netlist couldn't be shown with scan              0's scan inputs stay on the scan_in ports as in the RTL. This
    held off.                                                                 changes the scan ports (18 chains at the top).
 == ================================================================ ======== ================================================================== ==================================================================
+
+Review of the scan change
+-------------------------
+
+The change of row 14 was reviewed in the same way, against the requirements and
+the changed plan.
+
+== ================================================================ ======== ================================================================== ==================================================================
+#  Failing case                                                     Severity Fix                                                                Covered by
+== ================================================================ ======== ================================================================== ==================================================================
+15 The interface gave no timing budget for the scan ports, and tile medium   The interface's Timing at the ports lists the scan ports' budgets  sign-off's sdc, constrained and slack checks at the top in both
+   0's first scan flip-flops are now clocked by the tile's tree              in functional operation and the 2.0 ns of every port in shift. The modes (run 14)
+   rather than the top's, so a tester has no stated hold window for          top's registers are clocked with the tiles' (434.6 against 426.4
+   scan_in[15:0].                                                            ps mean arrival at SS), so one budget serves all scan inputs.
+16 The RTL ties scan_out low while the netlist drives it from the   medium   None needed: the equivalence checks leave the scan outputs out as  sign-off's equiv and rtl checks at the top, all 5,850 macro inputs
+   chains, so a netlist with scan held off could still differ from           ports that the layout inserts, but compare every tile input. The   proved (run 14)
+   the RTL at scan_out[17].                                                  plan's Scan section now says so.
+17 The integration notes gave no chain lengths or parities, which a low      The integration notes' Scan section lists every chain's clock,     the scan flush check, which traces and flushes every chain
+   test program needs.                                                       length and parity.
+18 The plan placed the code capture SRAM (84.0 um tall) in the      low      The plan's Floorplan section gives its actual place, 47.52 to      the placement check and the layout picture of run 14
+   north half of a die 133.38 um tall, which can't hold it.                  131.52 um, at the north end.
+== ================================================================ ======== ================================================================== ==================================================================

@@ -74,9 +74,20 @@ the 16 tile chains of the ``clk`` domain, each passing all 16 tiles.
 the top's own ``clk`` flip-flops, and ``scan_in[16]`` and ``scan_out[16]``, also
 on the west edge, the chain of the ``hclk`` domain. Chains are stitched with the
 kit's scan flip-flops, which have only an inverted output, so a chain may
-invert: the parity of each chain is given with the chain lengths in the run
-records. Both clocks run at 100 MHz in shift, with ``scan_en`` high and
-``test_mode`` high.
+invert. Both clocks run at 100 MHz in shift, with ``scan_en`` high and
+``test_mode`` high. The chains of the layout signed off at commit 22a6989
+(run 14 of the run records) are:
+
+================================ ========= =========== ========
+Chains                           Clock     Flip-flops  Inverts
+================================ ========= =========== ========
+0, 1, 3, 4, 6, 8, 9, 11, 12, 14  ``clk``   3,040       no
+2, 5, 7, 10, 13, 15              ``clk``   3,056       no
+16                               ``hclk``  193         yes
+17                               ``clk``   2,386       no
+================================ ========= =========== ========
+
+A full load of the longest chain takes 3,056 shift cycles (30.6 us).
 
 Pin order
 ---------

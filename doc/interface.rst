@@ -36,8 +36,8 @@ Port              Width Dir    Clock   Use
 ``irq``           1     out    hclk    interrupt, active high, level
 ``test_mode``     1     in             1 in test: reset synchronisers bypassed
 ``scan_en``       1     in             scan shift enable
-``scan_in``       18    in             chains 15 to 0 and 17 of ``clk``, chain 16 of ``hclk``
-``scan_out``      18    out            chain ends; bits 15 to 0 on the east edge
+``scan_in``       18    in     both    chains 15 to 0 and 17 of ``clk``, chain 16 of ``hclk``
+``scan_out``      18    out    both    chain ends; bits 15 to 0 on the east edge
 ================= ===== ====== ======= =========================================================
 
 ``test_mode`` is 0 and ``scan_en`` is 0 in functional operation. ``ahb_hburst``
@@ -56,7 +56,15 @@ Ports                              Budget                                Counted
 ``frame_strobe``                   input delay 0 to 445 ps               mean ``clk`` arrival
 ``ahb_*`` inputs                   input delay 0 to 2.0 ns               mean ``hclk`` arrival
 ``ahb_*`` outputs, ``irq``         output delay 0 to 2.0 ns              mean ``hclk`` arrival
+``scan_in`` bits 15 to 0 and 17    input delay 0 to 445 ps               mean ``clk`` arrival
+``scan_out`` bits 15 to 0 and 17   output delay 0 to 310 ps              mean ``clk`` arrival
+``scan_in[16]``, ``scan_out[16]``  input or output delay 0 to 2.0 ns     mean ``hclk`` arrival
 ================================== ===================================== ====================
+
+These budgets hold in functional operation. In scan shift both clocks run at
+100 MHz and every input and output port has a delay of 0 to 2.0 ns from the
+mean arrival of its chain's clock. ``scan_en`` and ``test_mode`` are held
+constant in each mode and are not timed.
 
 Codes and latency
 -----------------

@@ -421,7 +421,9 @@ The top's own ``clk`` flip-flops form chain 17, from ``scan_in[17]`` to
 ``scan_out[16]``, all four ports on the west edge. In the RTL the top's scan
 outputs 16 and 17 are tied low and the layout stitches them; a top segment
 ahead of each tile chain would change tile 0's scan inputs from the RTL's, which
-the equivalence of the top's netlist can't accept (design review, row 14). 16 chains keep a chain under about 5,000
+the equivalence of the top's netlist can't accept (design review, row 14). The
+equivalence checks leave out the scan output ports, as ports that the layout
+inserts, but compare every input of every tile, tile 0's scan inputs among them. 16 chains keep a chain under about 5,000
 flip-flops while a tile has fewer than about 290 flip-flops a chain.
 
 Floorplan
@@ -454,9 +456,10 @@ smallest at which the tiles' origin lies on the rows and on the M4 and M6
 tracks at once, so that the tiles' horizontal pins are on track too. The outline is a whole number of rows
 (0.27 um) and sites (0.054 um).
 
-The code capture SRAM stands against the west edge in the north half, mirrored
-so that its pins face east toward tile 0's capture pins. The ADC capture SRAM
-and the two banks stand in the south half, also facing east. The top's logic
+The code capture SRAM (84.0 um tall) stands against the west edge at the north
+end, from 47.52 to 131.52 um, mirrored so that its pins face east toward tile
+0's capture pins. The ADC capture SRAM and the two banks stand along the south
+edge below it, also facing east. The top's logic
 fills the band between the SRAMs and tile 0, and the west-edge pins route to it
 over the SRAMs on M5 to M7. Each ``code_in`` pin on the north edge lies over its
 own tile's input pins, and each ``code_out`` pin under its output pins.
