@@ -25,6 +25,7 @@ Run  Level    Stage reached                  Commit              WNS (ps)  TNS (
 12b  top      GDS, register tree aim 0       22a6989             +73.9     0         +10.3    0        n/a   1,470        ``top_scan_chain.rst``
 13   tile     make signoff, PASS             22a6989             +1.0      0         +3.5     0        0     3,014        ``make_signoff_1.rst``
 14   top      make signoff, PASS             22a6989             +74.5     0         +10.1    0        0     1,470        ``make_signoff_1.rst``
+15   both     make signoff, PASS             e74d800             as 13, 14 0         as 13,14 0        0     as 13, 14    ``make_signoff_2.rst``
 ==== ======== ============================== =================== ========= ========= ======== ======== ===== ============ ==========================
 
 Runs 3, 4, 7 and 8 were made from the working tree of the commit named, with
@@ -43,4 +44,6 @@ check failed; in run 12 the WNS and hold are the flow's own figures before
 and after its ECO stage, and 12a was the working tree with the register
 tree's aim set back to 12 ps, 12b the commit as it stands, each at 7
 threads. Runs 13 and 14 are one ``make signoff`` run from a clean checkout,
-which recorded both levels' figures in ``signoff.csv``.
+which recorded both levels' figures in ``signoff.csv``. Run 15 repeated it
+at a later commit, with the same layouts, and compared its figures with those
+records.

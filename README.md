@@ -14,14 +14,17 @@ corrected codes every cycle with no stall.
 
 ## Status
 
-Both levels are signed off. One `make signoff` run from a clean checkout of
-commit 22a6989 built the tile and the top to GDS and their hand-off views,
-and the sign-off command ended in SIGNOFF PASS on each: the tile with 26
-checks passed, the top with 29, each with the rest not applicable (runs 13
-and 14 in `runs/README.rst`, record `runs/make_signoff_1.rst`). The same run
-passed every own check (flat timing, channels, budgets, scan flush, reset),
-and each of them failed on its planted bad input as it must. The run recorded
-both levels' figures in `runs/signoff.csv`; nothing is pending.
+Both levels are signed off. `make signoff` from a clean checkout builds the
+tile and the top to GDS and their hand-off views, runs the sign-off command on
+each and then the own checks. Its first run, at commit 22a6989, ended in
+SIGNOFF PASS at both levels (runs 13 and 14 in `runs/README.rst`, record
+`runs/make_signoff_1.rst`) and recorded their figures in `runs/signoff.csv`.
+Its second run, at commit e74d800, repeated it against those records: SIGNOFF
+PASS at both levels, the tile with 27 checks passed and the top with 30
+(record included), the rest not applicable, and every own check passing and
+failing on its planted bad input as it must (run 15, record
+`runs/make_signoff_2.rst`). Nothing is pending. The commits between the two
+changed scripts and documents only; the layouts are the same.
 
 The RTL was frozen at commit 698d2af. One change followed, at 15287bb: the
 top's scan ports widened from 17 to 18 chains, so that the top's own `clk`
@@ -32,9 +35,10 @@ for it.
 
 Open and weak points, as run:
 
-- The tile's setup slack at SS is +1.0 ps and its hold slack +3.5 ps; both
-  meet the limits with little margin, and flat timing inside a hardened block
-  can read a few ps worse than the block alone.
+- The tile's own sign-off has setup slack of +1.0 ps at SS (on a port path
+  of the history lanes) and hold slack of +3.5 ps. Timed flat in the array,
+  the tiles' own paths have +16.5 ps of setup at SS and +5.4 ps of hold at
+  FF (flat timing check, run 15).
 - The rtl check proved the next state of 1,890 of the tile's 3,046 registers;
   the other 1,156 (in the cube sums) rest on 64 random runs of 20,000 cycles.
 - One top mutant survives (the first stage of the capture engine's command
@@ -43,14 +47,14 @@ Open and weak points, as run:
   no bench test of a reset block can tell them apart.
 - SRAM timing uses the kit's typical-only views: paths through the memories
   are estimates.
-- The two capture SRAM wrappers and their models, and the tile and top GDS
-  and ECO scripts, repeat each other's structure.
+- The two capture SRAM wrappers repeat each other's structure, as do the two
+  memory models; the wrappers are frozen RTL.
 
 ## Targets and measured results
 
-Every figure comes from the `make signoff` run at commit 22a6989 (runs 13 and
-14): the sign-off command's reports for the first rows, the own checks
-(`make -k checks` in the same run) where the last column says so.
+Every figure comes from the second `make signoff` run, at commit e74d800 (run
+15), whose figures equal the first's: the sign-off command's reports, and the
+own checks (`make -k checks` in the same run) where the last column says so.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
@@ -74,6 +78,7 @@ Every figure comes from the `make signoff` run at commit 22a6989 (runs 13 and
 | static IR drop | 3% a rail (tile 1.0%, top 2.0%) | tile 0.33%, top 1.64% | both sign-offs, ir |
 | channel nets: same offsets, length within 2 um | all nets | all 4,605: offsets equal, 3.920 to 3.968 um, no buffer | channel check |
 | flat timing, neighbour and wrap paths | setup at SS, hold at SS and FF | met: wrap setup +272.5 ps, worst hold +19.6 ps (history, FF) | flat timing check |
+| flat timing, every path of the array | setup at SS, hold at SS and FF | met: setup +16.5 ps, hold +5.4 ps (FF), both inside a tile | flat timing check |
 | scan | every flop on a chain but the reset synchronisers | tile 16 chains, top 18; 64 bits flushed through each | scan check |
 | reset | no control output unknown after reset | met at both clocks and in shift | reset check |
 | cells | tile about 26,000, top about 13,000 | tile 17,436 at K = 11, top 6,555 (synthesis) | both sign-offs, figures |
