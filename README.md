@@ -56,6 +56,9 @@ Every figure comes from the second `make signoff` run, at commit e74d800 (run
 15), whose figures equal the first's: the sign-off command's reports, and the
 own checks (`make -k checks` in the same run) where the last column says so.
 
+Every target in the table is met and closed; nothing is open against a limit.
+The open points are the weaknesses listed under Status.
+
 | Target | Limit | Measured | From |
 |---|---|---|---|
 | compute clock, tile, setup at SS | 888.9 ps | +1.0 ps slack | tile sign-off, slack |
