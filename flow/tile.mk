@@ -45,7 +45,8 @@ $(TILE_NETLIST): $(TILE_STAMPS)/synth
 
 # floorplan, scan flops, grid
 $(TILE_STAMPS)/floorplan: $(TILE_NETLIST) FORCE
-	$(call content_stamp,$< $(TILE_SETTINGS) $(TILE_FLOW)/floorplan.tcl,$(PNR_CMD) $(TILE_LEFS) $(TILE_LIBS))
+	$(call content_stamp,$< $(TILE_SETTINGS) $(TILE_FLOW)/floorplan.tcl flow/strip.tcl \
+		$(foreach memory,fakeregfile_128x64 fakeram7_256x256 fakeram_256x64,$(ASAP7_DIR)/lef/$(memory).lef),$(PNR_CMD) $(TILE_LEFS) $(TILE_LIBS))
 
 $(TILE_BUILD)/1_floorplan.odb: $(TILE_STAMPS)/floorplan
 	$(call tile_pnr,floorplan)
@@ -151,7 +152,7 @@ tile-early: $(TILE_BUILD)/4_place.def
 	signoff run signoff/$(TILE).toml --early $<
 
 tile-check: $(TILE_BUILD)/4_place.def $(TILE_NETLIST)
-	python3 scripts/check_floorplan.py --def $< --netlist $(TILE_NETLIST) --settings $(TILE_SETTINGS)
+	python3 scripts/check_floorplan.py --def $< --netlist $(TILE_NETLIST) --settings $(TILE_SETTINGS) --settings flow/strip.tcl
 
 # the check must fail on the planted faults of the bad case, and name each of them
 TILE_BAD_FAULTS := 'FAIL pins on their planned layers: wrap_in[3]' \

@@ -37,7 +37,7 @@ TOP_SYNTH_FILES := $(TOP_RTL)
 TOP_BLACKBOXES :=
 endif
 TOP_NETLIST := $(TOP_BUILD)/synth/$(TOP).v
-TOP_SETTINGS := $(TOP_FLOW)/settings.tcl
+TOP_SETTINGS := $(TOP_FLOW)/settings.tcl flow/strip.tcl
 
 # the tile's hand-off views (make tile-views). The top takes them as they
 # stand, by content, and never rebuilds the tile itself.
@@ -195,3 +195,21 @@ top-all: top-final top-views top-gds top-picture top-power
 
 top-early: $(TOP_BUILD)/place/$(TOP).def
 	signoff run signoff/$(TOP).toml --early $<
+
+# the strip's outline against the floorplan targets; the bad case is the placed
+# top moved into the first layout's outline, which the check must refuse
+.PHONY: top-check top-check-bad
+top-check: $(TOP_BUILD)/place/$(TOP).def $(TOP_TILE_ABSTRACT)
+	python3 scripts/check_floorplan.py --top-def $< --tile-lef $(TOP_TILE_ABSTRACT) --settings flow/strip.tcl
+
+TOP_BAD_FAULTS := 'FAIL die ratio within 5% of 5:1: 820.368 x 133.380 um' \
+                  'FAIL tiles in one row at the tile width and channel'
+top-check-bad: $(TOP_BUILD)/place/$(TOP).def $(TOP_TILE_ABSTRACT)
+	mkdir -p $(TOP_BUILD)/cases
+	python3 tests/cases/make_old_outline.py $< $(TOP_BUILD)/cases/old_outline.def
+	@out=$$(python3 scripts/check_floorplan.py --top-def $(TOP_BUILD)/cases/old_outline.def \
+		--tile-lef $(TOP_TILE_ABSTRACT) --settings flow/strip.tcl); status=$$?; echo "$$out"; \
+	[ $$status -eq 1 ] || { echo "the check passed the old outline"; exit 1; }; \
+	for fault in $(TOP_BAD_FAULTS); do \
+		echo "$$out" | grep -qF "$$fault" || { echo "planted fault not found: $$fault"; exit 1; }; \
+	done; echo "the check failed on the old outline, as it must"

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Check a placed dpd_tile against its floorplan and scan targets.
+"""Check a placed dpd_tile, or the placed top's outline, against the floorplan targets.
 
-Reads the placed DEF, the flow's settings and, for the starting utilisation, the
-synthesized netlist. Prints one line per check and exits 1 if any fails.
+For the tile: the placed DEF, the flow's settings and, for the starting
+utilisation, the synthesized netlist. For the top: its placed DEF, the tile's
+LEF and the strip's settings. Prints one line per check and exits 1 if any fails.
 """
 
 import argparse
@@ -22,14 +23,17 @@ WIDTHS = {"hist_in": 28, "hist_out": 28, "wrap_in": 28, "wrap_out": 28, "capt_in
           "code_in": 14, "code_out": 14, "tile_index": 4}
 TARGET_UTILISATION = 58.0
 UTILISATION_SLACK = 3.0
-TILE_PITCH = 46.224
 MAX_CHANNEL = 10.0
+# the strip's outline: about 5:1, held within 5%
+DIE_RATIO = 5.0
+RATIO_TOLERANCE = 0.05
+TILE_COUNT = 16
 TOP_TILE_LAYER = 6
 
 
-def read_settings(path):
+def read_settings(paths):
     values = {}
-    text = open(path).read()
+    text = "\n".join(open(path).read() for path in paths)
     for line in text.splitlines():
         match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", line)
         if match:
@@ -176,27 +180,66 @@ def trace_chains(pins, components, nets, chains, report):
     return lengths
 
 
+def check_strip(def_file, tile_lef, settings, report):
+    text = open(def_file).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    width, height = (die[2] - die[0]) / units, (die[3] - die[1]) / units
+    ratio = width / height
+    report.check(abs(ratio / DIE_RATIO - 1) <= RATIO_TOLERANCE,
+                 f"die ratio within {100 * RATIO_TOLERANCE:.0f}% of {DIE_RATIO:.0f}:1",
+                 f"{width:.3f} x {height:.3f} um, {ratio:.3f}:1")
+
+    size = re.search(r"MACRO dpd_tile\b.*?SIZE ([\d.]+) BY ([\d.]+)", open(tile_lef).read(), re.S)
+    tiles = sorted((int(x), int(y)) for x, y in
+                   re.findall(r"^\s*- \S+ dpd_tile \+ (?:FIXED|PLACED) \( (\S+) (\S+) \) N ;", text, re.M))
+    if not size or len(tiles) != TILE_COUNT:
+        report.check(False, f"{TILE_COUNT} tiles in R0 and the tile's size",
+                     f"{len(tiles)} tiles found, size {'found' if size else 'missing'}")
+        return
+    tile_width = round(float(size.group(1)) * units)
+    grid = round(float(settings["x_grid"]) * units)
+    pitch = tile_width + round(float(settings["tile_channel"]) * units)
+    pitch += (-pitch) % grid
+    steps = {b[0] - a[0] for a, b in zip(tiles, tiles[1:])}
+    report.check(steps == {pitch} and len({y for _, y in tiles}) == 1,
+                 "tiles in one row at the tile width and channel on the common grid",
+                 f"steps {sorted(s / units for s in steps)} um, pitch {pitch / units} um")
+    east = tiles[-1][0] + pitch
+    report.check(east == die[2], "the row ends one channel inside the east edge",
+                 f"last tile ends at {(tiles[-1][0] + tile_width) / units} um, die {die[2] / units} um")
+    print(f"INFO top region {tiles[0][0] / units:.3f} um, tile {tile_width / units} um, pitch {pitch / units} um")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--def", dest="def_file", help="placed tile")
+    parser.add_argument("--top-def", help="placed top, for the strip's outline")
+    parser.add_argument("--tile-lef", help="the tile's abstract, with --top-def")
+    parser.add_argument("--settings", required=True, action="append")
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilisation")
     args = parser.parse_args()
+    if bool(args.def_file) == bool(args.top_def) or (args.top_def and not args.tile_lef):
+        parser.error("give --def, or --top-def with --tile-lef")
 
     report = Report()
     settings = read_settings(args.settings)
+    if args.top_def:
+        check_strip(args.top_def, args.tile_lef, settings, report)
+        print(f"{'FAILED' if report.failed else 'PASSED'}: {report.failed} checks failed")
+        return 1 if report.failed else 0
     units, die, rows, pins, components, nets = read_def(args.def_file)
     sizes = lef_sizes()
 
     # outline and row grid
     site_w = round(float(settings["site_width"]) * units)
     row_h = round(float(settings["row_height"]) * units)
-    sites = int(settings["tile_sites"])
-    # the floorplan derives the rows from the cell area unless the settings fix them
-    row_count = int(settings["tile_rows"]) if "tile_rows" in settings else len(rows)
     width, height = die[2] - die[0], die[3] - die[1]
+    # the floorplan derives the outline from the cell area unless the settings fix it
+    sites = int(settings["tile_sites"]) if "tile_sites" in settings else width // site_w
+    row_count = int(settings["tile_rows"]) if "tile_rows" in settings else len(rows)
     report.check(die[:2] == [0, 0] and width == sites * site_w and height == row_count * row_h,
-                 "outline is the settings' sites by whole rows", f"{width / units} x {height / units} um")
+                 "outline is whole sites by whole rows", f"{width / units} x {height / units} um")
     grid_ok = len(rows) == row_count and all(
         int(x) == 0 and int(y) == index * row_h and int(count) == sites and int(step) == site_w
         for index, (_, x, y, count, _, step, _) in enumerate(sorted(rows, key=lambda r: int(r[2]))))
@@ -205,15 +248,12 @@ def main():
     report.check(row_count % step == 0, f"rows a multiple of {step}, the pin grid", f"{row_count} rows")
 
     # pitch on the common grid
-    grid = round(float(settings["tile_grid"]) * units)
-    pitch = round(float(settings["tile_pitch"]) * units)
-    channel = pitch - width
+    grid = round(float(settings["x_grid"]) * units)
+    pitch = width + round(float(settings["tile_channel"]) * units)
     report.check(width % grid == 0, "tile width a multiple of the common grid", f"{width / units} um")
-    report.check(pitch % grid == 0 and 0 < channel <= MAX_CHANNEL * units,
+    report.check(pitch % grid == 0 and pitch - width <= MAX_CHANNEL * units,
                  "tile pitch a multiple of the common grid, channel at most 10 um",
-                 f"pitch {pitch / units} um, channel {channel / units} um")
-    report.check(abs(pitch - TILE_PITCH * units) < 1, "tile pitch as planned",
-                 f"{pitch / units} um against {TILE_PITCH} um")
+                 f"pitch {pitch / units} um, channel {(pitch - width) / units} um")
 
     # utilisation
     core = width * height / units ** 2

@@ -34,6 +34,8 @@ step tile_floorplan_bad make tile-check-bad
 step tile_views make tile-views
 step top_place make top-place
 step top_early make top-early
+step top_floorplan make top-check
+step top_floorplan_bad make top-check-bad
 step top_structure make check-structure
 step top_structure_bad make check-structure-bad
 

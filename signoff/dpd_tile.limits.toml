@@ -21,3 +21,7 @@ name = "clk"
 modes = ["func"]
 period_ns = 0.88889            # compute clock, 1.125 GHz at SS 0.63 V 100 C
 uncertainty_ns = [0.008, 0.027]
+
+[[goal]]
+figure = "die_area_um2"            # the tile's outline at 58% starting utilisation of its synthesized cells with scan flip-flops
+max = 5000.0

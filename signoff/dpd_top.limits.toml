@@ -57,3 +57,7 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "bench_codes_per_cycle"   # from the workload's line 'FIGURE codes_per_cycle N'
 min = 16.0
+
+[[goal]]
+figure = "die_area_um2"            # the outline: 16 tiles at 58% starting utilisation with their channels and the top region, a strip of about 5:1 (about 742 x 148.5 um)
+max = 112000.0

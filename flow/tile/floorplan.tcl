@@ -8,7 +8,7 @@ set tech [ord::get_db_tech]
 set db [ord::get_db]
 set dbu [$tech getDbUnitsPerMicron]
 
-# height from the cell area, each flop counted at the size of its scan twin
+# cell area, each flop counted at the size of its scan twin
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -17,11 +17,34 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set rows [expr {$cell_area / ($start_utilisation * $tile_width * $row_height)}]
-set tile_rows [expr {int(ceil($rows / $row_step - 1e-9)) * $row_step}]
+
+# Width and height together. Each width on the strip's grid gets the fewest
+# rows that hold the cells at the starting utilisation, and the die that the
+# strip then makes; the width whose die comes nearest the strip's ratio wins.
+source flow/strip.tcl
+set memory_sizes {}
+foreach master [list $code_capture_master $adc_capture_master $bank_master $bank_master] {
+    lappend memory_sizes [lef_macro_size $platform_dir/lef/$master.lef $master]
+}
+set grid_sites [expr {round($x_grid / $site_width)}]
+set best_ratio ""
+for {set sites $grid_sites} {$sites * $site_width < 100} {incr sites $grid_sites} {
+    set width [expr {$sites * $site_width}]
+    set rows [expr {int(ceil($cell_area / ($start_utilisation * $width * $row_height) / $row_step - 1e-9)) * $row_step}]
+    set die_height [die_height_of $rows $row_height]
+    lassign [memory_places $die_height $memory_sizes] places east_edge
+    set die_width [expr {[top_region_width $east_edge] + $tile_count * [tile_pitch_of $width]}]
+    set ratio [expr {$die_width / $die_height}]
+    if {$best_ratio eq "" || abs($ratio - $die_ratio) < abs($best_ratio - $die_ratio)} {
+        lassign [list $sites $rows $ratio $die_width $die_height] tile_sites tile_rows best_ratio best_width best_height
+    }
+}
+set tile_width [expr {$tile_sites * $site_width}]
 set tile_height [expr {$tile_rows * $row_height}]
-puts [format "floorplan: %.1f um2 of cells with scan, %d rows, %.3f x %.3f um, %.1f%% utilisation" \
-    $cell_area $tile_rows $tile_width $tile_height [expr {100 * $cell_area / ($tile_width * $tile_height)}]]
+puts [format "floorplan: %.1f um2 of cells with scan, %d sites by %d rows, %.3f x %.3f um, %.1f%% utilisation" \
+    $cell_area $tile_sites $tile_rows $tile_width $tile_height [expr {100 * $cell_area / ($tile_width * $tile_height)}]]
+puts [format "floorplan: pitch %.3f um, die %.3f x %.3f um, ratio %.2f" \
+    [tile_pitch_of $tile_width] $best_width $best_height $best_ratio]
 
 # outline: core and die are one, so tiles abut their channels with no margin
 set outline [list 0 0 $tile_width $tile_height]

@@ -8,6 +8,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # wrap registers, fixed beside their pins ahead of placement
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set tile_width [expr {[[$block getDieArea] dx] / double($dbu)}]
 set registers {}
 foreach inst [$block getInsts] {
     if {[regexp {^(.*?)\\?\[(\d+)\\?\]\$} [$inst getName] -> base bit]} { dict set registers $base $bit $inst }

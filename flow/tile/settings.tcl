@@ -24,14 +24,11 @@ set build $::env(TILE_BUILD)
 set netlist $build/synth/dpd_tile.v
 set sdc_func constraints/dpd_tile_func.sdc
 
-# floorplan; the rows follow from the cell area at the starting utilisation, in
-# steps of 8 rows (2.16 um, 45 M4 tracks), so that the top's grid keeps the pins on track
-set tile_sites 784
-set tile_width [expr {$tile_sites * $site_width}]
+# floorplan; the width and the rows follow from the cell area at the starting
+# utilisation and the strip's ratio (flow/strip.tcl). Rows come in steps of 8
+# (2.16 um, 45 M4 tracks), so that the top's grid keeps the pins on track.
 set start_utilisation 0.58
 set row_step 8
-set tile_pitch 46.224
-set tile_grid 0.432
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 

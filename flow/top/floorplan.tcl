@@ -9,8 +9,6 @@ read_top_timing
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {$value / double($::dbu)} }
-proc snap_down {value grid} { expr {floor($value / $grid + 1e-6) * $grid} }
-proc snap_up {value grid} { expr {ceil($value / $grid - 1e-6) * $grid} }
 
 proc instances_of {master} {
     set found {}
@@ -62,14 +60,11 @@ set tile_rows [expr {round($tile_height / $row_height)}]
 if {abs($tile_rows * $row_height - $tile_height) > 1e-6} {
     error "floorplan: tile height $tile_height um is not a whole number of rows"
 }
-set tile_pitch [snap_up [expr {$tile_width + $tile_channel}] $x_grid]
+set tile_pitch [tile_pitch_of $tile_width]
 set tile_y [expr {$south_margin_rows * $row_height}]
-set die_height [expr {($south_margin_rows + $tile_rows + $north_margin_rows) * $row_height}]
+set die_height [die_height_of $tile_rows $row_height]
 
-# memories: the code capture against the west edge at the north, the ADC
-# capture and the banks from the south, each in the first stack where it
-# fits. A stack under the code capture ends below it; a stack of its own to
-# the east is as tall as the die.
+# memories by the strip's rule, in the order code capture, ADC capture, banks
 set code_capture [instances_of $code_capture_master]
 set adc_capture [instances_of $adc_capture_master]
 set banks [instances_of $bank_master]
@@ -77,50 +72,16 @@ if {[llength $code_capture] != 1 || [llength $adc_capture] != 1 || [llength $ban
     error "floorplan: expected one code capture, one ADC capture and two banks"
 }
 lassign $macro_halo halo_x halo_y
-proc size_of {inst} {
+set memories [concat $code_capture $adc_capture $banks]
+set sizes {}
+foreach inst $memories {
     set master [$inst getMaster]
-    list [um [$master getWidth]] [um [$master getHeight]]
+    lappend sizes [list [um [$master getWidth]] [um [$master getHeight]]]
 }
-lassign [size_of $code_capture] code_width code_height
-set code_y [snap_down [expr {$die_height - $code_height}] $y_grid]
-set places [list [list $code_capture 0 $code_y]]
-set under_limit [expr {$code_y - $memory_gap}]
-set under_width 0
-set stacks {}
-set east_edge $code_width
-foreach inst [concat $adc_capture $banks] {
-    lassign [size_of $inst] width height
-    set placed 0
-    for {set index 0} {$index < [llength $stacks]} {incr index} {
-        lassign [lindex $stacks $index] x y limit
-        if {$y + $height <= $limit + 1e-6} {
-            lappend places [list $inst $x $y]
-            lset stacks $index [list $x [snap_up [expr {$y + $height + $memory_gap}] $y_grid] $limit]
-            set placed 1
-            break
-        }
-    }
-    if {$placed} continue
-
-    # a new stack: under the code capture, at the west edge and then against
-    # its pin edge, while there is room, else east of all memories
-    if {$height <= $under_limit && $under_width == 0} {
-        set x 0
-        set limit $under_limit
-        set under_width $width
-    } elseif {$height <= $under_limit && $under_width + $memory_channel + $width <= $code_width} {
-        set x [snap_down [expr {$code_width - $width}] $x_grid]
-        set limit $under_limit
-        set under_width $code_width
-    } else {
-        set x [snap_up [expr {$east_edge + $memory_channel}] $x_grid]
-        set limit $die_height
-        set east_edge [expr {$x + $width}]
-    }
-    lappend places [list $inst $x 0]
-    lappend stacks [list $x [snap_up [expr {$height + $memory_gap}] $y_grid] $limit]
-}
-set top_region [snap_up [expr {$east_edge + $halo_x + $logic_band}] $x_grid]
+lassign [memory_places $die_height $sizes] memory_xy east_edge
+set places {}
+foreach inst $memories xy $memory_xy { lappend places [list $inst {*}$xy] }
+set top_region [top_region_width $east_edge]
 set die_width [expr {$top_region + $tile_count * $tile_pitch}]
 puts [format "floorplan: tile %.3f x %.3f um, pitch %.3f um, top region %.3f um, die %.3f x %.3f um" \
     $tile_width $tile_height $tile_pitch $top_region $die_width $die_height]

@@ -31,28 +31,10 @@ set sdc_shift constraints/dpd_top_shift.sdc
 set tile_master dpd_tile
 set tile_abstract $::env(TILE_ABSTRACT)
 
-# floorplan
-# x positions keep to 0.432 um (8 sites, 12 M1 and M3 tracks, 9 M5 tracks);
-# y positions of macros keep to 2.16 um (8 rows, 45 M4 tracks)
-set x_grid 0.432
-set y_grid 2.16
-set tile_count 16
-set tile_channel 3.888
-# logic between the memories' halo and tile 0
-set logic_band 29.5
-set north_margin_rows 30
-# The tile row starts 32 rows (8.64 um) up, the least height at which rows, M4
-# tracks (0.048 um) and M6 tracks (0.064 um) meet again, so that the tile's
-# side pins on M4 and M6 lie on the top's tracks.
-set south_margin_rows 32
+# floorplan: the strip's grids, margins and memory rule, shared with the tile
+source [file join [file dirname [info script]] .. strip.tcl]
 # the tile order follows this hop from each tile to its east neighbour
 set tile_hop {ctrl_out[0] ctrl_in[0]}
-set code_capture_master fakeram7_256x256
-set adc_capture_master fakeram_256x64
-set bank_master fakeregfile_128x64
-set memory_gap 2.0
-set memory_channel 7.0
-set macro_halo {2.0 0.54}
 
 # pins
 set code_pin_layer M5

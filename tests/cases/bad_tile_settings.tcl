@@ -2,11 +2,11 @@ set site_width 0.054
 set row_height 0.27
 set tile_sites 672
 set tile_rows 80
-set tile_pitch 46.224
-set tile_grid 0.432
 set side_pin_layer M4
 set wrap_pin_layer M6
 set edge_pin_layer M5
 set scan_chains 16
 set signal_layers M2-M6
 set clock_layers M4-M6
+set x_grid 0.432
+set tile_channel 3.888
