@@ -50,7 +50,9 @@ set east_ports {scan_out[*]}
 set rail_width 0.018
 set m7_strap {width 0.544 spacing 0.096 pitch 5.4 offset 2.0}
 set m8_strap {width 2.0 spacing 1.0 pitch 6.0 offset 3.0}
-set m9_strap {width 1.6 spacing 23.4 pitch 50.0 offset 10.0}
+# M9 straps of 3.2 um: at 1.6 um the ground drop at bank 0, 25 um south of
+# its nearest bump on the 148.5 um die, read 2.35% against 2.0%
+set m9_strap {width 3.2 spacing 21.8 pitch 50.0 offset 10.0}
 set memory_m5_strap {width 0.312 spacing 0.768 pitch 2.16 offset 0.5}
 set memory_m6_strap {width 0.544 spacing 0.096 pitch 5.4 offset 2.0}
 set cut_pitch_m6_m7 0.078
