@@ -50,6 +50,7 @@ def main():
         verdict(False, "budgets: no level given")
 
     # cells of each level, its own standard cells only
+    placed = {}
     for level in args.level:
         name, path = level.split("=", 1)
         components = read_def(path, nets=False)["components"]
@@ -76,12 +77,20 @@ def main():
         if cells == 0:
             verdict(False, f"{name}: no standard cells in {path}")
             continue
+        tiles = sum(master == "dpd_tile" for master, *_ in components.values())
+        placed[name] = (cells, tiles)
+        print(f"INFO placed cells {name}: {cells} (taps, end caps and fill left out{f', {blocks} blocks' if blocks else ''})")
         note = f", {blocks} blocks left out" if blocks else ""
         verdict(slvt / cells <= SLVT_LIMIT,
                 f"SLVT share {name}: {slvt} of {cells} cells, {100 * slvt / cells:.1f}% (limit {100 * SLVT_LIMIT:.0f}%){note}")
         verdict(hold_area / area < HOLD_LIMIT,
                 f"hold buffers {name}: {hold_area:.1f} of {area:.1f} um2, {100 * hold_area / area:.2f}% "
                 f"(limit under {100 * HOLD_LIMIT:.0f}%)")
+
+    # the partition: the top's own cells and one set for each tile it places
+    if "tile" in placed and "top" in placed:
+        (tile_cells, _), (top_cells, copies) = placed["tile"], placed["top"]
+        print(f"INFO placed cells partition: {copies} x {tile_cells} + {top_cells} = {copies * tile_cells + top_cells}")
 
     # starting utilisation: the synthesized cells, flops at their scan twins' size,
     # over the outline, which is the fewest rows in steps of row_step that keep it at 58% or under
