@@ -61,7 +61,7 @@ k   Product      Class    k   Product      Class
 === ============ ======== === ============ ========
 
 K may be 6 to 11. Twelve is out of range because three sets at K = 12 need
-8,640 bits and a coefficient bank holds 8,192. The design is built with K = 9,
+8,640 bits and a coefficient bank holds 8,192. The design is built with K = 11,
 the default of the parameter, which is never overridden at instantiation.
 
 Every coefficient is a 12-bit two's-complement integer. The coefficients of one
@@ -268,8 +268,8 @@ code capture              ``fakeram7_256x256``   33.25 x 84.0       ``clk``     
 ADC capture               ``fakeram_256x64``     16.72 x 42.0       ``clk``          four samples and the valid bit a word
 ========================= ====================== ================== ================ ================================================
 
-A set holds 16·(3 + K) coefficients, exactly 3·(3 + K) words of 64 bits (36
-words at K = 9). Set j of a bank starts at word 3·(3 + K)·j. Within a set, words
+A set holds 16·(3 + K) coefficients, exactly 3·(3 + K) words of 64 bits (42
+words at K = 11). Set j of a bank starts at word 3·(3 + K)·j. Within a set, words
 3t to 3t + 2 hold term t of all 16 tiles as one 192-bit group, word 3t in bits
 63:0, and tile p's coefficient is at bits 12p + 11 to 12p of the group. The
 coefficients of tiles 5 and 10 span two words of the bank, and those of tiles
@@ -287,8 +287,8 @@ Loader
 A load command names a bank and a set. The loader waits, if a swap window is
 running, until it ends, and then sends the set's terms in order 0 to 2 + K. For
 each term it reads the three words of the group (three read cycles) and then
-sends 16 load words, one a cycle, for tiles 0 to 15. A load of K = 9 therefore
-takes 12 x 19 = 228 cycles from its first read to its last word. The load is
+sends 16 load words, one a cycle, for tiles 0 to 15. A load at K = 11 therefore
+takes 14 x 19 = 266 cycles from its first read to its last word. The load is
 running from the cycle that the loader takes the command until the cycle after
 its last word leaves the top. The loader has priority on the bank's read port.
 
@@ -429,26 +429,33 @@ flip-flops while a tile has fewer than about 290 flip-flops a chain.
 Floorplan
 ---------
 
-The die is a strip of about 6:1, read from west to east as the top region,
-tiles 0 to 15 in phase order, and a narrow east margin. The plan's first
-numbers came from an estimate of 26,000 cells of about 0.14 um2 each. The trial
-synthesis (see the run records) gave 17,436 cells and about 2,600 um2 at
-K = 11, so the tile's height is derived in the floorplan script from the
-synthesized area, with every flip-flop counted at its scan flip-flop's size, at
-58% utilisation, rounded up to a multiple of eight rows (2.16 um, the top's
-grid in y). The width and the pitch stay as planned.
+The die is a strip of about 5:1, read from west to east as the top region,
+tiles 0 to 15 in phase order, and a narrow east margin. The tile's width and
+height are derived together in the floorplan script. Every flip-flop of the
+synthesized netlist is counted at its scan flip-flop's size, which gives about
+2,824 um2 of cells at K = 11. For each tile width on the common grid of
+0.432 um (8 sites), the tile takes the fewest rows, in steps of eight rows
+(2.16 um, the top's grid in y), that hold those cells at 58% utilisation. The
+die then follows from the strip's rules below: the margins, the top region that
+the SRAM stacking rule gives at that height, and 16 tile pitches. The width
+whose die comes nearest 5:1 is kept.
 
 ========================== =========================================================
 Item                       Value
 ========================== =========================================================
-tile outline               42.336 x 116.64 um (784 sites by 432 rows)
-tile core utilisation      57.2% at the start
+tile outline               37.152 x 131.76 um (688 sites by 488 rows)
+tile core utilisation      57.7% at the start
 channel between tiles      3.888 um (at most 10 um)
-tile pitch                 46.224 um, a multiple of 0.432 um
+tile pitch                 41.04 um, a multiple of 0.432 um
 top region at the west end 80.784 um, for the SRAMs and the top's logic
 north and south margins    8.1 and 8.64 um (30 and 32 rows)
-die                        820.368 x 133.38 um
+die                        737.424 x 148.5 um, 4.97:1, 109,508 um2
 ========================== =========================================================
+
+The neighbouring widths give 4.85:1 (680 sites, 496 rows) and 5.09:1 (696
+sites, 480 rows). The floorplan check holds the die's ratio within 5% of 5:1
+(4.75 to 5.25) and the tiles at their pitch in one row, and sign-off's goals hold
+the outlines to 5,000 um2 for the tile (4,895 um2) and 112,000 um2 for the top.
 
 The tile pitch is a whole number of M1, M3 and M5 pitches, so every tile
 instance's pins sit on the top's tracks. The south margin of 32 rows is the
@@ -456,19 +463,36 @@ smallest at which the tiles' origin lies on the rows and on the M4 and M6
 tracks at once, so that the tiles' horizontal pins are on track too. The outline is a whole number of rows
 (0.27 um) and sites (0.054 um).
 
-The code capture SRAM (84.0 um tall) stands against the west edge at the north
-end, from 47.52 to 131.52 um, mirrored so that its pins face east toward tile
-0's capture pins. The ADC capture SRAM and the two banks stand along the south
-edge below it, also facing east. The top's logic
-fills the band between the SRAMs and tile 0, and the west-edge pins route to it
-over the SRAMs on M5 to M7. Each ``code_in`` pin on the north edge lies over its
+The SRAMs are stacked by one rule at any die height. The code capture SRAM
+stands against the west edge at the north end. The ADC capture SRAM and the
+banks then take, in that order, the first stack in which they fit. Every stack
+is built up from the south edge, with 2 um between its memories. The first two
+stand under the code capture, one at the west edge and one against the code
+capture's pin edge, and each must end at least 2 um below it. Otherwise a memory
+starts a stack of its own to the east, 7 um from the memories, which may rise
+to the north edge. The top region is the east
+edge of the memories, their 2 um halo and a logic band of 29.5 um, rounded up
+to the grid.
+
+At the die height of 148.5 um the code capture SRAM (84.0 um tall) stands from
+62.64 to 146.64 um, mirrored so that its pins face east toward tile 0's capture
+pins. Below it there are 60.64 um, so the ADC capture SRAM (42.0 um) stands at
+the west edge at y = 0, bank 0 (33.6 um) against the code capture's pin edge at
+x = 24.624 um and y = 0, and bank 1, which fits on neither stack, in a stack of
+its own at x = 40.608 um and y = 0. All four face east. The ADC capture's pins
+face a channel of 7.9 um to bank 0's back and bank 0's pins one of 7.6 um to
+bank 1's back, both open to the north up to the code capture, and the code
+capture's and bank 1's pins face the logic band from 50.968 to 80.784 um, east
+of the memories' halo. The top's logic
+fills the band between the SRAMs and tile 0, and the west-edge pins, which are
+on M6, route to it over the SRAMs. Each ``code_in`` pin on the north edge lies over its
 own tile's input pins, and each ``code_out`` pin under its output pins.
 
 Inside a tile the input registers and alignment sit along the north edge, the
 feedthrough band (wrap, history, capture, load and control) lies just below
 them, and the datapath runs south to the output registers at the south edge.
 
-Tiles route on M1 to M6 and the top on M1 to M7, using M7 only above the tiles.
+Tiles route on M1 to M6 and the top on M1 to M7.
 M8 and M9 carry power. The tile grid has M1 and M2 rails, M5 straps and M6
 straps with pins on M6. The top adds M7, M8 and M9 straps and is fed at points
 on M9 at a 50 um pitch for each rail.
@@ -491,14 +515,16 @@ hold buffers                 under 8% of cell area       at each level
 
 The wrap launches in tile 15 and captures in tile 0, which share only the trunk
 of the clock tree. At SS an SLVT scan flip-flop of the kit takes about 69 ps
-from clock to output and 25 ps of setup. The trees hold the wrap's launch and
-capture registers within 35 ps of each other (20 ps between the top tree's tile
-pins, 15 ps between those register groups inside a tile), and 5% OCV on about
-385 ps of unshared clock path on each side costs about 38 ps. That leaves
+from clock to output, 72.5 ps with the 5% late derate, and 25 ps of setup. The
+trees hold the wrap's launch and capture registers within 35 ps of each other
+(20 ps between the top tree's tile pins, 15 ps between those register groups
+inside a tile), and 5% OCV on about 385 ps of unshared clock path on each side
+costs about 38 ps. That leaves
 
-    (888.9 - 27 - 69 - 25 - 35 - 38) / 1.05 = 662 ps
+    (888.9 - 27 - 72.5 - 25 - 35 - 38) / 1.05 = 658 ps
 
-for about 790 um of wire and repeaters. It is shared out as follows.
+for about 700 um of wire and repeaters: 16 pitches of 41.04 um and the two
+loops. It is shared out as follows.
 
 ===================================================== ==========
 Segment                                               Budget
@@ -508,8 +534,16 @@ east loop, ``hist_out`` to ``wrap_in`` of tile 15     20 ps
 16 wrap feedthroughs, ``wrap_in`` to ``wrap_out``     16 x 30 ps
 west loop, ``wrap_out`` to ``hist_in`` of tile 0      30 ps
 tile 0, ``hist_in`` pin to the W1 and W2 registers    40 ps
-margin                                                52 ps
+margin                                                48 ps
 ===================================================== ==========
+
+The shorter row leaves the split as it was. A feedthrough is one SLVT repeater
+of about 20 ps at SS with its derate and 37.2 um of M6, 5.2 um less than on the
+first outline, so it takes about 25 ps of its 30 ps and does not shrink in
+proportion to its length. The loops and the channels keep their lengths, since
+the channel stays at 3.888 um. The margin of 48 ps therefore stands, and the
+wire that the budget covers falls from about 790 to about 700 um, which the
+flat timing check measures across the whole row.
 
 The two tile segments of 40 ps hold a port buffer and the wire to the register,
 about 20 to 26 ps for an SLVT buffer at SS with its derate. Both loops are short,
