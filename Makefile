@@ -17,6 +17,7 @@ include flow/tile.mk
 -include flow/top.mk
 -include flow/checks.mk
 include tools/equiv.mk
+include flow/handoff.mk
 
 # landing check: function, the tile's flow through placement with its
 # equivalence proof, early sign-off and the floorplan check at both levels
@@ -24,11 +25,8 @@ include tools/equiv.mk
 ci:
 	scripts/ci.sh
 
-# hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
-.PHONY: handoff signoff
-handoff: tile-all top-all
-
 # every level from this checkout to GDS, the sign-off command on each, and the
 # project's own checks; run outside CI
+.PHONY: signoff
 signoff:
 	scripts/signoff.sh

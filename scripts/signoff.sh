@@ -11,6 +11,9 @@ signoff run signoff/dpd_tile.toml -j 8 ${SIGNOFF_FLAGS:-} || status=1
 make top-all || status=1
 signoff run signoff/dpd_top.toml -j 8 ${SIGNOFF_FLAGS:-} || status=1
 
+# hand-off set of both levels, from the layouts just signed off
+make handoff || status=1
+
 make -k checks || status=1
 make -k checks-bad || status=1
 

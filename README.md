@@ -122,7 +122,7 @@ Other targets:
 | target | what it builds or runs |
 |---|---|
 | `make tile-all`, `make top-all` | each level to GDS, LEF, Liberty, netlist, SPEF and SDC (`build/dpd_tile/`, `build/dpd_top/`) |
-| `make handoff` | the hand-off views of both levels |
+| `make handoff` | the hand-off set of both levels in `build/handoff/`, with a manifest of checksums and the commit |
 | `make signoff` | both levels to GDS, the sign-off command on each, and the own checks |
 | `make -k checks`, `make -k checks-bad` | the own checks (flat timing, channels, budgets, scan flush, reset), and each on its bad input |
 | `make tile-equiv` | the equivalence proof of the placed tile |
