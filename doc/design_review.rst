@@ -90,3 +90,54 @@ the changed plan.
 18 The plan placed the code capture SRAM (84.0 um tall) in the      low      The plan's Floorplan section gives its actual place, 47.52 to      the placement check and the layout picture of run 14
    north half of a die 133.38 um tall, which can't hold it.                  131.52 um, at the north end.
 == ================================================================ ======== ================================================================== ==================================================================
+
+Review of the 5:1 outline
+-------------------------
+
+The floorplan was derived again for a strip of about 5:1, and the wrap budget
+with it. The changed Floorplan and Budgets sections were reviewed against the
+requirements in the same way, with the pin counts, the lane budgets at SS and
+FF and the SRAM stack at the new height worked through.
+
+== ================================================================ ======== ================================================================== ==================================================================
+#  Failing case                                                     Severity Fix                                                                Covered by
+== ================================================================ ======== ================================================================== ==================================================================
+19 The tile's hop budgets take a minimum input delay of 0 (20 ps on medium   None in the tile's budgets: they judge a tile alone. Every hop is  the flat timing check at SS and FF (run 19): worst hop hold 18.0
+   the history lanes), which leaves out the skew between the                 timed in the array with its real clock arrivals, at SS and FF,     ps at FF (history), every path +10.4 ps at FF
+   launching and capturing tiles, up to 35 ps, and its OCV at FF.            which is where the skew enters.
+20 ``code_in`` and ``code_out`` budgets read from the ``clk`` pin   medium   The Budgets section counts every port budget from the mean clock   sign-off's sdc and slack checks at the top (run 19)
+   would miss by 87 ps (setup of ``code_out``) with 550 ps of                arrival at the port registers, as the locked limits do, and the
+   insertion, so the reference must be stated for the neighbours.            integration notes give the reference register of each clock.
+21 The stacking text did not say that stacks start at the south     low      The Floorplan section states the rule from the south edge, every   the placement check and the layout picture (run 19)
+   edge, and left bank 1's place and the ADC capture's pin channel           memory's x and y, and the channels that its pins face.
+   unstated.
+22 West pins were said to route over the SRAMs on M5 to M7, and M7  low      The Floorplan section puts the west pins on M6, as the floorplan   the floorplan check in CI and sign-off's routing check (run 19)
+   only above the tiles, which contradict each other.                        script places them, and the top on M1 to M7.
+23 The die height of 148.5 um is not a multiple of the 2.16 um y    low      None: that grid holds the origins of the tiles and macros (8.64,   sign-off's placement check (run 19)
+   grid.                                                                     62.64 and 0 um), which lie on it. The die is 550 whole rows.
+24 The wrap budget took the launch flip-flop's 69 ps without the 5%  low      The derivation derates it to 72.5 ps: 658 ps for the segments and  the flat timing check: wrap setup +280.5 ps at SS (run 19)
+   late derate, which overstates the margin by 3.5 ps.                       a margin of 48 ps.
+25 The plan said the design is built at K = 9 while the outline is   low      The specification now says K = 11 throughout, as the RTL's         sign-off's size check: 17,436 synthesized cells at K = 11 (run 19)
+   sized from the cells at K = 11.                                           default, with the set size (42 words) and load time (266 cycles).
+== ================================================================ ======== ================================================================== ==================================================================
+
+The cases below were worked through and hold.
+
+========================================================================== ==========================================================
+Case                                                                       Covered by
+========================================================================== ==========================================================
+Tile 688 sites by 488 rows, 37.152 x 131.76 um, 4,895 um2 under 5,000;     the floorplan check in CI and sign-off's goals (run 19)
+57.7% at the start, 58.6% at eight rows fewer
+Widths of 680 and 696 sites give 4.85:1 and 5.09:1; 688 gives 4.97:1,      the floorplan check in CI, die ratio within 5% of 5:1
+die 737.424 x 148.5 um, 109,508 um2 under 112,000
+Tile edges: 321 west and 307 east pins (M4 and M6) against 2,745 M4 and    the floorplan check in CI (pins on their edges and layers)
+2,058 M6 tracks; 19 north and 14 south pins on M5 across 37.152 um
+The top's north and south edges: 14 ``code_in`` and 14 ``code_out`` pins  the pin order of the integration notes (run 19)
+over each tile, 224 on each edge
+Wrap arithmetic: 658 ps for 16 x 30 + 20 + 30 + 2 x 40 ps and 48 ps of     the flat timing check, wrap setup +280.5 ps, hold +204.1 ps
+margin; the 16 repeaters keep the wrap's hold safe at FF                   at FF (run 19)
+SRAM stack at 148.5 um: code capture 62.64 to 146.64 um, ADC capture and   sign-off's placement and macros checks (run 19)
+bank 0 under it, bank 1 on a stack of its own; top region 80.784 um
+Logic band 29.8 x 148.5 um against about 2,400 um2 that the top's logic    the layout picture and the top's placement (run 19)
+needs at 58%
+========================================================================== ==========================================================
