@@ -1,100 +1,276 @@
 Ibarra-DPD integration notes
 ============================
 
-These notes are for the chip's integration team and for the owners of the
-interpolator partition to the north and the DAC serializer to the south. The
-function is given in *Ibarra-DPD specification* and the ports and registers in
-*Ibarra-DPD interface*.
+``dpd_top`` is the predistortion partition of one DAC channel. It is a hardened
+block of 737.424 x 148.5 um (*Ibarra-DPD specification*, Floorplan) that holds 16 ``dpd_tile`` instances in a row, with
+the control logic and four SRAMs at its west end. The chip holds two of them, one
+for each channel, between the interpolator partition to the north and the DAC
+serializer to the south. These notes are for the chip's integration team and for
+the owners of those two partitions. The function is given in *Ibarra-DPD
+specification* and the ports and registers in *Ibarra-DPD interface*.
 
 Hand-off views
 --------------
 
-``make handoff`` builds, for the tile and for the top, the views below under
-``build/dpd_tile/`` and ``build/dpd_top/`` (the GDS and the tile's netlist in
-``final/``, the rest in ``views/``). None of them is committed. Timing views rest on the SRAMs' typical-corner Liberty and are
-estimates where an SRAM is on the path.
+Release 1.0 is handed off as the files that ``make handoff`` collects from the
+final layouts of both levels into ``build/handoff/dpd_tile/`` and
+``build/handoff/dpd_top/``. ``build/handoff/manifest.txt`` lists every file with
+its SHA-256 sum, together with the commit at which the set was collected and
+whether the working tree differed from that commit. Running
+``sha256sum -c manifest.txt`` in ``build/handoff/`` checks a copy of the set.
+None of the files is committed. ``make handoff`` is run after ``make signoff``
+has built both levels, and with the layouts current it only copies the files
+and writes the constraints of the two modes. The tile's files are needed
+wherever the top's netlist, GDS or timing is read with its hierarchy.
 
-=============== ================================================================
-View            Contents
-=============== ================================================================
-GDS             the final layout, kit cells kept as instances, pins labelled
-LEF             the abstract, with pins, obstructions and the M6 (tile) or M9
-                (top) power pins
-Liberty         one file for each of SS, TT and FF, each written in a session
-                with only that corner loaded, from constraints without port
-                driving cells
-netlist         the final Verilog netlist
-SPEF            the extracted parasitics for each corner
-SDC             the functional and shift constraints
-=============== ================================================================
+In the table, NAME stands for ``dpd_tile`` or ``dpd_top``.
+
+====================================== ==========================================================
+File                                   Contents
+====================================== ==========================================================
+``NAME.gds``                           final layout, with the kit's cells (and, in the top, the
+                                       tile) kept as instances and the pins labelled; the kit's
+                                       SRAMs have no layout and stay empty cells
+``NAME.lef``                           abstract with the outline, the signal pins, the power pins
+                                       (M6 in the tile, M8 and M9 in the top) and every used
+                                       layer obstructed over the outline and no further; the
+                                       tile's file is the copy that the top's layout reads
+``NAME.v``                             final netlist, without taps, fill and decap
+``NAME_SS.lib``, ``_TT``, ``_FF``      timing model of one corner, each written in a session with
+                                       only that corner loaded, from the functional constraints
+                                       without driving cells
+``NAME_SS.spef``, ``_TT``, ``_FF``     parasitics of the final layout; the kit has one set of
+                                       extraction rules, and the three files give every net the
+                                       same total capacitance
+``NAME_func.sdc``, ``NAME_shift.sdc``  the constraints of each mode, written from the final layout
+                                       and its SS parasitics, with the port budgets referred to
+                                       one register (see Clocks)
+====================================== ==========================================================
+
+Sign-off and the project's own checks read these files where the level flows
+write them, in ``build/dpd_tile/`` and ``build/dpd_top/``, and the hand-off files
+are byte copies of them. Each run reads the following.
+
+============================= =====================================================================
+Run                           Files read
+============================= =====================================================================
+tile sign-off                 the tile's final DEF and GDS (``dpd_tile.gds``), its synthesized
+                              netlist, and ``constraints/dpd_tile_func.sdc`` and
+                              ``constraints/dpd_tile_shift.sdc``; it writes its own netlist from
+                              the DEF and extracts its own SPEF at each corner
+top sign-off                  the top's final DEF and GDS (``dpd_top.gds``), its synthesized
+                              netlist, ``constraints/dpd_top_func.sdc`` and
+                              ``constraints/dpd_top_shift.sdc``, the feed points in
+                              ``signoff/dpd_top.power.toml``, and for the tile ``dpd_tile.lef``,
+                              ``dpd_tile.gds`` and the three ``dpd_tile`` Liberty files; it also
+                              writes its own netlist and SPEF
+flat timing check             ``dpd_tile.v``, ``dpd_top.v``, the SS and FF SPEF of both levels and
+                              the top's two constraint files
+scan check                    ``dpd_tile.v`` and ``dpd_top.v``
+channel and budget checks     the final DEFs, the tile's abstract before its obstructions are cut
+                              back, and the tile's synthesized netlist
+============================= =====================================================================
+
+No run reads ``dpd_top.lef``, the three ``dpd_top`` Liberty files, the TT SPEF
+of either level or any of the four SDC files, since both sign-off runs take
+their constraints from ``constraints/``. These files are written by the same
+steps as the files that are read, but they are not checked themselves. The top's
+sign-off times the top with the tile's Liberty as given and does not compare
+that Liberty with the tile's layout. Paths inside the tiles are timed in the
+array only by the flat timing check.
+
+The kit's SRAMs have a typical-corner Liberty only, which the top's flow uses at
+all three corners, with a derate of 10% from the constraints. Every arc of
+``dpd_top_SS.lib``, ``dpd_top_TT.lib`` and ``dpd_top_FF.lib`` that passes
+through an SRAM is therefore an estimate, as is every timing figure of the top's
+sign-off on such a path. The tile contains no SRAM.
 
 Placement in the chip
 ---------------------
 
-There is one ``dpd_top`` per channel, two on the die. The block is placed in
-R0 (or MX, which keeps the edges' roles but swaps north and south pin order
-for the neighbours) between the interpolator above and the serializer below.
-The block owns M1 to M7 inside its outline. M8 and M9 carry its grid, and the
-chip's straps on M9 must land on the block's M9 straps.
+Each ``dpd_top`` must be placed in R0, with its north edge toward the
+interpolator and its south edge toward the serializer. No other orientation
+keeps the edges' roles.
+
+=========== =====================================================================
+Orientation Result
+=========== =====================================================================
+R0          ``code_in`` on the north edge, ``code_out`` on the south edge, the top
+            region at the west end and phases 0 to 15 from west to east
+MX          mirrored about the x axis, so ``code_in`` lies on the south edge,
+            against the serializer, and ``code_out`` on the north edge, against
+            the interpolator
+MY          mirrored about the y axis, so the top region lies at the east end and
+            the phases run from east to west
+R180        both of the above
+=========== =====================================================================
+
+Inside the block the tiles are placed in R0 as well. The tiles route on M1 to
+M6 and the top on M1 to M7. M8 and M9 carry the block's power grid. The abstract
+obstructs M1 to M9 over the whole outline, and the chip routes no signal over the
+block. The chip's M9 power straps must land on the block's M9 straps.
 
 Power
 -----
 
 The static IR-drop limit of 3% for each rail is shared between the levels: 1.0%
-inside the tile and 2.0% in the top's grid. The top's analysis assumes that the
-chip feeds each rail at points on the block's M9 straps at a pitch of 50 um, and
-that each SRAM macro takes 2 mW. A chip grid with sparser feed points must be
-checked again.
+inside the tile and 2.0% in the top's grid. In the final layout the block's M9
+straps are vertical, 3.2 um wide, and run the full height of the block. The two
+rails alternate at a pitch of 50.08 um, with 14 VDD straps and 15 VSS straps.
 
-Clocks and resets
------------------
+The top's sign-off takes its drop from feed points on these straps, which
+``scripts/power_sources.py`` writes into ``signoff/dpd_top.power.toml`` from the
+top's final layout (``make top-power``). A bump is placed every 50 um along each
+strap, and the VSS bumps lie 25 um along from the VDD bumps, which puts the bumps
+of the two rails in a checkerboard. Each bump stands for a pad over 16 um of
+strap and feeds it at five points 4 um apart. Written from the same layout, the
+file holds these points:
 
-``clk`` and ``hclk`` enter on the west edge and are asynchronous to each other.
-The port budgets count from the mean clock arrival at the port registers, so
-the chip's clock tree should deliver ``clk`` to both channels' instances with
-the same latency if the two channels must be aligned. Both resets must be held
-low for at least 12 ns with both clocks running. ``test_mode`` is held at 0 in
-functional operation.
+==== =========================== ================================ ======
+Rail Straps (x of centre line)   Bumps on each strap (y)          Points
+==== =========================== ================================ ======
+VDD  14, at 35.076 + 50.08n um   3, at 24.25, 74.25 and 124.25 um 210
+VSS  15, at 10.036 + 50.08n um   2, at 49.25 and 99.25 um         150
+==== =========================== ================================ ======
+
+The analysis takes 2 mW for each SRAM. A chip grid whose feed points are sparser
+than these must be checked again.
+
+With these points the top's grid drops 0.97% on VDD and 1.72% on VSS, the
+worst at the ADC capture SRAM and bank 0, and the tile's own grid 0.35% (the
+sign-off runs' ir checks, run 19 of the run records).
+
+Clocks
+------
+
+``clk`` (1.125 GHz) and ``hclk`` (250 MHz) enter on the west edge and are
+asynchronous to each other. A balanced tree in the north margin drives the
+``clk`` pins of all 16 tiles and the top's own registers.
+
+The port budgets count from the mean arrival of the port's clock at the block's
+registers, not from the clock pin, and the insertion delay does not enter them.
+The hand-off SDC states each budget against the clock pin of the register whose
+arrival lies nearest that mean (``-reference_pin``). For the SDC files that
+``make handoff`` writes from the release's layouts these are:
+
+============== ===== ==============================================================
+Level          Clock Reference register clock pin
+============== ===== ==============================================================
+``dpd_tile``   clk   ``u_alignment.w1_wrap_q[0]$_DFF_P_/CLK``
+``dpd_top``    clk   ``u_capture_engine.slot[0].delayed.stage[10][12]$_DFF_P_/CLK``
+``dpd_top``    hclk  ``bank[1].u_bank.write_data_q[12]$_SDFFE_PP0P_/CLK``
+============== ===== ==============================================================
+
+The same registers serve in both modes. The chip's tree must deliver ``clk`` to
+both channels' instances with the same latency if the channels are to be
+aligned (see Multi-device sync).
+
+The insertion delay of ``clk`` from the block's pin to the tiles' registers is
+400.6 to 431.4 ps at SS and 281.7 to 307.7 ps at FF, and the tiles' port
+registers arrive at a mean of 419.9 ps at SS and 293.7 ps at FF (flat timing
+check, run 19).
+
+Resets
+------
+
+Both resets are active low and are synchronised in the block, assertion and
+release alike. Each takes effect two or three edges of its clock after the pin
+changes. Each must be held low for at least 12 ns (three ``hclk`` periods)
+with both clocks running. ``test_mode`` must be held at 0 in functional
+operation. In test it bypasses the synchronisers, so that the tester drives each
+domain's reset from its pin.
+
+=========================== ==========================================================
+After the pin rises         Ready
+=========================== ==========================================================
+``rst_n``                   the ``clk`` side after 3 ``clk`` cycles, the tiles after 35
+                            ``clk`` cycles, and COMPUTE_READY 3 ``hclk`` cycles later
+``hresetn``                 the AHB slave after 3 ``hclk`` cycles
+=========================== ==========================================================
 
 Multi-device sync
 -----------------
 
 The latency from the ``code_in`` pins to the ``code_out`` pins is exactly 12
-``clk`` cycles for every phase and every coefficient set, independent of
-resets and swaps. The first vector computed with a new set is the one sampled
-12 edges after the frame strobe is sampled (see the interface's Frame strobe
-and swap section).
+``clk`` cycles for every phase and every coefficient set, and resets and swaps do
+not change it. An accepted frame strobe sampled at edge f makes the vector
+sampled at edge f + 12 the first one computed with the new set (*Ibarra-DPD
+interface*, Frame strobe and swap).
+
+Two channels therefore change sets on the same vector when both instances sample
+the strobe high at the same ``clk`` edge and both accept it. This needs ``clk``
+at both instances with equal latency and ``frame_strobe`` within its budget at
+both. A channel drops a strobe that falls within 15 edges of its previous
+accepted strobe or during a load, and ignores one while its compute side is in
+reset. The loads of both channels must therefore be done before the strobe that
+is meant to swap them. SWAP_COUNT and DROP_COUNT of each channel show whether
+both took the same strobes.
 
 Scan
 ----
 
 ``scan_in[15:0]`` on the west edge and ``scan_out[15:0]`` on the east edge are
-the 16 tile chains of the ``clk`` domain, each passing all 16 tiles.
-``scan_in[17]`` and ``scan_out[17]``, both on the west edge, are the chain of
-the top's own ``clk`` flip-flops, and ``scan_in[16]`` and ``scan_out[16]``, also
-on the west edge, the chain of the ``hclk`` domain. Chains are stitched with the
-kit's scan flip-flops, which have only an inverted output, so a chain may
-invert. Both clocks run at 100 MHz in shift, with ``scan_en`` high and
-``test_mode`` high. The chains of the layout signed off at commit 22a6989
-(run 14 of the run records) are:
+the 16 tile chains of the ``clk`` domain, each passing through all 16 tiles.
+``scan_in[17]`` and ``scan_out[17]`` are the chain of the top's own ``clk``
+flip-flops, and ``scan_in[16]`` and ``scan_out[16]`` the chain of the ``hclk``
+domain, all four on the west edge. In shift, both clocks run at 100 MHz with
+``scan_en`` and ``test_mode`` high. The kit's scan flip-flops have only an
+inverted output, so a chain may invert.
 
-================================ ========= =========== ========
-Chains                           Clock     Flip-flops  Inverts
-================================ ========= =========== ========
-0, 1, 3, 4, 6, 8, 9, 11, 12, 14  ``clk``   3,040       no
-2, 5, 7, 10, 13, 15              ``clk``   3,056       no
-16                               ``hclk``  193         yes
-17                               ``clk``   2,386       no
-================================ ========= =========== ========
+The chains as stitched come from the scan check on the release's final
+layouts (run 19). It traced every chain in the final netlists and flushed 64 bits
+through each in the simulator.
 
-A full load of the longest chain takes 3,056 shift cycles (30.6 us).
+================================ ========= =========== =============== ========
+Chains                           Clock     Flip-flops  In each tile    Inverts
+================================ ========= =========== =============== ========
+0, 1, 3, 4, 6, 8, 9, 11, 12, 14  ``clk``   3,040       190, not        no
+                                                       inverting
+2, 5, 7, 10, 13, 15              ``clk``   3,056       191, inverting  no
+16                               ``hclk``  193                         yes
+17                               ``clk``   2,386                       no
+================================ ========= =========== =============== ========
+
+The six tile chains that invert in a tile pass through 16 tiles and do not
+invert at the block's ports. All 51,315 scan flip-flops are on a chain. The
+four reset synchroniser flip-flops have no scan. A full load of the longest
+chain takes 3,056 shift cycles (30.56 us).
+
+Figures to match
+----------------
+
+The interpolator and serializer owners match the ``code_in`` and ``code_out``
+budgets and the pin order below. The chip's integration team matches the other
+budgets. All hold in functional operation and are restated from *Ibarra-DPD
+interface*, Timing at the ports, which governs.
+
+==================================== =================================== =====================
+Ports                                Budget at the block's pin           Counted from
+==================================== =================================== =====================
+``code_in``                          input delay 0 to 355 ps             mean ``clk`` arrival
+``code_out``                         output delay 0 to 310 ps            mean ``clk`` arrival
+``obs_data``, ``obs_valid``,         input delay 0 to 445 ps             mean ``clk`` arrival
+``frame_strobe``
+``ahb_*`` inputs                     input delay 0 to 2.0 ns             mean ``hclk`` arrival
+``ahb_*`` outputs, ``irq``           output delay 0 to 2.0 ns            mean ``hclk`` arrival
+``scan_in`` 15 to 0 and 17           input delay 0 to 445 ps             mean ``clk`` arrival
+``scan_out`` 15 to 0 and 17          output delay 0 to 310 ps            mean ``clk`` arrival
+``scan_in[16]``, ``scan_out[16]``    input or output delay 0 to 2.0 ns   mean ``hclk`` arrival
+==================================== =================================== =====================
+
+In scan shift every input and output port has a delay of 0 to 2.0 ns from the
+mean arrival of its chain's clock.
 
 Pin order
 ---------
 
-The interpolator and serializer owners match the ``code_in`` and ``code_out``
-pins bit by bit. Phase p occupies bits 14p + 13 to 14p, in phase order from
-west to east, and every bit of phase p lies over (``code_in``, north edge) or
-under (``code_out``, south edge) tile p's own pins. The x position of every
-bit is listed in ``doc/pin_order.csv``, which ``scripts/pin_order.py`` writes
-from the top's final layout (make pin-order).
+Phase p occupies bits 14p + 13 to 14p of ``code_in`` and ``code_out``, and the
+phases lie in order from west to east. Within a phase, bit 14p + 13 lies
+furthest west. The pins are on M5, ``code_in`` on the north edge and
+``code_out`` on the south edge, and every bit of phase p lies exactly over
+(``code_in``) or under (``code_out``) the matching pin of tile p.
+
+The x and y position of every bit is listed in ``doc/pin_order.csv``, which
+``scripts/pin_order.py`` writes from the top's final layout
+(``make pin-order``). The file in the release comes from the final layout of
+the commit tagged ``v1.0``.
