@@ -26,6 +26,9 @@ Run  Level    Stage reached                  Commit              WNS (ps)  TNS (
 13   tile     make signoff, PASS             22a6989             +1.0      0         +3.5     0        0     3,014        ``make_signoff_1.rst``
 14   top      make signoff, PASS             22a6989             +74.5     0         +10.1    0        0     1,470        ``make_signoff_1.rst``
 15   both     make signoff, PASS             e74d800             as 13, 14 0         as 13,14 0        0     as 13, 14    ``make_signoff_2.rst``
+16   tile     sign-off, PASS, 5:1 outline    78ac03b             +3.2      0         +2.3     0        0     3,020        ``outline_5to1.rst``
+17   top      sign-off, FAIL (ir, record)    78ac03b             +88.6     0         +9.9     0        0     1,426        ``outline_5to1.rst``
+18   top      grid and ir only, PASS         c797723             n/a       n/a       n/a      0        n/a   1,426        ``outline_5to1.rst``
 ==== ======== ============================== =================== ========= ========= ======== ======== ===== ============ ==========================
 
 Runs 3, 4, 7 and 8 were made from the working tree of the commit named, with
