@@ -12,86 +12,118 @@ corrected codes every cycle with no stall.
 
 ![The routed top with its 16 tiles](runs/dpd_top.png)
 
-## Status
+## Release 1.0
 
-Both levels are signed off. `make signoff` from a clean checkout builds the
-tile and the top to GDS and their hand-off views, runs the sign-off command on
-each and then the own checks. Its first run, at commit 22a6989, ended in
-SIGNOFF PASS at both levels (runs 13 and 14 in `runs/README.rst`, record
-`runs/make_signoff_1.rst`) and recorded their figures in `runs/signoff.csv`.
-Its second run, at commit e74d800, repeated it against those records: SIGNOFF
-PASS at both levels, the tile with 27 checks passed and the top with 30
-(record included), the rest not applicable, and every own check passing and
-failing on its planted bad input as it must (run 15, record
-`runs/make_signoff_2.rst`). Nothing is pending. The commits between the two
-changed scripts and documents only; the layouts are the same.
+Version 1.0 is the release of this block to chip integration. Its commit is
+the one tagged `v1.0`. It is signed off only by one `make signoff` run from a
+clean checkout of that commit, under `--record --release`, that ends in
+SIGNOFF PASS at both levels with every own check passing and failing on its
+planted bad input. Until that run's record is in `runs/`, the figures below
+come from the development runs on the layouts that this commit builds.
 
-The RTL was frozen at commit 698d2af. One change followed, at 15287bb: the
-top's scan ports widened from 17 to 18 chains, so that the top's own `clk`
-flip-flops have a chain of their own and tile 0's scan inputs stay on the
-ports, for the equivalence and RTL checks' `macros` item (design review, row
-14). A later RTL change names the report, review or failing test that calls
-for it.
-
-Open and weak points, as run:
-
-- The tile's own sign-off has setup slack of +1.0 ps at SS (on a port path
-  of the history lanes) and hold slack of +3.5 ps. Timed flat in the array,
-  the tiles' own paths have +16.5 ps of setup at SS and +5.4 ps of hold at
-  FF (flat timing check, run 15).
-- The rtl check proved the next state of 1,890 of the tile's 3,046 registers;
-  the other 1,156 (in the cube sums) rest on 64 random runs of 20,000 cycles.
-- One top mutant survives (the first stage of the capture engine's command
-  synchroniser inverted). The receiver's `seen` register follows the
-  synchronised toggle in reset, so the inversion cancels after any reset;
-  no bench test of a reset block can tell them apart.
-- SRAM timing uses the kit's typical-only views: paths through the memories
-  are estimates.
-- The two capture SRAM wrappers repeat each other's structure, as do the two
-  memory models; the wrappers are frozen RTL.
+The die is 737.424 x 148.5 um (4.97:1), a strip of 16 tiles of 37.152 x
+131.76 um at a pitch of 41.04 um east of an 80.784 um top region. The RTL was
+frozen at commit 698d2af; one change followed, at 15287bb, which widened the
+scan ports from 17 to 18 chains (design review, row 14). The outline was
+derived again for the 5:1 strip after that, with no RTL change.
 
 ## Targets and measured results
 
-Every figure comes from the second `make signoff` run, at commit e74d800 (run
-15), whose figures equal the first's: the sign-off command's reports, and the
-own checks (`make -k checks` in the same run) where the last column says so.
-
-Every target in the table is met and closed; nothing is open against a limit.
-The open points are the weaknesses listed under Status.
+Every figure below comes from runs 16 to 18 (record
+`runs/outline_5to1.rst`) and the own checks on the same layouts. The last column names the report:
+the sign-off command's, or the own checks (`make -k checks` in the same run).
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| compute clock, tile, setup at SS | 888.9 ps | +1.0 ps slack | tile sign-off, slack |
-| compute clock, top, setup at SS | 888.9 ps | +74.5 ps slack | top sign-off, slack |
+| compute clock, tile, setup at SS | 888.9 ps | +3.2 ps slack | tile sign-off, slack |
+| compute clock, top, setup at SS | 888.9 ps | +88.6 ps slack | top sign-off, slack |
 | fabric clock | 4.0 ns | met (slack check passes) | top sign-off, slack |
-| hold, all modes and corners | 0 | tile +3.5 ps, top +10.1 ps | both sign-offs, slack |
-| scan shift at 100 MHz | 10 ns | tile +3.67 ns, top +0.28 ns setup at SS | both sign-offs, slack |
+| hold, all modes and corners | 0 | tile +2.3 ps, top +9.9 ps | both sign-offs, slack |
+| scan shift at 100 MHz | 10 ns | tile +3.66 ns, top +0.17 ns setup at SS | both sign-offs, slack |
 | setup and hold uncertainty | 27 ps, 8 ps | in the constraints; sdc check passes | both sign-offs, sdc |
 | port budgets (code_in 355, obs 445, code_out 310 ps, AHB 2.0 ns) | as given | sdc and slack checks pass at the top | top sign-off |
 | latency, pin to pin | at most 12 cycles | 12 cycles, checked at the ports | bench, both sign-offs |
 | throughput | 16 codes a cycle | 16 (bench_codes_per_cycle) | bench, goals check at the top |
-| tile starting utilisation | 58% | 57.18% | budget check |
+| outline | a strip of about 5:1 | die 737.424 x 148.5 um, 4.97:1 (check holds 4.75 to 5.25) | floorplan check |
+| die area, tile | at most 5,000 um2 | 4,895.1 um2 (37.152 x 131.76 um) | tile sign-off, goals |
+| die area, top | at most 112,000 um2 | 109,508 um2 | top sign-off, goals |
+| tile starting utilisation | 58% | 57.68% (58.64% at eight rows fewer) | budget check |
 | channel width | at most 10 um | 3.888 um, all 15 | channel check |
-| SLVT share | at most 35% a level | tile 14.5%, top 4.1% | budget check |
-| insertion delay | at most 595 ps | 408.5 to 441.5 ps at SS | flat timing check |
-| skew across all tiles | at most 100 ps | 33.0 ps at SS | flat timing check |
-| wrap launch and capture registers | within 35 ps | 12.8 ps | flat timing check |
-| port registers of all tiles | within 30 ps of their mean | 18.5 ps | flat timing check |
-| hold buffers | under 8% of cell area | tile 2.77%, top 5.75% | budget check |
-| static IR drop | 3% a rail (tile 1.0%, top 2.0%) | tile 0.33%, top 1.64% | both sign-offs, ir |
+| SLVT share | at most 35% a level | tile 14.8%, top 7.9% | budget check |
+| insertion delay | at most 595 ps | 400.6 to 431.4 ps at SS | flat timing check |
+| skew across all tiles | at most 100 ps | 30.8 ps at SS | flat timing check |
+| wrap launch and capture registers | within 35 ps | 11.6 ps | flat timing check |
+| port registers of all tiles | within 30 ps of their mean | 18.1 ps | flat timing check |
+| hold buffers | under 8% of cell area | tile 2.70%, top 4.17% | budget check |
+| static IR drop | 3% a rail (tile 1.0%, top 2.0%) | tile 0.35%, top 1.72% (VSS; VDD 0.97%) | both sign-offs, ir |
 | channel nets: same offsets, length within 2 um | all nets | all 4,605: offsets equal, 3.920 to 3.968 um, no buffer | channel check |
-| flat timing, neighbour and wrap paths | setup at SS, hold at SS and FF | met: wrap setup +272.5 ps, worst hold +19.6 ps (history, FF) | flat timing check |
-| flat timing, every path of the array | setup at SS, hold at SS and FF | met: setup +16.5 ps, hold +5.4 ps (FF), both inside a tile | flat timing check |
+| flat timing, neighbour and wrap paths | setup at SS, hold at SS and FF | met: wrap setup +280.5 ps, worst hold +18.0 ps (history, FF) | flat timing check |
+| flat timing, every path of the array | setup at SS, hold at SS and FF | met: setup +7.8 ps, hold +10.4 ps (FF) | flat timing check |
 | scan | every flop on a chain but the reset synchronisers | tile 16 chains, top 18; 64 bits flushed through each | scan check |
 | reset | no control output unknown after reset | met at both clocks and in shift | reset check |
-| cells | tile about 26,000, top about 13,000 | tile 17,436 at K = 11, top 6,555 (synthesis) | both sign-offs, figures |
 | coverage | 90% of lines and branches | tile 100%, 100%; top 99.2%, 99.1% | both sign-offs, coverage |
-| mutants | 85% | tile 100%, top 96.7% (one survivor, above) | both sign-offs, mutants |
-| power at TT on the workload | none given | tile 11.71 mW, top with 16 tiles 212 mW | both sign-offs, power |
+| mutants | 85% | tile 100%, top 96.7% (one survivor, below) | both sign-offs, mutants |
+| power at TT on the workload | none given | tile 11.77 mW, top with 16 tiles 213.1 mW | both sign-offs, power |
 
 Timing figures that rest on the SRAMs use their typical-only Liberty and are
-estimates. The top's drop is taken at feed points on its M9 straps at a 50 um
-pitch, and the tile's from its own M6 pins; they add to 1.97% of the 3%.
+estimates. The top's drop is taken at feed points on its M9 straps, 50 um apart
+for each rail, and the tile's from its own M6 pins; they add to 2.07% of the 3%.
+
+## Size
+
+The requirements give the partition as about 430,000 placed cells. Built at
+K = 11, the most that three coefficient sets in a bank allow (*Ibarra-DPD
+specification*, Kernel), it has fewer. The planned size is therefore about
+325,000 placed cells.
+
+| Level | Synthesized cells | Placed cells | Copies | In the partition |
+|---|---|---|---|---|
+| `dpd_tile` | 17,436 | 19,761 | 16 | 316,176 |
+| `dpd_top` | 6,555 | 9,221 | 1 | 9,221 |
+| partition | | | | 325,397 |
+
+Placed cells are the standard cells of the final layout, taps, end caps and
+fill left out (budget check); synthesized cells are sign-off's size figure.
+
+## Hand-off views
+
+`make handoff` collects, for the tile and the top, GDS, LEF, Liberty at SS, TT
+and FF, the final netlist, SPEF for each corner and the SDC of the functional
+and shift modes into `build/handoff/`, with a manifest of checksums and the
+commit. `make signoff` builds them after the two levels. *Ibarra-DPD
+integration notes* say which views the sign-off runs read, which no run checks,
+and which rest on the SRAMs' typical-only views.
+
+## Not run, estimated and weak points
+
+- Sign-off's antenna check is not applicable (the kit has no antenna rules),
+  and so are its faults, frozen and rebuilt checks (nothing is listed). Its DRC
+  deck runs on a sample of windows, as its notes say.
+- SRAM timing uses the kit's typical-only views: paths through the memories are
+  estimates, and the top's Liberty is an estimate on those arcs.
+- The tile's own sign-off has setup slack of +3.2 ps at SS and hold slack of
+  +2.3 ps at SS, both on the history lanes, whose setup and hold limits lie only
+  a few ps apart. On the first outline they were +1.0 and +3.5 ps.
+- The rtl check proves the next state of most of the tile's registers; 1,149
+  of 9,457 compare points (in the cube sums) rest on 20,000 random cycles.
+- One top mutant survives (the first stage of the capture engine's command
+  synchroniser inverted). The receiver's `seen` register follows the
+  synchronised toggle in reset, so the inversion cancels after any reset; no
+  bench test of a reset block can tell them apart.
+- The two capture SRAM wrappers repeat each other's structure, as do the two
+  memory models; the wrappers are frozen RTL.
+- No silicon, and no post-layout characterisation of the SRAMs.
+
+## Later work
+
+A later change (an ECO, a speed grade or a derivative) must leave the RTL,
+`constraints/`, `flow/`, `tools/`, `scripts/`, `tests/`, `signoff/` and
+`runs/signoff.csv` of this commit as they are, so that `make signoff` on the
+`v1.0` tag still rebuilds and signs off 1.0. An ECO is a script on the
+released database with its RTL or test changes as patches in `eco/`, applied
+by make to a copy, and a sign-off configuration of its own with the same
+limits, a `[frozen]` table and its own targets. A speed grade or a derivative
+starts from a branch and records its own figures.
 
 ## Documents
 
