@@ -15,10 +15,12 @@ corrected codes every cycle with no stall.
 ## Release 1.0
 
 Version 1.0 is the release of this block to chip integration. Its commit is
-the one tagged `v1.0`. It is signed off only by one `make signoff` run from a
-clean checkout of that commit, under `--record --release`, that ends in
-SIGNOFF PASS at both levels with every own check passing and failing on its
-planted bad input. Until that run's record is in `runs/`, the figures below
+the one tagged `v1.0`. It is signed off by one `make signoff` run from a
+clean checkout of that commit that records both levels (`--record`), followed
+by the sign-off command's release run (`--release`) at both levels on that
+run's build, each ending in SIGNOFF PASS, with every own check passing and
+failing on its planted bad input. The sign-off command takes the two flags
+only in separate runs. Until their record is in `runs/`, the figures below
 come from the development runs on the layouts that this commit builds.
 
 The die is 737.424 x 148.5 um (4.97:1), a strip of 16 tiles of 37.152 x
