@@ -29,6 +29,8 @@ Run  Level    Stage reached                  Commit              WNS (ps)  TNS (
 16   tile     sign-off, PASS, 5:1 outline    78ac03b             +3.2      0         +2.3     0        0     3,020        ``outline_5to1.rst``
 17   top      sign-off, FAIL (ir, record)    78ac03b             +88.6     0         +9.9     0        0     1,426        ``outline_5to1.rst``
 18   top      grid and ir only, PASS         c797723             n/a       n/a       n/a      0        n/a   1,426        ``outline_5to1.rst``
+19   both     make signoff --record, PASS    a72aa7e             as 16, 17 0         as 16,17 0        0     as 16, 17    ``make_signoff_3.rst``
+20   both     sign-off --release, PASS       a72aa7e             as 16, 17 0         as 16,17 0        0     as 16, 17    ``make_signoff_3.rst``
 ==== ======== ============================== =================== ========= ========= ======== ======== ===== ============ ==========================
 
 Runs 3, 4, 7 and 8 were made from the working tree of the commit named, with

@@ -14,14 +14,16 @@ corrected codes every cycle with no stall.
 
 ## Release 1.0
 
-Version 1.0 is the release of this block to chip integration. Its commit is
-the one tagged `v1.0`. It is signed off by one `make signoff` run from a
-clean checkout of that commit that records both levels (`--record`), followed
-by the sign-off command's release run (`--release`) at both levels on that
-run's build, each ending in SIGNOFF PASS, with every own check passing and
-failing on its planted bad input. The sign-off command takes the two flags
-only in separate runs. Until their record is in `runs/`, the figures below
-come from the development runs on the layouts that this commit builds.
+Version 1.0 is the release of this block to chip integration, at commit
+a72aa7e, which the annotated tag `v1.0` marks. It is signed off: `make
+signoff` from a clean checkout of that commit (run 19, with `--record`) ended in
+SIGNOFF PASS at both levels, the tile with 27 checks passed and the top with
+29, every own check passing and failing on its planted bad input, and the
+sign-off command's release runs on that build (run 20, `--release`) ended in
+SIGNOFF PASS at both levels, the tile with 28 checks passed and the top with
+30, nothing open. The sign-off command takes the two flags only in separate
+runs. The record is `runs/make_signoff_3.rst`. Nothing is pending at either
+level. The commits after a72aa7e change only `runs/` and this README.
 
 The die is 737.424 x 148.5 um (4.97:1), a strip of 16 tiles of 37.152 x
 131.76 um at a pitch of 41.04 um east of an 80.784 um top region. The RTL was
@@ -31,8 +33,9 @@ derived again for the 5:1 strip after that, with no RTL change.
 
 ## Targets and measured results
 
-Every figure below comes from runs 16 to 18 (record
-`runs/outline_5to1.rst`) and the own checks on the same layouts. The last column names the report:
+Every figure below comes from run 19, the `make signoff` run at commit
+a72aa7e (record `runs/make_signoff_3.rst`), and equals the figures of the
+development runs 16 to 18 on the same layouts. The last column names the report:
 the sign-off command's, or the own checks (`make -k checks` in the same run).
 
 | Target | Limit | Measured | From |
@@ -85,7 +88,8 @@ specification*, Kernel), it has fewer. The planned size is therefore about
 | partition | | | | 325,397 |
 
 Placed cells are the standard cells of the final layout, taps, end caps and
-fill left out (budget check); synthesized cells are sign-off's size figure.
+fill left out (budget check, run 19); synthesized cells are sign-off's size
+figure.
 
 ## Hand-off views
 
@@ -95,6 +99,7 @@ and shift modes into `build/handoff/`, with a manifest of checksums and the
 commit. `make signoff` builds them after the two levels. *Ibarra-DPD
 integration notes* say which views the sign-off runs read, which no run checks,
 and which rest on the SRAMs' typical-only views.
+In run 19 the set's manifest named commit a72aa7e with a clean tree.
 
 ## Not run, estimated and weak points
 
