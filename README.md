@@ -38,6 +38,10 @@ a72aa7e (record `runs/make_signoff_3.rst`), and equals the figures of the
 development runs 16 to 18 on the same layouts. The last column names the report:
 the sign-off command's, or the own checks (`make -k checks` in the same run).
 
+Every target in the table is met and closed at both levels, and nothing stands
+in `signoff/pending` or `tb/pending`. The open points are the weaknesses listed
+under Not run, estimated and weak points.
+
 | Target | Limit | Measured | From |
 |---|---|---|---|
 | compute clock, tile, setup at SS | 888.9 ps | +3.2 ps slack | tile sign-off, slack |
