@@ -32,15 +32,39 @@ TILE_SETTINGS := $(TILE_FLOW)/settings.tcl
 tile_pnr = mkdir -p $(TILE_LOGS) && TILE_BUILD=$(TILE_BUILD) $(PNR_CMD) $(TILE_FLOW)/$(1).tcl \
 	> $(TILE_LOGS)/$(1).log 2>&1 || (tail -20 $(TILE_LOGS)/$(1).log; exit 1)
 
+# activity of tile 0's ports in the bench's workload test, by which synthesis
+# and layout price power
+TILE_ACTIVITY := $(BUILD_DIR)/activity/$(TILE)_workload.vcd
+TILE_ACTIVITY_SCOPE := dpd_top_tb/u_tile_port_dump
+TILE_POWER_WEIGHT := 1
+TILE_AREA_PER_POWER := 1
+TILE_CELL_MODELS := $(BUILD_DIR)/checks/cells/cells.f
+export TILE_ACTIVITY TILE_ACTIVITY_SCOPE TILE_AREA_PER_POWER
+# what the layout stages price power by
+TILE_POWER_INPUTS := $(TILE_ACTIVITY) $(wildcard $(TOOLS_DIR)/hooks/power_test.tcl)
+
+$(TILE_STAMPS)/activity: FORCE
+	$(call content_stamp,$(sort $(wildcard rtl/*/*.sv macros/*.sv tb/*.sv tests/cases/*.hex)) \
+		designs/dpd_tile.json scripts/tile_activity.py tests/sim/cell_models.py,$(SYNTH_THREADS))
+
+$(TILE_ACTIVITY): $(TILE_STAMPS)/activity $(TILE_CELL_MODELS)
+	mkdir -p $(TILE_LOGS)
+	python3 scripts/tile_activity.py --cells $(TILE_CELL_MODELS) --threads $(SYNTH_THREADS) --out $@ \
+		> $(TILE_LOGS)/activity.log 2>&1 || (tail -20 $(TILE_LOGS)/activity.log; exit 1)
+
+.PHONY: tile-activity
+tile-activity: $(TILE_ACTIVITY)
+
 # synthesis
-$(TILE_STAMPS)/synth: FORCE
-	$(call content_stamp,$(TILE_RTL) constraints/dpd_tile_func.sdc $(SYNTH_SCRIPT),\
-		$(SYNTH_CMD) $(SYNTH_THREADS) $(TILE_LIBS) $(TILE_DONT_USE))
+$(TILE_STAMPS)/synth: $(TILE_ACTIVITY) FORCE
+	$(call content_stamp,$(TILE_RTL) constraints/dpd_tile_func.sdc $(SYNTH_SCRIPT) $(TILE_ACTIVITY),\
+		$(SYNTH_CMD) $(SYNTH_THREADS) $(TILE_LIBS) $(TILE_DONT_USE) $(TILE_ACTIVITY_SCOPE) $(TILE_POWER_WEIGHT))
 
 $(TILE_NETLIST): $(TILE_STAMPS)/synth
 	mkdir -p $(@D) $(TILE_LOGS)
 	SYNTH_TOP=$(TILE) SYNTH_FILES="$(TILE_RTL)" SYNTH_SDC=constraints/dpd_tile_func.sdc SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_LIBS="$(TILE_LIBS)" SYNTH_DONT_USE="$(TILE_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_ACTIVITY=$(TILE_ACTIVITY) SYNTH_ACTIVITY_SCOPE=$(TILE_ACTIVITY_SCOPE) SYNTH_POWER_WEIGHT=$(TILE_POWER_WEIGHT) \
 	SYNTH_OUT=$@ $(SYNTH_CMD) > $(TILE_LOGS)/synth.log 2>&1 || (tail -20 $(TILE_LOGS)/synth.log; exit 1)
 
 # floorplan, scan flops, grid
@@ -65,7 +89,7 @@ $(TILE_BUILD)/3_pdn.odb: $(TILE_STAMPS)/pdn
 
 # placement and scan stitch
 $(TILE_STAMPS)/place: $(TILE_BUILD)/3_pdn.odb FORCE
-	$(call content_stamp,$< $(TILE_SETTINGS) $(TILE_FLOW)/place.tcl $(TILE_FLOW)/scan_stitch.tcl constraints/dpd_tile_func.sdc,$(PNR_CMD))
+	$(call content_stamp,$< $(TILE_SETTINGS) $(TILE_FLOW)/place.tcl $(TILE_FLOW)/scan_stitch.tcl constraints/dpd_tile_func.sdc $(TILE_POWER_INPUTS),$(PNR_CMD) $(TILE_AREA_PER_POWER))
 
 $(TILE_BUILD)/4_place.odb $(TILE_BUILD)/4_place.def &: $(TILE_STAMPS)/place
 	$(call tile_pnr,place)
@@ -73,14 +97,14 @@ $(TILE_BUILD)/4_place.odb $(TILE_BUILD)/4_place.def &: $(TILE_STAMPS)/place
 # clock tree and timing repair
 $(TILE_STAMPS)/cts: $(TILE_BUILD)/4_place.odb FORCE
 	$(call content_stamp,$< $(TILE_SETTINGS) $(TILE_FLOW)/cts.tcl $(TILE_FLOW)/lanes.tcl $(TILE_FLOW)/measure.tcl \
-		$(wildcard $(TOOLS_DIR)/hooks/clock_tree.tcl) constraints/dpd_tile_func.sdc,$(PNR_CMD))
+		$(wildcard $(TOOLS_DIR)/hooks/clock_tree.tcl) constraints/dpd_tile_func.sdc $(TILE_POWER_INPUTS),$(PNR_CMD) $(TILE_AREA_PER_POWER))
 
 $(TILE_BUILD)/5_cts.odb: $(TILE_STAMPS)/cts
 	$(call tile_pnr,cts)
 
 # global and detailed route, fill
 $(TILE_STAMPS)/route: $(TILE_BUILD)/5_cts.odb FORCE
-	$(call content_stamp,$< $(TILE_SETTINGS) $(TILE_FLOW)/route.tcl $(TILE_FLOW)/measure.tcl constraints/dpd_tile_func.sdc,$(PNR_CMD))
+	$(call content_stamp,$< $(TILE_SETTINGS) $(TILE_FLOW)/route.tcl $(TILE_FLOW)/measure.tcl constraints/dpd_tile_func.sdc $(TILE_POWER_INPUTS),$(PNR_CMD) $(TILE_AREA_PER_POWER))
 
 $(TILE_BUILD)/6_route.odb $(TILE_BUILD)/6_route.spef &: $(TILE_STAMPS)/route
 	$(call tile_pnr,route)
@@ -88,7 +112,7 @@ $(TILE_BUILD)/6_route.odb $(TILE_BUILD)/6_route.spef &: $(TILE_STAMPS)/route
 # last repairs on extracted wires
 $(TILE_STAMPS)/eco: $(TILE_BUILD)/6_route.odb $(TILE_BUILD)/6_route.spef FORCE
 	$(call content_stamp,$(TILE_BUILD)/6_route.odb $(TILE_BUILD)/6_route.spef $(TILE_SETTINGS) $(TILE_FLOW)/eco.tcl flow/eco_nets.tcl \
-		$(TILE_FLOW)/lanes.tcl $(TILE_FLOW)/measure.tcl constraints/dpd_tile_func.sdc,$(PNR_CMD))
+		$(TILE_FLOW)/lanes.tcl $(TILE_FLOW)/measure.tcl constraints/dpd_tile_func.sdc $(TILE_POWER_INPUTS),$(PNR_CMD) $(TILE_AREA_PER_POWER))
 
 $(TILE_BUILD)/7_eco.odb: $(TILE_STAMPS)/eco
 	$(call tile_pnr,eco)

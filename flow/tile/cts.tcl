@@ -3,6 +3,7 @@ read_db $build/4_place.odb
 read_tile_corners {SS FF}
 read_sdc $sdc_func
 source $platform_dir/setRC.tcl
+price_power
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

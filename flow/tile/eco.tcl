@@ -6,6 +6,7 @@ read_db $build/6_route.odb
 read_tile_corners {SS FF}
 set ::clock_tree_built 1
 read_sdc $sdc_func
+price_power
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 read_spef $build/6_route.spef

@@ -39,6 +39,21 @@ for {set sites $grid_sites} {$sites * $site_width < 100} {incr sites $grid_sites
         lassign [list $sites $rows $ratio $die_width $die_height] tile_sites tile_rows best_ratio best_width best_height
     }
 }
+set derived [list $tile_sites $tile_rows]
+if {[llength $released_outline]} {
+    lassign $released_outline tile_sites tile_rows
+    set free [expr {$start_utilisation * $tile_sites * $site_width * $tile_rows * $row_height}]
+    if {$cell_area > $free} {
+        error [format "floorplan: %.1f um2 of cells do not fit the released outline of %d sites by %d rows at %.0f%% (%.1f um2)" \
+            $cell_area $tile_sites $tile_rows [expr {100 * $start_utilisation}] $free]
+    }
+    set die_height [die_height_of $tile_rows $row_height]
+    lassign [memory_places $die_height $memory_sizes] places east_edge
+    set best_width [expr {[top_region_width $east_edge] + $tile_count * [tile_pitch_of [expr {$tile_sites * $site_width}]]}]
+    set best_height $die_height
+    set best_ratio [expr {$best_width / $best_height}]
+    puts "floorplan: the released outline of $tile_sites sites by $tile_rows rows stands (derived: [lindex $derived 0] by [lindex $derived 1])"
+}
 set tile_width [expr {$tile_sites * $site_width}]
 set tile_height [expr {$tile_rows * $row_height}]
 puts [format "floorplan: %.1f um2 of cells with scan, %d sites by %d rows, %.3f x %.3f um, %.1f%% utilisation" \

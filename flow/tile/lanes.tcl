@@ -24,7 +24,7 @@ proc centre_history_lanes {} {
         set best ""
         foreach master $::history_buffers {
             replace_cell $name $master
-            set score [expr {min([get_property $pin slack_max], [get_property $pin slack_min])}]
+            set score [expr {min([get_property $pin slack_max] - $::lane_setup_bias / 2.0, [get_property $pin slack_min] + $::lane_setup_bias / 2.0)}]
             if {$best eq "" || $score > $best_score} {
                 set best $master
                 set best_score $score

@@ -2,6 +2,7 @@ source flow/tile/settings.tcl
 read_db $build/3_pdn.odb
 read_tile_libs
 read_tile_timing
+price_power
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

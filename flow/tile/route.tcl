@@ -3,6 +3,7 @@ read_db $build/5_cts.odb
 read_tile_corners {SS FF}
 set ::clock_tree_built 1
 read_sdc $sdc_func
+price_power
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer

@@ -26,6 +26,9 @@ foreach inst [$block getInsts] {
         set twin [regsub {_[A-Z]+$} $twin $slvt_suffix]
         incr slvt
     }
+    foreach pattern $lane_register_patterns {
+        if {[string match $pattern $name]} { set twin $lane_register_master }
+    }
     set scan_master [$db findMaster $twin]
     if {$scan_master eq "NULL"} { error "no master $twin" }
 

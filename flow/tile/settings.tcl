@@ -29,6 +29,9 @@ set sdc_func constraints/dpd_tile_func.sdc
 # (2.16 um, 45 M4 tracks), so that the top's grid keeps the pins on track.
 set start_utilisation 0.58
 set row_step 8
+# release 1.0's outline, which later releases keep; the floorplan then checks
+# that the cells fit it at the starting utilisation instead of deriving it
+set released_outline {688 488}
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
@@ -53,6 +56,10 @@ set scan_column_width 2.16
 
 # wrap lanes and their registers
 set wrap_register_patterns {*.input_q* *.w1_q* *.w2_q* *.w1_wrap_q* *.w2_wrap_q*}
+# The history lanes' capture registers take the largest SLVT scan flip-flop,
+# whose setup and hold times leave about 3 ps more between the lanes' limits.
+set lane_register_patterns {*.w1_q* *.w2_q*}
+set lane_register_master SDFHx4_ASAP7_75t_SL
 # launch and capture registers of the wrap, each fixed in the row of its port
 # pin. The input registers stand at the east edge. W1 and W2 stand midway,
 # since a history input needs about 20 um of wire to meet hold with its port buffer.
@@ -81,6 +88,10 @@ set port_buffer BUFx3_ASAP7_75t_L
 set fast_port_buffer BUFx4f_ASAP7_75t_SL
 # history inputs pick the one of these that centres their setup and hold slack
 set history_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+# Sign-off reads a lane's setup about 3 ps lower and its hold about 1 ps higher
+# than the router's estimate on extracted wires, so the choice aims setup this
+# much above hold.
+set lane_setup_bias 4.0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DFFLQN* DHL* DLL*}
 
 # clock tree
@@ -154,6 +165,13 @@ proc read_tile_views {} {
 
 proc read_tile_libs {} {
     foreach lib $::tile_libs { read_liberty $lib }
+}
+
+# placement and repairs price power by the workload's activity at the ports,
+# through the tool layer's hook where there is one
+proc price_power {} {
+    set hook tools/hooks/power_test.tcl
+    if {[file exists $hook]} { source $hook }
 }
 
 proc read_tile_timing {} {
