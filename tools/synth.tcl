@@ -36,7 +36,14 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir $sdc_dir $sdc
 
-synthesize
+# power priced on the workload's activity at the ports, where a dump is given
+set power_options {}
+if {[info exists ::env(SYNTH_ACTIVITY)] && $::env(SYNTH_ACTIVITY) ne ""} {
+    read_activity -scope $::env(SYNTH_ACTIVITY_SCOPE) $::env(SYNTH_ACTIVITY)
+    set power_options [list -power $::env(SYNTH_POWER_WEIGHT)]
+}
+
+synthesize {*}$power_options
 report_results > $reports.results.txt
 report_cell_usage > $reports.cells.txt
 report_checks -path_count 20 -group_path_count 20 > $reports.paths.txt
