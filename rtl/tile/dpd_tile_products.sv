@@ -35,14 +35,17 @@ module dpd_tile_products
   endfunction
 
   logic signed [9:0]  m [3];
+  logic signed [9:0]  m_late [3];
   logic signed [13:0] code_q [3:5][3];
-  logic [16:0]        square_q [3:5][3];
-  logic [18:0]        square [3:5][3];
-  logic signed [19:0] cross_q [3:5][4:6];
+  logic [16:0]        square_q [3];
+  logic [16:0]        square_late_q [3];
+  logic [18:0]        square [3];
+  logic signed [19:0] cross_q [4:6];
 
   // linear operands x0 to x2
   for (genvar i = 0; i < 3; i++) begin : linear
     assign m[i] = code[i][13:4];
+    assign m_late[i] = code_q[4][i][13:4];
 
     always_ff @(posedge clk) begin
       code_q[3][i] <= code[i];
@@ -53,39 +56,39 @@ module dpd_tile_products
     assign operands[operand_offset(i) +: 14] = code_q[5][i];
   end
 
-  // squares n1 to n3: bit 1 is zero and bit 0 is the lsb of m, so neither is registered
+  // squares n1 to n3: bit 1 is zero and bit 0 is the lsb of m, so neither is
+  // registered. The square of edge 3 feeds the cubes alone; the operand of
+  // edge 5 is squared again from the code of edge 4, so that no register
+  // carries the wide square from edge 3 to edge 5.
   for (genvar i = 0; i < 3; i++) begin : square_term
     /* verilator lint_off UNUSEDSIGNAL */
     logic [19:0] full;
+    logic [19:0] full_late;
     /* verilator lint_on UNUSEDSIGNAL */
 
     assign full = m[i] * m[i];
+    assign full_late = m_late[i] * m_late[i];
 
     always_ff @(posedge clk) begin
-      square_q[3][i] <= full[18:2];
-      square_q[4][i] <= square_q[3][i];
-      square_q[5][i] <= square_q[4][i];
+      square_q[i] <= full[18:2];
+      square_late_q[i] <= full_late[18:2];
     end
 
-    for (genvar e = 3; e <= 5; e++) begin : rebuilt
-      assign square[e][i] = {square_q[e][i], 1'b0, code_q[e][i][4]};
-    end
-
-    assign operands[operand_offset(3+i) +: 19] = square[5][i];
+    assign square[i] = {square_q[i], 1'b0, code_q[3][i][4]};
+    assign operands[operand_offset(3+i) +: 19] = {square_late_q[i], 1'b0, code_q[5][i][4]};
   end
 
-  // cross products n4 to n6
+  // cross products n4 to n6, formed at edge 5 from the codes of edge 4, since
+  // no cube reads them
   for (genvar k = 4; k <= 6; k++) begin : cross_term
     localparam int A = cross_first(k);
     localparam int B = cross_second(k);
 
     always_ff @(posedge clk) begin
-      cross_q[3][k] <= m[A] * m[B];
-      cross_q[4][k] <= cross_q[3][k];
-      cross_q[5][k] <= cross_q[4][k];
+      cross_q[k] <= m_late[A] * m_late[B];
     end
 
-    assign operands[operand_offset(k+2) +: 20] = cross_q[5][k];
+    assign operands[operand_offset(k+2) +: 20] = cross_q[k];
   end
 
   // cubes in two halves of the factor
@@ -105,7 +108,7 @@ module dpd_tile_products
     logic [22:0]        low;
     logic signed [27:0] value;
 
-    assign square_factor = {1'b0, square[3][S]};
+    assign square_factor = {1'b0, square[S]};
     assign factor = code_q[3][F][13:4];
     assign factor_high = factor[9:5];
     assign factor_low = {1'b0, factor[4:0]};
