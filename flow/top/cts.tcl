@@ -18,8 +18,10 @@ proc um {value} { expr {$value / double($::dbu)} }
 
 # The tree builder would put the memories on one tree with the tiles, far
 # ahead of the registers, so their clock pins stay off until the register
-# trees stand.
+# trees stand. A memory clock behind a clock gate is held off at the gate's
+# clock pin, and the gate stands beside the memory's pin.
 set memory_clocks {}
+set memory_gates {}
 set memory_edge 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $memory_masters} continue
@@ -27,11 +29,19 @@ foreach inst [$block getInsts] {
     foreach name $memory_clock_pins {
         set iterm [$inst findITerm $name]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        lappend memory_clocks [list $iterm [[$iterm getNet] getName]]
+        set macro_pin $iterm
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                set gate [$driver getInst]
+                lappend memory_gates [$gate getName]
+                set iterm [$gate findITerm CLK]
+            }
+        }
+        lappend memory_clocks [list $iterm [[$iterm getNet] getName] $macro_pin]
         $iterm disconnect
     }
 }
-puts "cts: [llength $memory_clocks] memory clock pins held off the trees"
+puts "cts: [llength $memory_clocks] memory clock pins held off the trees, [llength $memory_gates] of them at clock gates"
 
 # tile pins, west to east; they hang on the trunk
 set clock_port [$block findBTerm clk]
@@ -116,7 +126,7 @@ global_route -start_incremental
 # which scan links between the two groups can't hold. Buffers behind each
 # gate take up the lead.
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $memory_gates} continue
     set gated [tree_sinks [[$inst findITerm GCLK] getNet]]
     for {set added 0} {1} {incr added} {
         set inside {}
@@ -150,9 +160,19 @@ for {set added 0} {1} {incr added} {
 # on the clock port, so that each leads the registers it talks to.
 set memory_driver ""
 foreach memory $memory_clocks {
-    lassign $memory iterm clock
-    set pin_box [$iterm getBBox]
+    lassign $memory iterm clock macro_pin
+    set pin_box [$macro_pin getBBox]
     set buffer [trunk_buffer $memory_clock_buffer $entry_x [um [$pin_box yMin]] "clock_memory_[incr ::trunk_count]"]
+    # a gate of the memory's clock stands at the pin, sized for the pin's load
+    if {[$iterm getInst] ne [$macro_pin getInst]} {
+        set gate [$iterm getInst]
+        $gate swapMaster [[ord::get_db] findMaster $memory_gate_master]
+        set site [expr {round($site_width * $dbu)}]
+        set row [expr {round($row_height * $dbu)}]
+        set gate_x [expr {[um [$pin_box xMax]] + [lindex $macro_halo 0]}]
+        $gate setLocation [expr {round($gate_x * $dbu / $site) * $site}] [expr {round([um [$pin_box yMin]] * $dbu / $row) * $row}]
+        $gate setPlacementStatus PLACED
+    }
     if {$clock eq "clk"} {
         if {$memory_driver eq ""} {
             set memory_driver [trunk_buffer $memory_clock_buffer $entry_x $root_y "clock_memory_[incr ::trunk_count]"]
@@ -172,9 +192,9 @@ estimate_parasitics -global_routing
 foreach clock {clk hclk} {
     set registers [mean [dict values [register_arrivals $clock SS]]]
     foreach memory $memory_clocks {
-        lassign $memory iterm net_name
+        lassign $memory iterm net_name macro_pin
         if {$net_name ne $clock} continue
-        set pin "[get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]"
+        set pin "[get_full_name [get_cells [[$macro_pin getInst] getName]]]/[[$macro_pin getMTerm] getName]"
         puts [format "cts: %s clocked %.1f ps ahead of the registers of %s" $pin \
             [expr {$registers - [arrival_at $pin $clock SS]}] $clock]
     }

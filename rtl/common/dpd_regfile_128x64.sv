@@ -60,13 +60,34 @@ module dpd_regfile_128x64 (
       read_address_q <= read_address;
   end
 
+  // The macro's clocks stop in the cycles that neither read nor write it, as
+  // the macro does nothing then and its clock pins draw power at every edge.
+  // Each gate opens on the registered enable, which the macro would sample at
+  // that edge.
+  logic gated_write_clk;
+  logic gated_read_clk;
+
+  dpd_clock_gate u_write_gate (
+    .clk         (write_clk),
+    .enable      (write_enable_q),
+    .test_enable (1'b0),
+    .gated_clk   (gated_write_clk)
+  );
+
+  dpd_clock_gate u_read_gate (
+    .clk         (read_clk),
+    .enable      (read_enable_q),
+    .test_enable (1'b0),
+    .gated_clk   (gated_read_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .wclk      (write_clk),
+    .wclk      (gated_write_clk),
     .wen_in    (write_enable_q),
     .waddr_in  (write_address_q),
     .wdata_in  ({write_data_q, write_data_q}),
     .wmask_in  (write_mask),
-    .rclk      (read_clk),
+    .rclk      (gated_read_clk),
     .ren_in    (read_enable_q),
     .raddr_in  (read_address_q),
     .rdata_out (read_data)

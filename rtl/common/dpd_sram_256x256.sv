@@ -47,8 +47,21 @@ module dpd_sram_256x256 #(
     assign macro_data = write_data_q;
   end
 
+  // The macro's clock stops in the cycles that neither read nor write it, as
+  // the macro does nothing then and its clock pin draws power at every edge.
+  // The gate opens on the registered enable, which the macro would sample at
+  // that edge.
+  logic gated_clk;
+
+  dpd_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable_q),
+    .test_enable (1'b0),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram7_256x256 u_macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (enable_q),
     .we_in   (write_q),
     .addr_in (address_q),
