@@ -43,6 +43,10 @@ if {[info exists ::env(SYNTH_ACTIVITY)] && $::env(SYNTH_ACTIVITY) ne ""} {
     set power_options [list -power $::env(SYNTH_POWER_WEIGHT)]
 }
 
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+    lappend power_options -effort $::env(SYNTH_EFFORT)
+}
+
 synthesize {*}$power_options
 report_results > $reports.results.txt
 report_cell_usage > $reports.cells.txt
