@@ -6,6 +6,11 @@ synth = "build/dpd_tile/synth/dpd_tile.v"
 def = "build/dpd_tile/final/dpd_tile.def"
 gds = "build/dpd_tile/final/dpd_tile.gds"
 
+# release 1.1: 8% below release 1.0 (11.77 mW, make signoff run 19), at TT on the workload
+[[goal]]
+figure = "power_mw"
+max = 10.83
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dpd_tile_func.sdc"]

@@ -25,6 +25,11 @@ model = ["macros/fakeram7_256x256.sv"]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]
 
+# release 1.1: 8% below release 1.0 (213.1 mW, make signoff run 19), at TT on the workload
+[[goal]]
+figure = "power_mw"
+max = 196.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dpd_top_func.sdc"]
