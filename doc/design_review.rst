@@ -115,9 +115,9 @@ FF and the SRAM stack at the new height worked through.
    only above the tiles, which contradict each other.                        script places them, and the top on M1 to M7.
 23 The die height of 148.5 um is not a multiple of the 2.16 um y    low      None: that grid holds the origins of the tiles and macros (8.64,   sign-off's placement check (run 19)
    grid.                                                                     62.64 and 0 um), which lie on it. The die is 550 whole rows.
-24 The wrap budget took the launch flip-flop's 69 ps without the 5%  low      The derivation derates it to 72.5 ps: 658 ps for the segments and  the flat timing check: wrap setup +280.5 ps at SS (run 19)
-   late derate, which overstates the margin by 3.5 ps.                       a margin of 48 ps.
-25 The plan said the design is built at K = 9 while the outline is   low      The specification now says K = 11 throughout, as the RTL's         sign-off's size check: 17,436 synthesized cells at K = 11 (run 19)
+24 The wrap budget took the launch flip-flop's 69 ps without the    low      The derivation derates it to 72.5 ps: 658 ps for the segments and  the flat timing check: wrap setup +280.5 ps at SS (run 19)
+   5% late derate, which overstates the margin by 3.5 ps.                    a margin of 48 ps.
+25 The plan said the design is built at K = 9 while the outline is  low      The specification now says K = 11 throughout, as the RTL's         sign-off's size check: 17,436 synthesized cells at K = 11 (run 19)
    sized from the cells at K = 11.                                           default, with the set size (42 words) and load time (266 cycles).
 == ================================================================ ======== ================================================================== ==================================================================
 
@@ -132,12 +132,59 @@ Widths of 680 and 696 sites give 4.85:1 and 5.09:1; 688 gives 4.97:1,      the f
 die 737.424 x 148.5 um, 109,508 um2 under 112,000
 Tile edges: 321 west and 307 east pins (M4 and M6) against 2,745 M4 and    the floorplan check in CI (pins on their edges and layers)
 2,058 M6 tracks; 19 north and 14 south pins on M5 across 37.152 um
-The top's north and south edges: 14 ``code_in`` and 14 ``code_out`` pins  the pin order of the integration notes (run 19)
-over each tile, 224 on each edge
+The top's north and south edges: 14 ``code_in`` and 14 ``code_out``        the pin order of the integration notes (run 19)
+pins over each tile, 224 on each edge
 Wrap arithmetic: 658 ps for 16 x 30 + 20 + 30 + 2 x 40 ps and 48 ps of     the flat timing check, wrap setup +280.5 ps, hold +204.1 ps
 margin; the 16 repeaters keep the wrap's hold safe at FF                   at FF (run 19)
 SRAM stack at 148.5 um: code capture 62.64 to 146.64 um, ADC capture and   sign-off's placement and macros checks (run 19)
 bank 0 under it, bank 1 on a stack of its own; top region 80.784 um
 Logic band 29.8 x 148.5 um against about 2,400 um2 that the top's logic    the layout picture and the top's placement (run 19)
 needs at 58%
+========================================================================== ==========================================================
+
+Release 1.1
+-----------
+
+The changes for release 1.1 (the product generator's edge-5 operands, the
+memories' clock gates, the held outline and the power targets) were reviewed
+against the requirements and the changed plan alone.
+
+== ================================================================ ======== ================================================================== ==================================================================
+#  Failing case                                                     Severity Fix                                                                Covered by
+== ================================================================ ======== ================================================================== ==================================================================
+26 The held outline is checked only from above: cells of 2,700 um2  medium   The floorplan script stops above 58% of the held outline, and the  the floorplan check in CI; starting utilisation 57.7% (run 21)
+   (55.2%) would pass, and nothing says what follows above 58%.              floorplan check holds the starting utilisation within 3 points of
+                                                                             58% on either side. The Floorplan section states both and the
+                                                                             cells of release 1.1.
+27 The clock-gate sentences of the Memories section fell between    low      The reset sentence now follows the wrapper registers directly,     none needed (text)
+   the wrapper registers and "the reset that clears it", which then          and the clock gates have a paragraph of their own.
+   reads as a reset of the macros' contents.
+28 The power targets round in opposite directions (10.83 mW is       low      The Power section states release 1.0's figures and their run. The  sign-off's goals at both levels (run 22)
+   7.99% below 11.77 mW, 196.0 mW is 8.02% below 213.1 mW), and the          targets stay 10.83 and 196.0 mW, as the release asks, and are
+   figures they rest on are not stated.                                      called about 8% below.
+29 The top's power counts each memory's Liberty power and the        low      None: sign-off adds the specification's 2 mW a macro to each       the top's sign-off power check (run 22)
+   specification's 2 mW a macro, so the memories are counted twice.          macro's Liberty power, as it did for release 1.0, so the two
+                                                                             releases are compared alike. The Power section says so.
+30 The Pipeline table said "the cubes, then the squares and cross   low      The table names edge 5 for the cubes and the operand squares and   none needed (text)
+   products", while both are registered at edge 5.                           cross products alike.
+== ================================================================ ======== ================================================================== ==================================================================
+
+The cases below of the release 1.1 review were worked through and hold.
+
+========================================================================== ==========================================================
+Case                                                                       Covered by
+========================================================================== ==========================================================
+The edge-5 squares and cross products equal the old edge-3 ones carried    the bench on the RTL and the final netlist, equivalence
+two cycles, for every code sequence; the signed part-select and the        and mutants at the tile's sign-off (run 22)
+rebuilt low bits hold for every m from -512 to 511
+No register after edge 5 depends on a coefficient except through edge 6;   the bench runs ``swap`` and ``workload`` (run 22)
+latency stays 12 cycles; 171 flip-flops fewer (333 to 162)
+A memory clock gate opened by the registered enable passes exactly the     the bench runs ``capture``, ``ahb``, ``swap`` and the reset
+edges at which the macro acts: reads, writes, the bank write port on       runs on the top's RTL and final netlist (run 22)
+``hclk``, a loader read during an AHB read, back-to-back accesses, the
+first cycle after reset; read data holds in idle cycles
+Held outline: 4.97:1, die 109,508 um2 and tile 4,895 um2 under their       the floorplan check in CI and sign-off's goals (run 22)
+goals, pitch 41.04 um, channel 3.888 um
+The memories' clock pins draw 2.69 pJ a cycle each: 3.03 mW at 1.125 GHz,  the top's sign-off power check (run 22), an estimate on the
+0.67 mW at 250 MHz, 13.45 mW for the six pins ungated                      memories' typical-only Liberty
 ========================================================================== ==========================================================

@@ -183,11 +183,18 @@ Edge        Register contents
 =========== ================================================================
 0           input register
 1 to 2      W1, W2, alignment delays and the wrap registers
-3 to 5      product generator: squares and cross products, then cubes
+3 to 5      product generator: squares for the cubes at edge 3, the cubes, and
+            the operand squares and cross products, both at edge 5
 6 to 8      coefficient multiply, partial sums kept in split form
 9 to 10     sum tree and final carry-propagate adder (S)
 11          output register, after round and saturate
 =========== ================================================================
+
+The squares that the cubes need are registered at edge 3. The squares and
+cross products that are operands of their own are formed at edge 5 from the
+codes of edge 4, rather than at edge 3 and carried through two more
+registers, since a delayed 14-bit code is cheaper to clock than a 17- to
+20-bit product (171 fewer flip-flops a tile, see Power).
 
 The boundaries between edges 3 and 10 belong to the implementation, with two
 rules: the active coefficient registers are read by exactly one stage, the
@@ -280,6 +287,15 @@ wrapper register that has no asynchronous reset and is cleared synchronously.
 The reset that clears it, and the reset of every register that feeds it, is
 asserted and released synchronously (see Resets), so that a reset that falls
 near a clock edge can't write a word that was never addressed.
+
+Each macro clock pin is driven by a clock gate in the wrapper, which opens on
+the registered read or write enable of its port, so a macro is clocked only in the
+cycles in which it reads or writes. The macro does nothing in the others, and
+its read data holds, so the gate changes no value. The macros' Liberty gives
+each clock pin about 1.35 pJ an edge, whether or not the macro is enabled, and
+the gates remove that in idle cycles (see Power). Their test enables are tied
+low, so in shift the macros follow the shifted enables and their contents are
+undefined after a scan test.
 
 Loader
 ~~~~~~
@@ -405,7 +421,9 @@ top's registers and the ``clk`` pin of every tile with equal wire length, so
 that every tile receives the same insertion delay, and each tile builds its own
 tree from that pin. ``hclk`` is used only in the top region. The clock gates are
 the kit's integrated clock gates behind a wrapper, and each takes ``scan_en`` on
-its test enable.
+its test enable, except the memories' gates (see Memories). The memory clock
+gates stand beside their macro's clock pin and hang on the register trees
+where the memories' clock buffers did before.
 
 Scan
 ----
@@ -430,8 +448,13 @@ Floorplan
 ---------
 
 The die is a strip of about 5:1, read from west to east as the top region,
-tiles 0 to 15 in phase order, and a narrow east margin. The tile's width and
-height are derived together in the floorplan script. Every flip-flop of the
+tiles 0 to 15 in phase order, and a narrow east margin. For release 1.0 the
+tile's width and height were derived together in the floorplan script, as
+described below. From release 1.1 on, that outline is held, since chip
+integration has it. The floorplan script then stops if the synthesized cells
+need more than 58% of it (2,839 um2), and the floorplan check holds the
+starting utilisation within 3 points of 58% from below as from above. The
+cells of release 1.1 take 2,834 um2, 57.9%. Every flip-flop of the
 synthesized netlist is counted at its scan flip-flop's size, which gives about
 2,824 um2 of cells at K = 11. For each tile width on the common grid of
 0.432 um (8 sites), the tile takes the fewest rows, in steps of eight rows
@@ -582,6 +605,24 @@ most 0.40 of the period from the pin to the register, setup included. The
 remaining 0.20 of the period covers the channel wire and the skew between
 neighbouring tiles. The history hop is tighter, as the table above gives,
 because the same ports carry the wrap at the row's ends.
+
+Power
+-----
+
+Power is the sign-off figure at TT on the workload test, at 1.125 GHz, with the
+activity of a run without cell delays, so glitch power is not counted. Release
+1.0 drew 11.77 mW a tile and 213.1 mW for the top with its 16 tiles (make
+signoff run 19). Release 1.1 aims at about 8% below: at most 10.83 mW a tile and
+196.0 mW for the top. The top's figure counts each tile at the tile's own
+figure, and each memory at its Liberty power plus the 2 mW a macro that the
+specification states for the static drop, as release 1.0's figure did.
+
+Three measures reduce it. Synthesis and the router price power by the
+activity of tile 0's ports in the workload test, written by the bench at the
+compute clock's period; 1% of power is worth 1% of area in both. The product
+generator forms its operand squares and cross products at edge 5 (see
+Pipeline). The memories' clocks are gated (see Memories). The memories'
+Liberty is typical-only, so the memories' share is an estimate.
 
 Sizing
 ------
