@@ -162,9 +162,11 @@ set memory_driver ""
 foreach memory $memory_clocks {
     lassign $memory iterm clock macro_pin
     set pin_box [$macro_pin getBBox]
-    set buffer [trunk_buffer $memory_clock_buffer $entry_x [um [$pin_box yMin]] "clock_memory_[incr ::trunk_count]"]
-    # a gate of the memory's clock stands at the pin, sized for the pin's load
-    if {[$iterm getInst] ne [$macro_pin getInst]} {
+    set gated [expr {[$iterm getInst] ne [$macro_pin getInst]}]
+    # a gate of the memory's clock stands at the pin, sized for the pin's load,
+    # and takes the place of the memory's own buffer, so that the memory
+    # still leads the registers that it talks to
+    if {$gated} {
         set gate [$iterm getInst]
         $gate swapMaster [[ord::get_db] findMaster $memory_gate_master]
         set site [expr {round($site_width * $dbu)}]
@@ -183,9 +185,12 @@ foreach memory $memory_clocks {
     } else {
         set net [[$block findBTerm $clock] getNet]
     }
-    [$buffer findITerm A] connect $net
-    set net [trunk_net "[$buffer getName]_out"]
-    [$buffer findITerm Y] connect $net
+    if {!$gated} {
+        set buffer [trunk_buffer $memory_clock_buffer $entry_x [um [$pin_box yMin]] "clock_memory_[incr ::trunk_count]"]
+        [$buffer findITerm A] connect $net
+        set net [trunk_net "[$buffer getName]_out"]
+        [$buffer findITerm Y] connect $net
+    }
     $iterm connect $net
 }
 estimate_parasitics -global_routing

@@ -111,7 +111,7 @@ set register_offset 0
 set memory_clock_buffer BUFx12f_ASAP7_75t_SL
 set memory_masters [list $code_capture_master $adc_capture_master $bank_master]
 set memory_clock_pins {clk rclk wclk}
-set memory_gate_master ICGx4_ASAP7_75t_R
+set memory_gate_master ICGx4_ASAP7_75t_SL
 set delay_buffer BUFx4_ASAP7_75t_SL
 set delay_buffers_most 4
 set gate_lead_limit 10
