@@ -174,7 +174,7 @@ check-scan-bad: $(CHECK_CELLS)/cells.f
 	cat $(CHECK_SCAN)/bad_trace.log $(CHECK_SCAN)/bad_flush.log > $(CHECK_CASES)/scan_bad.log; \
 	check_failed=$$failed; failed=0; (exit $$check_failed); \
 	$(call check_expect_failure,$(CHECK_CASES)/scan_bad.log,scan check on the bad tile,\
-		'^FAIL scan chain [0-9]+: open after' '^FAIL scan flush chain [0-9]+: 19[01] flops' \
+		'^FAIL scan chain [0-9]+: open after' '^FAIL scan flush chain [0-9]+: [0-9]+ flops.* bits wrong' \
 		'^FAIL scan flush chain [0-9]+: not in the chain table'); \
 	exit $$failed
 
