@@ -152,17 +152,17 @@ against the requirements and the changed plan alone.
 == ================================================================ ======== ================================================================== ==================================================================
 #  Failing case                                                     Severity Fix                                                                Covered by
 == ================================================================ ======== ================================================================== ==================================================================
-26 The held outline is checked only from above: cells of 2,700 um2  medium   The floorplan script stops above 58% of the held outline, and the  the floorplan check in CI; starting utilisation 57.7% (run 21)
+26 The held outline is checked only from above: cells of 2,700 um2  medium   The floorplan script stops above 58% of the held outline, and the  the floorplan check in CI; starting utilisation 57.66% (run 23)
    (55.2%) would pass, and nothing says what follows above 58%.              floorplan check holds the starting utilisation within 3 points of
                                                                              58% on either side. The Floorplan section states both and the
                                                                              cells of release 1.1.
 27 The clock-gate sentences of the Memories section fell between    low      The reset sentence now follows the wrapper registers directly,     none needed (text)
    the wrapper registers and "the reset that clears it", which then          and the clock gates have a paragraph of their own.
    reads as a reset of the macros' contents.
-28 The power targets round in opposite directions (10.83 mW is       low      The Power section states release 1.0's figures and their run. The  sign-off's goals at both levels (run 22)
-   7.99% below 11.77 mW, 196.0 mW is 8.02% below 213.1 mW), and the          targets stay 10.83 and 196.0 mW, as the release asks, and are
+28 The power targets round in opposite directions: 10.83 mW is      low      The Power section states release 1.0's figures and their run. The  sign-off's goals at both levels (run 23)
+   7.99% and 196.0 mW 8.02% below 11.77 and 213.1 mW, and the                targets stay 10.83 and 196.0 mW, as the release asks, and are
    figures they rest on are not stated.                                      called about 8% below.
-29 The top's power counts each memory's Liberty power and the        low      None: sign-off adds the specification's 2 mW a macro to each       the top's sign-off power check (run 22)
+29 The top's power counts each memory's Liberty power and the       low      None: sign-off adds the specification's 2 mW a macro to each       the top's sign-off power check (run 23)
    specification's 2 mW a macro, so the memories are counted twice.          macro's Liberty power, as it did for release 1.0, so the two
                                                                              releases are compared alike. The Power section says so.
 30 The Pipeline table said "the cubes, then the squares and cross   low      The table names edge 5 for the cubes and the operand squares and   none needed (text)
@@ -175,16 +175,16 @@ The cases below of the release 1.1 review were worked through and hold.
 Case                                                                       Covered by
 ========================================================================== ==========================================================
 The edge-5 squares and cross products equal the old edge-3 ones carried    the bench on the RTL and the final netlist, equivalence
-two cycles, for every code sequence; the signed part-select and the        and mutants at the tile's sign-off (run 22)
+two cycles, for every code sequence; the signed part-select and the        and mutants at the tile's sign-off (run 23)
 rebuilt low bits hold for every m from -512 to 511
-No register after edge 5 depends on a coefficient except through edge 6;   the bench runs ``swap`` and ``workload`` (run 22)
+No register after edge 5 depends on a coefficient except through edge 6;   the bench runs ``swap`` and ``workload`` (run 23)
 latency stays 12 cycles; 171 flip-flops fewer (333 to 162)
 A memory clock gate opened by the registered enable passes exactly the     the bench runs ``capture``, ``ahb``, ``swap`` and the reset
-edges at which the macro acts: reads, writes, the bank write port on       runs on the top's RTL and final netlist (run 22)
+edges at which the macro acts: reads, writes, the bank write port on       runs on the top's RTL and final netlist (run 23)
 ``hclk``, a loader read during an AHB read, back-to-back accesses, the
 first cycle after reset; read data holds in idle cycles
-Held outline: 4.97:1, die 109,508 um2 and tile 4,895 um2 under their       the floorplan check in CI and sign-off's goals (run 22)
+Held outline: 4.97:1, die 109,508 um2 and tile 4,895 um2 under their       the floorplan check in CI and sign-off's goals (run 23)
 goals, pitch 41.04 um, channel 3.888 um
-The memories' clock pins draw 2.69 pJ a cycle each: 3.03 mW at 1.125 GHz,  the top's sign-off power check (run 22), an estimate on the
+The memories' clock pins draw 2.69 pJ a cycle each: 3.03 mW at 1.125 GHz,  the top's sign-off power check (run 23), an estimate on the
 0.67 mW at 250 MHz, 13.45 mW for the six pins ungated                      memories' typical-only Liberty
 ========================================================================== ==========================================================

@@ -12,7 +12,7 @@ specification* and the ports and registers in *Ibarra-DPD interface*.
 Hand-off views
 --------------
 
-Release 1.0 is handed off as the files that ``make handoff`` collects from the
+Release 1.1 is handed off as the files that ``make handoff`` collects from the
 final layouts of both levels into ``build/handoff/dpd_tile/`` and
 ``build/handoff/dpd_top/``. ``build/handoff/manifest.txt`` lists every file with
 its SHA-256 sum, together with the commit at which the set was collected and
@@ -133,12 +133,16 @@ VDD  14, at 35.076 + 50.08n um   3, at 24.25, 74.25 and 124.25 um 210
 VSS  15, at 10.036 + 50.08n um   2, at 49.25 and 99.25 um         150
 ==== =========================== ================================ ======
 
-The analysis takes 2 mW for each SRAM. A chip grid whose feed points are sparser
-than these must be checked again.
+The analysis takes the workload's power at TT: 10.82 mW a tile and 184.7 mW
+for the block, in which each SRAM counts with its Liberty power plus the
+specification's 2 mW. The SRAMs' clock pins are gated, so the SRAMs draw much
+less in cycles that do not use them (*Ibarra-DPD specification*, Memories), and
+their share is an estimate on their typical-only Liberty. A chip grid whose
+feed points are sparser than these must be checked again.
 
-With these points the top's grid drops 0.97% on VDD and 1.72% on VSS, the
-worst at the ADC capture SRAM and bank 0, and the tile's own grid 0.35% (the
-sign-off runs' ir checks, run 19 of the run records).
+With these points the top's grid drops 0.48% on VDD, the worst at tile 15,
+and 0.72% on VSS, the worst at bank 0, and the tile's own grid 0.44% (the
+sign-off runs' ir checks, run 23 of the run records).
 
 Clocks
 ------
@@ -156,9 +160,9 @@ arrival lies nearest that mean (``-reference_pin``). For the SDC files that
 ============== ===== ==============================================================
 Level          Clock Reference register clock pin
 ============== ===== ==============================================================
-``dpd_tile``   clk   ``u_alignment.w1_wrap_q[0]$_DFF_P_/CLK``
-``dpd_top``    clk   ``u_capture_engine.slot[0].delayed.stage[10][12]$_DFF_P_/CLK``
-``dpd_top``    hclk  ``bank[1].u_bank.write_data_q[12]$_SDFFE_PP0P_/CLK``
+``dpd_tile``   clk   ``u_products.cube_term[9].one_factor.low_q[3]$_DFF_P_/CLK``
+``dpd_top``    clk   ``u_capture_engine.slot[12].delayed.stage[1][8]$_DFF_P_/CLK``
+``dpd_top``    hclk  ``u_slave.bank_word[4]$_DFFE_PP_/CLK``
 ============== ===== ==============================================================
 
 The same registers serve in both modes. The chip's tree must deliver ``clk`` to
@@ -166,9 +170,14 @@ both channels' instances with the same latency if the channels are to be
 aligned (see Multi-device sync).
 
 The insertion delay of ``clk`` from the block's pin to the tiles' registers is
-400.6 to 431.4 ps at SS and 281.7 to 307.7 ps at FF, and the tiles' port
-registers arrive at a mean of 419.9 ps at SS and 293.7 ps at FF (flat timing
-check, run 19).
+422.2 to 442.1 ps at SS and 291.9 to 313.0 ps at FF, and the tiles' port
+registers arrive at a mean of 431.6 ps at SS and 302.0 ps at FF (flat timing
+check, run 23).
+
+The SRAMs' clock pins are driven by clock gates beside them, which open only in
+cycles that read or write the SRAM. The ``clk`` SRAMs are clocked 51 to 65 ps
+ahead of the top's ``clk`` registers and the banks' write ports 25 ps ahead of
+the ``hclk`` registers.
 
 Resets
 ------
@@ -218,23 +227,23 @@ domain, all four on the west edge. In shift, both clocks run at 100 MHz with
 inverted output, so a chain may invert.
 
 The chains as stitched come from the scan check on the release's final
-layouts (run 19). It traced every chain in the final netlists and flushed 64 bits
+layouts (run 23). It traced every chain in the final netlists and flushed 64 bits
 through each in the simulator.
 
 ================================ ========= =========== =============== ========
 Chains                           Clock     Flip-flops  In each tile    Inverts
 ================================ ========= =========== =============== ========
-0, 1, 3, 4, 6, 8, 9, 11, 12, 14  ``clk``   3,040       190, not        no
-                                                       inverting
-2, 5, 7, 10, 13, 15              ``clk``   3,056       191, inverting  no
+1, 2, 4, 5, 7, 8, 10, 11, 13,    ``clk``   2,880       180, not        no
+14, 15                                                 inverting
+0, 3, 6, 9, 12                   ``clk``   2,864       179, inverting  no
 16                               ``hclk``  193                         yes
 17                               ``clk``   2,386                       no
 ================================ ========= =========== =============== ========
 
-The six tile chains that invert in a tile pass through 16 tiles and do not
-invert at the block's ports. All 51,315 scan flip-flops are on a chain. The
+The five tile chains that invert in a tile pass through 16 tiles and do not
+invert at the block's ports. All 48,579 scan flip-flops are on a chain. The
 four reset synchroniser flip-flops have no scan. A full load of the longest
-chain takes 3,056 shift cycles (30.56 us).
+chain takes 2,880 shift cycles (28.8 us).
 
 Figures to match
 ----------------
@@ -272,5 +281,5 @@ furthest west. The pins are on M5, ``code_in`` on the north edge and
 
 The x and y position of every bit is listed in ``doc/pin_order.csv``, which
 ``scripts/pin_order.py`` writes from the top's final layout
-(``make pin-order``). The file in the release comes from the final layout of
-the commit tagged ``v1.0``.
+(``make pin-order``). Written again from release 1.1's final layout, the file
+is the same as release 1.0's.

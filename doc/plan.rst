@@ -454,7 +454,7 @@ described below. From release 1.1 on, that outline is held, since chip
 integration has it. The floorplan script then stops if the synthesized cells
 need more than 58% of it (2,839 um2), and the floorplan check holds the
 starting utilisation within 3 points of 58% from below as from above. The
-cells of release 1.1 take 2,834 um2, 57.9%. Every flip-flop of the
+cells of release 1.1 take 2,822 um2, 57.7%. Every flip-flop of the
 synthesized netlist is counted at its scan flip-flop's size, which gives about
 2,824 um2 of cells at K = 11. For each tile width on the common grid of
 0.432 um (8 sites), the tile takes the fewest rows, in steps of eight rows
