@@ -31,6 +31,16 @@ Run  Level    Stage reached                  Commit              WNS (ps)  TNS (
 18   top      grid and ir only, PASS         c797723             n/a       n/a       n/a      0        n/a   1,426        ``outline_5to1.rst``
 19   both     make signoff --record, PASS    a72aa7e             as 16, 17 0         as 16,17 0        0     as 16, 17    ``make_signoff_3.rst``
 20   both     sign-off --release, PASS       a72aa7e             as 16, 17 0         as 16,17 0        0     as 16, 17    ``make_signoff_3.rst``
+21a  tile     power only, 1.0 rebuilt        3de1f11             n/a       n/a       n/a      n/a      n/a   3,020        ``power_1_1.rst``
+21b  tile     slack and power, FAIL          working tree        +1.9      n/a       -0.8     n/a      n/a   n/a          ``power_1_1.rst``
+21c  tile     slack and power, FAIL          working tree        -0.02     n/a       -1.06    n/a      n/a   3,011        ``power_1_1.rst``
+21d  tile     slack and power, PASS          working tree        +0.58     0         +3.5     n/a      n/a   3,022        ``power_1_1.rst``
+21e  tile     sign-off, PASS but record      9b7807a             +2.5      0         +1.7     0        0     2,989        ``power_1_1.rst``
+21f  top      slack, electrical, clocks      working tree        +95.9     0         +9.9     n/a      n/a   n/a          ``power_1_1.rst``
+21g  top      ten checks, PASS               3325d36             +73.7     0         +10.0    0        n/a   1,461        ``power_1_1.rst``
+22   both     make signoff --record, FAIL    6cff77c             as 23     0         as 23    0        0     as 23        ``power_1_1.rst``
+23   both     make signoff --record, PASS    7f3e912             +2.5/+74  0         +1.7/+10 0        0     2,989/1,461  ``power_1_1.rst``
+24   both     sign-off --release, PASS       d37cf0e             as 23     0         as 23    0        0     as 23        ``power_1_1.rst``
 ==== ======== ============================== =================== ========= ========= ======== ======== ===== ============ ==========================
 
 Runs 3, 4, 7 and 8 were made from the working tree of the commit named, with
@@ -52,3 +62,12 @@ threads. Runs 13 and 14 are one ``make signoff`` run from a clean checkout,
 which recorded both levels' figures in ``signoff.csv``. Run 15 repeated it
 at a later commit, with the same layouts, and compared its figures with those
 records.
+
+Runs 21a to 21g are the development runs of release 1.1, each a ``signoff run
+--only`` on a folder of its own. 21b, 21c, 21d and 21f were made from working
+trees whose changes the commits after them carried with the same settings,
+and 21e's layout is the one that 9b7807a builds. Run 22 signed off
+both levels and failed only the own scan check's planted-fault test, whose
+pattern named release 1.0's chain length; run 23 is the same build after that
+fix, and run 24 the release runs on run 23's build.
+
