@@ -24,7 +24,8 @@ hand-off manifest's title and the tool notes, and change no layout. At
 d37cf0e, `make handoff` wrote the hand-off set again from run 23's build with a
 clean tree, and the sign-off command's release runs on that build (run 24,
 `--release`) ended in SIGNOFF PASS at both levels, nothing open. The record is
-`runs/power_1_1.rst`. Nothing is pending at either level.
+`runs/power_1_1.rst`. Nothing is pending at either level. The commits after
+d37cf0e change only `doc/`, `runs/` and this README.
 
 | Power at TT on the workload | Release 1.0 (run 19) | Release 1.1 (run 23) | Goal |
 |---|---|---|---|
