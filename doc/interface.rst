@@ -106,7 +106,7 @@ response.
 =============== =============== ====== =====================================================
 Address         Name            Access Contents
 =============== =============== ====== =====================================================
-0x0000          ID              R      0x4450 in bits 31:16, version 0x01 in 15:8, K in 7:0
+0x0000          ID              R      0x4450 in bits 31:16, version 0x02 in 15:8, K in 7:0
 0x0004          STATUS          R      see below
 0x0008          LOAD            W      load command, see below; reads 0
 0x000C          CAPTURE         W      capture command, any data; reads 0
@@ -114,13 +114,15 @@ Address         Name            Access Contents
 0x0014          IRQ_ENABLE      R/W    bits 1:0 enable the IRQ_STATUS bits onto ``irq``
 0x0018          DROP_COUNT      R      bits 15:0, strobes dropped since ``rst_n``, wrapping
 0x001C          SWAP_COUNT      R      bits 15:0, strobes accepted since ``rst_n``, wrapping
+0x0020          CAPTURE_DELAY   R/W    bits 7:0, the ADC window's delay D in ``clk`` cycles
 0x0800-0x0BFF   BANK0           R/W    bank 0 word w at 0x0800 + 8w (bits 31:0) and +4 (63:32)
 0x0C00-0x0FFF   BANK1           R/W    bank 1, the same layout
 0x1000-0x17FF   ADC_CAPTURE     R      word w at 0x1000 + 8w (bits 31:0) and +4 (63:32)
 0x2000-0x3FFF   CODE_CAPTURE    R      word w at 0x2000 + 32w + 4i, bits 32i+31 to 32i
 =============== =============== ====== =====================================================
 
-Unused bits read 0. STATUS:
+Release 1.2 adds CAPTURE_DELAY and reads version 0x02 in ID. Releases 1.0 and
+1.1 read version 0x01 and answer 0x0020 with ERROR. Unused bits read 0. STATUS:
 
 ===== ================= ===============================================================
 Bits  Field             Meaning
@@ -147,6 +149,31 @@ An ADC capture word holds sample i at bits 12i + 11 to 12i, ``obs_valid`` at bit
 48, and zeros above. A code capture word holds phase p at bits 14p + 13 to 14p
 and zeros in bits 255 to 224.
 
+Capture
+-------
+
+A CAPTURE write that gets OKAY starts a capture with the delay D that
+CAPTURE_DELAY holds at that time. CAPTURE_DELAY can't change while the capture
+runs, since a write to it then gets ERROR. The capture fills both capture SRAMs
+with 256 words each:
+
+- word w of the code capture holds the vector that was on ``code_in`` in the
+  cycle before edge n0 + w;
+- word w of the ADC capture holds the ``obs_valid`` and ``obs_data`` that were
+  on their pins in the cycle before edge n0 + 16 + D + w.
+
+Edge n0 is a fixed number of ``clk`` edges after the command reaches the
+``clk`` side (*Ibarra-DPD specification*, Capture engine). The offset of 16
+cycles between the two windows at D = 0 is that of releases 1.0 and 1.1, and
+with D = 0 every word equals theirs bit for bit. D delays the ADC window alone.
+The firmware sets D to the loop latency from ``code_out`` through the DAC and
+the observation ADC back to ``obs_data``, less 16 cycles, so that ADC word w
+holds the response to code word w.
+
+The capture completes when ADC word 255 has been written, D cycles later than
+at D = 0. Completion clears CAPTURE_BUSY and sets IRQ_STATUS bit 1 once it
+reaches the ``hclk`` side. Until then, reads of either capture SRAM get ERROR.
+
 Transfers
 ---------
 
@@ -160,7 +187,8 @@ has no effect.
 Transfer                                        Wait states   Response
 =============================================== ============= =================================
 read or write of ID, STATUS, CAPTURE,           none          OKAY, or ERROR as listed below
-IRQ_STATUS, IRQ_ENABLE, and a read of LOAD
+IRQ_STATUS, IRQ_ENABLE, CAPTURE_DELAY, and a
+read of LOAD
 write of LOAD                                   one           OKAY, or ERROR as listed below
 write of a bank word                            none          OKAY, or ERROR as listed below
 read of a bank word, a capture word,            6 or more     OKAY, or ERROR as listed below
@@ -183,6 +211,7 @@ ERROR responses
 - a LOAD write with a set of 3, or while LOAD_BUSY is 1, or while COMPUTE_READY
   is 0;
 - a CAPTURE write while CAPTURE_BUSY is 1 or COMPUTE_READY is 0;
+- a CAPTURE_DELAY write while CAPTURE_BUSY is 1 or COMPUTE_READY is 0;
 - a write to a word of the bank and set of a running load (LOAD_BUSY is 1, and
   the word lies in the set named by LOAD_BANK and LOAD_SET);
 - a read of a bank word, DROP_COUNT or SWAP_COUNT while COMPUTE_READY is 0;
@@ -204,6 +233,8 @@ read of a capture SRAM during a capture                     ERROR
 write of a bank word, then a read of it                     the read returns the written data
 LOAD while a load is running                                ERROR
 CAPTURE while a capture is running                          ERROR
+CAPTURE_DELAY write while a capture is running              ERROR, and neither D nor the running capture changes
+CAPTURE_DELAY write, then CAPTURE in the next transfer      the capture uses the D just written
 LOAD and CAPTURE running together                           both run; they share nothing
 frame strobe during a load                                  dropped and counted
 frame strobe within 15 edges after an accepted one          dropped and counted
@@ -241,6 +272,11 @@ Event                   What is seen
                         reset ends
 ======================= ====================================================================================
 
-A load or capture that a reset ends sets no IRQ_STATUS bit. Reset values:
-IRQ_STATUS 0, IRQ_ENABLE 0, LOAD_BANK and LOAD_SET 0, counters 0.
+A load or capture that a reset ends sets no IRQ_STATUS bit. A capture that
+either reset ends stops writing both SRAMs at once, whatever its D: the code
+capture may hold fewer words of it than the ADC capture's window would need,
+and words not reached keep their old contents. ``hresetn`` returns
+CAPTURE_DELAY to 0, while ``rst_n`` keeps it, as it keeps every ``hclk``
+register. Reset values: IRQ_STATUS 0, IRQ_ENABLE 0, LOAD_BANK and LOAD_SET 0,
+CAPTURE_DELAY 0, counters 0.
 The bank and capture SRAMs are not cleared by either reset.

@@ -333,14 +333,33 @@ registers (1,680 flip-flops in all), so that all 16 slots of one vector stand
 together after edge n0 + 16, and its write registers take 256 consecutive
 vectors, the first at edge n0 + 17 (e + 33), into addresses 0 to 255 of the
 code capture SRAM. The ADC capture SRAM's write registers take the pin
-registers of ``obs_valid`` and ``obs_data`` at the same edges. The enable falls
-after the last write.
+registers of ``obs_valid`` and ``obs_data`` D edges later, at edges
+n0 + 17 + D to n0 + 272 + D, where D is the capture delay (0 to 255) that the
+command carries. The enable falls after the last ADC write.
 
 Word w of the code capture therefore holds the vector that was on the
 ``code_in`` pins in the cycle before edge n0 + w, and word w of the ADC capture
 holds the ``obs_valid`` and ``obs_data`` that were on their pins in the cycle
-before edge n0 + 16 + w, 16 cycles later. Neither SRAM is cleared before a
-capture.
+before edge n0 + 16 + D + w. Neither SRAM is cleared before a capture.
+
+The engine keeps two write counters, both loaded with -32 at the command. The
+code counter advances at every edge of the capture. The ADC counter first
+waits while a lag register, loaded with D at the command, counts down to zero,
+and then advances at every edge, so it trails the code counter by exactly D.
+Each SRAM is written while its counter lies in 0 to 255, and the capture ends
+when the ADC counter reaches 256. The code counter is 9 bits wide and reaches
+at most 256 + 255 by then, so it never wraps into a second code window. With
+D = 0 the two counters are equal and every write falls at the edge of release
+1.1.
+
+D is CAPTURE_DELAY, an ``hclk`` register of the slave that is written only
+while no capture runs. The lag register takes it on ``clk`` in the cycle that
+takes the synchronised capture command, at least two ``clk`` edges after the
+command's toggle and the last possible write of CAPTURE_DELAY, and the slave
+refuses writes to it until the completion has crossed back. The register is
+therefore stable whenever the lag register can load it. Release 1.2 adds
+CAPTURE_DELAY, the lag register and the ADC counter as an ECO on the routed
+top of release 1.1.
 
 Read server
 ~~~~~~~~~~~
@@ -360,7 +379,7 @@ Crossings
 Signal            Direction              Scheme
 ================= ====================== ======================================================
 load command      ``hclk`` to ``clk``    toggle and two-register synchroniser, bank and set held
-capture command   ``hclk`` to ``clk``    toggle and two-register synchroniser
+capture command   ``hclk`` to ``clk``    toggle and two-register synchroniser, capture delay held
 read request      ``hclk`` to ``clk``    toggle, address held until acknowledged
 read acknowledge  ``clk`` to ``hclk``    toggle, data held until the next request
 load done         ``clk`` to ``hclk``    toggle
