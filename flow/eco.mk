@@ -18,3 +18,112 @@ $(ECO_SRC)/patched: $(ECO_STAMPS)/sources
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/patched
+
+# synthesis of the patched top, as release 1.1's top is synthesized
+ECO_RTL = $(sort $(wildcard $(ECO_SRC)/rtl/common/*.sv)) $(sort $(wildcard $(ECO_SRC)/rtl/top/*.sv))
+ECO_NETLIST := $(ECO_BUILD)/synth/$(TOP).v
+
+$(ECO_STAMPS)/synth: $(ECO_SRC)/patched FORCE
+	$(call content_stamp,$(ECO_RTL) constraints/dpd_top_func.sdc $(SYNTH_SCRIPT) tools/tools.mk $(TOP_TILE_VIEW),\
+		$(TOP_LIBS) $(TOP_DONT_USE) $(SYNTH_THREADS))
+
+$(ECO_NETLIST): $(ECO_STAMPS)/synth
+	mkdir -p $(@D) $(ECO_LOGS)
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(ECO_RTL)" SYNTH_SDC=constraints/dpd_top_func.sdc SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_LIBS="$$TOP_LIBS" SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_OUT=$@ $(SYNTH_CMD) > $(ECO_LOGS)/synth.log 2>&1 || (tail -20 $(ECO_LOGS)/synth.log; exit 1)
+
+.PHONY: eco-synth
+eco-synth: $(ECO_NETLIST)
+
+# the functional patch: changed endpoints and the gates behind them
+ECO_START := $(TOP_BUILD)/final/$(TOP)
+ECO_PATCH := $(ECO_BUILD)/patch.json
+
+$(ECO_STAMPS)/patch: $(ECO_NETLIST) FORCE
+	$(call content_stamp,$(TOP_NETLIST) $(ECO_NETLIST) scripts/eco_patch.py,$(TOP_LIBS))
+
+$(ECO_PATCH): $(ECO_STAMPS)/patch
+	python3 scripts/eco_patch.py --old $(TOP_NETLIST) --new $(ECO_NETLIST) --lib $(TOP_LIBS) --out $@ \
+		> $(ECO_LOGS)/patch.log 2>&1 || (tail -20 $(ECO_LOGS)/patch.log; exit 1)
+
+# $(call eco_pnr,SCRIPT,VARIABLES,LOG): a stage on the ECO's build folder
+eco_pnr = mkdir -p $(ECO_LOGS) && \
+	TOP_BUILD=$(ECO_BUILD) TILE_ABSTRACT=$(TOP_TILE_ABSTRACT) PNR_THREADS=$(PNR_THREADS) $(2) \
+	$(PNR_CMD) $(1) > $(ECO_LOGS)/$(3).log 2>&1 || (tail -20 $(ECO_LOGS)/$(3).log; exit 1)
+
+# the patch on release 1.1's routed top: new gates and flops placed among the
+# old cells, which stay where they are, then repair and incremental routing
+$(ECO_STAMPS)/edit: $(ECO_PATCH) FORCE
+	$(call content_stamp,$(ECO_PATCH) $(ECO_START).odb $(ECO_START).spef $(TOP_SETTINGS) flow/capture_eco/patch.tcl \
+		flow/eco_nets.tcl $(TOP_FLOW)/measure.tcl constraints/dpd_top_func.sdc,$(PNR_THREADS))
+
+$(ECO_BUILD)/route/$(TOP).odb $(ECO_BUILD)/route/$(TOP).spef &: $(ECO_STAMPS)/edit
+	$(call eco_pnr,flow/capture_eco/patch.tcl,ECO_START=$(ECO_START) ECO_PATCH=$(ECO_PATCH),edit)
+
+.PHONY: eco-patch eco-edit
+eco-patch: $(ECO_PATCH)
+eco-edit: $(ECO_BUILD)/route/$(TOP).odb
+
+# the top's last repair rounds, final layout and views, as release 1.1 makes
+# them, on the ECO's build folder
+$(ECO_STAMPS)/eco-func: $(ECO_BUILD)/route/$(TOP).odb FORCE
+	$(call content_stamp,$(ECO_BUILD)/route/$(TOP).odb $(ECO_BUILD)/route/$(TOP).spef $(TOP_SETTINGS) \
+		$(TOP_FLOW)/eco.tcl flow/eco_nets.tcl $(TOP_FLOW)/measure.tcl constraints/dpd_top_func.sdc,$(PNR_THREADS))
+
+$(ECO_BUILD)/eco/func.odb $(ECO_BUILD)/eco/func.spef &: $(ECO_STAMPS)/eco-func
+	mkdir -p $(ECO_BUILD)/eco && $(call eco_pnr,$(TOP_FLOW)/eco.tcl,TOP_ECO_MODE=func,eco_func)
+
+$(ECO_STAMPS)/eco-shift: $(ECO_BUILD)/eco/func.odb FORCE
+	$(call content_stamp,$(ECO_BUILD)/eco/func.odb $(ECO_BUILD)/eco/func.spef $(TOP_SETTINGS) \
+		$(TOP_FLOW)/eco.tcl flow/eco_nets.tcl $(TOP_FLOW)/measure.tcl constraints/dpd_top_shift.sdc,$(PNR_THREADS))
+
+$(ECO_BUILD)/eco/$(TOP).odb: $(ECO_STAMPS)/eco-shift
+	$(call eco_pnr,$(TOP_FLOW)/eco.tcl,TOP_ECO_MODE=shift,eco_shift)
+
+ECO_FINAL := $(ECO_BUILD)/final
+ECO_VIEWS := $(ECO_BUILD)/views
+
+$(ECO_STAMPS)/final: $(ECO_BUILD)/eco/$(TOP).odb FORCE
+	$(call content_stamp,$< $(TOP_SETTINGS) $(TOP_FLOW)/final.tcl $(TOP_FLOW)/clip_abstract.py constraints/dpd_top_func.sdc,$(PNR_THREADS))
+
+$(ECO_FINAL)/$(TOP).odb $(ECO_FINAL)/$(TOP).def $(ECO_VIEWS)/$(TOP).v $(ECO_VIEWS)/$(TOP).sdc \
+$(ECO_VIEWS)/$(TOP).lef &: $(ECO_STAMPS)/final
+	$(call eco_pnr,$(TOP_FLOW)/final.tcl,,final)
+	python3 $(TOP_FLOW)/clip_abstract.py $(ECO_FINAL)/$(TOP)_abstract.lef $(ECO_VIEWS)/$(TOP).lef
+
+.PRECIOUS: $(ECO_STAMPS)/views-%
+$(ECO_STAMPS)/views-%: $(ECO_FINAL)/$(TOP).odb FORCE
+	$(call content_stamp,$< $(TOP_SETTINGS) $(TOP_FLOW)/views.tcl constraints/dpd_top_func.sdc,$* $(PNR_THREADS))
+
+$(ECO_VIEWS)/$(TOP)_%.spef $(ECO_VIEWS)/$(TOP)_%.lib: $(ECO_STAMPS)/views-%
+	$(call eco_pnr,$(TOP_FLOW)/views.tcl,TOP_CORNER=$*,views_$*)
+
+$(ECO_STAMPS)/gds: $(ECO_FINAL)/$(TOP).def FORCE
+	$(call content_stamp,$< flow/gds.py $(TOP_LAYER_MAP) $(TOP_LEFS) $(TOP_TILE_ABSTRACT) $(TOP_CELL_GDS),$(KLAYOUT) $(TOP_EMPTY_CELLS))
+
+$(ECO_FINAL)/$(TOP).gds: $(ECO_STAMPS)/gds
+	$(KLAYOUT) -zz -r flow/gds.py -rd design_def=$(ECO_FINAL)/$(TOP).def -rd out=$@ \
+		-rd tech=$(TOP_LAYER_MAP) -rd lefs="$(TOP_LEFS) $(TOP_TILE_ABSTRACT)" -rd cells="$(TOP_CELL_GDS)" \
+		-rd allow_empty='$(TOP_EMPTY_CELLS)' > $(ECO_LOGS)/gds.log 2>&1 || (tail -20 $(ECO_LOGS)/gds.log; exit 1)
+
+runs/$(ECO).png: $(ECO_FINAL)/$(TOP).def $(TOP_FLOW)/picture.tcl
+	mkdir -p $(ECO_LOGS) && TOP_BUILD=$(ECO_BUILD) TILE_ABSTRACT=$(TOP_TILE_ABSTRACT) TOP_PICTURE_DEF=$< \
+	TOP_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash $(TOP_FLOW)/picture.tcl \
+		> $(ECO_LOGS)/picture.log 2>&1 || (tail -20 $(ECO_LOGS)/picture.log; exit 1)
+
+.PHONY: eco-final eco-views eco-gds eco-picture eco-all
+eco-final: $(ECO_FINAL)/$(TOP).def
+eco-views: $(ECO_VIEWS)/$(TOP).lef $(foreach corner,$(TOP_CORNERS),$(ECO_VIEWS)/$(TOP)_$(corner).spef $(ECO_VIEWS)/$(TOP)_$(corner).lib)
+eco-gds: $(ECO_FINAL)/$(TOP).gds
+eco-picture: runs/$(ECO).png
+eco-all: eco-final eco-views eco-gds eco-picture
+
+# the sign-off's [frozen] table, committed, from the patch stage
+ECO_FROZEN := signoff/$(ECO).frozen.toml
+$(ECO_FROZEN): $(ECO_BUILD)/route/$(TOP).odb scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py --patch $(ECO_PATCH) --removed $(ECO_BUILD)/reports/eco_removed.txt \
+		--start $(ECO_START).def --out $@
+
+.PHONY: eco-frozen
+eco-frozen: $(ECO_FROZEN)
