@@ -58,12 +58,20 @@ $(ECO_STAMPS)/edit: $(ECO_PATCH) FORCE
 	$(call content_stamp,$(ECO_PATCH) $(ECO_START).odb $(ECO_START).spef $(TOP_SETTINGS) flow/capture_eco/patch.tcl \
 		flow/eco_nets.tcl $(TOP_FLOW)/measure.tcl constraints/dpd_top_func.sdc,$(PNR_THREADS))
 
-$(ECO_BUILD)/route/$(TOP).odb $(ECO_BUILD)/route/$(TOP).spef &: $(ECO_STAMPS)/edit
+$(ECO_BUILD)/patch/$(TOP).odb $(ECO_BUILD)/patch/$(TOP).spef &: $(ECO_STAMPS)/edit
 	$(call eco_pnr,flow/capture_eco/patch.tcl,ECO_START=$(ECO_START) ECO_PATCH=$(ECO_PATCH),edit)
+
+# hold in scan shift at the fast corner, on the nets that the new cells drive
+$(ECO_STAMPS)/hold: $(ECO_BUILD)/patch/$(TOP).odb FORCE
+	$(call content_stamp,$(ECO_BUILD)/patch/$(TOP).odb $(ECO_BUILD)/patch/$(TOP).spef $(ECO_PATCH) $(TOP_SETTINGS) \
+		flow/capture_eco/hold.tcl flow/eco_nets.tcl constraints/dpd_top_shift.sdc,$(PNR_THREADS))
+
+$(ECO_BUILD)/route/$(TOP).odb $(ECO_BUILD)/route/$(TOP).spef &: $(ECO_STAMPS)/hold
+	$(call eco_pnr,flow/capture_eco/hold.tcl,ECO_PATCH=$(ECO_PATCH),hold)
 
 .PHONY: eco-patch eco-edit
 eco-patch: $(ECO_PATCH)
-eco-edit: $(ECO_BUILD)/route/$(TOP).odb
+eco-edit: $(ECO_BUILD)/patch/$(TOP).odb
 
 # the top's last repair rounds, final layout and views, as release 1.1 makes
 # them, on the ECO's build folder
@@ -121,9 +129,20 @@ eco-all: eco-final eco-views eco-gds eco-picture
 
 # the sign-off's [frozen] table, committed, from the patch stage
 ECO_FROZEN := signoff/$(ECO).frozen.toml
-$(ECO_FROZEN): $(ECO_BUILD)/route/$(TOP).odb scripts/eco_frozen.py
+$(ECO_FROZEN): $(ECO_BUILD)/patch/$(TOP).odb scripts/eco_frozen.py
 	python3 scripts/eco_frozen.py --patch $(ECO_PATCH) --removed $(ECO_BUILD)/reports/eco_removed.txt \
 		--start $(ECO_START).def --out $@
 
 .PHONY: eco-frozen
 eco-frozen: $(ECO_FROZEN)
+
+# the project's own checks on the ECO's layout, with release 1.1's tile
+ECO_CHECK_VARS := CHECK_DIR=$(ECO_BUILD)/checks CHECK_TOP_NETLIST=$(ECO_VIEWS)/$(TOP).v \
+	CHECK_TOP_DEF=$(ECO_FINAL)/$(TOP).def CHECK_TOP_SPEF=$(ECO_VIEWS)/$(TOP)_CORNER.spef CHECK_TOP_SYNTH=$(ECO_NETLIST)
+
+.PHONY: eco-checks eco-checks-bad
+eco-checks:
+	$(MAKE) -k checks $(ECO_CHECK_VARS)
+
+eco-checks-bad:
+	$(MAKE) -k checks-bad $(ECO_CHECK_VARS)

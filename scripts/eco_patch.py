@@ -509,7 +509,25 @@ def main():
         siblings.sort(key=lambda other: (-len(own & sources_of(other)), other))
         clocks[name] = siblings[0]
 
-    # the new netlist's gates behind the changed endpoints
+    # The new netlist's gates behind the changed endpoints. A cell that the
+    # RTL names (a reset bypass, say) and that the old netlist has alike is
+    # used where it stands, so its output is a source of the patch.
+    def reused(net):
+        name, pin = new.driver[net]
+        if re.fullmatch(r"_\d+_", name) or name not in old.instances:
+            return False
+        if old.instances[name][0] != new.instances[name][0]:
+            return False
+        old_net = old.instances[name][1].get(pin, [None])[0]
+        return old_net in old.driver and old_signature(old_net) == new_signature(net)
+
+    kept_cells = {}
+    for net in list(new.driver):
+        if reused(net):
+            kept_cells[net] = new.driver[net]
+    for net, (name, pin) in kept_cells.items():
+        new.sources[net] = ("out", name, pin)
+        del new.driver[net]
     gates = set()
     for key in changed:
         new.cone(new.endpoints[key], gates)
@@ -576,6 +594,7 @@ def main():
         "new_endpoints": len(only_new),
         "registers_added": len(added),
         "gates": len(gate_names),
+        "named_cells_used_in_place": len(kept_cells),
         "old_gates_feeding_only_changed_endpoints": len(old_only),
         "nets_of_the_patch": len(touched_nets),
     }

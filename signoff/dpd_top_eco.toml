@@ -32,14 +32,14 @@ figure = "power_mw"
 max = 196.0
 
 # Bounds on the patch, set from the patched synthesis before the stage ran:
-# 328 gates and 27 flip-flops behind the 99 changed endpoints, with a quarter
+# 322 gates and 27 flip-flops behind the 99 changed endpoints, with a quarter
 # more for repair buffers and ties; 67 gates of release 1.1 that feed only
 # changed endpoints, with half as many again for the buffers that the layout
-# added among them; the 470 nets of the patch, twice over for the router's
+# added among them; the 461 nets of the patch, twice over for the router's
 # rewiring of nets beside them.
 [[goal]]
 figure = "cells_added"
-max = 444
+max = 436
 
 [[goal]]
 figure = "cells_removed"
@@ -47,7 +47,7 @@ max = 100
 
 [[goal]]
 figure = "nets_rerouted"
-max = 940
+max = 922
 
 [[mode]]
 name = "func"

@@ -103,9 +103,14 @@ proc net_of {reference} {
             return [net_of_pin [find_inst $name] $pin]
         }
         port {
+            # after the port's own buffer, so that the port still meets a buffer alone
             set bterm [$::block findBTerm $value]
             if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "eco: no net at port $value" }
-            return [$bterm getNet]
+            foreach iterm [[$bterm getNet] getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [is_buffer $inst]} { return [net_of_pin $inst Y] }
+            }
+            error "eco: input port $value meets no buffer"
         }
         const {
             set master [expr {$value ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
@@ -326,12 +331,12 @@ check_placement
 detailed_route -output_drc $build/reports/eco_patch_drc.txt -bottom_routing_layer $bottom_route_layer \
     -top_routing_layer $top_route_layer -verbose 1
 check_antennas -report_file $build/reports/eco_patch_antenna.txt
-file mkdir $build/route
-write_db $build/route/dpd_top.odb
+file mkdir $build/patch
+write_db $build/patch/dpd_top.odb
 
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $build/route/dpd_top.spef
-read_spef $build/route/dpd_top.spef
+write_spef $build/patch/dpd_top.spef
+read_spef $build/patch/dpd_top.spef
 report_top_clock {SS FF}
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $build/reports/eco_patch_setup.txt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $build/reports/eco_patch_hold.txt
