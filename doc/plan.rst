@@ -648,3 +648,76 @@ Sizing
 
 K is set from the first synthesis to come nearest 26,000 cells a tile, within 6
 to 11. The counts for each K tried are in the run records.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds the capture delay (see Capture engine) as a functional ECO on
+the routed top of release 1.1. The tile, the SRAMs, the ports, the pins and
+their order, the outline, the power grid and the clock tree are those of 1.1.
+The RTL and testbench of 1.1 stay as released. The change is a patch that the
+build applies to a copy of them, and 1.1's databases are still built from the
+sources as they stand.
+
+The ECO runs in these steps, each a stage of its own with its inputs' content
+as its key:
+
+========================== ==============================================================
+Step                       What it does
+========================== ==============================================================
+patched synthesis          the top's synthesis of 1.1, on the patched RTL
+patch                      every endpoint of the netlist that 1.1's top was built from
+                           (register inputs, clock gate enables, macro inputs and output
+                           ports) is compared with the patched netlist as a function of
+                           the registers, macro outputs and input ports that both share by
+                           name; the changed and new endpoints, with the new netlist's
+                           gates behind them, form the patch
+edit                       the patch's gates and flip-flops are created in the routed
+                           database; each changed endpoint takes its new driver, and the
+                           gates that then drive nothing are removed
+placement                  each new cell starts at the mean place of the cells it connects
+                           to and is placed legally while every old cell is held
+scan                       each new flip-flop is a scan flip-flop on the clock leaf of an
+                           existing register of its clock and module, and joins that
+                           register's chain right after it
+repair and route           repair of the new logic only (old cells keep their sizes), hold
+                           in scan shift on the nets that new cells drive, then
+                           incremental global and detailed routing of every changed net,
+                           and fill
+final and views            the top's own last repair rounds, final stage and views of
+                           1.1, run on the ECO's database
+========================== ==============================================================
+
+An endpoint is unchanged when its cone has the same structure in both
+netlists, or, failing that, when an SMT solver proves the two functions equal.
+Random vectors decide the clearly different ones first. A named cell of the RTL
+(a reset bypass, say) that both netlists have alike is used where it stands. The
+sign-off's equivalence checks then compare the ECO's layout with the patched
+synthesis and the patched RTL, so a wrong choice of endpoints can't pass.
+
+The new ``hclk`` flip-flops (CAPTURE_DELAY and two data-phase flags) join chain
+16 and the new ``clk`` flip-flops (the lag register and the ADC counter) join
+chain 17, so the chains grow from 193 to 203 and from 2,386 to 2,403
+flip-flops. The new cells go into the top's logic band between the SRAMs and
+tile 0, among the cells that they connect to.
+
+The patched synthesis of the top has 6,708 cells and 2,610 registers, against
+6,579 and 2,583 for 1.1. The patch has 72 changed and 27 new endpoints, with
+322 gates and 27 flip-flops behind them, and 67 gates of 1.1 feed only changed
+endpoints. The ECO's own bounds follow from these figures before the stage is
+run:
+
+==================== ======= ==============================================================
+Figure               Bound   Derivation
+==================== ======= ==============================================================
+cells added          436     the patch's 349 cells and a quarter more for repair and ties
+cells removed        100     the 67 gates of 1.1 and half as many again for the buffers
+                             that the layout added among them
+nets rerouted        922     twice the patch's 461 nets, for the router's rewiring of nets
+                             beside them
+power                196.0   release 1.1's goal, in mW at TT on the workload
+==================== ======= ==============================================================
+
+Every other limit is 1.1's. The sign-off of the ECO holds the ports, pins, pin
+order, outline, placement and clock tree of 1.1's layout frozen, except the
+removed cells and the new clock sinks, which it lists.

@@ -1,4 +1,4 @@
-HANDOFF_VERSION := 1.1
+HANDOFF_VERSION := 1.2
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_MODES := func shift
 HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.txt
@@ -11,12 +11,19 @@ HANDOFF_TILE := $(call handoff_set,$(TILE))
 HANDOFF_TOP := $(call handoff_set,$(TOP))
 HANDOFF_FILES := $(HANDOFF_TILE) $(HANDOFF_TOP)
 
+# Release 1.2's top is the ECO's layout on release 1.1's routed top.
+HANDOFF_TOP_BUILD := $(ECO_BUILD)
+HANDOFF_TOP_FINAL := $(ECO_FINAL)
+HANDOFF_TOP_VIEWS := $(ECO_VIEWS)
+HANDOFF_TOP_STAMPS := $(ECO_STAMPS)
+HANDOFF_TOP_LOGS := $(ECO_LOGS)
+
 # layouts, netlists and views as the level flows wrote them
 $(HANDOFF_DIR)/$(TILE)/$(TILE).gds: $(TILE_FINAL)/$(TILE).gds
 $(HANDOFF_DIR)/$(TILE)/$(TILE).v: $(TILE_FINAL)/$(TILE).v
-$(HANDOFF_DIR)/$(TOP)/$(TOP).gds: $(TOP_FINAL)/$(TOP).gds
-$(HANDOFF_DIR)/$(TOP)/$(TOP).lef: $(TOP_VIEWS)/$(TOP).lef
-$(HANDOFF_DIR)/$(TOP)/$(TOP).v: $(TOP_VIEWS)/$(TOP).v
+$(HANDOFF_DIR)/$(TOP)/$(TOP).gds: $(HANDOFF_TOP_FINAL)/$(TOP).gds
+$(HANDOFF_DIR)/$(TOP)/$(TOP).lef: $(HANDOFF_TOP_VIEWS)/$(TOP).lef
+$(HANDOFF_DIR)/$(TOP)/$(TOP).v: $(HANDOFF_TOP_VIEWS)/$(TOP).v
 
 # The tile's abstract is the copy with its obstructions cut back to the
 # outline, which the top's layout and sign-off read.
@@ -26,7 +33,7 @@ $(filter-out %.sdc %.spef,$(HANDOFF_FILES)):
 	mkdir -p $(@D) && cp $< $@
 
 $(filter %.lib,$(HANDOFF_TILE)): $(HANDOFF_DIR)/$(TILE)/%: $(TILE_VIEWS)/%
-$(filter %.lib,$(HANDOFF_TOP)): $(HANDOFF_DIR)/$(TOP)/%: $(TOP_VIEWS)/%
+$(filter %.lib,$(HANDOFF_TOP)): $(HANDOFF_DIR)/$(TOP)/%: $(HANDOFF_TOP_VIEWS)/%
 
 # A corner's Liberty and SPEF come from one session. Make reruns the session
 # when one run asks for both files, since their stamp has already been checked
@@ -34,17 +41,17 @@ $(filter %.lib,$(HANDOFF_TOP)): $(HANDOFF_DIR)/$(TOP)/%: $(TOP_VIEWS)/%
 $(filter %.spef,$(HANDOFF_TILE)): $(HANDOFF_DIR)/$(TILE)/%.spef: $(TILE_VIEWS)/%.lib
 	mkdir -p $(@D) && cp $(TILE_VIEWS)/$*.spef $@
 
-$(filter %.spef,$(HANDOFF_TOP)): $(HANDOFF_DIR)/$(TOP)/%.spef: $(TOP_VIEWS)/%.lib
-	mkdir -p $(@D) && cp $(TOP_VIEWS)/$*.spef $@
+$(filter %.spef,$(HANDOFF_TOP)): $(HANDOFF_DIR)/$(TOP)/%.spef: $(HANDOFF_TOP_VIEWS)/%.lib
+	mkdir -p $(@D) && cp $(HANDOFF_TOP_VIEWS)/$*.spef $@
 
 # constraints of each mode, written from the final layout with its parasitics
-.PRECIOUS: $(TILE_STAMPS)/handoff-sdc-% $(TOP_STAMPS)/handoff-sdc-%
+.PRECIOUS: $(TILE_STAMPS)/handoff-sdc-% $(HANDOFF_TOP_STAMPS)/handoff-sdc-%
 $(TILE_STAMPS)/handoff-sdc-%: $(TILE_FINAL)/$(TILE).odb $(TILE_VIEWS)/$(TILE)_SS.lib FORCE
 	$(call content_stamp,$(TILE_FINAL)/$(TILE).odb $(TILE_VIEWS)/$(TILE)_SS.spef constraints/$(TILE)_$*.sdc \
 		$(TILE_SETTINGS) flow/handoff_sdc.tcl,$(PNR_CMD))
 
-$(TOP_STAMPS)/handoff-sdc-%: $(TOP_FINAL)/$(TOP).odb $(TOP_VIEWS)/$(TOP)_SS.lib $(TOP_TILE_ABSTRACT) FORCE
-	$(call content_stamp,$(TOP_FINAL)/$(TOP).odb $(TOP_VIEWS)/$(TOP)_SS.spef $(TOP_TILE_ABSTRACT) \
+$(HANDOFF_TOP_STAMPS)/handoff-sdc-%: $(HANDOFF_TOP_FINAL)/$(TOP).odb $(HANDOFF_TOP_VIEWS)/$(TOP)_SS.lib $(TOP_TILE_ABSTRACT) FORCE
+	$(call content_stamp,$(HANDOFF_TOP_FINAL)/$(TOP).odb $(HANDOFF_TOP_VIEWS)/$(TOP)_SS.spef $(TOP_TILE_ABSTRACT) \
 		constraints/$(TOP)_$*.sdc $(TOP_SETTINGS) flow/handoff_sdc.tcl,$(PNR_CMD))
 
 $(filter %.sdc,$(HANDOFF_TILE)): $(HANDOFF_DIR)/$(TILE)/$(TILE)_%.sdc: $(TILE_STAMPS)/handoff-sdc-%
@@ -52,10 +59,10 @@ $(filter %.sdc,$(HANDOFF_TILE)): $(HANDOFF_DIR)/$(TILE)/$(TILE)_%.sdc: $(TILE_ST
 		$(PNR_CMD) flow/handoff_sdc.tcl > $(TILE_LOGS)/handoff_sdc_$*.log 2>&1 \
 		|| (tail -20 $(TILE_LOGS)/handoff_sdc_$*.log; rm -f $@; exit 1)
 
-$(filter %.sdc,$(HANDOFF_TOP)): $(HANDOFF_DIR)/$(TOP)/$(TOP)_%.sdc: $(TOP_STAMPS)/handoff-sdc-%
-	mkdir -p $(@D) $(TOP_LOGS) && TOP_BUILD=$(TOP_BUILD) TILE_ABSTRACT=$(TOP_TILE_ABSTRACT) PNR_THREADS=$(PNR_THREADS) \
+$(filter %.sdc,$(HANDOFF_TOP)): $(HANDOFF_DIR)/$(TOP)/$(TOP)_%.sdc: $(HANDOFF_TOP_STAMPS)/handoff-sdc-%
+	mkdir -p $(@D) $(HANDOFF_TOP_LOGS) && TOP_BUILD=$(HANDOFF_TOP_BUILD) TILE_ABSTRACT=$(TOP_TILE_ABSTRACT) PNR_THREADS=$(PNR_THREADS) \
 		HANDOFF_LEVEL=top HANDOFF_MODE=$* HANDOFF_SDC=$@ $(PNR_CMD) flow/handoff_sdc.tcl \
-		> $(TOP_LOGS)/handoff_sdc_$*.log 2>&1 || (tail -20 $(TOP_LOGS)/handoff_sdc_$*.log; rm -f $@; exit 1)
+		> $(HANDOFF_TOP_LOGS)/handoff_sdc_$*.log 2>&1 || (tail -20 $(HANDOFF_TOP_LOGS)/handoff_sdc_$*.log; rm -f $@; exit 1)
 
 # Every file with its checksum, and the commit it was built at. The manifest
 # is written afresh on every run, since the commit and the tree can change
