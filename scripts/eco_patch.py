@@ -502,7 +502,8 @@ def main():
         prefix = name.split(".")[0] + "."
         siblings = [other for other in new.registers
                     if other in old.registers and other.startswith(prefix)
-                    and new.source_key(new.clock_of[other]) == key]
+                    and new.source_key(new.clock_of[other]) == key
+                    and not re.search(r"\.u_sync\.|_stage\$", other)]
         if not siblings:
             sys.exit(f"eco_patch: no existing register of {prefix[:-1]} shares the clock of {name}")
         own = sources_of(name)
