@@ -188,3 +188,69 @@ goals, pitch 41.04 um, channel 3.888 um
 The memories' clock pins draw 2.69 pJ a cycle each: 3.03 mW at 1.125 GHz,  the top's sign-off power check (run 23), an estimate on the
 0.67 mW at 250 MHz, 13.45 mW for the six pins ungated                      memories' typical-only Liberty
 ========================================================================== ==========================================================
+
+Release 1.2
+-----------
+
+The capture delay of release 1.2 and the plan of its ECO (*Ibarra-DPD
+interface*, Capture, and *Ibarra-DPD specification*, Capture engine and
+Release 1.2 ECO) were reviewed against the requirements and those two
+documents alone.
+
+== ================================================================ ======== ================================================================== ==================================================================
+#  Failing case                                                     Severity Fix                                                                Covered by
+== ================================================================ ======== ================================================================== ==================================================================
+31 The firmware rule set D to the loop latency less 16 cycles. Code high     The rule is the loop latency from ``code_out`` back to             none needed (text); the bench's ``delay_capture`` run checks
+   word w leaves on ``code_out`` 12 cycles after ``code_in``, so             ``obs_data``, less 4 cycles, which matches loops of 4 to 259       each ADC word against the sample D edges after 1.1's
+   with a 20-cycle loop ADC word w held the response to code word            cycles.
+   w - 12.
+32 Nothing said that a CAPTURE_DELAY write right after CAPTURE gets medium   Both documents state that CAPTURE_BUSY is set in the cycle that    the bench's ``delay_write`` run: a write in the transfer right
+   ERROR. If the busy flag were set a cycle late, the write would            takes CAPTURE, and the interface lists the case. The design sets   after CAPTURE gets ERROR and the capture keeps D = 200
+   get OKAY and change D while the command crosses.                          it so.
+33 At D = 255 the 9-bit code counter steps from 511 to 0 as the     medium   The specification states that each SRAM is written only while the  the bench's ``delay_capture`` run at D = 255 checks words 0 and
+   enable falls, and a write at 0 would overwrite code word 0.               enable is high, and that both counters stand still once it falls.  255 of both SRAMs after completion
+34 The interface did not say what COMPUTE_READY does across         medium   The interface states that ``hresetn`` does not change              the bench's ``delay_reset_fabric`` run, with transfers in the
+   ``hresetn`` alone, so the first access after it had no stated             COMPUTE_READY (its synchronisers have no reset).                   first cycles after the release
+   outcome.
+35 The sentence on a reset in mid-capture said the code capture may medium   The interface gives the words written: code words 0 to c - 1 and   the bench's ``delay_resets`` run with D = 180 and D = 120
+   hold fewer words, where the ADC capture, D words behind, does.            ADC words 0 to c - D - 1.
+36 The plan let the top's last repair rounds of 1.1 run on the      medium   None in the flow: the rounds found nothing to repair. Any cell     sign-off's frozen check on the ECO top (runs 25a and 26)
+   whole ECO database, which could resize or move old cells that             that they resized or moved would fail the frozen check, and the
+   the ECO must hold.                                                        plan says so.
+37 The bounds used 355 cells and 470 nets, which the plan's figures low      The bounds follow the final patch: 349 cells (436 with a quarter)  sign-off's goals check on the ECO top
+   do not give (322 gates and 27 flip-flops are 349).                        and the 461 nets at its gates' pins and changed endpoints (922).
+38 A new flip-flop's scan neighbour could be a synchroniser stage,  low      The neighbour is a register of the same module on the same clock   the own scan flush through chains 16 and 17, and sign-off's
+   or on a gated clock leaf, and the link from it is driven by an            source and never a synchroniser stage. The link is timed in shift  shift-mode hold at FF (runs 25a and 26)
+   old cell, which the hold stage doesn't buffer.                            by sign-off and the flat timing check.
+39 No constraint bounds the new crossing from CAPTURE_DELAY to the  low      None needed: the constraints already bound every path between the  sign-off's crossing and exception checks (run 25a)
+   lag register.                                                             clocks to one ``clk`` period of data path delay. The
+                                                                             specification now says it covers this path.
+40 "``rst_n`` keeps it, as it keeps every ``hclk`` register"        low      The interface names the registers that ``rst_n`` keeps, and the    none needed (text)
+   contradicts LOAD_BUSY and CAPTURE_BUSY clearing; the                      specification names the two flags and the COMPUTE_READY rule.
+   specification left out the data-phase flags and the
+   COMPUTE_READY rule.
+41 The ECO starts from a filled layout, which leaves no free site   low      The patch stage takes the fill out before placing and puts it      sign-off's placement and frozen checks (run 25a)
+   for new cells, and fill is not among the frozen exceptions.               back before routing. The frozen placement counts no fill, and the
+                                                                             plan says so.
+== ================================================================ ======== ================================================================== ==================================================================
+
+The cases below of the release 1.2 review were worked through and hold.
+
+========================================================================== ==========================================================
+Case                                                                       Covered by
+========================================================================== ==========================================================
+A CAPTURE_DELAY write and then CAPTURE: D and the command's toggle change  the bench's ``delay_write`` run (D = 154)
+at one ``hclk`` edge, and the lag register loads two or more ``clk``
+edges later
+A CAPTURE_DELAY write while the completion crosses back gets ERROR, since  the bench's ``delay_write`` run
+CAPTURE_BUSY is still 1
+The ADC counter trails the code counter by exactly D; at D = 0 every       the bench on the patched RTL and the ECO's netlist, the
+write falls on release 1.1's edges                                         locked capture test unchanged
+Register widths: 8 bits of lag cover 0 to 255; the 9-bit ADC counter       equivalence with the patched synthesis (run 25a)
+holds -32 and 256 apart; 27 new flip-flops, 17 on chain 17 and 10 on
+chain 16
+A new flip-flop is inserted into a chain and never ends it, so no chain    the own scan check: chains 16 and 17 of 203 and 2,403
+ends on a synchroniser's first stage                                       flip-flops flushed
+The new cells fit the logic band between the SRAMs and tile 0, where the   sign-off's placement check on the ECO top
+old cells take about a quarter of the area
+========================================================================== ==========================================================

@@ -153,8 +153,9 @@ Capture
 -------
 
 A CAPTURE write that gets OKAY starts a capture with the delay D that
-CAPTURE_DELAY holds at that time. CAPTURE_DELAY can't change while the capture
-runs, since a write to it then gets ERROR. The capture fills both capture SRAMs
+CAPTURE_DELAY holds at that time. CAPTURE_BUSY is set in the cycle that takes
+the CAPTURE transfer, and a write to CAPTURE_DELAY gets ERROR while it is 1, so
+D can't change while the capture runs. The capture fills both capture SRAMs
 with 256 words each:
 
 - word w of the code capture holds the vector that was on ``code_in`` in the
@@ -166,9 +167,11 @@ Edge n0 is a fixed number of ``clk`` edges after the command reaches the
 ``clk`` side (*Ibarra-DPD specification*, Capture engine). The offset of 16
 cycles between the two windows at D = 0 is that of releases 1.0 and 1.1, and
 with D = 0 every word equals theirs bit for bit. D delays the ADC window alone.
-The firmware sets D to the loop latency from ``code_out`` through the DAC and
-the observation ADC back to ``obs_data``, less 16 cycles, so that ADC word w
-holds the response to code word w.
+The vector of code word w leaves on ``code_out`` 12 cycles after it arrived, so
+the firmware sets D to the loop latency from ``code_out`` through the DAC and
+the observation ADC back to ``obs_data``, less 4 cycles, for ADC word w to hold
+the response to code word w. Loop latencies of 4 to 259 cycles can be
+matched.
 
 The capture completes when ADC word 255 has been written, D cycles later than
 at D = 0. Completion clears CAPTURE_BUSY and sets IRQ_STATUS bit 1 once it
@@ -234,7 +237,9 @@ write of a bank word, then a read of it                     the read returns the
 LOAD while a load is running                                ERROR
 CAPTURE while a capture is running                          ERROR
 CAPTURE_DELAY write while a capture is running              ERROR, and neither D nor the running capture changes
+CAPTURE, then a CAPTURE_DELAY write in the next transfer    ERROR: CAPTURE_BUSY is set in the cycle that takes CAPTURE
 CAPTURE_DELAY write, then CAPTURE in the next transfer      the capture uses the D just written
+CAPTURE_DELAY write during a load                           written; the load is unaffected
 LOAD and CAPTURE running together                           both run; they share nothing
 frame strobe during a load                                  dropped and counted
 frame strobe within 15 edges after an accepted one          dropped and counted
@@ -273,10 +278,12 @@ Event                   What is seen
 ======================= ====================================================================================
 
 A load or capture that a reset ends sets no IRQ_STATUS bit. A capture that
-either reset ends stops writing both SRAMs at once, whatever its D: the code
-capture may hold fewer words of it than the ADC capture's window would need,
-and words not reached keep their old contents. ``hresetn`` returns
-CAPTURE_DELAY to 0, while ``rst_n`` keeps it, as it keeps every ``hclk``
-register. Reset values: IRQ_STATUS 0, IRQ_ENABLE 0, LOAD_BANK and LOAD_SET 0,
-CAPTURE_DELAY 0, counters 0.
+either reset ends stops writing both SRAMs at the same edge, whatever its D.
+If c words of the code window were written by then, code words 0 to c - 1 and
+ADC words 0 to c - D - 1 hold the new capture, and every other word keeps its
+old contents. That edge follows the reset pin by the few cycles of its
+synchronisers (see the table). ``hresetn`` returns CAPTURE_DELAY to 0 and does
+not change COMPUTE_READY. ``rst_n`` keeps CAPTURE_DELAY, as it keeps
+IRQ_STATUS, IRQ_ENABLE, LOAD_BANK and LOAD_SET. Reset values: IRQ_STATUS 0,
+IRQ_ENABLE 0, LOAD_BANK and LOAD_SET 0, CAPTURE_DELAY 0, counters 0.
 The bank and capture SRAMs are not cleared by either reset.

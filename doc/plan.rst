@@ -346,20 +346,24 @@ The engine keeps two write counters, both loaded with -32 at the command. The
 code counter advances at every edge of the capture. The ADC counter first
 waits while a lag register, loaded with D at the command, counts down to zero,
 and then advances at every edge, so it trails the code counter by exactly D.
-Each SRAM is written while its counter lies in 0 to 255, and the capture ends
-when the ADC counter reaches 256. The code counter is 9 bits wide and reaches
-at most 256 + 255 by then, so it never wraps into a second code window. With
-D = 0 the two counters are equal and every write falls at the edge of release
-1.1.
+Each SRAM is written while the enable is high and its counter lies in 0 to
+255, and the capture ends when the ADC counter reaches 256. The code counter is
+9 bits wide and reaches at most 256 + 255 by then. At D = 255 it steps from 511
+to 0 at the edge where the enable falls, and both counters stand still from
+then on, so no second code window is written. With D = 0 the two counters are
+equal and every write falls at the edge of release 1.1.
 
-D is CAPTURE_DELAY, an ``hclk`` register of the slave that is written only
-while no capture runs. The lag register takes it on ``clk`` in the cycle that
-takes the synchronised capture command, at least two ``clk`` edges after the
-command's toggle and the last possible write of CAPTURE_DELAY, and the slave
-refuses writes to it until the completion has crossed back. The register is
-therefore stable whenever the lag register can load it. Release 1.2 adds
-CAPTURE_DELAY, the lag register and the ADC counter as an ECO on the routed
-top of release 1.1.
+D is CAPTURE_DELAY, an ``hclk`` register of the slave. The slave refuses a
+write to it while CAPTURE_BUSY is 1, which is from the cycle that takes the
+CAPTURE transfer until the completion has crossed back, and while
+COMPUTE_READY is 0. A write in the transfer just before CAPTURE changes it at
+the same ``hclk`` edge as the command's toggle. The lag register takes it on
+``clk`` in the cycle that takes the synchronised command, at least two ``clk``
+edges after that toggle, so the register is stable whenever the lag register
+can load it. The constraints bound every path between the two clocks to one
+``clk`` period of data path delay, which covers this one. Release 1.2 adds
+CAPTURE_DELAY, two data-phase flags of its read and write, the lag register and
+the ADC counter as an ECO on the routed top of release 1.1.
 
 Read server
 ~~~~~~~~~~~
@@ -461,7 +465,8 @@ ahead of each tile chain would change tile 0's scan inputs from the RTL's, which
 the equivalence of the top's netlist can't accept (design review, row 14). The
 equivalence checks leave out the scan output ports, as ports that the layout
 inserts, but compare every input of every tile, tile 0's scan inputs among them. 16 chains keep a chain under about 5,000
-flip-flops while a tile has fewer than about 290 flip-flops a chain.
+flip-flops while a tile has fewer than about 290 flip-flops a chain. No chain
+ends on a synchroniser's first stage, since the crossing check then fails.
 
 Floorplan
 ---------
@@ -675,17 +680,21 @@ patch                      every endpoint of the netlist that 1.1's top was buil
 edit                       the patch's gates and flip-flops are created in the routed
                            database; each changed endpoint takes its new driver, and the
                            gates that then drive nothing are removed
-placement                  each new cell starts at the mean place of the cells it connects
-                           to and is placed legally while every old cell is held
+placement                  the fill is taken out; each new cell starts at the mean place of
+                           the cells it connects to and is placed legally while every old
+                           cell is held
 scan                       each new flip-flop is a scan flip-flop on the clock leaf of an
-                           existing register of its clock and module, and joins that
+                           existing register of its module on the same clock source (port
+                           or clock gate), never a synchroniser stage, and joins that
                            register's chain right after it
 repair and route           repair of the new logic only (old cells keep their sizes), hold
                            in scan shift on the nets that new cells drive, then
                            incremental global and detailed routing of every changed net,
                            and fill
 final and views            the top's own last repair rounds, final stage and views of
-                           1.1, run on the ECO's database
+                           1.1, run on the ECO's database; the rounds found nothing to
+                           repair, and a cell that they resized or moved would fail the
+                           frozen check
 ========================== ==============================================================
 
 An endpoint is unchanged when its cone has the same structure in both
@@ -713,11 +722,18 @@ Figure               Bound   Derivation
 cells added          436     the patch's 349 cells and a quarter more for repair and ties
 cells removed        100     the 67 gates of 1.1 and half as many again for the buffers
                              that the layout added among them
-nets rerouted        922     twice the patch's 461 nets, for the router's rewiring of nets
-                             beside them
+nets rerouted        922     twice the 461 nets at the pins of the patch's gates and at its
+                             changed endpoints, for the router's rewiring of nets beside
+                             them
 power                196.0   release 1.1's goal, in mW at TT on the workload
 ==================== ======= ==============================================================
 
 Every other limit is 1.1's. The sign-off of the ECO holds the ports, pins, pin
 order, outline, placement and clock tree of 1.1's layout frozen, except the
-removed cells and the new clock sinks, which it lists.
+removed cells and the new clock sinks, which it lists. Fill is placed again
+before routing and is not part of the frozen placement.
+
+The new flip-flops insert into the chains and never end one, so no chain ends
+on a synchroniser's first stage. The link from the existing register to the
+first new flip-flop is driven by an old cell, so the hold stage doesn't buffer
+it. It is timed in shift by sign-off and by the flat timing check.
