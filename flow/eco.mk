@@ -120,11 +120,17 @@ runs/$(ECO).png: $(ECO_FINAL)/$(TOP).def $(TOP_FLOW)/picture.tcl
 	TOP_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash $(TOP_FLOW)/picture.tcl \
 		> $(ECO_LOGS)/picture.log 2>&1 || (tail -20 $(ECO_LOGS)/picture.log; exit 1)
 
+# the west end with the ECO's cells marked; the router's GUI mode, without a display
+runs/$(ECO)_patch.png: $(ECO_FINAL)/$(TOP).def $(ECO_PATCH) flow/capture_eco/picture.tcl
+	mkdir -p $(ECO_LOGS) && TOP_BUILD=$(ECO_BUILD) TILE_ABSTRACT=$(TOP_TILE_ABSTRACT) ECO_PICTURE_DEF=$< \
+	ECO_PATCH=$(ECO_PATCH) ECO_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_splash \
+		flow/capture_eco/picture.tcl > $(ECO_LOGS)/picture_patch.log 2>&1 || (tail -20 $(ECO_LOGS)/picture_patch.log; exit 1)
+
 .PHONY: eco-final eco-views eco-gds eco-picture eco-all
 eco-final: $(ECO_FINAL)/$(TOP).def
 eco-views: $(ECO_VIEWS)/$(TOP).lef $(foreach corner,$(TOP_CORNERS),$(ECO_VIEWS)/$(TOP)_$(corner).spef $(ECO_VIEWS)/$(TOP)_$(corner).lib)
 eco-gds: $(ECO_FINAL)/$(TOP).gds
-eco-picture: runs/$(ECO).png
+eco-picture: runs/$(ECO).png runs/$(ECO)_patch.png
 eco-all: eco-final eco-views eco-gds eco-picture
 
 # the sign-off's [frozen] table, committed, from the patch stage
