@@ -41,6 +41,9 @@ Run  Level    Stage reached                  Commit              WNS (ps)  TNS (
 22   both     make signoff --record, FAIL    6cff77c             as 23     0         as 23    0        0     as 23        ``power_1_1.rst``
 23   both     make signoff --record, PASS    7f3e912             +2.5/+74  0         +1.7/+10 0        0     2,989/1,461  ``power_1_1.rst``
 24   both     sign-off --release, PASS       d37cf0e             as 23     0         as 23    0        0     as 23        ``power_1_1.rst``
+25   ECO top  sign-off, FAIL                 48686eb             +73.2     0         -1.8     0        0     1,492        ``eco_1_2.rst``
+25a  ECO top  all but four checks, PASS      working tree        +73.2     0         +10.0    0        n/a   1,493        ``eco_1_2.rst``
+26   both     make signoff --record, PASS    edde3a6             +2.5/+73  0         +1.7/+10 0        0     2,989/1,493  ``eco_1_2.rst``
 ==== ======== ============================== =================== ========= ========= ======== ======== ===== ============ ==========================
 
 Runs 3, 4, 7 and 8 were made from the working tree of the commit named, with
@@ -70,4 +73,13 @@ and 21e's layout is the one that 9b7807a builds. Run 22 signed off
 both levels and failed only the own scan check's planted-fault test, whose
 pattern named release 1.0's chain length; run 23 is the same build after that
 fix, and run 24 the release runs on run 23's build.
+
+Runs 25 to 27 are release 1.2's, whose top is the ECO on run 23's routed top
+(``dpd_top_eco``); in row 26 the second figures are the ECO top's. Run 25a
+was the working tree of 602c686 with the bench patch before its two reset
+runs shared one, and left out the mutants, drc, lvs and levels checks. The
+ECO's incremental global routes stored no congestion marker. Its detailed
+routes left the three M5 spacing markers at the die edge that release 1.1's
+route has too. The sign-off deck does not report them, and the DRC column
+leaves them out, as in runs 23 and 24.
 
