@@ -166,8 +166,8 @@ VSS  15, at 10.036 + 50.08n um   2, at 49.25 and 99.25 um         150
 ==== =========================== ================================ ======
 
 The analysis takes the workload's power at TT: 10.82 mW a tile and 184.7 mW
-for the block (184.71 against release 1.1's 184.68), in which each SRAM counts with its Liberty power plus the
-specification's 2 mW. The SRAMs' clock pins are gated, so the SRAMs draw much
+for the block (184.71 mW, against release 1.1's 184.68 mW), in which each SRAM
+counts with its Liberty power plus the specification's 2 mW. The SRAMs' clock pins are gated, so the SRAMs draw much
 less in cycles that do not use them (*Ibarra-DPD specification*, Memories), and
 their share is an estimate on their typical-only Liberty. A chip grid whose
 feed points are sparser than these must be checked again.

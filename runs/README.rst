@@ -44,6 +44,7 @@ Run  Level    Stage reached                  Commit              WNS (ps)  TNS (
 25   ECO top  sign-off, FAIL                 48686eb             +73.2     0         -1.8     0        0     1,492        ``eco_1_2.rst``
 25a  ECO top  all but four checks, PASS      working tree        +73.2     0         +10.0    0        n/a   1,493        ``eco_1_2.rst``
 26   both     make signoff --record, PASS    edde3a6             +2.5/+73  0         +1.7/+10 0        0     2,989/1,493  ``eco_1_2.rst``
+27   both     sign-off --release, PASS       06280ac             as 26     0         as 26    0        0     as 26        ``eco_1_2.rst``
 ==== ======== ============================== =================== ========= ========= ======== ======== ===== ============ ==========================
 
 Runs 3, 4, 7 and 8 were made from the working tree of the commit named, with

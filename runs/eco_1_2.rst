@@ -150,7 +150,14 @@ hold buffers' area stayed 100.4 um2. The top's synthesized cells are the
 sign-off's count of the patched netlist (6,688, buffers and ties aside from
 6,708).
 
-The release runs of run 27 are below in the run table.
+Run 27 is the release runs at 06280ac on run 26's build, after ``make
+handoff`` wrote the set with a clean tree (manifest: ``# commit
+06280aceae97eb68c0718cd83048e194f9cc5b69``, ``# tree clean``):
+
+::
+
+    SIGNOFF PASS dpd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dpd_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 Not run or unchecked
 --------------------

@@ -34,8 +34,14 @@ built release 1.1's tile and top from their sources, ran the ECO, and ended in
 SIGNOFF PASS for `dpd_tile` (27 checks) and for `dpd_top_eco` (30 checks), every
 own check passing on the ECO's layout and failing on its planted bad input.
 The commits after edde3a6 add the recorded figures, a picture of the ECO's
-cells with its make rule, and documents, and change no layout. The record is `runs/eco_1_2.rst`.
-Nothing is pending.
+cells with its make rule, and documents, and change no layout. Release 1.2 is
+the commit 06280ac (annotated tag `v1.2` where tags were fetched). At
+06280ac, `make handoff` wrote the hand-off set from run 26's build with a clean
+tree, and the sign-off command's release runs on that build (run 27,
+`--release`) ended in SIGNOFF PASS for `dpd_tile` (28 checks) and
+`dpd_top_eco` (31 checks), nothing open. The record is `runs/eco_1_2.rst`.
+Nothing is pending. The commits after 06280ac change only `doc/`, `runs/` and
+this README.
 
 | The ECO | Result (run 26) | Bound, set before the stage ran |
 |---|---|---|
@@ -149,8 +155,8 @@ LEF is byte for byte release 1.1's. `make signoff` builds them after the
 levels. *Ibarra-DPD integration notes* say what changed for firmware and for
 integration, which views the sign-off runs read, which no run checks, and which
 rest on the SRAMs' typical-only views.
-For release 1.2 the set is written at the release commit by the release runs
-(run 27 in `runs/README.rst`).
+For release 1.2 the set's manifest names commit 06280ac with a clean tree
+(run 27).
 
 ## Not run, estimated and weak points
 
@@ -202,8 +208,8 @@ For release 1.2 the set is written at the release commit by the release runs
 ## Later work
 
 Each release is rebuilt from its commit: `git checkout a72aa7e` for 1.0,
-`git checkout d37cf0e` for 1.1 or the commit of run 27 in `runs/README.rst`
-for 1.2, then `make signoff` in a clean checkout. A later change starts from
+`git checkout d37cf0e` for 1.1 or `git checkout 06280ac` for 1.2, then
+`make signoff` in a clean checkout. A later change starts from
 the latest release. Since release 1.2 the RTL, the testbench and the workload cases are locked as
 released in 1.1, so a further change of function is another patch in `eco/`
 and a further ECO on the routed database, with its own sign-off
