@@ -77,8 +77,9 @@ as its start, since 1.1's sources and scripts stay as they are.
 
 ## Targets and measured results
 
-Every 1.2 figure below comes from run 26, the 1.1 figure from run 23 and the
-1.0 figure from run 19. The tile of release 1.2 is release 1.1's, rebuilt and
+Every 1.2 figure below comes from run 26 (`make signoff` at commit edde3a6),
+the 1.1 figure from run 23 (at 7f3e912) and the 1.0 figure from run 19 (at
+the commit of release 1.0, a72aa7e). The tile of release 1.2 is release 1.1's, rebuilt and
 signed off again in run 26. The last column names the report: the sign-off
 command's, or the own checks (`make -k eco-checks` in the same run, on the
 tile and the ECO's top).
