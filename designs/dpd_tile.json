@@ -58,7 +58,11 @@
    "+test=ahb",
    "+test=reset_compute",
    "+test=reset_fabric",
-   "+test=reset_sweep"
+   "+test=reset_sweep",
+   "+test=delay_register",
+   "+test=delay_capture",
+   "+test=delay_write",
+   "+test=delay_resets"
   ]
  },
  "spec": "doc/plan.rst",

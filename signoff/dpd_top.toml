@@ -112,6 +112,12 @@ reason = "held in clk from the acknowledge toggle until the next request; taken 
 
 [[crossing]]
 scheme = "qualified"
+from = ["u_slave.capture_delay"]
+to = ["u_capture_engine.lag"]
+reason = "held in hclk from the capture command until its completion, since a write then gets ERROR; taken on clk under the synchronised capture command"
+
+[[crossing]]
+scheme = "qualified"
 from = ["u_load_lock.bank", "u_load_lock.set"]
 to = ["u_loader.read_bank", "u_loader.read_address"]
 reason = "held in hclk while the load is locked; taken on clk under the synchronised load request"

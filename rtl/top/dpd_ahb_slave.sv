@@ -10,7 +10,7 @@ module dpd_ahb_slave #(
   input  logic        ahb_active,
   input  logic        ahb_hwrite,
   input  logic [2:0]  ahb_hsize,
-  input  logic [2:0]  ahb_hwdata_low,
+  input  logic [7:0]  ahb_hwdata_low,
   input  logic        ahb_hready,
   output logic        ahb_hreadyout,
   output logic [31:0] ahb_hrdata,
@@ -24,6 +24,7 @@ module dpd_ahb_slave #(
   output logic        load_accept,
   input  logic        capture_done_toggle,
   output logic        capture_toggle,
+  output logic [7:0]  capture_delay,
   output logic        read_start,
   output logic        read_issue,
   input  logic        read_done,
@@ -56,6 +57,7 @@ module dpd_ahb_slave #(
   logic        in_registers;
   logic        in_bank;
   logic        in_capture;
+  logic        in_delay;
   logic        counter;
   logic        size_fault;
   logic        write_fault;
@@ -73,6 +75,8 @@ module dpd_ahb_slave #(
   logic        data_served;
   logic        data_irq_status;
   logic        data_irq_enable;
+  logic        data_delay_read;
+  logic        data_delay_write;
   logic [2:0]  data_index;
   logic [31:0] register_value;
   logic [1:0]  irq_status;
@@ -88,6 +92,7 @@ module dpd_ahb_slave #(
   assign in_registers = ahb_haddr[15:5] == '0;
   assign in_bank = ahb_haddr[15:11] == 5'b00001;
   assign in_capture = ahb_haddr[15:11] == 5'b00010 || ahb_haddr[15:13] == 3'b001;
+  assign in_delay = ahb_haddr[15:2] == 14'h0008;
   assign counter = in_registers && index[2:1] == 2'b11;
   assign size_fault = ahb_hsize > 3'd2
                    || (ahb_hsize == 3'd1 && ahb_haddr[0])
@@ -97,6 +102,8 @@ module dpd_ahb_slave #(
     write_fault = 1'b1;
     if (in_bank) begin
       write_fault = load_locked;
+    end else if (in_delay && ahb_hsize == 3'd2) begin
+      write_fault = capture_busy || !compute_ready;
     end else if (in_registers && ahb_hsize == 3'd2) begin
       case (index)
         LOAD:
@@ -113,7 +120,7 @@ module dpd_ahb_slave #(
 
   always_comb begin
     read_fault = 1'b1;
-    if (in_registers && !counter)
+    if ((in_registers && !counter) || in_delay)
       read_fault = 1'b0;
     else if (counter || in_bank)
       read_fault = !compute_ready;
@@ -219,12 +226,16 @@ module dpd_ahb_slave #(
       data_served <= 1'b0;
       data_irq_status <= 1'b0;
       data_irq_enable <= 1'b0;
+      data_delay_read <= 1'b0;
+      data_delay_write <= 1'b0;
       bank_write <= '0;
     end else begin
       data_register_read <= accepted && !ahb_hwrite && in_registers && !counter;
       data_served <= state == READ_WAIT && read_done;
       data_irq_status <= accepted && ahb_hwrite && in_registers && index == IRQ_STATUS;
       data_irq_enable <= accepted && ahb_hwrite && in_registers && index == IRQ_ENABLE;
+      data_delay_read <= accepted && !ahb_hwrite && in_delay;
+      data_delay_write <= accepted && ahb_hwrite && in_delay;
       bank_write <= {2{accepted && ahb_hwrite && in_bank}} & {ahb_haddr[10], !ahb_haddr[10]};
     end
   end
@@ -254,11 +265,19 @@ module dpd_ahb_slave #(
 
   assign irq = |(irq_status & irq_enable);
 
+  // capture delay, held while a capture runs since a write then gets ERROR
+  always_ff @(posedge hclk) begin
+    if (!reset_n)
+      capture_delay <= '0;
+    else if (data_delay_write)
+      capture_delay <= ahb_hwdata_low;
+  end
+
   // read data
   always_comb begin
     case (data_index)
       ID:
-        register_value = {16'h4450, 8'h01, 8'(NUM_NONLINEAR)};
+        register_value = {16'h4450, 8'h02, 8'(NUM_NONLINEAR)};
       STATUS:
         register_value = {25'd0, load_set, load_bank, 1'b0, compute_ready, capture_busy, load_busy};
       IRQ_STATUS:
@@ -273,6 +292,8 @@ module dpd_ahb_slave #(
   always_comb begin
     if (data_register_read)
       ahb_hrdata = register_value;
+    else if (data_delay_read)
+      ahb_hrdata = {24'd0, capture_delay};
     else if (data_served)
       ahb_hrdata = read_result;
     else

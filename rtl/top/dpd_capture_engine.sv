@@ -4,6 +4,7 @@ module dpd_capture_engine (
   input  logic         reset_n,
   input  logic         compute_reset_n,
   input  logic         command_toggle,
+  input  logic [7:0]   delay,
   input  logic [223:0] capture_bus,
   input  logic [47:0]  obs_data,
   input  logic         obs_valid,
@@ -12,6 +13,8 @@ module dpd_capture_engine (
   output logic [7:0]   write_address,
   output logic [223:0] code_data,
   output logic [48:0]  adc_data,
+  output logic         adc_write_enable,
+  output logic [7:0]   adc_write_address,
   output logic         done_toggle
 );
 
@@ -19,6 +22,8 @@ module dpd_capture_engine (
   logic       take;
   logic       finish;
   logic [8:0] count;
+  logic [7:0] lag;
+  logic [8:0] adc_count;
   logic       deskew_clk;
 
   // command
@@ -35,7 +40,7 @@ module dpd_capture_engine (
   // the count starts at -32, so the first write, 33 edges after the enable rises, goes to address 0
   assign write_enable = capture_enable && !count[8];
   assign write_address = count[7:0];
-  assign finish = capture_enable && count == 9'd256;
+  assign finish = capture_enable && adc_count == 9'd256;
 
   always_ff @(posedge clk) begin
     if (take)
@@ -44,7 +49,26 @@ module dpd_capture_engine (
       count <= count + 9'd1;
   end
 
-  // enable bit of the top's ctrl register, lowered after the last write
+  // The ADC window trails the code window by the delay. The delay register
+  // loads only at the command, while the slave holds CAPTURE_DELAY steady.
+  always_ff @(posedge clk) begin
+    if (take)
+      lag <= delay;
+    else if (capture_enable && lag != 8'd0)
+      lag <= lag - 8'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (take)
+      adc_count <= 9'd480;
+    else if (capture_enable && lag == 8'd0)
+      adc_count <= adc_count + 9'd1;
+  end
+
+  assign adc_write_enable = capture_enable && !adc_count[8];
+  assign adc_write_address = adc_count[7:0];
+
+  // enable bit of the top's ctrl register, lowered after the last ADC write
   always_ff @(posedge clk) begin
     if (!reset_n)
       capture_enable <= 1'b0;

@@ -49,6 +49,7 @@ module dpd_top (
   logic         load_done;
   logic         load_done_toggle;
   logic         capture_toggle;
+  logic [7:0]   capture_delay;
   logic         capture_done_toggle;
   logic         read_start;
   logic         read_issue;
@@ -79,6 +80,8 @@ module dpd_top (
   logic         capture_enable;
   logic         capture_write;
   logic [7:0]   capture_address;
+  logic         adc_write;
+  logic [7:0]   adc_address;
   logic [223:0] capture_code;
   logic [48:0]  capture_adc;
   logic [1:0]   server_bank_read;
@@ -158,7 +161,7 @@ module dpd_top (
     .ahb_active          (ahb_htrans[1]),
     .ahb_hwrite          (ahb_hwrite),
     .ahb_hsize           (ahb_hsize),
-    .ahb_hwdata_low      (ahb_hwdata[2:0]),
+    .ahb_hwdata_low      (ahb_hwdata[7:0]),
     .ahb_hready          (ahb_hready),
     .ahb_hreadyout       (ahb_hreadyout),
     .ahb_hrdata          (ahb_hrdata),
@@ -172,6 +175,7 @@ module dpd_top (
     .load_accept         (load_accept),
     .capture_done_toggle (capture_done_toggle),
     .capture_toggle      (capture_toggle),
+    .capture_delay       (capture_delay),
     .read_start          (read_start),
     .read_issue          (read_issue),
     .read_done           (read_done),
@@ -270,20 +274,23 @@ module dpd_top (
   );
 
   dpd_capture_engine u_capture_engine (
-    .clk             (clk),
-    .scan_en         (scan_en),
-    .reset_n         (engine_reset_n),
-    .compute_reset_n (compute_reset_n),
-    .command_toggle  (capture_toggle),
-    .capture_bus     (capt[0]),
-    .obs_data        (obs_data),
-    .obs_valid       (obs_valid),
-    .capture_enable  (capture_enable),
-    .write_enable    (capture_write),
-    .write_address   (capture_address),
-    .code_data       (capture_code),
-    .adc_data        (capture_adc),
-    .done_toggle     (capture_done_toggle)
+    .clk               (clk),
+    .scan_en           (scan_en),
+    .reset_n           (engine_reset_n),
+    .compute_reset_n   (compute_reset_n),
+    .command_toggle    (capture_toggle),
+    .delay             (capture_delay),
+    .capture_bus       (capt[0]),
+    .obs_data          (obs_data),
+    .obs_valid         (obs_valid),
+    .capture_enable    (capture_enable),
+    .write_enable      (capture_write),
+    .write_address     (capture_address),
+    .code_data         (capture_code),
+    .adc_data          (capture_adc),
+    .adc_write_enable  (adc_write),
+    .adc_write_address (adc_address),
+    .done_toggle       (capture_done_toggle)
   );
 
   dpd_read_server u_read_server (
@@ -327,9 +334,9 @@ module dpd_top (
   ) u_adc_capture (
     .clk        (clk),
     .reset_n    (engine_reset_n),
-    .enable     (capture_write || server_adc_read),
-    .write      (capture_write),
-    .address    (capture_write ? capture_address : server_word),
+    .enable     (adc_write || server_adc_read),
+    .write      (adc_write),
+    .address    (adc_write ? adc_address : server_word),
     .write_data (capture_adc),
     .read_data  (adc_word)
   );
