@@ -1,5 +1,5 @@
 # times in ps, loads in fF
-set period 888.89
+set period 833.33
 
 # clock
 create_clock -name clk -period $period [get_ports clk]
@@ -36,18 +36,18 @@ set_output_delay {*}$outside -min 0 $hop_outputs
 
 # History and wrap lanes carry the wrap path at the row's ends, so they take its
 # segment budgets rather than the hop split. Each figure is the delay outside
-# the tile: hist_out 888.9 - 27 - 69 - 40, hist_in 888.9 - 27 - 25 - 40 with the
+# the tile: hist_out 833.3 - 27 - 69 - 40, hist_in 833.3 - 27 - 25 - 40 with the
 # west neighbour's clock to output at the fast corner as its minimum, wrap_in
-# 0.40 of the period, and wrap_out what is left after 30 ps inside and the
+# 0.40 of the period, and wrap_out what is left after 27 ps inside and the
 # uncertainty. Both lane ports count from the same register, so the one-cycle
-# check itself holds the feedthrough to 30 ps.
-set_output_delay {*}$outside -max 752.9 [get_ports hist_out*]
+# check itself holds the feedthrough to 27 ps.
+set_output_delay {*}$outside -max 697.3 [get_ports hist_out*]
 set_output_delay {*}$outside -min 0 [get_ports hist_out*]
-set_input_delay {*}$outside -max 796.9 [get_ports hist_in*]
+set_input_delay {*}$outside -max 741.3 [get_ports hist_in*]
 set_input_delay {*}$outside -min 20 [get_ports hist_in*]
-set_input_delay {*}$outside -max 355.6 [get_ports wrap_in*]
+set_input_delay {*}$outside -max 333.3 [get_ports wrap_in*]
 set_input_delay {*}$outside -min 0 [get_ports wrap_in*]
-set_output_delay {*}$outside -max 476.3 [get_ports wrap_out*]
+set_output_delay {*}$outside -max 446.0 [get_ports wrap_out*]
 set_output_delay {*}$outside -min 0 [get_ports wrap_out*]
 
 # codes: the top's port budgets plus 20 ps of wire over the margin

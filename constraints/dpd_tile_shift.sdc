@@ -38,7 +38,7 @@ set_output_delay {*}$outside -min 0 $registered_outputs
 # hist_in is the west neighbour's clock to output in every mode
 set_input_delay {*}$outside -max $port_delay [get_ports hist_in*]
 set_input_delay {*}$outside -min 20 [get_ports hist_in*]
-set_input_delay {*}$outside -max 355.6 [get_ports wrap_in*]
+set_input_delay {*}$outside -max 333.3 [get_ports wrap_in*]
 set_input_delay {*}$outside -min 0 [get_ports wrap_in*]
-set_output_delay {*}$outside -max 476.3 [get_ports wrap_out*]
+set_output_delay {*}$outside -max 446.0 [get_ports wrap_out*]
 set_output_delay {*}$outside -min 0 [get_ports wrap_out*]

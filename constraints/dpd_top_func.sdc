@@ -1,5 +1,5 @@
 # times in ps, loads in fF
-set clk_period 888.89
+set clk_period 833.33
 set hclk_period 4000
 
 # clocks

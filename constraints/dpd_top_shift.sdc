@@ -55,13 +55,13 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 # No chain crosses between the clocks. The functional crossings keep the bound
 # of functional operation, since the handshakes hold their data until the
 # other side has taken it.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] 888.89
-set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] 888.89
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] 833.33
+set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] 833.33
 # In shift the bypass takes each reset pin straight to the other domain's
 # synchroniser of that reset. The pin already spends the tester's delay, so its
 # bound is that delay plus the functional crossing bound.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks hclk] [expr {$tester_delay + 888.89}]
-set_max_delay -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk] [expr {$tester_delay + 888.89}]
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks hclk] [expr {$tester_delay + 833.33}]
+set_max_delay -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk] [expr {$tester_delay + 833.33}]
 # the tester's two clocks are taken as unrelated, so no hold relation holds across a crossing
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -15,8 +15,8 @@
  "clocks": [
   {
    "port": "clk",
-   "period_ns": 0.88889,
-   "target_ns": 0.88889
+   "period_ns": 0.83333,
+   "target_ns": 0.83333
   }
  ],
  "reset": null,

@@ -30,8 +30,8 @@
  "clocks": [
   {
    "port": "clk",
-   "period_ns": 0.88889,
-   "target_ns": 0.88889
+   "period_ns": 0.83333,
+   "target_ns": 0.83333
   },
   {
    "port": "hclk",

@@ -126,7 +126,7 @@ CHECK_BAD_TIMING := 'set_clock_uncertainty -hold 300 [get_clocks clk]' \
 
 check-flat-timing-bad:
 	@mkdir -p $(CHECK_CASES); failed=0; \
-	sed -e 's/^set clk_period 888.89$$/set clk_period 400/' constraints/dpd_top_func.sdc > $(CHECK_CASES)/timing_bad.sdc; \
+	sed -e 's/^set clk_period 833.33$$/set clk_period 400/' constraints/dpd_top_func.sdc > $(CHECK_CASES)/timing_bad.sdc; \
 	printf '%s\n' $(CHECK_BAD_TIMING) >> $(CHECK_CASES)/timing_bad.sdc; \
 	grep -q '^set clk_period 400$$' $(CHECK_CASES)/timing_bad.sdc || { echo "FAIL flat timing bad: period not found"; exit 1; }; \
 	$(call flat_timing,func,SS,$(CHECK_CASES)/timing_bad.sdc,$(CHECK_CASES)/timing_bad.log); \

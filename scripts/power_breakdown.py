@@ -49,7 +49,7 @@ def unit(instance):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("run", help="a sign-off run folder that holds power/ and activity/")
-    parser.add_argument("--period-ns", type=float, default=0.88889)
+    parser.add_argument("--period-ns", type=float, default=0.83333)
     args = parser.parse_args()
 
     table = os.path.join(args.run, "power", "instances.tsv")

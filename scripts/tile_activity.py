@@ -52,7 +52,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--design", default="designs/dpd_tile.json")
     parser.add_argument("--cells", required=True, help="file list of the kit's cell models")
-    parser.add_argument("--period-ns", default="0.88889")
+    parser.add_argument("--period-ns", default="0.83333")
     parser.add_argument("--threads", default="8")
     parser.add_argument("--out", required=True, help="the VCD to write")
     args = parser.parse_args()

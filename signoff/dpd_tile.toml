@@ -6,10 +6,11 @@ synth = "build/dpd_tile/synth/dpd_tile.v"
 def = "build/dpd_tile/final/dpd_tile.def"
 gds = "build/dpd_tile/final/dpd_tile.gds"
 
-# release 1.1: 8% below release 1.0 (11.77 mW, make signoff run 19), at TT on the workload
+# release 2.0: release 1.2's energy a cycle at the 1.2 GHz clock plus 5%
+# (10.82 mW, make signoff run 26, x 1.2 / 1.125 x 1.05), at TT on the workload
 [[goal]]
 figure = "power_mw"
-max = 10.83
+max = 12.1
 
 [[mode]]
 name = "func"
@@ -38,20 +39,20 @@ output_ns = [0.0, 0.330]
 
 [[timing.port]]
 name = "hist_in*"
-input_ns = [0.020, 0.7969]
+input_ns = [0.020, 0.7413]
 
 [[timing.port]]
 name = "hist_out*"
 modes = ["func"]
-output_ns = [0.0, 0.7529]
+output_ns = [0.0, 0.6973]
 
 [[timing.port]]
 name = "wrap_in*"
-input_ns = [0.0, 0.3556]
+input_ns = [0.0, 0.3333]
 
 [[timing.port]]
 name = "wrap_out*"
-output_ns = [0.0, 0.4763]
+output_ns = [0.0, 0.4460]
 
 [[timing.port]]
 name = "*_in*"

@@ -24,7 +24,7 @@ uncertainty_ns = [0.008, 0.027]
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.88889            # compute clock, 1.125 GHz at SS 0.63 V 100 C
+period_ns = 0.83333            # compute clock, 1.2 GHz speed grade at SS 0.63 V 100 C (19.2 GS/s)
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]

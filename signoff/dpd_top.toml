@@ -25,10 +25,11 @@ model = ["macros/fakeram7_256x256.sv"]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.sv"]
 
-# release 1.1: 8% below release 1.0 (213.1 mW, make signoff run 19), at TT on the workload
+# release 2.0: release 1.2's energy a cycle at the 1.2 GHz clock plus 5%
+# (184.71 mW, make signoff run 26, x 1.2 / 1.125 x 1.05), at TT on the workload
 [[goal]]
 figure = "power_mw"
-max = 196.0
+max = 206.9
 
 [[mode]]
 name = "func"
