@@ -19,6 +19,7 @@ include flow/eco.mk
 -include flow/checks.mk
 include tools/equiv.mk
 include flow/handoff.mk
+include flow/handoff_check.mk
 
 # landing check: function, the tile's flow through placement with its
 # equivalence proof, early sign-off and the floorplan check at both levels
