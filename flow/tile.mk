@@ -58,12 +58,12 @@ tile-activity: $(TILE_ACTIVITY)
 
 # synthesis
 $(TILE_STAMPS)/synth: $(TILE_ACTIVITY) FORCE
-	$(call content_stamp,$(TILE_RTL) constraints/dpd_tile_func.sdc $(SYNTH_SCRIPT) $(TILE_ACTIVITY),\
+	$(call content_stamp,$(TILE_RTL) constraints/dpd_tile_func.sdc constraints/dpd_tile_synth.sdc $(SYNTH_SCRIPT) $(TILE_ACTIVITY),\
 		$(SYNTH_CMD) $(SYNTH_THREADS) $(TILE_LIBS) $(TILE_DONT_USE) $(TILE_ACTIVITY_SCOPE) $(TILE_POWER_WEIGHT) $(TILE_SYNTH_EFFORT))
 
 $(TILE_NETLIST): $(TILE_STAMPS)/synth
 	mkdir -p $(@D) $(TILE_LOGS)
-	SYNTH_TOP=$(TILE) SYNTH_FILES="$(TILE_RTL)" SYNTH_SDC=constraints/dpd_tile_func.sdc SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_TOP=$(TILE) SYNTH_FILES="$(TILE_RTL)" SYNTH_SDC=constraints/dpd_tile_synth.sdc SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_LIBS="$(TILE_LIBS)" SYNTH_DONT_USE="$(TILE_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_ACTIVITY=$(TILE_ACTIVITY) SYNTH_ACTIVITY_SCOPE=$(TILE_ACTIVITY_SCOPE) SYNTH_POWER_WEIGHT=$(TILE_POWER_WEIGHT) SYNTH_EFFORT=$(TILE_SYNTH_EFFORT) \
 	SYNTH_OUT=$@ $(SYNTH_CMD) > $(TILE_LOGS)/synth.log 2>&1 || (tail -20 $(TILE_LOGS)/synth.log; exit 1)
