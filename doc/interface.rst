@@ -12,7 +12,7 @@ Ports
 ================= ===== ====== ======= =========================================================
 Port              Width Dir    Clock   Use
 ================= ===== ====== ======= =========================================================
-``clk``           1     in             compute clock, 1.125 GHz
+``clk``           1     in             compute clock, 1.2 GHz
 ``rst_n``         1     in             compute reset, active low
 ``code_in``       224   in     clk     phase p at bits 14p+13 to 14p, two's complement
 ``code_out``      224   out    clk     corrected codes, same order

@@ -25,7 +25,7 @@ Item           Name         Notes
 ============== ============ ==================================================
 top level      ``dpd_top``  one instance per channel, two on the die
 tile level     ``dpd_tile`` hardened once, placed 16 times, all in R0
-compute clock  ``clk``      1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C
+compute clock  ``clk``      1.2 GHz (833.3 ps) at SS, 0.63 V, 100 C
 fabric clock   ``hclk``     250 MHz (4.0 ns), asynchronous to ``clk``
 compute reset  ``rst_n``    active low, see Resets
 fabric reset   ``hresetn``  active low, see Resets
@@ -361,9 +361,7 @@ the same ``hclk`` edge as the command's toggle. The lag register takes it on
 ``clk`` in the cycle that takes the synchronised command, at least two ``clk``
 edges after that toggle, so the register is stable whenever the lag register
 can load it. The constraints bound every path between the two clocks to one
-``clk`` period of data path delay, which covers this one. Release 1.2 adds
-CAPTURE_DELAY, two data-phase flags of its read and write, the lag register and
-the ADC counter as an ECO on the routed top of release 1.1.
+``clk`` period of data path delay, which covers this one.
 
 Read server
 ~~~~~~~~~~~
@@ -478,9 +476,10 @@ described below. From release 1.1 on, that outline is held, since chip
 integration has it. The floorplan script then stops if the synthesized cells
 need more than 58% of it (2,839 um2), and the floorplan check holds the
 starting utilisation within 3 points of 58% from below as from above. The
-cells of release 1.1 take 2,822 um2, 57.7%. Every flip-flop of the
-synthesized netlist is counted at its scan flip-flop's size, which gives about
-2,824 um2 of cells at K = 11. For each tile width on the common grid of
+cells of release 1.1 take 2,822 um2, 57.7%, and those of release 2.0 at
+833.3 ps 2,829 um2, 57.8% (see Budgets on the synthesis constraints). Every
+flip-flop of the synthesized netlist is counted at its scan flip-flop's
+size. For each tile width on the common grid of
 0.432 um (8 sites), the tile takes the fewest rows, in steps of eight rows
 (2.16 um, the top's grid in y), that hold those cells at 58% utilisation. The
 die then follows from the strip's rules below: the margins, the top region that
@@ -568,7 +567,7 @@ trees hold the wrap's launch and capture registers within 35 ps of each other
 inside a tile), and 5% OCV on about 385 ps of unshared clock path on each side
 costs about 38 ps. That leaves
 
-    (888.9 - 27 - 72.5 - 25 - 35 - 38) / 1.05 = 658 ps
+    (833.3 - 27 - 72.5 - 25 - 35 - 38) / 1.05 = 605.5 ps
 
 for about 700 um of wire and repeaters: 16 pitches of 41.04 um and the two
 loops. It is shared out as follows.
@@ -578,19 +577,18 @@ Segment                                               Budget
 ===================================================== ==========
 tile 15, launch register to ``hist_out`` pin          40 ps
 east loop, ``hist_out`` to ``wrap_in`` of tile 15     20 ps
-16 wrap feedthroughs, ``wrap_in`` to ``wrap_out``     16 x 30 ps
+16 wrap feedthroughs, ``wrap_in`` to ``wrap_out``     16 x 27 ps
 west loop, ``wrap_out`` to ``hist_in`` of tile 0      30 ps
 tile 0, ``hist_in`` pin to the W1 and W2 registers    40 ps
-margin                                                48 ps
+margin                                                43.5 ps
 ===================================================== ==========
 
-The shorter row leaves the split as it was. A feedthrough is one SLVT repeater
-of about 20 ps at SS with its derate and 37.2 um of M6, 5.2 um less than on the
-first outline, so it takes about 25 ps of its 30 ps and does not shrink in
-proportion to its length. The loops and the channels keep their lengths, since
-the channel stays at 3.888 um. The margin of 48 ps therefore stands, and the
-wire that the budget covers falls from about 790 to about 700 um, which the
-flat timing check measures across the whole row.
+A feedthrough is one SLVT repeater of about 20 ps at SS with its derate and
+37.2 um of M6, so it keeps about 7 ps of its 27 ps. The other segments are
+fixed in picoseconds by the registers, port buffers and loop wires that they
+hold, so the 53 ps that the shorter period takes from the wrap come out of the
+feedthroughs (3 ps each) and the margin (5 ps). The loops and the channels
+keep their lengths, since the channel stays at 3.888 um.
 
 The two tile segments of 40 ps hold a port buffer and the wire to the register,
 about 20 to 26 ps for an SLVT buffer at SS with its derate. Both loops are short,
@@ -604,15 +602,15 @@ setup uncertainty taken once:
 ======================== ====================== =========================================
 Ports                    Delay outside the tile Derivation
 ======================== ====================== =========================================
-``wrap_in`` (input)      0 to 355.6 ps          0.40 of the period, any split serves
-``wrap_out`` (output)    0 to 476.3 ps          888.9 - 355.6 - 30 - 27, so 30 ps inside
-``hist_in`` (input)      20 to 796.9 ps         888.9 - 27 - 25 - 40; the minimum is the
+``wrap_in`` (input)      0 to 333.3 ps          0.40 of the period, any split serves
+``wrap_out`` (output)    0 to 446.0 ps          833.3 - 333.3 - 27 - 27, so 27 ps inside
+``hist_in`` (input)      20 to 741.3 ps         833.3 - 27 - 25 - 40; the minimum is the
                                                 west neighbour's clock to output at FF
-``hist_out`` (output)    0 to 752.9 ps          888.9 - 27 - 69 - 40
+``hist_out`` (output)    0 to 697.3 ps          833.3 - 27 - 69 - 40
 ``code_in`` (input)      0 to 375 ps            355 ps at the die's pin and 20 ps of wire
 ``code_out`` (output)    0 to 330 ps            310 ps at the die's pin and 20 ps of wire
-other inputs             0 to 533.3 ps          0.60 of the period (neighbour hop)
-other outputs            0 to 533.3 ps          0.60 of the period (neighbour hop)
+other inputs             0 to 500.0 ps          0.60 of the period (neighbour hop)
+other outputs            0 to 500.0 ps          0.60 of the period (neighbour hop)
 ======================== ====================== =========================================
 
 Port budgets count from the mean clock arrival at the port registers, not from
@@ -627,19 +625,68 @@ across a 3.9 um channel. The tile gives each registered output at most 0.40 of
 the period from the mean clock arrival to the pin, and each registered input at
 most 0.40 of the period from the pin to the register, setup included. The
 remaining 0.20 of the period covers the channel wire and the skew between
-neighbouring tiles. The history hop is tighter, as the table above gives,
-because the same ports carry the wrap at the row's ends.
+neighbouring tiles. At 833.3 ps that is 333.3 ps on each side and 166.7 ps
+for the channel, against about 10 ps of wire and port buffer and the 20 ps
+that the top tree allows between tile pins. For hold, the west tile's clock to
+output at FF (about 25 ps with its port buffer) and the channel meet the 8 ps
+uncertainty whatever the period, so the window at FF does not change with the
+grade. The history hop is tighter, as the table above gives, because the same
+ports carry the wrap at the row's ends. The load bus is the one hop that feeds
+logic inside the tile: ``coef_in`` and the strap ``tile_index`` reach the
+standby registers through the tile match and the term decode, within the
+input's 0.40 of the period less setup, about 280 ps.
+
+The insertion and skew budgets are in picoseconds and keep their split at the
+new period: 330 ps for the top tree, 220 ps for the tile tree and 45 ps of
+margin within 595 ps, and 20 ps between tile pins, 60 ps inside a tile and
+20 ps of margin within 100 ps of skew. Only the wrap's OCV term above depends
+on the insertion, and it stays 38 ps.
+
+Every register stage between edges 3 and 10 has the same budget. From the
+period come the 27 ps of setup uncertainty, the launch register's clock to
+output (84 ps for the LVT scan flip-flop at SS with its derate), the capture
+register's setup (25 ps) and about 10 ps for the skew and OCV of the two
+leaves below their common buffer, which leaves
+
+    833.3 - 27 - 84 - 25 - 10 = 687 ps
+
+of logic and wire at SS with the 5% derate, against 743 ps at 1.125 GHz. An
+SLVT launch register gives about 15 ps more. The stages are those of Pipeline:
+
+======== ======================================================= =====================
+Edge     Logic before the register                                Budget at SS
+======== ======================================================= =====================
+3        10 x 10 squares for the cubes                            687 ps
+4        square times each half of the cube's third factor        687 ps
+5        cube sum of the halves, operand squares, cross products  687 ps
+6        coefficient times each half of the operand               687 ps
+7        term, the sum of its halves                              687 ps
+8        sums of the linear, square and cube classes              687 ps
+9        weighted sum S                                           687 ps
+10       rounding of S                                            687 ps
+======== ======================================================= =====================
+
+Synthesis times these stages against the functional constraints, but leaves
+the delays of the ports that are flop to pin (history, wrap, capture, control,
+scan and the load bus's registered copy) at zero. Their budgets rest on where
+the layout fixes their registers and on the tree's arrival there, which
+synthesis cannot see; timed there, they read as a missed clock and the
+datapath was built about 1% larger than the starting utilisation allows. The
+layout and sign-off time them with the functional constraints.
 
 Power
 -----
 
-Power is the sign-off figure at TT on the workload test, at 1.125 GHz, with the
-activity of a run without cell delays, so glitch power is not counted. Release
-1.0 drew 11.77 mW a tile and 213.1 mW for the top with its 16 tiles (make
-signoff run 19). Release 1.1 aims at about 8% below: at most 10.83 mW a tile and
-196.0 mW for the top. The top's figure counts each tile at the tile's own
-figure, and each memory at its Liberty power plus the 2 mW a macro that the
-specification states for the static drop, as release 1.0's figure did.
+Power is the sign-off figure at TT on the workload test, with the activity of
+a run without cell delays at the compute clock's period, so glitch power is not
+counted. Release 1.2 drew 10.82 mW a tile and 184.71 mW for the top with its
+16 tiles at 1.125 GHz (make signoff run 26). At 1.2 GHz the same energy a
+cycle gives 11.54 and 197.0 mW, and release 2.0 allows 5% above that: at most
+12.1 mW a tile and 206.9 mW for the top. The top's figure counts each tile at
+the tile's own figure, and each memory at its Liberty power plus the 2 mW a
+macro that the specification states for the static drop. Leakage at TT was
+0.03 mW a tile in release 1.2, so the SLVT cells that the shorter period needs
+cost power mainly through their larger input capacitance, not their leakage.
 
 Three measures reduce it. Synthesis and the router price power by the
 activity of tile 0's ports in the workload test, written by the bench at the
@@ -654,86 +701,11 @@ Sizing
 K is set from the first synthesis to come nearest 26,000 cells a tile, within 6
 to 11. The counts for each K tried are in the run records.
 
-Release 1.2 ECO
----------------
+Releases
+--------
 
-Release 1.2 adds the capture delay (see Capture engine) as a functional ECO on
-the routed top of release 1.1. The tile, the SRAMs, the ports, the pins and
-their order, the outline, the power grid and the clock tree are those of 1.1.
-The RTL and testbench of 1.1 stay as released. The change is a patch that the
-build applies to a copy of them, and 1.1's databases are still built from the
-sources as they stand.
-
-The ECO runs in these steps, each a stage of its own with its inputs' content
-as its key:
-
-========================== ==============================================================
-Step                       What it does
-========================== ==============================================================
-patched synthesis          the top's synthesis of 1.1, on the patched RTL
-patch                      every endpoint of the netlist that 1.1's top was built from
-                           (register inputs, clock gate enables, macro inputs and output
-                           ports) is compared with the patched netlist as a function of
-                           the registers, macro outputs and input ports that both share by
-                           name; the changed and new endpoints, with the new netlist's
-                           gates behind them, form the patch
-edit                       the patch's gates and flip-flops are created in the routed
-                           database; each changed endpoint takes its new driver, and the
-                           gates that then drive nothing are removed
-placement                  the fill is taken out; each new cell starts at the mean place of
-                           the cells it connects to and is placed legally while every old
-                           cell is held
-scan                       each new flip-flop is a scan flip-flop on the clock leaf of an
-                           existing register of its module on the same clock source (port
-                           or clock gate), never a synchroniser stage, and joins that
-                           register's chain right after it
-repair and route           repair of the new logic only (old cells keep their sizes), hold
-                           in scan shift on the nets that new cells drive, then
-                           incremental global and detailed routing of every changed net,
-                           and fill
-final and views            the top's own last repair rounds, final stage and views of
-                           1.1, run on the ECO's database; the rounds found nothing to
-                           repair, and a cell that they resized or moved would fail the
-                           frozen check
-========================== ==============================================================
-
-An endpoint is unchanged when its cone has the same structure in both
-netlists, or, failing that, when an SMT solver proves the two functions equal.
-Random vectors decide the clearly different ones first. A named cell of the RTL
-(a reset bypass, say) that both netlists have alike is used where it stands. The
-sign-off's equivalence checks then compare the ECO's layout with the patched
-synthesis and the patched RTL, so a wrong choice of endpoints can't pass.
-
-The new ``hclk`` flip-flops (CAPTURE_DELAY and two data-phase flags) join chain
-16 and the new ``clk`` flip-flops (the lag register and the ADC counter) join
-chain 17, so the chains grow from 193 to 203 and from 2,386 to 2,403
-flip-flops. The new cells go into the top's logic band between the SRAMs and
-tile 0, among the cells that they connect to.
-
-The patched synthesis of the top has 6,708 cells and 2,610 registers, against
-6,579 and 2,583 for 1.1. The patch has 72 changed and 27 new endpoints, with
-322 gates and 27 flip-flops behind them, and 67 gates of 1.1 feed only changed
-endpoints. The ECO's own bounds follow from these figures before the stage is
-run:
-
-==================== ======= ==============================================================
-Figure               Bound   Derivation
-==================== ======= ==============================================================
-cells added          436     the patch's 349 cells and a quarter more for repair and ties
-cells removed        100     the 67 gates of 1.1 and half as many again for the buffers
-                             that the layout added among them
-nets rerouted        922     twice the 461 nets at the pins of the patch's gates and at its
-                             changed endpoints, for the router's rewiring of nets beside
-                             them
-power                196.0   release 1.1's goal, in mW at TT on the workload
-==================== ======= ==============================================================
-
-Every other limit is 1.1's. The sign-off of the ECO holds the ports, pins, pin
-order, outline, placement and clock tree of 1.1's layout frozen, except the
-removed cells and the new clock sinks, which it lists. Fill is placed again
-before routing and is not part of the frozen placement.
-
-The new flip-flops insert into the chains and never end one, so no chain ends
-on a synchroniser's first stage. The link from the existing register to the
-first new flip-flop is driven by an old cell, so the hold stage doesn't buffer
-it. It is timed in shift by sign-off and by the flat timing check.
+Releases 1.0, 1.1 and 1.2 run at 1.125 GHz. Release 1.2 added the capture
+delay as a functional ECO on release 1.1's routed top, and its commit keeps
+that ECO's patches, stages and bounds. Release 2.0 is the 1.2 GHz speed grade:
+the capture delay is part of the RTL, and both levels are built again from
+their sources in release 1.2's outline, with its pins and pin order.
