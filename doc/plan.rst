@@ -583,8 +583,10 @@ tile 0, ``hist_in`` pin to the W1 and W2 registers    40 ps
 margin                                                43.5 ps
 ===================================================== ==========
 
-A feedthrough is one SLVT repeater of about 20 ps at SS with its derate and
-37.2 um of M6, so it keeps about 7 ps of its 27 ps. The other segments are
+A feedthrough is one SLVT repeater with its port wires and 37.2 um of M6,
+about 24 ps at SS with its derate, so it keeps only about 3 ps of its 27 ps.
+The flat wrap has about 250 ps to spare, so that margin is the tile's own
+constraint rather than the row's. The other segments are
 fixed in picoseconds by the registers, port buffers and loop wires that they
 hold, so the 53 ps that the shorter period takes from the wrap come out of the
 feedthroughs (3 ps each) and the margin (5 ps). The loops and the channels
@@ -631,10 +633,13 @@ that the top tree allows between tile pins. For hold, the west tile's clock to
 output at FF (about 25 ps with its port buffer) and the channel meet the 8 ps
 uncertainty whatever the period, so the window at FF does not change with the
 grade. The history hop is tighter, as the table above gives, because the same
-ports carry the wrap at the row's ends. The load bus is the one hop that feeds
-logic inside the tile: ``coef_in`` and the strap ``tile_index`` reach the
-standby registers through the tile match and the term decode, within the
-input's 0.40 of the period less setup, about 280 ps.
+ports carry the wrap at the row's ends. Two hops feed logic inside the tile.
+The load bus (``coef_in``) and the strap ``tile_index`` reach the standby
+registers through the tile match and the term decode, and the swap strobe
+(``ctrl_in[1]``) reaches the countdown and the enable of the active set's clock
+gate. After the input's 0.40 of the period, setup, the port buffer and the
+earlier clock of those registers, about 267 ps are left to a register's input
+and about 130 ps to the clock gate's enable, whose setup is about 75 ps.
 
 The insertion and skew budgets are in picoseconds and keep their split at the
 new period: 330 ps for the top tree, 220 ps for the tile tree and 45 ps of
@@ -644,14 +649,15 @@ on the insertion, and it stays 38 ps.
 
 Every register stage between edges 3 and 10 has the same budget. From the
 period come the 27 ps of setup uncertainty, the launch register's clock to
-output (84 ps for the LVT scan flip-flop at SS with its derate), the capture
+output (84 ps for the LVT scan flip-flop at SS with its derate, 61 ps for the
+SLVT one), the capture
 register's setup (25 ps) and about 10 ps for the skew and OCV of the two
 leaves below their common buffer, which leaves
 
     833.3 - 27 - 84 - 25 - 10 = 687 ps
 
 of logic and wire at SS with the 5% derate, against 743 ps at 1.125 GHz. An
-SLVT launch register gives about 15 ps more. The stages are those of Pipeline:
+SLVT launch register gives about 23 ps more. The stages are those of Pipeline:
 
 ======== ======================================================= =====================
 Edge     Logic before the register                                Budget at SS
@@ -671,7 +677,8 @@ the delays of the ports that are flop to pin (history, wrap, capture, control,
 scan and the load bus's registered copy) at zero. Their budgets rest on where
 the layout fixes their registers and on the tree's arrival there, which
 synthesis cannot see; timed there, they read as a missed clock and the
-datapath was built about 1% larger than the starting utilisation allows. The
+datapath was built 1.5% larger, past the starting utilisation (run 28b of the
+run records). The
 layout and sign-off time them with the functional constraints.
 
 Power
@@ -685,8 +692,12 @@ cycle gives 11.54 and 197.0 mW, and release 2.0 allows 5% above that: at most
 12.1 mW a tile and 206.9 mW for the top. The top's figure counts each tile at
 the tile's own figure, and each memory at its Liberty power plus the 2 mW a
 macro that the specification states for the static drop. Leakage at TT was
-0.03 mW a tile in release 1.2, so the SLVT cells that the shorter period needs
-cost power mainly through their larger input capacitance, not their leakage.
+0.03 mW a tile in release 1.2. The SLVT cells that the shorter period needs
+cost power mainly through their internal energy, which the kit's TT views give
+as 35 to 100% above LVT for the same cell, while their input capacitance is
+only 4 to 5% higher and their leakage stays small. A trial swap of 2,087
+cells of release 1.2's routed tile to SLVT (16% of its cells) raised its
+power at TT by about 3%, within the 5% allowance.
 
 Three measures reduce it. Synthesis and the router price power by the
 activity of tile 0's ports in the workload test, written by the bench at the
