@@ -266,20 +266,20 @@ release 1.2's routed databases timed at the new period.
 #  Failing case                                                     Severity Fix                                                                Covered by
 == ================================================================ ======== ================================================================== ==================================================================
 42 The synthesis constraints zero the delay of ctrl_in as a flop-   medium   The synthesis constraints keep the control inputs' budgets, like   sign-off's slack check on the tile and the flat timing check's
-   to-pin port, but the swap strobe ctrl_in[1] feeds the countdown           the load bus and the strap. The specification names both hops that coef and ctrl hops (run 31)
+   to-pin port, but the swap strobe ctrl_in[1] feeds the countdown           the load bus and the strap. The specification names both hops that coef and ctrl hops (run 30)
    and the enable of the active set's clock gate, about 130 ps               feed logic, with 267 ps to a register and 130 ps to the clock
    after the 0.40 of the period; and the specification gave the              gate's enable.
    load bus 280 ps where 267 ps are left to the standby registers
    (release 1.2's tile misses that by 3.7 ps at 833.3 ps).
-43 The specification put the power cost of SLVT cells on their      low      Power names internal energy as the cost, with a trial swap of 16%  the tile's power goal in sign-off (run 31)
+43 The specification put the power cost of SLVT cells on their      low      Power names internal energy as the cost, with a trial swap of 16%  the tile's power goal in sign-off (run 30)
    input capacitance. The kit's TT views give them 35 to 100% more           of release 1.2's tile to SLVT at about 3% more power.
    internal energy than LVT and only 4 to 5% more input
    capacitance.
-44 The top's goal scales the whole of release 1.2's 184.71 mW by    low      None: the goal is release 2.0's stated figure. The measured top    the top's power goal in sign-off (run 31)
+44 The top's goal scales the whole of release 1.2's 184.71 mW by    low      None: the goal is release 2.0's stated figure. The measured top    the top's power goal in sign-off (run 30)
    1.2 / 1.125, the macros' fixed 8 mW too, which gives 206.9 mW             power lies far enough below both that the difference decides
    against 206.3 mW with that part held.                                     nothing.
 45 The specification said a wrap feedthrough keeps about 7 ps of    low      The text gives about 24 ps and 3 ps, and notes that the row's flat sign-off's slack check on the tile's wrap ports and the flat wrap
-   its 27 ps; release 1.2's tile takes 23.5 ps from wrap_in to               wrap has about 250 ps to spare.                                    check (run 31)
+   its 27 ps; release 1.2's tile takes 23.5 ps from wrap_in to               wrap has about 250 ps to spare.                                    check (run 30)
    wrap_out at 833.3 ps, and 24.6 ps in the flat row, which leaves
    2.4 to 3.6 ps.
 46 The SLVT launch register was said to give about 15 ps; the       low      The stage budget gives 61 ps for the SLVT flip-flop and about 23   none needed (text)
@@ -294,16 +294,16 @@ The cases below of the release 2.0 review were worked through and hold.
 ========================================================================== ==========================================================
 Case                                                                       Covered by
 ========================================================================== ==========================================================
-The wrap at 833.3 ps at SS, flat over release 1.2's routed row: tile 15's  the flat timing check's wrap paths (run 31)
+The wrap at 833.3 ps at SS, flat over release 1.2's routed row: tile 15's  the flat timing check's wrap paths (run 30)
 w1_q[4] to tile 0's w2_q[4] with +253.2 ps, its launch and capture clocks
 within 27.3 ps with OCV, against 73 ps budgeted
 The hops' setup and hold at SS and FF at 833.3 ps: the history hop holds   the flat timing check's hist, capt, coef and ctrl paths
-+15.8 ps at FF with 23.4 ps of skew between neighbours, the capture, load  (run 31)
++15.8 ps at FF with 23.4 ps of skew between neighbours, the capture, load  (run 30)
 and control hops more
 The worst stage of release 1.2's tile at 833.3 ps: edge 4 (code_q[3] to    the rebuilt tile: sign-off's slack check and the flat
-cube_term[11].high_q) has 734.3 ps of logic against 687 ps, and stages 3   timing check's every path (run 31)
+cube_term[11].high_q) has 734.3 ps of logic against 687 ps, and stages 3   timing check's every path (run 30)
 to 9 all miss, while the budget's terms measure as stated
-SRAM paths at the top with the 10% derate on typical-only views at 833.3   sign-off's slack check on the top (run 31); estimates,
+SRAM paths at the top with the 10% derate on typical-only views at 833.3   sign-off's slack check on the top (run 30); estimates,
 ps: +394.9 ps into the code capture SRAM and +234.7 ps out of the ADC      since the views are typical-only
 capture SRAM, the worst
 ========================================================================== ==========================================================

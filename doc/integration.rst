@@ -9,42 +9,35 @@ serializer to the south. These notes are for the chip's integration team and for
 the owners of those two partitions. The function is given in *Ibarra-DPD
 specification* and the ports and registers in *Ibarra-DPD interface*.
 
-Changes in release 1.2
+Changes in release 2.0
 ----------------------
 
-Release 1.2 adds a capture delay to the top by a functional ECO on release
-1.1's routed layout. The tile is release 1.1's, unchanged.
+Release 2.0 is the 1.2 GHz speed grade of release 1.2. ``clk`` runs at up to
+1.2 GHz (833.3 ps), and both levels are built again from their sources, with
+the capture delay of release 1.2 in the RTL.
 
-For firmware:
+For integration:
 
-- CAPTURE_DELAY at 0x0020 (R/W, bits 7:0) delays the ADC capture window by D
-  ``clk`` cycles. D is the loop latency from ``code_out`` back to
-  ``obs_data`` less 4 cycles, and loops of 4 to 259 cycles can be matched
-  (*Ibarra-DPD interface*, Capture).
-- With D = 0 every capture equals release 1.1's, and CAPTURE_DELAY resets to 0
-  with ``hresetn``.
-- A capture completes, clears CAPTURE_BUSY and raises its interrupt D cycles
-  later than at D = 0. Reads of the capture SRAMs get ERROR until then.
-- A CAPTURE_DELAY write while CAPTURE_BUSY is 1 or COMPUTE_READY is 0 gets
-  ERROR. 0x0020, which answered ERROR in releases 1.0 and 1.1, is now the
-  register.
-- ID reads version 0x02.
+- The outline, the pins, their layers and positions, and the pin order are
+  release 1.2's. The hand-off check compares the size and every pin of both
+  LEFs, and the pin order file, with release 1.2's and finds them equal
+  (run 30).
+- The port budgets in picoseconds are release 1.2's (see Figures to match):
+  they are the neighbours' delays and do not scale with the period.
+- The latency stays 12 ``clk`` cycles, and the register interface, with ID
+  version 0x02, is release 1.2's.
+- Everything inside the block is new: netlists, timing views at the new
+  clock, parasitics, the tree's insertion delay, the scan chains' lengths and
+  the reference registers of the hand-off SDC (see Clocks and Scan).
 
-For integration, the ports, the pins, the pin order, the outline, the power
-grid and the clock tree are release 1.1's. The sign-off of release 1.2's top
-holds all of them frozen against release 1.1's layout and found no change
-(``make signoff`` run 26). ``dpd_top.lef`` of release 1.2 is byte for byte the
-file of release 1.1: in run 26 both builds wrote it with SHA-256
-94c5f8bb129b26d0695375aff31da8dc056186fb5f5dd70ef4845f8de4ec76e7. What changes is inside the block: 386 cells added and 70 removed
-in the top's logic band, 27 flip-flops more on the top's scan chains 16 and
-17 (see Scan), new timing views and netlist of the top, and the reference
-registers of the hand-off SDC (see Clocks).
+For firmware nothing changes beyond the clock. Loop latencies in cycles, and
+so the capture delay D, stay as they were for the same loop in cycles.
 
 Hand-off views
 --------------
 
-Release 1.2 is handed off as the files that ``make handoff`` collects from the
-final layouts of the tile and of the ECO's top into ``build/handoff/dpd_tile/``
+Release 2.0 is handed off as the files that ``make handoff`` collects from the
+final layouts of the tile and the top into ``build/handoff/dpd_tile/``
 and ``build/handoff/dpd_top/``. ``build/handoff/manifest.txt`` lists every file with
 its SHA-256 sum, together with the commit at which the set was collected and
 whether the working tree differed from that commit. Running
@@ -79,8 +72,8 @@ File                                   Contents
 ====================================== ==========================================================
 
 Sign-off and the project's own checks read these files where the flows write
-them, in ``build/dpd_tile/`` and, for the top of release 1.2,
-``build/dpd_top_eco/``, and the hand-off files are byte copies of them. Each run reads the following.
+them, in ``build/dpd_tile/`` and ``build/dpd_top/``, and the hand-off files
+are byte copies of them. Each run reads the following.
 
 ============================= =====================================================================
 Run                           Files read
@@ -89,9 +82,8 @@ tile sign-off                 the tile's final DEF and GDS (``dpd_tile.gds``), i
                               netlist, and ``constraints/dpd_tile_func.sdc`` and
                               ``constraints/dpd_tile_shift.sdc``; it writes its own netlist from
                               the DEF and extracts its own SPEF at each corner
-top sign-off                  the ECO's final DEF and GDS (``dpd_top.gds``), the patched
-                              synthesized netlist, release 1.1's final DEF as the frozen
-                              start, ``constraints/dpd_top_func.sdc`` and
+top sign-off                  the top's final DEF and GDS (``dpd_top.gds``), its synthesized
+                              netlist, ``constraints/dpd_top_func.sdc`` and
                               ``constraints/dpd_top_shift.sdc``, the feed points in
                               ``signoff/dpd_top.power.toml``, and for the tile ``dpd_tile.lef``,
                               ``dpd_tile.gds`` and the three ``dpd_tile`` Liberty files; it also
@@ -101,12 +93,15 @@ flat timing check             ``dpd_tile.v``, ``dpd_top.v``, the SS and FF SPEF 
 scan check                    ``dpd_tile.v`` and ``dpd_top.v``
 channel and budget checks     the final DEFs, the tile's abstract before its obstructions are cut
                               back, and the tile's synthesized netlist
+hand-off check                ``dpd_tile.lef`` and ``dpd_top.lef`` of the hand-off set, and the
+                              top's final DEF for the pin order
 ============================= =====================================================================
 
-No run reads ``dpd_top.lef``, the three ``dpd_top`` Liberty files, the TT SPEF
-of either level or any of the four SDC files, since both sign-off runs take
-their constraints from ``constraints/``. These files are written by the same
-steps as the files that are read, but they are not checked themselves. The top's
+No run reads the three ``dpd_top`` Liberty files, the TT SPEF of either level
+or any of the four SDC files, since both sign-off runs take their constraints
+from ``constraints/``, and the hand-off check reads only the LEFs' size and
+pins. These files are written by the same steps as the files that are read,
+but they are not checked themselves. The top's
 sign-off times the top with the tile's Liberty as given and does not compare
 that Liberty with the tile's layout. Paths inside the tiles are timed in the
 array only by the flat timing check.
@@ -165,21 +160,22 @@ VDD  14, at 35.076 + 50.08n um   3, at 24.25, 74.25 and 124.25 um 210
 VSS  15, at 10.036 + 50.08n um   2, at 49.25 and 99.25 um         150
 ==== =========================== ================================ ======
 
-The analysis takes the workload's power at TT: 10.82 mW a tile and 184.7 mW
-for the block (184.71 mW, against release 1.1's 184.68 mW), in which each SRAM
-counts with its Liberty power plus the specification's 2 mW. The SRAMs' clock pins are gated, so the SRAMs draw much
+The analysis takes the workload's power at TT at 1.2 GHz: 11.56 mW a tile and
+196.8 mW for the block (release 1.2: 10.82 and 184.71 mW at 1.125 GHz), in
+which each SRAM counts with its Liberty power plus the specification's 2 mW. The SRAMs' clock pins are gated, so the SRAMs draw much
 less in cycles that do not use them (*Ibarra-DPD specification*, Memories), and
 their share is an estimate on their typical-only Liberty. A chip grid whose
 feed points are sparser than these must be checked again.
 
-With these points the top's grid drops 0.48% on VDD, the worst at tile 15,
-and 0.72% on VSS, the worst at bank 0, and the tile's own grid 0.44% (the
-sign-off runs' ir checks, run 26 of the run records).
+With these points the top's grid drops 0.69% on VDD and 0.82% on VSS, the
+worst of both beside the top's clock leaf buffer at (51.6, 25.1) um, and the
+tile's own grid 0.40% (the sign-off runs' ir checks, run 30 of the run
+records).
 
 Clocks
 ------
 
-``clk`` (1.125 GHz) and ``hclk`` (250 MHz) enter on the west edge and are
+``clk`` (1.2 GHz) and ``hclk`` (250 MHz) enter on the west edge and are
 asynchronous to each other. A balanced tree in the north margin drives the
 ``clk`` pins of all 16 tiles and the top's own registers.
 
@@ -192,9 +188,9 @@ arrival lies nearest that mean (``-reference_pin``). For the SDC files that
 ============== ===== ==============================================================
 Level          Clock Reference register clock pin
 ============== ===== ==============================================================
-``dpd_tile``   clk   ``u_products.cube_term[9].one_factor.low_q[3]$_DFF_P_/CLK``
-``dpd_top``    clk   ``u_capture_engine.slot[1].delayed.stage[0][2]$_DFF_P_/CLK``
-``dpd_top``    hclk  ``bank[0].u_bank.write_data_q[24]$_SDFFE_PP0P_/CLK``
+``dpd_tile``   clk   ``u_alignment.x1_q[7]$_DFF_P_/CLK``
+``dpd_top``    clk   ``u_capture_engine.slot[12].delayed.stage[2][9]$_DFF_P_/CLK``
+``dpd_top``    hclk  ``u_slave.bank_bytes[5]$_DFFE_PP_/CLK``
 ============== ===== ==============================================================
 
 The same registers serve in both modes. The chip's tree must deliver ``clk`` to
@@ -202,16 +198,14 @@ both channels' instances with the same latency if the channels are to be
 aligned (see Multi-device sync).
 
 The insertion delay of ``clk`` from the block's pin to the tiles' registers is
-421.7 to 441.6 ps at SS and 291.6 to 312.6 ps at FF, and the tiles' port
-registers arrive at a mean of 431.1 ps at SS and 301.6 ps at FF (flat timing
-check, run 26). The ECO's new flip-flops moved the top's reference registers,
-which lie nearest the mean arrival, and these figures by under 1 ps from
-release 1.1's.
+402.1 to 440.9 ps at SS and 279.6 to 307.7 ps at FF, and the tiles' port
+registers arrive at a mean of 424.5 ps at SS and 295.3 ps at FF (flat timing
+check, run 30).
 
 The SRAMs' clock pins are driven by clock gates beside them, which open only in
-cycles that read or write the SRAM. The ``clk`` SRAMs are clocked 51 to 65 ps
-ahead of the top's ``clk`` registers and the banks' write ports 25 ps ahead of
-the ``hclk`` registers.
+cycles that read or write the SRAM. By the tree stage's estimate in run 30,
+the ``clk`` SRAMs are clocked 41 to 50 ps ahead of the top's ``clk``
+registers and the banks' write ports 29 ps ahead of the ``hclk`` registers.
 
 Resets
 ------
@@ -261,7 +255,7 @@ domain, all four on the west edge. In shift, both clocks run at 100 MHz with
 inverted output, so a chain may invert.
 
 The chains as stitched come from the scan check on the release's final
-layouts (run 26). It traced every chain in the final netlists and flushed 64 bits
+layouts (run 30). It traced every chain in the final netlists and flushed 64 bits
 through each in the simulator.
 
 ================================ ========= =========== =============== ========
@@ -276,8 +270,6 @@ Chains                           Clock     Flip-flops  In each tile    Inverts
 
 The five tile chains that invert in a tile pass through 16 tiles and do not
 invert at the block's ports. All 48,606 scan flip-flops are on a chain. The
-ECO inserted its 10 ``hclk`` and 17 ``clk`` flip-flops into chains 16 and 17,
-which were 193 and 2,386 flip-flops long in release 1.1. The
 four reset synchroniser flip-flops have no scan. A full load of the longest
 chain takes 2,880 shift cycles (28.8 us).
 
@@ -318,5 +310,7 @@ furthest west. The pins are on M5, ``code_in`` on the north edge and
 The x and y position of every bit is listed in ``doc/pin_order.csv``, which
 ``scripts/pin_order.py`` writes from the top's final layout
 (``make pin-order``). Written again from release 1.1's final layout, the file
-is the same as release 1.0's. Written from release 1.2's final layout, it
-differs only in its first line, which names the layout it was written from.
+is the same as release 1.0's. Written from the final layouts of releases 1.2
+and 2.0, it differs only in its first line, which names the layout it was
+written from, and the hand-off check compares every other line with release
+1.2's file (run 30).

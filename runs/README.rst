@@ -45,6 +45,10 @@ Run  Level    Stage reached                  Commit              WNS (ps)  TNS (
 25a  ECO top  all but four checks, PASS      working tree        +73.2     0         +10.0    0        n/a   1,493        ``eco_1_2.rst``
 26   both     make signoff --record, PASS    edde3a6             +2.5/+73  0         +1.7/+10 0        0     2,989/1,493  ``eco_1_2.rst``
 27   both     sign-off --release, PASS       06280ac             as 26     0         as 26    0        0     as 26        ``eco_1_2.rst``
+28a  tile     1.2's routed tile at 833.33 ps 06280ac             -44.9     -4.9      n/a      n/a      n/a   2,989        ``speed_2_0.rst``
+28b  both     tile GDS, top tree, baseline   working tree        +2.1      0         +3.7     0        0     3,091        ``speed_2_0.rst``
+29   tile     slack, power, own checks       working tree        +2.4      0         +1.7     0        0     3,039        ``speed_2_0.rst``
+30   both     make signoff --record, PASS    d4ea4d2             +2.4/+50  0         +2.7/+9  0        0     3,015/1,458  ``speed_2_0.rst``
 ==== ======== ============================== =================== ========= ========= ======== ======== ===== ============ ==========================
 
 Runs 3, 4, 7 and 8 were made from the working tree of the commit named, with
@@ -84,3 +88,14 @@ routes left the three M5 spacing markers at the die edge that release 1.1's
 route has too. The sign-off deck does not report them, and the DRC column
 leaves them out, as in runs 23 and 24.
 
+Runs 28a to 30 are release 2.0's, at 833.33 ps. Run 28a timed release 1.2's
+routed tile in OpenSTA at the new period; its TNS covers the register paths
+only. Run 28b was the flow as it stood on the working tree of 1062a28, whose
+floorplan stopped on the starting utilisation; with that limit raised in a
+scratch copy the tile went to GDS, with the sign-off command's slack check
+(WNS and hold are its figures), and the top to its clock tree with no setup
+miss. Run 29 was the working tree of dd791d7, with the figures of the sign-off
+command's slack check. In rows 28b and 29 the area is the flow's own report
+after its ECO stage. ``runs/signoff.csv`` holds run 30's figures of
+``dpd_tile`` and ``dpd_top``; its ``dpd_top_eco`` rows are run 26's, from
+release 1.2's configuration, which release 2.0 no longer has.
