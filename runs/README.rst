@@ -49,6 +49,7 @@ Run  Level    Stage reached                  Commit              WNS (ps)  TNS (
 28b  both     tile GDS, top tree, baseline   working tree        +2.1      0         +3.7     0        0     3,091        ``speed_2_0.rst``
 29   tile     slack, power, own checks       working tree        +2.4      0         +1.7     0        0     3,039        ``speed_2_0.rst``
 30   both     make signoff --record, PASS    d4ea4d2             +2.4/+50  0         +2.7/+9  0        0     3,015/1,458  ``speed_2_0.rst``
+31   both     sign-off --release, PASS       cc4c324             as 30     0         as 30    0        0     as 30        ``speed_2_0.rst``
 ==== ======== ============================== =================== ========= ========= ======== ======== ===== ============ ==========================
 
 Runs 3, 4, 7 and 8 were made from the working tree of the commit named, with
@@ -88,7 +89,8 @@ routes left the three M5 spacing markers at the die edge that release 1.1's
 route has too. The sign-off deck does not report them, and the DRC column
 leaves them out, as in runs 23 and 24.
 
-Runs 28a to 30 are release 2.0's, at 833.33 ps. Run 28a timed release 1.2's
+Runs 28a to 31 are release 2.0's, at 833.33 ps, and run 31 the release runs on
+run 30's build. Run 28a timed release 1.2's
 routed tile in OpenSTA at the new period; its TNS covers the register paths
 only. Run 28b was the flow as it stood on the working tree of 1062a28, whose
 floorplan stopped on the starting utilisation; with that limit raised in a

@@ -141,6 +141,31 @@ input, and ended with exit 0.
     PASS setup func SS wrap: 28 pins, 28 endpoints, worst 260.8 ps
     PASS starting utilisation tile: 57.83% of 37.152 x 131.760 um (488 rows), 58.80% at 8 rows fewer
 
+Run 31
+------
+
+At cc4c324, the commit that records run 30, ``make handoff`` in run 30's
+clone wrote the hand-off set (22 files, manifest naming cc4c324 with a clean
+tree, no stage rebuilt), ``make handoff-check`` passed, and the sign-off
+command ran with ``--release`` on each level:
+
+::
+
+    SIGNOFF PASS dpd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dpd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its record check passed against run 30's figures in ``runs/signoff.csv``.
+
+Power
+-----
+
+Both power figures of run 30 come from the sign-off command's workload run on
+the final netlists with the clock at the constraints' period of 833.33 ps
+(the top's report gives ``period_clk_ns`` 0.83333 and ``workload_ns``
+3782.29). The activity by which synthesis and layout price the tile's power is
+the bench's workload test at the same period, written by
+``scripts/tile_activity.py`` with ``--period-ns 0.83333``.
+
 Release 1.2 against release 2.0
 -------------------------------
 

@@ -31,7 +31,13 @@ built both levels from their sources and ended in SIGNOFF PASS for `dpd_tile`
 (27 checks) and `dpd_top` (29 checks), with the hand-off check and every own
 check passing, and each of them failing on its planted bad input. The commits
 after d4ea4d2 add the recorded figures, the pictures and documents, and change
-no layout. Nothing stands in `signoff/pending` or `tb/pending`.
+no layout. Release 2.0 is the commit cc4c324 (annotated tag `v2.0` where tags
+were fetched). At cc4c324, `make handoff` wrote the hand-off set from run
+30's build with a clean tree, the hand-off check passed on it, and the
+sign-off command's release runs on that build (run 31, `--release`) ended in
+SIGNOFF PASS for `dpd_tile` (28 checks) and `dpd_top` (30 checks), nothing
+open. Nothing stands in `signoff/pending` or `tb/pending`. The commits after
+cc4c324 change only `doc/`, `runs/`, `tools/README.rst` and this README.
 
 Two changes decided the grade. The tile's synthesis reads constraints that
 leave the flop-to-pin ports to the layout, which kept the synthesized tile
@@ -125,7 +131,8 @@ cells a tile and 10,253 in its ECO top, 331,405 in the partition.
 `make handoff` collects, for the tile and the top, GDS, LEF, Liberty at SS, TT
 and FF at the new clock, the final netlist, SPEF for each corner and the SDC
 of the functional and shift modes into `build/handoff/`, with a manifest of
-checksums and the commit. `make handoff-check` compares both LEFs' size and
+checksums and the commit; for release 2.0 the manifest names commit cc4c324
+with a clean tree (run 31). `make handoff-check` compares both LEFs' size and
 pins, and the pin order file, with release 1.2's (`flow/reference/`,
 `doc/pin_order.csv`). `make signoff` builds and checks them after the levels.
 *Ibarra-DPD integration notes* say what changed for integration, which views
