@@ -88,13 +88,17 @@ def read_port(reader, shapes):
             reader.fail(f"{word} in a PORT, only LAYER and RECT shapes are read")
 
 
+def read_end(reader, kind, name):
+    if reader.next() != name:
+        reader.fail(f"{kind} {name} ends with another name")
+
+
 def read_pin(reader, name):
     pin = {"direction": "", "use": "", "shapes": []}
     while True:
         word = reader.next()
         if word == "END":
-            if reader.next() != name:
-                reader.fail(f"PIN {name} ends with another name")
+            read_end(reader, "PIN", name)
             return pin
         if word == "PORT":
             read_port(reader, pin["shapes"])
@@ -113,8 +117,7 @@ def read_macro(reader, name):
     while True:
         word = reader.next()
         if word == "END":
-            if reader.next() != name:
-                reader.fail(f"MACRO {name} ends with another name")
+            read_end(reader, "MACRO", name)
             return macro
         if word == "PIN":
             pin_name = reader.next()
