@@ -37,7 +37,8 @@ were fetched). At cc4c324, `make handoff` wrote the hand-off set from run
 sign-off command's release runs on that build (run 31, `--release`) ended in
 SIGNOFF PASS for `dpd_tile` (28 checks) and `dpd_top` (30 checks), nothing
 open. Nothing stands in `signoff/pending` or `tb/pending`. The commits after
-cc4c324 change only `doc/`, `runs/`, `tools/README.rst` and this README.
+cc4c324 change only `doc/`, `runs/`, `tools/README.rst`, this README and the
+hand-off check's LEF reader, whose output is the same.
 
 Two changes decided the grade. The tile's synthesis reads constraints that
 leave the flop-to-pin ports to the layout, which kept the synthesized tile
