@@ -9,6 +9,7 @@ module dpd_regfile_128x64 (
   input  logic        read_reset_n,
   input  logic        read_enable,
   input  logic [6:0]  read_address,
+  input  logic        scan_en,
   output logic [63:0] read_data
 );
 
@@ -64,31 +65,40 @@ module dpd_regfile_128x64 (
   // the macro does nothing then and its clock pins draw power at every edge.
   // Each gate opens on the registered enable, which the macro would sample at
   // that edge.
+  //
+  // In scan shift and in each port's reset the port is idle whatever the
+  // registers hold, so that neither a shift nor the first edge after it
+  // changes the contents.
+  logic macro_write_enable;
+  logic macro_read_enable;
   logic gated_write_clk;
   logic gated_read_clk;
 
+  assign macro_write_enable = write_enable_q && write_reset_n && !scan_en;
+  assign macro_read_enable = read_enable_q && read_reset_n && !scan_en;
+
   dpd_clock_gate u_write_gate (
     .clk         (write_clk),
-    .enable      (write_enable_q),
+    .enable      (macro_write_enable),
     .test_enable (1'b0),
     .gated_clk   (gated_write_clk)
   );
 
   dpd_clock_gate u_read_gate (
     .clk         (read_clk),
-    .enable      (read_enable_q),
+    .enable      (macro_read_enable),
     .test_enable (1'b0),
     .gated_clk   (gated_read_clk)
   );
 
   fakeregfile_128x64 u_macro (
     .wclk      (gated_write_clk),
-    .wen_in    (write_enable_q),
+    .wen_in    (macro_write_enable),
     .waddr_in  (write_address_q),
     .wdata_in  ({write_data_q, write_data_q}),
     .wmask_in  (write_mask),
     .rclk      (gated_read_clk),
-    .ren_in    (read_enable_q),
+    .ren_in    (macro_read_enable),
     .raddr_in  (read_address_q),
     .rdata_out (read_data)
   );

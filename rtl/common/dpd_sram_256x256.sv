@@ -3,6 +3,7 @@ module dpd_sram_256x256 #(
 ) (
   input  logic                 clk,
   input  logic                 reset_n,
+  input  logic                 scan_en,
   input  logic                 enable,
   input  logic                 write,
   input  logic [7:0]           address,
@@ -51,18 +52,24 @@ module dpd_sram_256x256 #(
   // the macro does nothing then and its clock pin draws power at every edge.
   // The gate opens on the registered enable, which the macro would sample at
   // that edge.
+  //
+  // In scan shift and in reset the macro is idle whatever the registers hold,
+  // so that neither a shift nor the first edge after it changes its contents.
+  logic macro_enable;
   logic gated_clk;
+
+  assign macro_enable = enable_q && reset_n && !scan_en;
 
   dpd_clock_gate u_gate (
     .clk         (clk),
-    .enable      (enable_q),
+    .enable      (macro_enable),
     .test_enable (1'b0),
     .gated_clk   (gated_clk)
   );
 
   fakeram7_256x256 u_macro (
     .clk     (gated_clk),
-    .ce_in   (enable_q),
+    .ce_in   (macro_enable),
     .we_in   (write_q),
     .addr_in (address_q),
     .wd_in   (macro_data),

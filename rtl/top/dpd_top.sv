@@ -236,6 +236,7 @@ module dpd_top (
       .read_reset_n  (engine_reset_n),
       .read_enable   (bank_read[b]),
       .read_address  (bank_read_address[b]),
+      .scan_en       (scan_en),
       .read_data     (bank_data[b])
     );
   end
@@ -322,6 +323,7 @@ module dpd_top (
   ) u_code_capture (
     .clk        (clk),
     .reset_n    (engine_reset_n),
+    .scan_en    (scan_en),
     .enable     (capture_write || server_code_read),
     .write      (capture_write),
     .address    (capture_write ? capture_address : server_word),
@@ -334,6 +336,7 @@ module dpd_top (
   ) u_adc_capture (
     .clk        (clk),
     .reset_n    (engine_reset_n),
+    .scan_en    (scan_en),
     .enable     (adc_write || server_adc_read),
     .write      (adc_write),
     .address    (adc_write ? adc_address : server_word),
