@@ -273,6 +273,22 @@ invert at the block's ports. All 48,606 scan flip-flops are on a chain. The
 four reset synchroniser flip-flops have no scan. A full load of the longest
 chain takes 2,880 shift cycles (28.8 us).
 
+The SRAMs are idle while ``scan_en`` is high and at every edge at which their
+port's reset is asserted (*Ibarra-DPD interface*, Scan and memories). Their
+contents after a scan test are as follows:
+
+- A test that only shifts (a chain flush) leaves the coefficient banks and
+  capture SRAMs unchanged, provided ``rst_n`` and ``hresetn`` are held low
+  from before ``scan_en`` falls at the end of the last shift until the block
+  leaves test. The tiles come out of that reset with the unity set, and
+  firmware can load their sets from the banks again without writing the
+  banks.
+- A test with capture cycles, in which the resets are high, may write any
+  word of any SRAM. The banks must then be written again before the next
+  LOAD, and the capture SRAMs hold no capture until the next one completes.
+- No shift ever writes an SRAM, so no scan pattern needs the SRAMs' inputs
+  masked, and the SRAMs' clock pins draw no power in shift.
+
 Figures to match
 ----------------
 

@@ -287,3 +287,31 @@ not change COMPUTE_READY. ``rst_n`` keeps CAPTURE_DELAY, as it keeps
 IRQ_STATUS, IRQ_ENABLE, LOAD_BANK and LOAD_SET. Reset values: IRQ_STATUS 0,
 IRQ_ENABLE 0, LOAD_BANK and LOAD_SET 0, CAPTURE_DELAY 0, counters 0.
 The bank and capture SRAMs are not cleared by either reset.
+
+A bank write lands only if ``hresetn`` is still high at the ``hclk`` edge that
+takes its transfer. A write taken at a later edge is lost, even where it gets
+OKAY, because the bank's write port is idle once the fabric reset is asserted.
+
+Scan and memories
+-----------------
+
+A scan test sets ``test_mode`` to 1 for its whole length, so that each reset
+pin drives its domain's reset directly, and raises ``scan_en`` for each shift.
+While ``scan_en`` is 1 the four SRAMs are idle: their enables are low and their
+clocks are stopped, whatever the shifted registers hold. A shift therefore
+never changes their contents, and they draw no clock power in shift. The SRAMs
+are also idle at every edge at which the reset of their port is asserted.
+
+===================================== ==========================================================
+Sequence                              SRAM contents
+===================================== ==========================================================
+shift alone (``scan_en`` 1)           unchanged
+end of shift with both resets held    unchanged, since the first edges after the shift see
+low from before ``scan_en`` falls     the resets
+capture cycles with the resets high   undefined: the shifted registers may read and write any
+                                      word of any SRAM
+===================================== ==========================================================
+
+A chain flush or any test that only shifts, ended with the resets held, leaves
+the banks and capture SRAMs as they were. After a test with capture cycles the
+coefficient banks must be written again and the capture SRAMs hold no capture.

@@ -293,9 +293,22 @@ the registered read or write enable of its port, so a macro is clocked only in t
 cycles in which it reads or writes. The macro does nothing in the others, and
 its read data holds, so the gate changes no value. The macros' Liberty gives
 each clock pin about 1.35 pJ an edge, whether or not the macro is enabled, and
-the gates remove that in idle cycles (see Power). Their test enables are tied
-low, so in shift the macros follow the shifted enables and their contents are
-undefined after a scan test.
+the gates remove that in idle cycles (see Power).
+
+A macro port is idle in every cycle in which ``scan_en`` is high, and at every
+edge at which the port's synchronised reset is asserted, whatever its wrapper's
+registers hold. The wrapper ANDs the registered enable with both conditions,
+and that one signal drives the macro's enable pin (``ce_in``, ``wen_in`` or
+``ren_in``) and the enable of the port's clock gate. The gates' test enables
+stay tied low. In shift the enable pins are therefore low and the gated clocks
+stop, so no shift changes a macro's contents and the four macros draw no clock
+power. If the resets are asserted before ``scan_en`` falls, the first edges
+after a shift, whose registers hold shifted bits, leave the contents unchanged
+as well. The addresses, masks and write data keep their direct paths from the
+wrapper registers. Each port follows the reset that clears its wrapper
+registers. For the write port of a bank that is the fabric reset. For the read
+port and both capture memories it is the reset of the loader, capture engine
+and read server, which either reset pin asserts (see Resets).
 
 Loader
 ~~~~~~
@@ -450,7 +463,8 @@ Scan
 ----
 
 Every flip-flop is a scan flip-flop, except the reset synchronisers, which
-``test_mode`` bypasses. The flip-flops are swapped for scan flip-flops after the
+``test_mode`` bypasses, and the spare flip-flops, which sit on no chain (see
+Spare cells). The flip-flops are swapped for scan flip-flops after the
 floorplan and stitched by location after a first global placement. Each tile has
 16 chains, which run east from tile to tile as neighbour hops. At the top,
 ``scan_in[15:0]`` on the west edge feed tile 0's chains directly, as the RTL
@@ -465,6 +479,11 @@ equivalence checks leave out the scan output ports, as ports that the layout
 inserts, but compare every input of every tile, tile 0's scan inputs among them. 16 chains keep a chain under about 5,000
 flip-flops while a tile has fewer than about 290 flip-flops a chain. No chain
 ends on a synchroniser's first stage, since the crossing check then fails.
+
+The memories are idle in shift (see Memories). Their contents survive a shift,
+and the first edges after it if the resets are asserted before ``scan_en``
+falls. Capture cycles with the resets released can read and write the
+memories as the shifted registers say.
 
 Floorplan
 ---------
@@ -542,6 +561,95 @@ Tiles route on M1 to M6 and the top on M1 to M7.
 M8 and M9 carry power. The tile grid has M1 and M2 rails, M5 straps and M6
 straps with pins on M6. The top adds M7, M8 and M9 straps and is fed at points
 on M9 at a 50 um pitch for each rail.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later fix can be made in the metal
+layers alone. The mix comes from four cases that such a fix must be able to
+make within reach of the logic it changes.
+
+============================================ =====================================================
+Case                                         Cells
+============================================ =====================================================
+top: one new control register bit in the     a flip-flop, an AOI22 for the write-enable hold mux,
+AHB slave, with write enable, reset and      a NOR2 for the synchronous reset, two inverters (the
+read-back mux                                enable's complement and Q from the flop's QN), and an
+                                             AO22 into the read-back mux of its bit
+top: one gate changed in the capture engine  one NAND2, NOR2, AOI22, OAI22, XOR2 or XNOR2
+or swap control
+tile: one gate changed in the round and      one XOR2 or XNOR2 (sign), AOI22 or OAI22 (saturation
+saturate stage                               compare), NAND2 or NOR2, and an inverter
+tile: one pipeline flip-flop added to a      a flip-flop, an inverter (Q from QN) and a buffer for
+control signal                               hold or load
+============================================ =====================================================
+
+The largest case, the control register bit, takes six cells of five types. One
+group of spares therefore holds one of each type below and two inverters, so
+that any one case finds all its cells in the nearest group. The library's
+flip-flops without a scan input have the same QN-only form, and the scan
+flip-flop is taken so that a spare used as a register can be stitched into a
+chain by a metal change. Every cell is of the LVT flavour that the flip-flops
+use, and of the smallest drive that the flows allow (the flows keep the
+kit's weakest cells out).
+
+========= =========================== ===== ==========
+Type      Cell                        Count Area (um2)
+========= =========================== ===== ==========
+flip-flop ``SDFHx1_ASAP7_75t_L``      1     0.3645
+NAND2     ``NAND2x1_ASAP7_75t_L``     1     0.0875
+NOR2      ``NOR2x1_ASAP7_75t_L``      1     0.0875
+inverter  ``INVx1_ASAP7_75t_L``       2     0.0875
+buffer    ``BUFx2_ASAP7_75t_L``       1     0.0729
+AOI22     ``AOI22x1_ASAP7_75t_L``     1     0.1458
+OAI22     ``OAI22x1_ASAP7_75t_L``     1     0.1458
+XOR2      ``XOR2x2_ASAP7_75t_L``      1     0.1604
+XNOR2     ``XNOR2x2_ASAP7_75t_L``     1     0.1604
+AO22      ``AO22x1_ASAP7_75t_L``      1     0.1312
+tie high  ``TIEHIx1_ASAP7_75t_L``     1     0.0437
+tie low   ``TIELOx1_ASAP7_75t_L``     1     0.0437
+group                                 14    1.53
+========= =========================== ===== ==========
+
+The cells of group G are named ``spare_G_TYPE`` (``spare_07_nand2``,
+``spare_07_inv_0``), and no other cell or net name starts with ``spare_``.
+Every input of a spare is tied through one of its own group's tie cells, on the
+nets ``spare_G_low`` and ``spare_G_high``, so that a metal change can free each
+input on its own. The tie-low cell holds the flip-flop's D, SI, SE and clock,
+the NOR2, OAI22, XOR2, the first inverter and the buffer, and the tie-high cell
+the NAND2, AOI22, XNOR2, AO22 and the second inverter. Outputs are left
+unconnected. The spares are excluded from timing and electrical repair and from
+the clock tree.
+
+The spare flip-flop's clock is tied low, so it draws no clock power, loads no
+leaf of the tree and changes no insertion delay. A fix that uses it connects
+its clock pin to the nearest leaf net of the clock tree, which the 20 um reach
+below keeps short. With its clock tied it can't shift, so it sits on no scan
+chain, and the scan check names every spare flip-flop as a flip-flop off the
+chains.
+
+=========================== ======================= =======================
+Item                        Tile                    Top
+=========================== ======================= =======================
+logic area                  the whole core          the logic band between
+                                                    the memories' halo and
+                                                    tile 0, core height
+groups                      30 (3 columns, 10 rows) 16 (2 staggered columns)
+spare area                  45.9 um2                24.5 um2
+share of the cell area      1.0% to 2.0%            1.0% to 2.0%
+reach                       20 um                   20 um
+=========================== ======================= =======================
+
+The amount is held between 1% and 2% of each level's standard cell area, fill
+and decap cells aside, spares included. The groups stand in a regular pattern
+over the area where the level's logic lies, and none in a channel or over a
+macro. Every standard cell in that area must lie within 20 um (Manhattan
+distance, cell origin to spare origin) of a spare of every type. At the top,
+cells outside the logic band (the clock trunk and any channel cells) are
+counted by kind but not held to the reach. A stage after global placement at
+each level places the groups, and fixes them before detailed placement. The
+starting utilisation (see Floorplan) is measured on the synthesized netlist,
+before the spares.
 
 Budgets
 -------
