@@ -46,6 +46,33 @@ add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
+# Keep-outs beside the code pins while the grid is built. The rails on the
+# north and south edges lie on the die edge, and their stacks up to M7 land on
+# M5 there as pads 0.49 um wide, which need the wide-metal spacing to a pin.
+# pdngen doesn't keep that spacing from pins, so each code pin gets an M5
+# blockage that reaches that far to either side, and the stacks in it are left
+# out. pdngen keeps some spacing from a blockage too, so a few stacks that
+# would have passed go as well. The blockages go again before the database is
+# written.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set keepout [expr {round($code_pin_grid_spacing * $dbu)}]
+set keepouts {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$layer getName] ne $code_pin_layer} continue
+            lappend keepouts [odb::dbObstruction_create $block $layer \
+                [expr {[$box xMin] - $keepout}] [$box yMin] [expr {[$box xMax] + $keepout}] [$box yMax]]
+        }
+    }
+}
+puts "grid: [llength $keepouts] $code_pin_layer keep-outs beside the code pins"
+
 pdngen
+
+foreach obstruction $keepouts { odb::dbObstruction_destroy $obstruction }
 
 write_db $build/pdn/dpd_top.odb

@@ -57,6 +57,8 @@ set memory_m5_strap {width 0.312 spacing 0.768 pitch 2.16 offset 0.5}
 set memory_m6_strap {width 0.544 spacing 0.096 pitch 5.4 offset 2.0}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
+# M5 wider than 0.025 um keeps 0.072 um to other metal (the kit's spacing table)
+set code_pin_grid_spacing 0.072
 
 # placement
 set place_density 0.65
