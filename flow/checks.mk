@@ -43,8 +43,8 @@ check_expect_failure = status=$$?; grep -E '^(PASS|FAIL) ' $(1); \
 	[ $$failed -eq 1 ] || echo "PASS $(2): the check failed on the bad input, as it must"
 
 .PHONY: checks checks-bad
-checks: check-channels check-budgets check-flat-timing check-scan check-reset
-checks-bad: check-channels-bad check-budgets-bad check-flat-timing-bad check-scan-bad check-reset-bad
+checks: check-channels check-budgets check-flat-timing check-scan check-reset check-spares
+checks-bad: check-channels-bad check-budgets-bad check-flat-timing-bad check-scan-bad check-reset-bad check-spares-bad
 
 # channels between the tiles
 .PHONY: check-channels check-channels-bad
@@ -93,6 +93,35 @@ check-budgets-bad:
 				'^FAIL SLVT share ' '^FAIL hold buffers ' '^FAIL starting utilisation '); \
 		fi; \
 	done; exit $$failed
+
+# spare cells: count, area share, wiring, places and reach at each level
+CHECK_SPARE_GROUPS_TILE := 30
+CHECK_SPARE_GROUPS_TOP := 16
+CHECK_SPARE_SINGLES := dff nand2 nor2 buf aoi22 oai22 xor2 xnor2 ao22 tiehi tielo
+
+.PHONY: check-spares check-spares-bad
+check-spares:
+	@mkdir -p $(CHECK_DIR); failed=0; start=$$(date +%s); \
+	python3 scripts/check_spares.py --level tile --def $(CHECK_TILE_DEF) --groups $(CHECK_SPARE_GROUPS_TILE) \
+		--lef $(TILE_LEFS) > $(CHECK_DIR)/spares_tile.log 2>&1; \
+	$(call check_verdict,$(CHECK_DIR)/spares_tile.log,spares tile); \
+	start=$$(date +%s); \
+	python3 scripts/check_spares.py --level top --def $(CHECK_TOP_DEF) --groups $(CHECK_SPARE_GROUPS_TOP) \
+		--lef $(TOP_LEFS) $(CHECK_TILE_LEF) --strip flow/strip.tcl > $(CHECK_DIR)/spares_top.log 2>&1; \
+	$(call check_verdict,$(CHECK_DIR)/spares_top.log,spares top); exit $$failed
+
+# the tile's final layout with group 07 taken out
+check-spares-bad:
+	@mkdir -p $(CHECK_CASES); failed=0; \
+	python3 tests/cases/make_bad_spares.py --group 07 $(CHECK_TILE_DEF) $(CHECK_CASES)/spares_bad_tile.def || exit 1; \
+	left=$$(($(CHECK_SPARE_GROUPS_TILE) - 1)); \
+	python3 scripts/check_spares.py --level tile --def $(CHECK_CASES)/spares_bad_tile.def \
+		--groups $(CHECK_SPARE_GROUPS_TILE) --lef $(TILE_LEFS) > $(CHECK_CASES)/spares_bad.log 2>&1; \
+	$(call check_expect_failure,$(CHECK_CASES)/spares_bad.log,spares on the tile without group 07,\
+		$(foreach kind,$(CHECK_SPARE_SINGLES),"^FAIL spare count tile $(kind): $$left of $(CHECK_SPARE_GROUPS_TILE) ") \
+		"^FAIL spare count tile inv: $$((2 * left)) of $$((2 * $(CHECK_SPARE_GROUPS_TILE))) " \
+		'^FAIL spare groups tile: .* missing 07$$'); \
+	exit $$failed
 
 # flat timing of the array, one mode and corner a session: setup at SS, hold at SS and FF
 CHECK_TIMING := $(CHECK_DIR)/flat_timing
