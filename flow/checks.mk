@@ -172,14 +172,19 @@ CHECK_CELLS := $(CHECK_DIR)/cells
 $(CHECK_CELLS)/cells.f: tests/sim/cell_models.py
 	python3 tests/sim/cell_models.py $(ASAP7_DIR)/verilog/stdcell $(@D)
 
-# $(call scan_check,NAME,TOP,CHAINS,FLOPS WITHOUT SCAN,NETLISTS,MODELS,DEFINES)
+# spare flops, on no chain: 30 in each tile, and 16 of the top's own with the 16 tiles' 480
+CHECK_TILE_SPARE_FLOPS := 30
+CHECK_TOP_SPARE_FLOPS := 496
+
+# $(call scan_check,NAME,TOP,CHAINS,FLOPS WITHOUT SCAN,SPARE FLOPS,NETLISTS,MODELS,DEFINES)
 scan_check = start=$$(date +%s); \
-	CHECK_LIBS="$(call check_libs,SS)" CHECK_NETLISTS="$(5)" CHECK_TOP=$(2) CHECK_CHAINS=$(3) CHECK_PLAIN_FLOPS=$(4) \
-	CHECK_TABLE=$(CHECK_SCAN)/$(1)_chains.txt $(CHECK_PNR_CMD) scripts/trace_scan_chains.tcl > $(CHECK_SCAN)/$(1)_trace.log 2>&1; \
+	CHECK_LIBS="$(call check_libs,SS)" CHECK_NETLISTS="$(6)" CHECK_TOP=$(2) CHECK_CHAINS=$(3) CHECK_PLAIN_FLOPS=$(4) \
+	CHECK_SPARE_FLOPS=$(5) CHECK_TABLE=$(CHECK_SCAN)/$(1)_chains.txt $(CHECK_PNR_CMD) scripts/trace_scan_chains.tcl \
+	> $(CHECK_SCAN)/$(1)_trace.log 2>&1; \
 	$(call check_verdict,$(CHECK_SCAN)/$(1)_trace.log,scan trace $(1)); \
 	start=$$(date +%s); \
-	{ cat $(CHECK_CELLS)/cells.f; printf '%s\n' $(6) $(5) tb/scan_flush_tb.sv; } > $(CHECK_SCAN)/$(1).f; \
-	$(call check_sim,$(CHECK_SCAN)/$(1).f,scan_flush_tb,$(7),,chains=$(CHECK_SCAN)/$(1)_chains.txt) \
+	{ cat $(CHECK_CELLS)/cells.f; printf '%s\n' $(7) $(6) tb/scan_flush_tb.sv; } > $(CHECK_SCAN)/$(1).f; \
+	$(call check_sim,$(CHECK_SCAN)/$(1).f,scan_flush_tb,$(8),,chains=$(CHECK_SCAN)/$(1)_chains.txt) \
 		> $(CHECK_SCAN)/$(1)_flush.log 2>&1; \
 	$(call check_verdict,$(CHECK_SCAN)/$(1)_flush.log,scan flush $(1))
 
@@ -188,23 +193,24 @@ check-scan: check-scan-tile check-scan-top
 
 check-scan-tile: $(CHECK_CELLS)/cells.f
 	@mkdir -p $(CHECK_SCAN); failed=0; \
-	$(call scan_check,tile,dpd_tile,16,0,$(CHECK_TILE_NETLIST)); exit $$failed
+	$(call scan_check,tile,dpd_tile,16,0,$(CHECK_TILE_SPARE_FLOPS),$(CHECK_TILE_NETLIST)); exit $$failed
 
 # the top's reset synchronisers are its only flops without scan
 check-scan-top: $(CHECK_CELLS)/cells.f
 	@mkdir -p $(CHECK_SCAN); failed=0; \
-	$(call scan_check,top,dpd_top,18,4,$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST),$(CHECK_MEMORY_MODELS),SCAN_TOP); \
+	$(call scan_check,top,dpd_top,18,4,$(CHECK_TOP_SPARE_FLOPS),$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST),$(CHECK_MEMORY_MODELS),SCAN_TOP); \
 	exit $$failed
 
 check-scan-bad: $(CHECK_CELLS)/cells.f
 	@mkdir -p $(CHECK_SCAN) $(CHECK_CASES); failed=0; \
 	python3 tests/cases/make_bad_scan_netlist.py $(CHECK_TILE_NETLIST) $(CHECK_CASES)/scan_bad_tile.v || exit 1; \
-	{ $(call scan_check,bad,dpd_tile,16,0,$(CHECK_CASES)/scan_bad_tile.v); } > /dev/null; \
+	{ $(call scan_check,bad,dpd_tile,16,0,$(CHECK_TILE_SPARE_FLOPS),$(CHECK_CASES)/scan_bad_tile.v); } > /dev/null; \
 	cat $(CHECK_SCAN)/bad_trace.log $(CHECK_SCAN)/bad_flush.log > $(CHECK_CASES)/scan_bad.log; \
 	check_failed=$$failed; failed=0; (exit $$check_failed); \
 	$(call check_expect_failure,$(CHECK_CASES)/scan_bad.log,scan check on the bad tile,\
 		'^FAIL scan chain [0-9]+: open after' '^FAIL scan flush chain [0-9]+: [0-9]+ flops.* bits wrong' \
-		'^FAIL scan flush chain [0-9]+: not in the chain table'); \
+		'^FAIL scan flush chain [0-9]+: not in the chain table' \
+		'^FAIL spare flops on no chain: [0-9]+ \(expected $(CHECK_TILE_SPARE_FLOPS)\)'); \
 	exit $$failed
 
 # reset: four states from unknown, on the synthesized netlists of both levels

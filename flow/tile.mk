@@ -90,7 +90,7 @@ $(TILE_BUILD)/3_pdn.odb: $(TILE_STAMPS)/pdn
 
 # placement and scan stitch
 $(TILE_STAMPS)/place: $(TILE_BUILD)/3_pdn.odb FORCE
-	$(call content_stamp,$< $(TILE_SETTINGS) $(TILE_FLOW)/place.tcl $(TILE_FLOW)/scan_stitch.tcl constraints/dpd_tile_func.sdc $(TILE_POWER_INPUTS),$(PNR_CMD) $(TILE_AREA_PER_POWER))
+	$(call content_stamp,$< $(TILE_SETTINGS) $(TILE_FLOW)/place.tcl $(TILE_FLOW)/scan_stitch.tcl flow/spares.tcl constraints/dpd_tile_func.sdc $(TILE_POWER_INPUTS),$(PNR_CMD) $(TILE_AREA_PER_POWER))
 
 $(TILE_BUILD)/4_place.odb $(TILE_BUILD)/4_place.def &: $(TILE_STAMPS)/place
 	$(call tile_pnr,place)

@@ -94,7 +94,7 @@ $(TOP_BUILD)/pdn/$(TOP).odb: $(TOP_STAMPS)/pdn
 
 # placement and scan stitch
 $(TOP_STAMPS)/place: $(TOP_BUILD)/pdn/$(TOP).odb FORCE
-	$(call content_stamp,$< $(TOP_SETTINGS) $(TOP_FLOW)/place.tcl constraints/dpd_top_func.sdc,$(PNR_THREADS))
+	$(call content_stamp,$< $(TOP_SETTINGS) $(TOP_FLOW)/place.tcl flow/spares.tcl constraints/dpd_top_func.sdc,$(PNR_THREADS))
 
 $(TOP_BUILD)/place/$(TOP).odb $(TOP_BUILD)/place/$(TOP).def &: $(TOP_STAMPS)/place
 	$(call top_pnr,place)

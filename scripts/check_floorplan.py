@@ -143,7 +143,10 @@ def trace_chains(pins, components, nets, chains, report):
                     hops.extend(next_hops(out, seen_nets))
         return hops
 
-    flops = {name for name, (master, _) in components.items() if master.startswith("SDFH")}
+    # spare flops have their inputs tied and sit on no chain
+    spares = {name for name, (master, _) in components.items()
+              if master.startswith("SDFH") and re.fullmatch(r"spare_\d+_dff", name)}
+    flops = {name for name, (master, _) in components.items() if master.startswith("SDFH")} - spares
     chained = set()
     lengths = []
     for chain in range(chains):
@@ -174,7 +177,9 @@ def trace_chains(pins, components, nets, chains, report):
                      problem or f"{length} flops")
         lengths.append(length)
     report.check(chained == flops, "every scan flop on a chain",
-                 f"{len(chained)} of {len(flops)} scan flops chained")
+                 f"{len(chained)} of {len(flops)} scan flops chained, {len(spares)} spare flops aside")
+    report.check(not chained & spares, "no spare flop on a chain",
+                 f"{len(chained & spares)} spare flops chained" if chained & spares else "")
     plain = [name for name, (master, _) in components.items() if re.match(r"DFF|DHL|DLL", master)]
     report.check(not plain, "no flop without scan", f"{len(plain)} plain flops" if plain else "")
     return lengths

@@ -108,20 +108,38 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $table
 
-# every scan flop on exactly one chain, and no other flop but the reset synchronisers
+# every scan flop on exactly one chain, the spare flops on none, and no other
+# flop but the reset synchronisers. A spare flop goes by its name (spare_NN_dff)
+# and is checked against the count that the levels place.
 set scan_flops 0
+set spares {}
 set plain {}
 foreach cell [get_cells -hierarchical *] {
     set ref [get_property $cell ref_name]
-    if {[string match SDFH* $ref]} {
+    set name [get_full_name $cell]
+    if {[string match SDFH* $ref] && [regexp {(^|/)spare_[0-9]+_dff$} $name]} {
+        lappend spares $name
+    } elseif {[string match SDFH* $ref]} {
         incr scan_flops
     } elseif {[regexp {^(DFF|DHL|DLL)} $ref]} {
-        lappend plain [get_full_name $cell]
+        lappend plain $name
     }
 }
-set ok [expr {$scan_flops == [dict size $chained] && $scan_flops > 0}]
-puts "[expr {$ok ? "PASS" : "FAIL"}] scan flops on a chain: [dict size $chained] of $scan_flops"
+set spares_chained {}
+foreach name $spares {
+    puts "spare flop on no chain: $name"
+    if {[dict exists $chained $name]} { lappend spares_chained $name }
+}
+set ok [expr {$scan_flops == [dict size $chained] - [llength $spares_chained] && $scan_flops > 0}]
+puts "[expr {$ok ? "PASS" : "FAIL"}] scan flops on a chain: [expr {[dict size $chained] - [llength $spares_chained]}] of $scan_flops"
 if {!$ok} { set failed 1 }
+
+set expected [expr {[info exists ::env(CHECK_SPARE_FLOPS)] ? $::env(CHECK_SPARE_FLOPS) : 0}]
+set ok [expr {[llength $spares] == $expected && ![llength $spares_chained]}]
+set detail [expr {[llength $spares_chained] ? ", on a chain: [lrange $spares_chained 0 3]" : ""}]
+puts "[expr {$ok ? "PASS" : "FAIL"}] spare flops on no chain: [llength $spares] (expected $expected)$detail"
+if {!$ok} { set failed 1 }
+
 set allowed [expr {[info exists ::env(CHECK_PLAIN_FLOPS)] ? $::env(CHECK_PLAIN_FLOPS) : 0}]
 set ok [expr {[llength $plain] <= $allowed}]
 puts "[expr {$ok ? "PASS" : "FAIL"}] flops without scan: [llength $plain] (at most $allowed)[expr {[llength $plain] ? ", [lrange $plain 0 3]" : ""}]"

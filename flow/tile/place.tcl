@@ -34,6 +34,9 @@ global_placement -timing_driven -density $place_density
 source flow/tile/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density
 
+# spare groups, fixed before the repairs and the legaliser
+source flow/spares.tcl
+
 # ports and electrical repair; scan_en_in is held by case analysis yet still needs its tree
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer

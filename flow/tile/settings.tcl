@@ -94,6 +94,13 @@ set history_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL B
 set lane_setup_bias 4.0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DFFLQN* DHL* DLL*}
 
+# spares: 3 columns of 10 groups over the core, about 1.5% of the cell area
+set spare_grid {3 10}
+set spare_stagger 0
+set spare_column_inset 6.2
+set spare_halo {0 0}
+set spare_share_limits {0.01 0.02}
+
 # clock tree
 set clock_wire_layer M5
 # SLVT clock buffers: the timer takes 5% of the insertion on each side of a

@@ -198,6 +198,9 @@ own_chain $compute_chain [dict get $scan_flops clk]
 puts "place: [llength [dict get $scan_flops clk]] clk flops on chain $compute_chain,\
     [llength [dict get $scan_flops hclk]] hclk flops on chain $fabric_chain"
 
+# spare groups, fixed before the repairs and the legaliser
+source flow/spares.tcl
+
 # port buffers, electrical repair and legal places
 estimate_parasitics -placement
 keep_channel_nets

@@ -68,6 +68,17 @@ set clock_layers M4-M7
 set routing_adjustment 0.25
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DFFLQN* DHL* DLL*}
 
+# spares: two columns of 8 groups over the logic band, the east column a
+# quarter of a row pitch above the west one. With the columns 6 um inside the
+# band, no point of it lies more than about 18 um from a spare of each kind.
+# A half-pitch stagger leaves the middle of the band's south and north edges
+# over 20 um away, whatever the columns' places.
+set spare_grid {2 8}
+set spare_stagger 0.25
+set spare_column_inset 6.0
+set spare_halo $macro_halo
+set spare_share_limits {0.01 0.02}
+
 # scan
 set raw_reset_ports {rst_n hresetn}
 set scan_enable_port scan_en
