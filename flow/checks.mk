@@ -43,8 +43,8 @@ check_expect_failure = status=$$?; grep -E '^(PASS|FAIL) ' $(1); \
 	[ $$failed -eq 1 ] || echo "PASS $(2): the check failed on the bad input, as it must"
 
 .PHONY: checks checks-bad
-checks: check-channels check-budgets check-flat-timing check-scan check-reset check-spares
-checks-bad: check-channels-bad check-budgets-bad check-flat-timing-bad check-scan-bad check-reset-bad check-spares-bad
+checks: check-channels check-budgets check-flat-timing check-scan check-memory-scan check-reset check-spares
+checks-bad: check-channels-bad check-budgets-bad check-flat-timing-bad check-scan-bad check-memory-scan-bad check-reset-bad check-spares-bad
 
 # channels between the tiles
 .PHONY: check-channels check-channels-bad
@@ -212,6 +212,71 @@ check-scan-bad: $(CHECK_CELLS)/cells.f
 		'^FAIL scan flush chain [0-9]+: not in the chain table' \
 		'^FAIL spare flops on no chain: [0-9]+ \(expected $(CHECK_TILE_SPARE_FLOPS)\)'); \
 	exit $$failed
+
+# memories idle in shift: the top's final netlist filled, shifted with random
+# bits and read back, with the macros' clock and enable pins watched in shift
+CHECK_MEMORY := $(CHECK_DIR)/memory
+
+# $(call memory_scan_check,NAME,TOP NETLIST)
+memory_scan_check = start=$$(date +%s); \
+	CHECK_LIBS="$(call check_libs,SS)" CHECK_NETLISTS="$(CHECK_TILE_NETLIST) $(2)" CHECK_TOP=dpd_top CHECK_CHAINS=18 \
+	CHECK_PLAIN_FLOPS=4 CHECK_SPARE_FLOPS=$(CHECK_TOP_SPARE_FLOPS) CHECK_TABLE=$(CHECK_MEMORY)/$(1)_chains.txt $(CHECK_PNR_CMD) scripts/trace_scan_chains.tcl \
+	> $(CHECK_MEMORY)/$(1)_trace.log 2>&1; \
+	$(call check_verdict,$(CHECK_MEMORY)/$(1)_trace.log,memory scan trace $(1)); \
+	start=$$(date +%s); \
+	{ cat $(CHECK_CELLS)/cells.f; printf '%s\n' $(CHECK_MEMORY_MODELS) $(CHECK_TILE_NETLIST) $(2) tests/bench/memory_scan_tb.sv; } \
+		> $(CHECK_MEMORY)/$(1).f; \
+	$(call check_sim,$(CHECK_MEMORY)/$(1).f,memory_scan_tb,,,chains=$(CHECK_MEMORY)/$(1)_chains.txt) \
+		> $(CHECK_MEMORY)/$(1)_sim.log 2>&1; \
+	$(call check_verdict,$(CHECK_MEMORY)/$(1)_sim.log,memory scan $(1))
+
+.PHONY: check-memory-scan check-memory-scan-bad
+check-memory-scan: $(CHECK_CELLS)/cells.f
+	@mkdir -p $(CHECK_MEMORY); failed=0; \
+	$(call memory_scan_check,top,$(CHECK_TOP_NETLIST)); exit $$failed
+
+# release 2.0's ports: each enable pin and clock gate on the wrapper's register alone
+CHECK_MEMORY_FAULTS := '^FAIL memory scan: in shift: bank 0 write clock pin changed' \
+	'^FAIL memory scan: in shift: bank 1 read enable pin not low' \
+	'^FAIL memory scan: in shift: code capture clock pin changed' \
+	'^FAIL memory scan: in shift: ADC capture enable pin not low' \
+	'^FAIL memory scan: after the shift: (bank [01]|code capture|ADC capture) word'
+
+check-memory-scan-bad: $(CHECK_CELLS)/cells.f
+	@mkdir -p $(CHECK_MEMORY) $(CHECK_CASES); failed=0; \
+	python3 tests/cases/make_old_memory_netlist.py $(CHECK_TOP_NETLIST) $(CHECK_CASES)/memory_old_top.v || exit 1; \
+	{ $(call memory_scan_check,bad,$(CHECK_CASES)/memory_old_top.v); } > /dev/null; \
+	cat $(CHECK_MEMORY)/bad_trace.log $(CHECK_MEMORY)/bad_sim.log > $(CHECK_CASES)/memory_scan_bad.log; \
+	check_failed=$$failed; failed=0; (exit $$check_failed); \
+	$(call check_expect_failure,$(CHECK_CASES)/memory_scan_bad.log,memory scan on release 2.0's ports,$(CHECK_MEMORY_FAULTS)); \
+	exit $$failed
+
+# the memory bench on the RTL in the simulator, at the design's first clock period;
+# MEMORY_RTL_ROOT points it at a copy of the RTL, as the mutant runs do
+MEMORY_RTL_ROOT ?= .
+MEMORY_TEST_DIR ?= $(CHECK_DIR)/memory_test
+MEMORY_RUNS := shift resets read_ports
+
+.PHONY: memory-test memory-mutants
+memory-test: $(CHECK_CELLS)/cells.f
+	@mkdir -p $(MEMORY_TEST_DIR); failed=0; \
+	period=$$(python3 -c "import json; print(json.load(open('designs/dpd_top.json'))['clocks'][0]['period_ns'])") || exit 1; \
+	{ cat $(CHECK_CELLS)/cells.f; printf '%s\n' macros/*.sv; \
+	  python3 -c "import json; print('\n'.join('$(MEMORY_RTL_ROOT)/' + f for f in json.load(open('designs/dpd_top.json'))['files']))"; \
+	  echo tests/bench/memory_idle_tb.sv; } > $(MEMORY_TEST_DIR)/rtl.f || exit 1; \
+	for run in $(MEMORY_RUNS); do \
+		start=$$(date +%s); log=$(MEMORY_TEST_DIR)/$$run.log; \
+		$(call check_sim,$(MEMORY_TEST_DIR)/rtl.f,memory_idle_tb,,,test=$$run period_ns=$$period) > $$log 2>&1; status=$$?; \
+		if [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
+			echo "PASS memory bench $$run: $$(($$(date +%s) - start)) s"; \
+		else \
+			echo "FAIL memory bench $$run: exit $$status, $$(grep -c '^BENCH FAIL' $$log) failure lines, see $$log"; \
+			grep -E '^BENCH FAIL|changed 32-bit words' $$log | head -n 6 | sed 's/^/    /'; failed=1; \
+		fi; \
+	done; exit $$failed
+
+memory-mutants:
+	@python3 tests/bench/memory_mutants.py $(CHECK_DIR)/memory_mutants
 
 # reset: four states from unknown, on the synthesized netlists of both levels
 CHECK_RESET := $(CHECK_DIR)/reset

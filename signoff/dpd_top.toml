@@ -31,6 +31,12 @@ model = ["macros/fakeram_256x64.sv"]
 figure = "power_mw"
 max = 206.9
 
+# memories idle in scan shift and at the first edge of each port's reset
+[[extra_bench]]
+top = "memory_idle_tb"
+files = ["tests/bench/memory_idle_tb.sv"]
+plusargs = ["+test=shift", "+test=resets", "+test=read_ports"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dpd_top_func.sdc"]
