@@ -608,7 +608,7 @@ XNOR2     ``XNOR2x2_ASAP7_75t_L``     1     0.1604
 AO22      ``AO22x1_ASAP7_75t_L``      1     0.1312
 tie high  ``TIEHIx1_ASAP7_75t_L``     1     0.0437
 tie low   ``TIELOx1_ASAP7_75t_L``     1     0.0437
-group                                 14    1.53
+group                                 13    1.53
 ========= =========================== ===== ==========
 
 The cells of group G are named ``spare_G_TYPE`` (``spare_07_nand2``,
