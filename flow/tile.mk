@@ -158,8 +158,14 @@ runs/$(TILE).png: $(TILE_FINAL)/$(TILE).def $(TILE_FLOW)/picture.tcl
 	TILE_BUILD=$(TILE_BUILD) TILE_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash \
 		$(TILE_FLOW)/picture.tcl > $(TILE_LOGS)/picture.log 2>&1 || (tail -20 $(TILE_LOGS)/picture.log; exit 1)
 
+# picture of the routed tile with its spare groups marked
+runs/$(TILE)_spares.png: $(TILE_FINAL)/$(TILE).gds $(TILE_FINAL)/$(TILE).def flow/spare_picture.py
+	$(KLAYOUT) -zz -r flow/spare_picture.py -rd gds=$(TILE_FINAL)/$(TILE).gds -rd design_def=$(TILE_FINAL)/$(TILE).def \
+		-rd picture=$@ -rd width=400 -rd height=1400 > $(TILE_LOGS)/spare_picture.log 2>&1 \
+		|| (tail -20 $(TILE_LOGS)/spare_picture.log; exit 1)
+
 .PHONY: tile-synth tile-floorplan tile-place tile-placed-def tile-early tile-check tile-check-bad
-.PHONY: tile-cts tile-route tile-eco tile-final tile-views tile-gds tile-picture tile-all
+.PHONY: tile-cts tile-route tile-eco tile-final tile-views tile-gds tile-picture tile-spare-picture tile-all
 tile-synth: $(TILE_NETLIST)
 tile-floorplan: $(TILE_BUILD)/3_pdn.odb
 tile-place: $(TILE_BUILD)/4_place.odb
@@ -171,6 +177,7 @@ tile-final: $(TILE_FINAL)/$(TILE).def
 tile-views: $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/$(TILE)_$(corner).lib)
 tile-gds: $(TILE_FINAL)/$(TILE).gds
 tile-picture: runs/$(TILE).png
+tile-spare-picture: runs/$(TILE)_spares.png
 tile-all: tile-final tile-views tile-gds
 
 tile-early: $(TILE_BUILD)/4_place.def

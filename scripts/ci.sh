@@ -24,6 +24,7 @@ step() {
 }
 
 step tile_function signoff run signoff/dpd_tile.toml --out build/ci/signoff_tile --only lock,design,bench,mutants,coverage -j 8
+step memory_bench make memory-test
 step top_function signoff run signoff/dpd_top.toml --out build/ci/signoff_top --only lock,design,bench,mutants,coverage -j 8
 step tile_place make tile-place
 step tile_equiv make tile-equiv

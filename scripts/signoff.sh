@@ -5,7 +5,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 status=0
 
-make tile-all tile-picture || status=1
+make tile-all tile-picture tile-spare-picture || status=1
 signoff run signoff/dpd_tile.toml -j 8 ${SIGNOFF_FLAGS:-} || status=1
 
 make top-all || status=1
