@@ -43,8 +43,8 @@ check_expect_failure = status=$$?; grep -E '^(PASS|FAIL) ' $(1); \
 	[ $$failed -eq 1 ] || echo "PASS $(2): the check failed on the bad input, as it must"
 
 .PHONY: checks checks-bad
-checks: check-channels check-budgets check-flat-timing check-scan check-memory-scan check-reset check-spares
-checks-bad: check-channels-bad check-budgets-bad check-flat-timing-bad check-scan-bad check-memory-scan-bad check-reset-bad check-spares-bad
+checks: check-channels check-budgets check-flat-timing check-scan-enable check-scan check-memory-scan check-reset check-spares
+checks-bad: check-channels-bad check-budgets-bad check-flat-timing-bad check-scan-enable-bad check-scan-bad check-memory-scan-bad check-reset-bad check-spares-bad
 
 # channels between the tiles
 .PHONY: check-channels check-channels-bad
@@ -121,6 +121,32 @@ check-spares-bad:
 		$(foreach kind,$(CHECK_SPARE_SINGLES),"^FAIL spare count tile $(kind): $$left of $(CHECK_SPARE_GROUPS_TILE) ") \
 		"^FAIL spare count tile inv: $$((2 * left)) of $$((2 * $(CHECK_SPARE_GROUPS_TILE))) " \
 		'^FAIL spare groups tile: .* missing 07$$'); \
+	exit $$failed
+
+# scan_en switching in shift, with the tester's delay after either clock, at SS and FF
+CHECK_SCAN_ENABLE := $(CHECK_DIR)/scan_enable
+
+# $(call scan_enable_timing,CORNER,TESTER DELAY,LOG)
+scan_enable_timing = CHECK_CORNER=$(1) CHECK_LIBS="$(call check_libs,$(1))" CHECK_SDC=constraints/dpd_top_shift.sdc \
+	CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
+	CHECK_TOP_SPEF=$(subst CORNER,$(1),$(CHECK_TOP_SPEF)) CHECK_TILE_SPEF=$(subst CORNER,$(1),$(CHECK_TILE_SPEF)) \
+	CHECK_TESTER_DELAY=$(2) $(CHECK_PNR_CMD) scripts/check_scan_enable.tcl > $(3) 2>&1
+
+.PHONY: check-scan-enable check-scan-enable-bad
+check-scan-enable:
+	@mkdir -p $(CHECK_SCAN_ENABLE); failed=0; \
+	for corner in SS FF; do \
+		start=$$(date +%s); \
+		$(call scan_enable_timing,$${corner},2000,$(CHECK_SCAN_ENABLE)/$${corner}.log); \
+		$(call check_verdict,$(CHECK_SCAN_ENABLE)/$$corner.log,scan enable $$corner); \
+	done; exit $$failed
+
+# a tester that switches scan_en 9.9 ns after the clock, 0.1 ns before the next edge
+check-scan-enable-bad:
+	@mkdir -p $(CHECK_SCAN_ENABLE) $(CHECK_CASES); failed=0; \
+	$(call scan_enable_timing,SS,9900,$(CHECK_CASES)/scan_enable_bad.log); \
+	$(call check_expect_failure,$(CHECK_CASES)/scan_enable_bad.log,scan enable with a late tester,\
+		'^FAIL scan enable SS setup to the memory enables and gates' '^FAIL scan enable SS setup to every endpoint'); \
 	exit $$failed
 
 # flat timing of the array, one mode and corner a session: setup at SS, hold at SS and FF
