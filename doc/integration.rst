@@ -269,9 +269,13 @@ Chains                           Clock     Flip-flops  In each tile    Inverts
 ================================ ========= =========== =============== ========
 
 The five tile chains that invert in a tile pass through 16 tiles and do not
-invert at the block's ports. All 48,606 scan flip-flops are on a chain. The
-four reset synchroniser flip-flops have no scan. A full load of the longest
-chain takes 2,880 shift cycles (28.8 us).
+invert at the block's ports. All 48,606 functional scan flip-flops are on a
+chain. The four reset synchroniser flip-flops have no scan. The 496 spare
+flip-flops (30 in each tile and 16 in the top, *Ibarra-DPD specification*,
+Spare cells) are scan flip-flops on no chain, with their clock, data, scan
+input and scan enable tied low, so a pattern generator must treat them as
+unused cells. A full load of the longest chain takes 2,880 shift cycles
+(28.8 us).
 
 The SRAMs are idle while ``scan_en`` is high and at every edge at which their
 port's reset is asserted (*Ibarra-DPD interface*, Scan and memories). Their

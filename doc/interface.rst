@@ -312,6 +312,10 @@ capture cycles with the resets high   undefined: the shifted registers may read 
                                       word of any SRAM
 ===================================== ==========================================================
 
+``scan_en`` changes within 0 to 2.0 ns after the edges of both clocks, as
+the other inputs do in shift, and it first rises with both reset pins low or
+with no transfer in progress, since a transfer that it cuts is lost.
+
 A chain flush or any test that only shifts, ended with the resets held, leaves
 the banks and capture SRAMs as they were. After a test with capture cycles the
 coefficient banks must be written again and the capture SRAMs hold no capture.

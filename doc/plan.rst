@@ -480,10 +480,17 @@ inserts, but compare every input of every tile, tile 0's scan inputs among them.
 flip-flops while a tile has fewer than about 290 flip-flops a chain. No chain
 ends on a synchroniser's first stage, since the crossing check then fails.
 
-The memories are idle in shift (see Memories). Their contents survive a shift,
-and the first edges after it if the resets are asserted before ``scan_en``
-falls. Capture cycles with the resets released can read and write the
-memories as the shifted registers say.
+The memories are idle in shift (see Memories), so their contents survive a
+shift. In test mode each port's reset comes straight from its pin through the
+synchroniser's bypass, so the contents also survive the first edges after a
+shift if the reset pins are low before ``scan_en`` falls. Capture cycles with
+the resets released can read and write the memories as the shifted
+registers say.
+
+Both modes hold ``scan_en`` constant, so neither times its edges. The scan
+enable check frees it in shift, with the tester's delay of 0 to 2.0 ns after
+either clock, and times every path from it at SS and FF. The slowest path
+runs through the 16 tiles' scan enable feedthrough to tile 15's clock gates.
 
 Floorplan
 ---------
@@ -572,10 +579,11 @@ make within reach of the logic it changes.
 ============================================ =====================================================
 Case                                         Cells
 ============================================ =====================================================
-top: one new control register bit in the     a flip-flop, an AOI22 for the write-enable hold mux,
-AHB slave, with write enable, reset and      a NOR2 for the synchronous reset, two inverters (the
-read-back mux                                enable's complement and Q from the flop's QN), and an
-                                             AO22 into the read-back mux of its bit
+top: one new control register bit in the     a flip-flop, an AOI22 for the write-enable hold mux and
+AHB slave, with write enable, reset and      an inverter after it, a NAND2 with ``reset_n`` for the
+read-back mux                                synchronous reset, an inverter for the enable's
+                                             complement, and an AO22 into the read-back mux of its
+                                             bit
 top: one gate changed in the capture engine  one NAND2, NOR2, AOI22, OAI22, XOR2 or XNOR2
 or swap control
 tile: one gate changed in the round and      one XOR2 or XNOR2 (sign), AOI22 or OAI22 (saturation
@@ -584,14 +592,18 @@ tile: one pipeline flip-flop added to a      a flip-flop, an inverter (Q from QN
 control signal                               hold or load
 ============================================ =====================================================
 
-The largest case, the control register bit, takes six cells of five types. One
+The largest case, the control register bit, takes six cells of five types.
+The flip-flop holds the bit's complement, since the NAND2 of the next value
+and the active-low ``reset_n`` gives it directly, so its QN output is the bit
+itself and needs no inverter. One
 group of spares therefore holds one of each type below and two inverters, so
 that any one case finds all its cells in the nearest group. The library's
 flip-flops without a scan input have the same QN-only form, and the scan
 flip-flop is taken so that a spare used as a register can be stitched into a
 chain by a metal change. Every cell is of the LVT flavour that the flip-flops
-use, and of the smallest drive that the flows allow (the flows keep the
-kit's weakest cells out).
+use, and of the smallest area among the drives that the flows allow (the
+flows keep the kit's weakest cells out). The XOR2 and XNOR2 are therefore the
+x2 cells, which are smaller than the x1.
 
 ========= =========================== ===== ==========
 Type      Cell                        Count Area (um2)
@@ -646,7 +658,9 @@ over the area where the level's logic lies, and none in a channel or over a
 macro. Every standard cell in that area must lie within 20 um (Manhattan
 distance, cell origin to spare origin) of a spare of every type. At the top,
 cells outside the logic band (the clock trunk and any channel cells) are
-counted by kind but not held to the reach. A stage after global placement at
+counted by kind but not held to the reach. These are the port buffers,
+hold and slew buffers, clock buffers, tie cells and taps along the tile row.
+Any other cell outside the band is held to the reach like a cell inside it. A stage after global placement at
 each level places the groups, and fixes them before detailed placement. The
 starting utilisation (see Floorplan) is measured on the synthesized netlist,
 before the spares.
