@@ -98,30 +98,57 @@ check-budgets-bad:
 CHECK_SPARE_GROUPS_TILE := 30
 CHECK_SPARE_GROUPS_TOP := 16
 CHECK_SPARE_SINGLES := dff nand2 nor2 buf aoi22 oai22 xor2 xnor2 ao22 tiehi tielo
+CHECK_SPARE_KINDS := $(CHECK_SPARE_SINGLES) inv
+CHECK_SPARE_ARGS_tile = --level tile --groups $(CHECK_SPARE_GROUPS_TILE) --lef $(TILE_LEFS)
+CHECK_SPARE_ARGS_top = --level top --groups $(CHECK_SPARE_GROUPS_TOP) --lef $(TOP_LEFS) $(CHECK_TILE_LEF) \
+	--strip flow/strip.tcl
+CHECK_SPARE_DEF_tile = $(CHECK_TILE_DEF)
+CHECK_SPARE_DEF_top = $(CHECK_TOP_DEF)
 
 .PHONY: check-spares check-spares-bad
 check-spares:
 	@mkdir -p $(CHECK_DIR); failed=0; start=$$(date +%s); \
-	python3 scripts/check_spares.py --level tile --def $(CHECK_TILE_DEF) --groups $(CHECK_SPARE_GROUPS_TILE) \
-		--lef $(TILE_LEFS) > $(CHECK_DIR)/spares_tile.log 2>&1; \
+	python3 scripts/check_spares.py $(CHECK_SPARE_ARGS_tile) --def $(CHECK_TILE_DEF) > $(CHECK_DIR)/spares_tile.log 2>&1; \
 	$(call check_verdict,$(CHECK_DIR)/spares_tile.log,spares tile); \
 	start=$$(date +%s); \
-	python3 scripts/check_spares.py --level top --def $(CHECK_TOP_DEF) --groups $(CHECK_SPARE_GROUPS_TOP) \
-		--lef $(TOP_LEFS) $(CHECK_TILE_LEF) --strip flow/strip.tcl > $(CHECK_DIR)/spares_top.log 2>&1; \
+	python3 scripts/check_spares.py $(CHECK_SPARE_ARGS_top) --def $(CHECK_TOP_DEF) > $(CHECK_DIR)/spares_top.log 2>&1; \
 	$(call check_verdict,$(CHECK_DIR)/spares_top.log,spares top); exit $$failed
 
-# the tile's final layout with group 07 taken out
+# $(call spare_bad_case,NAME,LEVEL,FAULT AND OPTIONS,DESCRIPTION,PATTERNS)
+spare_bad_case = failed=0; \
+	python3 tests/cases/make_bad_spares.py $(3) $(CHECK_SPARE_DEF_$(2)) $(CHECK_CASES)/spares_$(1).def \
+		|| { echo "FAIL spares $(1): no bad layout"; bad=1; }; \
+	python3 scripts/check_spares.py $(CHECK_SPARE_ARGS_$(2)) --def $(CHECK_CASES)/spares_$(1).def \
+		> $(CHECK_CASES)/spares_$(1).log 2>&1; \
+	$(call check_expect_failure,$(CHECK_CASES)/spares_$(1).log,spares on $(4),$(5)); \
+	[ $$failed -eq 0 ] || bad=1
+
+# one planted fault a layout; a comma or an opening parenthesis in a pattern
+# is spelt as a variable, since call would split or nest the pattern there
+CHECK_COMMA := ,
+CHECK_PAREN := (
+
 check-spares-bad:
-	@mkdir -p $(CHECK_CASES); failed=0; \
-	python3 tests/cases/make_bad_spares.py --group 07 $(CHECK_TILE_DEF) $(CHECK_CASES)/spares_bad_tile.def || exit 1; \
-	left=$$(($(CHECK_SPARE_GROUPS_TILE) - 1)); \
-	python3 scripts/check_spares.py --level tile --def $(CHECK_CASES)/spares_bad_tile.def \
-		--groups $(CHECK_SPARE_GROUPS_TILE) --lef $(TILE_LEFS) > $(CHECK_CASES)/spares_bad.log 2>&1; \
-	$(call check_expect_failure,$(CHECK_CASES)/spares_bad.log,spares on the tile without group 07,\
-		$(foreach kind,$(CHECK_SPARE_SINGLES),"^FAIL spare count tile $(kind): $$left of $(CHECK_SPARE_GROUPS_TILE) ") \
-		"^FAIL spare count tile inv: $$((2 * left)) of $$((2 * $(CHECK_SPARE_GROUPS_TILE))) " \
+	@mkdir -p $(CHECK_CASES); bad=0; \
+	$(call spare_bad_case,delete,tile,delete --group 07,the tile without group 07,\
+		$(foreach kind,$(CHECK_SPARE_SINGLES),"^FAIL spare count tile $(kind): $$(($(CHECK_SPARE_GROUPS_TILE) - 1)) of $(CHECK_SPARE_GROUPS_TILE) ") \
+		"^FAIL spare count tile inv: $$((2 * $(CHECK_SPARE_GROUPS_TILE) - 2)) of $$((2 * $(CHECK_SPARE_GROUPS_TILE))) " \
 		'^FAIL spare groups tile: .* missing 07$$'); \
-	exit $$failed
+	$(call spare_bad_case,column,tile,column,the tile with its east column on the middle one,\
+		$(foreach kind,$(CHECK_SPARE_KINDS),'^FAIL spare reach tile $(kind): worst [0-9.]+ um$(CHECK_COMMA) .* at [$(CHECK_PAREN)]37[.]')); \
+	$(call spare_bad_case,input,tile,input --pin spare_05_nand2/A,the tile with a spare input on a functional net,\
+		'^FAIL spare inputs tile: .*spare_05_nand2/A on [^ ]+$(CHECK_COMMA) not spare_05_high' \
+		'^FAIL spare nets tile: .*first net [^ ]+ reaches spare_05_nand2/A'); \
+	$(call spare_bad_case,clock,tile,clock --pin spare_05_dff/CLK,the tile with a spare flop on a clock leaf,\
+		'^FAIL spare inputs tile: .*spare_05_dff/CLK on [^ ]+$(CHECK_COMMA) not spare_05_low' \
+		'^FAIL spare nets tile: .*clock net [^ ]+ reaches spare_05_dff/CLK'); \
+	$(call spare_bad_case,top,top,delete --group 07,the top without group 07,\
+		$(foreach kind,$(CHECK_SPARE_SINGLES),"^FAIL spare count top $(kind): $$(($(CHECK_SPARE_GROUPS_TOP) - 1)) of $(CHECK_SPARE_GROUPS_TOP) ") \
+		"^FAIL spare count top inv: $$((2 * $(CHECK_SPARE_GROUPS_TOP) - 2)) of $$((2 * $(CHECK_SPARE_GROUPS_TOP))) " \
+		'^FAIL spare groups top: .* missing 07$$'); \
+	$(call spare_bad_case,outside,top,outside,the top with a logic cell a tile pitch east of tile 0,\
+		'^FAIL spare reach top outside the logic area: .* 1 beyond it; '); \
+	exit $$bad
 
 # scan_en switching in shift, with the tester's delay after either clock, at SS and FF
 CHECK_SCAN_ENABLE := $(CHECK_DIR)/scan_enable

@@ -29,6 +29,7 @@ TIE_KINDS = {"tiehi": "high", "tielo": "low"}
 
 SHARE_RANGE = (0.01, 0.02)
 REACH_LIMIT = 20.0
+UNHELD_KINDS = ("buffer", "tap", "tie")
 SPARE_NAME = re.compile(r"^spare_(\d{2})_(\w+?)(?:_([01]))?$")
 
 # sign-off's cell_area_um2: every CORE cell, tie cells included, with taps,
@@ -356,40 +357,66 @@ def main():
             f"spare places {level}: {len(spares) - len(strays)} of {len(spares)} spares in the logic area"
             + (f", first {'; '.join(strays[:3])}" if strays else ""))
 
-    # reach from every standard cell in the logic area; fill and decap aside
-    inside, outside = [], []
+    # reach from every standard cell in the logic area; fill and decap aside.
+    # Outside it only buffers, taps and ties are let off, so that a logic cell
+    # placed beyond the band (a top inverter by tile 0, say) still needs its spares.
+    inside, held, counted = [], [], []
     for name, (master, x, y, _) in components.items():
         kind_class = macros[master]["class"]
         if name in spares or not kind_class.startswith("CORE") or kind_class.startswith("CORE SPACER"):
             continue
         point = (name, x / units, y / units)
-        in_area = west - 1e-6 <= point[1] < east and south - 1e-6 <= point[2] < north
-        (inside if in_area else outside).append(point)
+        if west - 1e-6 <= point[1] < east and south - 1e-6 <= point[2] < north:
+            inside.append(point)
+        elif cell_kind(master, kind_class) in UNHELD_KINDS:
+            counted.append(point)
+        else:
+            held.append(point)
     if not inside:
         print(f"FAIL spares {level}: no standard cell in the logic area")
         return 2
+    sites = {kind: [(x / units, y / units) for name, (m, x, y, _) in components.items()
+                    if name in spares and spares[name][1] == kind and m == master]
+             for kind, (master, _, _) in PLAN.items()}
+
+    def nearest(kind, x, y):
+        return min(abs(x - sx) + abs(y - sy) for sx, sy in sites[kind])
+
+    served = inside + held
     for kind, (master, _, _) in PLAN.items():
-        sites = [(x / units, y / units) for name, (m, x, y, _) in components.items()
-                 if name in spares and spares[name][1] == kind and m == master]
-        if not sites:
-            verdict(False, f"spare reach {level} {kind}: no spare of this kind, {len(inside)} cells unserved")
+        if not sites[kind]:
+            verdict(False, f"spare reach {level} {kind}: no spare of this kind, {len(served)} cells unserved")
             continue
-        worst = (-1.0, None)
-        for name, x, y in inside:
-            nearest = min(abs(x - sx) + abs(y - sy) for sx, sy in sites)
-            if nearest > worst[0]:
-                worst = (nearest, (name, x, y))
-        distance, (name, x, y) = worst
+        distance, (name, x, y) = max(((nearest(kind, x, y), (name, x, y)) for name, x, y in served),
+                                     key=lambda item: item[0])
         verdict(distance <= REACH_LIMIT,
                 f"spare reach {level} {kind}: worst {distance:.3f} um, {name} ({components[name][0]}) at "
-                f"({x:.3f}, {y:.3f}), limit {REACH_LIMIT:.0f} um over {len(inside)} cells")
+                f"({x:.3f}, {y:.3f}), limit {REACH_LIMIT:.0f} um over {len(served)} cells"
+                + (f", {len(held)} of them outside the logic area" if held else ""))
 
-    # cells outside the logic area, not held to the reach
-    if outside:
-        kinds = Counter(cell_kind(components[name][0], macros[components[name][0]]["class"]) for name, _, _ in outside)
-        print(f"INFO spares {level}: {len(outside)} cells outside the logic area, not held to the reach: "
+    # cells outside the logic area: logic held to the reach, the rest counted by kind
+    kinds_placed = [kind for kind in PLAN if sites[kind]]
+    reaches = []
+    for name, x, y in sorted(held, key=lambda point: (point[1], point[2])):
+        if kinds_placed:
+            distance, kind = max((nearest(kind, x, y), kind) for kind in kinds_placed)
+            reaches.append((name, x, y, distance, kind))
+    beyond = [item for item in reaches if item[3] > REACH_LIMIT]
+    verdict(bool(kinds_placed) and not beyond,
+            f"spare reach {level} outside the logic area: {len(held)} cells other than buffers, taps and ties"
+            + (f", limit {REACH_LIMIT:.0f} um, {len(beyond)} beyond it" if reaches else "")
+            + "".join(f"; {name} ({components[name][0]}) at ({x:.3f}, {y:.3f}) {distance:.3f} um from a {kind}"
+                      for name, x, y, distance, kind in sorted(reaches, key=lambda item: -item[3])[:4])
+            + (f"; {len(reaches) - 4} more below" if len(reaches) > 4 else "")
+            + ("" if kinds_placed else "; no spares"))
+    for name, x, y, distance, kind in reaches:
+        print(f"  held {cell_kind(components[name][0], macros[components[name][0]]['class'])} {name} "
+              f"{components[name][0]} ({x:.3f}, {y:.3f}) {distance:.3f} um from the nearest {kind}")
+    if counted:
+        kinds = Counter(cell_kind(components[name][0], macros[components[name][0]]["class"]) for name, _, _ in counted)
+        print(f"INFO spares {level}: {len(counted)} buffers, taps and ties outside the logic area, not held to the reach: "
               + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
-        for name, x, y in sorted(outside, key=lambda point: (point[1], point[2])):
+        for name, x, y in sorted(counted, key=lambda point: (point[1], point[2])):
             master = components[name][0]
             print(f"  outside {cell_kind(master, macros[master]['class'])} {name} {master} ({x:.3f}, {y:.3f})")
 
