@@ -289,20 +289,54 @@ check-memory-scan: $(CHECK_CELLS)/cells.f
 	$(call memory_scan_check,top,$(CHECK_TOP_NETLIST)); exit $$failed
 
 # release 2.0's ports: each enable pin and clock gate on the wrapper's register alone
-CHECK_MEMORY_FAULTS := '^FAIL memory scan: in shift: bank 0 write clock pin changed' \
+CHECK_MEMORY_FAULTS_both := '^FAIL memory scan: in shift: bank 0 write clock pin changed' \
 	'^FAIL memory scan: in shift: bank 1 read enable pin not low' \
 	'^FAIL memory scan: in shift: code capture clock pin changed' \
 	'^FAIL memory scan: in shift: ADC capture enable pin not low' \
 	'^FAIL memory scan: after the shift: (bank [01]|code capture|ADC capture) word'
 
+# the clock gates alone on the register, the enable pins kept
+CHECK_MEMORY_FAULTS_gates := '^FAIL memory scan: in shift: bank 0 write clock pin changed' \
+	'^FAIL memory scan: in shift: bank 0 read clock pin changed' \
+	'^FAIL memory scan: in shift: bank 1 write clock pin changed' \
+	'^FAIL memory scan: in shift: bank 1 read clock pin changed' \
+	'^FAIL memory scan: in shift: code capture clock pin changed' \
+	'^FAIL memory scan: in shift: ADC capture clock pin changed'
+CHECK_MEMORY_ABSENT_gates := '^FAIL memory scan: .* enable pin not low' '^FAIL memory scan: after the shift: '
+
+# the enable pins alone on the register, the clock gates kept
+CHECK_MEMORY_FAULTS_pins := '^FAIL memory scan: in shift: bank 0 write enable pin not low' \
+	'^FAIL memory scan: in shift: bank 0 read enable pin not low' \
+	'^FAIL memory scan: in shift: bank 1 write enable pin not low' \
+	'^FAIL memory scan: in shift: bank 1 read enable pin not low' \
+	'^FAIL memory scan: in shift: code capture enable pin not low' \
+	'^FAIL memory scan: in shift: ADC capture enable pin not low'
+CHECK_MEMORY_ABSENT_pins := '^FAIL memory scan: .* clock pin changed' '^FAIL memory scan: after the shift: '
+
+# $(call memory_scan_bad,REWIRE,WHAT): the check on a netlist with REWIRE moved back
+# must fail with every fault of CHECK_MEMORY_FAULTS_REWIRE and none of CHECK_MEMORY_ABSENT_REWIRE
+memory_scan_bad = failed=0; \
+	python3 tests/cases/make_old_memory_netlist.py --rewire $(1) $(CHECK_TOP_NETLIST) \
+		$(CHECK_CASES)/memory_old_$(1)_top.v > $(CHECK_CASES)/memory_old_$(1).log 2>&1 \
+		|| { cat $(CHECK_CASES)/memory_old_$(1).log; exit 1; }; \
+	{ $(call memory_scan_check,bad_$(1),$(CHECK_CASES)/memory_old_$(1)_top.v); } > /dev/null; \
+	cat $(CHECK_MEMORY)/bad_$(1)_trace.log $(CHECK_MEMORY)/bad_$(1)_sim.log > $(CHECK_CASES)/memory_scan_bad_$(1).log; \
+	check_failed=$$failed; failed=0; \
+	for pattern in $(CHECK_MEMORY_ABSENT_$(1)); do \
+		if grep -qE "$$pattern" $(CHECK_CASES)/memory_scan_bad_$(1).log; then \
+			echo "FAIL memory scan with $(2): a line for a fault not planted, $$pattern"; failed=1; \
+		fi; \
+	done; \
+	(exit $$check_failed); \
+	$(call check_expect_failure,$(CHECK_CASES)/memory_scan_bad_$(1).log,memory scan with $(2),$(CHECK_MEMORY_FAULTS_$(1))); \
+	[ $$failed -eq 0 ] || bad=1
+
 check-memory-scan-bad: $(CHECK_CELLS)/cells.f
-	@mkdir -p $(CHECK_MEMORY) $(CHECK_CASES); failed=0; \
-	python3 tests/cases/make_old_memory_netlist.py $(CHECK_TOP_NETLIST) $(CHECK_CASES)/memory_old_top.v || exit 1; \
-	{ $(call memory_scan_check,bad,$(CHECK_CASES)/memory_old_top.v); } > /dev/null; \
-	cat $(CHECK_MEMORY)/bad_trace.log $(CHECK_MEMORY)/bad_sim.log > $(CHECK_CASES)/memory_scan_bad.log; \
-	check_failed=$$failed; failed=0; (exit $$check_failed); \
-	$(call check_expect_failure,$(CHECK_CASES)/memory_scan_bad.log,memory scan on release 2.0's ports,$(CHECK_MEMORY_FAULTS)); \
-	exit $$failed
+	@mkdir -p $(CHECK_MEMORY) $(CHECK_CASES); bad=0; \
+	$(call memory_scan_bad,both,release 2.0's ports); \
+	$(call memory_scan_bad,gates,release 2.0's clock gates); \
+	$(call memory_scan_bad,pins,release 2.0's enable pins); \
+	exit $$bad
 
 # the memory bench on the RTL in the simulator, at the design's first clock period;
 # MEMORY_RTL_ROOT points it at a copy of the RTL, as the mutant runs do

@@ -375,11 +375,12 @@ module memory_idle_tb;
         scan_en = 1'b1;
         stream_on = 1;
         for (int i = 0; i < 48; i++) begin
-            int b = i % 2;
+            int b = (i / 8) % 2;
             int w = (i * 37) % 128;
+            int h = (i / 16) % 2;
             write_ok(bank_address(b, w, i % 4 / 2), bank_value(1, b, w, i % 4 / 2));
             if (i % 8 == 3)
-                read_check(bank_address(b, (w + 5) % 128, i % 4 / 2), bank_held[b][i % 4 / 2],
+                read_check(bank_address(b, (w + 5) % 128, h), bank_held[b][h],
                            $sformatf("bank %0d read in shift", b));
         end
         capture("capture in shift", command_edge);

@@ -1,5 +1,12 @@
 #!/usr/bin/env python3
-"""Apply each hand-written mutant of the memory wrappers to a copy of rtl/ and run the memory bench on it."""
+"""Apply each hand-written mutant of the memory wrappers to a copy of rtl/ and run the memory bench on it.
+
+The wiring mutants move either the clock gates or the macro enable pins back
+onto the enable register, as in release 2.0, and keep the other on the gated
+enable. The memory contents do not change with either, so the bench can't see
+them and they do not fail this run. The memory scan check on the final netlist
+kills both (make check-memory-scan-bad, its clock gate and enable pin cases).
+"""
 
 import argparse
 import os
@@ -17,7 +24,7 @@ READ_PORT = "assign macro_read_enable = read_enable_q && read_reset_n && !scan_e
 SRAM_PORT = "assign macro_enable = enable_q && reset_n && !scan_en;"
 
 # name, file, text, replacement
-MUTANTS = [
+TERM_MUTANTS = [
     ("bank_write_no_scan", REGFILE, WRITE_PORT, WRITE_PORT.replace(" && !scan_en", "")),
     ("bank_write_no_reset", REGFILE, WRITE_PORT, WRITE_PORT.replace(" && write_reset_n", "")),
     ("bank_write_scan_inverted", REGFILE, WRITE_PORT, WRITE_PORT.replace("!scan_en", "scan_en")),
@@ -32,6 +39,26 @@ MUTANTS = [
     ("adc_capture_scan_inverted", ADC_SRAM, SRAM_PORT, SRAM_PORT.replace("!scan_en", "scan_en")),
 ]
 
+# name, netlist case that kills it, edits as (file, text, replacement)
+WIRING_MUTANTS = [
+    ("gates_on_register", "check-memory-scan-bad, release 2.0's clock gates", [
+        (REGFILE, ".enable      (macro_write_enable),", ".enable      (write_enable_q),"),
+        (REGFILE, ".enable      (macro_read_enable),", ".enable      (read_enable_q),"),
+        (CODE_SRAM, ".enable      (macro_enable),", ".enable      (enable_q),"),
+        (ADC_SRAM, ".enable      (macro_enable),", ".enable      (enable_q),"),
+    ]),
+    ("pins_on_register", "check-memory-scan-bad, release 2.0's enable pins", [
+        (REGFILE, ".wen_in    (macro_write_enable),", ".wen_in    (write_enable_q),"),
+        (REGFILE, ".ren_in    (macro_read_enable),", ".ren_in    (read_enable_q),"),
+        (CODE_SRAM, ".ce_in   (macro_enable),", ".ce_in   (enable_q),"),
+        (ADC_SRAM, ".ce_in   (macro_enable),", ".ce_in   (enable_q),"),
+    ]),
+]
+
+# name, edits, netlist case or None for a mutant the bench must catch
+MUTANTS = [(name, [(path, text, replacement)], None) for name, path, text, replacement in TERM_MUTANTS] + \
+    [(name, edits, case) for name, case, edits in WIRING_MUTANTS]
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -43,17 +70,23 @@ def main():
     os.makedirs(args.out)
 
     survivors = []
+    left = []
     chosen = [m for m in MUTANTS if not args.only or m[0] in args.only]
-    for name, path, text, replacement in chosen:
+    for name, edits, case in chosen:
         root = os.path.join(args.out, name)
         shutil.copytree(os.path.join(project, "rtl"), os.path.join(root, "rtl"))
-        target = os.path.join(root, path)
-        source = open(target).read()
-        if source.count(text) != 1:
-            print(f"FAIL memory mutant {name}: the line to change is not in {path} exactly once")
+        missing = []
+        for path, text, replacement in edits:
+            target = os.path.join(root, path)
+            source = open(target).read()
+            if source.count(text) != 1:
+                missing.append(path)
+                continue
+            open(target, "w").write(source.replace(text, replacement))
+        if missing:
+            print(f"FAIL memory mutant {name}: a line to change is not in {' '.join(missing)} exactly once")
             survivors.append(name)
             continue
-        open(target, "w").write(source.replace(text, replacement))
         start = time.time()
         result = subprocess.run(["make", "-s", "memory-test", f"MEMORY_RTL_ROOT={root}",
                                  f"MEMORY_TEST_DIR={os.path.join(root, 'bench')}"],
@@ -69,14 +102,20 @@ def main():
         elif not ran:
             print(f"FAIL memory mutant {name}: the bench did not run, see {root}/bench.log")
             survivors.append(name)
+        elif case:
+            print(f"INFO memory mutant {name}: survived every run, as the contents do not change; "
+                  f"killed on the final netlist by {case} ({seconds:.0f} s)")
+            left.append(name)
         else:
             print(f"FAIL memory mutant {name}: survived every run ({seconds:.0f} s)")
             survivors.append(name)
 
+    caught = len(chosen) - len(survivors) - len(left)
+    covered = f", {len(left)} left to the memory scan check on the final netlist: {' '.join(left)}" if left else ""
     if survivors:
-        print(f"FAIL memory mutants: {len(survivors)} of {len(chosen)} not caught: {' '.join(survivors)}")
+        print(f"FAIL memory mutants: {len(survivors)} of {len(chosen)} not caught: {' '.join(survivors)}{covered}")
         return 1
-    print(f"PASS memory mutants: {len(chosen)} of {len(chosen)} caught")
+    print(f"PASS memory mutants: {caught} of {len(chosen)} caught{covered}")
     return 0
 
 

@@ -3,7 +3,9 @@
 
 Each macro enable pin and its clock gate's enable are moved from the gated
 enable (register, reset and scan enable) back to the wrapper's enable register
-alone. The scan flip-flops have only an inverted output, so each port gets an
+alone. With --rewire gates only the clock gates are moved and the macro enable
+pins keep the gated enable, and with --rewire pins it is the other way round.
+The scan flip-flops have only an inverted output, so each port gets an
 inverter after its register.
 """
 
@@ -34,6 +36,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist")
     parser.add_argument("out")
+    parser.add_argument("--rewire", choices=("both", "gates", "pins"), default="both",
+                        help="what moves to the enable register: the macro pins and the clock gates, or one of them")
     args = parser.parse_args()
     text = open(args.netlist).read()
     if "module dpd_top" not in text:
@@ -50,13 +54,19 @@ def main():
         wires.append(f" wire {net};\n")
         inverters.append(f" INVx1_ASAP7_75t_R old_memory_inverter_{index} (.A({output.group(1).strip()}), .Y({net}));\n")
 
-        for name, port in ((f"{wrapper}.u_macro ", pin), (f"{wrapper}.{gate}.u_cell ", "ENA")):
+        moves = []
+        if args.rewire in ("both", "pins"):
+            moves.append((f"{wrapper}.u_macro ", pin))
+        if args.rewire in ("both", "gates"):
+            moves.append((f"{wrapper}.{gate}.u_cell ", "ENA"))
+        for name, port in moves:
             start, end = instance_span(text, name)
             statement, count = re.subn(r"\." + port + r"\([^)]*\)", f".{port}({net})", text[start:end])
             if count != 1:
                 raise SystemExit(f"{name.strip()} has {count} connections of {port}")
             text = text[:start] + statement + text[end:]
-        print(f"{wrapper}: {pin} and {gate} enable moved to {register}")
+        moved = {"both": f"{pin} and {gate} enable", "gates": f"{gate} enable", "pins": pin}[args.rewire]
+        print(f"{wrapper}: {moved} moved to {register}")
 
     module_start = text.index("module dpd_top")
     header_end = text.index(");", module_start) + 2

@@ -222,7 +222,7 @@ Other targets:
 | `make signoff` | both levels to GDS, the sign-off command on each, the hand-off set and its check, and the own checks |
 | `make -k checks`, `make -k checks-bad` | the own checks (flat timing, channels, budgets, scan flush, memories in shift, reset), and each on its bad input |
 | `make memory-test` | the memory bench (`tests/bench/memory_idle_tb.sv`) on the RTL in the simulator: memories idle in scan shift and at the first edge of each port's reset |
-| `make memory-mutants` | the memory bench on each hand-written mutant of the memory wrappers' idle terms, each of which it must catch |
+| `make memory-mutants` | the memory bench on each hand-written mutant of the memory wrappers' idle terms, each of which it must catch, and on the two wiring mutants that only the netlist check sees (`make check-memory-scan-bad`) |
 | `make tile-activity` | the VCD of tile 0's ports in the bench's workload test, by which synthesis and layout price power |
 | `make tile-equiv` | the equivalence proof of the placed tile |
 | `make tile-early`, `make top-early` | the early sign-off of each level |
