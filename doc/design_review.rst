@@ -307,3 +307,63 @@ SRAM paths at the top with the 10% derate on typical-only views at 833.3   sign-
 ps: +394.9 ps into the code capture SRAM and +234.7 ps out of the ADC      since the views are typical-only
 capture SRAM, the worst
 ========================================================================== ==========================================================
+
+Release 2.1 review
+------------------
+
+The spare plan, the memory wrappers' idle rule and their tests were reviewed
+against the requirements of release 2.1, with the wrapper RTL, the spare
+stage, the spare check and the memory tests read, and the memory bench run on
+release 2.0's RTL and on two wiring mutants of its own.
+
+== ================================================================ ======== ================================================================== ==================================================================
+#  Failing case                                                     Severity Fix                                                                Covered by
+== ================================================================ ======== ================================================================== ==================================================================
+48 Both modes hold scan_en constant, so no mode times its edges     medium   The scan enable check frees scan_en in shift with the tester's 0   the scan enable check at SS and FF, and its bad case of a tester
+   into the memories' clock gates and enable pins, or into any               to 2.0 ns after either clock and times every path from it. The     9.9 ns late
+   scan flip-flop's scan enable. An edge near a clock edge could             interface gives that timing and asks that scan_en first rise with
+   cut a macro clock pulse short.                                            the resets low or no transfer in progress.
+49 The memory bench sees contents only: a design that gates only    medium   The bad netlists of the memory scan check take release 2.0's       make check-memory-scan-bad (three planted netlists); make
+   the enable pins, or only the clock gates, passes all its runs.            wiring for the gates alone and for the enable pins alone, and the  memory-mutants lists the two wiring mutants as left to it
+                                                                             check must name each. The bench's limit is written down.
+50 Cells outside the top's logic band passed whatever they were,    medium   Outside the band only buffers, taps and ties are counted by kind;  the spare check, and its bad case with a top logic cell a tile
+   and the specification's list of them was wrong. Four top logic            every other cell is held to the reach and named. The               pitch east of the band
+   inverters lie east of the band's edge.                                    specification lists what lies outside.
+51 Only the count and group items of the spare check ever failed    medium   Bad cases for each item: a group deleted at each level, the east   make check-spares-bad (six planted layouts)
+   on a bad input; the top's check never failed.                             column moved onto the middle one (reach), a spare input on a
+                                                                             functional net, a spare flop's clock on a leaf net.
+52 The control register case assumed an active-high reset for its   low      The case uses a NAND2 with reset_n, and the flop holds the bit's   none needed (text)
+   NOR2; the slave's resets are active low, which needs a third              complement, so one group still serves it.
+   inversion.
+53 The spares were said to be of the smallest drive, but the XOR2   low      The specification says the smallest area, which the x2 cells have. none needed (text)
+   and XNOR2 are the x2 cells.
+54 The integration notes still said every scan flip-flop is on a    low      The notes count the 496 spare flip-flops, tied and off the chains. the scan check, which names them (make checks)
+   chain.
+55 At a release the extra bench counts for neither coverage nor     low      The record says so; make memory-mutants and the memory scan check  make memory-mutants, make check-memory-scan-bad
+   mutants, so the new logic's mutants rest on the project's own             kill the new logic's mutants.
+   mutant run.
+56 In the memory bench's shift run every read in shift went to      low      The reads in shift alternate banks and halves.                     make memory-test
+   bank 1's upper half.
+== ================================================================ ======== ================================================================== ==================================================================
+
+The cases below of the release 2.1 review were worked through and hold.
+
+========================================================================== ==========================================================
+Case                                                                       Covered by
+========================================================================== ==========================================================
+Each port's enable is its register, its reset and not scan_en; the one     the memory bench and the memory scan check (make memory-test,
+signal drives the macro's enable pin and the gate's enable, the gates'     make checks)
+test enables stay tied, and addresses, masks and write data keep their
+direct paths
+Each port's reset is in its own clock domain, so the change adds no        sign-off's crossings check on the top
+crossing
+A bank write lands only if hresetn is still high at the edge that takes    the memory bench's resets run
+it, one edge earlier than in release 2.0, as the interface states
+The netlist test fills every word, shifts the longest chain plus 64        make check-memory-scan
+cycles, asserts the resets with scan_en high and reads every word back
+over AHB
+Spare numbers agree across the specification, the stage's settings, the    the spare check (make checks)
+scan check and the spare check: 30 and 16 groups, 496 spare flip-flops
+One tie net of each polarity a group lets a metal change free any input    the spare check's wiring items
+by cutting its own branch
+========================================================================== ==========================================================
