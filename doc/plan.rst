@@ -284,6 +284,8 @@ coefficients of tiles 5 and 10 span two words of the bank, and those of tiles
 
 Every macro input (enables, addresses, masks and write data) is driven by a
 wrapper register that has no asynchronous reset and is cleared synchronously.
+The enables alone pass one gate after their register, with ``scan_en`` and the
+port's synchronised reset (see below).
 The reset that clears it, and the reset of every register that feeds it, is
 asserted and released synchronously (see Resets), so that a reset that falls
 near a clock edge can't write a word that was never addressed.

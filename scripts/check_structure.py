@@ -2,8 +2,11 @@
 """Structure rules of a mapped netlist that sign-off does not judge.
 
 Every macro input other than a clock must come from a register without an
-asynchronous reset, through buffers and inverters only, or from a constant,
-and no register of the design may have an asynchronous clear or set.
+asynchronous reset, through buffers and inverters only, or from a constant.
+An enable pin may also come through logic whose every input comes from such a
+register, a constant, scan_en or a reset synchroniser's output, with at least
+one register among them. No register of the design may have an asynchronous
+clear or set.
 """
 import re
 import sys
@@ -15,6 +18,9 @@ PASSING = re.compile(r"^(BUF|INV|HB)")
 REGISTER = re.compile(r"^(DFF|SDF)")
 ASYNCHRONOUS = re.compile(r"^DFFASR|^DFF.*ASYNC")
 TIES = re.compile(r"^TIE")
+ENABLE_PINS = {"ce_in", "wen_in", "ren_in"}
+ENABLE_PORTS = {"scan_en"}
+RESET_OUTPUTS = re.compile(r"u_(compute|fabric)_reset\.u_bypass$")
 
 
 def split_bits(text):
@@ -78,8 +84,39 @@ def main(path):
             return "register", name
         return f"logic ({cell})", name
 
+    def enable_cone(net):
+        """The kinds of the leaves of an enable pin's logic cone, and the leaves that may not be there."""
+        leaves = set()
+        problems = []
+        pending = [(net, 0)]
+        seen = set()
+        while pending:
+            net, depth = pending.pop()
+            while net in assigns:
+                net = assigns[net]
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in ENABLE_PORTS:
+                leaves.add("scan_en")
+                continue
+            kind, origin = source(net)
+            if kind in ("register", "constant"):
+                leaves.add(kind)
+            elif kind.startswith("logic") and RESET_OUTPUTS.search(origin):
+                leaves.add("reset")
+            elif kind.startswith("logic") and depth < 8:
+                cell, name, pins = drivers[net]
+                for pin, nets in pins.items():
+                    if pin not in OUTPUT_PINS:
+                        pending.extend((input_net, depth + 1) for input_net in nets)
+            else:
+                problems.append(f"{kind} {origin}")
+        return leaves, problems
+
     macros = 0
     pins_checked = 0
+    enables_gated = 0
     for cell, name, pins in instances:
         if not MACROS.match(cell):
             continue
@@ -90,7 +127,13 @@ def main(path):
             for net in nets:
                 pins_checked += 1
                 kind, origin = source(net)
-                if kind not in ("register", "constant"):
+                if pin in ENABLE_PINS and kind.startswith("logic"):
+                    leaves, problems = enable_cone(net)
+                    failures.extend(f"{name}/{pin} is reached from {problem}" for problem in problems)
+                    if "register" not in leaves:
+                        failures.append(f"{name}/{pin} is reached from no register")
+                    enables_gated += 1
+                elif kind not in ("register", "constant"):
                     failures.append(f"{name}/{pin} is driven by {kind} {origin}")
 
     if macros == 0:
@@ -102,7 +145,8 @@ def main(path):
     if failures:
         print(f"structure: FAIL, {len(failures)} faults in {path}")
         return 1
-    print(f"structure: PASS, {macros} macros, {pins_checked} input bits from registers or constants, no asynchronous register")
+    print(f"structure: PASS, {macros} macros, {pins_checked} input bits from registers or constants, "
+          f"{enables_gated} of them enables gated by scan_en and a synchronised reset, no asynchronous register")
     return 0
 
 

@@ -2,8 +2,9 @@
 """Writes a copy of a mapped netlist with two planted structure faults.
 
 A two-input gate is put between a register and the first address pin of the
-first macro, and the first plain flip-flop becomes one with an asynchronous
-clear and set. The structure check must refuse the copy.
+first macro, the raw reset pin rst_n is ANDed into the first macro enable pin,
+and the first plain flip-flop becomes one with an asynchronous clear and set.
+The structure check must refuse the copy.
 """
 import re
 import sys
@@ -21,6 +22,15 @@ if not found:
 net = found.group(2)
 text = text[:found.start(2)] + "planted_address" + text[found.end(2):]
 gate = f"  wire planted_address;\n  NAND2xp33_ASAP7_75t_R planted_gate (.A({net}), .B({net}), .Y(planted_address));\n"
+text = text.replace("endmodule", gate + "endmodule", 1)
+
+enable = re.compile(r"\.(ce_in|wen_in)\(([^()\s]+)\)")
+found = enable.search(text)
+if not found:
+    sys.exit("no macro enable pin in " + source)
+net = found.group(2)
+text = text[:found.start(2)] + "planted_enable" + text[found.end(2):]
+gate = f"  wire planted_enable;\n  AND2x2_ASAP7_75t_R planted_reset_gate (.A({net}), .B(rst_n), .Y(planted_enable));\n"
 text = text.replace("endmodule", gate + "endmodule", 1)
 
 flop = re.search(r"^(\s*)DFFHQNx1_ASAP7_75t_L(\s+\S+\s*\()", text, re.M)
