@@ -50,6 +50,10 @@ Run  Level    Stage reached                  Commit              WNS (ps)  TNS (
 29   tile     slack, power, own checks       working tree        +2.4      0         +1.7     0        0     3,039        ``speed_2_0.rst``
 30   both     make signoff --record, PASS    d4ea4d2             +2.4/+50  0         +2.7/+9  0        0     3,015/1,458  ``speed_2_0.rst``
 31   both     sign-off --release, PASS       cc4c324             as 30     0         as 30    0        0     as 30        ``speed_2_0.rst``
+32a  both     spares, nine sign-off checks   working tree        +2.0/+16  0         +1.6/+6  0        3     3,067/1,483  ``release_2_1.rst``
+32b  top      no spares, slack check         working tree        +10.8     0         +10.1    0        3     1,458        ``release_2_1.rst``
+32c  top      grid keep-outs, route          working tree        0 (flow)  0         +8.7     0        0     1,451        ``release_2_1.rst``
+33   both     make signoff --record, PASS    d3c6c40             +2.0/+44  0         +1.6/+10 0        0     3,067/1,479  ``release_2_1.rst``
 ==== ======== ============================== =================== ========= ========= ======== ======== ===== ============ ==========================
 
 Runs 3, 4, 7 and 8 were made from the working tree of the commit named, with
@@ -101,3 +105,15 @@ command's slack check. In rows 28b and 29 the area is the flow's own report
 after its ECO stage. ``runs/signoff.csv`` holds run 30's figures of
 ``dpd_tile`` and ``dpd_top``; its ``dpd_top_eco`` rows are run 26's, from
 release 1.2's configuration, which release 2.0 no longer has.
+
+Runs 32a to 33 are release 2.1's. Run 32a put the spare stage and the new
+memory wrappers through both flows from a working tree (the spare stage as
+23c4b5c commits it, without the grid keep-outs), with the sign-off command's
+equiv, rtl, structure, crossings, placement, clocks, constrained, electrical
+and slack checks; its DRC column counts the router's three M5 markers. Run
+32b was the same top built once without its spares, with the slack check
+alone. Run 32c was the top's route with the grid's keep-outs beside the code
+pins (042ddbf) and without spares; its WNS is the router's own. Run 33 is
+``make signoff --record`` from a clean clone of d3c6c40, and
+``runs/signoff.csv`` holds its ``dpd_tile`` and ``dpd_top`` figures.
+

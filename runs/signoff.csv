@@ -1,33 +1,33 @@
 name,figure,value
 dpd_tile,bench_codes_per_cycle,16
 dpd_tile,bench_cycles,2763
-dpd_tile,cell_area_um2,3015.44
+dpd_tile,cell_area_um2,3067.08
 dpd_tile,core_area_um2,4895.15
 dpd_tile,die_area_um2,4895.15
 dpd_tile,excepted_endpoints,0
 dpd_tile,exceptions,2
-dpd_tile,hold_slack_ns,0.002665
+dpd_tile,hold_slack_ns,0.00156
 dpd_tile,period_ns,0.83333
-dpd_tile,power_mw,11.564
-dpd_tile,setup_slack_ns,0.002446
+dpd_tile,power_mw,11.6378
+dpd_tile,setup_slack_ns,0.002043
 dpd_tile,synth_cells,18233
 dpd_tile,timed_endpoints,12174
-dpd_tile,wire_length_um,88069.8
+dpd_tile,wire_length_um,88094
 dpd_top,bench_codes_per_cycle,16
 dpd_top,bench_cycles,2763
-dpd_top,cell_area_um2,1457.64
+dpd_top,cell_area_um2,1478.73
 dpd_top,core_area_um2,101938
 dpd_top,die_area_um2,109507
 dpd_top,excepted_endpoints,282
 dpd_top,exceptions,16
-dpd_top,hold_slack_ns,0.009514
+dpd_top,hold_slack_ns,0.010107
 dpd_top,max_delays_ns,3.66666
 dpd_top,period_ns,0.83333
-dpd_top,power_mw,196.782
-dpd_top,setup_slack_ns,0.050446
-dpd_top,synth_cells,6657
-dpd_top,timed_endpoints,21088
-dpd_top,wire_length_um,110971
+dpd_top,power_mw,197.947
+dpd_top,setup_slack_ns,0.043877
+dpd_top,synth_cells,6627
+dpd_top,timed_endpoints,20501
+dpd_top,wire_length_um,111280
 dpd_top_eco,bench_codes_per_cycle,16
 dpd_top_eco,bench_cycles,2751
 dpd_top_eco,cell_area_um2,1493.05
