@@ -10,51 +10,55 @@ Volterra kernel of memory depth three (three linear terms and eleven nonlinear
 products) with a 12-cycle latency from pin to pin, and the row produces 16
 corrected codes every cycle with no stall.
 
-![The routed top of release 2.0 with its 16 tiles](runs/dpd_top.png)
+![The routed top of release 2.1 with its 16 tiles](runs/dpd_top.png)
 
-The routed tile: `runs/dpd_tile.png`.
+The routed tile: `runs/dpd_tile.png`; its 30 spare groups are marked in
+`runs/dpd_tile_spares.png`.
+
+## Release 2.1
+
+Version 2.1 is a full-layer revision of release 2.0 at the same 833.33 ps,
+outline, pins, pin order and register interface (ID version 0x02), with the
+tile's RTL unchanged. It adds spare cells to both levels (30 groups of 13 in
+each tile, 1.50% of its cell area, and 16 groups at the top, 1.66%), keeps
+every memory idle in scan shift and at the edges after it with the resets
+held, and clears the router's three M5 markers at the die edge. The spare mix
+is derived in *Ibarra-DPD specification*, Spare cells, the memories' rule in
+its Memories section and in *Ibarra-DPD interface*, Scan and memories, and
+the review's findings are *Ibarra-DPD design review*, rows 48 to 56. The
+record is `runs/release_2_1.rst`.
+
+`make signoff` from a clean clone of commit d3c6c40 (run 33, with `--record`)
+built both levels from their sources and ended in SIGNOFF PASS for `dpd_tile`
+(27 checks) and `dpd_top` (29 checks), with the hand-off check and every own
+check passing, and each of them failing on its planted bad input. The
+commit 8f3aaf3 records that run. The commits between d3c6c40 and 8f3aaf3
+change the structure check and its bad case, which CI runs, and the
+specification's text, and no layout.
+
+Release 2.1 is not yet released: `make handoff` at the release commit and
+the sign-off command's release runs (`--release`) have not been run on run
+33's build, no `v2.1` tag exists, and no CI dry run has finished on the final
+commit (a dry run of d3c6c40 passed its first 13 steps and failed the
+structure check, which c6089ac fixes; that fix was run by hand in the same
+clone). Until those runs pass, release 2.0 at cc4c324 is the last release that
+went through the release runs.
 
 ## Release 2.0
 
-Version 2.0 is the 1.2 GHz speed grade of release 1.2: the compute clock
-closes at 833.33 ps at SS, 0.63 V, 100 C at both levels, in release 1.2's
-outline, with its pins, pin order and register interface (ID version 0x02).
-The capture delay that release 1.2 added as an ECO is part of the RTL, and
-synthesis, scan, floorplan, grid, placement, clock trees and routing are built
-again from the sources. The port budgets stay in picoseconds, and the latency
-stays 12 cycles. The budgets at the new period are derived in *Ibarra-DPD
-specification*, Budgets, and reviewed in *Ibarra-DPD design review*, rows 42
-to 47. The record of the grade is `runs/speed_2_0.rst`.
-
-`make signoff` from a clean clone of commit d4ea4d2 (run 30, with `--record`)
-built both levels from their sources and ended in SIGNOFF PASS for `dpd_tile`
-(27 checks) and `dpd_top` (29 checks), with the hand-off check and every own
-check passing, and each of them failing on its planted bad input. The commits
-after d4ea4d2 add the recorded figures, the pictures and documents, and change
-no layout. Release 2.0 is the commit cc4c324 (annotated tag `v2.0` where tags
-were fetched). At cc4c324, `make handoff` wrote the hand-off set from run
-30's build with a clean tree, the hand-off check passed on it, and the
-sign-off command's release runs on that build (run 31, `--release`) ended in
-SIGNOFF PASS for `dpd_tile` (28 checks) and `dpd_top` (30 checks), nothing
-open. Nothing stands in `signoff/pending` or `tb/pending`. The commits after
-cc4c324 change only `doc/`, `runs/`, `tools/README.rst`, this README and the
-hand-off check's LEF reader, whose output is the same.
-
-Two changes decided the grade. The tile's synthesis reads constraints that
-leave the flop-to-pin ports to the layout, which kept the synthesized tile
-inside the released outline at 58% (it grew 1.5% past it otherwise), and the
-layout's repair closed every register stage between edges 3 and 10, which all
-missed by up to 44.9 ps on release 1.2's tile, with SLVT cells (6.5% of the
-tile's cells). The RTL's pipeline is release 1.2's.
+Version 2.0 (commit cc4c324) is the 1.2 GHz speed grade of release 1.2,
+signed off by `make signoff` run 30 and release runs 31
+(`runs/speed_2_0.rst`).
 
 ## Previous releases
 
-Releases 1.0, 1.1 and 1.2 run at 1.125 GHz. Each is rebuilt and signed off
+Releases 1.0, 1.1 and 1.2 run at 1.125 GHz, and 2.0 at 1.2 GHz. Each is rebuilt and signed off
 again by checking out its commit and running `make signoff` in a clean
 checkout, and its figures are in `runs/signoff.csv` of that commit.
 
 | Release | Commit | What it added | Signed off by |
 |---|---|---|---|
+| 2.0 | cc4c324 | the 1.2 GHz speed grade, with the capture delay in the RTL | `make signoff` run 30 at d4ea4d2, release runs 31 (`runs/speed_2_0.rst`) |
 | 1.2 | 06280ac | the capture delay, as a functional ECO on 1.1's routed top | `make signoff` run 26 at edde3a6, release runs 27 (`runs/eco_1_2.rst`) |
 | 1.1 | d37cf0e | power recovery at the same clock and outline | `make signoff` run 23 at 7f3e912, release runs 24 (`runs/power_1_1.rst`) |
 | 1.0 | a72aa7e | the first release | `make signoff` run 19, release runs 20 (`runs/make_signoff_3.rst`) |
@@ -64,42 +68,46 @@ annotated tags `v1.0`, `v1.1` and `v1.2` mark them where tags were fetched.
 
 ## Targets and measured results
 
-Every 2.0 figure comes from run 30 (`make signoff` at commit d4ea4d2), every
-1.2 figure from run 26 (at edde3a6, 1.125 GHz). The last column names the
-report: the sign-off command's, or the own checks (`make -k checks` and
-`make -k handoff-check` in the same run). Every target is met at both levels.
+Every 2.1 figure comes from run 33 (`make signoff` at commit d3c6c40), every
+2.0 figure from run 30 (at d4ea4d2). The last column names the report: the
+sign-off command's, or the own checks (`make -k checks` and `make -k
+handoff-check` in the same run). Every target is met at both levels.
 
-| Target | Limit | Release 2.0 at 833.33 ps (run 30) | Release 1.2 at 888.9 ps (run 26) | From |
+| Target | Limit | Release 2.1 (run 33) | Release 2.0 (run 30) | From |
 | --- | --- | --- | --- | --- |
-| compute clock, tile, setup at SS | 833.33 ps (1.2: 888.9 ps) | +2.4 ps slack | +2.5 ps slack | tile sign-off, slack |
-| compute clock, top, setup at SS | 833.33 ps (1.2: 888.9 ps) | +50.4 ps slack | +73.2 ps slack (the ECO top) | top sign-off, slack |
+| compute clock, tile, setup at SS | 833.33 ps | +2.0 ps slack | +2.4 ps | tile sign-off, slack |
+| compute clock, top, setup at SS | 833.33 ps | +43.9 ps slack | +50.4 ps | top sign-off, slack |
 | fabric clock | 4.0 ns | met | met | top sign-off, slack |
-| hold, all modes and corners | 0 | tile +2.7 ps, top +9.5 ps | tile +1.7 ps, top +10.0 ps | both sign-offs, slack |
-| scan shift at 100 MHz | 10 ns | tile +3.69 ns, top +0.26 ns setup at SS | tile +3.67 ns, top +0.25 ns | both sign-offs, slack |
+| hold, all modes and corners | 0 | tile +1.6 ps, top +10.1 ps | tile +2.7 ps, top +9.5 ps | both sign-offs, slack |
+| scan shift at 100 MHz | 10 ns | tile +3.68 ns, top +0.25 ns setup at SS | tile +3.69 ns, top +0.26 ns | both sign-offs, slack |
+| scan_en edges in shift (tester 0 to 2.0 ns) | 0 | setup +768.7 ps (SS), hold +69.2 ps (FF) | not checked | scan enable check |
 | setup and hold uncertainty, OCV | 27 ps, 8 ps, 5% | in the constraints; sdc check passes | the same | both sign-offs, sdc |
 | port budgets (code_in 355, obs 445, code_out 310 ps, AHB 2.0 ns) | as given, in ps | sdc and slack checks pass at the top | the same | top sign-off |
 | latency, pin to pin | 12 cycles | 12 cycles, checked at the ports | 12 | bench, both sign-offs |
 | throughput | 16 codes a cycle, K = 11 | 16 | 16 | bench, goals check at the top |
 | outline and footprint | release 1.2's | die 737.424 x 148.5 um, tile 37.152 x 131.76 um | the same | both sign-offs, goals |
-| LEF size, pin names, layers and positions, pin order | equal to release 1.2's | tile 663 pins, top 640 pins, 448 pin order rows: equal | | hand-off check |
-| tile starting utilisation | 58% | 57.83% | 57.66% | budget check |
-| channel width | at most 10 um | 3.888 um, all 15 | 3.888 um, all 15 | channel check |
-| SLVT share | at most 35% a level | tile 6.5%, top 6.6% | tile 5.5%, top 5.8% | budget check |
-| hold buffers | under 8% of cell area | tile 2.56%, top 5.41% | tile 2.29%, top 6.72% | budget check |
-| insertion delay | at most 595 ps | 402.1 to 440.9 ps at SS | 421.7 to 441.6 ps | flat timing check |
-| skew across all tiles | at most 100 ps | 38.7 ps at SS | 19.9 ps | flat timing check |
-| wrap launch and capture registers | within 35 ps | 19.9 ps | 11.9 ps | flat timing check |
-| port registers of all tiles | within 30 ps of their mean | 21.9 ps | 10.0 ps | flat timing check |
-| static IR drop | 3% a rail (tile 1.0%, top 2.0%) | tile 0.40%, top 0.82% | tile 0.44%, top 0.72% | both sign-offs, ir |
-| channel nets: same offsets, length within 2 um | all nets | all 4,605: 3.920 to 3.968 um, no buffer | the same | channel check |
-| flat timing, neighbour and wrap paths | setup at SS, hold at SS and FF | wrap setup +260.8 ps, worst hold +20.5 ps (history, FF) | +308.7, +15.8 ps | flat timing check |
-| flat timing, every path of the array | setup at SS, hold at SS and FF | setup +12.1 ps, hold +10.0 ps (FF) | +10.1, +10.5 ps | flat timing check |
-| power, tile, TT on the workload at the clock | at most 12.1 mW (2.0's goal) | 11.56 mW | 10.82 mW (goal 10.83) | tile sign-off, power and goals |
-| power, top with 16 tiles | at most 206.9 mW (2.0's goal) | 196.78 mW | 184.71 mW (goal 196.0) | top sign-off, power and goals |
-| scan | every flop on a chain but the reset synchronisers | tile 16 chains, top 18; 64 bits flushed through each | the same | scan check |
-| reset | no control output unknown after reset | met at both clocks and in shift | met | reset check |
+| LEF size, pin names, layers and positions, pin order | equal to release 1.2's | tile 663 pins, top 640 pins, 448 pin order rows: equal | equal | hand-off check |
+| tile starting utilisation, before spares | 58% | 57.83% | 57.83% | budget check |
+| spare cells, share of cell area | 1% to 2% a level | tile 1.50%, top 1.66% | none | spare check |
+| spare reach, every type | 20 um | tile 13.8 um, top 18.3 um | none | spare check |
+| memories in scan shift | idle, contents kept | 0 words changed, clock pins still | not met | memory scan check, memory bench |
+| router markers | none aimed at | tile 0, top 0 | tile 0, top 3 | route logs, routing check |
+| channel width | at most 10 um | 3.888 um, all 15 | 3.888 um | channel check |
+| SLVT share | at most 35% a level | tile 7.6%, top 6.9% | tile 6.5%, top 6.6% | budget check |
+| hold buffers | under 8% of cell area | tile 2.47%, top 5.13% | tile 2.56%, top 5.41% | budget check |
+| insertion delay | at most 595 ps | 411.8 to 438.6 ps at SS | 402.1 to 440.9 ps | flat timing check |
+| skew across all tiles | at most 100 ps | 26.7 ps at SS | 38.7 ps | flat timing check |
+| wrap launch and capture registers | within 35 ps | 19.6 ps | 19.9 ps | flat timing check |
+| port registers of all tiles | within 30 ps of their mean | 13.4 ps | 21.9 ps | flat timing check |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.36%, top 0.88% | tile 0.40%, top 0.82% | both sign-offs, ir |
+| flat timing, wrap setup | setup at SS | +248.7 ps | +260.8 ps | flat timing check |
+| flat timing, every path of the array | setup at SS, hold at SS and FF | setup +17.8 ps, hold +10.2 ps (FF) | +12.1, +10.0 ps | flat timing check |
+| power, tile, TT on the workload at the clock | at most 12.1 mW | 11.64 mW | 11.56 mW | tile sign-off, power and goals |
+| power, top with 16 tiles | at most 206.9 mW | 197.95 mW | 196.78 mW | top sign-off, power and goals |
+| scan | every flop on a chain but the reset synchronisers and spares | tile 16 chains, top 18; 496 spare flops off the chains | the same, no spares | scan check |
+| reset | no control output unknown after reset | met | met | reset check |
 | coverage | 90% of lines and branches | tile 100%, 100%; top 99.2%, 99.1% | the same | both sign-offs, coverage |
-| mutants | 85% | tile 100%, top 96.7% (one survivor, below) | the same | both sign-offs, mutants |
+| mutants | 85% | tile 100%, top 96.7% | the same | both sign-offs, mutants |
 
 The power goals are release 1.2's energy a cycle at 1.2 GHz plus 5%
 (*Ibarra-DPD specification*, Power), and the workload's activity comes from
@@ -115,16 +123,16 @@ the top rests on their typical-only Liberty and includes the specification's
 
 The requirements give the partition as about 430,000 placed cells. Built at
 K = 11, the most that three coefficient sets in a bank allow (*Ibarra-DPD
-specification*, Kernel), it has fewer, about 338,000 placed cells.
+specification*, Kernel), it has fewer, about 344,000 placed cells.
 
 | Level | Synthesized cells | Placed cells | Copies | In the partition |
 |---|---|---|---|---|
-| `dpd_tile` | 18,233 | 20,502 | 16 | 328,032 |
-| `dpd_top` | 6,657 | 9,630 | 1 | 9,630 |
-| partition | | | | 337,662 |
+| `dpd_tile` | 18,233 | 20,888 | 16 | 334,208 |
+| `dpd_top` | 6,627 | 9,667 | 1 | 9,667 |
+| partition | | | | 343,875 |
 
 Placed cells are the standard cells of the final layout, taps, end caps and
-fill left out, as sign-off counts them (run 30). Release 1.2 had 20,072 placed
+fill left out, as sign-off counts them (run 33), spares included. Release 2.0 had 20,502 and 9,630 (run 30). Release 1.2 had 20,072 placed
 cells a tile and 10,253 in its ECO top, 331,405 in the partition.
 
 ## Hand-off views
@@ -133,7 +141,8 @@ cells a tile and 10,253 in its ECO top, 331,405 in the partition.
 and FF at the new clock, the final netlist, SPEF for each corner and the SDC
 of the functional and shift modes into `build/handoff/`, with a manifest of
 checksums and the commit; for release 2.0 the manifest names commit cc4c324
-with a clean tree (run 31). `make handoff-check` compares both LEFs' size and
+with a clean tree (run 31). No hand-off set has been collected for release
+2.1 yet. `make handoff-check` compares both LEFs' size and
 pins, and the pin order file, with release 1.2's (`flow/reference/`,
 `doc/pin_order.csv`). `make signoff` builds and checks them after the levels.
 *Ibarra-DPD integration notes* say what changed for integration, which views
@@ -151,8 +160,8 @@ typical-only views.
   standing for every tile, and that workload captures at D = 0. Synthesis and
   layout priced the tile's power on the same workload's port activity, so the
   figure was tuned on the test that measures it. Glitch power is not counted.
-- The tile's own sign-off has setup slack of +2.4 ps and hold slack of +2.7
-  ps, and a wrap feedthrough keeps about 3 ps of its 27 ps in the tile's own
+- The tile's own sign-off has setup slack of +2.0 ps and hold slack of +1.6
+  ps (run 33), and a wrap feedthrough keeps about 3 ps of its 27 ps in the tile's own
   constraints (*Ibarra-DPD specification*, Budgets).
 - The router's timing reads the wrap feedthrough of the tile about 18 ps
   short after every stage, as it read 15.5 ps short in release 1.2, because it
@@ -161,21 +170,22 @@ typical-only views.
 - The top's power goal scales the SRAMs' fixed 8 mW with the clock, which
   makes it 0.6 mW looser than scaling only the clocked part (design review,
   row 44); the top draws 196.78 mW against either.
-- The worst shift hold at FF in the flat check is +4.2 ps (`rst_n` into the
-  compute reset's first stage).
-- The router leaves three M5 spacing markers at the die edge (the pins of
-  `code_in[32]`, `code_in[76]` and `code_out[118]` against VSS), as in releases
-  1.1 and 1.2. The sign-off deck does not report them.
+- The worst hold at FF in the flat check is +10.2 ps in both modes (run 33).
 - The rtl check proves the next state of 1,666 of the tile's 2,875
-  registers; 1,209 of its 8,944 compare points rest on 64 random runs of
-  20,000 cycles (run 30).
+  registers; about 1,200 of its 8,944 compare points rest on 64 random runs of
+  20,000 cycles (1,209 in run 30, 1,205 in run 32a).
 - One top mutant survives (the first stage of the capture engine's command
   synchroniser inverted). The receiver's `seen` register follows the
   synchronised toggle in reset, so the inversion cancels after any reset; no
   bench test of a reset block can tell them apart.
-- The memories' clock gates have their test enables tied low, so in scan
-  shift the memories act on the shifted enables and their contents are
-  undefined after a scan test.
+- Capture cycles of a scan test with the resets released can still read and
+  write the memories; only shift, and the edges after it with the resets held,
+  leave them unchanged (*Ibarra-DPD interface*, Scan and memories).
+- At a release the extra memory bench counts for neither coverage nor
+  mutants, so the new logic's mutants rest on `make memory-mutants` and the
+  memory scan check. The RTL bench sees contents only; the clock gates'
+  wiring is checked only on the netlist.
+- The top's spare reach is 18.3 of 20 um at the band's north edge.
 - The two capture SRAM wrappers repeat each other's structure, as do the two
   memory models.
 - No silicon, and no post-layout characterisation of the SRAMs.
@@ -210,7 +220,10 @@ equivalence proof of its placed netlist against the RTL, the early sign-off of
 both levels, the top's flow through placement, the floorplan check and the
 structure check, each with a planted bad input that it must refuse. It ends
 with a line `N passed, N failed`. A dry run from a clean clone of d4ea4d2 with
-an empty HOME gave 14 passed, 0 failed, in 19 minutes.
+an empty HOME gave 14 passed, 0 failed, in 19 minutes (release 2.0). A dry
+run of d3c6c40 (release 2.1) passed its first 13 steps and failed the
+structure check on the new memory enables, which c6089ac fixes; no dry run
+has finished on a later commit.
 
 Other targets:
 
@@ -220,7 +233,7 @@ Other targets:
 | `make handoff` | the hand-off set of both levels in `build/handoff/`, with a manifest of checksums and the commit |
 | `make handoff-check`, `make handoff-check-bad` | both LEFs' size and pins and the pin order against release 1.2's, and the same on planted faults |
 | `make signoff` | both levels to GDS, the sign-off command on each, the hand-off set and its check, and the own checks |
-| `make -k checks`, `make -k checks-bad` | the own checks (flat timing, channels, budgets, scan flush, memories in shift, reset), and each on its bad input |
+| `make -k checks`, `make -k checks-bad` | the own checks (flat timing, channels, budgets, scan enable, scan flush, memories in shift, reset, spares), and each on its bad input |
 | `make memory-test` | the memory bench (`tests/bench/memory_idle_tb.sv`) on the RTL in the simulator: memories idle in scan shift and at the first edge of each port's reset |
 | `make memory-mutants` | the memory bench on each hand-written mutant of the memory wrappers' idle terms, each of which it must catch, and on the two wiring mutants that only the netlist check sees (`make check-memory-scan-bad`) |
 | `make tile-activity` | the VCD of tile 0's ports in the bench's workload test, by which synthesis and layout price power |
@@ -237,4 +250,4 @@ The project needs the machine's sign-off command (`signoff`, configured in
 `$FLOW_HOME/platforms/asap7`, KLayout with its Python module for the GDS merge,
 and the synthesis, layout, simulation and equivalence tools that the notes in
 `tools/` name. Only a run of `signoff run` that ends in SIGNOFF PASS for the
-tile and the top signs release 2.0 off.
+tile and the top signs a release off.
