@@ -38,10 +38,8 @@ specification's text, and no layout.
 
 Release 2.1 is not yet released: `make handoff` at the release commit and
 the sign-off command's release runs (`--release`) have not been run on run
-33's build, no `v2.1` tag exists, and no CI dry run has finished on the final
-commit (a dry run of d3c6c40 passed its first 13 steps and failed the
-structure check, which c6089ac fixes; that fix was run by hand in the same
-clone). Until those runs pass, release 2.0 at cc4c324 is the last release that
+33's build, and no `v2.1` tag exists. A CI dry run of 230cf47 passed (see Building
+and testing). Until those runs pass, release 2.0 at cc4c324 is the last release that
 went through the release runs.
 
 ## Release 2.0
@@ -221,9 +219,10 @@ both levels, the top's flow through placement, the floorplan check and the
 structure check, each with a planted bad input that it must refuse. It ends
 with a line `N passed, N failed`. A dry run from a clean clone of d4ea4d2 with
 an empty HOME gave 14 passed, 0 failed, in 19 minutes (release 2.0). A dry
-run of d3c6c40 (release 2.1) passed its first 13 steps and failed the
-structure check on the new memory enables, which c6089ac fixes; no dry run
-has finished on a later commit.
+run of d3c6c40 (release 2.1) failed the structure check on the new memory
+enables, which c6089ac fixes. A dry run from a clean clone of 230cf47 with an
+empty HOME, which adds the memory bench, gave 15 passed, 0 failed, in 22
+minutes.
 
 Other targets:
 
