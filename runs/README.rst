@@ -54,6 +54,7 @@ Run  Level    Stage reached                  Commit              WNS (ps)  TNS (
 32b  top      no spares, slack check         working tree        +10.8     0         +10.1    0        3     1,458        ``release_2_1.rst``
 32c  top      grid keep-outs, route          working tree        0 (flow)  0         +8.7     0        0     1,451        ``release_2_1.rst``
 33   both     make signoff --record, PASS    d3c6c40             +2.0/+44  0         +1.6/+10 0        0     3,067/1,479  ``release_2_1.rst``
+34   both     sign-off --release, PASS       9f998f3             as 33     0         as 33    0        0     as 33        ``release_2_1.rst``
 ==== ======== ============================== =================== ========= ========= ======== ======== ===== ============ ==========================
 
 Runs 3, 4, 7 and 8 were made from the working tree of the commit named, with
@@ -115,5 +116,7 @@ and slack checks; its DRC column counts the router's three M5 markers. Run
 alone. Run 32c was the top's route with the grid's keep-outs beside the code
 pins (042ddbf) and without spares; its WNS is the router's own. Run 33 is
 ``make signoff --record`` from a clean clone of d3c6c40, and
-``runs/signoff.csv`` holds its ``dpd_tile`` and ``dpd_top`` figures.
+``runs/signoff.csv`` holds its ``dpd_tile`` and ``dpd_top`` figures. Run 34
+is the release runs on run 33's build in the same clone, at 9f998f3, after
+``make handoff`` and ``make handoff-check``.
 

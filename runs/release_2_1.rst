@@ -5,8 +5,8 @@ Release 2.1 is a full-layer revision of release 2.0 (cc4c324) at 833.33 ps,
 in the same outline with the same pins and pin order. It adds spare cells to
 both levels, keeps every memory idle in scan shift, and clears the router's
 three M5 markers at the die edge. The tile's RTL is 2.0's. This record covers
-the development runs 32a to 32c and ``make signoff --record`` run 33 from a
-clean clone of d3c6c40.
+the development runs 32a to 32c, ``make signoff --record`` run 33 from a
+clean clone of d3c6c40, and the release runs 34 on run 33's build.
 
 Memories idle in scan shift
 ---------------------------
@@ -110,6 +110,40 @@ IR drop, tile / top                 0.40 / 0.82%           0.36 / 0.88%
 power, tile / top                   11.56 / 196.78 mW      11.64 / 197.95 mW
 router markers, tile / top          0 / 3                  0 / 0
 =================================== ====================== ======================
+
+Hand-off and release runs (run 34)
+----------------------------------
+
+In the clone that ran run 33, the tree was brought to commit 9f998f3, whose
+only change to the build's inputs since d3c6c40 is the version named in the
+hand-off manifest's header. ``make handoff`` rebuilt no stage and wrote the
+22 files with a manifest naming 9f998f3 and a clean tree. ``make
+handoff-check`` passed: the tile's LEF at 37.152 by 131.76 um with 663 pins and
+2,763 shapes, the top's at 737.424 by 148.5 um with 640 pins and 1,896 shapes,
+and the 448 rows of the pin order, all as in release 1.2. The sign-off command
+then ran with ``--release`` on each level, with 8 threads, nothing pending and
+no checks left out:
+
+::
+
+    SIGNOFF PASS dpd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dpd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tile's run took 11 minutes and the top's 24, most of it the deck and the
+mutants. The record check passed against run 33's figures in
+``runs/signoff.csv`` (16 of 16 items at the tile, 17 of 17 at the top), so the
+slack, power and area figures are run 33's. The release runs measured
+mutants and coverage without the extra memory bench:
+
+=================================== ====================== ======================
+Release run figure                  tile                   top
+=================================== ====================== ======================
+mutants, all / control              30 of 30 / 20 of 20    29 of 30 / 20 of 20
+line / branch coverage              96 of 96 / 22 of 22    492 of 496 / 232 of 234
+=================================== ====================== ======================
+
+The top's survivor is the inverted first stage of the capture engine's command
+synchroniser, as in earlier releases. The release commit is tagged ``v2.1``.
 
 Not run or unchecked
 --------------------

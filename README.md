@@ -36,11 +36,14 @@ commit 8f3aaf3 records that run. The commits between d3c6c40 and 8f3aaf3
 change the structure check and its bad case, which CI runs, and the
 specification's text, and no layout.
 
-Release 2.1 is not yet released: `make handoff` at the release commit and
-the sign-off command's release runs (`--release`) have not been run on run
-33's build, and no `v2.1` tag exists. A CI dry run of 230cf47 passed (see Building
-and testing). Until those runs pass, release 2.0 at cc4c324 is the last release that
-went through the release runs.
+Release 2.1 is commit 9f998f3 (tag `v2.1`, where tags were fetched). In the
+clean clone that ran run 33, `make handoff` at 9f998f3 collected the hand-off
+set with a manifest naming that commit and a clean tree, rebuilding no stage,
+`make handoff-check` passed, and the sign-off command's release runs
+(`--release`, run 34) on that build ended in SIGNOFF PASS for both levels with
+nothing open. From 8f3aaf3 to 9f998f3 only the README and the version line
+of the hand-off manifest's header changed, and the commits after 9f998f3
+change only the README and the records in `runs/`.
 
 ## Release 2.0
 
@@ -48,21 +51,22 @@ Version 2.0 (commit cc4c324) is the 1.2 GHz speed grade of release 1.2,
 signed off by `make signoff` run 30 and release runs 31
 (`runs/speed_2_0.rst`).
 
-## Previous releases
+## Releases
 
-Releases 1.0, 1.1 and 1.2 run at 1.125 GHz, and 2.0 at 1.2 GHz. Each is rebuilt and signed off
+Releases 1.0, 1.1 and 1.2 run at 1.125 GHz, and 2.0 and 2.1 at 1.2 GHz. Each is rebuilt and signed off
 again by checking out its commit and running `make signoff` in a clean
 checkout, and its figures are in `runs/signoff.csv` of that commit.
 
 | Release | Commit | What it added | Signed off by |
 |---|---|---|---|
+| 2.1 | 9f998f3 | spare cells at both levels, memories idle in scan shift, no router markers | `make signoff` run 33 at d3c6c40, release runs 34 (`runs/release_2_1.rst`) |
 | 2.0 | cc4c324 | the 1.2 GHz speed grade, with the capture delay in the RTL | `make signoff` run 30 at d4ea4d2, release runs 31 (`runs/speed_2_0.rst`) |
 | 1.2 | 06280ac | the capture delay, as a functional ECO on 1.1's routed top | `make signoff` run 26 at edde3a6, release runs 27 (`runs/eco_1_2.rst`) |
 | 1.1 | d37cf0e | power recovery at the same clock and outline | `make signoff` run 23 at 7f3e912, release runs 24 (`runs/power_1_1.rst`) |
 | 1.0 | a72aa7e | the first release | `make signoff` run 19, release runs 20 (`runs/make_signoff_3.rst`) |
 
 A fresh clone carries no tags, so the releases are named here by commit; the
-annotated tags `v1.0`, `v1.1` and `v1.2` mark them where tags were fetched.
+annotated tags `v1.0`, `v1.1`, `v1.2`, `v2.0` and `v2.1` mark them where tags were fetched.
 
 ## Targets and measured results
 
@@ -138,9 +142,9 @@ cells a tile and 10,253 in its ECO top, 331,405 in the partition.
 `make handoff` collects, for the tile and the top, GDS, LEF, Liberty at SS, TT
 and FF at the new clock, the final netlist, SPEF for each corner and the SDC
 of the functional and shift modes into `build/handoff/`, with a manifest of
-checksums and the commit; for release 2.0 the manifest names commit cc4c324
-with a clean tree (run 31). No hand-off set has been collected for release
-2.1 yet. `make handoff-check` compares both LEFs' size and
+checksums and the commit; for release 2.1 the manifest names commit 9f998f3
+with a clean tree (run 34), and for release 2.0 it named cc4c324 (run 31).
+`make handoff-check` compares both LEFs' size and
 pins, and the pin order file, with release 1.2's (`flow/reference/`,
 `doc/pin_order.csv`). `make signoff` builds and checks them after the levels.
 *Ibarra-DPD integration notes* say what changed for integration, which views
@@ -167,7 +171,7 @@ typical-only views.
   Sign-off's slack check passes the same ports; the cause in the flow stays.
 - The top's power goal scales the SRAMs' fixed 8 mW with the clock, which
   makes it 0.6 mW looser than scaling only the clocked part (design review,
-  row 44); the top draws 196.78 mW against either.
+  row 44); the top draws 197.95 mW (run 33) against either.
 - The worst hold at FF in the flat check is +10.2 ps in both modes (run 33).
 - The rtl check proves the next state of 1,666 of the tile's 2,875
   registers; about 1,200 of its 8,944 compare points rest on 64 random runs of
@@ -190,7 +194,7 @@ typical-only views.
 
 ## Later work
 
-Each release is rebuilt from its commit (see Previous releases). A later
+Each release is rebuilt from its commit (see Releases). A later
 change starts from the latest release, with its RTL, testbench and workload
 cases as they stand here. The capture delay ECO of release 1.2, its patches,
 stages and sign-off configuration, are at commit 06280ac.
