@@ -226,7 +226,8 @@ an empty HOME gave 14 passed, 0 failed, in 19 minutes (release 2.0). A dry
 run of d3c6c40 (release 2.1) failed the structure check on the new memory
 enables, which c6089ac fixes. A dry run from a clean clone of 230cf47 with an
 empty HOME, which adds the memory bench, gave 15 passed, 0 failed, in 22
-minutes.
+minutes, and one of 6f5aed8 (after release 2.1's records) gave 15 passed,
+0 failed, in 21 minutes.
 
 Other targets:
 
