@@ -15,6 +15,7 @@ content_stamp = @mkdir -p $(@D); \
 
 include flow/tile.mk
 -include flow/top.mk
+-include flow/eco.mk
 -include flow/checks.mk
 include tools/equiv.mk
 include flow/handoff.mk

@@ -89,13 +89,25 @@ high is one strobe, which is accepted or dropped:
   f (the swap window).
 - It is dropped if a load is running (from the cycle that the load starts until
   the cycle after its last load word leaves the top).
+- It is dropped if a capture is running, that is if f lies in edges e to
+  n0 + 272 + D of a capture (see Capture). Edge e is the edge at which the
+  capture enable rises, one edge after the command reaches the ``clk`` side,
+  and n0 + 272 + D = e + 288 + D is the edge at which the last ADC word is
+  taken. A strobe sampled at edge e - 1 or at edge e + 289 + D, where the
+  enable falls, is accepted unless a rule above drops it.
 - It is ignored, and neither accepted nor counted, while the compute side is in
   reset or holding the tiles' reset.
 
 An accepted strobe at edge f makes the standby set of every tile active for the
 vector sampled at edge f + 12 and every later one. The vector sampled at edge
 f + 11 and every earlier one use the previous active set. Accepted strobes are
-counted in SWAP_COUNT and dropped ones in DROP_COUNT.
+counted in SWAP_COUNT and dropped ones in DROP_COUNT. A strobe that more than
+one rule drops is counted once.
+
+Every vector of a capture's code window, and so every vector behind an ADC
+word when D matches the loop, is therefore computed with one coefficient set
+(*Ibarra-DPD specification*, Swap control). A load that completes before or
+during a capture takes effect at the first strobe accepted after it.
 
 Register map
 ------------
@@ -106,7 +118,7 @@ response.
 =============== =============== ====== =====================================================
 Address         Name            Access Contents
 =============== =============== ====== =====================================================
-0x0000          ID              R      0x4450 in bits 31:16, version 0x02 in 15:8, K in 7:0
+0x0000          ID              R      0x4450 in bits 31:16, version 0x03 in 15:8, K in 7:0
 0x0004          STATUS          R      see below
 0x0008          LOAD            W      load command, see below; reads 0
 0x000C          CAPTURE         W      capture command, any data; reads 0
@@ -121,8 +133,10 @@ Address         Name            Access Contents
 0x2000-0x3FFF   CODE_CAPTURE    R      word w at 0x2000 + 32w + 4i, bits 32i+31 to 32i
 =============== =============== ====== =====================================================
 
-Release 1.2 adds CAPTURE_DELAY and reads version 0x02 in ID. Releases 1.0 and
-1.1 read version 0x01 and answer 0x0020 with ERROR. Unused bits read 0. STATUS:
+Release 2.2 reads version 0x03 in ID and drops frame strobes during a
+capture. Releases 1.2 to 2.1 read version 0x02. Release 1.2 adds
+CAPTURE_DELAY, and releases 1.0 and 1.1 read version 0x01 and answer 0x0020
+with ERROR. Unused bits read 0. STATUS:
 
 ===== ================= ===============================================================
 Bits  Field             Meaning
@@ -164,7 +178,10 @@ with 256 words each:
   on their pins in the cycle before edge n0 + 16 + D + w.
 
 Edge n0 is a fixed number of ``clk`` edges after the command reaches the
-``clk`` side (*Ibarra-DPD specification*, Capture engine). The offset of 16
+``clk`` side (*Ibarra-DPD specification*, Capture engine). The capture enable
+rises at edge e = n0 - 16 and falls at edge n0 + 273 + D, one edge after the
+last ADC word is taken, and frame strobes sampled from edge e to edge
+n0 + 272 + D are dropped (see Frame strobe and swap). The offset of 16
 cycles between the two windows at D = 0 is that of releases 1.0 and 1.1, and
 with D = 0 every word equals theirs bit for bit. D delays the ADC window alone.
 The vector of code word w leaves on ``code_out`` 12 cycles after it arrived, so
