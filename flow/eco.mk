@@ -36,3 +36,94 @@ $(ECO_NETLIST): $(ECO_STAMPS)/synth
 
 .PHONY: eco-synth
 eco-synth: $(ECO_NETLIST)
+
+# the change on release 2.1's routed top, derived from its layout by query
+ECO_START := $(TOP_BUILD)/final/$(TOP)
+ECO_EDITS := $(ECO_BUILD)/plan/edits.txt
+ECO_USED := $(ECO_BUILD)/plan/used.txt
+
+$(ECO_STAMPS)/plan: FORCE
+	$(call content_stamp,$(ECO_START).def scripts/spare_eco.py scripts/check_spares.py scripts/layout_files.py \
+		$(TOP_LEFS) $(TOP_TILE_ABSTRACT))
+
+$(ECO_EDITS) $(ECO_USED) &: $(ECO_STAMPS)/plan
+	mkdir -p $(@D) $(ECO_LOGS)
+	python3 scripts/spare_eco.py --def $(ECO_START).def --lef $(TOP_LEFS) $(TOP_TILE_ABSTRACT) \
+		--edits $(ECO_EDITS) --used $(ECO_USED) > $(ECO_LOGS)/plan.log 2>&1 || (tail -20 $(ECO_LOGS)/plan.log; exit 1)
+
+# $(call eco_pnr,SCRIPT,VARIABLES,LOG): a stage on the ECO's build folder
+eco_pnr = mkdir -p $(ECO_LOGS) && \
+	TOP_BUILD=$(ECO_BUILD) TILE_ABSTRACT=$(TOP_TILE_ABSTRACT) PNR_THREADS=$(PNR_THREADS) $(2) \
+	$(PNR_CMD) $(1) > $(ECO_LOGS)/$(3).log 2>&1 || (tail -20 $(ECO_LOGS)/$(3).log; exit 1)
+
+# connections moved onto the spares, the changed nets routed again
+$(ECO_STAMPS)/edit: $(ECO_EDITS) FORCE
+	$(call content_stamp,$(ECO_EDITS) $(ECO_START).odb $(ECO_START).spef $(TOP_SETTINGS) flow/strobe_eco/edit.tcl \
+		flow/eco_nets.tcl constraints/dpd_top_func.sdc,$(PNR_THREADS))
+
+$(ECO_BUILD)/eco/$(TOP).odb $(ECO_BUILD)/eco/$(TOP).spef &: $(ECO_STAMPS)/edit
+	$(call eco_pnr,flow/strobe_eco/edit.tcl,ECO_START=$(ECO_START) ECO_EDITS=$(ECO_EDITS),edit)
+
+.PHONY: eco-plan eco-edit
+eco-plan: $(ECO_EDITS)
+eco-edit: $(ECO_BUILD)/eco/$(TOP).odb
+
+# the top's final stage and views, as release 2.1 makes them, on the ECO's build folder
+ECO_FINAL := $(ECO_BUILD)/final
+ECO_VIEWS := $(ECO_BUILD)/views
+
+$(ECO_STAMPS)/final: $(ECO_BUILD)/eco/$(TOP).odb FORCE
+	$(call content_stamp,$< $(TOP_SETTINGS) $(TOP_FLOW)/final.tcl $(TOP_FLOW)/clip_abstract.py constraints/dpd_top_func.sdc,$(PNR_THREADS))
+
+$(ECO_FINAL)/$(TOP).odb $(ECO_FINAL)/$(TOP).def $(ECO_VIEWS)/$(TOP).v $(ECO_VIEWS)/$(TOP).sdc \
+$(ECO_VIEWS)/$(TOP).lef &: $(ECO_STAMPS)/final
+	$(call eco_pnr,$(TOP_FLOW)/final.tcl,,final)
+	python3 $(TOP_FLOW)/clip_abstract.py $(ECO_FINAL)/$(TOP)_abstract.lef $(ECO_VIEWS)/$(TOP).lef
+
+.PRECIOUS: $(ECO_STAMPS)/views-%
+$(ECO_STAMPS)/views-%: $(ECO_FINAL)/$(TOP).odb FORCE
+	$(call content_stamp,$< $(TOP_SETTINGS) $(TOP_FLOW)/views.tcl constraints/dpd_top_func.sdc,$* $(PNR_THREADS))
+
+$(ECO_VIEWS)/$(TOP)_%.spef $(ECO_VIEWS)/$(TOP)_%.lib: $(ECO_STAMPS)/views-%
+	$(call eco_pnr,$(TOP_FLOW)/views.tcl,TOP_CORNER=$*,views_$*)
+
+$(ECO_STAMPS)/gds: $(ECO_FINAL)/$(TOP).def FORCE
+	$(call content_stamp,$< flow/gds.py $(TOP_LAYER_MAP) $(TOP_LEFS) $(TOP_TILE_ABSTRACT) $(TOP_CELL_GDS),$(KLAYOUT) $(TOP_EMPTY_CELLS))
+
+$(ECO_FINAL)/$(TOP).gds: $(ECO_STAMPS)/gds
+	$(KLAYOUT) -zz -r flow/gds.py -rd design_def=$(ECO_FINAL)/$(TOP).def -rd out=$@ \
+		-rd tech=$(TOP_LAYER_MAP) -rd lefs="$(TOP_LEFS) $(TOP_TILE_ABSTRACT)" -rd cells="$(TOP_CELL_GDS)" \
+		-rd allow_empty='$(TOP_EMPTY_CELLS)' > $(ECO_LOGS)/gds.log 2>&1 || (tail -20 $(ECO_LOGS)/gds.log; exit 1)
+
+.PHONY: eco-final eco-views eco-gds eco-all
+eco-final: $(ECO_FINAL)/$(TOP).def
+eco-views: $(ECO_VIEWS)/$(TOP).lef $(foreach corner,$(TOP_CORNERS),$(ECO_VIEWS)/$(TOP)_$(corner).spef $(ECO_VIEWS)/$(TOP)_$(corner).lib)
+eco-gds: $(ECO_FINAL)/$(TOP).gds
+eco-all: eco-final eco-views eco-gds
+
+# the project's own checks on the ECO's layout and final netlist, with release 2.1's tile
+ECO_CHECK_VARS := CHECK_DIR=$(ECO_BUILD)/checks CHECK_TOP_NETLIST=$(ECO_VIEWS)/$(TOP).v \
+	CHECK_TOP_DEF=$(ECO_FINAL)/$(TOP).def CHECK_TOP_SPEF=$(ECO_VIEWS)/$(TOP)_CORNER.spef \
+	CHECK_TOP_SYNTH=$(ECO_VIEWS)/$(TOP).v CHECK_SPARE_USED_top=$(ECO_USED)
+
+.PHONY: eco-checks eco-checks-bad
+eco-checks:
+	$(MAKE) -k checks $(ECO_CHECK_VARS)
+
+eco-checks-bad:
+	$(MAKE) -k checks-bad $(ECO_CHECK_VARS)
+
+# the whole top, and the west end with the used spares and the routed nets marked;
+# the router's GUI mode, without a display
+runs/$(ECO).png: $(ECO_FINAL)/$(TOP).def $(TOP_FLOW)/picture.tcl
+	mkdir -p $(ECO_LOGS) && TOP_BUILD=$(ECO_BUILD) TILE_ABSTRACT=$(TOP_TILE_ABSTRACT) TOP_PICTURE_DEF=$< \
+	TOP_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash $(TOP_FLOW)/picture.tcl \
+		> $(ECO_LOGS)/picture.log 2>&1 || (tail -20 $(ECO_LOGS)/picture.log; exit 1)
+
+runs/$(ECO)_change.png: $(ECO_FINAL)/$(TOP).def $(ECO_EDITS) $(ECO_USED) flow/strobe_eco/picture.tcl
+	mkdir -p $(ECO_LOGS) && TOP_BUILD=$(ECO_BUILD) TILE_ABSTRACT=$(TOP_TILE_ABSTRACT) ECO_PICTURE_DEF=$< \
+	ECO_EDITS=$(ECO_EDITS) ECO_USED=$(ECO_USED) ECO_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_splash \
+		flow/strobe_eco/picture.tcl > $(ECO_LOGS)/picture_change.log 2>&1 || (tail -20 $(ECO_LOGS)/picture_change.log; exit 1)
+
+.PHONY: eco-picture
+eco-picture: runs/$(ECO).png runs/$(ECO)_change.png

@@ -32,6 +32,40 @@ model = ["macros/fakeram_256x64.sv"]
 figure = "power_mw"
 max = 206.9
 
+# Release 2.2 is a metal-only change on release 2.1's routed top: connections
+# move onto two spare cells and nine nets are routed again, with every cell,
+# fill and tap where it was. The layers listed must keep every wire, via and
+# fill shape of the start. They are all those above the change's own: the
+# router used M1 (pin access) to M6 for the nine nets, so V6 up to the power
+# grid's M8 and M9 and the pad layer stay as they were.
+[frozen]
+start = "build/dpd_top/final/dpd_top.def"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["V0", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# set from the netlist change before the stage ran: the nine nets whose
+# connections change (two of them new), twice over for the router's rewiring
+# of nets beside them
+[[goal]]
+figure = "nets_rerouted"
+max = 18
+
 # memories idle in scan shift and at the first edge of each port's reset
 [[extra_bench]]
 top = "memory_idle_tb"
