@@ -100,8 +100,10 @@ CHECK_SPARE_GROUPS_TOP := 16
 CHECK_SPARE_SINGLES := dff nand2 nor2 buf aoi22 oai22 xor2 xnor2 ao22 tiehi tielo
 CHECK_SPARE_KINDS := $(CHECK_SPARE_SINGLES) inv
 CHECK_SPARE_ARGS_tile = --level tile --groups $(CHECK_SPARE_GROUPS_TILE) --lef $(TILE_LEFS)
+# after a metal change, CHECK_SPARE_USED_top names the spares that it took
+CHECK_SPARE_USED_top ?=
 CHECK_SPARE_ARGS_top = --level top --groups $(CHECK_SPARE_GROUPS_TOP) --lef $(TOP_LEFS) $(CHECK_TILE_LEF) \
-	--strip flow/strip.tcl
+	--strip flow/strip.tcl $(if $(CHECK_SPARE_USED_top),--used $(CHECK_SPARE_USED_top))
 CHECK_SPARE_DEF_tile = $(CHECK_TILE_DEF)
 CHECK_SPARE_DEF_top = $(CHECK_TOP_DEF)
 
@@ -148,7 +150,17 @@ check-spares-bad:
 		'^FAIL spare groups top: .* missing 07$$'); \
 	$(call spare_bad_case,outside,top,outside,the top with a logic cell a tile pitch east of tile 0,\
 		'^FAIL spare reach top outside the logic area: .* 1 beyond it; '); \
+	$(if $(CHECK_SPARE_USED_top),$(spare_used_bad_case)) \
 	exit $$bad
+
+# the metal change's list with its first spare left off, which the tie rules must then catch
+spare_used_bad_case = failed=0; spare=$$(head -1 $(CHECK_SPARE_USED_top)); \
+	sed 1d $(CHECK_SPARE_USED_top) > $(CHECK_CASES)/spares_used.txt; \
+	python3 scripts/check_spares.py $(subst --used $(CHECK_SPARE_USED_top),--used $(CHECK_CASES)/spares_used.txt,$(CHECK_SPARE_ARGS_top)) \
+		--def $(CHECK_TOP_DEF) > $(CHECK_CASES)/spares_used.log 2>&1; \
+	$(call check_expect_failure,$(CHECK_CASES)/spares_used.log,spares with a used spare left off the list,\
+		"^FAIL spare inputs top: .*$$spare/[A-Z0-9]+ on [^ ]+$(CHECK_COMMA) not spare_" "^FAIL spare outputs top: .*$$spare/Y drives "); \
+	[ $$failed -eq 0 ] || bad=1;
 
 # scan_en switching in shift, with the tester's delay after either clock, at SS and FF
 CHECK_SCAN_ENABLE := $(CHECK_DIR)/scan_enable

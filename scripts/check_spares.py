@@ -142,6 +142,7 @@ def main():
     parser.add_argument("--groups", type=int, required=True, help="spare groups the level must hold")
     parser.add_argument("--strip", help="the strip's settings, for the macro halo (top only)")
     parser.add_argument("--tile-master", default="dpd_tile")
+    parser.add_argument("--used", help="spares that a metal change used, one name a line")
     args = parser.parse_args()
 
     level = args.level
@@ -155,7 +156,7 @@ def main():
         failed += not ok
 
     # inputs
-    paths = [args.layout] + args.lef + ([args.strip] if args.strip else [])
+    paths = [args.layout] + args.lef + ([args.strip] if args.strip else []) + ([args.used] if args.used else [])
     missing = [path for path in paths if not os.path.isfile(path)]
     if missing:
         print(f"FAIL spares {level}: cannot read {', '.join(missing)}")
@@ -219,6 +220,17 @@ def main():
             continue
         spares[name] = (match.group(1), kind, match.group(3))
 
+    # spares that a metal change took; they join logic and leave the tie rules
+    used = set()
+    if args.used:
+        used = {line.strip() for line in open(args.used) if line.strip() and not line.startswith("#")}
+        unknown_used = sorted(used - set(spares))
+        verdict(bool(used) and not unknown_used,
+                f"spares used {level}: {len(used)} listed ({' '.join(sorted(used))})"
+                + (f"; not spares: {' '.join(unknown_used)}" if unknown_used else "")
+                + ("" if used else "; the list is empty"))
+        used &= set(spares)
+
     # count per kind, by master
     spare_masters = Counter(components[name][0] for name in spares)
     for kind, (master, count, _) in PLAN.items():
@@ -281,9 +293,16 @@ def main():
             net_of[connection] = net
     input_faults, output_faults, net_faults = [], [], []
     inputs = outputs = 0
+    for name in sorted(used):
+        group = spares[name][0]
+        ties = {f"spare_{group}_low", f"spare_{group}_high"}
+        joined = [f"{pin} {net_of[(name, pin)]}" for pin in sorted(pins.get(components[name][0], {}))
+                  if net_of.get((name, pin)) not in ties | {None}]
+        verdict(bool(joined), f"spare used {level} {name}: "
+                + (f"joined to {', '.join(joined)}" if joined else "listed as used but still on its ties"))
     for name, (group, kind, index) in sorted(spares.items()):
         master = components[name][0]
-        if master != PLAN[kind][0]:
+        if master != PLAN[kind][0] or name in used:
             continue
         tie = TIE_KINDS.get(kind) or INVERTER_TIES.get(f"inv_{index}") or PLAN[kind][2]
         own_net = f"spare_{group}_{tie}"
@@ -316,7 +335,8 @@ def main():
     # nets that touch a spare: the group's two tie nets, holding its own cells only
     tie_nets = 0
     for net, (connections, use) in sorted(nets.items()):
-        touched = [(inst, pin) for inst, pin in connections if inst in spares or inst.startswith("spare_")]
+        touched = [(inst, pin) for inst, pin in connections
+                   if (inst in spares or inst.startswith("spare_")) and inst not in used]
         own = re.match(r"^spare_(\d{2})_(low|high)$", net)
         if own:
             tie_nets += 1
@@ -376,8 +396,9 @@ def main():
         print(f"FAIL spares {level}: no standard cell in the logic area")
         return 2
     sites = {kind: [(x / units, y / units) for name, (m, x, y, _) in components.items()
-                    if name in spares and spares[name][1] == kind and m == master]
+                    if name in spares and name not in used and spares[name][1] == kind and m == master]
              for kind, (master, _, _) in PLAN.items()}
+    used_kinds = {spares[name][1] for name in used}
 
     def nearest(kind, x, y):
         return min(abs(x - sx) + abs(y - sy) for sx, sy in sites[kind])
@@ -389,10 +410,15 @@ def main():
             continue
         distance, (name, x, y) = max(((nearest(kind, x, y), (name, x, y)) for name, x, y in served),
                                      key=lambda item: item[0])
-        verdict(distance <= REACH_LIMIT,
-                f"spare reach {level} {kind}: worst {distance:.3f} um, {name} ({components[name][0]}) at "
+        text = (f"spare reach {level} {kind}: worst {distance:.3f} um, {name} ({components[name][0]}) at "
                 f"({x:.3f}, {y:.3f}), limit {REACH_LIMIT:.0f} um over {len(served)} cells"
                 + (f", {len(held)} of them outside the logic area" if held else ""))
+        if kind in used_kinds:
+            # the reach left after a change is reported, not held to the limit
+            beyond = sum(1 for name, x, y in served if nearest(kind, x, y) > REACH_LIMIT)
+            print(f"INFO {text}, with the unused spares only; {beyond} cells beyond the limit")
+        else:
+            verdict(distance <= REACH_LIMIT, text)
 
     # cells outside the logic area: logic held to the reach, the rest counted by kind
     kinds_placed = [kind for kind in PLAN if sites[kind]]
