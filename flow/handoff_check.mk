@@ -1,7 +1,9 @@
-# footprint, pins and pin order of the hand-off against release 1.2
+# footprint, pins and pin order of the hand-off against release 1.2, and the
+# tile's layout, abstract and netlist against release 2.1's
 HANDOFF_CHECK_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_REFERENCE := flow/reference
 HANDOFF_PIN_ORDER = $(CHECK_DIR)/pin_order.csv
+HANDOFF_TILE_DIGESTS := $(HANDOFF_REFERENCE)/dpd_tile_2_1.sha256
 
 # $(call pins_compare,LEF,LEVEL,LOG)
 pins_compare = python3 scripts/lef_pins.py compare $(1) $(HANDOFF_REFERENCE)/$(2).pins.csv \
@@ -28,13 +30,18 @@ handoff-check:
 		$(call check_verdict,$(CHECK_DIR)/handoff_pins_$$level.log,handoff pins $$level); \
 	done; \
 	start=$$(date +%s); rm -f $(HANDOFF_PIN_ORDER); \
-	{ python3 scripts/pin_order.py $(CHECK_TOP_DEF) $(HANDOFF_PIN_ORDER) && \
+	{ python3 scripts/pin_order.py $(HANDOFF_TOP_FINAL)/$(TOP).def $(HANDOFF_PIN_ORDER) && \
 		$(call pin_order_compare,$(HANDOFF_PIN_ORDER)); } > $(CHECK_DIR)/handoff_pin_order.log 2>&1; \
 	$(call check_verdict,$(CHECK_DIR)/handoff_pin_order.log,handoff pin order); \
+	start=$$(date +%s); \
+	python3 scripts/layout_digest.py compare $(HANDOFF_TILE_DIGESTS) $(HANDOFF_CHECK_DIR)/$(TILE) \
+		> $(CHECK_DIR)/handoff_tile_digest.log 2>&1; \
+	$(call check_verdict,$(CHECK_DIR)/handoff_tile_digest.log,handoff tile against release 2.1); \
 	exit $$failed
 
 # Planted faults: ctrl_in[1] of the tile one M4 track (0.048 um) higher, code_in[5] of the
-# top renamed and the top 0.216 um wider, and code_out[17] one M5 track east in the pin order.
+# top renamed and the top 0.216 um wider, code_out[17] one M5 track east in the pin order,
+# and the first point of the tile's GDS one database unit east.
 HANDOFF_BAD_TILE = $(CHECK_CASES)/handoff_bad_tile.lef
 HANDOFF_BAD_TOP = $(CHECK_CASES)/handoff_bad_top.lef
 HANDOFF_BAD_ORDER = $(CHECK_CASES)/handoff_bad_pin_order.csv
@@ -62,4 +69,13 @@ handoff-check-bad:
 	$(call check_expect_failure,$(CHECK_CASES)/handoff_bad_pin_order.log,handoff pin order on the bad order,\
 		'^FAIL handoff pin order: doc/pin_order.csv has code_out.17.' \
 		'^FAIL handoff pin order: $(HANDOFF_BAD_ORDER) has code_out.17.'); \
+	bad=$$((bad | failed)); failed=0; \
+	rm -rf $(CHECK_CASES)/handoff_bad_tile && mkdir -p $(CHECK_CASES)/handoff_bad_tile && \
+	cp $(HANDOFF_CHECK_DIR)/$(TILE)/$(TILE).lef $(HANDOFF_CHECK_DIR)/$(TILE)/$(TILE).v $(CHECK_CASES)/handoff_bad_tile/ && \
+	python3 tests/cases/make_bad_gds.py $(HANDOFF_CHECK_DIR)/$(TILE)/$(TILE).gds $(CHECK_CASES)/handoff_bad_tile/$(TILE).gds \
+		|| { echo "FAIL handoff check bad: the moved point could not be planted"; exit 1; }; \
+	python3 scripts/layout_digest.py compare $(HANDOFF_TILE_DIGESTS) $(CHECK_CASES)/handoff_bad_tile \
+		> $(CHECK_CASES)/handoff_bad_tile_digest.log 2>&1; \
+	$(call check_expect_failure,$(CHECK_CASES)/handoff_bad_tile_digest.log,handoff tile digest on a moved point,\
+		'^FAIL digest $(TILE).gds: ' '^PASS digest $(TILE).lef: '); \
 	exit $$((bad | failed))
