@@ -9,6 +9,35 @@ serializer to the south. These notes are for the chip's integration team and for
 the owners of those two partitions. The function is given in *Ibarra-DPD
 specification* and the ports and registers in *Ibarra-DPD interface*.
 
+Changes in release 2.2
+----------------------
+
+Release 2.2 changes one rule of the swap control. While a capture runs, every
+frame strobe is dropped and counted in DROP_COUNT, so that every vector of the
+capture's code window is computed with one coefficient set, and so is the
+vector behind every ADC word when D matches the loop (*Ibarra-DPD interface*,
+Frame strobe and swap). ID reads version 0x03. Nothing else of the register
+map changes, and releases 2.0 and 2.1 read 0x02.
+
+For firmware:
+
+- A LOAD followed by a CAPTURE no longer swaps sets inside the capture. The
+  loaded set stays on standby through the capture, and the swap waits for the
+  first strobe accepted after it. SWAP_COUNT then rises by one and DROP_COUNT
+  by the strobes that fell in the capture.
+- A strobe accepted before the capture enable rises still takes effect before
+  the code window, so a set that was swapped just before the CAPTURE reached
+  the ``clk`` side is the one that the whole capture sees.
+- Strobes that arrive while captures follow one another without a gap can hold
+  off a swap for as long as that goes on. The swap needs one strobe between the
+  end of a capture (CAPTURE_BUSY low) and the next CAPTURE command reaching the
+  ``clk`` side.
+
+For integration nothing changes: the change is made in the top's metal layers
+on release 2.1's layout, and the tile, the outline, the pins and their order,
+the clock tree and the power grid are release 2.1's. The top's netlist, views,
+parasitics and GDS are new (see Hand-off views).
+
 Changes in release 2.0
 ----------------------
 
@@ -238,8 +267,9 @@ Two channels therefore change sets on the same vector when both instances sample
 the strobe high at the same ``clk`` edge and both accept it. This needs ``clk``
 at both instances with equal latency and ``frame_strobe`` within its budget at
 both. A channel drops a strobe that falls within 15 edges of its previous
-accepted strobe or during a load, and ignores one while its compute side is in
-reset. The loads of both channels must therefore be done before the strobe that
+accepted strobe, during a load or during a capture, and ignores one while its
+compute side is in reset. Captures of the two channels must therefore not
+overlap the strobe that is meant to swap them. The loads of both channels must therefore be done before the strobe that
 is meant to swap them. SWAP_COUNT and DROP_COUNT of each channel show whether
 both took the same strobes.
 

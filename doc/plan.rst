@@ -335,6 +335,51 @@ vector whose codes the input registers sample at edge f + 12 the first computed
 with the new set. A strobe held high for several cycles is several strobes: the
 first is accepted and the rest fall in its window.
 
+From release 2.2 a strobe is also dropped while a capture runs, that is while
+the capture enable is high. The accept term is evaluated in the cycle after
+edge f, with the enable's value after that edge. The enable rises at edge e and
+falls at edge e + 289 + D (see Capture engine), so strobes sampled at edges e
+to e + 288 + D are dropped, and a strobe sampled at edge e - 1 or e + 289 + D
+is judged by the other rules alone. A strobe that several rules drop is
+counted once.
+
+No swap can therefore take effect inside a capture's code window, which holds
+the vectors sampled at edges n0 = e + 16 to n0 + 255 = e + 271:
+
+- The last strobe that can be accepted before the window is sampled at edge
+  e - 1 at the latest. Its set is active from the vector sampled at edge
+  f + 12 <= e + 11, before n0.
+- The first strobe that can be accepted after it is sampled at edge
+  e + 289 + D, and its set is active from the vector sampled at edge
+  e + 301 + D, after the window's last vector at e + 271.
+
+When D matches the loop (*Ibarra-DPD interface*, Capture), ADC word w answers
+code word w, so every ADC word answers a vector of the window and sees the same
+set. The edge cases follow from the same two rules:
+
+==================================== ==========================================================
+Case                                 Outcome
+==================================== ==========================================================
+strobe at edge e, where the enable   dropped and counted, since the enable is high after edge e;
+rises                                at e - 1 it is accepted (when no window or load runs), and
+                                     its set is active from edge e + 11
+strobe at edge e + 289 + D, where    accepted (when no window or load runs), since the enable is
+the enable falls                     low after that edge; at e + 288 + D it is dropped
+strobe accepted in the 16 edges      the command reaches the ``clk`` side at edge e - 1, one edge
+before the command arrives           before the enable rises, so f lies in e - 17 to e - 2 and the
+                                     set is active from edge f + 12 <= e + 10, before n0. Its
+                                     swap window may run into the capture, and a strobe in the
+                                     overlap is dropped once
+strobe inside a swap window          dropped and counted once, during a capture too
+strobe during a load                 dropped and counted once. A load that completes before or
+                                     during a capture leaves its set on standby until the first
+                                     strobe accepted after the capture
+compute reset during a capture       ``rst_n`` clears the enable, the window and both counters and
+                                     ends the capture. Strobes are ignored, and not counted, in
+                                     reset and in the tile reset hold, and are judged by the
+                                     other rules once the hold ends
+==================================== ==========================================================
+
 Capture engine
 ~~~~~~~~~~~~~~
 
@@ -350,7 +395,8 @@ vectors, the first at edge n0 + 17 (e + 33), into addresses 0 to 255 of the
 code capture SRAM. The ADC capture SRAM's write registers take the pin
 registers of ``obs_valid`` and ``obs_data`` D edges later, at edges
 n0 + 17 + D to n0 + 272 + D, where D is the capture delay (0 to 255) that the
-command carries. The enable falls after the last ADC write.
+command carries. The enable falls at edge n0 + 273 + D, one edge after the
+last ADC write.
 
 Word w of the code capture therefore holds the vector that was on the
 ``code_in`` pins in the cycle before edge n0 + w, and word w of the ADC capture
@@ -667,8 +713,46 @@ each level places the groups, and fixes them before detailed placement. The
 starting utilisation (see Floorplan) is measured on the synthesized netlist,
 before the spares.
 
-Budgets
--------
+Release 2.2 takes two spares of the top for its change (see Metal-only change
+of release 2.2), so two types lose one group's cell each.
+
+Metal-only change of release 2.2
+--------------------------------
+
+Release 2.2 is made on release 2.1's routed top in the metal layers alone, with
+the tile and every cell of the top, fill and taps included, where they were.
+The change is the RTL patch of the swap rule above and of ID's version, which
+the flow keeps beside the released RTL and applies to a copy. Two cases of the
+spare cells' plan cover it: one gate changed in the swap control, and the
+read-back change of one ID bit.
+
+=============================== ================================================================
+RTL change                      Netlist change
+=============================== ================================================================
+accept also needs the capture   the spare NAND2 of the nearest group takes accept and the capture
+enable low                      enable's complement (the flip-flop's QN) and drives the old
+                                complement of accept, whose loads are the window, the counters'
+                                enables and the drop count. The inverter that drove that net
+                                moves behind the NAND2 and drives accept's other load, the swap
+                                strobe's D logic, with the new accept
+ID reads version 0x03, which    the spare AO22 of the nearest group ORs the ID read (the select
+sets bit 8                      term that the read-back mux of bit 9 already takes) into the mux
+                                output of bit 8 before its port buffer. Its second inputs stay
+                                on the tie-high net
+=============================== ================================================================
+
+The stage finds every object by query on the routed layout: accept as the only
+net whose fan-in is the strobe and tile reset registers, the window and the
+loader's state, and that reaches the swap strobe, at the head of its inverter
+chain; the enable's complement at the output of its register; the ID read
+among the inputs of the first gate behind ``ahb_hrdata[9]``; bit 8's mux output
+as the first gate's net behind ``ahb_hrdata[8]``. It stops if a query finds
+other than one object, or if a net's driver and loads differ from what the
+query saw. It frees the used spare inputs from their tie nets, moves the
+connections, and routes the nine changed nets again with the incremental global
+route, on M2 to M5, and the router. Every cell keeps its master and place.
+Timing repair can't run in such a change, so the stage reports the paths
+through the changed nets and stops at no miss itself; sign-off judges them.
 
 ============================ =========================== ========================================================
 Figure                       Budget                      Split
@@ -844,3 +928,6 @@ delay as a functional ECO on release 1.1's routed top, and its commit keeps
 that ECO's patches, stages and bounds. Release 2.0 is the 1.2 GHz speed grade:
 the capture delay is part of the RTL, and both levels are built again from
 their sources in release 1.2's outline, with its pins and pin order.
+Release 2.1 added the spare cells. Release 2.2 drops frame strobes during a
+capture, as a metal-only change on release 2.1's routed top, and its tile is
+release 2.1's.
