@@ -26,6 +26,9 @@ step() {
 step tile_function signoff run signoff/dpd_tile.toml --out build/ci/signoff_tile --only lock,design,bench,mutants,coverage -j 8
 step memory_bench make memory-test
 step top_function signoff run signoff/dpd_top.toml --out build/ci/signoff_top --only lock,design,bench,mutants,coverage -j 8
+# release 2.2's top: the patched copy of the RTL and testbench
+step eco_sources make eco-sources
+step eco_function signoff run signoff/dpd_top_eco.toml --out build/ci/signoff_eco --only lock,design,bench -j 8
 step tile_place make tile-place
 step tile_equiv make tile-equiv
 step tile_early make tile-early
