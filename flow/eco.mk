@@ -99,7 +99,7 @@ $(ECO_FINAL)/$(TOP).gds: $(ECO_STAMPS)/gds
 eco-final: $(ECO_FINAL)/$(TOP).def
 eco-views: $(ECO_VIEWS)/$(TOP).lef $(foreach corner,$(TOP_CORNERS),$(ECO_VIEWS)/$(TOP)_$(corner).spef $(ECO_VIEWS)/$(TOP)_$(corner).lib)
 eco-gds: $(ECO_FINAL)/$(TOP).gds
-eco-all: eco-final eco-views eco-gds
+eco-all: eco-sources eco-synth eco-final eco-views eco-gds
 
 # the project's own checks on the ECO's layout and final netlist, with release 2.1's tile
 ECO_CHECK_VARS := CHECK_DIR=$(ECO_BUILD)/checks CHECK_TOP_NETLIST=$(ECO_VIEWS)/$(TOP).v \
