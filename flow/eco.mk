@@ -44,11 +44,11 @@ ECO_USED := $(ECO_BUILD)/plan/used.txt
 
 $(ECO_STAMPS)/plan: FORCE
 	$(call content_stamp,$(ECO_START).def scripts/spare_eco.py scripts/check_spares.py scripts/layout_files.py \
-		$(TOP_LEFS) $(TOP_TILE_ABSTRACT))
+		$(TOP_LEFS) $(TOP_TILE_ABSTRACT),$(TOP_LIBS))
 
 $(ECO_EDITS) $(ECO_USED) &: $(ECO_STAMPS)/plan
 	mkdir -p $(@D) $(ECO_LOGS)
-	python3 scripts/spare_eco.py --def $(ECO_START).def --lef $(TOP_LEFS) $(TOP_TILE_ABSTRACT) \
+	python3 scripts/spare_eco.py --def $(ECO_START).def --lef $(TOP_LEFS) $(TOP_TILE_ABSTRACT) --lib $(TOP_LIBS) \
 		--edits $(ECO_EDITS) --used $(ECO_USED) > $(ECO_LOGS)/plan.log 2>&1 || (tail -20 $(ECO_LOGS)/plan.log; exit 1)
 
 # $(call eco_pnr,SCRIPT,VARIABLES,LOG): a stage on the ECO's build folder

@@ -1,21 +1,8 @@
 #!/usr/bin/env python3
-"""Derive release 2.2's metal-only change of the top from its routed layout.
-
-The change is the RTL patch in eco/rtl.patch, made with spare cells:
-
-- swap control: accept AND NOT capture_enable, by the spare NAND2 of the
-  nearest group, which drives the old complement of accept, and the existing
-  inverter of accept, moved behind it to give accept's other loads the new
-  value;
-- ID bit 8: the read-back mux output of ahb_hrdata[8] OR the ID read, by the
-  spare AO22 of the nearest group with its second inputs left tied high.
-
-Every object is found by query, from the registers and ports around it, and
-the script stops when a query does not find exactly one. It writes the edit
-list that the layout stage applies and checks, and a table of the change.
-"""
+"""Derive release 2.2's metal-only change of the top from its routed layout, by query."""
 
 import argparse
+import gzip
 import re
 import sys
 from collections import defaultdict
@@ -124,10 +111,54 @@ def exactly_one(what, found):
     return found[0]
 
 
-def register_output(netlist, register):
+def register_output(netlist, register, pin):
     instances = [name for name in netlist.components if register_name(name) == register]
     instance = exactly_one(f"register {register}", instances)
-    return netlist.output_net(instance)
+    net = netlist.output_net(instance)
+    if netlist.driver[net] != (instance, pin):
+        raise QueryError(f"register {register} drives {net} from {netlist.driver[net][1]}, not {pin}")
+    return net
+
+
+def read_functions(paths):
+    """{cell: {output pin: Python expression}} from the Liberty files."""
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                match = re.match(r"\s*(cell|pin)\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", line)
+                if match:
+                    if match.group(1) == "cell":
+                        cell, pin = match.group(2), None
+                    else:
+                        pin = match.group(2)
+                    continue
+                match = re.match(r"\s*function\s*:\s*\"([^\"]+)\"", line)
+                if match and cell and pin:
+                    expression = match.group(1)
+                    for old, new in (("!", " not "), ("*", " and "), ("+", " or "), ("^", " != ")):
+                        expression = expression.replace(old, new)
+                    functions.setdefault(cell, {})[pin] = expression
+    return functions
+
+
+def evaluate(netlist, functions, net, values):
+    """NET's value with the registers' outputs set by VALUES, through the gates of its cone."""
+    instance, pin = netlist.driver[net]
+    if instance == "PIN" or netlist.is_boundary(instance):
+        name = register_name(instance) if instance != "PIN" else f"port {pin}"
+        if name not in values:
+            raise QueryError(f"no value for {name} in the cone of {net}")
+        return values[name]
+    expression = functions.get(netlist.master(instance), {}).get(pin)
+    if expression is None:
+        raise QueryError(f"no function for {netlist.master(instance)}/{pin}")
+    inputs = {input_pin: evaluate(netlist, functions, source, values)
+              for input_pin, source in netlist.pins_of[instance].items() if (instance, input_pin) != (instance, pin)
+              and netlist.driver.get(source) != (instance, input_pin)}
+    return bool(eval(expression, {}, inputs))
 
 
 def gate_behind_port(netlist, port):
@@ -184,7 +215,7 @@ def tie_net(netlist, spare, pin):
     return net
 
 
-def derive(netlist):
+def derive(netlist, functions):
     edits = []
     table = []
     touched = set()
@@ -209,10 +240,18 @@ def derive(netlist):
     heads = [net for net in candidates
              if not set(netlist.input_nets(netlist.driver[net][0])) & candidates]
     accept = exactly_one("accept of swap control", heads)
+
+    # accept must be 1 for a strobe with no window, load or reset, and 0 without the strobe;
+    # the registers' QN outputs give the complement of each bit
+    idle = {name: True for name in accept_support}
+    for strobe, wanted in ((False, True), (True, False)):
+        idle["u_swap_control.strobe"] = strobe
+        if evaluate(netlist, functions, accept, idle) != wanted:
+            raise QueryError(f"{accept} is not accept: {not wanted} with the strobe register's QN at {int(strobe)}")
     inverters = [(i, p) for i, p in netlist.loads[accept] if i != "PIN" and netlist.master(i).startswith("INV")]
     inverter, inverter_pin = exactly_one("inverter of accept", [f"{i}/{p}" for i, p in inverters]).split("/")
     accept_n = netlist.output_net(inverter)
-    capture_n = register_output(netlist, "u_capture_engine.capture_enable")
+    capture_n = register_output(netlist, "u_capture_engine.capture_enable", "QN")
     others = [(i, p) for i, p in netlist.loads[accept] if i != inverter]
     if not others:
         raise QueryError("accept has no load beside its inverter")
@@ -251,6 +290,9 @@ def derive(netlist):
 
     ao22, distance, centre = nearest_spare(
         netlist, "ao22", [gate8, netlist.driver[id_read][0]] + [i for i, _ in netlist.loads[mux8]])
+    for pin in ("A2", "B2"):
+        if not tie_net(netlist, ao22, pin).endswith("_high"):
+            raise QueryError(f"{ao22}/{pin} is not tied high, so the AO22 would not pass its first inputs")
     bit8_new = "eco_read_bit8"
     for net in (mux8, id_read):
         expect(net)
@@ -270,6 +312,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="layout", required=True, help="the routed top's DEF, where the change starts")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the cells and blocks")
+    parser.add_argument("--lib", nargs="+", required=True, help="Liberty files of the cells, for their functions")
     parser.add_argument("--edits", required=True, help="edit list for the layout stage")
     parser.add_argument("--used", required=True, help="the spare cells that the change uses")
     args = parser.parse_args()
@@ -281,7 +324,7 @@ def main():
                       re.findall(r"^\s*- (\S+) .*?\+ DIRECTION (\w+)", pins_section, re.M | re.S) if direction == "INPUT"}
     try:
         netlist = Netlist(layout, read_pins(args.lef))
-        edits, table, touched, used = derive(netlist)
+        edits, table, touched, used = derive(netlist, read_functions(args.lib))
     except QueryError as error:
         print(f"FAIL spare ECO: {error}")
         return 1
