@@ -160,6 +160,12 @@ spare_used_bad_case = failed=0; spare=$$(head -1 $(CHECK_SPARE_USED_top)); \
 		--def $(CHECK_TOP_DEF) > $(CHECK_CASES)/spares_used.log 2>&1; \
 	$(call check_expect_failure,$(CHECK_CASES)/spares_used.log,spares with a used spare left off the list,\
 		"^FAIL spare inputs top: .*$$spare/[A-Z0-9]+ on [^ ]+$(CHECK_COMMA) not spare_" "^FAIL spare outputs top: .*$$spare/Y drives "); \
+	[ $$failed -eq 0 ] || bad=1; failed=0; \
+	{ cat $(CHECK_SPARE_USED_top); echo spare_00_nor2; echo no_such_spare; } > $(CHECK_CASES)/spares_listed.txt; \
+	python3 scripts/check_spares.py $(subst --used $(CHECK_SPARE_USED_top),--used $(CHECK_CASES)/spares_listed.txt,$(CHECK_SPARE_ARGS_top)) \
+		--def $(CHECK_TOP_DEF) > $(CHECK_CASES)/spares_listed.log 2>&1; \
+	$(call check_expect_failure,$(CHECK_CASES)/spares_listed.log,spares with an unused spare and a stranger on the list,\
+		"^FAIL spare used top spare_00_nor2: listed as used but still on its ties" "^FAIL spares used top: .*not spares: no_such_spare"); \
 	[ $$failed -eq 0 ] || bad=1;
 
 # scan_en switching in shift, with the tester's delay after either clock, at SS and FF

@@ -294,12 +294,21 @@ def main():
     input_faults, output_faults, net_faults = [], [], []
     inputs = outputs = 0
     for name in sorted(used):
-        group = spares[name][0]
+        group, kind, index = spares[name]
         ties = {f"spare_{group}_low", f"spare_{group}_high"}
-        joined = [f"{pin} {net_of[(name, pin)]}" for pin in sorted(pins.get(components[name][0], {}))
-                  if net_of.get((name, pin)) not in ties | {None}]
-        verdict(bool(joined), f"spare used {level} {name}: "
-                + (f"joined to {', '.join(joined)}" if joined else "listed as used but still on its ties"))
+        own_net = f"spare_{group}_{TIE_KINDS.get(kind) or INVERTER_TIES.get(f'inv_{index}') or PLAN[kind][2]}"
+        joined, astray = [], []
+        for pin, (direction, use) in sorted(pins.get(components[name][0], {}).items()):
+            if use in ("POWER", "GROUND"):
+                continue
+            net = net_of.get((name, pin))
+            if net is not None and net not in ties:
+                joined.append(f"{pin} {net}")
+            elif direction == "INPUT" and net != own_net:
+                astray.append(f"{pin} on {net or 'no net'}, not {own_net}")
+        verdict(bool(joined) and not astray, f"spare used {level} {name}: "
+                + (f"joined to {', '.join(joined)}" if joined else "listed as used but still on its ties")
+                + (f"; inputs left out of the change off their tie: {'; '.join(astray)}" if astray else ""))
     for name, (group, kind, index) in sorted(spares.items()):
         master = components[name][0]
         if master != PLAN[kind][0] or name in used:
