@@ -217,7 +217,7 @@
 +        tally_last = -1;
 +    endtask
 +
-+    int edge_delays [2] = '{0, 3};
++    int edge_delays [3] = '{0, 3, 255};
 +
 +    // one strobe, accepted
 +    task automatic strobe_edge_accept();
