@@ -367,3 +367,57 @@ scan check and the spare check: 30 and 16 groups, 496 spare flip-flops
 One tie net of each polarity a group lets a metal change free any input    the spare check's wiring items
 by cutting its own branch
 ========================================================================== ==========================================================
+
+Release 2.2 review
+------------------
+
+The capture strobe rule, the metal-only change and its bench tests were read
+against the requirements by a reviewer with no part in them. The reviewer
+found the stated edges and the gate-level change right, and the rows below
+are its other findings.
+
+== ================================================================ ======== ================================================================== ==================================================================
+#  Failing case                                                     Severity Fix                                                                Covered by
+== ================================================================ ======== ================================================================== ==================================================================
+57 The specification said the nine nets are routed on M2 to M5,     low      The specification says the guides are on M2 to M5 and the router   sign-off's frozen check, which keeps V6 and every layer above
+   while the router put one of them on M6.                                   used M1 to M6, and why the frozen layers start at V6.
+58 The table of requests that meet had no row for a strobe during   medium   A row for the strobe in a capture, and the LOAD and CAPTURE row    bench run ``capture_strobes`` (a load, then a capture with strobes
+   a capture, and said a load and a capture share nothing.                   says the loaded set waits for the first strobe after the capture.  inside it)
+59 Neither document said that a reset ending a capture ends the     low      The interface says a reset that stops a capture lowers the enable  bench run ``capture_strobes`` (the compute reset in a capture)
+   drop window, for ``hresetn`` as well as ``rst_n``.                        and strobes are judged by the other rules from then on.
+60 The spare reach of 20 um is not met for the NAND2 and the AO22   medium   The specification states it with the spare check's figures: 162    the spare check with the change's list (make eco-checks), which
+   after the change, and only the count of lost cells was written.           and 220 cells beyond 20 um, worst 24.8 and 25.1 um.                reports the reach left for each type
+61 The queries took the capture enable register's output without    medium   The register must drive the net from QN, accept's cone is          sign-off's equiv and rtl checks on the final netlist, and the
+   checking it is QN, never checked accept's polarity, and did not           evaluated through the Liberty functions for a strobe and for none, query's own stop (its complement was seen to fail the evaluation)
+   check the AO22's second inputs for the high tie.                          and the AO22's A2 and B2 must be on the tie-high net.
+62 The spare check let a used spare's other inputs sit anywhere,    low      A used spare's inputs outside the change must stay on their tie,   make check-spares-bad with the change's list (three planted
+   and only a spare left off the list was a planted fault.                   and a second bad case lists an unused spare and a stranger.        lists)
+63 The strobe edges were not tested at D = 255, where the enable    medium   The edge test runs D = 0, 3 and 255.                               bench run ``capture_strobes``
+   falls as the code counter wraps.
+64 No test shows back-to-back captures holding off a swap, which    low      none yet                                                           open: no bench run covers it
+   the integration notes tell firmware.
+65 The integration notes let firmware read CAPTURE_BUSY as the      low      The notes say the drop window is shorter than CAPTURE_BUSY at      none needed (text)
+   drop window.                                                              both ends.
+66 The edge at which the enable rises varies by a synchroniser      low      The multi-device notes say so and ask that captures end well       none needed (text)
+   cycle against the CAPTURE write, which firmware pairing two               before the swap strobe.
+   channels must know.
+67 The bench takes edge e from code word 0, so it checks the drop   low      none; the specification derives e from the synchroniser            open: the bench checks the window against the code window only
+   window against the code window but not the interface's "one               (Swap control, edge cases)
+   edge after the command reaches the clk side".
+== ================================================================ ======== ================================================================== ==================================================================
+
+The cases below of the release 2.2 review were worked through and hold.
+
+========================================================================== ==========================================================
+Case                                                                       Covered by
+========================================================================== ==========================================================
+The enable rises at e and falls at e + 289 + D, accept sees its value      bench run ``capture_strobes`` at both sides of each edge
+after edge f, so strobes at e to e + 288 + D are dropped
+No swap lands in the code window (e + 16 to e + 271)                       the specification's proof; the bench compares every
+                                                                           vector of the window with the model under one set
+The capture enable register's QN is NOT capture_enable, so the NAND2 of    sign-off's equiv and rtl checks on the final netlist
+accept and QN drives the complement of the new accept
+A command that arrives while the enable is high waits, which CAPTURE_BUSY  the existing capture runs
+makes unreachable from the bus, so the capture engine needs no change
+========================================================================== ==========================================================
+

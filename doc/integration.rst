@@ -30,8 +30,12 @@ For firmware:
   the ``clk`` side is the one that the whole capture sees.
 - Strobes that arrive while captures follow one another without a gap can hold
   off a swap for as long as that goes on. The swap needs one strobe between the
-  end of a capture (CAPTURE_BUSY low) and the next CAPTURE command reaching the
-  ``clk`` side.
+  fall of one capture's enable and the rise of the next.
+- The drop window is shorter than CAPTURE_BUSY at both ends. It starts when
+  the command reaches the ``clk`` side, a few cycles after the CAPTURE write,
+  and ends at the edge after the last ADC word, before the completion has
+  crossed back and cleared CAPTURE_BUSY. CAPTURE_BUSY = 1 therefore does not
+  mean that a strobe is dropped.
 
 For integration nothing changes: the change is made in the top's metal layers
 on release 2.1's layout, and the tile, the outline, the pins and their order,
@@ -268,8 +272,10 @@ the strobe high at the same ``clk`` edge and both accept it. This needs ``clk``
 at both instances with equal latency and ``frame_strobe`` within its budget at
 both. A channel drops a strobe that falls within 15 edges of its previous
 accepted strobe, during a load or during a capture, and ignores one while its
-compute side is in reset. Captures of the two channels must therefore not
-overlap the strobe that is meant to swap them. The loads of both channels must therefore be done before the strobe that
+compute side is in reset. Captures of the two channels should also end well
+before that strobe. The edge at which a capture's enable rises varies by a
+synchroniser cycle against the CAPTURE write, so firmware can't place a
+capture against a strobe to the edge. The loads of both channels must therefore be done before the strobe that
 is meant to swap them. SWAP_COUNT and DROP_COUNT of each channel show whether
 both took the same strobes.
 

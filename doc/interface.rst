@@ -107,7 +107,9 @@ one rule drops is counted once.
 Every vector of a capture's code window, and so every vector behind an ADC
 word when D matches the loop, is therefore computed with one coefficient set
 (*Ibarra-DPD specification*, Swap control). A load that completes before or
-during a capture takes effect at the first strobe accepted after it.
+during a capture takes effect at the first strobe accepted after it. A reset
+that stops a capture (``rst_n`` or ``hresetn``, see Resets) lowers the capture
+enable, and strobes are judged by the other rules from then on.
 
 Register map
 ------------
@@ -257,8 +259,10 @@ CAPTURE_DELAY write while a capture is running              ERROR, and neither D
 CAPTURE, then a CAPTURE_DELAY write in the next transfer    ERROR: CAPTURE_BUSY is set in the cycle that takes CAPTURE
 CAPTURE_DELAY write, then CAPTURE in the next transfer      the capture uses the D just written
 CAPTURE_DELAY write during a load                           written; the load is unaffected
-LOAD and CAPTURE running together                           both run; they share nothing
+LOAD and CAPTURE running together                           both run; the loaded set stays on standby until the first
+                                                            strobe accepted after the capture
 frame strobe during a load                                  dropped and counted
+frame strobe from edge e to edge e + 288 + D of a capture   dropped and counted
 frame strobe within 15 edges after an accepted one          dropped and counted
 strobes 16 or more edges apart                              each accepted
 a load that is taken while a swap window runs               the loader waits for the window to end

@@ -714,7 +714,10 @@ starting utilisation (see Floorplan) is measured on the synthesized netlist,
 before the spares.
 
 Release 2.2 takes two spares of the top for its change (see Metal-only change
-of release 2.2), so two types lose one group's cell each.
+of release 2.2), the NAND2 of group 08 and the AO22 of group 10. The 20 um
+reach is then no longer met for those two types: 162 cells lie farther than
+20 um from an unused NAND2 (worst 24.8 um) and 220 from an unused AO22 (worst
+25.1 um). Every other type keeps its reach.
 
 Metal-only change of release 2.2
 --------------------------------
@@ -748,9 +751,12 @@ chain; the enable's complement at the output of its register; the ID read
 among the inputs of the first gate behind ``ahb_hrdata[9]``; bit 8's mux output
 as the first gate's net behind ``ahb_hrdata[8]``. It stops if a query finds
 other than one object, or if a net's driver and loads differ from what the
-query saw. It frees the used spare inputs from their tie nets, moves the
-connections, and routes the nine changed nets again with the incremental global
-route, on M2 to M5, and the router. Every cell keeps its master and place.
+query saw. It frees the used spare inputs from their tie nets and moves the
+connections. The nine changed nets lose their wires, get guides on M2 to M5
+from the incremental global route, and are routed again by the router, which
+used M1 (pin access) to M6 for them. The router keeps the flow's layer range,
+since a lower top layer would route again every net with a wire above it.
+Every cell keeps its master and place.
 Timing repair can't run in such a change, so the stage reports the paths
 through the changed nets and stops at no miss itself; sign-off judges them.
 
