@@ -29,6 +29,7 @@ step top_function signoff run signoff/dpd_top.toml --out build/ci/signoff_top --
 # release 2.2's top: the patched copy of the RTL and testbench
 step eco_sources make eco-sources
 step eco_function signoff run signoff/dpd_top_eco.toml --out build/ci/signoff_eco --only lock,design,bench -j 8
+step eco_strobe_mutants make strobe-mutants
 step tile_place make tile-place
 step tile_equiv make tile-equiv
 step tile_early make tile-early
