@@ -55,6 +55,11 @@ Run  Level    Stage reached                  Commit              WNS (ps)  TNS (
 32c  top      grid keep-outs, route          working tree        0 (flow)  0         +8.7     0        0     1,451        ``release_2_1.rst``
 33   both     make signoff --record, PASS    d3c6c40             +2.0/+44  0         +1.6/+10 0        0     3,067/1,479  ``release_2_1.rst``
 34   both     sign-off --release, PASS       9f998f3             as 33     0         as 33    0        0     as 33        ``release_2_1.rst``
+35   ECO top  sign-off, FAIL                 working tree        +43.9     0         +10.1    0        0     1,479        ``eco_2_2.rst``
+35a  ECO top  frozen only, PASS              working tree        n/a       n/a       n/a      n/a      n/a   n/a          ``eco_2_2.rst``
+36   all      make signoff, ECO FAIL         346ecd4             +2.0/+44  0         +1.6/+10 0        0     3,067/1,479  ``eco_2_2.rst``
+37   all      make signoff --record, PASS    3490ac9             +2.0/+44  0         +1.6/+10 0        0     3,067/1,479  ``eco_2_2.rst``
+38   tile,ECO sign-off --release, to run     release commit      as 37     0         as 37    0        0     as 37        ``eco_2_2.rst``
 ==== ======== ============================== =================== ========= ========= ======== ======== ===== ============ ==========================
 
 Runs 3, 4, 7 and 8 were made from the working tree of the commit named, with
@@ -119,4 +124,16 @@ pins (042ddbf) and without spares; its WNS is the router's own. Run 33 is
 ``runs/signoff.csv`` holds its ``dpd_tile`` and ``dpd_top`` figures. Run 34
 is the release runs on run 33's build in the same clone, at 9f998f3, after
 ``make handoff`` and ``make handoff-check``.
+
+Runs 35 to 38 are release 2.2's. Run 35 was the whole sign-off of
+``dpd_top_eco`` on a copy of run 33's build with the change made from a working
+tree, before the bench tests existed, and run 35a its frozen check alone with
+the corrected layer list. Run 36 is ``make signoff`` from a clean clone of
+346ecd4, without ``--record``, whose ECO sign-off lacked the patched copy.
+Run 37 is ``make signoff --record`` from a clean clone of 3490ac9;
+``runs/signoff.csv`` holds its ``dpd_tile``, ``dpd_top`` and ``dpd_top_eco``
+figures, and in rows 36 to 38 the second figure of a pair is the changed
+top's (release 2.1's top in run 37 has the same slack). Run 38 is the release
+runs of the tile and the changed top on run 37's build in the same clone, at
+the release commit, after ``make handoff`` and ``make handoff-check``.
 

@@ -29,17 +29,17 @@ dpd_top,synth_cells,6627
 dpd_top,timed_endpoints,20501
 dpd_top,wire_length_um,111280
 dpd_top_eco,bench_codes_per_cycle,16
-dpd_top_eco,bench_cycles,2751
-dpd_top_eco,cell_area_um2,1493.05
+dpd_top_eco,bench_cycles,2763
+dpd_top_eco,cell_area_um2,1478.73
 dpd_top_eco,core_area_um2,101938
 dpd_top_eco,die_area_um2,109507
 dpd_top_eco,excepted_endpoints,282
 dpd_top_eco,exceptions,16
-dpd_top_eco,hold_slack_ns,0.009972
-dpd_top_eco,max_delays_ns,3.77778
-dpd_top_eco,period_ns,0.88889
-dpd_top_eco,power_mw,184.714
-dpd_top_eco,setup_slack_ns,0.073208
-dpd_top_eco,synth_cells,6688
-dpd_top_eco,timed_endpoints,21088
-dpd_top_eco,wire_length_um,111669
+dpd_top_eco,hold_slack_ns,0.010107
+dpd_top_eco,max_delays_ns,3.66666
+dpd_top_eco,period_ns,0.83333
+dpd_top_eco,power_mw,197.947
+dpd_top_eco,setup_slack_ns,0.043902
+dpd_top_eco,synth_cells,6646
+dpd_top_eco,timed_endpoints,20501
+dpd_top_eco,wire_length_um,111327
