@@ -372,9 +372,9 @@ Release 2.2 review
 ------------------
 
 The capture strobe rule, the metal-only change and its bench tests were read
-against the requirements by a reviewer with no part in them. The reviewer
-found the stated edges and the gate-level change right, and the rows below
-are its other findings.
+against the requirements in a review that had no part in the work. It found
+the stated edges and the gate-level change right, and the rows below are its
+other findings.
 
 == ================================================================ ======== ================================================================== ==================================================================
 #  Failing case                                                     Severity Fix                                                                Covered by

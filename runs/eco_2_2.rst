@@ -243,8 +243,21 @@ equivalence check only.
 Release runs, run 38
 --------------------
 
-The release runs follow the commit that records run 37, on run 37's build in
-the same clone.
+In the clone of run 37, brought to e826997, ``make handoff`` rebuilt no stage
+and wrote the 22 files with a manifest naming e826997 and a clean tree, and
+``make handoff-check`` passed (both LEFs and the pin order as release 1.2's,
+the tile's GDS, LEF and netlist as release 2.1's). The release runs of the
+tile and the changed top on that build had nothing open:
+
+::
+
+    SIGNOFF PASS dpd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dpd_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS  frozen       14 of 14 items passed, 64 s
+    PASS  record       17 of 17 items passed, 0 s
+
+The record check compared each run's figures with run 37's in
+``runs/signoff.csv``.
 
 Not run and weak points
 -----------------------

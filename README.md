@@ -56,9 +56,14 @@ the two types that the change used, is no longer within 20 um everywhere.
 The commits after 3490ac9 change the documents, the records, CI and a
 hand-written mutant run (`make strobe-mutants`), and no build input.
 
-The release runs (`--release`) of the tile and the changed top, on run 37's
-build after `make handoff` at the release commit, follow this commit and are
-recorded in `runs/eco_2_2.rst`.
+Release 2.2 is commit e826997 (tag `v2.2`, where tags were fetched). In the
+clean clone that ran run 37, `make handoff` at e826997 collected the hand-off
+set with a manifest naming that commit and a clean tree, rebuilding no stage,
+`make handoff-check` passed, and the sign-off command's release runs
+(`--release`, run 38) on that build ended in SIGNOFF PASS for the tile (28
+checks) and the changed top (31 checks) with nothing open. The commits after
+e826997 change only the README, the design review's wording and the records
+in `runs/`.
 
 ## Releases
 
@@ -69,7 +74,7 @@ of that commit.
 
 | Release | Commit | What it added | Signed off by |
 |---|---|---|---|
-| 2.2 | the commit after 87aedab that records run 37 | frame strobes dropped during a capture, ID 0x03, as a metal-only change with two spare cells on 2.1's routed top | `make signoff` run 37 at 3490ac9, release runs 38 (`runs/eco_2_2.rst`) |
+| 2.2 | e826997 | frame strobes dropped during a capture, ID 0x03, as a metal-only change with two spare cells on 2.1's routed top | `make signoff` run 37 at 3490ac9, release runs 38 (`runs/eco_2_2.rst`) |
 | 2.1 | 9f998f3 | spare cells at both levels, memories idle in scan shift, no router markers | `make signoff` run 33 at d3c6c40, release runs 34 (`runs/release_2_1.rst`) |
 | 2.0 | cc4c324 | the 1.2 GHz speed grade, with the capture delay in the RTL | `make signoff` run 30 at d4ea4d2, release runs 31 (`runs/speed_2_0.rst`) |
 | 1.2 | 06280ac | the capture delay, as a functional ECO on 1.1's routed top | `make signoff` run 26 at edde3a6, release runs 27 (`runs/eco_1_2.rst`) |
@@ -160,7 +165,8 @@ cells a tile and 10,253 in its ECO top, 331,405 in the partition.
 and FF, the final netlist, SPEF for each corner and the SDC of the functional
 and shift modes into `build/handoff/`, with a manifest of checksums and the
 commit. From release 2.2 the top's files come from the changed top
-(`build/dpd_top_eco/`). For release 2.1 the manifest named 9f998f3 with a clean tree (run 34).
+(`build/dpd_top_eco/`). For release 2.2 the manifest names commit e826997
+with a clean tree (run 38), and for release 2.1 it named 9f998f3 (run 34).
 `make handoff-check` compares both LEFs' size and pins, and the pin order
 file, with release 1.2's (`flow/reference/`, `doc/pin_order.csv`), and the
 tile's GDS (with the stream's dates zeroed), LEF and netlist with the digests
