@@ -59,7 +59,7 @@ Run  Level    Stage reached                  Commit              WNS (ps)  TNS (
 35a  ECO top  frozen only, PASS              working tree        n/a       n/a       n/a      n/a      n/a   n/a          ``eco_2_2.rst``
 36   all      make signoff, ECO FAIL         346ecd4             +2.0/+44  0         +1.6/+10 0        0     3,067/1,479  ``eco_2_2.rst``
 37   all      make signoff --record, PASS    3490ac9             +2.0/+44  0         +1.6/+10 0        0     3,067/1,479  ``eco_2_2.rst``
-38   tile,ECO sign-off --release, PASS       e826997             as 37     0         as 37    0        0     as 37        ``eco_2_2.rst``
+38   all      sign-off --release, PASS       e826997             as 37     0         as 37    0        0     as 37        ``eco_2_2.rst``
 ==== ======== ============================== =================== ========= ========= ======== ======== ===== ============ ==========================
 
 Runs 3, 4, 7 and 8 were made from the working tree of the commit named, with
@@ -134,6 +134,6 @@ Run 37 is ``make signoff --record`` from a clean clone of 3490ac9;
 ``runs/signoff.csv`` holds its ``dpd_tile``, ``dpd_top`` and ``dpd_top_eco``
 figures, and in rows 36 to 38 the second figure of a pair is the changed
 top's (release 2.1's top in run 37 has the same slack). Run 38 is the release
-runs of the tile and the changed top on run 37's build in the same clone, at
+runs of the tile, the changed top and release 2.1's top on run 37's build in the same clone, at
 e826997, after ``make handoff`` and ``make handoff-check``.
 

@@ -247,12 +247,14 @@ In the clone of run 37, brought to e826997, ``make handoff`` rebuilt no stage
 and wrote the 22 files with a manifest naming e826997 and a clean tree, and
 ``make handoff-check`` passed (both LEFs and the pin order as release 1.2's,
 the tile's GDS, LEF and netlist as release 2.1's). The release runs of the
-tile and the changed top on that build had nothing open:
+tile, the changed top and, after them, release 2.1's top on that build had
+nothing open:
 
 ::
 
     SIGNOFF PASS dpd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS dpd_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS dpd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     PASS  frozen       14 of 14 items passed, 64 s
     PASS  record       17 of 17 items passed, 0 s
 
@@ -262,9 +264,6 @@ The record check compared each run's figures with run 37's in
 Not run and weak points
 -----------------------
 
-- The release runs cover the tile and the changed top; release 2.1's top,
-  which the change starts from, was signed off in run 37 and has no release
-  run of its own here.
 - The bench can't place a strobe by the command's arrival on the ``clk`` side,
   and no test runs back-to-back captures (design review, rows 64 and 67).
 - The bench runs take about 40 to 50 s in all, beyond the 40 s at which the

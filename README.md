@@ -61,7 +61,8 @@ clean clone that ran run 37, `make handoff` at e826997 collected the hand-off
 set with a manifest naming that commit and a clean tree, rebuilding no stage,
 `make handoff-check` passed, and the sign-off command's release runs
 (`--release`, run 38) on that build ended in SIGNOFF PASS for the tile (28
-checks) and the changed top (31 checks) with nothing open. The commits after
+checks), the changed top (31 checks) and release 2.1's top (30 checks) with
+nothing open. The commits after
 e826997 change only the README, the design review's wording and the records
 in `runs/`.
 
