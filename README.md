@@ -93,7 +93,7 @@ Every 2.2 figure comes from run 37 (`make signoff` at commit 3490ac9), every
 since its layout is byte for byte release 2.1's; the top's are those of the
 changed top (`dpd_top_eco`). The last column names the report: the sign-off
 command's, or the own checks (`make -k eco-checks` and `make -k
-handoff-check` in the same run). Every target is met at both levels but two: one item of the reset check on the changed top's final netlist, and the spare reach of the two types that the change used.
+handoff-check` in the same run). Every target is met at both levels but two: one item of the reset check on the changed top's final netlist, and the spare reach of the two types that the change used. Both stand as the project's own rows in `signoff/pending` with their figures and causes; no sign-off check is pending.
 
 | Target | Limit | Release 2.2 (run 37) | Release 2.1 (run 33) | From |
 | --- | --- | --- | --- | --- |
