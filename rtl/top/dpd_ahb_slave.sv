@@ -277,7 +277,7 @@ module dpd_ahb_slave #(
   always_comb begin
     case (data_index)
       ID:
-        register_value = {16'h4450, 8'h02, 8'(NUM_NONLINEAR)};
+        register_value = {16'h4450, 8'h03, 8'(NUM_NONLINEAR)};
       STATUS:
         register_value = {25'd0, load_set, load_bank, 1'b0, compute_ready, capture_busy, load_busy};
       IRQ_STATUS:

@@ -4,6 +4,7 @@ module dpd_swap_control (
   input  logic        frame_strobe,
   input  logic        tile_reset,
   input  logic        load_running,
+  input  logic        capture_running,
   output logic        swap_strobe,
   output logic        window_running,
   output logic [15:0] drop_count,
@@ -24,7 +25,8 @@ module dpd_swap_control (
   // strobes in reset or in the tile reset hold are neither taken nor counted
   assign sampled = strobe && !tile_reset;
   assign window_running = window != '0;
-  assign accept = sampled && !window_running && !load_running;
+  // a capture takes every code and ADC word under one set, so its strobes are dropped
+  assign accept = sampled && !window_running && !load_running && !capture_running;
   assign drop = sampled && !accept;
 
   // window of 16 edges from the issue edge

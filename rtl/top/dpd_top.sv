@@ -248,6 +248,7 @@ module dpd_top (
     .frame_strobe   (frame_strobe),
     .tile_reset     (tile_reset),
     .load_running   (loader_running),
+    .capture_running (capture_enable),
     .swap_strobe    (swap_strobe),
     .window_running (window_running),
     .drop_count     (drop_count),
