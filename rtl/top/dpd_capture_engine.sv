@@ -3,6 +3,7 @@ module dpd_capture_engine (
   input  logic         scan_en,
   input  logic         reset_n,
   input  logic         compute_reset_n,
+  input  logic         tile_reset,
   input  logic         command_toggle,
   input  logic [7:0]   delay,
   input  logic [223:0] capture_bus,
@@ -86,10 +87,12 @@ module dpd_capture_engine (
       done_toggle <= !done_toggle;
   end
 
-  // the deskew runs only while a capture does, since its words are written then alone
+  // The deskew runs only while a capture does, since its words are written
+  // then alone, and in the tile reset, which fills it with known codes from the
+  // tiles' capture feedthrough.
   dpd_clock_gate u_deskew_gate (
     .clk         (clk),
-    .enable      (capture_enable),
+    .enable      (capture_enable || tile_reset),
     .test_enable (scan_en),
     .gated_clk   (deskew_clk)
   );

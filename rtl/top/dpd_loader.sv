@@ -133,8 +133,9 @@ module dpd_loader #(
       coef[20] <= send;
   end
 
+  // idle words are zero, so that the tiles' load feedthrough is known out of reset
   always_ff @(posedge clk) begin
-    coef[19:0] <= {step[3:0], term, value[step[3:0]]};
+    coef[19:0] <= send ? {step[3:0], term, value[step[3:0]]} : '0;
   end
 
   // completion, once the cycle after the last word has passed; cleared by the compute reset only

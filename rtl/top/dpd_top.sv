@@ -280,6 +280,7 @@ module dpd_top (
     .scan_en           (scan_en),
     .reset_n           (engine_reset_n),
     .compute_reset_n   (compute_reset_n),
+    .tile_reset        (tile_reset),
     .command_toggle    (capture_toggle),
     .delay             (capture_delay),
     .capture_bus       (capt[0]),
@@ -347,7 +348,10 @@ module dpd_top (
 
   // tile row: load, control and scan run east, the wrap lanes west
   assign coef_bus[0] = coef;
-  assign ctrl_bus[0] = {capture_enable, swap_strobe, tile_reset};
+  // The tiles' capture gates also open in the tile reset, so that their capture
+  // feedthrough, which has no reset, is filled with known codes before the
+  // reset ends.
+  assign ctrl_bus[0] = {capture_enable || tile_reset, swap_strobe, tile_reset};
   assign scan_bus[0] = scan_in[15:0];
   assign scan_enable[0] = scan_en;
   assign hist[0] = wrap[0];
