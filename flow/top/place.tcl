@@ -111,31 +111,68 @@ proc snake {insts} {
     lmap entry [lsort -integer -index 1 [lsort -real -index 2 $keyed]] { lindex $entry 0 }
 }
 
+# The end of every chain (Ibarra-DPD specification, Scan): the flops that
+# reach scan_out in the first shift edges after reset must hold known values.
+# A flop counts as cleared by the reset when its D input is a constant with
+# both reset pins low in test mode, where the synchronisers' bypass passes the
+# pins straight to the reset logic. The functional constraints hold test_mode
+# at 0, and that case is put back once the flops are sorted.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports $raw_reset_ports]
 set domain {}
 set scan_flops {}
+set reset_cleared {}
 foreach clock {clk hclk} {
     foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered] {
         set inst [$block findInst [get_full_name $cell]]
         if {$inst eq "NULL" || ![is_flop $inst]} continue
         dict set domain [$inst getName] $clock
-        if {[string match SDF* [[$inst getMaster] getName]]} { dict lappend scan_flops $clock $inst }
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        dict lappend scan_flops $clock $inst
+        set pin [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+        if {[llength $pin] != 1} { error "place: no single D pin on [$inst getName]" }
+        if {[sta::pin_sim_logic_value $pin] in {0 1}} { dict set reset_cleared [$inst getName] 1 }
     }
 }
+unset_case_analysis [get_ports $raw_reset_ports]
+set_case_analysis 0 [get_ports test_mode]
 set stitched [expr {[llength [dict get $scan_flops clk]] + [llength [dict get $scan_flops hclk]]}]
 if {$stitched != $swapped} { error "place: $stitched scan flops on clk and hclk, but $swapped were swapped" }
 
-# no chain ends on the first stage of a synchroniser, so such flops move to the front
+puts "place: [dict size $reset_cleared] of $stitched scan flops are cleared by the reset"
+
+# a synchroniser's first stage: a flop fed from a flop of the other clock; no chain ends on one
 proc crossing_first_stage {inst} {
     lassign [source_of [$inst findITerm D]] kind source
     if {$kind ne "inst" || ![dict exists $::domain [$source getName]]} { return 0 }
     expr {[dict get $::domain [$source getName]] ne [dict get $::domain [$inst getName]]}
 }
 
-proc link_chain {head_net flops} {
-    for {set moved 0} {$moved < [llength $flops] && [crossing_first_stage [lindex $flops end]]} {incr moved} {
-        set flops [linsert [lrange $flops 0 end-1] 0 [lindex $flops end]]
+# the chain's last $chain_tail_length flops are the ones nearest its end in
+# location order that the reset clears and that are no synchroniser's first
+# stage; they keep their order among themselves
+proc chain_tail {flops} {
+    set tail {}
+    for {set i [expr {[llength $flops] - 1}]} {$i >= 0 && [llength $tail] < $::chain_tail_length} {incr i -1} {
+        set inst [lindex $flops $i]
+        if {[dict exists $::reset_cleared [$inst getName]] && ![crossing_first_stage $inst]} {
+            set tail [linsert $tail 0 $i]
+        }
     }
-    if {[crossing_first_stage [lindex $flops end]]} { error "place: every flop of a chain is a synchroniser's first stage" }
+    if {[llength $tail] < $::chain_tail_length} {
+        error "place: only [llength $tail] flops that the reset clears for a chain's end of $::chain_tail_length"
+    }
+    set front {}
+    set ordered_tail {}
+    for {set i 0} {$i < [llength $flops]} {incr i} {
+        if {$i in $tail} { lappend ordered_tail [lindex $flops $i] } else { lappend front [lindex $flops $i] }
+    }
+    concat $front $ordered_tail
+}
+
+proc link_chain {head_net flops} {
+    set flops [chain_tail $flops]
+    if {[crossing_first_stage [lindex $flops end]]} { error "place: a chain ends on a synchroniser's first stage" }
     set net $head_net
     foreach inst $flops {
         [$inst findITerm SI] connect $net
@@ -197,6 +234,20 @@ own_chain $fabric_chain [dict get $scan_flops hclk]
 own_chain $compute_chain [dict get $scan_flops clk]
 puts "place: [llength [dict get $scan_flops clk]] clk flops on chain $compute_chain,\
     [llength [dict get $scan_flops hclk]] hclk flops on chain $fabric_chain"
+foreach chain [list $fabric_chain $compute_chain] {
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set names {}
+    while {[llength $names] < $chain_tail_length} {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "" || ![dict exists $reset_cleared [$driver getName]]} {
+            error "place: chain $chain does not end in $chain_tail_length flops that the reset clears"
+        }
+        lappend names [$driver getName]
+        set net [[$driver findITerm SI] getNet]
+    }
+    puts "place: chain $chain ends in [join [lreverse $names] {, }]"
+}
 
 # spare groups, fixed before the repairs and the legaliser
 source flow/spares.tcl

@@ -86,6 +86,9 @@ set scan_chains 16
 set fabric_chain 16
 set compute_chain 17
 set scan_column_width 2.16
+# a chain's last flops, which reach scan_out within the reset check's 8 shift
+# edges after reset, and one more: each must be cleared by the reset
+set chain_tail_length 9
 set scan_map {
     DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
     DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
