@@ -383,7 +383,7 @@ memory-test: $(CHECK_CELLS)/cells.f
 memory-mutants:
 	@python3 tests/bench/memory_mutants.py $(CHECK_DIR)/memory_mutants
 
-# reset: four states from unknown, on the synthesized netlists of both levels
+# reset: four states from unknown, on the synthesized and the final netlists of both levels
 CHECK_RESET := $(CHECK_DIR)/reset
 
 # $(call reset_check,NAME,TOP NETLIST,TILE NETLIST)
@@ -396,7 +396,8 @@ reset_check = start=$$(date +%s); mkdir -p $(CHECK_RESET)/$(1); \
 
 .PHONY: check-reset check-reset-bad
 check-reset: $(CHECK_CELLS)/cells.f
-	@failed=0; $(call reset_check,synth,$(CHECK_TOP_SYNTH),$(CHECK_TILE_SYNTH)); exit $$failed
+	@failed=0; $(call reset_check,synth,$(CHECK_TOP_SYNTH),$(CHECK_TILE_SYNTH)); \
+	$(call reset_check,final,$(CHECK_TOP_NETLIST),$(CHECK_TILE_NETLIST)); exit $$failed
 
 check-reset-bad: $(CHECK_CELLS)/cells.f
 	@mkdir -p $(CHECK_CASES); failed=0; \
@@ -406,7 +407,13 @@ check-reset-bad: $(CHECK_CELLS)/cells.f
 	check_failed=$$failed; failed=0; (exit $$check_failed); \
 	$(call check_expect_failure,$(CHECK_RESET)/bad.log,reset check on the bad netlists,\
 		'^FAIL reset: AHB response' '^FAIL reset: tile\[[0-9]+\] u_coefficients.active_q\[2\]\[3\]' '^FAIL reset: scan outputs'); \
-	exit $$failed
+	first=$$failed; failed=0; \
+	python3 tests/cases/make_bad_chain_end.py $(CHECK_TOP_NETLIST) $(CHECK_CASES)/reset_chain_end_top.v || exit 1; \
+	{ $(call reset_check,chain_end,$(CHECK_CASES)/reset_chain_end_top.v,$(CHECK_TILE_NETLIST)); } > /dev/null; \
+	check_failed=$$failed; failed=0; (exit $$check_failed); \
+	$(call check_expect_failure,$(CHECK_RESET)/chain_end.log,reset check on the final netlists with chain 17 ending in flops without reset,\
+		'^FAIL reset: scan outputs unknown at [1-8] of 8 shift edges'); \
+	[ $$first -eq 0 ] || failed=1; exit $$failed
 
 # registers at the macro inputs and no asynchronous register, on the top's netlist
 .PHONY: check-structure check-structure-bad
