@@ -1,11 +1,20 @@
+# A metal-only change on the top's routed layout (Ibarra-DPD specification,
+# Metal-only changes). ECO_EDITS names the change's edit list; every cell,
+# fill and tap stays where it is, and the changed nets are routed again.
 ECO := dpd_top_eco
 ECO_BUILD := $(BUILD_DIR)/$(ECO)
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_LOGS := $(ECO_BUILD)/logs
-ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_START := $(TOP_BUILD)/final/$(TOP)
+ECO_EDITS ?=
+ECO_USED := $(ECO_BUILD)/plan/used.txt
 
-# release 2.1's sources with the ECO's patches applied, in a copy
+# The change's RTL: ECO_PATCHES applied to a copy of rtl/ and tb/, since a
+# change in place would rebuild the top from synthesis. The next base-layer
+# revision takes the patches into rtl/ and tb/.
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+
 $(ECO_STAMPS)/sources: FORCE
 	$(call content_stamp,$(sort $(wildcard rtl/*/*.sv tb/*.sv)) $(ECO_PATCHES))
 
@@ -19,8 +28,8 @@ $(ECO_SRC)/patched: $(ECO_STAMPS)/sources
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/patched
 
-# synthesis of the patched top, as release 2.1's top is synthesized, for the
-# equivalence check of the ECO's netlist
+# synthesis of the patched top, as the top is synthesized, for the
+# equivalence check of the change's netlist
 ECO_RTL = $(sort $(wildcard $(ECO_SRC)/rtl/common/*.sv)) $(sort $(wildcard $(ECO_SRC)/rtl/top/*.sv))
 ECO_NETLIST := $(ECO_BUILD)/synth/$(TOP).v
 
@@ -37,38 +46,32 @@ $(ECO_NETLIST): $(ECO_STAMPS)/synth
 .PHONY: eco-synth
 eco-synth: $(ECO_NETLIST)
 
-# the change on release 2.1's routed top, derived from its layout by query
-ECO_START := $(TOP_BUILD)/final/$(TOP)
-ECO_EDITS := $(ECO_BUILD)/plan/edits.txt
-ECO_USED := $(ECO_BUILD)/plan/used.txt
+eco_edits_given = @[ -n "$(ECO_EDITS)" ] && [ -s "$(ECO_EDITS)" ] || { echo "eco: set ECO_EDITS to the change's edit list"; exit 1; }
 
-$(ECO_STAMPS)/plan: FORCE
-	$(call content_stamp,$(ECO_START).def scripts/spare_eco.py scripts/check_spares.py scripts/layout_files.py \
-		$(TOP_LEFS) $(TOP_TILE_ABSTRACT),$(TOP_LIBS))
+# the spares that the change takes: every spare cell that a connect line names
+$(ECO_USED): $(ECO_EDITS) FORCE
+	$(eco_edits_given)
+	@mkdir -p $(@D); awk '{ gsub(/[{}]/, "") } $$1 == "connect" && $$2 ~ /^spare_/ { print $$2 }' $(ECO_EDITS) \
+		| sort -u > $@.tmp; cmp -s $@.tmp $@ && rm $@.tmp || mv $@.tmp $@
 
-$(ECO_EDITS) $(ECO_USED) &: $(ECO_STAMPS)/plan
-	mkdir -p $(@D) $(ECO_LOGS)
-	python3 scripts/spare_eco.py --def $(ECO_START).def --lef $(TOP_LEFS) $(TOP_TILE_ABSTRACT) --lib $(TOP_LIBS) \
-		--edits $(ECO_EDITS) --used $(ECO_USED) > $(ECO_LOGS)/plan.log 2>&1 || (tail -20 $(ECO_LOGS)/plan.log; exit 1)
-
-# $(call eco_pnr,SCRIPT,VARIABLES,LOG): a stage on the ECO's build folder
+# $(call eco_pnr,SCRIPT,VARIABLES,LOG): a stage on the change's build folder
 eco_pnr = mkdir -p $(ECO_LOGS) && \
 	TOP_BUILD=$(ECO_BUILD) TILE_ABSTRACT=$(TOP_TILE_ABSTRACT) PNR_THREADS=$(PNR_THREADS) $(2) \
 	$(PNR_CMD) $(1) > $(ECO_LOGS)/$(3).log 2>&1 || (tail -20 $(ECO_LOGS)/$(3).log; exit 1)
 
 # connections moved onto the spares, the changed nets routed again
-$(ECO_STAMPS)/edit: $(ECO_EDITS) FORCE
-	$(call content_stamp,$(ECO_EDITS) $(ECO_START).odb $(ECO_START).spef $(TOP_SETTINGS) flow/strobe_eco/edit.tcl \
-		flow/eco_nets.tcl constraints/dpd_top_func.sdc,$(PNR_THREADS))
+$(ECO_STAMPS)/edit: FORCE
+	$(eco_edits_given)
+	$(call content_stamp,$(ECO_EDITS) $(ECO_START).odb $(ECO_START).spef $(TOP_SETTINGS) flow/eco/edit.tcl \
+		flow/eco_nets.tcl constraints/dpd_top_func.sdc,$(PNR_THREADS) $(ECO_LAYERS))
 
 $(ECO_BUILD)/eco/$(TOP).odb $(ECO_BUILD)/eco/$(TOP).spef &: $(ECO_STAMPS)/edit
-	$(call eco_pnr,flow/strobe_eco/edit.tcl,ECO_START=$(ECO_START) ECO_EDITS=$(ECO_EDITS),edit)
+	$(call eco_pnr,flow/eco/edit.tcl,ECO_START=$(ECO_START) ECO_EDITS=$(ECO_EDITS) $(if $(ECO_LAYERS),ECO_LAYERS=$(ECO_LAYERS)),edit)
 
-.PHONY: eco-plan eco-edit
-eco-plan: $(ECO_EDITS)
+.PHONY: eco-edit
 eco-edit: $(ECO_BUILD)/eco/$(TOP).odb
 
-# the top's final stage and views, as release 2.1 makes them, on the ECO's build folder
+# the top's final stage and views, as the top's flow makes them, on the change's build folder
 ECO_FINAL := $(ECO_BUILD)/final
 ECO_VIEWS := $(ECO_BUILD)/views
 
@@ -101,29 +104,30 @@ eco-views: $(ECO_VIEWS)/$(TOP).lef $(foreach corner,$(TOP_CORNERS),$(ECO_VIEWS)/
 eco-gds: $(ECO_FINAL)/$(TOP).gds
 eco-all: eco-sources eco-synth eco-final eco-views eco-gds
 
-# the project's own checks on the ECO's layout and final netlist, with release 2.1's tile
-ECO_CHECK_VARS := CHECK_DIR=$(ECO_BUILD)/checks CHECK_TOP_NETLIST=$(ECO_VIEWS)/$(TOP).v \
+# the own checks on the changed layout and final netlist, with the spares
+# that the change took listed as used
+ECO_CHECK_VARS = CHECK_DIR=$(ECO_BUILD)/checks CHECK_TOP_NETLIST=$(ECO_VIEWS)/$(TOP).v \
 	CHECK_TOP_DEF=$(ECO_FINAL)/$(TOP).def CHECK_TOP_SPEF=$(ECO_VIEWS)/$(TOP)_CORNER.spef \
 	CHECK_TOP_SYNTH=$(ECO_VIEWS)/$(TOP).v CHECK_SPARE_USED_top=$(ECO_USED)
 
 .PHONY: eco-checks eco-checks-bad
-eco-checks:
+eco-checks: $(ECO_USED)
 	$(MAKE) -k checks $(ECO_CHECK_VARS)
 
-eco-checks-bad:
+eco-checks-bad: $(ECO_USED)
 	$(MAKE) -k checks-bad $(ECO_CHECK_VARS)
 
-# the whole top, and the west end with the used spares and the routed nets marked;
-# the router's GUI mode, without a display
+# the whole top, and its logic area with the used spares and the routed nets
+# marked; the router's GUI mode, without a display
 runs/$(ECO).png: $(ECO_FINAL)/$(TOP).def $(TOP_FLOW)/picture.tcl
 	mkdir -p $(ECO_LOGS) && TOP_BUILD=$(ECO_BUILD) TILE_ABSTRACT=$(TOP_TILE_ABSTRACT) TOP_PICTURE_DEF=$< \
 	TOP_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash $(TOP_FLOW)/picture.tcl \
 		> $(ECO_LOGS)/picture.log 2>&1 || (tail -20 $(ECO_LOGS)/picture.log; exit 1)
 
-runs/$(ECO)_change.png: $(ECO_FINAL)/$(TOP).def $(ECO_EDITS) $(ECO_USED) flow/strobe_eco/picture.tcl
+runs/$(ECO)_change.png: $(ECO_FINAL)/$(TOP).def $(ECO_USED) flow/eco/picture.tcl
 	mkdir -p $(ECO_LOGS) && TOP_BUILD=$(ECO_BUILD) TILE_ABSTRACT=$(TOP_TILE_ABSTRACT) ECO_PICTURE_DEF=$< \
 	ECO_EDITS=$(ECO_EDITS) ECO_USED=$(ECO_USED) ECO_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_splash \
-		flow/strobe_eco/picture.tcl > $(ECO_LOGS)/picture_change.log 2>&1 || (tail -20 $(ECO_LOGS)/picture_change.log; exit 1)
+		flow/eco/picture.tcl > $(ECO_LOGS)/picture_change.log 2>&1 || (tail -20 $(ECO_LOGS)/picture_change.log; exit 1)
 
 .PHONY: eco-picture
 eco-picture: runs/$(ECO).png runs/$(ECO)_change.png

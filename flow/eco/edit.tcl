@@ -2,9 +2,9 @@ source flow/top/settings.tcl
 source flow/eco_nets.tcl
 set_thread_count $threads
 
-# release 2.1's routed top and the derived edit list
+# the routed top and the change's edit list
 foreach name {ECO_START ECO_EDITS} {
-    if {![info exists ::env($name)]} { error "flow/strobe_eco/edit.tcl: $name is not set" }
+    if {![info exists ::env($name)]} { error "flow/eco/edit.tcl: $name is not set" }
 }
 read_top_lefs
 read_top_corners {SS FF}
@@ -16,10 +16,10 @@ read_spef $::env(ECO_START).spef
 set block [ord::get_db_block]
 file mkdir $build/eco $build/reports
 
-# The changed nets get guides on M2 to M5 alone, which their old wires used.
-# The router keeps the flow's layer range, since it would route again every
-# net with a wire above a lower top layer.
-set eco_layers M2-M5
+# The changed nets get guides on ECO_LAYERS alone (M2 to M5 unless set). The
+# router keeps the flow's layer range, since it would route again every net
+# with a wire above a lower top layer.
+set eco_layers [expr {[info exists ::env(ECO_LAYERS)] ? $::env(ECO_LAYERS) : "M2-M5"}]
 set_routing_layers -signal $eco_layers
 set_global_routing_layer_adjustment $eco_layers $route_adjustment
 

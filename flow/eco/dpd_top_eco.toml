@@ -32,12 +32,13 @@ model = ["macros/fakeram_256x64.sv"]
 figure = "power_mw"
 max = 206.9
 
-# Release 2.2 is a metal-only change on release 2.1's routed top: connections
-# move onto two spare cells and nine nets are routed again, with every cell,
-# fill and tap where it was. The layers listed must keep every wire, via and
-# fill shape of the start. They are all those above the change's own: the
-# router used M1 (pin access) to M6 for the nine nets, so V6 up to the power
-# grid's M8 and M9 and the pad layer stay as they were.
+# Sign-off of a metal-only change on the top's routed layout. The file is
+# copied to signoff/ for a change, with layers and nets_rerouted set from its
+# edit list; the values here are release 2.2's. Every cell, fill and tap stays
+# where it was. The layers listed must keep every wire, via and fill shape of
+# the start, so they are all those above the change's own: release 2.2's nets
+# used M1 (pin access) to M6, so V6 up to the power grid's M8 and M9 and the
+# pad layer stayed as they were.
 [frozen]
 start = "build/dpd_top/final/dpd_top.def"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
@@ -59,9 +60,9 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# set from the netlist change before the stage ran: the nine nets whose
-# connections change (two of them new), twice over for the router's rewiring
-# of nets beside them
+# set from the edit list before the stage runs: release 2.2 changed the
+# connections of nine nets (two of them new), and the bound is twice that for
+# the router's rewiring of nets beside them
 [[goal]]
 figure = "nets_rerouted"
 max = 18

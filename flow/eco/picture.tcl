@@ -17,10 +17,11 @@ while {[gets $edits line] >= 0} {
 close $edits
 set used [split [string trim [read [open $::env(ECO_USED)]]] "\n"]
 
-# the west end with the other signal wires and the grid hidden: the spares in
-# the first colour, the routed nets in the second
+# the top's logic area, or ECO_PICTURE_AREA in um, with the other signal wires
+# and the grid hidden: the spares in the first colour, the routed nets in the second
+set area [expr {[info exists ::env(ECO_PICTURE_AREA)] ? $::env(ECO_PICTURE_AREA) : {48 0 84 148.5}}]
 foreach spare $used { select -type Inst -name $spare -highlight 0 }
 foreach net [dict keys $nets] { select -type Net -name $net -highlight 1 }
-save_image -area {48 60 72 108} -resolution 0.02 -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+save_image -area $area -resolution 0.02 -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Layers/M1 false} \
     -display_option {Layers/M8 false} -display_option {Layers/M9 false} $::env(ECO_PICTURE)
