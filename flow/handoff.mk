@@ -1,4 +1,4 @@
-HANDOFF_VERSION := 2.2
+HANDOFF_VERSION := 2.3
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_MODES := func shift
 HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.txt
@@ -11,12 +11,12 @@ HANDOFF_TILE := $(call handoff_set,$(TILE))
 HANDOFF_TOP := $(call handoff_set,$(TOP))
 HANDOFF_FILES := $(HANDOFF_TILE) $(HANDOFF_TOP)
 
-# Release 2.2's top is the metal-only change on release 2.1's routed top.
-HANDOFF_TOP_BUILD := $(ECO_BUILD)
-HANDOFF_TOP_FINAL := $(ECO_FINAL)
-HANDOFF_TOP_VIEWS := $(ECO_VIEWS)
-HANDOFF_TOP_STAMPS := $(ECO_STAMPS)
-HANDOFF_TOP_LOGS := $(ECO_LOGS)
+# the top's own build; a metal-only change points these at its build folder
+HANDOFF_TOP_BUILD := $(TOP_BUILD)
+HANDOFF_TOP_FINAL := $(TOP_FINAL)
+HANDOFF_TOP_VIEWS := $(TOP_VIEWS)
+HANDOFF_TOP_STAMPS := $(TOP_STAMPS)
+HANDOFF_TOP_LOGS := $(TOP_LOGS)
 
 # layouts, netlists and views as the level flows wrote them
 $(HANDOFF_DIR)/$(TILE)/$(TILE).gds: $(TILE_FINAL)/$(TILE).gds

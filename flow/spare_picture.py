@@ -1,5 +1,5 @@
 # picture of a level's layout with each spare group boxed in red
-# klayout -zz -r flow/spare_picture.py -rd gds=G -rd design_def=D -rd picture=P -rd width=W -rd height=H
+# klayout -zz -r flow/spare_picture.py -rd gds=G -rd design_def=D -rd picture=P -rd width=W -rd height=H [-rd area='X0 Y0 X1 Y1']
 import re
 import sys
 
@@ -47,6 +47,9 @@ while not layer.at_end():
     view.set_layer_properties(layer, properties)
     layer.next()
 view.max_hier()
-view.zoom_fit()
+if globals().get('area'):
+    view.zoom_box(db.DBox(*[float(value) for value in area.split()]))
+else:
+    view.zoom_fit()
 view.save_image(picture, width, height)
 print(f'{len(groups)} spare groups marked in {picture}')
