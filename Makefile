@@ -17,6 +17,7 @@ include flow/tile.mk
 -include flow/top.mk
 -include flow/eco.mk
 -include flow/checks.mk
+-include flow/bench.mk
 include tools/equiv.mk
 include flow/handoff.mk
 include flow/handoff_check.mk

@@ -425,28 +425,3 @@ check-structure-bad: $(CHECK_TOP_SYNTH)
 .PHONY: pin-order
 pin-order: $(CHECK_TOP_DEF)
 	python3 scripts/pin_order.py $(CHECK_TOP_DEF) doc/pin_order.csv
-
-# the strobe tests of the patched bench in the simulator, on the patched RTL or,
-# for the mutant runs, a copy of it under STROBE_RTL_ROOT
-STROBE_RTL_ROOT ?= $(ECO_SRC)
-STROBE_TEST_DIR ?= $(ECO_BUILD)/strobe_test
-
-.PHONY: strobe-test strobe-mutants
-strobe-test: $(CHECK_CELLS)/cells.f $(ECO_SRC)/patched
-	@mkdir -p $(STROBE_TEST_DIR); \
-	period=$$(python3 -c "import json; print(json.load(open('designs/dpd_top_eco.json'))['clocks'][0]['period_ns'])") || exit 1; \
-	{ cat $(CHECK_CELLS)/cells.f; printf '%s\n' macros/*.sv; \
-	  python3 -c "import json; print('\n'.join(f.replace('$(ECO_SRC)', '$(STROBE_RTL_ROOT)') \
-		for f in json.load(open('designs/dpd_top_eco.json'))['files']))"; \
-	  echo $(ECO_SRC)/tb/ahb_slave_checker.sv; echo $(ECO_SRC)/tb/dpd_top_tb.sv; } > $(STROBE_TEST_DIR)/rtl.f || exit 1; \
-	start=$$(date +%s); log=$(STROBE_TEST_DIR)/capture_strobes.log; \
-	$(call check_sim,$(STROBE_TEST_DIR)/rtl.f,dpd_top_tb,,$(ECO_SRC)/tb,test=capture_strobes period_ns=$$period) > $$log 2>&1; status=$$?; \
-	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
-		echo "PASS strobe bench capture_strobes: $$(($$(date +%s) - start)) s"; \
-	else \
-		echo "FAIL strobe bench capture_strobes: exit $$status, $$(grep -c '^BENCH FAIL' $$log) failure lines, see $$log"; \
-		grep -E '^BENCH FAIL' $$log | head -n 4 | sed 's/^/    /'; exit 1; \
-	fi
-
-strobe-mutants: $(CHECK_CELLS)/cells.f $(ECO_SRC)/patched
-	@python3 tests/bench/strobe_mutants.py --source $(ECO_SRC) $(ECO_BUILD)/strobe_mutants

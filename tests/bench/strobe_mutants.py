@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Apply each hand-written mutant of release 2.2's new terms to a copy of the patched RTL and run the strobe bench on it."""
+"""Apply each hand-written mutant of release 2.2's strobe terms to a copy of the RTL and run the strobe bench on it."""
 
 import argparse
 import os
@@ -36,11 +36,11 @@ def run(project, root, out):
 
 
 def main():
+    project = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("out", help="scratch folder, emptied first")
-    parser.add_argument("--source", required=True, help="the patched copy (rtl/ and tb/)")
+    parser.add_argument("--source", default=project, help="checkout whose rtl/ is mutated, this one by default")
     args = parser.parse_args()
-    project = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
     shutil.rmtree(args.out, ignore_errors=True)
     os.makedirs(args.out)
 
@@ -49,7 +49,7 @@ def main():
     os.makedirs(base)
     ran, passed, _ = run(project, os.path.abspath(args.source), base)
     if not (ran and passed):
-        print(f"FAIL strobe mutants: the bench does not pass on the patched RTL, see {base}/make.log")
+        print(f"FAIL strobe mutants: the bench does not pass on the unchanged RTL, see {base}/make.log")
         return 1
 
     survivors = []

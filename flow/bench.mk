@@ -1,0 +1,31 @@
+BENCH_DIR := $(BUILD_DIR)/bench
+BENCH_DESIGN := designs/dpd_top.json
+
+# file lists from the design file: $(call bench_rtl_list,RTL ROOT) gives the cell
+# models, the memories and the top's RTL under RTL ROOT, bench_tb_list the locked testbench
+bench_rtl_list = cat $(CHECK_CELLS)/cells.f && printf '%s\n' macros/*.sv && \
+	python3 -c "import json, sys; print('\n'.join(sys.argv[1] + '/' + f for f in json.load(open('$(BENCH_DESIGN)'))['files']))" $(1)
+bench_tb_list = python3 -c "import json; print('\n'.join(json.load(open('$(BENCH_DESIGN)'))['bench']['files']))"
+bench_period = python3 -c "import json; print(json.load(open('$(BENCH_DESIGN)'))['clocks'][0]['period_ns'])"
+
+# the strobe tests of the locked testbench, on the RTL or, for the mutant runs,
+# on a copy of it under STROBE_RTL_ROOT
+STROBE_RTL_ROOT ?= .
+STROBE_TEST_DIR ?= $(BENCH_DIR)/strobe_test
+
+.PHONY: strobe-test strobe-mutants
+strobe-test: $(CHECK_CELLS)/cells.f
+	@mkdir -p $(STROBE_TEST_DIR); \
+	period=$$($(bench_period)) || exit 1; \
+	{ $(call bench_rtl_list,$(STROBE_RTL_ROOT)) && $(bench_tb_list); } > $(STROBE_TEST_DIR)/rtl.f || exit 1; \
+	start=$$(date +%s); log=$(STROBE_TEST_DIR)/capture_strobes.log; \
+	$(call check_sim,$(STROBE_TEST_DIR)/rtl.f,dpd_top_tb,,,test=capture_strobes period_ns=$$period) > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+		echo "PASS strobe bench capture_strobes: $$(($$(date +%s) - start)) s"; \
+	else \
+		echo "FAIL strobe bench capture_strobes: exit $$status, $$(grep -c '^BENCH FAIL' $$log) failure lines, see $$log"; \
+		grep -E '^BENCH FAIL' $$log | head -n 4 | sed 's/^/    /'; exit 1; \
+	fi
+
+strobe-mutants: $(CHECK_CELLS)/cells.f
+	@python3 tests/bench/strobe_mutants.py $(BENCH_DIR)/strobe_mutants
