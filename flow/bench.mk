@@ -29,3 +29,23 @@ strobe-test: $(CHECK_CELLS)/cells.f
 
 strobe-mutants: $(CHECK_CELLS)/cells.f
 	@python3 tests/bench/strobe_mutants.py $(BENCH_DIR)/strobe_mutants
+
+# back-to-back captures holding off a swap, on the RTL or on a copy of it under
+# CAPTURE_SERIES_RTL_ROOT
+CAPTURE_SERIES_RTL_ROOT ?= .
+CAPTURE_SERIES_DIR ?= $(BENCH_DIR)/capture_series
+
+.PHONY: capture-series-test
+capture-series-test: $(CHECK_CELLS)/cells.f
+	@mkdir -p $(CAPTURE_SERIES_DIR); \
+	period=$$($(bench_period)) || exit 1; \
+	{ $(call bench_rtl_list,$(CAPTURE_SERIES_RTL_ROOT)) && echo tests/bench/capture_series_tb.sv; } \
+		> $(CAPTURE_SERIES_DIR)/rtl.f || exit 1; \
+	start=$$(date +%s); log=$(CAPTURE_SERIES_DIR)/capture_series.log; \
+	$(call check_sim,$(CAPTURE_SERIES_DIR)/rtl.f,capture_series_tb,,,period_ns=$$period) > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+		echo "PASS capture series bench: $$(grep -m 1 '^BENCH PASS' $$log | cut -d ' ' -f 4-), $$(($$(date +%s) - start)) s"; \
+	else \
+		echo "FAIL capture series bench: exit $$status, $$(grep -c '^BENCH FAIL' $$log) failure lines, see $$log"; \
+		grep -E '^BENCH FAIL' $$log | head -n 4 | sed 's/^/    /'; exit 1; \
+	fi
