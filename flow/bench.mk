@@ -35,7 +35,7 @@ strobe-mutants: $(CHECK_CELLS)/cells.f
 CAPTURE_SERIES_RTL_ROOT ?= .
 CAPTURE_SERIES_DIR ?= $(BENCH_DIR)/capture_series
 
-.PHONY: capture-series-test
+.PHONY: capture-series-test capture-series-bad
 capture-series-test: $(CHECK_CELLS)/cells.f
 	@mkdir -p $(CAPTURE_SERIES_DIR); \
 	period=$$($(bench_period)) || exit 1; \
@@ -48,4 +48,29 @@ capture-series-test: $(CHECK_CELLS)/cells.f
 	else \
 		echo "FAIL capture series bench: exit $$status, $$(grep -c '^BENCH FAIL' $$log) failure lines, see $$log"; \
 		grep -E '^BENCH FAIL' $$log | head -n 4 | sed 's/^/    /'; exit 1; \
+	fi
+
+# Release 2.1's accept term, without the capture, in a copy of the RTL. The bench
+# must run to its end and fail there.
+CAPTURE_SERIES_BAD_DIR := $(BENCH_DIR)/capture_series_bad
+CAPTURE_SERIES_ACCEPT := assign accept = sampled && !window_running && !load_running
+
+capture-series-bad: $(CHECK_CELLS)/cells.f
+	@rm -rf $(CAPTURE_SERIES_BAD_DIR) && mkdir -p $(CAPTURE_SERIES_BAD_DIR) && cp -r rtl $(CAPTURE_SERIES_BAD_DIR)/ || exit 1; \
+	swap=$(CAPTURE_SERIES_BAD_DIR)/rtl/top/dpd_swap_control.sv; \
+	sed -i 's/^\( *$(CAPTURE_SERIES_ACCEPT)\) && !capture_running;$$/\1;/' $$swap; \
+	if [ "$$(diff rtl/top/dpd_swap_control.sv $$swap | grep -c '^>')" != 1 ]; then \
+		echo "FAIL capture series bad: the accept term was not changed in exactly one line"; exit 1; \
+	fi; \
+	start=$$(date +%s); log=$(CAPTURE_SERIES_BAD_DIR)/capture_series.log; \
+	$(MAKE) -s --no-print-directory capture-series-test CAPTURE_SERIES_RTL_ROOT=$(CAPTURE_SERIES_BAD_DIR) \
+		CAPTURE_SERIES_DIR=$(CAPTURE_SERIES_BAD_DIR) > $(CAPTURE_SERIES_BAD_DIR)/make.log 2>&1; status=$$?; \
+	first=$$(grep -m 1 '^BENCH FAIL' $$log); \
+	if [ $$status -ne 0 ] && [ -n "$$first" ] && grep -q '^run capture_series: ' $$log; then \
+		echo "PASS capture series bad: the bench failed on release 2.1's accept term, as it must, $$(($$(date +%s) - start)) s"; \
+		echo "    $$first"; \
+	elif [ $$status -eq 0 ]; then \
+		echo "FAIL capture series bad: the bench passed release 2.1's accept term, see $$log"; exit 1; \
+	else \
+		echo "FAIL capture series bad: the bench did not run to its end, see $(CAPTURE_SERIES_BAD_DIR)/make.log"; exit 1; \
 	fi
