@@ -26,10 +26,10 @@ step() {
 step tile_function signoff run signoff/dpd_tile.toml --out build/ci/signoff_tile --only lock,design,bench,mutants,coverage -j 8
 step memory_bench make memory-test
 step top_function signoff run signoff/dpd_top.toml --out build/ci/signoff_top --only lock,design,bench,mutants,coverage -j 8
-# release 2.2's top: the patched copy of the RTL and testbench
-step eco_sources make eco-sources
-step eco_function signoff run signoff/dpd_top_eco.toml --out build/ci/signoff_eco --only lock,design,bench -j 8
-step eco_strobe_mutants make strobe-mutants
+# the capture strobe rule
+step strobe_mutants make strobe-mutants
+step capture_series make capture-series-test
+step capture_series_bad make capture-series-bad
 step tile_place make tile-place
 step tile_equiv make tile-equiv
 step tile_early make tile-early
