@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check a level's spare cells in its final layout: count, area share, wiring, placement and reach."""
+"""Check a level's spare cells in its final layout: count, area share, wiring and its routing, placement and reach."""
 
 import argparse
 import os
@@ -7,7 +7,7 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-from layout_files import read_lef_macros, read_text, section, statements, unescape
+from layout_files import placed_pin, read_lef_macros, read_text, read_vias, route_shapes, section, statements, unescape
 
 # kind: (master, cells a group, tie net of its inputs)
 PLAN = {
@@ -31,6 +31,7 @@ SHARE_RANGE = (0.01, 0.02)
 REACH_LIMIT = 20.0
 UNHELD_KINDS = ("buffer", "tap", "tie")
 SPARE_NAME = re.compile(r"^spare_(\d{2})_(\w+?)(?:_([01]))?$")
+TIE_NET = re.compile(r"^spare_(\d{2})_(low|high)$")
 
 # sign-off's cell_area_um2: every CORE cell, tie cells included, with taps,
 # fill and decap (CORE SPACER) left out
@@ -66,9 +67,10 @@ def read_sites(paths):
     return sites
 
 
-def read_layout(path, sites):
-    """Units, rows' bounding box, components {name: (master, x, y, orient)} and
-    nets {name: (connections, use)} of a DEF."""
+def read_layout(path, sites, lef_paths):
+    """Units, rows' bounding box, components {name: (master, x, y, orient)},
+    nets {name: (connections, use)} and the tie nets' wiring {name: elements}
+    of a DEF."""
     text = read_text(path)
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
     if not units:
@@ -93,6 +95,8 @@ def read_layout(path, sites):
                     break
             components[unescape(tokens[0])] = (tokens[1],) + (place or (None, None, None))
         nets = {}
+        wiring = {}
+        vias = read_vias(lef_paths, text)
         for tokens in statements(section(text, "NETS")):
             connections = []
             index = 1
@@ -101,10 +105,12 @@ def read_layout(path, sites):
                 index += 4
             use = tokens[tokens.index("USE") + 1] if "USE" in tokens else "SIGNAL"
             nets[unescape(tokens[0])] = (connections, use)
+            if TIE_NET.match(unescape(tokens[0])):
+                wiring[unescape(tokens[0])] = route_shapes(tokens[index:], vias)
     except (ValueError, IndexError) as error:
         raise Unreadable(f"{path}: {error}")
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
-    return units, core, components, nets
+    return units, core, components, nets, wiring
 
 
 def read_halo(path):
@@ -120,6 +126,57 @@ def placed_box(component, macros, units):
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
     return x / units, y / units, x / units + width, y / units + height
+
+
+def tie_reach(connections, elements, components, macros, spares, units):
+    """{(cell, pin): "joined", "apart" or "unreached"} for a tie net's cells: the
+    pin met by the net's wiring on one piece with the tie cell's output, met on
+    another piece, or not met. Wires count by their centre lines and vias by
+    their origins, so two pieces meet only where their metal surely overlaps."""
+    pieces = list(elements)
+    pin_piece = {}
+    for inst, pin in connections:
+        if inst not in components:
+            continue
+        master, x, y, orient = components[inst]
+        pin_piece[(inst, pin)] = len(pieces)
+        pieces.append(placed_pin(macros[master], pin, x, y, orient, units))
+    parent = list(range(len(pieces)))
+
+    def find(number):
+        while parent[number] != number:
+            parent[number] = parent[parent[number]]
+            number = parent[number]
+        return number
+
+    # pieces joined where their boxes meet on a layer
+    touched = set()
+    by_layer = defaultdict(list)
+    for number, piece in enumerate(pieces):
+        for layer, x0, y0, x1, y1 in piece:
+            by_layer[layer].append((x0, y0, x1, y1, number))
+    for boxes in by_layer.values():
+        boxes.sort()
+        for first, (x0, y0, x1, y1, number) in enumerate(boxes):
+            for other_x0, other_y0, other_x1, other_y1, other in boxes[first + 1:]:
+                if other_x0 > x1:
+                    break
+                if other_y0 <= y1 and y0 <= other_y1 and number != other:
+                    parent[find(number)] = find(other)
+                    if (number < len(elements)) != (other < len(elements)):
+                        touched.add(max(number, other))
+
+    drivers = {find(pin_piece[key]) for key in pin_piece
+               if key[0] in spares and spares[key[0]][1] in TIE_KINDS and pin_piece[key] in touched}
+    result = {}
+    for key, number in pin_piece.items():
+        if number not in touched:
+            result[key] = "unreached"
+        elif find(number) not in drivers:
+            result[key] = "apart"
+        else:
+            result[key] = "joined"
+    return result
 
 
 def cell_kind(master, kind_class):
@@ -167,7 +224,7 @@ def main():
     try:
         macros = read_lef_macros(args.lef)
         pins = read_pins(args.lef)
-        units, core, components, nets = read_layout(args.layout, read_sites(args.lef))
+        units, core, components, nets, wiring = read_layout(args.layout, read_sites(args.lef), args.lef)
         halo = read_halo(args.strip) if args.strip else (0.0, 0.0)
     except (Unreadable, OSError, ValueError) as error:
         print(f"FAIL spares {level}: {error}")
@@ -292,6 +349,7 @@ def main():
         for connection in connections:
             net_of[connection] = net
     input_faults, output_faults, net_faults = [], [], []
+    tie_inputs = []
     inputs = outputs = 0
     for name in sorted(used):
         group, kind, index = spares[name]
@@ -306,6 +364,8 @@ def main():
                 joined.append(f"{pin} {net}")
             elif direction == "INPUT" and net != own_net:
                 astray.append(f"{pin} on {net or 'no net'}, not {own_net}")
+            elif direction == "INPUT":
+                tie_inputs.append((name, pin, net, own_net))
         verdict(bool(joined) and not astray, f"spare used {level} {name}: "
                 + (f"joined to {', '.join(joined)}" if joined else "listed as used but still on its ties")
                 + (f"; inputs left out of the change off their tie: {'; '.join(astray)}" if astray else ""))
@@ -325,6 +385,7 @@ def main():
                     output_faults.append(f"{name}/{pin} on {net or 'no net'}, not {own_net}")
             elif direction == "INPUT":
                 inputs += 1
+                tie_inputs.append((name, pin, net, own_net))
                 if net != own_net:
                     input_faults.append(f"{name}/{pin} on {net or 'no net'}, not {own_net}")
             else:
@@ -340,6 +401,34 @@ def main():
             "(ties on their group's net, the rest open)"
             + (f"; {len(output_faults)} not, first {'; '.join(output_faults[:3])}" if output_faults else "")
             + ("" if spares else "; no spares"))
+
+    # routing: each tie input reached by its tie net's wiring, on one piece with
+    # the tie cell's output
+    routed_nets = {net for net, elements in wiring.items() if elements}
+    reached = {}
+    for net in sorted({own for _, _, _, own in tie_inputs} & routed_nets):
+        reached.update(tie_reach(nets[net][0], wiring[net], components, macros, spares, units))
+    routing_faults = defaultdict(list)
+    for name, pin, net, own_net in tie_inputs:
+        if net != own_net:
+            reason = f"not on {own_net}"
+        elif own_net not in routed_nets:
+            reason = f"{own_net} not routed"
+        elif reached[(name, pin)] == "unreached":
+            reason = f"no wire or via of {own_net} on the pin"
+        elif reached[(name, pin)] == "apart":
+            reason = f"on a piece of {own_net} apart from its tie cell"
+        else:
+            continue
+        routing_faults[reason].append(f"{name}/{pin}")
+    unrouted = sum(len(names) for names in routing_faults.values())
+    tie_nets_wanted = {own for _, _, _, own in tie_inputs}
+    verdict(bool(tie_inputs) and not routing_faults,
+            f"spare tie routing {level}: {len(tie_inputs) - unrouted} of {len(tie_inputs)} tie inputs routed "
+            f"(a wire or via of the tie net on the pin, joined through the net's wiring to its tie cell), "
+            f"{len(routed_nets & tie_nets_wanted)} of {len(tie_nets_wanted)} tie nets routed"
+            + "".join(f"; {reason}: {' '.join(names)}" for reason, names in sorted(routing_faults.items()))
+            + ("" if tie_inputs else "; no tie inputs"))
 
     # nets that touch a spare: the group's two tie nets, holding its own cells only
     tie_nets = 0
