@@ -413,9 +413,9 @@ def main():
         if net != own_net:
             reason = f"not on {own_net}"
         elif own_net not in routed_nets:
-            reason = f"{own_net} not routed"
+            reason = f"on {own_net}, which is not routed"
         elif reached[(name, pin)] == "unreached":
-            reason = f"no wire or via of {own_net} on the pin"
+            reason = f"with no wire or via of {own_net} on the pin"
         elif reached[(name, pin)] == "apart":
             reason = f"on a piece of {own_net} apart from its tie cell"
         else:
@@ -427,15 +427,20 @@ def main():
             f"spare tie routing {level}: {len(tie_inputs) - unrouted} of {len(tie_inputs)} tie inputs routed "
             f"(a wire or via of the tie net on the pin, joined through the net's wiring to its tie cell), "
             f"{len(routed_nets & tie_nets_wanted)} of {len(tie_nets_wanted)} tie nets routed"
-            + "".join(f"; {reason}: {' '.join(names)}" for reason, names in sorted(routing_faults.items()))
+            + "".join(f"; {len(names)} {reason} ({' '.join(names[:3])}"
+                        + (f" and {len(names) - 3} more" if len(names) > 3 else "") + ")"
+                        for reason, names in sorted(routing_faults.items()))
             + ("" if tie_inputs else "; no tie inputs"))
+    for reason, names in sorted(routing_faults.items()):
+        for name in names:
+            print(f"  unrouted {name} {reason}")
 
     # nets that touch a spare: the group's two tie nets, holding its own cells only
     tie_nets = 0
     for net, (connections, use) in sorted(nets.items()):
         touched = [(inst, pin) for inst, pin in connections
                    if (inst in spares or inst.startswith("spare_")) and inst not in used]
-        own = re.match(r"^spare_(\d{2})_(low|high)$", net)
+        own = TIE_NET.match(net)
         if own:
             tie_nets += 1
             strangers = [f"{inst}/{pin}" for inst, pin in connections
