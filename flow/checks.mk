@@ -94,7 +94,7 @@ check-budgets-bad:
 		fi; \
 	done; exit $$failed
 
-# spare cells: count, area share, wiring, places and reach at each level
+# spare cells: count, area share, wiring, tie routing, places and reach at each level
 CHECK_SPARE_GROUPS_TILE := 30
 CHECK_SPARE_GROUPS_TOP := 16
 CHECK_SPARE_SINGLES := dff nand2 nor2 buf aoi22 oai22 xor2 xnor2 ao22 tiehi tielo
@@ -106,6 +106,9 @@ CHECK_SPARE_ARGS_top = --level top --groups $(CHECK_SPARE_GROUPS_TOP) --lef $(TO
 	--strip flow/strip.tcl $(if $(CHECK_SPARE_USED_top),--used $(CHECK_SPARE_USED_top))
 CHECK_SPARE_DEF_tile = $(CHECK_TILE_DEF)
 CHECK_SPARE_DEF_top = $(CHECK_TOP_DEF)
+# cell views for the bad layouts that take wiring off a pin
+CHECK_SPARE_CELLS_tile = $(foreach lef,$(TILE_LEFS),--lef $(lef))
+CHECK_SPARE_CELLS_top = $(foreach lef,$(TOP_LEFS),--lef $(lef))
 
 .PHONY: check-spares check-spares-bad
 check-spares:
@@ -144,12 +147,24 @@ check-spares-bad:
 	$(call spare_bad_case,clock,tile,clock --pin spare_05_dff/CLK,the tile with a spare flop on a clock leaf,\
 		'^FAIL spare inputs tile: .*spare_05_dff/CLK on [^ ]+$(CHECK_COMMA) not spare_05_low' \
 		'^FAIL spare nets tile: .*clock net [^ ]+ reaches spare_05_dff/CLK'); \
+	$(call spare_bad_case,branch,tile,branch --pin spare_05_nand2/A $(CHECK_SPARE_CELLS_tile),the tile with the wiring to a spare input taken out,\
+		'^FAIL spare tie routing tile: .* routed; 1 with no wire or via of spare_05_high on the pin [(]spare_05_nand2/A[)]$$' \
+		'^  unrouted spare_05_nand2/A with no wire or via of spare_05_high on the pin$$'); \
+	$(call spare_bad_case,tie_cut,tile,branch --pin spare_05_tiehi/H $(CHECK_SPARE_CELLS_tile),the tile with the wiring to a tie output taken out,\
+		'^FAIL spare tie routing tile: .* routed; 13 on a piece of spare_05_high apart from its tie cell ' \
+		'^  unrouted spare_05_xnor2/B on a piece of spare_05_high apart from its tie cell$$'); \
 	$(call spare_bad_case,top,top,delete --group 07,the top without group 07,\
 		$(foreach kind,$(CHECK_SPARE_SINGLES),"^FAIL spare count top $(kind): $$(($(CHECK_SPARE_GROUPS_TOP) - 1)) of $(CHECK_SPARE_GROUPS_TOP) ") \
 		"^FAIL spare count top inv: $$((2 * $(CHECK_SPARE_GROUPS_TOP) - 2)) of $$((2 * $(CHECK_SPARE_GROUPS_TOP))) " \
 		'^FAIL spare groups top: .* missing 07$$'); \
 	$(call spare_bad_case,outside,top,outside,the top with a logic cell a tile pitch east of tile 0,\
 		'^FAIL spare reach top outside the logic area: .* 1 beyond it; '); \
+	$(call spare_bad_case,top_branch,top,branch --pin spare_03_dff/CLK $(CHECK_SPARE_CELLS_top),the top with the wiring to a spare clock pin taken out,\
+		'^FAIL spare tie routing top: .* routed; 1 with no wire or via of spare_03_low on the pin [(]spare_03_dff/CLK[)]$$' \
+		'^  unrouted spare_03_dff/CLK with no wire or via of spare_03_low on the pin$$'); \
+	$(call spare_bad_case,top_unrouted,top,unrouted --net spare_12_low,the top with a tie net's routing taken out,\
+		'^FAIL spare tie routing top: .* 31 of 32 tie nets routed; 14 on spare_12_low$(CHECK_COMMA) which is not routed ' \
+		'^  unrouted spare_12_xor2/B on spare_12_low$(CHECK_COMMA) which is not routed$$'); \
 	$(if $(CHECK_SPARE_USED_top),$(spare_used_bad_case)) \
 	exit $$bad
 

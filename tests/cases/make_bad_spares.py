@@ -2,11 +2,17 @@
 """Copy a final DEF with one planted spare fault."""
 
 import argparse
+import os
 import re
 import sys
 from collections import Counter, defaultdict
 
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "scripts"))
+from layout_files import placed_pin, read_lef_macros, read_vias, route_shapes  # noqa: E402
+
 PLACE = re.compile(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
+ORIENTED = re.compile(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)")
+ROUTE = re.compile(r"\+ ROUTED (.*?)(?=\s\+ |\s;\s*$)", re.S)
 CONNECTION = re.compile(r"\( (\S+) (\S+) \)")
 UNHELD_MASTERS = re.compile(r"^(BUF|HB|TAP|TIE|FILL|DECAP)")
 
@@ -167,15 +173,110 @@ def move_outside(components, units):
     return f"{name} ({placed[name][0]}) moved east by {pitch / units:.3f} um to x {(x + pitch) / units:.3f} um"
 
 
+def net_index(nets, cell, pin):
+    for index, part in enumerate(nets.parts):
+        if f"( {cell} {pin} )" in part:
+            return index
+    fail(f"{cell}/{pin} on no net")
+
+
+def meet(shapes, others):
+    return any(layer == other_layer and x0 <= other_x1 and other_x0 <= x1 and y0 <= other_y1 and other_y0 <= y1
+               for layer, x0, y0, x1, y1 in shapes for other_layer, other_x0, other_y0, other_x1, other_y1 in others)
+
+
+def unroute_pin(text, components, nets, units, cell, pin, lefs):
+    """Take out the wiring that reaches cell/pin and every wire or via that then
+    joins no other pin of the net, so the rest of the net stays whole."""
+    index = net_index(nets, cell, pin)
+    part = nets.parts[index]
+    net = part.split()[1]
+    route = ROUTE.search(part)
+    if not route:
+        fail(f"{net} is not routed")
+    routes = re.split(r"\s+NEW\s+", route.group(1).strip())
+    vias = read_vias(lefs, text)
+    try:
+        wiring = [[box for element in route_shapes(["+", "ROUTED"] + statement.split(), vias) for box in element]
+                  for statement in routes]
+    except (ValueError, IndexError) as error:
+        fail(f"{net}: {error}")
+
+    # the net's pins in place
+    macros = read_lef_macros(lefs)
+    orients = {}
+    for component in components.parts:
+        match = ORIENTED.search(component)
+        if match:
+            orients[component.split()[1]] = (component.split()[2], int(match.group(1)), int(match.group(2)),
+                                             match.group(3))
+    pins = {}
+    for inst, inst_pin in CONNECTION.findall(part[:route.start()]):
+        if inst not in orients:
+            fail(f"{inst} of {net} not placed")
+        master, x, y, orient = orients[inst]
+        if master not in macros:
+            fail(f"{master} not in the LEF files")
+        pins[(inst, inst_pin)] = placed_pin(macros[master], inst_pin, x, y, orient, units)
+    target = pins.pop((cell, pin))
+    if not pins:
+        fail(f"{net} has no pin but {cell}/{pin}")
+
+    # pieces of metal and pins, joined where they meet
+    count = len(wiring)
+    shapes = wiring + list(pins.values())
+    neighbours = [{other for other in range(len(shapes)) if other != number and meet(shapes[number], shapes[other])}
+                  for number in range(len(shapes))]
+
+    def whole(kept):
+        seen, stack = {count}, [count]
+        while stack:
+            for other in neighbours[stack.pop()]:
+                if other not in seen and (other >= count or other in kept):
+                    seen.add(other)
+                    stack.append(other)
+        return all(number in seen for number in range(count, len(shapes)))
+
+    kept = {number for number in range(count) if not meet(wiring[number], target)}
+    if len(kept) == count:
+        fail(f"no wire or via of {net} on {cell}/{pin}")
+    if not whole(kept):
+        fail(f"taking the wiring off {cell}/{pin} cuts other pins of {net} off")
+    for number in sorted(kept):
+        if whole(kept - {number}):
+            kept.discard(number)
+    if any(meet(wiring[number], target) for number in kept):
+        fail(f"{cell}/{pin} still reached")
+    rest = "\n      NEW ".join(routes[number] for number in sorted(kept))
+    nets.parts[index] = part[:route.start()] + "+ ROUTED " + rest + part[route.end():]
+    return (f"{cell}/{pin} left unrouted, {count - len(kept)} of {count} wires and vias of {net} taken out, "
+            f"its other {len(pins)} pins still joined")
+
+
+def unroute_net(nets, net):
+    for index, part in enumerate(nets.parts):
+        if part.split()[1] == net:
+            route = ROUTE.search(part)
+            if not route:
+                fail(f"{net} is not routed")
+            nets.parts[index] = part[:route.start()].rstrip() + part[route.end():]
+            routes = re.split(r"\s+NEW\s+", route.group(1).strip())
+            return f"the routing of {net} taken out, {len(routes)} wires and vias"
+    fail(f"no net {net}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("fault", choices=("delete", "column", "input", "clock", "outside"),
+    parser.add_argument("fault", choices=("delete", "column", "input", "clock", "outside", "branch", "unrouted"),
                         help="a group taken out, the east column moved onto the next, a spare input on a functional "
-                        "net, a spare clock on a leaf of the tree, or a logic cell moved a tile pitch east of tile 0")
+                        "net, a spare clock on a leaf of the tree, a logic cell moved a tile pitch east of tile 0, "
+                        "the wiring to one pin of a tie net taken out, or a tie net's whole routing taken out")
     parser.add_argument("layout", help="a final DEF with spare groups")
     parser.add_argument("output")
     parser.add_argument("--group", default="07", help="the group index, two digits (delete)")
-    parser.add_argument("--pin", default="spare_05_nand2/A", help="CELL/PIN (input, clock)")
+    parser.add_argument("--pin", default="spare_05_nand2/A", help="CELL/PIN (input, clock, branch)")
+    parser.add_argument("--net", default="spare_12_low", help="the tie net (unrouted)")
+    parser.add_argument("--lef", action="append", default=[], help="a LEF file of the cells, once a file (branch)")
     args = parser.parse_args()
 
     text = open(args.layout).read()
@@ -194,6 +295,12 @@ def main():
         result = rewire(components, nets, units, cell, pin, functional(places(components)), "the functional net")
     elif args.fault == "clock":
         result = rewire(components, nets, units, cell, pin, clock_leaf, "the clock leaf net")
+    elif args.fault == "branch":
+        if not args.lef:
+            fail("no --lef for the pin shapes")
+        result = unroute_pin(text, components, nets, units, cell, pin, args.lef)
+    elif args.fault == "unrouted":
+        result = unroute_net(nets, args.net)
     else:
         result = move_outside(components, units)
     write(text, (components, nets), args.output)
