@@ -9,6 +9,29 @@ serializer to the south. These notes are for the chip's integration team and for
 the owners of those two partitions. The function is given in *Ibarra-DPD
 specification* and the ports and registers in *Ibarra-DPD interface*.
 
+Changes in release 2.3
+----------------------
+
+Release 2.3 is a base-layer revision of the top. It takes release 2.2's strobe
+rule into the RTL, so firmware sees release 2.2's function and ID reads
+version 0x03, and it differs from 2.2 only in what the ports show in scan and
+reset (*Ibarra-DPD interface*, Scan and memories).
+
+For integration:
+
+- The tile is release 2.1's: its GDS, LEF and netlist are equal byte for byte
+  (hand-off check).
+- The top's outline, pins, their layers and positions, and the pin order are
+  release 1.2's (hand-off check).
+- Everything inside the top is new: netlist, timing views, parasitics, GDS,
+  the order of chains 16 and 17, and the spare cells, which are all unused and
+  placed again. Figures below that name run 30 are release 2.1's.
+- Every ``scan_out`` bit is known from the first shift edge after reset. A
+  pattern set that masked ``scan_out[1]``, ``scan_out[2]`` and ``scan_out[17]``
+  at the first unload after reset needs no mask there.
+- While the top holds the tiles' reset (35 ``clk`` cycles after ``rst_n``
+  rises), the tiles' capture feedthrough and the top's deskew are clocked.
+
 Changes in release 2.2
 ----------------------
 

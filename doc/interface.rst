@@ -135,8 +135,9 @@ Address         Name            Access Contents
 0x2000-0x3FFF   CODE_CAPTURE    R      word w at 0x2000 + 32w + 4i, bits 32i+31 to 32i
 =============== =============== ====== =====================================================
 
-Release 2.2 reads version 0x03 in ID and drops frame strobes during a
-capture. Releases 1.2 to 2.1 read version 0x02. Release 1.2 adds
+Releases 2.2 and 2.3 read version 0x03 in ID and drop frame strobes during a
+capture. Release 2.3 differs from 2.2 only in what the ports show in scan and
+reset (see Scan and memories). Releases 1.2 to 2.1 read version 0x02. Release 1.2 adds
 CAPTURE_DELAY, and releases 1.0 and 1.1 read version 0x01 and answer 0x0020
 with ERROR. Unused bits read 0. STATUS:
 
@@ -336,6 +337,15 @@ capture cycles with the resets high   undefined: the shifted registers may read 
 ``scan_en`` changes within 0 to 2.0 ns after the edges of both clocks, as
 the other inputs do in shift, and it first rises with both reset pins low or
 with no transfer in progress, since a transfer that it cuts is lost.
+
+Every ``scan_out`` bit is known from the first shift edge after reset, once
+the tiles' reset has ended (35 ``clk`` cycles after ``rst_n`` rises) with
+``code_in`` and ``obs_data`` known. Releases 2.1 and 2.2 showed unknown values
+on ``scan_out[17]``, and on ``scan_out[1]`` and ``scan_out[2]``, for the first
+eight shift edges. Release 2.3 also sets the tiles' capture enable and runs the
+capture deskew while the tiles are held in reset, and keeps the load bus at
+zero between words, so the tiles' ``capt_out`` and ``coef_out`` change then.
+No capture SRAM is written and no coefficient is loaded.
 
 A chain flush or any test that only shifts, ended with the resets held, leaves
 the banks and capture SRAMs as they were. After a test with capture cycles the

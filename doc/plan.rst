@@ -229,7 +229,12 @@ feedthrough registers (``coef_out``, ``ctrl_out``, capture, history) and the
 datapath registers have no reset. After power-up they may hold any value, but
 the top drives an idle load bus and control word behind the reset bit, which
 travels east at the same speed, so every stale word and strobe has left the
-row before any tile leaves reset.
+row before any tile leaves reset. The idle load bus is all zeros, and the top
+sets the capture enable (``ctrl[2]``) for as long as it holds the tiles'
+reset, so that the capture feedthrough loads the input codes then. Both
+feedthroughs therefore hold known values when the reset ends, which the ends
+of the scan chains need (see Scan). The capture enable to tile 0 is the OR of
+the capture engine's enable register and the tile reset register.
 
 Capture insert
 ~~~~~~~~~~~~~~
@@ -389,7 +394,8 @@ edge e + p + 1, and its capture registers load from edge e + p + 2 on, so that
 the first vector that is complete in every slot is the one whose input
 registers sampled ``code_in`` at edge n0 = e + 16. Slot p of that vector reaches
 the top after edge n0 + p + 1. The engine delays slot p by 15 - p further
-registers (1,680 flip-flops in all), so that all 16 slots of one vector stand
+registers (1,680 flip-flops in all), whose clock gate opens while the enable
+is set and while the tile reset is held, so that all 16 slots of one vector stand
 together after edge n0 + 16, and its write registers take 256 consecutive
 vectors, the first at edge n0 + 17 (e + 33), into addresses 0 to 255 of the
 code capture SRAM. The ADC capture SRAM's write registers take the pin
@@ -527,6 +533,24 @@ equivalence checks leave out the scan output ports, as ports that the layout
 inserts, but compare every input of every tile, tile 0's scan inputs among them. 16 chains keep a chain under about 5,000
 flip-flops while a tile has fewer than about 290 flip-flops a chain. No chain
 ends on a synchroniser's first stage, since the crossing check then fails.
+
+Every scan output must be known from the first shift edge after reset, at
+both levels. A chain's end is therefore held to one rule: its last nine
+flip-flops, which reach ``scan_out`` within the first eight shift edges and
+one edge more, must hold known values once the tile reset has ended, with
+``code_in``, ``obs_data`` and the bus idle. At the top the stitch takes them
+from the flip-flops that the reset clears, that is those whose data input is
+constant with both reset pins low in test mode, in location order nearest the
+chain's end, and stops if a chain has fewer. Registers without a reset that a
+gate keeps shut out of reset, such as the capture deskew and the capture
+counters, can then never end a chain. In the tiles the chains end in
+coefficient registers, pipeline registers and the load and capture
+feedthrough. The feedthrough has no reset, so the top fills it with known
+values while it holds the tiles' reset (see Coefficient registers and the
+swap). The reset check simulates the final netlists of both levels from
+unknown and fails on any unknown scan output at the first eight shift edges.
+Release 2.1's top failed it, since chain 17 ended in the deskew and tile
+chains 1 and 2 ended in feedthrough that the top left unknown.
 
 The memories are idle in shift (see Memories), so their contents survive a
 shift. In test mode each port's reset comes straight from its pin through the
@@ -713,52 +737,50 @@ each level places the groups, and fixes them before detailed placement. The
 starting utilisation (see Floorplan) is measured on the synthesized netlist,
 before the spares.
 
-Release 2.2 takes two spares of the top for its change (see Metal-only change
-of release 2.2), the NAND2 of group 08 and the AO22 of group 10. The 20 um
-reach is then no longer met for those two types: 162 cells lie farther than
-20 um from an unused NAND2 (worst 24.8 um) and 220 from an unused AO22 (worst
-25.1 um). Every other type keeps its reach.
+Every spare is unused in release 2.3. Release 2.2 had taken the NAND2 of
+group 08 and the AO22 of group 10 of release 2.1's top, which left those two
+types beyond the 20 um reach, and release 2.3 places all 16 groups again by
+the rule above.
 
-Metal-only change of release 2.2
---------------------------------
+Metal-only changes
+------------------
 
-Release 2.2 is made on release 2.1's routed top in the metal layers alone, with
-the tile and every cell of the top, fill and taps included, where they were.
-The change is the RTL patch of the swap rule above and of ID's version, which
-the flow keeps beside the released RTL and applies to a copy. Two cases of the
-spare cells' plan cover it: one gate changed in the swap control, and the
-read-back change of one ID bit.
+A later fix can be made on the top's routed layout in the metal layers alone,
+with the tile and every cell of the top, fill and taps included, where they
+are. The fix is written as an edit list against the routed layout. Each line
+is one of the following, with names as the layout has them.
 
-=============================== ================================================================
-RTL change                      Netlist change
-=============================== ================================================================
-accept also needs the capture   the spare NAND2 of the nearest group takes accept and the capture
-enable low                      enable's complement (the flip-flop's QN) and drives the old
-                                complement of accept, whose loads are the window, the counters'
-                                enables and the drop count. The inverter that drove that net
-                                moves behind the NAND2 and drives accept's other load, the swap
-                                strobe's D logic, with the new accept
-ID reads version 0x03, which    the spare AO22 of the nearest group ORs the ID read (the select
-sets bit 8                      term that the read-back mux of bit 9 already takes) into the mux
-                                output of bit 8 before its port buffer. Its second inputs stay
-                                on the tie-high net
-=============================== ================================================================
+=============================== ==================================================================
+Edit                            Meaning
+=============================== ==================================================================
+expect NET DRIVER LOADS...      the net must have exactly this driver and these loads, else the
+                                stage stops
+create NET                      a new net
+disconnect CELL PIN NET         the pin leaves the net, which it must be on
+connect CELL PIN NET            the pin, which must be free, joins the net
+=============================== ==================================================================
 
-The stage finds every object by query on the routed layout: accept as the only
-net whose fan-in is the strobe and tile reset registers, the window and the
-loader's state, and that reaches the swap strobe, at the head of its inverter
-chain; the enable's complement at the output of its register; the ID read
-among the inputs of the first gate behind ``ahb_hrdata[9]``; bit 8's mux output
-as the first gate's net behind ``ahb_hrdata[8]``. It stops if a query finds
-other than one object, or if a net's driver and loads differ from what the
-query saw. It frees the used spare inputs from their tie nets and moves the
-connections. The nine changed nets lose their wires, get guides on M2 to M5
-from the incremental global route, and are routed again by the router, which
-used M1 (pin access) to M6 for them. The router keeps the flow's layer range,
+The stage frees the used spare inputs from their tie nets and moves the
+connections, and stops if a cell was added, removed, moved or resized. The
+changed nets lose their wires, get guides on M2 to M5 from the incremental
+global route, and are routed again. The router keeps the flow's layer range,
 since a lower top layer would route again every net with a wire above it.
-Every cell keeps its master and place.
 Timing repair can't run in such a change, so the stage reports the paths
-through the changed nets and stops at no miss itself; sign-off judges them.
+through the changed nets and stops at no miss itself, and sign-off judges
+them. The change's RTL goes in as a patch to a copy of the RTL, since an edit
+of the RTL in place rebuilds the top from synthesis, and the next base-layer
+revision takes the patch in. Sign-off holds the layers above the change's own
+unchanged, and the spare check takes the list of spares that the change used,
+whose other inputs must stay on their tie.
+
+Release 2.2 was made so on release 2.1's routed top. It took the NAND2 of group
+08 into the swap control's accept logic and the AO22 of group 10 into the
+read-back of ID's bit 8, and routed nine nets again. Release 2.3 takes that
+change into the RTL, so the top is synthesized, placed and routed again with
+every spare unused.
+
+Budgets
+-------
 
 ============================ =========================== ========================================================
 Figure                       Budget                      Split
