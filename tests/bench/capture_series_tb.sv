@@ -122,6 +122,7 @@ module capture_series_tb;
     int series_captures = 0;
     int strobes_planned_dropped = 0;
     int strobes_planned_accepted = 0;
+    int strobes_at_gap_end = 0;
     int vectors_checked = 0;
     int wrong_from = -1;
     int wrong_vectors = 0;
@@ -133,8 +134,9 @@ module capture_series_tb;
         $display("run capture_series: %0d captures, %0d clk edges, %0.1f ns, %0d vectors checked",
                  captures_run, edge_count, $realtime, vectors_checked);
         if (failures == 0)
-            $display("BENCH PASS capture_series: %0d captures back to back, %0d strobes dropped in their windows, %0d accepted outside them, %0d vectors checked",
-                     series_captures, strobes_planned_dropped, strobes_planned_accepted, vectors_checked);
+            $display("BENCH PASS capture_series: %0d captures back to back, %0d strobes dropped in their windows, %0d accepted outside them (%0d on a gap's last edge), %0d vectors checked",
+                     series_captures, strobes_planned_dropped, strobes_planned_accepted, strobes_at_gap_end,
+                     vectors_checked);
         else
             $display("BENCH FAIL capture_series: %0d failures", failures);
         $finish;
@@ -451,8 +453,9 @@ module capture_series_tb;
 
     // Strobes of a capture are planned at the edge that takes CAPTURE, from its latest rise
     // to its earliest last edge e + 288 + D, and a gap strobe goes at its latest fall. With
-    // a calibrated spread of 0 they sit on those edges. The count reads go between the
-    // second and the third strobe.
+    // a calibrated spread of 0 they sit on those edges. A strobe on the last edge of a gap,
+    // e - 1 of the capture after it, needs that spread of 0, because it is planned one edge
+    // before the earliest rise. The count reads go between the second and the third strobe.
     localparam int EARLY_STROBE = 60;
     localparam int READS_FROM = 80;
     localparam int LATE_STROBE = 230;
@@ -460,12 +463,15 @@ module capture_series_tb;
     int previous_fall = -1;
     int gap_strobe = -1;
     int gap_swap = -1;
+    int gap_end_swap = -1;
     int last_taken = -1;
+    int gap_first [$];
+    int gap_last [$];
 
     // one capture of a series, from the command to the count reads in its drop window;
-    // with gap set, a strobe at its fall
+    // with gap set, a strobe at its fall, and with gap_end set, one at its own e - 1
     task automatic series_capture(input string name, input int delay, input bit now, input bit gap,
-                                  input bit load, output int fall);
+                                  input bit gap_end, input bit load, output int fall);
         logic [31:0] rdata;
         bit error;
         int taken_edge;
@@ -484,6 +490,23 @@ module capture_series_tb;
             fail($sformatf("the gap strobe at edge %0d is not before this capture's enable rise at %0d",
                            gap_strobe, rise_low));
         gap_strobe = -1;
+        if (previous_fall >= 0) begin
+            gap_first.push_back(previous_fall);
+            gap_last.push_back(rise_low - 1);
+        end
+        if (gap_end) begin
+            if (rise_max != rise_min)
+                fail($sformatf("the enable's rise varies by %0d edges, so no strobe can be placed on e - 1",
+                               rise_max - rise_min));
+            else if (previous_fall < 0 || rise_low - 1 <= previous_fall)
+                fail($sformatf("edge e - 1 = %0d is not after the previous enable's fall at %0d",
+                               rise_low - 1, previous_fall));
+            else begin
+                gap_end_swap = rise_low - 1;
+                plan_strobe(gap_end_swap, 1);
+                strobes_at_gap_end = strobes_at_gap_end + 1;
+            end
+        end
         if (gap) begin
             gap_strobe = fall;
             gap_swap = fall;
@@ -522,9 +545,11 @@ module capture_series_tb;
             fail("irq high before the series");
         counts_check("counts");
         previous_fall = -1;
+        gap_first.delete();
+        gap_last.delete();
         @(negedge hclk);
         for (int k = 1; k <= 4; k++) begin
-            series_capture($sformatf("series 1 capture %0d", k), 0, 1, k == 3, 0, fall);
+            series_capture($sformatf("series 1 capture %0d", k), 0, 1, k == 3, 0, 0, fall);
             do
                 @(negedge hclk);
             while (irq !== 1'b1);
@@ -539,6 +564,7 @@ module capture_series_tb;
             fail($sformatf("STATUS 0x%08h after the last completion", status));
         swap_check(gap_swap, 8'd1, 8'd2);
         last_rise_check();
+        gap_report();
     endtask
 
     // Series 2: set 2 active, D = 37, three captures each written when a STATUS read
@@ -553,9 +579,11 @@ module capture_series_tb;
         write_ok(IRQ_ENABLE_ADDR, 32'h0);
         counts_check("counts");
         previous_fall = -1;
+        gap_first.delete();
+        gap_last.delete();
         for (int k = 1; k <= 3; k++) begin
             bit now = k > 1;
-            series_capture($sformatf("series 2 capture %0d", k), 37, now, 0, k == 1, fall);
+            series_capture($sformatf("series 2 capture %0d", k), 37, now, 0, 0, k == 1, fall);
             if (k == 1) begin
                 load_done(0, 2, 8'd3, status);
                 if (status[CAPTURE_BUSY] !== 1'b1)
@@ -570,7 +598,63 @@ module capture_series_tb;
         counts_check("counts");
         swap_check(strobe_edge, 8'd2, 8'd3);
         last_rise_check();
+        gap_report();
         write_ok(IRQ_STATUS_ADDR, 32'h3);
+    endtask
+
+    // Series 3: set 3 active and set 1 loaded on standby before the series, two captures
+    // at D = 0, the second written at the falling hclk edge that first sees irq. The one
+    // strobe between them is on the second capture's e - 1, the last edge of the gap, and
+    // swaps set 1 in before its code window.
+    task automatic run_series_gap_end();
+        int fall;
+        logic [31:0] status;
+        stage = "series 3 set-up";
+        write_ok(CAPTURE_DELAY_ADDR, 32'd0);
+        start_load(0, 0);
+        load_done(0, 0, 8'd1, status);
+        write_ok(IRQ_ENABLE_ADDR, 32'h2);
+        if (irq !== 1'b0)
+            fail("irq high before the series");
+        counts_check("counts");
+        previous_fall = -1;
+        gap_first.delete();
+        gap_last.delete();
+        @(negedge hclk);
+        for (int k = 1; k <= 2; k++) begin
+            series_capture($sformatf("series 3 capture %0d", k), 0, 1, 0, k == 2, 0, fall);
+            do
+                @(negedge hclk);
+            while (irq !== 1'b1);
+        end
+        stage = "series 3 end";
+        write_ok(IRQ_STATUS_ADDR, 32'h2, 1);
+        write_ok(IRQ_ENABLE_ADDR, 32'h0);
+        counts_check("counts");
+        if (gap_end_swap < 0)
+            fail("no strobe was planned on the last edge of a gap");
+        else
+            swap_check(gap_end_swap, 8'd3, 8'd1);
+        last_rise_check();
+        gap_report();
+    endtask
+
+    // the gaps of a series, each from the enable's latest fall to the next earliest rise
+    task automatic gap_report();
+        string edges = "";
+        int shortest = HISTORY;
+        int longest = 0;
+        foreach (gap_first[i]) begin
+            int length = gap_last[i] - gap_first[i] + 1;
+            shortest = length < shortest ? length : shortest;
+            longest = length > longest ? length : longest;
+            edges = {edges, i == 0 ? "" : ", ", $sformatf("%0d to %0d", gap_first[i], gap_last[i])};
+        end
+        if (gap_first.size() == 0)
+            fail("the series left no gap between captures");
+        else
+            $display("%s: %0d %s of %0d to %0d clk edges from the enable's fall to the next rise, first and last gap edges %s",
+                     stage, gap_first.size(), gap_first.size() == 1 ? "gap" : "gaps", shortest, longest, edges);
     endtask
 
     // the last capture of a series, read back: its rise must lie in the calibrated range
@@ -622,6 +706,7 @@ module capture_series_tb;
         calibrate();
         run_series_irq();
         run_series_status();
+        run_series_gap_end();
         stage = "end";
         counts_check("counts");
         repeat (16) @(negedge clk);
