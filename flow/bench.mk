@@ -50,27 +50,51 @@ capture-series-test: $(CHECK_CELLS)/cells.f
 		grep -E '^BENCH FAIL' $$log | head -n 4 | sed 's/^/    /'; exit 1; \
 	fi
 
-# Release 2.1's accept term, without the capture, in a copy of the RTL. The bench
-# must run to its end and fail there.
+# Broken copies of the RTL, each with one line changed. The bench must run to its
+# end on every copy and fail there.
 CAPTURE_SERIES_BAD_DIR := $(BENCH_DIR)/capture_series_bad
+CAPTURE_SERIES_EARLY_DIR := $(BENCH_DIR)/capture_series_early
+
+# $(call capture_series_broken,COPY,CHANGE): the bench on the copy under COPY, with
+# its first failing line
+capture_series_broken = start=$$(date +%s); log=$(1)/capture_series.log; \
+	$(MAKE) -s --no-print-directory capture-series-test CAPTURE_SERIES_RTL_ROOT=$(1) \
+		CAPTURE_SERIES_DIR=$(1) > $(1)/make.log 2>&1; status=$$?; \
+	first=$$(grep -m 1 '^BENCH FAIL' $$log); \
+	if [ $$status -ne 0 ] && [ -n "$$first" ] && grep -q '^run capture_series: ' $$log; then \
+		echo "PASS capture series bad: the bench failed on $(2), as it must, $$(($$(date +%s) - start)) s"; \
+		echo "    $$first"; \
+	elif [ $$status -eq 0 ]; then \
+		echo "FAIL capture series bad: the bench passed $(2), see $$log"; exit 1; \
+	else \
+		echo "FAIL capture series bad: the bench did not run to its end on $(2), see $(1)/make.log"; exit 1; \
+	fi
+
+.PHONY: capture-series-bad-accept capture-series-bad-early
+capture-series-bad: capture-series-bad-accept capture-series-bad-early
+
+# release 2.1's accept term, without the capture
 CAPTURE_SERIES_ACCEPT := assign accept = sampled && !window_running && !load_running
 
-capture-series-bad: $(CHECK_CELLS)/cells.f
+capture-series-bad-accept: $(CHECK_CELLS)/cells.f
 	@rm -rf $(CAPTURE_SERIES_BAD_DIR) && mkdir -p $(CAPTURE_SERIES_BAD_DIR) && cp -r rtl $(CAPTURE_SERIES_BAD_DIR)/ || exit 1; \
 	swap=$(CAPTURE_SERIES_BAD_DIR)/rtl/top/dpd_swap_control.sv; \
 	sed -i 's/^\( *$(CAPTURE_SERIES_ACCEPT)\) && !capture_running;$$/\1;/' $$swap; \
 	if [ "$$(diff rtl/top/dpd_swap_control.sv $$swap | grep -c '^>')" != 1 ]; then \
 		echo "FAIL capture series bad: the accept term was not changed in exactly one line"; exit 1; \
 	fi; \
-	start=$$(date +%s); log=$(CAPTURE_SERIES_BAD_DIR)/capture_series.log; \
-	$(MAKE) -s --no-print-directory capture-series-test CAPTURE_SERIES_RTL_ROOT=$(CAPTURE_SERIES_BAD_DIR) \
-		CAPTURE_SERIES_DIR=$(CAPTURE_SERIES_BAD_DIR) > $(CAPTURE_SERIES_BAD_DIR)/make.log 2>&1; status=$$?; \
-	first=$$(grep -m 1 '^BENCH FAIL' $$log); \
-	if [ $$status -ne 0 ] && [ -n "$$first" ] && grep -q '^run capture_series: ' $$log; then \
-		echo "PASS capture series bad: the bench failed on release 2.1's accept term, as it must, $$(($$(date +%s) - start)) s"; \
-		echo "    $$first"; \
-	elif [ $$status -eq 0 ]; then \
-		echo "FAIL capture series bad: the bench passed release 2.1's accept term, see $$log"; exit 1; \
-	else \
-		echo "FAIL capture series bad: the bench did not run to its end, see $(CAPTURE_SERIES_BAD_DIR)/make.log"; exit 1; \
-	fi
+	$(call capture_series_broken,$(CAPTURE_SERIES_BAD_DIR),release 2.1's accept term)
+
+# The drop window opened one edge early, at e - 1, where the command has arrived on
+# the clk side and the enable is still low. Only the swap control's port changes,
+# since the read server takes the same signal.
+CAPTURE_SERIES_EARLY := capture_enable || u_capture_engine.arrived
+
+capture-series-bad-early: $(CHECK_CELLS)/cells.f
+	@rm -rf $(CAPTURE_SERIES_EARLY_DIR) && mkdir -p $(CAPTURE_SERIES_EARLY_DIR) && cp -r rtl $(CAPTURE_SERIES_EARLY_DIR)/ || exit 1; \
+	top=$(CAPTURE_SERIES_EARLY_DIR)/rtl/top/dpd_top.sv; \
+	sed -i '/^ *dpd_swap_control u_swap_control (/,/^ *);/s/^\( *\.capture_running *(\)capture_enable),$$/\1$(CAPTURE_SERIES_EARLY)),/' $$top; \
+	if [ "$$(diff rtl/top/dpd_top.sv $$top | grep -c '^>')" != 1 ] || ! grep -q '$(CAPTURE_SERIES_EARLY)' $$top; then \
+		echo "FAIL capture series bad: the swap control's capture_running was not changed in exactly one line"; exit 1; \
+	fi; \
+	$(call capture_series_broken,$(CAPTURE_SERIES_EARLY_DIR),the drop window opened at e - 1)
