@@ -43,7 +43,7 @@ check_expect_failure = status=$$?; grep -E '^(PASS|FAIL) ' $(1); \
 	[ $$failed -eq 1 ] || echo "PASS $(2): the check failed on the bad input, as it must"
 
 .PHONY: checks checks-bad
-checks: check-channels check-budgets check-flat-timing check-scan-enable check-scan check-memory-scan check-reset check-spares
+checks: check-channels check-budgets check-flat-timing check-scan-enable check-scan check-memory-scan check-reset check-scan-ends check-spares
 checks-bad: check-channels-bad check-budgets-bad check-flat-timing-bad check-scan-enable-bad check-scan-bad check-memory-scan-bad check-reset-bad check-spares-bad
 
 # channels between the tiles
@@ -429,6 +429,20 @@ check-reset-bad: $(CHECK_CELLS)/cells.f
 	$(call check_expect_failure,$(CHECK_RESET)/chain_end.log,reset check on the final netlists with chain 17 ending in flops without reset,\
 		'^FAIL reset: scan outputs unknown at [1-8] of 8 shift edges'); \
 	[ $$first -eq 0 ] || failed=1; exit $$failed
+
+# scan chain ends: positions 0 to 8 of every chain on its own clock after reset, on the final netlists
+CHECK_SCAN_ENDS := $(CHECK_DIR)/scan_ends
+
+# $(call scan_ends_check,NAME,TOP NETLIST)
+scan_ends_check = start=$$(date +%s); mkdir -p $(CHECK_SCAN_ENDS); \
+	{ cat $(CHECK_CELLS)/cells.f; printf '%s\n' $(CHECK_MEMORY_MODELS) $(CHECK_TILE_NETLIST) $(2) tests/bench/scan_end_tb.sv; } \
+		> $(CHECK_SCAN_ENDS)/$(1).f; \
+	$(call check_sim,$(CHECK_SCAN_ENDS)/$(1).f,scan_end_tb) > $(CHECK_SCAN_ENDS)/$(1).log 2>&1; \
+	$(call check_verdict,$(CHECK_SCAN_ENDS)/$(1).log,scan ends $(1))
+
+.PHONY: check-scan-ends
+check-scan-ends: $(CHECK_CELLS)/cells.f
+	@failed=0; $(call scan_ends_check,final,$(CHECK_TOP_NETLIST)); exit $$failed
 
 # registers at the macro inputs and no asynchronous register, on the top's netlist
 .PHONY: check-structure check-structure-bad
