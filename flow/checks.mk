@@ -44,7 +44,7 @@ check_expect_failure = status=$$?; grep -E '^(PASS|FAIL) ' $(1); \
 
 .PHONY: checks checks-bad
 checks: check-channels check-budgets check-flat-timing check-scan-enable check-scan check-memory-scan check-reset check-scan-ends check-spares
-checks-bad: check-channels-bad check-budgets-bad check-flat-timing-bad check-scan-enable-bad check-scan-bad check-memory-scan-bad check-reset-bad check-spares-bad
+checks-bad: check-channels-bad check-budgets-bad check-flat-timing-bad check-scan-enable-bad check-scan-bad check-memory-scan-bad check-reset-bad check-scan-ends-bad check-spares-bad
 
 # channels between the tiles
 .PHONY: check-channels check-channels-bad
@@ -440,9 +440,34 @@ scan_ends_check = start=$$(date +%s); mkdir -p $(CHECK_SCAN_ENDS); \
 	$(call check_sim,$(CHECK_SCAN_ENDS)/$(1).f,scan_end_tb) > $(CHECK_SCAN_ENDS)/$(1).log 2>&1; \
 	$(call check_verdict,$(CHECK_SCAN_ENDS)/$(1).log,scan ends $(1))
 
-.PHONY: check-scan-ends
+# $(call scan_ends_bad,NAME,WHAT,FAULT PATTERNS,POSITIONS THAT MUST STAY KNOWN)
+scan_ends_bad = failed=0; \
+	{ $(call scan_ends_check,$(1),$(CHECK_CASES)/scan_ends_$(1)_top.v); } > /dev/null; \
+	check_failed=$$failed; failed=0; \
+	for pattern in $(4); do \
+		if grep -qE "$$pattern" $(CHECK_SCAN_ENDS)/$(1).log; then \
+			echo "FAIL scan ends with $(2): a line for a position not planted, $$pattern"; failed=1; \
+		fi; \
+	done; \
+	(exit $$check_failed); \
+	$(call check_expect_failure,$(CHECK_SCAN_ENDS)/$(1).log,scan ends with $(2),$(3)); \
+	[ $$failed -eq 0 ] || bad=1
+
+.PHONY: check-scan-ends check-scan-ends-bad
 check-scan-ends: $(CHECK_CELLS)/cells.f
 	@failed=0; $(call scan_ends_check,final,$(CHECK_TOP_NETLIST)); exit $$failed
+
+check-scan-ends-bad: $(CHECK_CELLS)/cells.f
+	@mkdir -p $(CHECK_CASES); bad=0; \
+	python3 tests/cases/make_bad_scan_ends.py $(CHECK_TOP_NETLIST) \
+		$(CHECK_CASES)/scan_ends_chain_17_top.v $(CHECK_CASES)/scan_ends_chain_16_top.v || exit 1; \
+	$(call scan_ends_bad,chain_17,an unknown flop at position 0 of chain 17,\
+		'^FAIL scan ends: scan_out\[17\] unknown at position 0$(CHECK_COMMA) before the first clk shift edge$$',\
+		'^FAIL scan ends: scan_out\[([0-9]|1[0-6])\] ' '^FAIL scan ends: scan_out\[17\] unknown at position [1-8]'); \
+	$(call scan_ends_bad,chain_16,unknown flops at positions 3 to 8 of chain 16,\
+		$(foreach position,3 4 5 6 7 8,'^FAIL scan ends: scan_out\[16\] unknown at position $(position)$(CHECK_COMMA) after hclk shift edge $(position) '),\
+		'^FAIL scan ends: scan_out\[([0-9]|1[0-57])\] ' '^FAIL scan ends: scan_out\[16\] unknown at position [0-2]$(CHECK_COMMA)'); \
+	exit $$bad
 
 # registers at the macro inputs and no asynchronous register, on the top's netlist
 .PHONY: check-structure check-structure-bad
