@@ -136,16 +136,55 @@ foreach clock {clk hclk} {
 }
 unset_case_analysis [get_ports $raw_reset_ports]
 set_case_analysis 0 [get_ports test_mode]
+
+# The start points behind each flop's D. A cleared flop stays a candidate for
+# a chain's end only if each is an input port, which the tester drives, a
+# reset synchroniser stage or a cleared flop, so that no flop without a reset
+# and no memory output lies one level behind it. The test looks one level
+# back, and the reset check on the final netlists proves the ends.
+set sources {}
+foreach clock {clk hclk} {
+    foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || ![dict exists $domain [$inst getName]]} continue
+        set name [$inst getName]
+        set pin [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+        set behind {}
+        foreach start [get_fanin -to $pin -startpoints_only -flat] {
+            if {[get_property $start is_port]} continue
+            set source [$block findInst [get_full_name [get_property $start instance]]]
+            if {$source eq "NULL"} { error "place: no cell for the start point [get_full_name $start]" }
+            lappend behind [$source getName]
+        }
+        dict set sources $name [lsort -unique $behind]
+    }
+}
+set lone {}
+dict for {name behind} $sources {
+    if {![dict exists $reset_cleared $name]} continue
+    foreach source $behind {
+        if {![dict exists $reset_cleared $source] && ![dict exists $reset_stages $source]} {
+            lappend lone $name
+            break
+        }
+    }
+}
+foreach name $lone { dict unset reset_cleared $name }
 set stitched [expr {[llength [dict get $scan_flops clk]] + [llength [dict get $scan_flops hclk]]}]
 if {$stitched != $swapped} { error "place: $stitched scan flops on clk and hclk, but $swapped were swapped" }
 
-puts "place: [dict size $reset_cleared] of $stitched scan flops are cleared by the reset"
+puts "place: [dict size $reset_cleared] of $stitched scan flops are cleared by the reset and load only known values after it"
 
-# a synchroniser's first stage: a flop fed from a flop of the other clock; no chain ends on one
+# a synchroniser's first stage: a flop with a flop of the other clock behind
+# its D, through any logic (the reset synchronisers' bypass included); no chain
+# ends on one
 proc crossing_first_stage {inst} {
-    lassign [source_of [$inst findITerm D]] kind source
-    if {$kind ne "inst" || ![dict exists $::domain [$source getName]]} { return 0 }
-    expr {[dict get $::domain [$source getName]] ne [dict get $::domain [$inst getName]]}
+    set name [$inst getName]
+    if {![dict exists $::sources $name]} { return 0 }
+    foreach source [dict get $::sources $name] {
+        if {[dict exists $::domain $source] && [dict get $::domain $source] ne [dict get $::domain $name]} { return 1 }
+    }
+    return 0
 }
 
 # the chain's last $chain_tail_length flops are the ones nearest its end in
