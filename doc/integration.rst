@@ -26,11 +26,14 @@ For integration:
 - Everything inside the top is new: netlist, timing views, parasitics, GDS,
   the order of chains 16 and 17, and the spare cells, which are all unused and
   placed again. Figures below that name run 30 are release 2.1's.
-- Every ``scan_out`` bit is known from the first shift edge after reset. A
-  pattern set that masked ``scan_out[1]``, ``scan_out[2]`` and ``scan_out[17]``
-  at the first unload after reset needs no mask there.
-- While the top holds the tiles' reset (35 ``clk`` cycles after ``rst_n``
-  rises), the tiles' capture feedthrough and the top's deskew are clocked.
+- Every ``scan_out`` bit is known before the first shift edge after reset
+  and at the first eight shift edges of its chain's clock, given known inputs
+  from the start of the reset (*Ibarra-DPD interface*, Scan and memories).
+  A pattern set needs no mask on those bits, and keeps its masks on the rest
+  of the first unload.
+- While the top holds the tiles' reset (until 35 ``clk`` cycles after
+  ``rst_n`` rises, and tile p sees it p + 1 cycles later), the tiles' capture
+  feedthrough and the top's deskew are clocked.
 
 Changes in release 2.2
 ----------------------

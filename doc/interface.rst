@@ -338,14 +338,18 @@ capture cycles with the resets high   undefined: the shifted registers may read 
 the other inputs do in shift, and it first rises with both reset pins low or
 with no transfer in progress, since a transfer that it cuts is lost.
 
-Every ``scan_out`` bit is known from the first shift edge after reset, once
-the tiles' reset has ended (35 ``clk`` cycles after ``rst_n`` rises) with
-``code_in`` and ``obs_data`` known. Releases 2.1 and 2.2 showed unknown values
-on ``scan_out[17]``, and on ``scan_out[1]`` and ``scan_out[2]``, for the first
-eight shift edges. Release 2.3 also sets the tiles' capture enable and runs the
-capture deskew while the tiles are held in reset, and keeps the load bus at
-zero between words, so the tiles' ``capt_out`` and ``coef_out`` change then.
-No capture SRAM is written and no coefficient is loaded.
+After reset, every ``scan_out`` bit is known before the first shift edge and
+at the first eight shift edges of its chain's clock, once the last tile has
+left reset (51 ``clk`` cycles after ``rst_n`` rises) and provided ``code_in``
+and the other inputs are driven to known values from the start of the reset.
+Later bits of the first unload may still be unknown, since many registers
+have no reset, and a pattern set masks them. Releases 2.1 and 2.2 showed
+unknown values on ``scan_out[17]``, and on ``scan_out[1]`` and
+``scan_out[2]``, at some of the first eight shift edges. Release 2.3 also
+sets the tiles' capture enable and runs the capture deskew while the tiles
+are held in reset, and keeps the load bus at zero between words, so the
+tiles' ``capt_out`` and ``coef_out`` change then. No capture SRAM is written
+and no coefficient is loaded.
 
 A chain flush or any test that only shifts, ended with the resets held, leaves
 the banks and capture SRAMs as they were. After a test with capture cycles the

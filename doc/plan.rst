@@ -536,21 +536,38 @@ ends on a synchroniser's first stage, since the crossing check then fails.
 
 Every scan output must be known from the first shift edge after reset, at
 both levels. A chain's end is therefore held to one rule: its last nine
-flip-flops, which reach ``scan_out`` within the first eight shift edges and
-one edge more, must hold known values once the tile reset has ended, with
-``code_in``, ``obs_data`` and the bus idle. At the top the stitch takes them
-from the flip-flops that the reset clears, that is those whose data input is
-constant with both reset pins low in test mode, in location order nearest the
-chain's end, and stops if a chain has fewer. Registers without a reset that a
-gate keeps shut out of reset, such as the capture deskew and the capture
-counters, can then never end a chain. In the tiles the chains end in
-coefficient registers, pipeline registers and the load and capture
-feedthrough. The feedthrough has no reset, so the top fills it with known
-values while it holds the tiles' reset (see Coefficient registers and the
-swap). The reset check simulates the final netlists of both levels from
-unknown and fails on any unknown scan output at the first eight shift edges.
-Release 2.1's top failed it, since chain 17 ended in the deskew and tile
-chains 1 and 2 ended in feedthrough that the top left unknown.
+flip-flops must hold known values once the tiles have left reset, with every
+input port driven to known values from the start of the reset. The last
+flip-flop drives ``scan_out`` before the first shift edge, and the eight ahead
+of it reach the port at the first eight shift edges of the chain's own clock.
+
+At the top the stitch takes the nine from the flip-flops that the reset
+clears and that load only known values after it, in location order nearest
+the chain's end, and stops if a chain has fewer. A flip-flop counts as cleared
+when its data input is constant with both reset pins low in test mode. It
+stays a candidate only if every start point behind its data input is an input
+port, a reset synchroniser stage or another cleared flip-flop, so that no
+register without a reset and no memory output lies one level behind it. A
+synchroniser's first stage, with a register of the other clock behind it
+through any logic (the reset bypass included), is never the last. The test
+looks one level back only, and the reset check proves the ends.
+
+In the tiles the chains end in coefficient registers, pipeline registers and
+the load and capture feedthrough, which the tile's stitch orders by location
+alone. Every chained tile register holds a known value once the last tile has
+left reset (51 ``clk`` cycles after ``rst_n`` rises), given known codes on
+``code_in`` from the start of the reset. The feedthrough has no reset, so the
+top fills it with known values while it holds the tiles' reset (see
+Coefficient registers and the swap), and the top's deskew is filled the same
+way.
+
+The reset check simulates the final netlists of both levels from unknown and
+fails on any unknown scan output at the first eight shift edges of ``clk``,
+and the scan end check samples every output before the first shift edge and
+after eight edges of its own clock, ``hclk`` for chain 16. Release 2.1's top
+failed the reset check at some of those edges, since chain 17 ended in the
+deskew and tile chains 1 and 2 ended in feedthrough that the top left
+unknown.
 
 The memories are idle in shift (see Memories), so their contents survive a
 shift. In test mode each port's reset comes straight from its pin through the
@@ -859,7 +876,9 @@ minimum input delay of zero, each ``code_in`` bit needs a small hold pad at its
 input register.
 
 The neighbour hops (``capt``, ``coef``, ``ctrl``, ``scan``) are flop to flop
-across a 3.9 um channel. The tile gives each registered output at most 0.40 of
+across a 3.9 um channel. From release 2.3 the top's capture enable into tile 0
+passes one OR gate behind its two registers (see Coefficient registers and
+the swap), a path inside the top that the top's sign-off times. The tile gives each registered output at most 0.40 of
 the period from the mean clock arrival to the pin, and each registered input at
 most 0.40 of the period from the pin to the register, setup included. The
 remaining 0.20 of the period covers the channel wire and the skew between
