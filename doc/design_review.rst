@@ -394,8 +394,9 @@ other findings.
    and only a spare left off the list was a planted fault.                   and a second bad case lists an unused spare and a stranger.        lists)
 63 The strobe edges were not tested at D = 255, where the enable    medium   The edge test runs D = 0, 3 and 255.                               bench run ``capture_strobes``
    falls as the code counter wraps.
-64 No test shows back-to-back captures holding off a swap, which    low      none yet                                                           open: no bench run covers it
-   the integration notes tell firmware.
+64 No test shows back-to-back captures holding off a swap, which    low      ``tests/bench/capture_series_tb.sv`` runs three series of captures ``make capture-series-test`` (9 captures, 36 strobes dropped, 4
+   the integration notes tell firmware.                                      back to back with strobes in every drop window and one on a gap's  accepted), which fails on release 2.1's accept term and on a drop
+                                                                             first or last edge, and compares every vector with its set         window opened one edge early (``make capture-series-bad``)
 65 The integration notes let firmware read CAPTURE_BUSY as the      low      The notes say the drop window is shorter than CAPTURE_BUSY at      none needed (text)
    drop window.                                                              both ends.
 66 The edge at which the enable rises varies by a synchroniser      low      The multi-device notes say so and ask that captures end well       none needed (text)
@@ -421,3 +422,66 @@ A command that arrives while the enable is high waits, which CAPTURE_BUSY  the e
 makes unreachable from the bus, so the capture engine needs no change
 ========================================================================== ==========================================================
 
+Release 2.3 review
+------------------
+
+The chain-end rule, the RTL change and the capture series bench were read
+against the requirements in a review that had no part in the work. It ran the
+capture series bench with two mutants, a bench that probes the RTL for
+unknowns after reset, and the reset bench on the final netlists with planted
+faults, and ran no layout or sign-off. The rows below are its findings.
+
+== ================================================================ ======== ================================================================== ==================================================================
+#  Failing case                                                     Severity Fix                                                                Covered by
+== ================================================================ ======== ================================================================== ==================================================================
+68 The stitch took as a chain's end any flop whose data input is    medium   A cleared flop stays a candidate only if every start point one     the place stage's list of chain ends (make signoff run 40), and
+   constant in reset, and such a flop can load unknown data after            level behind its data input is an input port, a reset synchroniser the reset and scan end checks on the final netlists
+   it: chain 17 ended in the code capture's write data, known only           stage or another cleared flop. The fill stays, and the test looks
+   because the deskew is filled in the tile reset.                           one level back only.
+69 The reset bench shifts eight clk edges, one or two hclk edges,   medium   The scan end check samples every output over eight shift edges of  make check-scan-ends; make check-scan-ends-bad plants six flops
+   so chain 16 was checked at its last two positions only.                   its own chain's clock, hclk for chain 16.                          without reset at positions 3 to 8 of chain 16
+70 The reset bench never samples position 0, the last flop, which   low      The scan end check samples every output before the first shift     make check-scan-ends-bad plants one flop without reset at position
+   drives scan_out before the first shift edge.                              edge too.                                                          0 of chain 17
+71 The stitch found a synchroniser's first stage only through       medium   A first stage is a flop with a register of the other clock         the place stage's list of chain ends (run 40) and sign-off's
+   single-input cells, so the reset crossing's first stage                   anywhere behind its data input, through any logic, the reset       crossings check
+   (u_compute_reset_seen) stood at position 2 of chain 16 unseen.            bypass included. None is a chain's last flop.
+72 The interface and the integration notes said every scan_out bit  medium   They say which bits are known (before the first shift edge and at  none needed (text)
+   is known at the first unload after reset, while only the chains'          the first eight) and that a pattern set keeps its masks on the
+   last nine positions are.                                                  rest.
+73 The condition on code_in gave no time, and the 35 cycles named   low      The texts ask for known inputs from the start of the reset, and    none needed (text)
+   were the top's hold, not the last tile's.                                 give 51 cycles for tile 15 and p + 1 cycles more for tile p.
+74 The tile's stitch orders chains by location alone, so its chain  low      The specification states the tile's rule with its condition on     the reset and scan end checks on the final tile netlist; no check
+   ends are known only because every chained tile register is known          code_in. The tile is release 2.1's and its stitch is unchanged.    on the tile's stitch itself (open)
+   after the tile reset.
+75 The top's capture enable into tile 0 passes an OR gate, so that  low      Budgets names the exception, a path inside the top that the top's  top sign-off, slack (run 40)
+   hop is no longer flop to flop, and the flat timing check's ctrl           sign-off times.
+   group covers tiles 1 to 15 only.
+76 The capture series bench never put a strobe on a gap's last      low      A third series puts an accepted strobe at the next capture's e -   make capture-series-test and make capture-series-bad (both copies
+   edge, and a drop window opened one edge early passed it.                  1, and the early window is a second broken copy.                   fail)
+77 The integration notes spoke of captures without a gap, which     low      The notes give the gap from the fall edge to the edge before the   make capture-series-test, which prints every gap
+   never happen, and did not say which edges the gap holds.                  next rise, with the 18 and 24 edges that the bench measured.
+78 The Scan section's count of nine was hard to follow, and it      low      The section is reworded.                                           none needed (text)
+   called the deskew a register kept shut out of reset, which the
+   fill changed.
+79 The interface said scan_out[1] and scan_out[2] were unknown for  low      The interface says at some of the first eight shift edges.         none needed (text)
+   all of the first eight edges in releases 2.1 and 2.2, while they
+   were at some.
+== ================================================================ ======== ================================================================== ==================================================================
+
+The cases below of the release 2.3 review were worked through and hold.
+
+========================================================================== ==========================================================
+Case                                                                       Covered by
+========================================================================== ==========================================================
+Nine is the right count for the clk chains: the last flop before the       the reset and scan end checks
+first shift edge and eight more at edges 1 to 8
+The deskew and every tile's capture feedthrough are known about 31 edges   the review's RTL probe with 20, 12 and 4 ns resets and with
+after the tile reset starts, within a hold of at least 33 cycles           ``test_mode`` high throughout
+With release 2.2's top RTL and the final tile netlist the reset bench      the reset check on the final netlists
+fails on ``scan_out[2:1]``, and with release 2.3's it passes
+No function changes outside reset and scan: tiles ignore load words        the bench on the new RTL, sign-off's equiv and rtl checks
+without valid, capture SRAM writes still need the capture enable, and
+swap control and the read server still take the enable alone
+No capture command can start in the tile hold, since the slave refuses     read in the RTL only; no bench run sends CAPTURE in the hold
+CAPTURE until the compute side is seen ready
+========================================================================== ==========================================================

@@ -54,9 +54,12 @@ For firmware:
 - A strobe accepted before the capture enable rises still takes effect before
   the code window, so a set that was swapped just before the CAPTURE reached
   the ``clk`` side is the one that the whole capture sees.
-- Strobes that arrive while captures follow one another without a gap can hold
-  off a swap for as long as that goes on. The swap needs one strobe between the
-  fall of one capture's enable and the rise of the next.
+- Captures that follow one another hold off a swap for as long as no strobe
+  lands in a gap between them. A gap runs from the edge at which one capture's
+  enable falls (e + 289 + D, whose strobe is accepted) to the edge before the
+  next capture's enable rises. With each CAPTURE written at the completion
+  interrupt the gap was 18 ``clk`` edges in the capture series bench, and 24
+  with a STATUS poll, at an ``hclk`` of 250 MHz.
 - The drop window is shorter than CAPTURE_BUSY at both ends. It starts when
   the command reaches the ``clk`` side, a few cycles after the CAPTURE write,
   and ends at the edge after the last ADC word, before the completion has
