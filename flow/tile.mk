@@ -32,9 +32,15 @@ TILE_SETTINGS := $(TILE_FLOW)/settings.tcl
 tile_pnr = mkdir -p $(TILE_LOGS) && TILE_BUILD=$(TILE_BUILD) $(PNR_CMD) $(TILE_FLOW)/$(1).tcl \
 	> $(TILE_LOGS)/$(1).log 2>&1 || (tail -20 $(TILE_LOGS)/$(1).log; exit 1)
 
-# activity of tile 0's ports in the bench's workload test, by which synthesis
-# and layout price power
+# Activity of tile 0's ports in the bench's workload test, by which synthesis
+# and layout price power. The tile is release 2.1's, so its flow reads the
+# activity of release 2.1's bench, kept in flow/reference. Release 2.3's bench
+# drives tile 0 otherwise in reset and runs more tests, and synthesis on its
+# activity gives another netlist. make tile-activity writes the current
+# bench's activity for a later tile revision.
+TILE_ACTIVITY_REFERENCE := flow/reference/$(TILE)_workload_2_1.vcd.gz
 TILE_ACTIVITY := $(BUILD_DIR)/activity/$(TILE)_workload.vcd
+TILE_ACTIVITY_NOW := $(BUILD_DIR)/activity_now/$(TILE)_workload.vcd
 TILE_ACTIVITY_SCOPE := dpd_top_tb/u_tile_port_dump
 TILE_POWER_WEIGHT := 1
 TILE_SYNTH_EFFORT := high
@@ -48,13 +54,19 @@ $(TILE_STAMPS)/activity: FORCE
 	$(call content_stamp,$(sort $(wildcard rtl/*/*.sv macros/*.sv tb/*.sv tests/cases/*.hex)) \
 		designs/dpd_tile.json scripts/tile_activity.py tests/sim/cell_models.py,$(SYNTH_THREADS))
 
-$(TILE_ACTIVITY): $(TILE_STAMPS)/activity $(TILE_CELL_MODELS)
+$(TILE_ACTIVITY_NOW): $(TILE_STAMPS)/activity $(TILE_CELL_MODELS)
 	mkdir -p $(TILE_LOGS)
 	python3 scripts/tile_activity.py --cells $(TILE_CELL_MODELS) --threads $(SYNTH_THREADS) --out $@ \
 		> $(TILE_LOGS)/activity.log 2>&1 || (tail -20 $(TILE_LOGS)/activity.log; exit 1)
 
+$(TILE_ACTIVITY): $(TILE_ACTIVITY_REFERENCE) flow/reference/$(TILE)_workload_2_1.sha256
+	mkdir -p $(@D) && gzip -dc $< > $@.tmp
+	sum=$$(grep -v '^#' flow/reference/$(TILE)_workload_2_1.sha256 | cut -d' ' -f1); \
+	[ "$$(sha256sum < $@.tmp | cut -d' ' -f1)" = "$$sum" ] || { echo "$<: not the VCD that the sum names"; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+
 .PHONY: tile-activity
-tile-activity: $(TILE_ACTIVITY)
+tile-activity: $(TILE_ACTIVITY_NOW)
 
 # synthesis
 $(TILE_STAMPS)/synth: $(TILE_ACTIVITY) FORCE

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Write a VCD of tile 0's ports while the top-level bench runs its workload test.
 
-Synthesis and layout price power by this file (the workload's activity at the
-tile's ports). The bench runs as it stands, in Verilator, at the compute
+Synthesis and layout price power by such a file (the workload's activity at
+the tile's ports). The tile's flow reads release 2.1's copy in flow/reference,
+and this script writes the current bench's for a later tile revision. The bench runs as it stands, in Verilator, at the compute
 clock's period; a module bound into it copies the ports of tile 0 by name and
 is the only one traced. The ports are read from the tile's RTL, and the script
 fails unless the VCD holds each of them and the bench passes.
