@@ -47,24 +47,41 @@ equiv_run = rm -rf $(1) && mkdir -p $(1)/in && \
 
 equiv_verdict = $$(sed -n 's/.*Verdict: //p' $(1)/run.log | tail -1)
 
+# spare groups of the tile's grid, whose flip-flops are the only points that may go unpaired
+TILE_SPARE_GROUPS := $(shell awk '$$1 == "set" && $$2 == "spare_grid" { gsub(/[{}]/, ""); print $$3 * $$4 }' $(TILE_SETTINGS))
+
 # The control rule takes each scan link for a new path into a register even with
 # scan_en_in held, so the proof runs without it. The guard keeps the rule on the copy
 # whose scan inputs are tied low; its clocks and resets are those of the proof.
+# The listing job reruns the proof's netlist with no_guess, which stops on the list of
+# pairings and unpaired registers that a pass would take as found; only it names them.
+# It lists at most 64 of each kind, so more unpaired registers than that fail on the count.
 .PHONY: tile-equiv tile-equiv-bad
 tile-equiv: $(TILE_EQUIV)/ref.v $(TILE_EQUIV)/net.v $(TILE_EQUIV)/guard.v
 	@$(call equiv_run,$(TILE_EQUIV)/proof,$(TILE_EQUIV)/net.v,'control_rule: off')
 	@$(call equiv_run,$(TILE_EQUIV)/guard,$(TILE_EQUIV)/guard.v)
+	@$(call equiv_run,$(TILE_EQUIV)/listing,$(TILE_EQUIV)/net.v,'control_rule: off' 'mode: strict' 'no_guess: true')
 	@failed=0; for job in proof guard; do \
 		status=$$(cat $(TILE_EQUIV)/$$job/status); \
 		if [ "$$status" != 0 ]; then \
 			echo "tile-equiv: FAIL, $$job: eqcheck exit $$status: $(call equiv_verdict,$(TILE_EQUIV)/$$job)"; \
 			failed=1; \
 		fi; \
-	done; [ $$failed = 0 ] || exit 1; \
-	echo "tile-equiv: pass, $(TILE_EQUIV_NETLIST) equals the RTL register by register" \
-		"(proof $$(cat $(TILE_EQUIV)/proof/seconds) s, guard $$(cat $(TILE_EQUIV)/guard/seconds) s, $(EQUIV_THREADS) threads)"; \
+	done; \
+	unpaired=$$(python3 $(TOOLS_DIR)/unpaired_points.py --listing $(TILE_EQUIV)/listing/report.json \
+		--listing-status "$$(cat $(TILE_EQUIV)/listing/status)" --job proof=$(TILE_EQUIV)/proof/report.json \
+		--job guard=$(TILE_EQUIV)/guard/report.json --spare-groups "$(TILE_SPARE_GROUPS)" \
+		--table $(TILE_EQUIV)/unpaired.txt 2>&1) \
+		|| { echo "$$unpaired" | sed -e 's/^FAIL /tile-equiv: FAIL, /' -e t -e 's/^/tile-equiv: FAIL, /'; failed=1; }; \
+	[ $$failed = 0 ] || exit 1; \
+	summary=$$(echo "$$unpaired" | sed -n '1s/^PASS //p'); \
+	echo "tile-equiv: pass, $(TILE_EQUIV_NETLIST) equals the RTL register by register," \
+		"with $$summary (proof $$(cat $(TILE_EQUIV)/proof/seconds) s, guard $$(cat $(TILE_EQUIV)/guard/seconds) s," \
+		"listing $$(cat $(TILE_EQUIV)/listing/seconds) s, $(EQUIV_THREADS) threads)"; \
 	echo "  proof: $(call equiv_verdict,$(TILE_EQUIV)/proof)"; \
-	echo "  guard: $(call equiv_verdict,$(TILE_EQUIV)/guard)"
+	echo "  guard: $(call equiv_verdict,$(TILE_EQUIV)/guard)"; \
+	echo "$$unpaired" | sed -n '2,$$s/^/  /p'; \
+	echo "  points: $(TILE_EQUIV)/unpaired.txt"
 
 # one AND2 of the netlist made an OR2: eqcheck must answer not equivalent (exit 1)
 tile-equiv-bad: $(TILE_EQUIV)/ref.v $(TILE_EQUIV)/net.v
