@@ -56,7 +56,7 @@ TILE_SPARE_GROUPS := $(shell awk '$$1 == "set" && $$2 == "spare_grid" { gsub(/[{
 # The listing job reruns the proof's netlist with no_guess, which stops on the list of
 # pairings and unpaired registers that a pass would take as found; only it names them.
 # It lists at most 64 of each kind, so more unpaired registers than that fail on the count.
-.PHONY: tile-equiv tile-equiv-bad
+.PHONY: tile-equiv tile-equiv-bad tile-equiv-bad-gate tile-equiv-bad-unpaired
 tile-equiv: $(TILE_EQUIV)/ref.v $(TILE_EQUIV)/net.v $(TILE_EQUIV)/guard.v
 	@$(call equiv_run,$(TILE_EQUIV)/proof,$(TILE_EQUIV)/net.v,'control_rule: off')
 	@$(call equiv_run,$(TILE_EQUIV)/guard,$(TILE_EQUIV)/guard.v)
@@ -83,8 +83,12 @@ tile-equiv: $(TILE_EQUIV)/ref.v $(TILE_EQUIV)/net.v $(TILE_EQUIV)/guard.v
 	echo "$$unpaired" | sed -n '2,$$s/^/  /p'; \
 	echo "  points: $(TILE_EQUIV)/unpaired.txt"
 
+# both bad cases, one after the other
+.NOTPARALLEL: tile-equiv-bad
+tile-equiv-bad: tile-equiv-bad-gate tile-equiv-bad-unpaired
+
 # one AND2 of the netlist made an OR2: eqcheck must answer not equivalent (exit 1)
-tile-equiv-bad: $(TILE_EQUIV)/ref.v $(TILE_EQUIV)/net.v
+tile-equiv-bad-gate: $(TILE_EQUIV)/ref.v $(TILE_EQUIV)/net.v
 	python3 tests/cases/make_bad_netlist.py $(TILE_EQUIV)/net.v $(TILE_EQUIV)/bad.v
 	@$(call equiv_run,$(TILE_EQUIV)/bad,$(TILE_EQUIV)/bad.v,'control_rule: off')
 	@status=$$(cat $(TILE_EQUIV)/bad/status); \
@@ -94,3 +98,29 @@ tile-equiv-bad: $(TILE_EQUIV)/ref.v $(TILE_EQUIV)/net.v
 	fi; \
 	echo "tile-equiv-bad: pass, the bad netlist is not equivalent ($$(cat $(TILE_EQUIV)/bad/seconds) s):" \
 		"$(call equiv_verdict,$(TILE_EQUIV)/bad)"
+
+# Two flip-flops that pair with nothing and are not spares, added to the placed netlist.
+# The whole of tile-equiv runs on the copy in a folder of its own; the proof and guard
+# must pass, and the check must fail on exactly the two added points.
+TILE_EQUIV_UNPAIRED := $(TILE_EQUIV)/unpaired_case
+tile-equiv-bad-unpaired: $(TILE_EQUIV_NETLIST)
+	mkdir -p $(TILE_EQUIV_UNPAIRED)
+	python3 tests/cases/make_unpaired_netlist.py $< $(TILE_EQUIV_UNPAIRED)/placed.v $(TILE_EQUIV_UNPAIRED)/names.txt
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory tile-equiv TILE_EQUIV=$(TILE_EQUIV_UNPAIRED) TILE_EQUIV_NETLIST=$(TILE_EQUIV_UNPAIRED)/placed.v \
+		> $(TILE_EQUIV_UNPAIRED)/make.log 2>&1; status=$$?; seconds=$$(($$(date +%s) - start)); \
+	grep -h '^tile-equiv' $(TILE_EQUIV_UNPAIRED)/make.log; \
+	fails=$$(grep -c '^tile-equiv: FAIL, ' $(TILE_EQUIV_UNPAIRED)/make.log); \
+	planted=$$(grep -c . $(TILE_EQUIV_UNPAIRED)/names.txt); \
+	[ $$status != 0 ] || { echo "tile-equiv-bad: FAIL, tile-equiv passed the netlist with unpaired points that are not spares"; exit 1; }; \
+	for job in proof guard; do \
+		[ "$$(cat $(TILE_EQUIV_UNPAIRED)/$$job/status 2>/dev/null)" = 0 ] \
+			|| { echo "tile-equiv-bad: FAIL, the $$job job did not pass on the copy, so the case tests nothing"; exit 1; }; \
+	done; \
+	while read -r name; do \
+		awk -v want="tile-equiv: FAIL, unpaired point $$name of the candidate is not a listed spare (" \
+			'index($$0, want) == 1 { found = 1 } END { exit !found }' $(TILE_EQUIV_UNPAIRED)/make.log \
+			|| { echo "tile-equiv-bad: FAIL, $$name is not named as an unpaired point outside the spares"; exit 1; }; \
+	done < $(TILE_EQUIV_UNPAIRED)/names.txt; \
+	[ "$$fails" = "$$planted" ] || { echo "tile-equiv-bad: FAIL, $$fails failures for $$planted planted points"; exit 1; }; \
+	echo "tile-equiv-bad: pass, tile-equiv failed on the $$planted added flip-flops and on nothing else ($$seconds s)"
