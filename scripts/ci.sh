@@ -32,6 +32,7 @@ step capture_series make capture-series-test
 step capture_series_bad make capture-series-bad
 step tile_place make tile-place
 step tile_equiv make tile-equiv
+step tile_equiv_bad make tile-equiv-bad
 step tile_early make tile-early
 step tile_floorplan make tile-check
 step tile_floorplan_bad make tile-check-bad
