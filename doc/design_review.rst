@@ -386,7 +386,8 @@ other findings.
 59 Neither document said that a reset ending a capture ends the     low      The interface says a reset that stops a capture lowers the enable  bench run ``capture_strobes`` (the compute reset in a capture)
    drop window, for ``hresetn`` as well as ``rst_n``.                        and strobes are judged by the other rules from then on.
 60 The spare reach of 20 um is not met for the NAND2 and the AO22   medium   The specification states it with the spare check's figures: 162    the spare check with the change's list (make eco-checks), which
-   after the change, and only the count of lost cells was written.           and 220 cells beyond 20 um, worst 24.8 and 25.1 um.                reports the reach left for each type
+   after the change, and only the count of lost cells was written.           and 220 cells beyond 20 um, worst 24.8 and 25.1 um. Release 2.3    reports the reach left for each type; in release 2.3 the spare
+                                                                             places every spare again, all unused.                              check on run 40's top (worst 18.3 um)
 61 The queries took the capture enable register's output without    medium   The register must drive the net from QN, accept's cone is          sign-off's equiv and rtl checks on the final netlist, and the
    checking it is QN, never checked accept's polarity, and did not           evaluated through the Liberty functions for a strobe and for none, query's own stop (its complement was seen to fail the evaluation)
    check the AO22's second inputs for the high tie.                          and the AO22's A2 and B2 must be on the tie-high net.

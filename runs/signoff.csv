@@ -8,26 +8,26 @@ dpd_tile,excepted_endpoints,0
 dpd_tile,exceptions,2
 dpd_tile,hold_slack_ns,0.00156
 dpd_tile,period_ns,0.83333
-dpd_tile,power_mw,11.6378
+dpd_tile,power_mw,11.6524
 dpd_tile,setup_slack_ns,0.002043
 dpd_tile,synth_cells,18233
 dpd_tile,timed_endpoints,12174
 dpd_tile,wire_length_um,88094
 dpd_top,bench_codes_per_cycle,16
 dpd_top,bench_cycles,2763
-dpd_top,cell_area_um2,1478.73
+dpd_top,cell_area_um2,1476.97
 dpd_top,core_area_um2,101938
 dpd_top,die_area_um2,109507
 dpd_top,excepted_endpoints,282
 dpd_top,exceptions,16
-dpd_top,hold_slack_ns,0.010107
+dpd_top,hold_slack_ns,0.010061
 dpd_top,max_delays_ns,3.66666
 dpd_top,period_ns,0.83333
-dpd_top,power_mw,197.947
-dpd_top,setup_slack_ns,0.043877
-dpd_top,synth_cells,6627
+dpd_top,power_mw,198.248
+dpd_top,setup_slack_ns,0.044242
+dpd_top,synth_cells,6657
 dpd_top,timed_endpoints,20501
-dpd_top,wire_length_um,111280
+dpd_top,wire_length_um,110573
 dpd_top_eco,bench_codes_per_cycle,16
 dpd_top_eco,bench_cycles,2763
 dpd_top_eco,cell_area_um2,1478.73
