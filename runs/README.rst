@@ -62,6 +62,7 @@ Run  Level    Stage reached                  Commit              WNS (ps)  TNS (
 38   all      sign-off --release, PASS       e826997             as 37     0         as 37    0        0     as 37        ``eco_2_2.rst``
 39   top      sign-off, FAIL (levels,record) working tree        +52.0     0         +10.1    0        0     1,478        ``respin_2_3.rst``
 40   both     make signoff --record, PASS    a57cf0e             +2.0/+44  0         +1.6/+10 0        0     3,067/1,477  ``respin_2_3.rst``
+41   both     sign-off --release, PASS       b33db5b             as 40     0         as 40    0        0     as 40        ``respin_2_3.rst``
 ==== ======== ============================== =================== ========= ========= ======== ======== ===== ============ ==========================
 
 Runs 3, 4, 7 and 8 were made from the working tree of the commit named, with
@@ -139,9 +140,11 @@ top's (release 2.1's top in run 37 has the same slack). Run 38 is the release
 runs of the tile, the changed top and release 2.1's top on run 37's build in the same clone, at
 e826997, after ``make handoff`` and ``make handoff-check``.
 
-Runs 39 and 40 are release 2.3's. Run 39 was the top's sign-off from the
+Runs 39 to 41 are release 2.3's. Run 39 was the top's sign-off from the
 working tree of fdbf405 on a copy of run 37's tile build, with no tile run in
 its folder. Run 40 is ``make signoff --record`` from a clean clone of
 a57cf0e, and ``runs/signoff.csv`` holds its ``dpd_tile`` and ``dpd_top``
 figures. The ``dpd_top_eco`` rows stay run 37's, from release 2.2's
-configuration, which release 2.3 keeps only as a template.
+configuration, which release 2.3 keeps only as a template. Run 41 is the
+release runs of the tile and the top on run 40's build in the same clone, at
+b33db5b, after ``make handoff`` and ``make handoff-check``.

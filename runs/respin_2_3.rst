@@ -6,7 +6,7 @@ rule in the RTL, so firmware sees release 2.2's function and ID reads version
 0x03. The tile is release 2.1's byte for byte. The revision clears release
 2.2's two listed misses: every scan output is now known from the first shift
 edge after reset at both levels, and the top's spares are all unused and placed
-again by release 2.1's rule. This record covers the development runs 39, the
+again by release 2.1's rule. This record covers the development run 39, the
 ``make signoff`` run 40 with ``--record`` and the release runs 41.
 
 Chain ends
@@ -169,6 +169,24 @@ port buffer (33.4 ps); release 2.3's timing repair put an RVT BUFx3
 tester's input delay of 2.0 ns in a 10 ns period. The functional setup path
 moved from ``obs_data[17]`` into the ADC pin register to ``scan_in[17]`` into
 a code capture write register, as the chain order changed.
+
+Release runs, run 41
+--------------------
+
+In the clone of run 40, brought to b33db5b, ``make handoff`` rebuilt no stage
+and wrote the 22 files with a manifest naming b33db5b and a clean tree, and
+``make handoff-check`` passed (both LEFs and the pin order as release 1.2's,
+the tile's GDS, LEF and netlist as release 2.1's). The release runs of the
+tile and the top on that build had nothing open:
+
+::
+
+    SIGNOFF PASS dpd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dpd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  record       17 of 17 items passed, 0 s
+
+The record check compared each run's figures with run 40's in
+``runs/signoff.csv``.
 
 Not checked
 -----------

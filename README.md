@@ -17,7 +17,7 @@ The routed tile: `runs/dpd_tile.png`; its 30 spare groups are marked in
 
 ## Release 2.3
 
-Version 2.3 is a base-layer revision of the top on release 2.1's tile. It
+Version 2.3 (commit b33db5b) is a base-layer revision of the top on release 2.1's tile. It
 takes release 2.2's rule into the RTL (while a capture runs, every frame
 strobe is dropped and counted, and ID reads version 0x03), so firmware sees
 release 2.2's function. It differs from 2.2 only in what the ports show in
@@ -47,6 +47,14 @@ levels, and each check failed on its planted bad input. `signoff/pending` is
 empty. The commits after a57cf0e change the documents, the records, CI and
 the placed tile's equivalence check, and no build input of `make signoff`.
 
+Release 2.3 is commit b33db5b (tag `v2.3`, where tags were fetched). In the
+clean clone that ran run 40, `make handoff` at b33db5b collected the hand-off
+set with a manifest naming that commit and a clean tree, rebuilding no stage,
+`make handoff-check` passed, and the sign-off command's release runs
+(`--release`, run 41) on that build ended in SIGNOFF PASS for the tile (28
+checks) and the top (30 checks) with nothing open. The commits after b33db5b
+change only the README and the records in `runs/`.
+
 ## Releases
 
 Releases 1.0, 1.1 and 1.2 run at 1.125 GHz, and 2.0 to 2.3 at 1.2 GHz.
@@ -58,7 +66,7 @@ in `eco/` and signs off all three.
 
 | Release | Commit | What it added | Signed off by |
 |---|---|---|---|
-| 2.3 | see below | release 2.2's rule in the RTL, known scan outputs after reset, spares placed again | `make signoff` run 40 at a57cf0e (`runs/respin_2_3.rst`) |
+| 2.3 | b33db5b | release 2.2's rule in the RTL, known scan outputs after reset, spares placed again | `make signoff` run 40 at a57cf0e, release runs 41 (`runs/respin_2_3.rst`) |
 | 2.2 | e826997 | frame strobes dropped during a capture, ID 0x03, as a metal-only change with two spare cells on 2.1's routed top | `make signoff` run 37 at 3490ac9, release runs 38 (`runs/eco_2_2.rst`) |
 | 2.1 | 9f998f3 | spare cells at both levels, memories idle in scan shift, no router markers | `make signoff` run 33 at d3c6c40, release runs 34 (`runs/release_2_1.rst`) |
 | 2.0 | cc4c324 | the 1.2 GHz speed grade, with the capture delay in the RTL | `make signoff` run 30 at d4ea4d2, release runs 31 (`runs/speed_2_0.rst`) |
