@@ -84,7 +84,10 @@ Every 2.3 figure comes from run 40 (`make signoff` at commit a57cf0e), every
 top. The tile's layout is the same in both. The last column names the report:
 the sign-off command's, or the own checks (`make -k checks` and `make -k
 handoff-check` in the same run). Every target is met at both levels, and no
-row of `signoff/pending` remains.
+row of `signoff/pending` remains. Release 2.2's two misses (the reset check on
+the final netlist, the spare reach after the change) are closed. Open are the
+test gaps of design review rows 67 (the command-arrival edge) and 74 (no
+chain-end rule in the tile's stitch), and the weak points below.
 
 | Target | Limit | Release 2.3 (run 40) | Release 2.2 (run 37) | From |
 | --- | --- | --- | --- | --- |
