@@ -53,7 +53,9 @@ set with a manifest naming that commit and a clean tree, rebuilding no stage,
 `make handoff-check` passed, and the sign-off command's release runs
 (`--release`, run 41) on that build ended in SIGNOFF PASS for the tile (28
 checks) and the top (30 checks) with nothing open. The commits after b33db5b
-change only the README and the records in `runs/`.
+change the README, the records in `runs/`, `.ci/run` (gzip installed) and the
+reset check's bad-case generator, which now shares the scan end case's
+netlist editor; no build input of `make signoff`.
 
 ## Releases
 
