@@ -273,7 +273,8 @@ levels, the top's flow through placement, the floorplan check and the
 structure check, each with a planted bad input that it must refuse. It ends
 with a line `N passed, N failed`. A dry run from a clean clone of f77a6d9
 with an empty HOME gave 19 passed, 0 failed, in 15 minutes, while run 40
-shared the machine. Earlier dry runs: d4ea4d2 (release 2.0) 14 passed in 19
+shared the machine, and one of ed25c1c (after release 2.3's records) gave 19
+passed, 0 failed, in 15 minutes. Earlier dry runs: d4ea4d2 (release 2.0) 14 passed in 19
 minutes, 87aedab (release 2.2) 18 passed in 24 minutes.
 
 Other targets:
