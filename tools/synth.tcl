@@ -26,6 +26,9 @@ set_tie_cells -per_port
 # sources; a hardened block without a view yet stays a black box of its ports
 set box_options {}
 foreach box $blackboxes { lappend box_options -blackbox $box }
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) { lappend box_options -define $define }
+}
 read_rtl -top $top {*}$box_options {*}$files
 
 # keep every register of the RTL by name, constant and equal ones too, so
