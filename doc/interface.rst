@@ -6,6 +6,11 @@ verify the block from. The function behind it is given in *Ibarra-DPD
 specification*. Edges are rising edges of the named clock. A value "sampled at
 edge n" was on the pin in the cycle before edge n.
 
+The partition is built as two products from one RTL. ``dpd_top`` captures 256
+cycles. ``dpd_top_c512`` can capture 512 cycles and otherwise has the same
+ports, registers and timing. Everything below holds for both, and Long capture
+lists what ``dpd_top_c512`` adds.
+
 Ports
 -----
 
@@ -120,7 +125,7 @@ response.
 =============== =============== ====== =====================================================
 Address         Name            Access Contents
 =============== =============== ====== =====================================================
-0x0000          ID              R      0x4450 in bits 31:16, version 0x03 in 15:8, K in 7:0
+0x0000          ID              R      0x4450 in 31:16, product in 15, version 0x03 in 14:8, K in 7:0
 0x0004          STATUS          R      see below
 0x0008          LOAD            W      load command, see below; reads 0
 0x000C          CAPTURE         W      capture command, any data; reads 0
@@ -135,7 +140,13 @@ Address         Name            Access Contents
 0x2000-0x3FFF   CODE_CAPTURE    R      word w at 0x2000 + 32w + 4i, bits 32i+31 to 32i
 =============== =============== ====== =====================================================
 
-Releases 2.2 and 2.3 read version 0x03 in ID and drop frame strobes during a
+``dpd_top_c512`` adds CAPTURE_DEPTH at 0x0024, ADC_CAPTURE words 256 to 511 at
+0x1800 to 0x1FFF and CODE_CAPTURE words 256 to 511 at 0x4000 to 0x5FFF (see
+Long capture). ``dpd_top`` answers these addresses with ERROR. ID bit 15 is
+the product: 0 for ``dpd_top``, 1 for ``dpd_top_c512``, and the version is in
+bits 14:8.
+
+Releases 2.2 to 3.0 read version 0x03 in ID and drop frame strobes during a
 capture. Release 2.3 differs from 2.2 only in what the ports show in scan and
 reset (see Scan and memories). Releases 1.2 to 2.1 read version 0x02. Release 1.2 adds
 CAPTURE_DELAY, and releases 1.0 and 1.1 read version 0x01 and answer 0x0020
@@ -197,6 +208,56 @@ The capture completes when ADC word 255 has been written, D cycles later than
 at D = 0. Completion clears CAPTURE_BUSY and sets IRQ_STATUS bit 1 once it
 reaches the ``hclk`` side. Until then, reads of either capture SRAM get ERROR.
 
+Long capture
+------------
+
+``dpd_top_c512`` has a capture depth N of 256 or 512 words, which the
+CAPTURE_DEPTH register selects. Each capture SRAM of the base is one of a pair:
+words 0 to 255 are held in the first and words 256 to 511 in the second, and
+only one SRAM of a pair is written in a cycle.
+
+=============== =============== ====== =====================================================
+Address         Name            Access Contents
+=============== =============== ====== =====================================================
+0x0024          CAPTURE_DEPTH   R/W    0x100 for N = 256, 0x200 for N = 512
+0x1800-0x1FFF   ADC_CAPTURE     R      words 256 to 511, word w at 0x1000 + 8w, as below 256
+0x4000-0x5FFF   CODE_CAPTURE    R      words 256 to 511, word w at 0x2000 + 32w + 4i
+=============== =============== ====== =====================================================
+
+A word write to CAPTURE_DEPTH selects N = 512 when bit 9 of the data is 1 and
+N = 256 when it is 0, and the other bits are ignored. It follows the rules of
+CAPTURE_DELAY: it gets ERROR while CAPTURE_BUSY is 1 or COMPUTE_READY is 0,
+and as a byte or halfword write, and a capture uses the N that the register
+holds when its CAPTURE write gets OKAY. ``hresetn`` returns it to 0x100 and
+``rst_n`` keeps it. Reads of the new capture words follow the rules of the
+base's capture words: ERROR while CAPTURE_BUSY is 1 or COMPUTE_READY is 0,
+otherwise six or more wait states and OKAY.
+
+A capture of depth N writes words 0 to N - 1 of both captures by the rules of
+Capture, with 256 replaced by N:
+
+- word w of the code capture holds the vector that was on ``code_in`` in the
+  cycle before edge n0 + w, and word w of the ADC capture holds the
+  ``obs_valid`` and ``obs_data`` of the cycle before edge n0 + 16 + D + w;
+- the capture enable rises at edge e = n0 - 16 and falls at edge
+  n0 + N + 17 + D, and frame strobes sampled from edge e to edge
+  n0 + N + 16 + D are dropped and counted in DROP_COUNT, while one sampled at
+  edge e - 1 or n0 + N + 17 + D is judged by the other rules alone;
+- the capture completes when ADC word N - 1 has been written, which clears
+  CAPTURE_BUSY and sets IRQ_STATUS bit 1 as in the base;
+- a reset ends a capture as in Resets, whatever its depth.
+
+At N = 256, ``dpd_top_c512`` behaves as ``dpd_top`` cycle for cycle at every
+port, and words 256 to 511 keep their contents. A capture at N = 256 after one
+at N = 512 therefore leaves the second half of the previous capture in words
+256 to 511. Neither SRAM of a pair is cleared, and the words of a capture
+that a reset ends follow Resets.
+
+Firmware written for ``dpd_top`` runs unchanged on ``dpd_top_c512``, since the
+depth resets to 256, unless it compares the whole of ID with the base's value
+or relies on ERROR at the new addresses. It can tell the products apart by ID
+bit 15.
+
 Transfers
 ---------
 
@@ -210,8 +271,8 @@ has no effect.
 Transfer                                        Wait states   Response
 =============================================== ============= =================================
 read or write of ID, STATUS, CAPTURE,           none          OKAY, or ERROR as listed below
-IRQ_STATUS, IRQ_ENABLE, CAPTURE_DELAY, and a
-read of LOAD
+IRQ_STATUS, IRQ_ENABLE, CAPTURE_DELAY,
+CAPTURE_DEPTH, and a read of LOAD
 write of LOAD                                   one           OKAY, or ERROR as listed below
 write of a bank word                            none          OKAY, or ERROR as listed below
 read of a bank word, a capture word,            6 or more     OKAY, or ERROR as listed below
@@ -234,7 +295,8 @@ ERROR responses
 - a LOAD write with a set of 3, or while LOAD_BUSY is 1, or while COMPUTE_READY
   is 0;
 - a CAPTURE write while CAPTURE_BUSY is 1 or COMPUTE_READY is 0;
-- a CAPTURE_DELAY write while CAPTURE_BUSY is 1 or COMPUTE_READY is 0;
+- a CAPTURE_DELAY or CAPTURE_DEPTH write while CAPTURE_BUSY is 1 or
+  COMPUTE_READY is 0;
 - a write to a word of the bank and set of a running load (LOAD_BUSY is 1, and
   the word lies in the set named by LOAD_BANK and LOAD_SET);
 - a read of a bank word, DROP_COUNT or SWAP_COUNT while COMPUTE_READY is 0;
@@ -319,7 +381,7 @@ Scan and memories
 
 A scan test sets ``test_mode`` to 1 for its whole length, so that each reset
 pin drives its domain's reset directly, and raises ``scan_en`` for each shift.
-While ``scan_en`` is 1 the four SRAMs are idle: their enables are low and their
+While ``scan_en`` is 1 the SRAMs (four, or six in ``dpd_top_c512``) are idle: their enables are low and their
 clocks are stopped, whatever the shifted registers hold. A shift therefore
 never changes their contents, and they draw no clock power in shift. The SRAMs
 are also idle at every edge at which the reset of their port is asserted.

@@ -1,5 +1,6 @@
 module dpd_ahb_slave #(
-  parameter int NUM_NONLINEAR = 11
+  parameter int NUM_NONLINEAR = 11,
+  parameter int MAX_DEPTH = 256
 ) (
   input  logic        hclk,
   input  logic        reset_n,
@@ -11,6 +12,7 @@ module dpd_ahb_slave #(
   input  logic        ahb_hwrite,
   input  logic [2:0]  ahb_hsize,
   input  logic [7:0]  ahb_hwdata_low,
+  input  logic        ahb_hwdata_depth,
   input  logic        ahb_hready,
   output logic        ahb_hreadyout,
   output logic [31:0] ahb_hrdata,
@@ -25,6 +27,7 @@ module dpd_ahb_slave #(
   input  logic        capture_done_toggle,
   output logic        capture_toggle,
   output logic [7:0]  capture_delay,
+  output logic        capture_long,
   output logic        read_start,
   output logic        read_issue,
   input  logic        read_done,
@@ -58,6 +61,7 @@ module dpd_ahb_slave #(
   logic        in_bank;
   logic        in_capture;
   logic        in_delay;
+  logic        in_depth;
   logic        counter;
   logic        size_fault;
   logic        write_fault;
@@ -77,6 +81,8 @@ module dpd_ahb_slave #(
   logic        data_irq_enable;
   logic        data_delay_read;
   logic        data_delay_write;
+  logic        data_depth_read;
+  logic        data_depth_write;
   logic [2:0]  data_index;
   logic [31:0] register_value;
   logic [1:0]  irq_status;
@@ -91,8 +97,16 @@ module dpd_ahb_slave #(
   assign index = ahb_haddr[4:2];
   assign in_registers = ahb_haddr[15:5] == '0;
   assign in_bank = ahb_haddr[15:11] == 5'b00001;
-  assign in_capture = ahb_haddr[15:11] == 5'b00010 || ahb_haddr[15:13] == 3'b001;
   assign in_delay = ahb_haddr[15:2] == 14'h0008;
+
+  // the long capture's depth register and words 256 to 511
+  if (MAX_DEPTH > 256) begin : long_map
+    assign in_capture = ahb_haddr[15:12] == 4'b0001 || ahb_haddr[15:13] == 3'b001 || ahb_haddr[15:13] == 3'b010;
+    assign in_depth = ahb_haddr[15:2] == 14'h0009;
+  end else begin : base_map
+    assign in_capture = ahb_haddr[15:11] == 5'b00010 || ahb_haddr[15:13] == 3'b001;
+    assign in_depth = 1'b0;
+  end
   assign counter = in_registers && index[2:1] == 2'b11;
   assign size_fault = ahb_hsize > 3'd2
                    || (ahb_hsize == 3'd1 && ahb_haddr[0])
@@ -102,7 +116,7 @@ module dpd_ahb_slave #(
     write_fault = 1'b1;
     if (in_bank) begin
       write_fault = load_locked;
-    end else if (in_delay && ahb_hsize == 3'd2) begin
+    end else if ((in_delay || in_depth) && ahb_hsize == 3'd2) begin
       write_fault = capture_busy || !compute_ready;
     end else if (in_registers && ahb_hsize == 3'd2) begin
       case (index)
@@ -120,7 +134,7 @@ module dpd_ahb_slave #(
 
   always_comb begin
     read_fault = 1'b1;
-    if ((in_registers && !counter) || in_delay)
+    if ((in_registers && !counter) || in_delay || in_depth)
       read_fault = 1'b0;
     else if (counter || in_bank)
       read_fault = !compute_ready;
@@ -273,11 +287,35 @@ module dpd_ahb_slave #(
       capture_delay <= ahb_hwdata_low;
   end
 
+  // capture depth, held in the same way
+  if (MAX_DEPTH > 256) begin : long_depth
+    always_ff @(posedge hclk) begin
+      if (!reset_n) begin
+        data_depth_read <= 1'b0;
+        data_depth_write <= 1'b0;
+      end else begin
+        data_depth_read <= accepted && !ahb_hwrite && in_depth;
+        data_depth_write <= accepted && ahb_hwrite && in_depth;
+      end
+    end
+
+    always_ff @(posedge hclk) begin
+      if (!reset_n)
+        capture_long <= 1'b0;
+      else if (data_depth_write)
+        capture_long <= ahb_hwdata_depth;
+    end
+  end else begin : base_depth
+    assign data_depth_read = 1'b0;
+    assign data_depth_write = 1'b0;
+    assign capture_long = 1'b0;
+  end
+
   // read data
   always_comb begin
     case (data_index)
       ID:
-        register_value = {16'h4450, 8'h03, 8'(NUM_NONLINEAR)};
+        register_value = {16'h4450, 1'(MAX_DEPTH > 256), 7'h03, 8'(NUM_NONLINEAR)};
       STATUS:
         register_value = {25'd0, load_set, load_bank, 1'b0, compute_ready, capture_busy, load_busy};
       IRQ_STATUS:
@@ -294,6 +332,8 @@ module dpd_ahb_slave #(
       ahb_hrdata = register_value;
     else if (data_delay_read)
       ahb_hrdata = {24'd0, capture_delay};
+    else if (data_depth_read)
+      ahb_hrdata = {22'd0, capture_long, !capture_long, 8'd0};
     else if (data_served)
       ahb_hrdata = read_result;
     else

@@ -1,4 +1,6 @@
-module dpd_capture_engine (
+module dpd_capture_engine #(
+  parameter int MAX_DEPTH = 256
+) (
   input  logic         clk,
   input  logic         scan_en,
   input  logic         reset_n,
@@ -6,26 +8,34 @@ module dpd_capture_engine (
   input  logic         tile_reset,
   input  logic         command_toggle,
   input  logic [7:0]   delay,
+  input  logic         long_request,
   input  logic [223:0] capture_bus,
   input  logic [47:0]  obs_data,
   input  logic         obs_valid,
   output logic         capture_enable,
   output logic         write_enable,
   output logic [7:0]   write_address,
+  output logic         write_high,
   output logic [223:0] code_data,
   output logic [48:0]  adc_data,
   output logic         adc_write_enable,
   output logic [7:0]   adc_write_address,
+  output logic         adc_write_high,
   output logic         done_toggle
 );
 
-  logic       arrived;
-  logic       take;
-  logic       finish;
-  logic [8:0] count;
-  logic [7:0] lag;
-  logic [8:0] adc_count;
-  logic       deskew_clk;
+  // one more counter bit for 512 words
+  localparam int COUNT_BITS = $clog2(MAX_DEPTH) + 1;
+  localparam logic [COUNT_BITS-1:0] START = COUNT_BITS'(-32);
+
+  logic                  arrived;
+  logic                  take;
+  logic                  finish;
+  logic                  long_capture;
+  logic [COUNT_BITS-1:0] count;
+  logic [7:0]            lag;
+  logic [COUNT_BITS-1:0] adc_count;
+  logic                  deskew_clk;
 
   // command
   dpd_toggle_receiver u_command (
@@ -38,16 +48,36 @@ module dpd_capture_engine (
 
   assign take = arrived && !capture_enable;
 
-  // the count starts at -32, so the first write, 33 edges after the enable rises, goes to address 0
-  assign write_enable = capture_enable && !count[8];
+  // The count starts at -32, so the first write, 33 edges after the enable
+  // rises, goes to address 0. A long capture writes the second SRAM of each
+  // pair from word 256, and a short one stops at word 255 in either product.
+  if (MAX_DEPTH > 256) begin : long_depth
+    always_ff @(posedge clk) begin
+      if (take)
+        long_capture <= long_request;
+    end
+
+    assign write_enable = capture_enable && !count[9] && (long_capture || !count[8]);
+    assign write_high = count[8];
+    assign adc_write_enable = capture_enable && !adc_count[9] && (long_capture || !adc_count[8]);
+    assign adc_write_high = adc_count[8];
+    assign finish = capture_enable && adc_count == (long_capture ? 10'd512 : 10'd256);
+  end else begin : base_depth
+    assign long_capture = 1'b0;
+    assign write_enable = capture_enable && !count[8];
+    assign write_high = 1'b0;
+    assign adc_write_enable = capture_enable && !adc_count[8];
+    assign adc_write_high = 1'b0;
+    assign finish = capture_enable && adc_count == 9'd256;
+  end
+
   assign write_address = count[7:0];
-  assign finish = capture_enable && adc_count == 9'd256;
 
   always_ff @(posedge clk) begin
     if (take)
-      count <= 9'd480;
+      count <= START;
     else if (capture_enable)
-      count <= count + 9'd1;
+      count <= count + 1'b1;
   end
 
   // The ADC window trails the code window by the delay. The delay register
@@ -61,12 +91,11 @@ module dpd_capture_engine (
 
   always_ff @(posedge clk) begin
     if (take)
-      adc_count <= 9'd480;
+      adc_count <= START;
     else if (capture_enable && lag == 8'd0)
-      adc_count <= adc_count + 9'd1;
+      adc_count <= adc_count + 1'b1;
   end
 
-  assign adc_write_enable = capture_enable && !adc_count[8];
   assign adc_write_address = adc_count[7:0];
 
   // enable bit of the top's ctrl register, lowered after the last ADC write

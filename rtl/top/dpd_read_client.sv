@@ -1,14 +1,16 @@
-module dpd_read_client (
+module dpd_read_client #(
+  parameter int ADDRESS_BITS = 12
+) (
   input  logic        hclk,
   input  logic        reset_n,
   input  logic        link_reset_n,
   input  logic        start,
-  input  logic [11:0] start_address,
+  input  logic [ADDRESS_BITS-1:0] start_address,
   input  logic        issue,
   input  logic        ack_toggle,
   input  logic [31:0] ack_data,
   output logic        request_toggle,
-  output logic [11:0] address,
+  output logic [ADDRESS_BITS-1:0] address,
   output logic        done,
   output logic [31:0] result
 );

@@ -1,9 +1,13 @@
-module dpd_read_server (
+module dpd_read_server #(
+  parameter int MAX_DEPTH = 256,
+  // the bus address from bit 2, one bit more for words 256 to 511 of the code capture
+  localparam int ADDRESS_BITS = MAX_DEPTH > 256 ? 13 : 12
+) (
   input  logic         clk,
   input  logic         reset_n,
   input  logic         compute_reset_n,
   input  logic         request_toggle,
-  input  logic [11:0]  request_address,
+  input  logic [ADDRESS_BITS-1:0] request_address,
   output logic         ack_toggle,
   output logic [31:0]  read_data,
   input  logic         loader_read,
@@ -13,6 +17,7 @@ module dpd_read_server (
   output logic         code_read,
   output logic         adc_read,
   output logic [7:0]   word,
+  output logic         word_high,
   input  logic [63:0]  bank0_data,
   input  logic [63:0]  bank1_data,
   input  logic [255:0] code_data,
@@ -34,7 +39,7 @@ module dpd_read_server (
   logic        issue;
   logic        pending;
   logic        target_counter;
-  logic [11:0] address;
+  logic [ADDRESS_BITS-1:0] address;
   logic        target_code;
   logic        target_adc;
   logic        target_bank;
@@ -58,11 +63,21 @@ module dpd_read_server (
       address <= request_address;
   end
 
-  // address bits 13:2 of the bus
-  assign target_code = address[11];
-  assign target_adc = address[11:9] == 3'b010;
-  assign target_bank = address[11:9] == 3'b001;
-  assign target_counter = address[11:9] == 3'b000;
+  // address bits 13:2 of the bus, or 14:2 with the long capture
+  if (MAX_DEPTH > 256) begin : long_map
+    assign target_code = address[12] || address[11];
+    assign target_adc = address[12:10] == 3'b001;
+    assign target_bank = address[12:9] == 4'b0001;
+    assign target_counter = address[12:9] == 4'b0000;
+    assign word_high = target_code ? address[12] : address[9];
+  end else begin : base_map
+    assign target_code = address[11];
+    assign target_adc = address[11:9] == 3'b010;
+    assign target_bank = address[11:9] == 3'b001;
+    assign target_counter = address[11:9] == 3'b000;
+    assign word_high = 1'b0;
+  end
+
   assign bank_number = address[8];
 
   always_comb begin

@@ -1,4 +1,14 @@
-module dpd_top (
+// The long-capture product is this top with 512 words in each capture, built
+// under its own name.
+`ifdef DPD_TOP_C512
+module dpd_top_c512 #(
+  parameter int CAPTURE_DEPTH = 512
+) (
+`else
+module dpd_top #(
+  parameter int CAPTURE_DEPTH = 256
+) (
+`endif
   input  logic         clk,
   input  logic         rst_n,
   input  logic [223:0] code_in,
@@ -30,6 +40,9 @@ module dpd_top (
   // must equal the default of dpd_tile
   localparam int NUM_NONLINEAR = 11;
 
+  // bus address bits 13:2 reach the read server, or 14:2 for code words 256 to 511
+  localparam int READ_ADDRESS_BITS = CAPTURE_DEPTH > 256 ? 13 : 12;
+
   logic         compute_reset_n;
   logic         fabric_reset_n;
   logic         fabric_reset_seen_n;
@@ -50,11 +63,12 @@ module dpd_top (
   logic         load_done_toggle;
   logic         capture_toggle;
   logic [7:0]   capture_delay;
+  logic         capture_long;
   logic         capture_done_toggle;
   logic         read_start;
   logic         read_issue;
   logic         read_toggle;
-  logic [11:0]  read_address;
+  logic [READ_ADDRESS_BITS-1:0] read_address;
   logic         read_done;
   logic [31:0]  read_result;
   logic         read_ack_toggle;
@@ -80,16 +94,23 @@ module dpd_top (
   logic         capture_enable;
   logic         capture_write;
   logic [7:0]   capture_address;
+  logic         capture_high;
   logic         adc_write;
   logic [7:0]   adc_address;
+  logic         adc_high;
   logic [223:0] capture_code;
   logic [48:0]  capture_adc;
   logic [1:0]   server_bank_read;
   logic         server_code_read;
   logic         server_adc_read;
   logic [7:0]   server_word;
+  logic         server_word_high;
   logic [255:0] code_word;
   logic [63:0]  adc_word;
+  logic [255:0] code_low_word;
+  logic [63:0]  adc_low_word;
+  logic [255:0] code_high_word;
+  logic [63:0]  adc_high_word;
 
   logic [27:0]  hist [17];
   logic [27:0]  wrap [17];
@@ -150,7 +171,8 @@ module dpd_top (
 
   // fabric side
   dpd_ahb_slave #(
-    .NUM_NONLINEAR (NUM_NONLINEAR)
+    .NUM_NONLINEAR (NUM_NONLINEAR),
+    .MAX_DEPTH     (CAPTURE_DEPTH)
   ) u_slave (
     .hclk                (hclk),
     .reset_n             (fabric_reset_n),
@@ -162,6 +184,7 @@ module dpd_top (
     .ahb_hwrite          (ahb_hwrite),
     .ahb_hsize           (ahb_hsize),
     .ahb_hwdata_low      (ahb_hwdata[7:0]),
+    .ahb_hwdata_depth    (ahb_hwdata[9]),
     .ahb_hready          (ahb_hready),
     .ahb_hreadyout       (ahb_hreadyout),
     .ahb_hrdata          (ahb_hrdata),
@@ -176,6 +199,7 @@ module dpd_top (
     .capture_done_toggle (capture_done_toggle),
     .capture_toggle      (capture_toggle),
     .capture_delay       (capture_delay),
+    .capture_long        (capture_long),
     .read_start          (read_start),
     .read_issue          (read_issue),
     .read_done           (read_done),
@@ -205,12 +229,14 @@ module dpd_top (
     .done           (load_done)
   );
 
-  dpd_read_client u_read_client (
+  dpd_read_client #(
+    .ADDRESS_BITS (READ_ADDRESS_BITS)
+  ) u_read_client (
     .hclk           (hclk),
     .reset_n        (fabric_reset_n),
     .link_reset_n   (link_reset_n),
     .start          (read_start),
-    .start_address  (ahb_haddr[13:2]),
+    .start_address  (ahb_haddr[READ_ADDRESS_BITS+1:2]),
     .issue          (read_issue),
     .ack_toggle     (read_ack_toggle),
     .ack_data       (read_data),
@@ -275,7 +301,9 @@ module dpd_top (
     .done_toggle     (load_done_toggle)
   );
 
-  dpd_capture_engine u_capture_engine (
+  dpd_capture_engine #(
+    .MAX_DEPTH (CAPTURE_DEPTH)
+  ) u_capture_engine (
     .clk               (clk),
     .scan_en           (scan_en),
     .reset_n           (engine_reset_n),
@@ -283,20 +311,25 @@ module dpd_top (
     .tile_reset        (tile_reset),
     .command_toggle    (capture_toggle),
     .delay             (capture_delay),
+    .long_request      (capture_long),
     .capture_bus       (capt[0]),
     .obs_data          (obs_data),
     .obs_valid         (obs_valid),
     .capture_enable    (capture_enable),
     .write_enable      (capture_write),
     .write_address     (capture_address),
+    .write_high        (capture_high),
     .code_data         (capture_code),
     .adc_data          (capture_adc),
     .adc_write_enable  (adc_write),
     .adc_write_address (adc_address),
+    .adc_write_high    (adc_high),
     .done_toggle       (capture_done_toggle)
   );
 
-  dpd_read_server u_read_server (
+  dpd_read_server #(
+    .MAX_DEPTH (CAPTURE_DEPTH)
+  ) u_read_server (
     .clk             (clk),
     .reset_n         (engine_reset_n),
     .compute_reset_n (compute_reset_n),
@@ -311,6 +344,7 @@ module dpd_top (
     .code_read       (server_code_read),
     .adc_read        (server_adc_read),
     .word            (server_word),
+    .word_high       (server_word_high),
     .bank0_data      (bank_data[0]),
     .bank1_data      (bank_data[1]),
     .code_data       (code_word),
@@ -319,18 +353,18 @@ module dpd_top (
     .swap_count      (swap_count)
   );
 
-  // capture memories
+  // capture memories, words 0 to 255
   dpd_sram_256x256 #(
     .USED_BITS (224)
   ) u_code_capture (
     .clk        (clk),
     .reset_n    (engine_reset_n),
     .scan_en    (scan_en),
-    .enable     (capture_write || server_code_read),
+    .enable     ((capture_write && !capture_high) || (server_code_read && !server_word_high)),
     .write      (capture_write),
     .address    (capture_write ? capture_address : server_word),
     .write_data (capture_code),
-    .read_data  (code_word)
+    .read_data  (code_low_word)
   );
 
   dpd_sram_256x64 #(
@@ -339,12 +373,48 @@ module dpd_top (
     .clk        (clk),
     .reset_n    (engine_reset_n),
     .scan_en    (scan_en),
-    .enable     (adc_write || server_adc_read),
+    .enable     ((adc_write && !adc_high) || (server_adc_read && !server_word_high)),
     .write      (adc_write),
     .address    (adc_write ? adc_address : server_word),
     .write_data (capture_adc),
-    .read_data  (adc_word)
+    .read_data  (adc_low_word)
   );
+
+  // words 256 to 511 of the long capture
+  if (CAPTURE_DEPTH > 256) begin : high_half
+    dpd_sram_256x256 #(
+      .USED_BITS (224)
+    ) u_code_capture (
+      .clk        (clk),
+      .reset_n    (engine_reset_n),
+      .scan_en    (scan_en),
+      .enable     ((capture_write && capture_high) || (server_code_read && server_word_high)),
+      .write      (capture_write),
+      .address    (capture_write ? capture_address : server_word),
+      .write_data (capture_code),
+      .read_data  (code_high_word)
+    );
+
+    dpd_sram_256x64 #(
+      .USED_BITS (49)
+    ) u_adc_capture (
+      .clk        (clk),
+      .reset_n    (engine_reset_n),
+      .scan_en    (scan_en),
+      .enable     ((adc_write && adc_high) || (server_adc_read && server_word_high)),
+      .write      (adc_write),
+      .address    (adc_write ? adc_address : server_word),
+      .write_data (capture_adc),
+      .read_data  (adc_high_word)
+    );
+  end else begin : base_half
+    assign code_high_word = '0;
+    assign adc_high_word = '0;
+  end
+
+  // the read server holds its address, and so the half, until the data is taken
+  assign code_word = server_word_high ? code_high_word : code_low_word;
+  assign adc_word = server_word_high ? adc_high_word : adc_low_word;
 
   // tile row: load, control and scan run east, the wrap lanes west
   assign coef_bus[0] = coef;
