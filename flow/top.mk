@@ -1,4 +1,6 @@
-TOP := dpd_top
+# TOP=dpd_top_c512 builds the long-capture product from the same RTL
+TOP ?= dpd_top
+TOP_DEFINES := $(if $(filter dpd_top_c512,$(TOP)),DPD_TOP_C512)
 TOP_BUILD := $(BUILD_DIR)/$(TOP)
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_LOGS := $(TOP_BUILD)/logs
@@ -48,18 +50,18 @@ TOP_TILE_GDS := $(TOP_TILE_BUILD)/final/dpd_tile.gds
 
 # $(call top_pnr,STAGE[,VARIABLES[,LOG]])
 top_pnr = mkdir -p $(TOP_LOGS) $(TOP_BUILD)/$(1) && \
-	TOP_BUILD=$(TOP_BUILD) TILE_ABSTRACT=$(TOP_TILE_ABSTRACT) PNR_THREADS=$(PNR_THREADS) $(2) \
+	TOP_BUILD=$(TOP_BUILD) TOP_DESIGN=$(TOP) TILE_ABSTRACT=$(TOP_TILE_ABSTRACT) PNR_THREADS=$(PNR_THREADS) $(2) \
 	$(PNR_CMD) $(TOP_FLOW)/$(1).tcl \
 	> $(TOP_LOGS)/$(or $(3),$(1)).log 2>&1 || (tail -20 $(TOP_LOGS)/$(or $(3),$(1)).log; exit 1)
 
 # synthesis of the top's own logic
 $(TOP_STAMPS)/synth: FORCE
 	$(call content_stamp,$(TOP_SYNTH_FILES) constraints/dpd_top_func.sdc $(SYNTH_SCRIPT) tools/tools.mk $(TOP_TILE_VIEW),\
-		$(TOP_LIBS) $(TOP_DONT_USE) $(TOP_BLACKBOXES) $(SYNTH_THREADS))
+		$(TOP_LIBS) $(TOP_DONT_USE) $(TOP_BLACKBOXES) $(SYNTH_THREADS) $(TOP_DEFINES))
 
 $(TOP_NETLIST): $(TOP_STAMPS)/synth
 	mkdir -p $(@D) $(TOP_LOGS)
-	SYNTH_TOP=$(TOP) SYNTH_FILES="$(TOP_SYNTH_FILES)" SYNTH_BLACKBOXES="$(TOP_BLACKBOXES)" \
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(TOP_SYNTH_FILES)" SYNTH_BLACKBOXES="$(TOP_BLACKBOXES)" SYNTH_DEFINES="$(TOP_DEFINES)" \
 	SYNTH_SDC=constraints/dpd_top_func.sdc SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_LIBS="$$TOP_LIBS" SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_OUT=$@ $(SYNTH_CMD) > $(TOP_LOGS)/synth.log 2>&1 || (tail -20 $(TOP_LOGS)/synth.log; exit 1)
@@ -169,7 +171,7 @@ $(TOP_FINAL)/$(TOP).gds: $(TOP_STAMPS)/gds
 # picture of a layout of the top; the final one by default
 TOP_PICTURE_DEF ?= $(TOP_BUILD)/final/$(TOP).def
 runs/$(TOP).png: $(TOP_PICTURE_DEF) $(TOP_FLOW)/picture.tcl
-	mkdir -p $(TOP_LOGS) && TOP_BUILD=$(TOP_BUILD) TILE_ABSTRACT=$(TOP_TILE_ABSTRACT) TOP_PICTURE_DEF=$(TOP_PICTURE_DEF) \
+	mkdir -p $(TOP_LOGS) && TOP_BUILD=$(TOP_BUILD) TOP_DESIGN=$(TOP) TILE_ABSTRACT=$(TOP_TILE_ABSTRACT) TOP_PICTURE_DEF=$(TOP_PICTURE_DEF) \
 	TOP_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash $(TOP_FLOW)/picture.tcl \
 		> $(TOP_LOGS)/picture.log 2>&1 || (tail -20 $(TOP_LOGS)/picture.log; exit 1)
 

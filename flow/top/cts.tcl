@@ -5,7 +5,7 @@ set_thread_count $threads
 
 read_top_lefs
 read_top_corners {SS FF}
-read_db $build/place/dpd_top.odb
+read_db $build/place/$top.odb
 read_top_timing
 set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells $hold_cells]
@@ -231,4 +231,4 @@ report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
-write_db $build/cts/dpd_top.odb
+write_db $build/cts/$top.odb

@@ -8,8 +8,8 @@ set_thread_count $threads
 # is repaired in shift, whose clocks run at 100 MHz.
 set mode [expr {[info exists ::env(TOP_ECO_MODE)] ? $::env(TOP_ECO_MODE) : "func"}]
 set rounds [dict create \
-    func [list $sdc_func $build/route/dpd_top $build/eco/func] \
-    shift [list $sdc_shift $build/eco/func $build/eco/dpd_top]]
+    func [list $sdc_func $build/route/$top $build/eco/func] \
+    shift [list $sdc_shift $build/eco/func $build/eco/$top]]
 if {![dict exists $rounds $mode]} { error "flow/top/eco.tcl: TOP_ECO_MODE must be one of [dict keys $rounds]" }
 lassign [dict get $rounds $mode] sdc source target
 

@@ -64,14 +64,47 @@ set tile_pitch [tile_pitch_of $tile_width]
 set tile_y [expr {$south_margin_rows * $row_height}]
 set die_height [die_height_of $tile_rows $row_height]
 
-# memories by the strip's rule, in the order code capture, ADC capture, banks
+# memories by the strip's rule, in the order code capture, ADC capture, banks.
+# The long capture's second pair takes a column of its own at the west edge,
+# its code capture at the north and its ADC capture at the south as in the
+# base, and the base's memories keep their places east of it. Its pins face
+# east like theirs, and its wires cross the base's code capture above the
+# memories' layers.
 set code_capture [instances_of $code_capture_master]
 set adc_capture [instances_of $adc_capture_master]
 set banks [instances_of $bank_master]
+set outer {}
+foreach inst [concat $code_capture $adc_capture] {
+    if {[string match $long_capture_scope [$inst getName]]} { lappend outer $inst }
+}
+proc without {list removed} {
+    set kept {}
+    foreach item $list {
+        if {$item ni $removed} { lappend kept $item }
+    }
+    return $kept
+}
+set code_capture [without $code_capture $outer]
+set adc_capture [without $adc_capture $outer]
 if {[llength $code_capture] != 1 || [llength $adc_capture] != 1 || [llength $banks] != 2} {
-    error "floorplan: expected one code capture, one ADC capture and two banks"
+    error "floorplan: expected one code capture, one ADC capture and two banks, besides the long capture's"
+}
+if {[llength $outer] ni {0 2}} {
+    error "floorplan: the long capture has [llength $outer] memories, not a code and an ADC capture"
 }
 lassign $macro_halo halo_x halo_y
+set places {}
+set offset 0
+if {[llength $outer] == 2} {
+    set outer [lsort -command {apply {{a b} {
+        expr {[[$b getMaster] getHeight] - [[$a getMaster] getHeight]}
+    }}} $outer]
+    lassign $outer outer_code outer_adc
+    set outer_width [um [[$outer_code getMaster] getWidth]]
+    set outer_code_y [snap_down [expr {$die_height - [um [[$outer_code getMaster] getHeight]]}] $y_grid]
+    lappend places [list $outer_code 0 $outer_code_y] [list $outer_adc 0 0]
+    set offset [snap_up [expr {$outer_width + $memory_channel}] $x_grid]
+}
 set memories [concat $code_capture $adc_capture $banks]
 set sizes {}
 foreach inst $memories {
@@ -79,8 +112,11 @@ foreach inst $memories {
     lappend sizes [list [um [$master getWidth]] [um [$master getHeight]]]
 }
 lassign [memory_places $die_height $sizes] memory_xy east_edge
-set places {}
-foreach inst $memories xy $memory_xy { lappend places [list $inst {*}$xy] }
+foreach inst $memories xy $memory_xy {
+    lassign $xy x y
+    lappend places [list $inst [expr {$x + $offset}] $y]
+}
+set east_edge [expr {$east_edge + $offset}]
 set top_region [top_region_width $east_edge]
 set die_width [expr {$top_region + $tile_count * $tile_pitch}]
 puts [format "floorplan: tile %.3f x %.3f um, pitch %.3f um, top region %.3f um, die %.3f x %.3f um" \
@@ -115,7 +151,8 @@ foreach place $places {
 # the last tile stay, so that the ties of its open capture inputs stand next
 # to their pins rather than in the margins.
 set memory_edge 0
-foreach inst [concat $code_capture $adc_capture $banks] {
+foreach place $places {
+    set inst [lindex $place 0]
     set memory_edge [expr {max($memory_edge, [[$inst getBBox] xMax])}]
 }
 set memory_edge [expr {$memory_edge + round($halo_x * $dbu)}]
@@ -163,4 +200,4 @@ foreach box $blocked { odb::dbBlockage_create $block {*}$box }
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $halo_x -halo_width_y $halo_y
 
-write_db $build/floorplan/dpd_top.odb
+write_db $build/floorplan/$top.odb

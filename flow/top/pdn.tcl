@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
 read_top_views
-read_db $build/pins/dpd_top.odb
+read_db $build/pins/$top.odb
 
 # supplies
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -75,4 +75,4 @@ pdngen
 
 foreach obstruction $keepouts { odb::dbObstruction_destroy $obstruction }
 
-write_db $build/pdn/dpd_top.odb
+write_db $build/pdn/$top.odb

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
 read_top_views
-read_db $build/floorplan/dpd_top.odb
+read_db $build/floorplan/$top.odb
 read_top_timing
 
 set block [ord::get_db_block]
@@ -72,4 +72,4 @@ foreach bterm [$block getBTerms] {
 }
 if {[llength $unplaced]} { error "pins: not placed: $unplaced" }
 
-write_db $build/pins/dpd_top.odb
+write_db $build/pins/$top.odb

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
 read_top_views
-read_db $build/pdn/dpd_top.odb
+read_db $build/pdn/$top.odb
 read_top_timing
 set_dont_use $dont_use_cells
 
@@ -306,5 +306,5 @@ report_wns > $build/reports/place_summary.txt
 report_tns >> $build/reports/place_summary.txt
 report_design_area >> $build/reports/place_summary.txt
 
-write_db $build/place/dpd_top.odb
-write_def $build/place/dpd_top.def
+write_db $build/place/$top.odb
+write_def $build/place/$top.def

@@ -4,7 +4,7 @@ set_thread_count $threads
 
 read_top_lefs
 read_top_corners {SS FF}
-read_db $build/cts/dpd_top.odb
+read_db $build/cts/$top.odb
 set ::clock_tree_built 1
 read_top_timing
 set_propagated_clock [all_clocks]
@@ -41,12 +41,12 @@ check_placement
 detailed_route -output_drc $build/reports/route_drc.txt -bottom_routing_layer $bottom_route_layer \
     -top_routing_layer $top_route_layer -verbose 1
 check_antennas -report_file $build/reports/route_antenna.txt
-write_db $build/route/dpd_top.odb
+write_db $build/route/$top.odb
 
 # reports on extracted wires
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $build/route/dpd_top.spef
-read_spef $build/route/dpd_top.spef
+write_spef $build/route/$top.spef
+read_spef $build/route/$top.spef
 report_top_clock {SS FF}
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $build/reports/route_setup.txt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $build/reports/route_hold.txt

@@ -22,10 +22,10 @@ set corner_libs [dict create \
     TT [string map {_SS_ _TT_ _SS.lib _TT.lib} $top_libs] \
     FF [string map {_SS_ _FF_ _SS.lib _FF.lib} $top_libs]]
 
-# design
-set top dpd_top
+# design: the base, or the long-capture product from the same RTL
+set top [expr {[info exists ::env(TOP_DESIGN)] ? $::env(TOP_DESIGN) : "dpd_top"}]
 set build $::env(TOP_BUILD)
-set netlist $build/synth/dpd_top.v
+set netlist $build/synth/$top.v
 set sdc_func constraints/dpd_top_func.sdc
 set sdc_shift constraints/dpd_top_shift.sdc
 set tile_master dpd_tile
@@ -33,6 +33,8 @@ set tile_abstract $::env(TILE_ABSTRACT)
 
 # floorplan: the strip's grids, margins and memory rule, shared with the tile
 source [file join [file dirname [info script]] .. strip.tcl]
+# memories of words 256 to 511, in the long-capture product alone
+set long_capture_scope {high_half.*}
 # the tile order follows this hop from each tile to its east neighbour
 set tile_hop {ctrl_out[0] ctrl_in[0]}
 

@@ -8,15 +8,15 @@ set_thread_count $threads
 # one corner in the session, so that no other corner's delays reach the reports
 read_top_lefs
 read_top_corners [list $corner]
-read_db $build/final/dpd_top.odb
+read_db $build/final/$top.odb
 source $platform_dir/setRC.tcl
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $build/views/dpd_top_$corner.spef
+write_spef $build/views/${top}_$corner.spef
 
 # The timing view is written from the constraints without set_driving_cell,
 # since the timing model would count each port's driver into its arcs.
 set source [open $sdc_func]
-set model_sdc $build/views/dpd_top_model_$corner.sdc
+set model_sdc $build/views/${top}_model_$corner.sdc
 set model [open $model_sdc w]
 foreach line [split [read $source] \n] {
     if {![string match set_driving_cell* [string trim $line]]} { puts $model $line }
@@ -27,7 +27,7 @@ close $model
 set ::clock_tree_built 1
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
-read_spef $build/views/dpd_top_$corner.spef
+read_spef $build/views/${top}_$corner.spef
 foreach clock {clk hclk} {
     foreach side {max min} {
         report_checks -path_delay $side -path_group $clock -digits 1 -format end
@@ -35,4 +35,4 @@ foreach clock {clk hclk} {
 }
 report_tns -digits 1
 
-write_timing_model -library_name dpd_top_$corner -cell_name dpd_top $build/views/dpd_top_$corner.lib
+write_timing_model -library_name ${top}_$corner -cell_name $top $build/views/${top}_$corner.lib
