@@ -1,0 +1,137 @@
+include = ["signoff/dpd_top_c512.limits.toml", "signoff/dpd_top_c512.power.toml"]
+design = "designs/dpd_top_c512.json"
+patience = 3
+
+[files]
+synth = "build/dpd_top_c512/synth/dpd_top_c512.v"
+def = "build/dpd_top_c512/final/dpd_top_c512.def"
+gds = "build/dpd_top_c512/final/dpd_top_c512.gds"
+
+[[macro]]
+name = "dpd_tile"
+lef = "build/dpd_top_c512/tile/dpd_tile.lef"
+gds = "build/dpd_tile/final/dpd_tile.gds"
+lib = { slow = "build/dpd_tile/views/dpd_tile_SS.lib", typical = "build/dpd_tile/views/dpd_tile_TT.lib", fast = "build/dpd_tile/views/dpd_tile_FF.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+# the base's budget plus 2 mW for each of the two added capture memories, on
+# the base's workload traffic with its capture at 512 cycles
+[[goal]]
+figure = "power_mw"
+max = 210.9
+
+# memories idle in scan shift and at the first edge of each port's reset
+[[extra_bench]]
+top = "memory_idle_tb"
+files = ["tests/bench/memory_idle_tb.sv"]
+defines = ["DPD_TOP_C512"]
+plusargs = ["+test=shift", "+test=resets", "+test=read_ports"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpd_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpd_top_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[timing.port]]
+name = "frame_strobe"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.310]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2.0
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "an AHB-Lite slave serves a burst as single transfers and needs neither the burst kind, the protection bits nor the NONSEQ and SEQ distinction"
+
+# crossings between clk and hclk, and the reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture_engine.done_toggle", "u_load_lock.request_toggle", "u_loader.done_toggle", "u_read_client.request_toggle", "u_read_server.ack_toggle", "u_reset_hold.tile_reset", "u_slave.capture_toggle"]
+reason = "toggles of the command, completion and read handshakes, and the tile reset hold seen from hclk, each into a two-register synchroniser"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "hresetn"]
+reason = "the reset pins, synchronised for assertion and release in their own domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_compute_reset.second_stage", "u_fabric_reset.second_stage"]
+reason = "each domain's synchronised reset, synchronised again into the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_read_client.address"]
+to = ["u_read_server.address"]
+reason = "held in hclk from the request toggle until the acknowledge; taken on clk under the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_read_server.read_data"]
+to = ["u_read_client.result"]
+reason = "held in clk from the acknowledge toggle until the next request; taken on hclk under the synchronised acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_slave.capture_delay"]
+to = ["u_capture_engine.lag"]
+reason = "held in hclk from the capture command until its completion, since a write then gets ERROR; taken on clk under the synchronised capture command"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_slave.capture_long"]
+to = ["u_capture_engine.long_capture"]
+reason = "held in hclk from the capture command until its completion, since a write of CAPTURE_DEPTH then gets ERROR; taken on clk under the synchronised capture command"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_load_lock.bank", "u_load_lock.set"]
+to = ["u_loader.read_bank", "u_loader.read_address"]
+reason = "held in hclk while the load is locked; taken on clk under the synchronised load request"
