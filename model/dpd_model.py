@@ -20,7 +20,9 @@ BANK_SETS = 3
 SWAP_DELAY = 12
 SWAP_WINDOW = 15
 CAPTURE_WORDS = 256
+CAPTURE_DEPTHS = (256, 512)
 ADC_OFFSET = 16
+DELAY_MAX = 255
 
 
 def check_k(k):
@@ -189,10 +191,58 @@ def adc_capture_word(samples, valid):
     return word | (1 if valid else 0) << 48
 
 
-def capture_words(vectors_by_edge, obs_by_edge, first_edge):
-    codes = [code_capture_word(vectors_by_edge[first_edge + w]) for w in range(CAPTURE_WORDS)]
-    adc = [adc_capture_word(*obs_by_edge[first_edge + ADC_OFFSET + w]) for w in range(CAPTURE_WORDS)]
+def check_capture(delay, depth):
+    if not 0 <= delay <= DELAY_MAX:
+        raise ValueError(f"delay {delay} is outside 0 to {DELAY_MAX}")
+    if depth not in CAPTURE_DEPTHS:
+        raise ValueError(f"depth {depth} is not one of {CAPTURE_DEPTHS}")
+
+
+def capture_words(vectors_by_edge, obs_by_edge, first_edge, delay=0, depth=CAPTURE_WORDS):
+    """Words 0 to depth - 1 of both captures, for the first edge n0 of the code window.
+
+    vectors_by_edge[n] is the code_in vector and obs_by_edge[n] the (samples, valid)
+    pair sampled at edge n.
+    """
+    check_capture(delay, depth)
+    codes = [code_capture_word(vectors_by_edge[first_edge + w]) for w in range(depth)]
+    adc = [adc_capture_word(*obs_by_edge[first_edge + ADC_OFFSET + delay + w]) for w in range(depth)]
     return codes, adc
+
+
+def capture_edges(first_edge, delay=0, depth=CAPTURE_WORDS):
+    """Edges of a capture whose code window starts at edge n0 = first_edge."""
+    check_capture(delay, depth)
+    rise = first_edge - ADC_OFFSET
+    last_adc = first_edge + ADC_OFFSET + delay + depth
+    return {
+        "enable_rises": rise,
+        "enable_falls": last_adc + 1,
+        "strobes_dropped": (rise, last_adc),
+        "last_code_write": first_edge + ADC_OFFSET + 1 + depth - 1,
+        "last_adc_write": last_adc,
+    }
+
+
+def word_place(word):
+    """(SRAM of the pair, address in it) that holds capture word 0 to 511."""
+    if not 0 <= word < max(CAPTURE_DEPTHS):
+        raise ValueError(f"no capture word {word}")
+    return word // CAPTURE_WORDS, word % CAPTURE_WORDS
+
+
+def capture_word_address(word, adc, part=0):
+    """Bus address of 32-bit part of a capture word: parts 0 to 7 of a code word, 0 and 1 of an ADC word."""
+    word_place(word)
+    if adc:
+        return 0x1000 + 8 * word + 4 * part
+    return 0x2000 + 32 * word + 4 * part
+
+
+def depth_register(depth):
+    """CAPTURE_DEPTH as read back, and a write value that selects the depth."""
+    check_capture(0, depth)
+    return depth, 0x200 if depth == 512 else 0x000
 
 
 # hand-worked cases
@@ -286,6 +336,27 @@ def self_test():
     expect("adc word", adc_capture_word([1, -1, 0x123, -2048], True),
            1 | 0xFFF << 12 | 0x123 << 24 | 0x800 << 36 | 1 << 48)
     expect("vector packing", unpack_vector(pack_vector(list(range(-8, 8)))), list(range(-8, 8)))
+
+    # capture windows: edges as numbers stand for vectors and samples
+    vectors = {n: [n % 8192] * PHASES for n in range(2000)}
+    obs = {n: ([n % 2048, 0, 0, 0], n % 2 == 0) for n in range(2000)}
+    codes, adc = capture_words(vectors, obs, 100, delay=0, depth=512)
+    expect("long capture words", (len(codes), len(adc)), (512, 512))
+    expect("code word 256", unpack_vector(codes[256])[0], 356)
+    expect("adc word 255, D = 0", adc[255] & 0xFFF, 100 + 16 + 255)
+    codes, adc = capture_words(vectors, obs, 100, delay=255, depth=512)
+    expect("adc word 511, D = 255", adc[511] & 0xFFF, (100 + 16 + 255 + 511) % 2048)
+    short_codes, short_adc = capture_words(vectors, obs, 100, delay=255)
+    expect("depth 256 is the first half", (short_codes, short_adc), (codes[:256], adc[:256]))
+    edges = capture_edges(100, delay=0, depth=256)
+    expect("base enable edges", (edges["enable_rises"], edges["enable_falls"]), (84, 100 + 273))
+    edges = capture_edges(100, delay=7, depth=512)
+    expect("long enable falls", edges["enable_falls"], 100 + 512 + 17 + 7)
+    expect("long strobe window", edges["strobes_dropped"], (84, 100 + 512 + 16 + 7))
+    expect("word places", [word_place(w) for w in (0, 255, 256, 511)], [(0, 0), (0, 255), (1, 0), (1, 255)])
+    expect("high code address", capture_word_address(256, False), 0x4000)
+    expect("last adc address", capture_word_address(511, True, 1), 0x1FFC)
+    expect("depth register", (depth_register(256), depth_register(512)), ((256, 0), (512, 0x200)))
 
     for line in failures:
         print("FAIL", line)
