@@ -102,7 +102,8 @@ if {[llength $outer] == 2} {
     lassign $outer outer_code outer_adc
     set outer_width [um [[$outer_code getMaster] getWidth]]
     set outer_code_y [snap_down [expr {$die_height - [um [[$outer_code getMaster] getHeight]]}] $y_grid]
-    lappend places [list $outer_code 0 $outer_code_y] [list $outer_adc 0 0]
+    set outer_adc_y [snap_down [expr {$outer_code_y - $memory_gap - [um [[$outer_adc getMaster] getHeight]]}] $y_grid]
+    lappend places [list $outer_code 0 $outer_code_y] [list $outer_adc 0 $outer_adc_y]
     set offset [snap_up [expr {$outer_width + $memory_channel}] $x_grid]
 }
 set memories [concat $code_capture $adc_capture $banks]
