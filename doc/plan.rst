@@ -441,6 +441,47 @@ in which the loader does not read it), holds the 32-bit result in a register
 and returns the acknowledge toggle. The ``hclk`` side then returns the held
 word. A read costs 6 to 8 ``hclk`` cycles of wait states when the port is free.
 
+Long capture
+~~~~~~~~~~~~
+
+``dpd_top_c512`` is the same top with 512-word captures, for block RLS on
+records twice as long. The RTL is one: the top's parameter ``CAPTURE_DEPTH``
+is 256 in ``dpd_top`` and 512 when the define ``DPD_TOP_C512`` names the
+module ``dpd_top_c512``. Every part that the larger depth adds sits under a
+condition on that parameter, so at 256 the RTL elaborates to the base's
+logic, and ``dpd_top`` synthesizes to the same netlist as release 2.3's.
+
+============================ ==================================================================
+Part                         ``dpd_top_c512``
+============================ ==================================================================
+capture memories             a second ``fakeram7_256x256`` and ``fakeram_256x64`` (``high_half``)
+                             for words 256 to 511, behind the same wrappers
+capture engine               counters of 10 bits, loaded with -32; a depth register taken at the
+                             command, like the lag register
+AHB slave                    CAPTURE_DEPTH at 0x0024 (bit 9 of the write data), the wider
+                             capture decode, and ID bit 15 set
+read path                    13 address bits (bus bits 14:2) through the read handshake; the
+                             read server selects the SRAM of a pair by the word's bit 8
+============================ ==================================================================
+
+Word w of a capture is held at address w mod 256 of the first SRAM of its pair
+for w < 256 and of the second for w >= 256. Bit 8 of each write counter picks
+the SRAM, so only one SRAM of a pair is enabled in a cycle, and a read enables
+only the SRAM that holds the word. Both SRAMs of a pair share the address and
+write data nets from the engine, and each wrapper registers them for its own
+macro. At depth 256 a counter's bit 8 stops the writes at word 255 in either
+product, the capture ends when the ADC counter reaches 256, and every edge is
+that of the base. At depth 512 the writes stop when bit 9 is set and the
+capture ends when the ADC counter reaches 512. The code counter then reaches at
+most 512 + 255, below its wrap at 1,024.
+
+The depth is an ``hclk`` register of the slave that follows the rules of
+CAPTURE_DELAY: the slave refuses a write while CAPTURE_BUSY is 1 or
+COMPUTE_READY is 0, and the engine's depth register loads it under the
+synchronised capture command. It crosses as the delay does (see Crossings).
+The drop window of the swap control follows the capture enable, so it lasts
+for the whole capture at either depth.
+
 Crossings
 ~~~~~~~~~
 
@@ -448,7 +489,8 @@ Crossings
 Signal            Direction              Scheme
 ================= ====================== ======================================================
 load command      ``hclk`` to ``clk``    toggle and two-register synchroniser, bank and set held
-capture command   ``hclk`` to ``clk``    toggle and two-register synchroniser, capture delay held
+capture command   ``hclk`` to ``clk``    toggle and two-register synchroniser, capture delay
+                                         and depth held
 read request      ``hclk`` to ``clk``    toggle, address held until acknowledged
 read acknowledge  ``clk`` to ``hclk``    toggle, data held until the next request
 load done         ``clk`` to ``hclk``    toggle
