@@ -1,4 +1,4 @@
-foreach name {HANDOFF_LEVEL HANDOFF_MODE HANDOFF_SDC} {
+foreach name {HANDOFF_LEVEL HANDOFF_MODE HANDOFF_CONSTRAINTS HANDOFF_SDC} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
         error "flow/handoff_sdc.tcl: $name is not set"
     }
@@ -10,7 +10,7 @@ if {$level ni {tile top}} {
 source flow/$level/settings.tcl
 
 set mode $::env(HANDOFF_MODE)
-set mode_sdc constraints/${top}_$mode.sdc
+set mode_sdc $::env(HANDOFF_CONSTRAINTS)
 if {![file exists $mode_sdc]} {
     error "flow/handoff_sdc.tcl: no constraints $mode_sdc for mode $mode"
 }

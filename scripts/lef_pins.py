@@ -308,4 +308,5 @@ def main():
           f"{len(macro['pins'])} pins and {shapes} shapes as in {args.digest}")
 
 
-main()
+if __name__ == "__main__":
+    main()
