@@ -12,14 +12,20 @@ signoff run signoff/dpd_tile.toml -j 8 ${SIGNOFF_FLAGS:-} || status=1
 make top-all top-spare-picture || status=1
 signoff run signoff/dpd_top.toml -j 8 ${SIGNOFF_FLAGS:-} || status=1
 
-# hand-off set of both levels, with the top's footprint and pins against
-# release 1.2's and the tile against release 2.1's
+# the long-capture product, from the same RTL and tile
+make TOP=dpd_top_c512 top-all top-west-picture || status=1
+signoff run signoff/dpd_top_c512.toml -j 8 ${SIGNOFF_FLAGS:-} || status=1
+
+# hand-off set of the tile and both tops, with the base's footprint and pins
+# against release 1.2's, the long capture's pins against the base's and the
+# tile against release 2.1's
 make handoff || status=1
 make -k handoff-check || status=1
 make -k handoff-check-bad || status=1
 
 make -k checks || status=1
 make -k checks-bad || status=1
+make -k TOP=dpd_top_c512 checks || status=1
 
 echo "make signoff: exit $status"
 exit $status
