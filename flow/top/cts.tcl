@@ -84,17 +84,26 @@ set entry [trunk_buffer $trunk_buffer $entry_x $port_y clock_trunk_0]
 [$entry findITerm A] connect $clock_net
 set net [trunk_net clock_trunk_0_out]
 [$entry findITerm Y] connect $net
-set net [trunk_chain $net [list $entry_x $port_y] [list $middle $tree_y] $trunk_step $trunk_buffer clock_trunk v]
-trunk_tree $net $middle $leaves $tree_y $trunk_step $trunk_buffer clock_tile
+if {$register_tap_on_trunk} {
+    # the trunk passes the tap on its way east, and a buffer stands there
+    set west_half [lrange $leaves 0 [expr {[llength $leaves] / 2 - 1}]]
+    set tap_x [mean [lmap leaf $west_half { lindex $leaf 0 }]]
+    set tap_net [trunk_chain $net [list $entry_x $port_y] [list $tap_x $tree_y] $trunk_step $trunk_buffer clock_trunk v]
+    set net [trunk_chain $tap_net [list $tap_x $tree_y] [list $middle $tree_y] $trunk_step $trunk_buffer clock_trunk h]
+    trunk_tree $net $middle $leaves $tree_y $trunk_step $trunk_buffer clock_tile
+} else {
+    set net [trunk_chain $net [list $entry_x $port_y] [list $middle $tree_y] $trunk_step $trunk_buffer clock_trunk v]
+    trunk_tree $net $middle $leaves $tree_y $trunk_step $trunk_buffer clock_tile
 
-# register tree on its tap
-set tap_node {}
-foreach node $::trunk_nodes {
-    lassign $node level x
-    if {$level == $register_tap_level && ($tap_node eq "" || $x < [lindex $tap_node 1])} { set tap_node $node }
+    # register tree on its tap
+    set tap_node {}
+    foreach node $::trunk_nodes {
+        lassign $node level x
+        if {$level == $register_tap_level && ($tap_node eq "" || $x < [lindex $tap_node 1])} { set tap_node $node }
+    }
+    if {$tap_node eq ""} { error "cts: the trunk has no node of level $register_tap_level" }
+    lassign $tap_node level tap_x node_net tap_net
 }
-if {$tap_node eq ""} { error "cts: the trunk has no node of level $register_tap_level" }
-lassign $tap_node level tap_x node_net tap_net
 set tap [trunk_buffer $tap_buffer $tap_x $tree_y clock_tap_0]
 [$tap findITerm A] connect $tap_net
 set net [trunk_net clock_tap_0_out]
@@ -106,8 +115,9 @@ foreach root $register_roots {
     $root disconnect
     $root connect $register_net
 }
-puts [format "cts: trunk of %d buffers, %d tile pins from x %.3f, register tree on level %d at x %.3f" \
-    [llength $::trunk_buffers] [llength $leaves] $middle $register_tap_level $tap_x]
+puts [format "cts: trunk of %d buffers, %d tile pins from x %.3f, register tree on %s at x %.3f" \
+    [llength $::trunk_buffers] [llength $leaves] $middle \
+    [expr {$register_tap_on_trunk ? "the trunk" : "level $register_tap_level"}] $tap_x]
 detailed_placement
 
 # port budgets now count from the tree's mean arrival

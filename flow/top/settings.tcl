@@ -120,6 +120,12 @@ set trunk_row_offset 1.5
 # (code_out, capture) balance, and 5.8% of the cell area in hold buffers; an
 # aim of 12 added a delay buffer, gave 28 ps routed and 8.4%.
 set register_tap_level 1
+# In the long-capture product the register tree takes one level more (2,702
+# registers), and on the level 1 tap its registers arrived about 25 ps after
+# the tiles' at the fast corner, which the hold repair paid for on the capture
+# bus. There it hangs on the trunk where the trunk passes that node's place on
+# its way east, which skips the trunk's run to the middle and back.
+set register_tap_on_trunk [expr {$top eq "dpd_top_c512"}]
 set tap_buffer BUFx12f_ASAP7_75t_SL
 set register_offset 0
 # Each memory's clock pin (25 fF) gets a buffer of its own beside the memory.
