@@ -9,6 +9,44 @@ serializer to the south. These notes are for the chip's integration team and for
 the owners of those two partitions. The function is given in *Ibarra-DPD
 specification* and the ports and registers in *Ibarra-DPD interface*.
 
+From release 3.0 the partition is also built as ``dpd_top_c512``, which
+captures 512 cycles in six SRAMs and is 778.032 x 148.5 um. A chip uses either
+product in the same place. Everything in these notes holds for both, except
+where Changes in release 3.0 says otherwise.
+
+Changes in release 3.0
+----------------------
+
+Release 3.0 ships both products from one tree. ``dpd_top`` is release 2.3's
+block: its netlist, layout and abstract are equal to release 2.3's (hand-off
+check), and its function is unchanged.
+
+``dpd_top_c512`` differs from ``dpd_top`` in these points:
+
+=============================== ===============================================================
+Item                            ``dpd_top_c512``
+=============================== ===============================================================
+outline                         778.032 x 148.5 um (115,538 um2, 5.24:1), the base's strip
+                                grown by 40.608 um at the west end
+tiles                           the same 16 tiles of release 2.1, each 40.608 um east of its
+                                place in ``dpd_top``
+``code_in``, ``code_out`` pins  the base's order, layer and y, each at the base's offset from
+                                its tile, so 40.608 um east of its place in ``dpd_top``
+west and east pins              the base's order, layer and y
+SRAMs                           six: a second code capture and ADC capture in a column of
+                                their own at the west edge
+registers                       CAPTURE_DEPTH, capture words 256 to 511, ID bit 15 set
+                                (*Ibarra-DPD interface*, Long capture)
+power                           the base's budget plus 2 mW for each added SRAM (210.9 mW)
+=============================== ===============================================================
+
+The clocks, resets, port budgets, modes, scan chains and ports are those of
+``dpd_top``. Firmware written for ``dpd_top`` runs on ``dpd_top_c512``
+unchanged, since the depth resets to 256, unless it compares the whole of ID
+with the base's value or expects ERROR at the new addresses. The hand-off set
+holds both products, and the hand-off check holds the derivative's pins to
+the base's as in the table.
+
 Changes in release 2.3
 ----------------------
 
@@ -98,18 +136,20 @@ so the capture delay D, stay as they were for the same loop in cycles.
 Hand-off views
 --------------
 
-Release 2.0 is handed off as the files that ``make handoff`` collects from the
-final layouts of the tile and the top into ``build/handoff/dpd_tile/``
-and ``build/handoff/dpd_top/``. ``build/handoff/manifest.txt`` lists every file with
+A release is handed off as the files that ``make handoff`` collects from the
+final layouts of the tile and both tops into ``build/handoff/dpd_tile/``,
+``build/handoff/dpd_top/`` and ``build/handoff/dpd_top_c512/``. ``build/handoff/manifest.txt`` lists every file with
 its SHA-256 sum, together with the commit at which the set was collected and
 whether the working tree differed from that commit. Running
 ``sha256sum -c manifest.txt`` in ``build/handoff/`` checks a copy of the set.
 None of the files is committed. ``make handoff`` is run after ``make signoff``
-has built both levels, and with the layouts current it only copies the files
-and writes the constraints of the two modes. The tile's files are needed
+has built every level, and with the layouts current it only copies the files
+and writes the constraints of the two modes. Both tops take their constraints
+from ``constraints/dpd_top_func.sdc`` and ``constraints/dpd_top_shift.sdc``. The tile's files are needed
 wherever the top's netlist, GDS or timing is read with its hierarchy.
 
-In the table, NAME stands for ``dpd_tile`` or ``dpd_top``.
+In the table, NAME stands for ``dpd_tile``, ``dpd_top`` or ``dpd_top_c512``,
+and TOP for either top.
 
 ====================================== ==========================================================
 File                                   Contents
@@ -131,6 +171,10 @@ File                                   Contents
 ``NAME_func.sdc``, ``NAME_shift.sdc``  the constraints of each mode, written from the final layout
                                        and its SS parasitics, with the port budgets referred to
                                        one register (see Clocks)
+``TOP_pin_order.csv``                  place and layer of every ``code_in`` and ``code_out`` bit
+                                       (see Pin order)
+``TOP_tiles.csv``                      origin and orientation of each tile instance, which the
+                                       LEF does not carry
 ====================================== ==========================================================
 
 Sign-off and the project's own checks read these files where the flows write
