@@ -182,6 +182,12 @@ runs/$(TOP)_west.png: $(TOP_PICTURE_DEF) $(TOP_FLOW)/picture.tcl
 	TOP_PICTURE=$@ TOP_PICTURE_AREA="$(TOP_WEST_AREA)" QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash $(TOP_FLOW)/picture.tcl \
 		> $(TOP_LOGS)/west_picture.log 2>&1 || (tail -20 $(TOP_LOGS)/west_picture.log; exit 1)
 
+# the same area placed, before the clock trees and routing
+runs/$(TOP)_placed_west.png: $(TOP_BUILD)/place/$(TOP).def $(TOP_FLOW)/picture.tcl
+	mkdir -p $(TOP_LOGS) && TOP_BUILD=$(TOP_BUILD) TOP_DESIGN=$(TOP) TILE_ABSTRACT=$(TOP_TILE_ABSTRACT) TOP_PICTURE_DEF=$< \
+	TOP_PICTURE=$@ TOP_PICTURE_AREA="$(TOP_WEST_AREA)" QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash $(TOP_FLOW)/picture.tcl \
+		> $(TOP_LOGS)/placed_picture.log 2>&1 || (tail -20 $(TOP_LOGS)/placed_picture.log; exit 1)
+
 # the logic area between the memories and tile 0 with each spare group boxed
 runs/$(TOP)_spares.png: $(TOP_FINAL)/$(TOP).gds $(TOP_FINAL)/$(TOP).def flow/spare_picture.py
 	$(KLAYOUT) -zz -r flow/spare_picture.py -rd gds=$(TOP_FINAL)/$(TOP).gds -rd design_def=$(TOP_FINAL)/$(TOP).def \
@@ -194,7 +200,7 @@ $(TOP_POWER_SOURCES): $(TOP_FINAL)/$(TOP).def scripts/power_sources.py
 	python3 scripts/power_sources.py --def $< --out $@
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-views top-gds top-picture top-power
-.PHONY: top-spare-picture top-west-picture
+.PHONY: top-spare-picture top-west-picture top-placed-picture
 .PHONY: top-all top-early
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/pdn/$(TOP).odb
@@ -207,6 +213,7 @@ top-views: $(TOP_VIEWS)/$(TOP).lef $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/
 top-gds: $(TOP_FINAL)/$(TOP).gds
 top-picture: runs/$(TOP).png
 top-west-picture: runs/$(TOP)_west.png
+top-placed-picture: runs/$(TOP)_placed_west.png
 top-spare-picture: runs/$(TOP)_spares.png
 top-power: $(TOP_POWER_SOURCES)
 top-all: top-final top-views top-gds top-picture top-power

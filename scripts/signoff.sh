@@ -13,7 +13,7 @@ make top-all top-spare-picture || status=1
 signoff run signoff/dpd_top.toml -j 8 ${SIGNOFF_FLAGS:-} || status=1
 
 # the long-capture product, from the same RTL and tile
-make TOP=dpd_top_c512 top-all top-west-picture || status=1
+make TOP=dpd_top_c512 top-all top-west-picture top-placed-picture || status=1
 signoff run signoff/dpd_top_c512.toml -j 8 ${SIGNOFF_FLAGS:-} || status=1
 
 # hand-off set of the tile and both tops, with the base's footprint and pins
