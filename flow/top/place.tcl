@@ -84,6 +84,29 @@ if {[llength $plain]} { error "place: flops without a scan twin: [lrange $plain 
 global_connect
 puts "place: $swapped flops swapped for scan flops, [dict size $reset_stages] reset synchroniser stages kept"
 
+# The long capture's band holds about a quarter more cells than the base's,
+# and its north end spilled into the margin over tile 0, up to 19 um from the
+# band and beyond the spares' reach. There placement keeps out of the margins
+# over the tile row in global placement. The blockages go again before the
+# port buffers, which stand beside their pins in those margins.
+set margin_blockages {}
+if {$keep_tile_margins_clear} {
+    set row_x0 {}
+    set row_x1 {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $tile_master} continue
+        set box [$inst getBBox]
+        if {$row_x0 eq "" || [$box xMin] < $row_x0} { set row_x0 [$box xMin] }
+        if {$row_x1 eq "" || [$box xMax] > $row_x1} { set row_x1 [$box xMax] }
+        set row_y0 [$box yMin]
+        set row_y1 [$box yMax]
+    }
+    set die [$block getDieArea]
+    lappend margin_blockages [odb::dbBlockage_create $block $row_x0 $row_y1 $row_x1 [$die yMax]]
+    lappend margin_blockages [odb::dbBlockage_create $block $row_x0 [$die yMin] $row_x1 $row_y0]
+    puts "place: margins over the tile row kept clear from x [expr {$row_x0 / double($dbu)}] um"
+}
+
 # global placement; the scan inputs stay plain wires to tile 0 until the
 # chains are stitched, since the placer's repair would buffer them
 set chain_heads [get_nets -of_objects [get_ports scan_in*]]
@@ -93,6 +116,7 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_placement -timing_driven -routability_driven -density $place_density \
     -pad_left $place_padding -pad_right $place_padding
 unset_dont_touch $chain_heads
+foreach blockage $margin_blockages { odb::dbBlockage_destroy $blockage }
 
 # scan chains by location
 proc centre {inst} {

@@ -64,6 +64,7 @@ set code_pin_grid_spacing 0.072
 
 # placement
 set place_density 0.65
+set keep_tile_margins_clear [expr {$top eq "dpd_top_c512"}]
 set place_padding 1
 set signal_layers M2-M7
 set clock_layers M4-M7
