@@ -1,20 +1,41 @@
 include $(TOOLS_DIR)/checks.mk
 
-CHECK_DIR := $(BUILD_DIR)/checks
+# TOP=dpd_top_c512 checks the long-capture product, with the same tile, and
+# keeps its logs apart from the base's
+TOP ?= dpd_top
+CHECK_PRODUCT := $(TOP)
+CHECK_DIR := $(BUILD_DIR)/checks$(if $(filter-out dpd_top,$(CHECK_PRODUCT)),/$(CHECK_PRODUCT))
 CHECK_CASES := $(CHECK_DIR)/cases
 
 # the levels' final products; CORNER in a parasitics file's name stands for SS or FF
 CHECK_TILE_BUILD := $(BUILD_DIR)/dpd_tile
-CHECK_TOP_BUILD := $(BUILD_DIR)/dpd_top
+CHECK_TOP_BUILD := $(BUILD_DIR)/$(CHECK_PRODUCT)
 CHECK_TILE_NETLIST ?= $(CHECK_TILE_BUILD)/final/dpd_tile.v
 CHECK_TILE_DEF ?= $(CHECK_TILE_BUILD)/final/dpd_tile.def
 CHECK_TILE_LEF ?= $(CHECK_TILE_BUILD)/views/dpd_tile.lef
 CHECK_TILE_SPEF ?= $(CHECK_TILE_BUILD)/views/dpd_tile_CORNER.spef
-CHECK_TOP_NETLIST ?= $(CHECK_TOP_BUILD)/views/dpd_top.v
-CHECK_TOP_DEF ?= $(CHECK_TOP_BUILD)/final/dpd_top.def
-CHECK_TOP_SPEF ?= $(CHECK_TOP_BUILD)/views/dpd_top_CORNER.spef
+CHECK_TOP_NETLIST ?= $(CHECK_TOP_BUILD)/views/$(CHECK_PRODUCT).v
+CHECK_TOP_DEF ?= $(CHECK_TOP_BUILD)/final/$(CHECK_PRODUCT).def
+CHECK_TOP_SPEF ?= $(CHECK_TOP_BUILD)/views/$(CHECK_PRODUCT)_CORNER.spef
 CHECK_TILE_SYNTH ?= $(CHECK_TILE_BUILD)/synth/dpd_tile.v
-CHECK_TOP_SYNTH ?= $(CHECK_TOP_BUILD)/synth/dpd_top.v
+CHECK_TOP_SYNTH ?= $(CHECK_TOP_BUILD)/synth/$(CHECK_PRODUCT).v
+
+# what the product changes: its define, its SRAM count (the banks and the
+# captures) and, for the benches in tb/ that name dpd_top, a stand-in of that
+# name around the product's top
+ifeq ($(CHECK_PRODUCT),dpd_top)
+CHECK_DEFINES :=
+CHECK_SRAMS := 4
+CHECK_STAND_IN :=
+CHECK_SCOPE := dut
+else ifeq ($(CHECK_PRODUCT),dpd_top_c512)
+CHECK_DEFINES := DPD_TOP_C512
+CHECK_SRAMS := 6
+CHECK_STAND_IN := tests/sim/dpd_top_stand_in.sv
+CHECK_SCOPE := dut.u_product
+else ifneq ($(filter check% memory-%,$(MAKECMDGOALS)),)
+$(error the checks know the products dpd_top and dpd_top_c512, not $(CHECK_PRODUCT))
+endif
 
 # kit views: the tile's cells at a corner and the memories' single view
 CHECK_MEMORIES := fakeregfile_128x64 fakeram7_256x256 fakeram_256x64
@@ -186,9 +207,9 @@ spare_used_bad_case = failed=0; spare=$$(head -1 $(CHECK_SPARE_USED_top)); \
 # scan_en switching in shift, with the tester's delay after either clock, at SS and FF
 CHECK_SCAN_ENABLE := $(CHECK_DIR)/scan_enable
 
-# $(call scan_enable_timing,CORNER,TESTER DELAY,LOG)
+# $(call scan_enable_timing,CORNER,TESTER DELAY,LOG[,TOP NETLIST])
 scan_enable_timing = CHECK_CORNER=$(1) CHECK_LIBS="$(call check_libs,$(1))" CHECK_SDC=constraints/dpd_top_shift.sdc \
-	CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
+	CHECK_DESIGN=$(CHECK_PRODUCT) CHECK_MEMORIES=$(CHECK_SRAMS) CHECK_TOP_NETLIST=$(or $(4),$(CHECK_TOP_NETLIST)) CHECK_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
 	CHECK_TOP_SPEF=$(subst CORNER,$(1),$(CHECK_TOP_SPEF)) CHECK_TILE_SPEF=$(subst CORNER,$(1),$(CHECK_TILE_SPEF)) \
 	CHECK_TESTER_DELAY=$(2) $(CHECK_PNR_CMD) scripts/check_scan_enable.tcl > $(3) 2>&1
 
@@ -203,11 +224,24 @@ check-scan-enable:
 
 # a tester that switches scan_en 9.9 ns after the clock, 0.1 ns before the next edge
 check-scan-enable-bad:
-	@mkdir -p $(CHECK_SCAN_ENABLE) $(CHECK_CASES); failed=0; \
+	@mkdir -p $(CHECK_SCAN_ENABLE) $(CHECK_CASES); failed=0; bad=0; \
 	$(call scan_enable_timing,SS,9900,$(CHECK_CASES)/scan_enable_bad.log); \
 	$(call check_expect_failure,$(CHECK_CASES)/scan_enable_bad.log,scan enable with a late tester,\
 		'^FAIL scan enable SS setup to the memory enables and gates' '^FAIL scan enable SS setup to every endpoint'); \
-	exit $$failed
+	[ $$failed -eq 0 ] || bad=1; \
+	$(if $(filter dpd_top_c512,$(CHECK_PRODUCT)),$(scan_enable_second_case)) \
+	exit $$bad
+
+# the long-capture product with its second code capture's enable pin and
+# clock gate on the wrapper's register alone, which scan_en then no longer reaches
+scan_enable_second_case = failed=0; \
+	python3 tests/cases/make_old_memory_netlist.py --wrapper high_half.u_code_capture $(CHECK_TOP_NETLIST) \
+		$(CHECK_CASES)/scan_enable_second_top.v > $(CHECK_CASES)/scan_enable_second.log 2>&1 \
+		|| { cat $(CHECK_CASES)/scan_enable_second.log; exit 1; }; \
+	$(call scan_enable_timing,SS,2000,$(CHECK_CASES)/scan_enable_second.log,$(CHECK_CASES)/scan_enable_second_top.v); \
+	$(call check_expect_failure,$(CHECK_CASES)/scan_enable_second.log,scan enable with the second code capture ungated,\
+		'^FAIL scan enable SS: 2 of 16 memory pins on no path from scan_en: high_half[.]u_code_capture[.]u_macro/ce_in$(CHECK_COMMA) high_half[.]u_code_capture[.]u_gate[.]u_cell/ENA$$'); \
+	[ $$failed -eq 0 ] || bad=1;
 
 # flat timing of the array, one mode and corner a session: setup at SS, hold at SS and FF
 CHECK_TIMING := $(CHECK_DIR)/flat_timing
@@ -215,7 +249,7 @@ CHECK_SESSIONS := func:SS func:FF shift:SS shift:FF
 
 # $(call flat_timing,MODE,CORNER,SDC,LOG)
 flat_timing = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBS="$(call check_libs,$(2))" CHECK_SDC=$(strip $(3)) \
-	CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
+	CHECK_DESIGN=$(CHECK_PRODUCT) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
 	CHECK_TOP_SPEF=$(if $(filter none,$(CHECK_TOP_SPEF)),none,$(subst CORNER,$(2),$(CHECK_TOP_SPEF))) \
 	CHECK_TILE_SPEF=$(subst CORNER,$(2),$(CHECK_TILE_SPEF)) \
 	$(CHECK_PNR_CMD) scripts/check_flat_timing.tcl > $(strip $(4)) 2>&1
@@ -284,7 +318,7 @@ check-scan-tile: $(CHECK_CELLS)/cells.f
 # the top's reset synchronisers are its only flops without scan
 check-scan-top: $(CHECK_CELLS)/cells.f
 	@mkdir -p $(CHECK_SCAN); failed=0; \
-	$(call scan_check,top,dpd_top,18,4,$(CHECK_TOP_SPARE_FLOPS),$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST),$(CHECK_MEMORY_MODELS),SCAN_TOP); \
+	$(call scan_check,top,$(CHECK_PRODUCT),18,4,$(CHECK_TOP_SPARE_FLOPS),$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST),$(CHECK_MEMORY_MODELS) $(CHECK_STAND_IN),SCAN_TOP); \
 	exit $$failed
 
 check-scan-bad: $(CHECK_CELLS)/cells.f
@@ -305,14 +339,14 @@ CHECK_MEMORY := $(CHECK_DIR)/memory
 
 # $(call memory_scan_check,NAME,TOP NETLIST)
 memory_scan_check = start=$$(date +%s); \
-	CHECK_LIBS="$(call check_libs,SS)" CHECK_NETLISTS="$(CHECK_TILE_NETLIST) $(2)" CHECK_TOP=dpd_top CHECK_CHAINS=18 \
+	CHECK_LIBS="$(call check_libs,SS)" CHECK_NETLISTS="$(CHECK_TILE_NETLIST) $(2)" CHECK_TOP=$(CHECK_PRODUCT) CHECK_CHAINS=18 \
 	CHECK_PLAIN_FLOPS=4 CHECK_SPARE_FLOPS=$(CHECK_TOP_SPARE_FLOPS) CHECK_TABLE=$(CHECK_MEMORY)/$(1)_chains.txt $(CHECK_PNR_CMD) scripts/trace_scan_chains.tcl \
 	> $(CHECK_MEMORY)/$(1)_trace.log 2>&1; \
 	$(call check_verdict,$(CHECK_MEMORY)/$(1)_trace.log,memory scan trace $(1)); \
 	start=$$(date +%s); \
 	{ cat $(CHECK_CELLS)/cells.f; printf '%s\n' $(CHECK_MEMORY_MODELS) $(CHECK_TILE_NETLIST) $(2) tests/bench/memory_scan_tb.sv; } \
 		> $(CHECK_MEMORY)/$(1).f; \
-	$(call check_sim,$(CHECK_MEMORY)/$(1).f,memory_scan_tb,,,chains=$(CHECK_MEMORY)/$(1)_chains.txt) \
+	$(call check_sim,$(CHECK_MEMORY)/$(1).f,memory_scan_tb,$(CHECK_DEFINES),,chains=$(CHECK_MEMORY)/$(1)_chains.txt) \
 		> $(CHECK_MEMORY)/$(1)_sim.log 2>&1; \
 	$(call check_verdict,$(CHECK_MEMORY)/$(1)_sim.log,memory scan $(1))
 
@@ -346,10 +380,21 @@ CHECK_MEMORY_FAULTS_pins := '^FAIL memory scan: in shift: bank 0 write enable pi
 	'^FAIL memory scan: in shift: ADC capture enable pin not low'
 CHECK_MEMORY_ABSENT_pins := '^FAIL memory scan: .* clock pin changed' '^FAIL memory scan: after the shift: '
 
-# $(call memory_scan_bad,REWIRE,WHAT): the check on a netlist with REWIRE moved back
-# must fail with every fault of CHECK_MEMORY_FAULTS_REWIRE and none of CHECK_MEMORY_ABSENT_REWIRE
+# the long-capture product's second code capture alone, both its enable pin and its clock gate
+CHECK_MEMORY_FAULTS_second := '^FAIL memory scan: in shift: second code capture clock pin changed' \
+	'^FAIL memory scan: in shift: second code capture enable pin not low' \
+	'^FAIL memory scan: after the shift: second code capture word'
+CHECK_MEMORY_ABSENT_second := '^FAIL memory scan: [a-z ]+: (bank|code capture|ADC capture|second ADC capture)'
+
+CHECK_MEMORY_OPTIONS_both := --rewire both
+CHECK_MEMORY_OPTIONS_gates := --rewire gates
+CHECK_MEMORY_OPTIONS_pins := --rewire pins
+CHECK_MEMORY_OPTIONS_second := --rewire both --wrapper high_half.u_code_capture
+
+# $(call memory_scan_bad,CASE,WHAT): the check on a netlist with the ports of CASE moved back
+# must fail with every fault of CHECK_MEMORY_FAULTS_CASE and none of CHECK_MEMORY_ABSENT_CASE
 memory_scan_bad = failed=0; \
-	python3 tests/cases/make_old_memory_netlist.py --rewire $(1) $(CHECK_TOP_NETLIST) \
+	python3 tests/cases/make_old_memory_netlist.py $(CHECK_MEMORY_OPTIONS_$(1)) $(CHECK_TOP_NETLIST) \
 		$(CHECK_CASES)/memory_old_$(1)_top.v > $(CHECK_CASES)/memory_old_$(1).log 2>&1 \
 		|| { cat $(CHECK_CASES)/memory_old_$(1).log; exit 1; }; \
 	{ $(call memory_scan_check,bad_$(1),$(CHECK_CASES)/memory_old_$(1)_top.v); } > /dev/null; \
@@ -369,6 +414,7 @@ check-memory-scan-bad: $(CHECK_CELLS)/cells.f
 	$(call memory_scan_bad,both,release 2.0's ports); \
 	$(call memory_scan_bad,gates,release 2.0's clock gates); \
 	$(call memory_scan_bad,pins,release 2.0's enable pins); \
+	$(if $(filter dpd_top_c512,$(CHECK_PRODUCT)),$(call memory_scan_bad,second,the second code capture ungated);) \
 	exit $$bad
 
 # the memory bench on the RTL in the simulator, at the design's first clock period;
@@ -376,17 +422,18 @@ check-memory-scan-bad: $(CHECK_CELLS)/cells.f
 MEMORY_RTL_ROOT ?= .
 MEMORY_TEST_DIR ?= $(CHECK_DIR)/memory_test
 MEMORY_RUNS := shift resets read_ports
+MEMORY_DESIGN := designs/$(CHECK_PRODUCT).json
 
 .PHONY: memory-test memory-mutants
 memory-test: $(CHECK_CELLS)/cells.f
 	@mkdir -p $(MEMORY_TEST_DIR); failed=0; \
-	period=$$(python3 -c "import json; print(json.load(open('designs/dpd_top.json'))['clocks'][0]['period_ns'])") || exit 1; \
+	period=$$(python3 -c "import json; print(json.load(open('$(MEMORY_DESIGN)'))['clocks'][0]['period_ns'])") || exit 1; \
 	{ cat $(CHECK_CELLS)/cells.f; printf '%s\n' macros/*.sv; \
-	  python3 -c "import json; print('\n'.join('$(MEMORY_RTL_ROOT)/' + f for f in json.load(open('designs/dpd_top.json'))['files']))"; \
+	  python3 -c "import json; print('\n'.join('$(MEMORY_RTL_ROOT)/' + f for f in json.load(open('$(MEMORY_DESIGN)'))['files']))"; \
 	  echo tests/bench/memory_idle_tb.sv; } > $(MEMORY_TEST_DIR)/rtl.f || exit 1; \
 	for run in $(MEMORY_RUNS); do \
 		start=$$(date +%s); log=$(MEMORY_TEST_DIR)/$$run.log; \
-		$(call check_sim,$(MEMORY_TEST_DIR)/rtl.f,memory_idle_tb,,,test=$$run period_ns=$$period) > $$log 2>&1; status=$$?; \
+		$(call check_sim,$(MEMORY_TEST_DIR)/rtl.f,memory_idle_tb,$(CHECK_DEFINES),,test=$$run period_ns=$$period) > $$log 2>&1; status=$$?; \
 		if [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
 			echo "PASS memory bench $$run: $$(($$(date +%s) - start)) s"; \
 		else \
@@ -396,16 +443,16 @@ memory-test: $(CHECK_CELLS)/cells.f
 	done; exit $$failed
 
 memory-mutants:
-	@python3 tests/bench/memory_mutants.py $(CHECK_DIR)/memory_mutants
+	@python3 tests/bench/memory_mutants.py --top $(CHECK_PRODUCT) $(CHECK_DIR)/memory_mutants
 
 # reset: four states from unknown, on the synthesized and the final netlists of both levels
 CHECK_RESET := $(CHECK_DIR)/reset
 
 # $(call reset_check,NAME,TOP NETLIST,TILE NETLIST)
 reset_check = start=$$(date +%s); mkdir -p $(CHECK_RESET)/$(1); \
-	python3 tests/sim/reset_probes.py $(3) $(CHECK_RESET)/$(1)/reset_probes.svh > $(CHECK_RESET)/$(1).log 2>&1 \
+	python3 tests/sim/reset_probes.py --scope $(CHECK_SCOPE) $(3) $(CHECK_RESET)/$(1)/reset_probes.svh > $(CHECK_RESET)/$(1).log 2>&1 \
 		|| { cat $(CHECK_RESET)/$(1).log; exit 1; }; \
-	{ cat $(CHECK_CELLS)/cells.f; printf '%s\n' $(CHECK_MEMORY_MODELS) $(3) $(2) tb/reset_x_tb.sv; } > $(CHECK_RESET)/$(1).f; \
+	{ cat $(CHECK_CELLS)/cells.f; printf '%s\n' $(CHECK_MEMORY_MODELS) $(3) $(2) $(CHECK_STAND_IN) tb/reset_x_tb.sv; } > $(CHECK_RESET)/$(1).f; \
 	$(call check_sim,$(CHECK_RESET)/$(1).f,reset_x_tb,,$(CHECK_RESET)/$(1)) >> $(CHECK_RESET)/$(1).log 2>&1; \
 	$(call check_verdict,$(CHECK_RESET)/$(1).log,reset $(1))
 
@@ -437,7 +484,7 @@ CHECK_SCAN_ENDS := $(CHECK_DIR)/scan_ends
 scan_ends_check = start=$$(date +%s); mkdir -p $(CHECK_SCAN_ENDS); \
 	{ cat $(CHECK_CELLS)/cells.f; printf '%s\n' $(CHECK_MEMORY_MODELS) $(CHECK_TILE_NETLIST) $(2) tests/bench/scan_end_tb.sv; } \
 		> $(CHECK_SCAN_ENDS)/$(1).f; \
-	$(call check_sim,$(CHECK_SCAN_ENDS)/$(1).f,scan_end_tb) > $(CHECK_SCAN_ENDS)/$(1).log 2>&1; \
+	$(call check_sim,$(CHECK_SCAN_ENDS)/$(1).f,scan_end_tb,$(CHECK_DEFINES)) > $(CHECK_SCAN_ENDS)/$(1).log 2>&1; \
 	$(call check_verdict,$(CHECK_SCAN_ENDS)/$(1).log,scan ends $(1))
 
 # $(call scan_ends_bad,NAME,WHAT,FAULT PATTERNS,POSITIONS THAT MUST STAY KNOWN)

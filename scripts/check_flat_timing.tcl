@@ -1,4 +1,4 @@
-foreach name {CHECK_CORNER CHECK_MODE CHECK_LIBS CHECK_SDC CHECK_TOP_NETLIST CHECK_TILE_NETLIST CHECK_TOP_SPEF CHECK_TILE_SPEF} {
+foreach name {CHECK_CORNER CHECK_MODE CHECK_DESIGN CHECK_LIBS CHECK_SDC CHECK_TOP_NETLIST CHECK_TILE_NETLIST CHECK_TOP_SPEF CHECK_TILE_SPEF} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
         puts "FAIL flat timing: $name is not set"
         exit 1
@@ -29,7 +29,7 @@ set tiles 16
 foreach lib $::env(CHECK_LIBS) { read_liberty $lib }
 read_verilog $::env(CHECK_TILE_NETLIST)
 read_verilog $::env(CHECK_TOP_NETLIST)
-link_design dpd_top
+link_design $::env(CHECK_DESIGN)
 if {$top_spef ne "none"} { read_spef $top_spef }
 
 proc tile_name {phase} { return "tile\[$phase\].u_tile" }

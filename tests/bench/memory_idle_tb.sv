@@ -7,6 +7,7 @@ module memory_idle_tb;
     localparam logic [15:0] CAPTURE_ADDR = 16'h000C;
     localparam logic [15:0] IRQ_STATUS_ADDR = 16'h0010;
     localparam logic [15:0] CAPTURE_DELAY_ADDR = 16'h0020;
+    localparam logic [15:0] CAPTURE_DEPTH_ADDR = 16'h0024;
     localparam logic [15:0] ADC_BASE = 16'h1000;
     localparam logic [15:0] CODE_BASE = 16'h2000;
 
@@ -15,6 +16,13 @@ module memory_idle_tb;
 
     localparam int CAPTURE_BUSY = 1;
     localparam int COMPUTE_READY = 2;
+
+    // the long-capture product holds words 256 to 511 of each capture in a second SRAM
+`ifdef DPD_TOP_C512
+    localparam int CAPTURE_WORDS = 512;
+`else
+    localparam int CAPTURE_WORDS = 256;
+`endif
 
     // ports
     logic clk = 1'b0;
@@ -41,7 +49,11 @@ module memory_idle_tb;
     logic [17:0] scan_in = '0;
     wire  [17:0] scan_out;
 
+`ifdef DPD_TOP_C512
+    dpd_top_c512 dut (
+`else
     dpd_top dut (
+`endif
         .clk(clk),
         .rst_n(rst_n),
         .code_in(code_in),
@@ -152,9 +164,12 @@ module memory_idle_tb;
         $finish;
     endtask
 
+    // a shift run reads every word twice, so the watchdog grows with the capture
+    localparam int WATCHDOG_US = 400 * CAPTURE_WORDS / 256;
+
     initial begin
-        #400000;
-        fail("watchdog: the run did not end within 400 us");
+        #(WATCHDOG_US * 1000);
+        fail($sformatf("watchdog: the run did not end within %0d us", WATCHDOG_US));
         finish_run();
     end
 
@@ -253,8 +268,13 @@ module memory_idle_tb;
 
     // contents as last read
     logic [31:0] bank_seen [2][128][2];
-    logic [31:0] code_seen [256][8];
-    logic [31:0] adc_seen [256][2];
+    logic [31:0] code_seen [CAPTURE_WORDS][8];
+    logic [31:0] adc_seen [CAPTURE_WORDS][2];
+
+    // a capture word's SRAM: the first of its pair below word 256, the second from it
+    function automatic string capture_memory(input string kind, input int word);
+        return word < 256 ? kind : {"second ", kind};
+    endfunction
 
     function automatic logic [31:0] bank_value(input int pass, input int bank, input int word, input int high);
         logic [63:0] h = mix({32'(pass + 1), 8'(bank), 16'(word), 8'(high)});
@@ -281,10 +301,10 @@ module memory_idle_tb;
         write_ok(IRQ_STATUS_ADDR, 32'h3);
     endtask
 
-    // every 32-bit word of all four memories; with check set, each must equal the last reading
+    // every 32-bit word of all memories; with check set, each must equal the last reading
     task automatic read_all(input bit check, input string what);
         logic [31:0] data;
-        int changed [4] = '{0, 0, 0, 0};
+        int changed [6] = '{0, 0, 0, 0, 0, 0};
         for (int b = 0; b < 2; b++)
             for (int w = 0; w < 128; w++)
                 for (int h = 0; h < 2; h++) begin
@@ -296,27 +316,30 @@ module memory_idle_tb;
                     end
                     bank_seen[b][w][h] = data;
                 end
-        for (int w = 0; w < 256; w++)
+        for (int w = 0; w < CAPTURE_WORDS; w++)
             for (int s = 0; s < 8; s++) begin
                 read_ok(code_address(w, s), data);
                 if (check && data !== code_seen[w][s]) begin
-                    changed[2]++;
-                    fail($sformatf("%s: code capture word %0d slice %0d: 0x%08h, 0x%08h before", what, w, s,
-                                   data, code_seen[w][s]));
+                    changed[w < 256 ? 2 : 4]++;
+                    fail($sformatf("%s: %s word %0d slice %0d: 0x%08h, 0x%08h before", what,
+                                   capture_memory("code capture", w), w, s, data, code_seen[w][s]));
                 end
                 code_seen[w][s] = data;
             end
-        for (int w = 0; w < 256; w++)
+        for (int w = 0; w < CAPTURE_WORDS; w++)
             for (int h = 0; h < 2; h++) begin
                 read_ok(adc_address(w, h), data);
                 if (check && data !== adc_seen[w][h]) begin
-                    changed[3]++;
-                    fail($sformatf("%s: ADC capture word %0d bits %0d: 0x%08h, 0x%08h before", what, w,
-                                   h ? 63 : 31, data, adc_seen[w][h]));
+                    changed[w < 256 ? 3 : 5]++;
+                    fail($sformatf("%s: %s word %0d bits %0d: 0x%08h, 0x%08h before", what,
+                                   capture_memory("ADC capture", w), w, h ? 63 : 31, data, adc_seen[w][h]));
                 end
                 adc_seen[w][h] = data;
             end
-        if (check)
+        if (check && CAPTURE_WORDS > 256)
+            $display("%s: changed 32-bit words: bank 0 %0d of 256, bank 1 %0d of 256, code capture %0d of 2048, ADC capture %0d of 512, second code capture %0d of 2048, second ADC capture %0d of 512",
+                     what, changed[0], changed[1], changed[2], changed[3], changed[4], changed[5]);
+        else if (check)
             $display("%s: changed 32-bit words: bank 0 %0d of 256, bank 1 %0d of 256, code capture %0d of 2048, ADC capture %0d of 512",
                      what, changed[0], changed[1], changed[2], changed[3]);
     endtask
@@ -333,29 +356,32 @@ module memory_idle_tb;
         first = locate(command_edge, code_seen[0][0]);
         if (first < 0)
             return;
-        for (int w = 0; w < 256; w++) begin
+        for (int w = 0; w < CAPTURE_WORDS; w++) begin
             logic [255:0] code = {32'h0, code_history[(first + w) % HISTORY]};
             logic [63:0] adc = {15'h0, obs_history[(first + 16 + w) % HISTORY]};
             for (int s = 0; s < 8; s++)
                 if (code_seen[w][s] !== code[32*s +: 32])
-                    fail($sformatf("fill: code capture word %0d slice %0d reads 0x%08h, 0x%08h sampled", w, s,
-                                   code_seen[w][s], code[32*s +: 32]));
+                    fail($sformatf("fill: %s word %0d slice %0d reads 0x%08h, 0x%08h sampled",
+                                   capture_memory("code capture", w), w, s, code_seen[w][s], code[32*s +: 32]));
             for (int h = 0; h < 2; h++)
                 if (adc_seen[w][h] !== adc[32*h +: 32])
-                    fail($sformatf("fill: ADC capture word %0d half %0d reads 0x%08h, 0x%08h sampled", w, h,
-                                   adc_seen[w][h], adc[32*h +: 32]));
+                    fail($sformatf("fill: %s word %0d half %0d reads 0x%08h, 0x%08h sampled",
+                                   capture_memory("ADC capture", w), w, h, adc_seen[w][h], adc[32*h +: 32]));
         end
     endtask
 
     // Run shift: fill and read everything, then shift with bank writes, bank reads, captures
     // and capture reads going on. The read ports are idle too, so each read in shift returns
-    // the word that its memory's output held from the last read before the shift.
+    // the word that its memory's output held from the last read before the shift: the last
+    // word of each SRAM of a capture pair.
     task automatic run_shift();
         int command_edge;
         logic [31:0] bank_held [2][2];
-        logic [31:0] code_held [8];
-        logic [31:0] adc_held [2];
+        logic [31:0] code_held [CAPTURE_WORDS / 256][8];
+        logic [31:0] adc_held [CAPTURE_WORDS / 256][2];
 
+        if (CAPTURE_WORDS > 256)
+            write_ok(CAPTURE_DEPTH_ADDR, 32'h200);
         stream_on = 1;
         fill_banks(0);
         capture("fill", command_edge);
@@ -365,10 +391,12 @@ module memory_idle_tb;
         for (int b = 0; b < 2; b++)
             for (int h = 0; h < 2; h++)
                 bank_held[b][h] = bank_seen[b][127][h];
-        for (int s = 0; s < 8; s++)
-            code_held[s] = code_seen[255][s];
-        for (int h = 0; h < 2; h++)
-            adc_held[h] = adc_seen[255][h];
+        for (int half = 0; half < CAPTURE_WORDS / 256; half++) begin
+            for (int s = 0; s < 8; s++)
+                code_held[half][s] = code_seen[256 * half + 255][s];
+            for (int h = 0; h < 2; h++)
+                adc_held[half][h] = adc_seen[256 * half + 255][h];
+        end
 
         // shift, both clocks running
         @(negedge clk);
@@ -386,10 +414,13 @@ module memory_idle_tb;
         capture("capture in shift", command_edge);
         write_ok(CAPTURE_DELAY_ADDR, 32'd7);
         capture("capture in shift with a delay of 7", command_edge);
-        for (int i = 0; i < 8; i++) begin
-            read_check(code_address(i * 31, i), code_held[i], "code capture read in shift");
-            read_check(adc_address(i * 29, i % 2), adc_held[i % 2], "ADC capture read in shift");
-        end
+        for (int half = 0; half < CAPTURE_WORDS / 256; half++)
+            for (int i = 0; i < 8; i++) begin
+                read_check(code_address(256 * half + i * 31, i), code_held[half][i],
+                           {capture_memory("code capture", 256 * half), " read in shift"});
+                read_check(adc_address(256 * half + i * 29, i % 2), adc_held[half][i % 2],
+                           {capture_memory("ADC capture", 256 * half), " read in shift"});
+            end
         for (int i = 0; i < 24; i++)
             write_ok(bank_address(i % 2, 127 - i, i % 2), ~bank_value(1, i % 2, 127 - i, i % 2));
         stream_on = 0;
@@ -459,24 +490,32 @@ module memory_idle_tb;
     // Capture memories: rst_n falls in the clk cycle before edge k, so the engine's port is idle
     // from edge k + 2. Code word w of a capture whose word 0 holds the vector sampled at edge n0
     // reaches the macro at edge n0 + 18 + w, and so does ADC word w at a delay of 0. A capture
-    // cut this way leaves exactly k - n0 - 16 new words at the start of each memory.
+    // cut this way leaves exactly k - n0 - 16 new words at the start of each memory. From
+    // first_word 256 the sweep cuts a capture of 512 words in the second SRAM of each pair.
     localparam int CUT_WORDS = 16;
 
-    task automatic capture_reset_sweep();
+    task automatic capture_reset_sweep(input int first_word);
         int command_edge;
         int first;
         int lead;
+        logic [31:0] word0;
         logic [31:0] code_old [CUT_WORDS];
         logic [31:0] adc_old [CUT_WORDS];
+        string code_memory = capture_memory("code", first_word);
+        string adc_memory = capture_memory("ADC", first_word);
 
         stream_on = 1;
         capture("uncut capture", command_edge);
         stream_on = 0;
         for (int w = 0; w < CUT_WORDS; w++) begin
-            read_ok(code_address(w, 0), code_old[w]);
-            read_ok(adc_address(w, 0), adc_old[w]);
+            read_ok(code_address(first_word + w, 0), code_old[w]);
+            read_ok(adc_address(first_word + w, 0), adc_old[w]);
         end
-        first = locate(command_edge, code_old[0]);
+        if (first_word == 0)
+            word0 = code_old[0];
+        else
+            read_ok(code_address(0, 0), word0);
+        first = locate(command_edge, word0);
         lead = first - command_edge;
         $display("resets: word 0 holds the vector sampled %0d clk edges after the CAPTURE transfer", lead);
 
@@ -496,7 +535,7 @@ module memory_idle_tb;
             command_edge = clk_edge;
             if (error)
                 fail("CAPTURE before a compute reset got ERROR");
-            cut_edge = command_edge + lead + 16 + target;
+            cut_edge = command_edge + lead + 16 + first_word + target;
             while (clk_edge < cut_edge - 1)
                 @(negedge clk);
             rst_n = 1'b0;
@@ -506,33 +545,41 @@ module memory_idle_tb;
             repeat (5) @(negedge hclk);
             wait_status(COMPUTE_READY, 1, "COMPUTE_READY after rst_n");
             for (int w = 0; w < CUT_WORDS; w++) begin
-                read_ok(code_address(w, 0), code_now[w]);
-                read_ok(adc_address(w, 0), adc_now[w]);
+                read_ok(code_address(first_word + w, 0), code_now[w]);
+                read_ok(adc_address(first_word + w, 0), adc_now[w]);
             end
-            first = locate(command_edge, code_now[0]);
+            if (first_word == 0)
+                word0 = code_now[0];
+            else
+                read_ok(code_address(0, 0), word0);
+            first = locate(command_edge, word0);
             if (first < 0)
                 continue;
-            wanted = cut_edge - first - 16;
+            wanted = cut_edge - first - 16 - first_word;
             code_new = 0;
             adc_new = 0;
             for (int w = 0; w < CUT_WORDS; w++) begin
-                logic [31:0] code_sampled = code_history[(first + w) % HISTORY][31:0];
-                logic [31:0] adc_sampled = obs_history[(first + 16 + w) % HISTORY][31:0];
+                logic [31:0] code_sampled = code_history[(first + first_word + w) % HISTORY][31:0];
+                logic [31:0] adc_sampled = obs_history[(first + 16 + first_word + w) % HISTORY][31:0];
                 if (w < wanted) begin
                     if (code_now[w] !== code_sampled)
-                        fail($sformatf("cut capture, rst_n %0d edges after word 0: code word %0d 0x%08h, new 0x%08h expected",
-                                       cut_edge - first, w, code_now[w], code_sampled));
+                        fail($sformatf("cut capture, rst_n %0d edges after word %0d: %s word %0d 0x%08h, new 0x%08h expected",
+                                       cut_edge - first - first_word, first_word, code_memory, first_word + w,
+                                       code_now[w], code_sampled));
                     if (adc_now[w] !== adc_sampled)
-                        fail($sformatf("cut capture, rst_n %0d edges after word 0: ADC word %0d 0x%08h, new 0x%08h expected",
-                                       cut_edge - first, w, adc_now[w], adc_sampled));
+                        fail($sformatf("cut capture, rst_n %0d edges after word %0d: %s word %0d 0x%08h, new 0x%08h expected",
+                                       cut_edge - first - first_word, first_word, adc_memory, first_word + w,
+                                       adc_now[w], adc_sampled));
                 end else begin
                     if (code_now[w] !== code_old[w])
-                        fail($sformatf("cut capture, rst_n %0d edges after word 0: code word %0d 0x%08h, old 0x%08h expected%s",
-                                       cut_edge - first, w, code_now[w], code_old[w],
+                        fail($sformatf("cut capture, rst_n %0d edges after word %0d: %s word %0d 0x%08h, old 0x%08h expected%s",
+                                       cut_edge - first - first_word, first_word, code_memory, first_word + w,
+                                       code_now[w], code_old[w],
                                        code_now[w] === code_sampled ? " (new data written)" : ""));
                     if (adc_now[w] !== adc_old[w])
-                        fail($sformatf("cut capture, rst_n %0d edges after word 0: ADC word %0d 0x%08h, old 0x%08h expected%s",
-                                       cut_edge - first, w, adc_now[w], adc_old[w],
+                        fail($sformatf("cut capture, rst_n %0d edges after word %0d: %s word %0d 0x%08h, old 0x%08h expected%s",
+                                       cut_edge - first - first_word, first_word, adc_memory, first_word + w,
+                                       adc_now[w], adc_old[w],
                                        adc_now[w] === adc_sampled ? " (new data written)" : ""));
                 end
                 if (code_now[w] === code_sampled)
@@ -540,8 +587,8 @@ module memory_idle_tb;
                 if (adc_now[w] === adc_sampled)
                     adc_new++;
             end
-            $display("resets: rst_n first sampled low %0d clk edges after word 0's edge: %0d code and %0d ADC words new, %0d expected",
-                     cut_edge - first, code_new, adc_new, wanted);
+            $display("resets: rst_n first sampled low %0d clk edges after word %0d's edge: %0d %s and %0d %s words new, %0d expected",
+                     cut_edge - first - first_word, first_word, code_new, code_memory, adc_new, adc_memory, wanted);
             code_old = code_now;
             adc_old = adc_now;
         end
@@ -637,7 +684,11 @@ module memory_idle_tb;
 
     task automatic run_resets();
         bank_reset_sweep();
-        capture_reset_sweep();
+        capture_reset_sweep(0);
+        if (CAPTURE_WORDS > 256) begin
+            write_ok(CAPTURE_DEPTH_ADDR, 32'h200);
+            capture_reset_sweep(256);
+        end
     endtask
 
     initial begin

@@ -6,6 +6,8 @@ onto the enable register, as in release 2.0, and keep the other on the gated
 enable. The memory contents do not change with either, so the bench can't see
 them and they do not fail this run. The memory scan check on the final netlist
 kills both (make check-memory-scan-bad, its clock gate and enable pin cases).
+For the long-capture product (--top dpd_top_c512) the second SRAM of each
+capture pair also gets mutants that cut its scan enable or its reset.
 """
 
 import argparse
@@ -18,6 +20,7 @@ import time
 REGFILE = "rtl/common/dpd_regfile_128x64.sv"
 CODE_SRAM = "rtl/common/dpd_sram_256x256.sv"
 ADC_SRAM = "rtl/common/dpd_sram_256x64.sv"
+TOP = "rtl/top/dpd_top.sv"
 
 WRITE_PORT = "assign macro_write_enable = write_enable_q && write_reset_n && !scan_en;"
 READ_PORT = "assign macro_read_enable = read_enable_q && read_reset_n && !scan_en;"
@@ -55,6 +58,19 @@ WIRING_MUTANTS = [
     ]),
 ]
 
+# the second SRAM of each pair, named by its enable, which no other instance has
+HIGH_CODE = "      .scan_en    (scan_en),\n      .enable     ((capture_write && capture_high)"
+HIGH_ADC = "      .scan_en    (scan_en),\n      .enable     ((adc_write && adc_high)"
+HIGH_RESET = "      .reset_n    (engine_reset_n),\n"
+HIGH_HALF_MUTANTS = [
+    ("second_code_capture_no_scan", TOP, HIGH_CODE, HIGH_CODE.replace("(scan_en)", "(1'b0)")),
+    ("second_code_capture_no_reset", TOP, HIGH_RESET + HIGH_CODE,
+     HIGH_RESET.replace("(engine_reset_n)", "(1'b1)") + HIGH_CODE),
+    ("second_adc_capture_no_scan", TOP, HIGH_ADC, HIGH_ADC.replace("(scan_en)", "(1'b0)")),
+    ("second_adc_capture_no_reset", TOP, HIGH_RESET + HIGH_ADC,
+     HIGH_RESET.replace("(engine_reset_n)", "(1'b1)") + HIGH_ADC),
+]
+
 # name, edits, netlist case or None for a mutant the bench must catch
 MUTANTS = [(name, [(path, text, replacement)], None) for name, path, text, replacement in TERM_MUTANTS] + \
     [(name, edits, case) for name, case, edits in WIRING_MUTANTS]
@@ -64,6 +80,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("out", help="scratch folder, emptied first")
     parser.add_argument("--only", nargs="*", help="mutant names")
+    parser.add_argument("--top", default="dpd_top", choices=("dpd_top", "dpd_top_c512"), help="the product")
     args = parser.parse_args()
     project = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
     shutil.rmtree(args.out, ignore_errors=True)
@@ -71,7 +88,10 @@ def main():
 
     survivors = []
     left = []
-    chosen = [m for m in MUTANTS if not args.only or m[0] in args.only]
+    mutants = MUTANTS
+    if args.top == "dpd_top_c512":
+        mutants = mutants + [(name, [(path, text, replacement)], None) for name, path, text, replacement in HIGH_HALF_MUTANTS]
+    chosen = [m for m in mutants if not args.only or m[0] in args.only]
     for name, edits, case in chosen:
         root = os.path.join(args.out, name)
         shutil.copytree(os.path.join(project, "rtl"), os.path.join(root, "rtl"))
@@ -88,7 +108,7 @@ def main():
             survivors.append(name)
             continue
         start = time.time()
-        result = subprocess.run(["make", "-s", "memory-test", f"MEMORY_RTL_ROOT={root}",
+        result = subprocess.run(["make", "-s", "memory-test", f"TOP={args.top}", f"MEMORY_RTL_ROOT={root}",
                                  f"MEMORY_TEST_DIR={os.path.join(root, 'bench')}"],
                                 cwd=project, capture_output=True, text=True)
         with open(os.path.join(root, "bench.log"), "w") as handle:

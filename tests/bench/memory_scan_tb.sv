@@ -5,6 +5,7 @@ module memory_scan_tb;
     localparam logic [15:0] STATUS_ADDR = 16'h0004;
     localparam logic [15:0] CAPTURE_ADDR = 16'h000C;
     localparam logic [15:0] IRQ_STATUS_ADDR = 16'h0010;
+    localparam logic [15:0] CAPTURE_DEPTH_ADDR = 16'h0024;
     localparam logic [15:0] ADC_BASE = 16'h1000;
     localparam logic [15:0] CODE_BASE = 16'h2000;
 
@@ -15,6 +16,15 @@ module memory_scan_tb;
     localparam int COMPUTE_READY = 2;
     localparam int CHAINS = 18;
     localparam int EXTRA_SHIFT = 64;
+
+    // the long-capture product holds words 256 to 511 of each capture in a second SRAM
+`ifdef DPD_TOP_C512
+    localparam int CAPTURE_WORDS = 512;
+    localparam string MEMORY_COUNT = "six";
+`else
+    localparam int CAPTURE_WORDS = 256;
+    localparam string MEMORY_COUNT = "four";
+`endif
 
     logic clk = 1'b0;
     logic hclk = 1'b0;
@@ -38,7 +48,11 @@ module memory_scan_tb;
     logic [CHAINS-1:0] scan_in = '0;
     wire  [CHAINS-1:0] scan_out;
 
+`ifdef DPD_TOP_C512
+    dpd_top_c512 dut (
+`else
     dpd_top dut (
+`endif
         .clk(clk), .rst_n(rst_n), .code_in(code_in), .code_out(code_out),
         .obs_data(obs_data), .obs_valid(obs_valid), .frame_strobe(1'b0),
         .hclk(hclk), .hresetn(hresetn),
@@ -74,10 +88,28 @@ module memory_scan_tb;
     always @(posedge hclk) hclk_edge = hclk_edge + 1;
 
     // the macros' clock and enable pins, in the order bank 0 write, bank 0 read, bank 1 write,
-    // bank 1 read, code capture, ADC capture
+    // bank 1 read, code capture, ADC capture, and the second code and ADC captures
+`ifdef DPD_TOP_C512
+    localparam int PORTS = 8;
+    localparam string PORT_NAME [PORTS] = '{"bank 0 write", "bank 0 read", "bank 1 write", "bank 1 read",
+                                            "code capture", "ADC capture", "second code capture",
+                                            "second ADC capture"};
+    localparam string PIN_COUNT = "eight";
+    wire [PORTS-1:0] macro_clock = {
+        dut.\high_half.u_adc_capture.u_macro .clk, dut.\high_half.u_code_capture.u_macro .clk,
+        dut.\u_adc_capture.u_macro .clk, dut.\u_code_capture.u_macro .clk,
+        dut.\bank[1].u_bank.u_macro .rclk, dut.\bank[1].u_bank.u_macro .wclk,
+        dut.\bank[0].u_bank.u_macro .rclk, dut.\bank[0].u_bank.u_macro .wclk};
+    wire [PORTS-1:0] macro_enable = {
+        dut.\high_half.u_adc_capture.u_macro .ce_in, dut.\high_half.u_code_capture.u_macro .ce_in,
+        dut.\u_adc_capture.u_macro .ce_in, dut.\u_code_capture.u_macro .ce_in,
+        dut.\bank[1].u_bank.u_macro .ren_in, dut.\bank[1].u_bank.u_macro .wen_in,
+        dut.\bank[0].u_bank.u_macro .ren_in, dut.\bank[0].u_bank.u_macro .wen_in};
+`else
     localparam int PORTS = 6;
     localparam string PORT_NAME [PORTS] = '{"bank 0 write", "bank 0 read", "bank 1 write", "bank 1 read",
                                             "code capture", "ADC capture"};
+    localparam string PIN_COUNT = "six";
     wire [PORTS-1:0] macro_clock = {
         dut.\u_adc_capture.u_macro .clk, dut.\u_code_capture.u_macro .clk,
         dut.\bank[1].u_bank.u_macro .rclk, dut.\bank[1].u_bank.u_macro .wclk,
@@ -86,6 +118,7 @@ module memory_scan_tb;
         dut.\u_adc_capture.u_macro .ce_in, dut.\u_code_capture.u_macro .ce_in,
         dut.\bank[1].u_bank.u_macro .ren_in, dut.\bank[1].u_bank.u_macro .wen_in,
         dut.\bank[0].u_bank.u_macro .ren_in, dut.\bank[0].u_bank.u_macro .wen_in};
+`endif
 
     // watch 1: scan_en high; watch 2: scan_en low with both resets held
     int watch = 0;
@@ -160,7 +193,7 @@ module memory_scan_tb;
         finished = 1;
         $display("INFO memory scan: %0d AHB reads, %0d clk edges, %0.1f ns", reads, clk_edge, $realtime);
         if (failures == 0)
-            $display("PASS memory scan: every word of the four memories unchanged by the shift");
+            $display("PASS memory scan: every word of the %s memories unchanged by the shift", MEMORY_COUNT);
         else
             $error("FAIL memory scan: %0d failures", failures);
         $finish;
@@ -275,8 +308,13 @@ module memory_scan_tb;
 
     // contents as last read
     logic [31:0] bank_seen [2][128][2];
-    logic [31:0] code_seen [256][8];
-    logic [31:0] adc_seen [256][2];
+    logic [31:0] code_seen [CAPTURE_WORDS][8];
+    logic [31:0] adc_seen [CAPTURE_WORDS][2];
+
+    // a capture word's SRAM: the first of its pair below word 256, the second from it
+    function automatic string capture_memory(input string kind, input int word);
+        return word < 256 ? kind : {"second ", kind};
+    endfunction
 
     function automatic logic [31:0] bank_value(input int pass, input int bank, input int word, input int high);
         logic [63:0] h = mix({32'(pass + 1), 8'(bank), 16'(word), 8'(high)});
@@ -303,10 +341,10 @@ module memory_scan_tb;
         write_ok(IRQ_STATUS_ADDR, 32'h3);
     endtask
 
-    // every 32-bit word of all four memories; with check set, each must equal the last reading
+    // every 32-bit word of all memories; with check set, each must equal the last reading
     task automatic read_all(input bit check, input string what);
         logic [31:0] data;
-        int changed [4] = '{0, 0, 0, 0};
+        int changed [6] = '{0, 0, 0, 0, 0, 0};
         for (int b = 0; b < 2; b++)
             for (int w = 0; w < 128; w++)
                 for (int h = 0; h < 2; h++) begin
@@ -318,27 +356,30 @@ module memory_scan_tb;
                     end
                     bank_seen[b][w][h] = data;
                 end
-        for (int w = 0; w < 256; w++)
+        for (int w = 0; w < CAPTURE_WORDS; w++)
             for (int s = 0; s < 8; s++) begin
                 read_ok(code_address(w, s), data);
                 if (check && data !== code_seen[w][s]) begin
-                    changed[2]++;
-                    fail($sformatf("%s: code capture word %0d slice %0d: 0x%08h, 0x%08h before", what, w, s,
-                                   data, code_seen[w][s]));
+                    changed[w < 256 ? 2 : 4]++;
+                    fail($sformatf("%s: %s word %0d slice %0d: 0x%08h, 0x%08h before", what,
+                                   capture_memory("code capture", w), w, s, data, code_seen[w][s]));
                 end
                 code_seen[w][s] = data;
             end
-        for (int w = 0; w < 256; w++)
+        for (int w = 0; w < CAPTURE_WORDS; w++)
             for (int h = 0; h < 2; h++) begin
                 read_ok(adc_address(w, h), data);
                 if (check && data !== adc_seen[w][h]) begin
-                    changed[3]++;
-                    fail($sformatf("%s: ADC capture word %0d bits %0d: 0x%08h, 0x%08h before", what, w,
-                                   h ? 63 : 31, data, adc_seen[w][h]));
+                    changed[w < 256 ? 3 : 5]++;
+                    fail($sformatf("%s: %s word %0d bits %0d: 0x%08h, 0x%08h before", what,
+                                   capture_memory("ADC capture", w), w, h ? 63 : 31, data, adc_seen[w][h]));
                 end
                 adc_seen[w][h] = data;
             end
-        if (check)
+        if (check && CAPTURE_WORDS > 256)
+            $display("INFO memory scan %s: changed 32-bit words: bank 0 %0d of 256, bank 1 %0d of 256, code capture %0d of 2048, ADC capture %0d of 512, second code capture %0d of 2048, second ADC capture %0d of 512",
+                     what, changed[0], changed[1], changed[2], changed[3], changed[4], changed[5]);
+        else if (check)
             $display("INFO memory scan %s: changed 32-bit words: bank 0 %0d of 256, bank 1 %0d of 256, code capture %0d of 2048, ADC capture %0d of 512",
                      what, changed[0], changed[1], changed[2], changed[3]);
     endtask
@@ -355,17 +396,17 @@ module memory_scan_tb;
         first = locate(command_edge, code_seen[0][0]);
         if (first < 0)
             return;
-        for (int w = 0; w < 256; w++) begin
+        for (int w = 0; w < CAPTURE_WORDS; w++) begin
             logic [255:0] code = {32'h0, code_history[(first + w) % HISTORY]};
             logic [63:0] adc = {15'h0, obs_history[(first + 16 + w) % HISTORY]};
             for (int s = 0; s < 8; s++)
                 if (code_seen[w][s] !== code[32*s +: 32])
-                    fail($sformatf("fill: code capture word %0d slice %0d reads 0x%08h, 0x%08h sampled", w, s,
-                                   code_seen[w][s], code[32*s +: 32]));
+                    fail($sformatf("fill: %s word %0d slice %0d reads 0x%08h, 0x%08h sampled",
+                                   capture_memory("code capture", w), w, s, code_seen[w][s], code[32*s +: 32]));
             for (int h = 0; h < 2; h++)
                 if (adc_seen[w][h] !== adc[32*h +: 32])
-                    fail($sformatf("fill: ADC capture word %0d half %0d reads 0x%08h, 0x%08h sampled", w, h,
-                                   adc_seen[w][h], adc[32*h +: 32]));
+                    fail($sformatf("fill: %s word %0d half %0d reads 0x%08h, 0x%08h sampled",
+                                   capture_memory("ADC capture", w), w, h, adc_seen[w][h], adc[32*h +: 32]));
         end
     endtask
 
@@ -418,7 +459,7 @@ module memory_scan_tb;
                 fail($sformatf("%s: %s enable pin not low at %0d samples", what, PORT_NAME[p], enable_high[window][p]));
         end
         if (clock_changes[window].sum() == 0 && enable_high[window].sum() == 0)
-            $display("PASS memory scan %s: the six macro clock pins still and their enable pins low", what);
+            $display("PASS memory scan %s: the %s macro clock pins still and their enable pins low", what, PIN_COUNT);
     endtask
 
     initial begin
@@ -429,6 +470,8 @@ module memory_scan_tb;
         foreach (chain_length[i]) if (chain_length[i] > longest) longest = chain_length[i];
 
         power_up();
+        if (CAPTURE_WORDS > 256)
+            write_ok(CAPTURE_DEPTH_ADDR, 32'h200);
         stream_on = 1;
         fill_banks(0);
         capture("fill", command_edge);

@@ -16,7 +16,11 @@ module scan_end_tb;
   wire ahb_hreadyout, ahb_hresp, irq;
   wire [17:0] scan_out;
 
+`ifdef DPD_TOP_C512
+  dpd_top_c512 dut (
+`else
   dpd_top dut (
+`endif
     .clk(clk), .hclk(hclk), .rst_n(rst_n), .hresetn(hresetn), .test_mode(test_mode), .scan_en(scan_en),
     .scan_in('0), .scan_out(scan_out),
     .code_in('0), .code_out(), .obs_data('0), .obs_valid(1'b0), .frame_strobe(1'b0),

@@ -27,9 +27,9 @@ class Netlist:
         self.text = text
         self.instances = {}
         self.driver = {}
-        header = re.search(r"^module\s+dpd_top\b.*?\);\n", text, re.M | re.S)
+        header = re.search(r"^module\s+dpd_top(_c512)?\b.*?\);\n", text, re.M | re.S)
         if not header:
-            raise SystemExit("not found: module dpd_top")
+            raise SystemExit("not found: module dpd_top or dpd_top_c512")
         end = re.search(r"^endmodule", text[header.end():], re.M)
         self.body_start, self.body_end = header.end(), header.end() + end.start()
         for match in INSTANCE.finditer(text, self.body_start, self.body_end):

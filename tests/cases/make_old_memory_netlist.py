@@ -6,7 +6,9 @@ enable (register, reset and scan enable) back to the wrapper's enable register
 alone. With --rewire gates only the clock gates are moved and the macro enable
 pins keep the gated enable, and with --rewire pins it is the other way round.
 The scan flip-flops have only an inverted output, so each port gets an
-inverter after its register.
+inverter after its register. --wrapper limits the change to the named
+wrappers, such as the long-capture product's second code capture
+(high_half.u_code_capture), which release 2.0 did not have.
 """
 
 import argparse
@@ -20,7 +22,10 @@ PORTS = [
     ("bank[1].u_bank", "read_enable_q", "ren_in", "u_read_gate"),
     ("u_code_capture", "enable_q", "ce_in", "u_gate"),
     ("u_adc_capture", "enable_q", "ce_in", "u_gate"),
+    ("high_half.u_code_capture", "enable_q", "ce_in", "u_gate"),
+    ("high_half.u_adc_capture", "enable_q", "ce_in", "u_gate"),
 ]
+RELEASE_2_0 = [wrapper for wrapper, *_ in PORTS if not wrapper.startswith("high_half.")]
 
 
 def instance_span(text, name):
@@ -38,14 +43,19 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--rewire", choices=("both", "gates", "pins"), default="both",
                         help="what moves to the enable register: the macro pins and the clock gates, or one of them")
+    parser.add_argument("--wrapper", action="append", choices=[wrapper for wrapper, *_ in PORTS],
+                        help="a wrapper whose ports move; all of release 2.0's if none is given")
     args = parser.parse_args()
     text = open(args.netlist).read()
-    if "module dpd_top" not in text:
-        raise SystemExit("no module dpd_top in the netlist")
+    module = re.search(r"^module (dpd_top\w*) ", text, re.M)
+    if not module:
+        raise SystemExit("no module dpd_top or dpd_top_c512 in the netlist")
 
     wires = []
     inverters = []
     for index, (wrapper, register, pin, gate) in enumerate(PORTS):
+        if wrapper not in (args.wrapper or RELEASE_2_0):
+            continue
         start, end = instance_span(text, f"{wrapper}.{register}$")
         output = re.search(r"\.QN\(([^)]+)\)", text[start:end])
         if not output:
@@ -68,7 +78,7 @@ def main():
         moved = {"both": f"{pin} and {gate} enable", "gates": f"{gate} enable", "pins": pin}[args.rewire]
         print(f"{wrapper}: {moved} moved to {register}")
 
-    module_start = text.index("module dpd_top")
+    module_start = text.index(module.group(0))
     header_end = text.index(");", module_start) + 2
     module_end = text.index("endmodule", module_start)
     text = text[:header_end] + "\n" + "".join(wires) + text[header_end:module_end] + "".join(inverters) + text[module_end:]

@@ -27,6 +27,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist", help="the tile's netlist")
     parser.add_argument("out", help="the SystemVerilog file to write")
+    parser.add_argument("--scope", default="dut", help="the product's top in the bench, dut or below it")
     args = parser.parse_args()
 
     flops = re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s+\\(\S+)\s+\(", open(args.netlist).read(), re.M)
@@ -43,7 +44,7 @@ def main():
     index = 0
     for tile in range(TILES):
         for label, name in probes:
-            lines.append(f"assign probe[{index}] = dut.\\tile[{tile}].u_tile .\\{name} .QN;")
+            lines.append(f"assign probe[{index}] = {args.scope}.\\tile[{tile}].u_tile .\\{name} .QN;")
             lines.append(f'initial probe_name[{index}] = "tile[{tile}] {name}";')
             index += 1
     with open(args.out, "w") as handle:
