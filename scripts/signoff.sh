@@ -26,6 +26,9 @@ make -k handoff-check-bad || status=1
 make -k checks || status=1
 make -k checks-bad || status=1
 make -k TOP=dpd_top_c512 checks || status=1
+# the bad inputs of the checks that read the six memories; the others are
+# planted on the base's layout
+make -k TOP=dpd_top_c512 check-scan-enable-bad check-memory-scan-bad || status=1
 
 echo "make signoff: exit $status"
 exit $status
