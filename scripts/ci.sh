@@ -26,6 +26,9 @@ step() {
 step tile_function signoff run signoff/dpd_tile.toml --out build/ci/signoff_tile --only lock,design,bench,mutants,coverage -j 8
 step memory_bench make memory-test
 step top_function signoff run signoff/dpd_top.toml --out build/ci/signoff_top --only lock,design,bench,mutants,coverage -j 8
+# the long-capture product: its bench, the memory bench on six SRAMs
+step c512_function signoff run signoff/dpd_top_c512.toml --out build/ci/signoff_c512 --only design,bench,mutants,coverage -j 8
+step c512_memory_bench make TOP=dpd_top_c512 memory-test
 # the capture strobe rule
 step strobe_mutants make strobe-mutants
 step capture_series make capture-series-test
@@ -44,6 +47,10 @@ step top_floorplan make top-check
 step top_floorplan_bad make top-check-bad
 step top_structure make check-structure
 step top_structure_bad make check-structure-bad
+step c512_place make TOP=dpd_top_c512 top-place
+step c512_early make TOP=dpd_top_c512 top-early
+step c512_floorplan make TOP=dpd_top_c512 top-check
+step c512_structure make TOP=dpd_top_c512 check-structure
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
