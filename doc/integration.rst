@@ -11,8 +11,10 @@ specification* and the ports and registers in *Ibarra-DPD interface*.
 
 From release 3.0 the partition is also built as ``dpd_top_c512``, which
 captures 512 cycles in six SRAMs and is 778.032 x 148.5 um. A chip uses either
-product in the same place. Everything in these notes holds for both, except
-where Changes in release 3.0 says otherwise.
+product with the tiles and the east edge in the same place, so the
+derivative's origin lies 40.608 um further west. The notes below give the
+base's figures. Changes in release 3.0 gives what differs for
+``dpd_top_c512``, and its figures are in the run record of release 3.0.
 
 Changes in release 3.0
 ----------------------
@@ -40,10 +42,16 @@ registers                       CAPTURE_DEPTH, capture words 256 to 511, ID bit 
 power                           the base's budget plus 2 mW for each added SRAM (210.9 mW)
 =============================== ===============================================================
 
-The clocks, resets, port budgets, modes, scan chains and ports are those of
-``dpd_top``. Firmware written for ``dpd_top`` runs on ``dpd_top_c512``
-unchanged, since the depth resets to 256, unless it compares the whole of ID
-with the base's value or expects ERROR at the new addresses. The hand-off set
+The clocks, resets, port budgets, modes and ports are those of ``dpd_top``,
+and so are the number, order and clocks of the scan chains. Chains 16 and 17
+hold the top's own flops, more of them in ``dpd_top_c512``, so their lengths,
+and whether chain 17 inverts, come from the derivative's own scan check and
+not from the table in Scan. Its M9 straps keep the base's pitch of 50.08 um
+from its own origin, so the chip's straps must be placed for the product it
+uses. Firmware written for ``dpd_top`` runs on ``dpd_top_c512`` unchanged,
+since the depth resets to 256, unless it compares the whole of ID with the
+base's value, takes ID bits 15:8 as the version (they read 0x83), or expects
+ERROR at the new addresses. The hand-off set
 holds both products, and the hand-off check holds the derivative's pins to
 the base's as in the table.
 

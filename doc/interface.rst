@@ -8,8 +8,9 @@ edge n" was on the pin in the cycle before edge n.
 
 The partition is built as two products from one RTL. ``dpd_top`` captures 256
 cycles. ``dpd_top_c512`` can capture 512 cycles and otherwise has the same
-ports, registers and timing. Everything below holds for both, and Long capture
-lists what ``dpd_top_c512`` adds.
+ports, registers and timing. Everything below holds for both products with
+captures of 256 words. Long capture lists what ``dpd_top_c512`` adds and gives
+the capture rules at 512 words.
 
 Ports
 -----
@@ -248,15 +249,17 @@ Capture, with 256 replaced by N:
 - a reset ends a capture as in Resets, whatever its depth.
 
 At N = 256, ``dpd_top_c512`` behaves as ``dpd_top`` cycle for cycle at every
-port, and words 256 to 511 keep their contents. A capture at N = 256 after one
+port for every access that the base defines, except that ID bit 15 reads 1,
+and words 256 to 511 keep their contents. A capture at N = 256 after one
 at N = 512 therefore leaves the second half of the previous capture in words
 256 to 511. Neither SRAM of a pair is cleared, and the words of a capture
 that a reset ends follow Resets.
 
 Firmware written for ``dpd_top`` runs unchanged on ``dpd_top_c512``, since the
-depth resets to 256, unless it compares the whole of ID with the base's value
-or relies on ERROR at the new addresses. It can tell the products apart by ID
-bit 15.
+depth resets to 256, unless it compares the whole of ID with the base's value,
+reads bits 15:8 of ID as the version (they read 0x83 on ``dpd_top_c512``), or
+relies on ERROR at the new addresses. It can tell the products apart by ID
+bit 15 and should take the version from bits 14:8.
 
 Transfers
 ---------

@@ -10,7 +10,8 @@ every compute cycle produces 16 corrected codes with no stall. Coefficients are
 written by firmware over AHB-Lite into two coefficient banks, loaded into the
 standby set of every tile and made active at a frame strobe. A capture engine
 records 256 cycles of input codes and observation ADC samples for the block RLS
-that runs in firmware.
+that runs in firmware. The same RTL also builds ``dpd_top_c512``, which records
+512 cycles in six SRAMs (see Long capture) and is otherwise the same block.
 
 This document is the specification. The ports and registers as seen from
 outside are given in *Ibarra-DPD interface*, the review findings in
@@ -279,6 +280,10 @@ coefficient bank 0 and 1  ``fakeregfile_128x64`` 8.36 x 33.6        write ``hclk
 code capture              ``fakeram7_256x256``   33.25 x 84.0       ``clk``          one vector of 16 codes a word
 ADC capture               ``fakeram_256x64``     16.72 x 42.0       ``clk``          four samples and the valid bit a word
 ========================= ====================== ================== ================ ================================================
+
+``dpd_top_c512`` has a second code capture and a second ADC capture of the same
+kinds for words 256 to 511, so six macros, and their wrappers are those of the
+first pair.
 
 A set holds 16·(3 + K) coefficients, exactly 3·(3 + K) words of 64 bits (42
 words at K = 11). Set j of a bank starts at word 3·(3 + K)·j. Within a set, words
@@ -549,7 +554,13 @@ Clocks
 ``clk`` enters at the west end. A balanced tree in the north margin drives the
 top's registers and the ``clk`` pin of every tile with equal wire length, so
 that every tile receives the same insertion delay, and each tile builds its own
-tree from that pin. ``hclk`` is used only in the top region. The clock gates are
+tree from that pin. In ``dpd_top`` the register tree hangs on the wire into the
+westmost node of the tile tree's first level. In ``dpd_top_c512`` its 2,702
+registers need one level of tree more, and on that tap they arrived about
+25 ps after the tiles' registers at FF, which hold repair paid for on the
+capture bus from tile 0. There it hangs on the trunk where the trunk passes
+that node on its way east to the middle of the row, and delay buffers at its
+root bring its mean arrival to within 10 ps of the tiles' registers. ``hclk`` is used only in the top region. The clock gates are
 the kit's integrated clock gates behind a wrapper, and each takes ``scan_en`` on
 its test enable, except the memories' gates (see Memories). The memory clock
 gates stand beside their macro's clock pin and hang on the register trees
@@ -690,6 +701,34 @@ of the memories' halo. The top's logic
 fills the band between the SRAMs and tile 0, and the west-edge pins, which are
 on M6, route to it over the SRAMs. Each ``code_in`` pin on the north edge lies over its
 own tile's input pins, and each ``code_out`` pin under its output pins.
+
+``dpd_top_c512`` keeps the base's row height, tile pitch and channels and
+grows at the west end only. Its second pair of capture SRAMs takes a column of
+its own at the west edge, and the base's four memories and the rest of the
+strip move east by the column's width and one memory channel, 33.25 + 7.0 um
+rounded up to the grid, 40.608 um. The column's code capture stands at the
+north as the base's does, and its ADC capture at the top of the space below
+it (y = 17.28 um), so that the ADC capture's wires cross the base's memories
+above the banks, which end at 33.6 um, rather than over their pin edges. Both
+face east, and their wires reach the logic band over the base's memories on
+M5 to M7, above the memories' obstructions. The die is 778.032 x 148.5 um
+(115,538 um2, 5.24:1), within the 118,000 um2 of the derivative's goal, and its
+north, south and west pins keep the base's order, the code pins at the base's
+offsets from their tiles.
+
+=================================== ========================================================
+Placement of the long capture       Reason
+=================================== ========================================================
+second pair west of the base's      both pairs face east and share the write data and
+memories, in one column             address from the engine; the base's memories keep the
+                                    places that release 2.3 closed
+second ADC capture at y = 17.28 um  at y = 0 its wires crossed the banks, and global routing
+                                    reported 53 congested spots at bank 1's pin edge after
+                                    the clock tree; 9 after the move
+margins over the tile row blocked   the band holds about a quarter more cells than the
+in global placement                 base's, and 199 cells had spilled over tile 0, 24 of them
+                                    beyond 20 um of a spare
+=================================== ========================================================
 
 Inside a tile the input registers and alignment sit along the north edge, the
 feedthrough band (wrap, history, capture, load and control) lies just below
@@ -988,7 +1027,12 @@ counted. Release 1.2 drew 10.82 mW a tile and 184.71 mW for the top with its
 cycle gives 11.54 and 197.0 mW, and release 2.0 allows 5% above that: at most
 12.1 mW a tile and 206.9 mW for the top. The top's figure counts each tile at
 the tile's own figure, and each memory at its Liberty power plus the 2 mW a
-macro that the specification states for the static drop. Leakage at TT was
+macro that the specification states for the static drop.
+``dpd_top_c512`` may draw 2 mW more for each of its two added SRAMs, at most
+210.9 mW. Its workload is the base's load and swap traffic with one capture of
+512 words added, so that the second pair's writes, the deskew and the wrapper
+registers of both pairs are clocked in the figure, while the base's workload
+has no capture. Leakage at TT was
 0.03 mW a tile in release 1.2. The SLVT cells that the shorter period needs
 cost power mainly through their internal energy, which the kit's TT views give
 as 35 to 100% above LVT for the same cell, while their input capacitance is
@@ -1019,4 +1063,5 @@ the capture delay is part of the RTL, and both levels are built again from
 their sources in release 1.2's outline, with its pins and pin order.
 Release 2.1 added the spare cells. Release 2.2 drops frame strobes during a
 capture, as a metal-only change on release 2.1's routed top, and its tile is
-release 2.1's.
+release 2.1's. Release 2.3 took that change into the RTL. Release 3.0 adds
+``dpd_top_c512`` beside ``dpd_top``, which is release 2.3's block.

@@ -234,9 +234,29 @@ def word_place(word):
 def capture_word_address(word, adc, part=0):
     """Bus address of 32-bit part of a capture word: parts 0 to 7 of a code word, 0 and 1 of an ADC word."""
     word_place(word)
+    parts = 2 if adc else 8
+    if not 0 <= part < parts:
+        raise ValueError(f"no part {part} of a{'n ADC' if adc else ' code'} word")
     if adc:
         return 0x1000 + 8 * word + 4 * part
     return 0x2000 + 32 * word + 4 * part
+
+
+def capture_image(old, new, delay=0, depth=CAPTURE_WORDS, written=None):
+    """The 512 words of one capture memory pair after a capture.
+
+    old holds the 512 words before it and new the capture's words 0 to
+    depth - 1 (capture_words). Words from depth on keep their old contents.
+    A reset that stops the capture after `written` words of the code window
+    leaves code words 0 to written - 1 and ADC words 0 to written - delay - 1
+    new, as the interface's Resets section gives it; new is then the code or
+    the ADC list, chosen by passing delay=0 for the codes.
+    """
+    check_capture(delay, depth)
+    if len(old) != max(CAPTURE_DEPTHS) or len(new) < depth:
+        raise ValueError("old needs 512 words and new the capture's words")
+    count = depth if written is None else max(0, min(depth, written - delay))
+    return list(new[:count]) + list(old[count:])
 
 
 def depth_register(depth):
@@ -357,6 +377,16 @@ def self_test():
     expect("high code address", capture_word_address(256, False), 0x4000)
     expect("last adc address", capture_word_address(511, True, 1), 0x1FFC)
     expect("depth register", (depth_register(256), depth_register(512)), ((256, 0), (512, 0x200)))
+    old = [-1] * 512
+    expect("short capture keeps the second half", capture_image(old, list(range(256)))[255:258], [255, -1, -1])
+    expect("long capture", capture_image(old, list(range(512)), depth=512)[511], 511)
+    expect("cut code window", capture_image(old, list(range(512)), depth=512, written=300)[299:301], [299, -1])
+    expect("cut adc window", capture_image(old, list(range(512)), delay=20, depth=512, written=300)[279:281], [279, -1])
+    try:
+        capture_word_address(3, True, 2)
+        failures.append("adc part 2: no error")
+    except ValueError:
+        pass
 
     for line in failures:
         print("FAIL", line)
