@@ -18,6 +18,8 @@ include flow/tile.mk
 -include flow/eco.mk
 -include flow/checks.mk
 -include flow/bench.mk
+-include flow/product_bench.mk
+-include flow/lockstep.mk
 include tools/equiv.mk
 include flow/handoff.mk
 include flow/handoff_check.mk
