@@ -486,3 +486,67 @@ swap control and the read server still take the enable alone
 No capture command can start in the tile hold, since the slave refuses     read in the RTL only; no bench run sends CAPTURE in the hold
 CAPTURE until the compute side is seen ready
 ========================================================================== ==========================================================
+
+Release 3.0 review
+------------------
+
+The plan, the interface change, the reference model and the derivative's
+bench were read against the requirements in a review that had no part in the
+work. It ran after the derivative's development layouts (runs 42 and 43, whose
+floorplan it also read) and before the layout that ``make signoff`` run 44
+built and signed off. It ran the bench on copies of the RTL with planted
+changes, with the simulator only. The bench was still being written and was
+read as it stood then. The rows below are
+its findings, and row 92 the bench's own list of what it left out.
+
+== ================================================================ ======== ================================================================== ==================================================================
+#  Failing case                                                     Severity Fix                                                                Covered by
+== ================================================================ ======== ================================================================== ==================================================================
+80 The derivative's workload was the base's loads and swaps with no high     The workload run of the derivative's bench adds one 512-word       the derivative's sign-off power and goals checks (make signoff run
+   capture, so its power counted only the static 2 mW of each added          capture after the base's traffic. The specification's Power        44)
+   SRAM and none of the second pair's writes, while the budget is            section states the workload and the 210.9 mW budget.
+   for the base's traffic with its capture at 512 cycles.
+81 No bench checked that the derivative at depth 256 is the base    medium   A lock-step bench drives dpd_top and dpd_top_c512 with the same    make lockstep-test, and make lockstep-bad with the extra register
+   cycle for cycle: one register more on the capture command delays          traffic at depth 256 and compares every output port in every       planted in the derivative alone (CI)
+   the enable, both windows, the drop window and completion by one           cycle, with ID bit 15 masked.
+   edge, and every bench passed, since each finds the capture's
+   start from the design.
+82 The integration notes gave the base's figures as true for both   medium   The notes say their figures are the base's, that chain lengths and none needed (text); the derivative's scan check and hand-off check
+   products, while chains 16 and 17, the M9 straps and the origin            the straps come from the derivative's own runs, and that the       figures in the run record of release 3.0
+   differ in the derivative.                                                 origin lies 40.608 um further west with the tiles in place.
+83 The specification described the derivative only in Long capture: medium   Opening, Memories, Floorplan (outline, placement and its reasons), make TOP=dpd_top_c512 top-check (CI); the goals check of the
+   four SRAMs and 256 cycles in its opening and Memories, no                 Clocks (the trunk tap), Power and Releases cover the derivative.   derivative's sign-off
+   outline, clock tap, power budget or release entry.                        The floorplan check keeps 4.75 to 5.25:1, which the derivative
+                                                                             meets at 5.24:1, while the lock's note for its area goal (about
+                                                                             794 x 148.5 um, 5.3:1) would fall outside it.
+84 Firmware that reads ID bits 15:8 as the version sees 0x83 on the medium   The interface and the notes say so and tell firmware to take the   none needed (text); the derivative bench's ahb run checks the
+   derivative, and the texts warned only against comparing the               version from bits 14:8.                                            whole ID
+   whole of ID.
+85 The interface said everything held for both products, while      low      Everything outside Long capture is stated for captures of 256      none needed (text)
+   Capture, Frame strobe and swap and Requests that meet give the            words, Long capture gives the rules in N, and the cycle-for-cycle
+   numbers of a 256-word capture, and at depth 256 the derivative            claim excepts ID bit 15 and the new addresses.
+   is not the base at every port (ID bit 15).
+86 The edge at which a reset stops a capture is given only as the   low      None yet: the bound stays as written.                              open
+   few cycles of the synchronisers; a fabric reset delayed by 8 clk
+   edges passed the derivative bench (24-word band) and the memory
+   bench, which sweeps rst_n only.
+87 The derivative bench's new tests ran with hclk at 1 GHz and 2    low      Runs that read captures clock hclk at 1 GHz, never faster than     the derivative bench (runs 44 and 45); open for the other new
+   GHz, outside the 250 MHz of the interface, and 2 GHz is faster            clk; workload, extremes and reset_sweep keep 250 MHz, and the      tests at 250 MHz
+   than clk.                                                                 workload's 512-word capture runs there. The other new tests run at
+                                                                             250 MHz only through an hclk_ns override.
+88 The strobe tests pass a drop window that opens as late as e +    low      None yet.                                                          open
+   20, and no strobe follows a reset that ends a 512-word capture
+   or falls between back-to-back captures.
+89 That only one SRAM of a pair is enabled in a cycle is seen only  low      None yet: the difference shows only in power.                      open
+   in shift and reset; a design that enables both on reads passes
+   every bench.
+90 The reference model gave no image of words 256 to 511 after a    low      The model gives a pair's image after a short, long or cut capture  python3 model/dpd_model.py --self-test
+   short capture or of a cut capture, and took out-of-range parts            and refuses parts out of range. The bench keeps its own copy of
+   of an ADC word.                                                           the rule.
+91 Nothing about the derivative was recorded.                       low      The run record of release 3.0, these rows and the README.          the run record of release 3.0
+92 The derivative bench runs shortened versions of some base tests: low      The locked bench covers these on the base, which the derivative    the locked bench on the base; open on the derivative itself
+   fewer reset points in reset_sweep, no sweep of strobes around             equals at depth 256 (row 81).
+   the capture's edges, wider strides in capture reads, and bank
+   reads checked for six or more wait states, not six to eight.
+== ================================================================ ======== ================================================================== ==================================================================
+
