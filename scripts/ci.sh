@@ -29,6 +29,7 @@ step top_function signoff run signoff/dpd_top.toml --out build/ci/signoff_top --
 # the long-capture product: its bench, the memory bench on six SRAMs
 step c512_function signoff run signoff/dpd_top_c512.toml --out build/ci/signoff_c512 --only design,bench,mutants,coverage -j 8
 step c512_memory_bench make TOP=dpd_top_c512 memory-test
+step c512_bench_bad make c512-bench-bad
 # the capture strobe rule
 step strobe_mutants make strobe-mutants
 step capture_series make capture-series-test
