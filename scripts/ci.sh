@@ -30,6 +30,9 @@ step top_function signoff run signoff/dpd_top.toml --out build/ci/signoff_top --
 step c512_function signoff run signoff/dpd_top_c512.toml --out build/ci/signoff_c512 --only design,bench,mutants,coverage -j 8
 step c512_memory_bench make TOP=dpd_top_c512 memory-test
 step c512_bench_bad make c512-bench-bad
+# both products at depth 256, port by port
+step lockstep make lockstep-test
+step lockstep_bad make lockstep-bad
 # the capture strobe rule
 step strobe_mutants make strobe-mutants
 step capture_series make capture-series-test
