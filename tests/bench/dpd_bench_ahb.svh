@@ -249,6 +249,7 @@ always @(negedge hclk) begin
     logic resp;
     logic [31:0] data;
     logic interrupt;
+    bit judged;
     #(0.4 * hclk_period);
     reset_pin = hresetn;
     select = ahb_hsel;
@@ -259,13 +260,20 @@ always @(negedge hclk) begin
     resp = ahb_hresp;
     data = ahb_hrdata;
     interrupt = irq;
-    if (outputs_armed && $isunknown({readyout, resp, interrupt}))
+    // In a scan test the slave's registers hold shifted bits, so its outputs
+    // are judged again only after a reset that follows the test.
+    judged = outputs_armed && test_mode === 1'b0;
+    if (test_mode !== 1'b0) begin
+        low_edges = 0;
+        high_edges = 0;
+    end
+    if (judged && $isunknown({readyout, resp, interrupt}))
         fail("unknown HREADYOUT, HRESP or irq after reset");
-    if (outputs_armed && readyout === 1'b1 && resp === 1'b0 && $isunknown(data) && ours && !ours_capture)
+    if (judged && readyout === 1'b1 && resp === 1'b0 && $isunknown(data) && ours && !ours_capture)
         fail("unknown HRDATA in an OKAY response");
-    if (outputs_armed && low_edges >= 3 && !(readyout === 1'b1 && resp === 1'b0 && data === 32'd0 && interrupt === 1'b0))
+    if (judged && low_edges >= 3 && !(readyout === 1'b1 && resp === 1'b0 && data === 32'd0 && interrupt === 1'b0))
         fail($sformatf("outputs in fabric reset are %b %b %h %b", readyout, resp, data, interrupt));
-    if (outputs_armed && high_edges >= 4) begin
+    if (judged && high_edges >= 4) begin
         if (error_first && !(resp === 1'b1 && readyout === 1'b1))
             fail("ERROR not held for its second cycle");
         else if (!error_first && resp === 1'b1 && readyout !== 1'b0)
@@ -274,7 +282,10 @@ always @(negedge hclk) begin
             fail("wait state or ERROR without a transfer to the slave");
     end
     @(posedge hclk);
-    if (reset_pin !== 1'b1) begin
+    if (test_mode !== 1'b0) begin
+        ours = 0;
+        error_first = 0;
+    end else if (reset_pin !== 1'b1) begin
         low_edges++;
         high_edges = 0;
         if (low_edges >= 3)
