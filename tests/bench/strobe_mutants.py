@@ -21,7 +21,7 @@ MUTANTS = [
      "(loader_running),\n    .capture_running (capture_write),"),
     ("capture_drops_not_counted", SWAP, "assign drop = sampled && !accept;",
      "assign drop = sampled && (window_running || load_running);"),
-    ("id_version_0x02", SLAVE, "8'h03, 8'(NUM_NONLINEAR)", "8'h02, 8'(NUM_NONLINEAR)"),
+    ("id_version_0x02", SLAVE, "7'h03, 8'(NUM_NONLINEAR)", "7'h02, 8'(NUM_NONLINEAR)"),
 ]
 
 
