@@ -63,6 +63,11 @@ Run  Level    Stage reached                  Commit              WNS (ps)  TNS (
 39   top      sign-off, FAIL (levels,record) working tree        +52.0     0         +10.1    0        0     1,478        ``respin_2_3.rst``
 40   both     make signoff --record, PASS    a57cf0e             +2.0/+44  0         +1.6/+10 0        0     3,067/1,477  ``respin_2_3.rst``
 41   both     sign-off --release, PASS       b33db5b             as 40     0         as 40    0        0     as 40        ``respin_2_3.rst``
+42   c512     sign-off, FAIL (power, ir)     a03bcd2             +32.1     0         +1.6     0        0     1,776        ``derivative_3_0.rst``
+43   c512     sign-off, FAIL (power, ir)     629e107             +48.5     0         +10.0    0        n/a   1,726        ``derivative_3_0.rst``
+44   all      make signoff, c512 FAIL        8a945b0             +2.0/+44  0         +1.6/+10 0        0     3,067/1,477  ``derivative_3_0.rst``
+44b  c512     sign-off --record, PASS        388e064             +48.5     0         +10.0    0        0     1,726        ``derivative_3_0.rst``
+45   all      sign-off --release             v3.0                as 44/44b 0         as 44    0        0     as 44/44b    ``derivative_3_0.rst``
 ==== ======== ============================== =================== ========= ========= ======== ======== ===== ============ ==========================
 
 Runs 3, 4, 7 and 8 were made from the working tree of the commit named, with
@@ -148,3 +153,18 @@ figures. The ``dpd_top_eco`` rows stay run 37's, from release 2.2's
 configuration, which release 2.3 keeps only as a template. Run 41 is the
 release runs of the tile and the top on run 40's build in the same clone, at
 b33db5b, after ``make handoff`` and ``make handoff-check``.
+
+Runs 42 to 45 are release 3.0's. Run 42 took the long-capture top's logic,
+timing, layout and deck groups on its first layout, and run 43 the logic,
+timing and layout groups on the layout that release 3.0 keeps, before its
+bench could price power. Run 44 is ``make signoff --record`` from a clean
+clone of 8a945b0: the tile and the base passed, and the derivative's gatesim
+failed on the bench, whose AHB monitor judged the slave while a scan shift
+filled its registers (``derivative_3_0.rst``). The derivative's sign-off was
+stopped there. Run 44b is its sign-off with ``--record`` in the same clone at
+388e064, after the bench's fix, on run 44's layout, and ``runs/signoff.csv``
+holds run 44's ``dpd_tile`` and ``dpd_top`` figures (equal to run 40's) and
+run 44b's ``dpd_top_c512`` figures. Run 45 is the release runs of all three
+in the same clone at the release commit, after ``make handoff`` and ``make
+handoff-check``.
+

@@ -28,6 +28,21 @@ dpd_top,setup_slack_ns,0.044242
 dpd_top,synth_cells,6657
 dpd_top,timed_endpoints,20501
 dpd_top,wire_length_um,110573
+dpd_top_c512,bench_codes_per_cycle,16
+dpd_top_c512,bench_cycles,2754
+dpd_top_c512,cell_area_um2,1725.79
+dpd_top_c512,core_area_um2,101938
+dpd_top_c512,die_area_um2,115538
+dpd_top_c512,excepted_endpoints,290
+dpd_top_c512,exceptions,16
+dpd_top_c512,hold_slack_ns,0.00995
+dpd_top_c512,max_delays_ns,3.66666
+dpd_top_c512,period_ns,0.83333
+dpd_top_c512,power_mw,204.216
+dpd_top_c512,setup_slack_ns,0.048537
+dpd_top_c512,synth_cells,7443
+dpd_top_c512,timed_endpoints,22000
+dpd_top_c512,wire_length_um,172473
 dpd_top_eco,bench_codes_per_cycle,16
 dpd_top_eco,bench_cycles,2763
 dpd_top_eco,cell_area_um2,1478.73

@@ -3,63 +3,60 @@
 Ibarra-DPD is the DAC predistortion partition of one channel of an RF-sampling
 DAC, on ASAP7 at a 1.2 GHz compute clock (19.2 GS/s). It is a strip of 16
 identical hardened tiles (`dpd_tile`), one for each phase of the 16 codes that
-the DAC takes every compute cycle, with a top (`dpd_top`) at the west end that
-holds the AHB-Lite slave, two coefficient banks, the loader, swap control and a
-capture engine with its two capture SRAMs. Each tile computes a truncated
-Volterra kernel of memory depth three (three linear terms and eleven nonlinear
-products) with a 12-cycle latency from pin to pin, and the row produces 16
-corrected codes every cycle with no stall.
+the DAC takes every compute cycle, with a top at the west end that holds the
+AHB-Lite slave, two coefficient banks, the loader, swap control and a capture
+engine with its capture SRAMs. Each tile computes a truncated Volterra kernel
+of memory depth three (three linear terms and eleven nonlinear products) with
+a 12-cycle latency from pin to pin, and the row produces 16 corrected codes
+every cycle with no stall.
 
-![The routed top of release 2.3 with its 16 tiles](runs/dpd_top.png)
+The partition is built as two products from one RTL: `dpd_top`, which
+captures 256 cycles in two capture SRAMs, and `dpd_top_c512`, which captures
+256 or 512 cycles in four and is otherwise the same block, 40.608 um wider at
+its west end.
 
-The routed tile: `runs/dpd_tile.png`; its 30 spare groups are marked in
-`runs/dpd_tile_spares.png`, and the top's 16 in `runs/dpd_top_spares.png`.
+![The routed long-capture top of release 3.0 with its 16 tiles](runs/dpd_top_c512.png)
 
-## Release 2.3
+The routed base top: `runs/dpd_top.png`; the derivative's west end placed and
+routed: `runs/dpd_top_c512_placed_west.png` and `runs/dpd_top_c512_west.png`;
+the routed tile: `runs/dpd_tile.png`. The spare groups are marked in
+`runs/dpd_tile_spares.png` and `runs/dpd_top_spares.png`.
 
-Version 2.3 (commit b33db5b) is a base-layer revision of the top on release 2.1's tile. It
-takes release 2.2's rule into the RTL (while a capture runs, every frame
-strobe is dropped and counted, and ID reads version 0x03), so firmware sees
-release 2.2's function. It differs from 2.2 only in what the ports show in
-scan and reset (*Ibarra-DPD interface*, Scan and memories), and it clears
-release 2.2's two listed misses:
+## Release 3.0
 
-- Every scan output is known before the first shift edge after reset and at
-  the first eight shift edges of its chain's clock, at both levels. The top's
-  chains end in nine flip-flops that the reset clears with nothing unknown one
-  level behind them, and the top fills the tiles' capture and load
-  feedthrough, which end tile chains 1 and 2, and its own deskew with known
-  values while it holds the tiles' reset (*Ibarra-DPD specification*, Scan).
-- The top's spares are all unused and placed again by release 2.1's rule,
-  every type within 18.3 um of every cell.
+Version 3.0 adds the long-capture product `dpd_top_c512` beside the base
+`dpd_top`, from one RTL and one tree. Both are signed off. The derivative's
+capture depth register (CAPTURE_DEPTH, resetting to 256) selects 256 or 512
+words, the new words sit at addresses the base answers with ERROR, and ID bit
+15 tells the products apart (*Ibarra-DPD interface*, Long capture). At depth
+256 it behaves as the base cycle for cycle, which a lock-step bench of the two
+checks port by port. Its second code and ADC capture SRAMs take a column at
+the west edge, and its die is 778.032 x 148.5 um with the base's tiles,
+channels, pin order and pin offsets from the tiles (*Ibarra-DPD
+specification*, Floorplan). The base is release 2.3's block: its synthesized
+netlist, final layout, abstract and netlist are release 2.3's byte for byte
+(GDS with its dates zeroed), and the tile is release 2.1's. The record is
+`runs/derivative_3_0.rst`, and the independent review's findings are
+*Ibarra-DPD design review*, rows 80 to 92.
 
-The general part of release 2.2's change flow stays for the next metal-only
-change on this top (see Building and testing); release 2.2's own patches and
-query leave the tree. The review's findings are *Ibarra-DPD design review*,
-rows 68 to 79, and the record is `runs/respin_2_3.rst`.
+`make signoff` from a clean clone of commit 8a945b0 (run 44, with
+`--record`, 56 minutes) ended in SIGNOFF PASS for `dpd_tile` (27 checks) and
+`dpd_top` (29 checks), with release 2.3's figures. The derivative's gatesim
+failed there on a bench fault (its AHB monitor judged the slave during a scan
+shift), which was fixed; its sign-off with `--record` in the same clone at
+388e064 (run 44b, on run 44's layout) ended in SIGNOFF PASS (29 checks). In
+run 44 the hand-off check passed (the tile against release 2.1, the base
+against releases 1.2 and 2.3, the derivative's pins against the base's),
+every own check passed on the final layouts and netlists of both tops, and
+each of 35 planted bad inputs was refused. `signoff/pending` is empty.
 
-`make signoff` from a clean clone of commit a57cf0e (run 40, with
-`--record`, 42 minutes) ended in SIGNOFF PASS for `dpd_tile` (27 checks) and
-`dpd_top` (29 checks). The rebuilt tile's GDS, LEF and netlist are release
-2.1's byte for byte, the top's LEF and pin order are release 1.2's (hand-off
-check), every own check passed on the final layouts and netlists of both
-levels, and each check failed on its planted bad input. `signoff/pending` is
-empty. The commits after a57cf0e change the documents, the records, CI and
-the placed tile's equivalence check, and no build input of `make signoff`.
-
-Release 2.3 is commit b33db5b (tag `v2.3`, where tags were fetched). In the
-clean clone that ran run 40, `make handoff` at b33db5b collected the hand-off
-set with a manifest naming that commit and a clean tree, rebuilding no stage,
-`make handoff-check` passed, and the sign-off command's release runs
-(`--release`, run 41) on that build ended in SIGNOFF PASS for the tile (28
-checks) and the top (30 checks) with nothing open. The commits after b33db5b
-change the README, the records in `runs/`, `.ci/run` (gzip installed) and the
-reset check's bad-case generator, which now shares the scan end case's
-netlist editor; no build input of `make signoff`.
+Release 3.0 is the commit that records runs 44 and 44b (tag `v3.0`, where
+tags were fetched). Its hand-off set and the sign-off command's release runs
+are recorded in the commits after it.
 
 ## Releases
 
-Releases 1.0, 1.1 and 1.2 run at 1.125 GHz, and 2.0 to 2.3 at 1.2 GHz.
+Releases 1.0, 1.1 and 1.2 run at 1.125 GHz, and 2.0 to 3.0 at 1.2 GHz.
 Each is rebuilt and signed off again by checking out its commit and running
 `make signoff` in a clean checkout, and its figures are in `runs/signoff.csv`
 of that commit. Release 2.2 is so rebuilt at e826997: its `make signoff`
@@ -68,6 +65,7 @@ in `eco/` and signs off all three.
 
 | Release | Commit | What it added | Signed off by |
 |---|---|---|---|
+| 3.0 | tag `v3.0` | the long-capture product `dpd_top_c512` beside the base, which is release 2.3's | `make signoff` run 44 at 8a945b0 with the derivative's sign-off again at 388e064, release runs 45 (`runs/derivative_3_0.rst`) |
 | 2.3 | b33db5b | release 2.2's rule in the RTL, known scan outputs after reset, spares placed again | `make signoff` run 40 at a57cf0e, release runs 41 (`runs/respin_2_3.rst`) |
 | 2.2 | e826997 | frame strobes dropped during a capture, ID 0x03, as a metal-only change with two spare cells on 2.1's routed top | `make signoff` run 37 at 3490ac9, release runs 38 (`runs/eco_2_2.rst`) |
 | 2.1 | 9f998f3 | spare cells at both levels, memories idle in scan shift, no router markers | `make signoff` run 33 at d3c6c40, release runs 34 (`runs/release_2_1.rst`) |
@@ -77,58 +75,59 @@ in `eco/` and signs off all three.
 | 1.0 | a72aa7e | the first release | `make signoff` run 19, release runs 20 (`runs/make_signoff_3.rst`) |
 
 A fresh clone carries no tags, so the releases are named here by commit; the
-annotated tags `v1.0` to `v2.3` mark them where tags were fetched.
+annotated tags `v1.0` to `v3.0` mark them where tags were fetched.
 
 ## Targets and measured results
 
-Every 2.3 figure comes from run 40 (`make signoff` at commit a57cf0e), every
-2.2 figure from run 37 (at 3490ac9), where the top is release 2.2's changed
-top. The tile's layout is the same in both. The last column names the report:
-the sign-off command's, or the own checks (`make -k checks` and `make -k
-handoff-check` in the same run). Every target is met at both levels, and no
-row of `signoff/pending` remains. Release 2.2's two misses (the reset check on
-the final netlist, the spare reach after the change) are closed. Open are the
-test gaps of design review rows 67 (the command-arrival edge) and 74 (no
-chain-end rule in the tile's stitch), and the weak points below.
+Every figure of `dpd_top` and `dpd_tile` comes from run 44 (`make signoff`
+at 8a945b0), where they equal release 2.3's run 40, and every `dpd_top_c512`
+figure from run 44b (its sign-off at 388e064 on run 44's layout) or from the
+own checks of run 44. The last column names the report: the sign-off
+command's, or the own checks (`make -k checks`, `make -k TOP=dpd_top_c512
+checks` and `make -k handoff-check` in the same run). Every target is met by
+both products and the tile, and no row of `signoff/pending` remains. Open are
+the test gaps of design review rows 67, 74, 86, 88 and 89, and the weak
+points below.
 
-| Target | Limit | Release 2.3 (run 40) | Release 2.2 (run 37) | From |
+| Target | Limit | `dpd_top` (and tile) | `dpd_top_c512` | From |
 | --- | --- | --- | --- | --- |
-| compute clock, tile, setup at SS | 833.33 ps | +2.0 ps slack | +2.0 ps | tile sign-off, slack |
-| compute clock, top, setup at SS | 833.33 ps | +44.2 ps slack | +43.9 ps | top sign-off, slack |
-| fabric clock | 4.0 ns | met | met | top sign-off, slack |
-| hold, all modes and corners | 0 | tile +1.6 ps, top +10.1 ps | tile +1.6 ps, top +10.1 ps | both sign-offs, slack |
-| scan shift at 100 MHz | 10 ns | tile +3.68 ns, top +0.24 ns setup at SS | tile +3.68 ns, top +0.25 ns | both sign-offs, slack |
-| scan_en edges in shift (tester 0 to 2.0 ns) | 0 | setup +686.6 ps (SS), hold +65.2 ps (FF) | setup +768.7 ps, hold +69.2 ps | scan enable check |
-| setup and hold uncertainty, OCV | 27 ps, 8 ps, 5% | in the constraints; sdc check passes | the same | both sign-offs, sdc |
-| port budgets (code_in 355, obs 445, code_out 310 ps, AHB 2.0 ns) | as given, in ps | sdc and slack checks pass at the top | the same | top sign-off |
-| latency, pin to pin | 12 cycles | 12 cycles, checked at the ports | 12 | bench, both sign-offs |
-| throughput | 16 codes a cycle, K = 11 | 16 | 16 | bench, goals check at the top |
-| tile GDS, LEF and netlist | release 2.1's | equal (GDS with its dates zeroed) | equal | hand-off check |
-| outline and footprint | release 1.2's | die 737.424 x 148.5 um, tile 37.152 x 131.76 um | the same | both sign-offs, goals |
-| LEF size, pin names, layers and positions, pin order | equal to release 1.2's | tile 663 pins, top 640 pins, 448 pin order rows: equal | equal | hand-off check |
-| tile starting utilisation, before spares | 58% | 57.83% | 57.83% | budget check |
-| spare cells, share of cell area | 1% to 2% a level | tile 1.50%, top 1.66%, none used | tile 1.50%, top 1.66%, two of the top's used | spare check |
-| spare reach, every type | 20 um | tile 13.8 um, top 18.3 um | tile 13.8 um; top NAND2 24.8 um and AO22 25.1 um: not met | spare check |
-| spare inputs on routed ties | every unused input | tile 810, top 432 | not checked | spare check |
-| memories in scan shift | idle, contents kept | 0 words changed, clock pins still | the same | memory scan check, memory bench |
-| router markers | none aimed at | tile 0, top 0 | tile 0, top 0 | route logs, routing check |
-| channel width | at most 10 um | 3.888 um, all 15 | 3.888 um | channel check |
-| SLVT share | at most 35% a level | tile 7.6%, top 6.5% | tile 7.6%, top 6.9% | budget check |
-| hold buffers | under 8% of cell area | tile 2.47%, top 4.99% | tile 2.47%, top 5.13% | budget check |
-| insertion delay | at most 595 ps | 411.9 to 438.7 ps at SS | 411.8 to 438.6 ps | flat timing check |
-| skew across all tiles | at most 100 ps | 26.7 ps at SS | 26.7 ps | flat timing check |
-| wrap launch and capture registers | within 35 ps | 19.6 ps | 19.6 ps | flat timing check |
-| port registers of all tiles | within 30 ps of their mean | 13.4 ps | 13.4 ps | flat timing check |
-| static IR drop | tile 1.0%, top 2.0% | tile 0.36%, top 0.90% | tile 0.36%, top 0.88% | both sign-offs, ir |
-| flat timing, wrap setup | setup at SS | +247.0 ps | +248.7 ps | flat timing check |
-| flat timing, every path of the array | setup at SS, hold at SS and FF | setup +17.8 ps, hold +10.6 ps (FF) | setup +17.8 ps, hold +10.2 ps | flat timing check |
-| power, tile, TT on the workload at the clock | at most 12.1 mW | 11.65 mW | 11.64 mW | tile sign-off, power and goals |
-| power, top with 16 tiles | at most 206.9 mW | 198.25 mW | 197.95 mW | top sign-off, power and goals |
-| scan | every flop on a chain but the reset synchronisers and spares | tile 16 chains, top 18; 496 spare flops off the chains | the same | scan check |
-| reset | no control output unknown after reset | met on the synthesized and final netlists of both levels | `scan_out[17]` unknown at 8 shift edges on the final netlist: not met | reset check |
-| scan outputs after reset | known at the chains' last nine positions | met, each chain on its own clock | not checked | scan end check |
-| coverage | 90% of lines and branches | tile 100%, 100%; top 99.2%, 99.2% | tile 100%, 100%; top 99.2%, 99.1% | both sign-offs, coverage |
-| mutants | 85% | tile 100%, top 96.7%; release 2.2's five hand-written strobe mutants caught | tile 100%, top 96.7% | both sign-offs, mutants; `make strobe-mutants` |
+| compute clock, tile, setup at SS | 833.33 ps | +2.0 ps slack | the same tile | tile sign-off, slack |
+| compute clock, top, setup at SS | 833.33 ps | +44.2 ps slack | +48.5 ps | top sign-offs, slack |
+| fabric clock | 4.0 ns | met | met | top sign-offs, slack |
+| hold, all modes and corners | 0 | tile +1.6 ps, top +10.1 ps | +10.0 ps | sign-offs, slack |
+| scan shift at 100 MHz | 10 ns | tile +3.68 ns, top +0.24 ns setup at SS | +0.13 ns | sign-offs, slack |
+| scan_en edges in shift (tester 0 to 2.0 ns) | 0 | setup +686.6 ps (SS), hold +65.2 ps (FF) | setup +567.3 ps (SS), hold +84.2 ps (FF) | scan enable check |
+| setup and hold uncertainty, OCV | 27 ps, 8 ps, 5% | in the constraints; sdc check passes | the same constraints | sign-offs, sdc |
+| port budgets (code_in 355, obs 445, code_out 310 ps, AHB 2.0 ns) | as given, in ps | sdc and slack checks pass | pass | top sign-offs |
+| latency, pin to pin | 12 cycles | 12 cycles, checked at the ports | 12 | benches, sign-offs |
+| throughput | 16 codes a cycle, K = 11 | 16 | 16 | benches, goals check |
+| tile GDS, LEF and netlist | release 2.1's | equal (GDS with its dates zeroed) | the same tile | hand-off check |
+| base top GDS, LEF and netlist | release 2.3's | equal (GDS with its dates zeroed) | | hand-off check |
+| die area | base 112,000 um2, derivative 118,000 um2 | 737.424 x 148.5 um, 109,507 um2 | 778.032 x 148.5 um, 115,538 um2 | goals check |
+| LEF size, pins, pin order | base: release 1.2's; derivative: the base's order and offsets from the tiles | 640 pins, 448 pin order rows: equal | 448 code pins at the base's tile offsets, 174 west and 16 east pins in the base's order | hand-off check |
+| tile starting utilisation, before spares | 58% | 57.83% | the same tile | budget check |
+| spare cells, share of cell area | 1% to 2% a level | tile 1.50%, top 1.66%, none used | 1.42%, none used | spare check |
+| spare reach, every type | 20 um | tile 13.8 um, top 18.3 um | 18.3 um | spare check |
+| spare inputs on routed ties | every unused input | tile 810, top 432 | 432 | spare check |
+| memories in scan shift | idle, contents kept | four: 0 words changed, clock pins still | six: the same | memory scan check, memory bench, derivative bench |
+| router markers | none aimed at | tile 0, top 0 | 0 | route logs, routing check |
+| channel width | at most 10 um | 3.888 um, all 15 | 3.888 um, all 15 | channel check |
+| SLVT share | at most 35% a level | tile 7.6%, top 6.5% | 6.8% | budget check |
+| hold buffers | under 8% of cell area | tile 2.47%, top 4.99% | 4.33% | budget check |
+| insertion delay | at most 595 ps | 411.9 to 438.7 ps at SS | 428.9 to 448.5 ps | flat timing check |
+| skew across all tiles | at most 100 ps | 26.7 ps at SS | 19.6 ps | flat timing check |
+| wrap launch and capture registers | within 35 ps | 19.6 ps | 12.4 ps | flat timing check |
+| port registers of all tiles | within 30 ps of their mean | 13.4 ps | 9.3 ps | flat timing check |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.36%, top 0.90% | 0.66% | sign-offs, ir |
+| flat timing, wrap setup | setup at SS | +247.0 ps | +239.1 ps | flat timing check |
+| flat timing, every path of the array | setup at SS, hold at SS and FF | setup +17.8 ps, hold +10.6 ps (FF) | setup +17.8 ps, hold +10.3 ps (FF) | flat timing check |
+| power, tile, TT on the workload at the clock | at most 12.1 mW | 11.65 mW | the same tile | tile sign-off, power and goals |
+| power, top with 16 tiles | base 206.9 mW; derivative 210.9 mW, with a 512-word capture in the workload | 198.25 mW | 204.22 mW | top sign-offs, power and goals |
+| scan | every flop on a chain but the reset synchronisers and spares | tile 16 chains, top 18; chains 16 and 17 of 203 and 2,403 flops | 18; chains 16 and 17 of 207 and 2,700 flops | scan check |
+| reset and scan outputs after reset | known at the chains' last nine positions | met on the synthesized and final netlists | met | reset and scan end checks |
+| coverage | 90% of lines and branches | tile 100%, 100%; top 99.2%, 99.2% | 99.2%, 99.2% | sign-offs, coverage |
+| mutants | 85% | tile 100%, top 96.7% | 93.3% | sign-offs, mutants |
+| depth 256 as the base | cycle for cycle at the ports | | lock-step bench passes; 5 planted faults refused | `make lockstep-test`, `make lockstep-bad` |
 
 The power goals are release 1.2's energy a cycle at 1.2 GHz plus 5%
 (*Ibarra-DPD specification*, Power), and the workload's activity comes from
@@ -151,28 +150,56 @@ specification*, Kernel), it has fewer, about 344,000 placed cells.
 | `dpd_tile` | 18,233 | 20,888 | 16 | 334,208 |
 | `dpd_top` | 6,657 | 9,711 | 1 | 9,711 |
 | partition | | | | 343,919 |
+| `dpd_top_c512` | 7,443 | 11,553 | 1 | 11,553 |
+| long-capture partition | | | | 345,761 |
 
 Placed cells are the standard cells of the final layout, taps, end caps and
-fill left out, as sign-off counts them (run 40), spares included. Releases
+fill left out, as sign-off counts them (runs 44 and 44b), spares included. Releases
 2.1 and 2.2 had 6,627 and 9,667 at the top (runs 33 and 37). Release 2.0 had 20,502 and 9,630 (run 30). Release 1.2 had 20,072 placed
 cells a tile and 10,253 in its ECO top, 331,405 in the partition.
 
 ## Hand-off views
 
-`make handoff` collects, for the tile and the top, GDS, LEF, Liberty at SS, TT
-and FF, the final netlist, SPEF for each corner and the SDC of the functional
-and shift modes into `build/handoff/`, with a manifest of checksums and the
-commit. In release 2.3 the top's files come from the top's own build again
-(`build/dpd_top/`); in release 2.2 they came from the changed top. `make
-handoff-check` compares both LEFs' size and pins, and the pin order file, with
-release 1.2's (`flow/reference/`, `doc/pin_order.csv`), and the tile's GDS
-(with the stream's dates zeroed), LEF and netlist with the digests of release
-2.1's hand-off set (`flow/reference/dpd_tile_2_1.sha256`). `make signoff`
+`make handoff` collects, for the tile and both tops, GDS, LEF, Liberty at SS,
+TT and FF, the final netlist, SPEF for each corner and the SDC of the
+functional and shift modes into `build/handoff/`, with each top's pin order
+and tile places, and a manifest of checksums and the commit. `make
+handoff-check` compares the tile's and the base's LEF size and pins, and the
+pin order file, with release 1.2's (`flow/reference/`, `doc/pin_order.csv`),
+the tile's GDS (with the stream's dates zeroed), LEF and netlist with the
+digests of release 2.1's hand-off set, the base's with release 2.3's
+(`flow/reference/dpd_tile_2_1.sha256`, `dpd_top_2_3.sha256`), and the
+derivative's code pins with the base's order and tile offsets and its west
+and east pins with the base's order (`scripts/derivative_pins.py`). `make signoff`
 builds and checks them after the levels. *Ibarra-DPD integration notes* say
 what changed for integration, which views the sign-off runs read, which no
 run checks, and which rest on the SRAMs' typical-only views.
 
 ## Not run, estimated and weak points
+
+- The long-capture product's bench reads captures back with `hclk` at 1 GHz,
+  not 250 MHz, to stay within the sign-off command's 40 s (38 s); its
+  workload, extremes and reset sweep runs keep 250 MHz. It shortens some base
+  tests, which the locked bench covers on the base (design review, rows 87
+  and 92).
+- Review rows 86, 88 and 89 are open for the derivative: the edge at which a
+  reset stops a capture is not pinned, three strobe cases around long
+  captures are untested, and that only one SRAM of a pair is enabled is seen
+  only in shift, reset and power.
+- A second top mutant survives on the derivative: the read server's
+  capture guard on ADC reads held at 1, which the slave's CAPTURE_BUSY rule
+  keeps every bus access from reaching (`runs/derivative_3_0.rst`).
+- The derivative's shift-mode setup is +126.2 ps against the base's +236.3 ps,
+  since `rst_n` crosses the second memory column to the reset synchroniser
+  (`runs/derivative_3_0.rst`).
+- The derivative's floorplan, clock tap and placement blockages are settings
+  that name the product, so the base keeps release 2.3's flow; none was tried
+  on the base. Most planted bad inputs of the own checks are built from the
+  base's layout, and only the scan enable and memory scan cases from the
+  derivative's.
+- The lock-step bench's unknown-value checks work only in the four-state
+  simulator, and the ADC write of word 256 at depth 256 shows only in its
+  part that runs the derivative alone.
 
 - Sign-off's antenna check is not applicable (the kit has no antenna rules),
   and so are its faults and rebuilt checks (nothing is listed) and its frozen
@@ -240,7 +267,7 @@ run checks, and which rest on the SRAMs' typical-only views.
 ## Later work
 
 Each release is rebuilt from its commit (see Releases). A later change starts
-from the latest release. A metal-only change on release 2.3's routed top uses
+from the latest release. A metal-only change on release 3.0's routed base top uses
 the stage described under Building and testing, and a later base-layer
 revision takes its patches into the RTL, as release 2.3 did with release
 2.2's. The capture delay ECO of release 1.2 is at commit 06280ac, and release
@@ -265,28 +292,31 @@ The test command, which CI runs from a clean checkout, is
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench, mutants
-and coverage) on both levels, the memory bench, the hand-written strobe
-mutants and the capture series bench with its two broken copies, the tile's
-flow through placement with the equivalence proof of its placed netlist
-against the RTL (and its two bad netlists), the early sign-off of both
-levels, the top's flow through placement, the floorplan check and the
-structure check, each with a planted bad input that it must refuse. It ends
-with a line `N passed, N failed`. A dry run from a clean clone of f77a6d9
-with an empty HOME gave 19 passed, 0 failed, in 15 minutes, while run 40
-shared the machine, and one of ed25c1c (after release 2.3's records) gave 19
-passed, 0 failed, in 15 minutes. Earlier dry runs: d4ea4d2 (release 2.0) 14 passed in 19
-minutes, 87aedab (release 2.2) 18 passed in 24 minutes.
+and coverage) on the tile and both tops, the memory bench on both tops, the
+derivative bench's planted faults, the lock-step bench of the two products
+with its planted faults, the hand-written strobe mutants and the capture
+series bench with its two broken copies, the tile's flow through placement
+with the equivalence proof of its placed netlist against the RTL (and its two
+bad netlists), the early sign-off of the tile and both tops, both tops' flows
+through placement, the floorplan checks and the structure checks, each with
+a planted bad input that it must refuse. It ends with a line `N passed, N
+failed`. A dry run from a clean clone of af0a09d with an empty HOME gave
+27 passed, 1 failed in 25 minutes while run 44 shared the machine: the
+strobe mutants' ID mutant no longer matched the slave's ID line, which
+388e064 mends (`make strobe-mutants` then caught 5 of 5). Earlier dry runs: ed25c1c (release 2.3) 19 passed
+in 15 minutes, d4ea4d2 (release 2.0) 14 passed in 19 minutes.
 
 Other targets:
 
 | target | what it builds or runs |
 |---|---|
-| `make tile-all`, `make top-all` | each level to GDS, LEF, Liberty, netlist, SPEF and SDC (`build/dpd_tile/`, `build/dpd_top/`) |
-| `make tile-picture`, `make tile-spare-picture`, `make top-picture`, `make top-spare-picture` | the pictures in `runs/` |
-| `make handoff` | the hand-off set of both levels in `build/handoff/`, with a manifest of checksums and the commit |
-| `make handoff-check`, `make handoff-check-bad` | both LEFs' size and pins and the pin order against release 1.2's, the tile against release 2.1's, and the same on planted faults |
-| `make signoff` | both levels to GDS, the sign-off command on each, the hand-off set and its check, and the own checks and their bad inputs |
-| `make -k checks`, `make -k checks-bad` | the own checks (flat timing, channels, budgets, scan enable, scan flush, memories in shift, reset, scan ends, spares), and each on its bad inputs |
+| `make tile-all`, `make top-all`, `make TOP=dpd_top_c512 top-all` | each level to GDS, LEF, Liberty, netlist, SPEF and SDC (`build/dpd_tile/`, `build/dpd_top/`, `build/dpd_top_c512/`) |
+| `make tile-picture`, `make tile-spare-picture`, `make top-picture`, `make top-spare-picture`, `make TOP=dpd_top_c512 top-west-picture top-placed-picture` | the pictures in `runs/` |
+| `make handoff` | the hand-off set of the tile and both tops in `build/handoff/`, with a manifest of checksums and the commit |
+| `make handoff-check`, `make handoff-check-bad` | the base's LEF and pin order against release 1.2's, the base against release 2.3's and the tile against release 2.1's, the derivative's pins against the base's, and the same on planted faults |
+| `make signoff` | every level to GDS, the sign-off command on each, the hand-off set and its check, and the own checks and their bad inputs |
+| `make -k checks`, `make -k checks-bad`, with `TOP=dpd_top_c512` for the derivative | the own checks (flat timing, channels, budgets, scan enable, scan flush, memories in shift, reset, scan ends, spares), and each on its bad inputs |
+| `make c512-bench`, `make c512-bench-base`, `make c512-bench-bad` | the derivative's bench in the simulator on the derivative and on the base, and on twelve planted faults |
 | `make capture-series-test`, `make capture-series-bad` | the capture series bench on the RTL, and on release 2.1's accept term and a drop window opened one edge early |
 | `make strobe-test`, `make strobe-mutants` | the strobe tests of the bench in the simulator, and on each hand-written mutant of release 2.2's terms |
 | `make memory-test`, `make memory-mutants` | the memory bench on the RTL, and on each hand-written mutant of the memory wrappers' idle terms |
@@ -316,8 +346,8 @@ A later fix in the metal layers starts from a built top (`make top-all`):
 4. `make eco-checks ECO_EDITS=FILE` runs the own checks on the changed top,
    with the spare check given the spares that the edits take, and `make
    eco-picture ECO_EDITS=FILE` draws the change.
-5. Point `HANDOFF_TOP_*` in `flow/handoff.mk` at the change's build folder
-   before `make handoff`.
+5. Set `HANDOFF_BUILD_dpd_top` (or `HANDOFF_BUILD_dpd_top_c512`) to the
+   change's build folder for `make handoff`.
 
 `build/` is a link to a folder under `/var/cache` on the development machine
 and a plain folder elsewhere; nothing in it is committed, and every result is
@@ -328,4 +358,4 @@ The project needs the machine's sign-off command (`signoff`, configured in
 `$FLOW_HOME/platforms/asap7`, KLayout with its Python module for the GDS merge,
 and the synthesis, layout, simulation and equivalence tools that the notes in
 `tools/` name. Only a run of `signoff run` that ends in SIGNOFF PASS signs a
-release off: for release 2.3, on the tile and the top.
+release off: for release 3.0, on the tile, `dpd_top` and `dpd_top_c512`.
