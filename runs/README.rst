@@ -67,7 +67,7 @@ Run  Level    Stage reached                  Commit              WNS (ps)  TNS (
 43   c512     sign-off, FAIL (power, ir)     629e107             +48.5     0         +10.0    0        n/a   1,726        ``derivative_3_0.rst``
 44   all      make signoff, c512 FAIL        8a945b0             +2.0/+44  0         +1.6/+10 0        0     3,067/1,477  ``derivative_3_0.rst``
 44b  c512     sign-off --record, PASS        388e064             +48.5     0         +10.0    0        0     1,726        ``derivative_3_0.rst``
-45   all      sign-off --release             v3.0                as 44/44b 0         as 44    0        0     as 44/44b    ``derivative_3_0.rst``
+45   all      sign-off --release, PASS       a0eb69f             as 44/44b 0         as 44    0        0     as 44/44b    ``derivative_3_0.rst``
 ==== ======== ============================== =================== ========= ========= ======== ======== ===== ============ ==========================
 
 Runs 3, 4, 7 and 8 were made from the working tree of the commit named, with

@@ -254,6 +254,28 @@ completion has crossed back, and a reset that ends a capture resets both
 sides, so no bus access reaches that term while a capture runs, and no bench
 can kill the mutant.
 
+Release runs
+------------
+
+Release 3.0 is commit a0eb69f, which adds this record and run 44b's figures
+to ``runs/signoff.csv``. In run 44's clone at a0eb69f, ``make handoff``
+rebuilt no stage and wrote the set with a manifest naming a0eb69f and a clean
+tree, and ``make handoff-check`` passed. The release runs (run 45) on that
+build ended as follows:
+
+::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS dpd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dpd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dpd_top_c512: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+A CI dry run from a clean
+clone of a0eb69f with an empty HOME gave 28 passed, 0 failed, in 22 minutes
+beside the release runs.
+
 Not run and open
 ----------------
 

@@ -50,9 +50,15 @@ against releases 1.2 and 2.3, the derivative's pins against the base's),
 every own check passed on the final layouts and netlists of both tops, and
 each of 35 planted bad inputs was refused. `signoff/pending` is empty.
 
-Release 3.0 is the commit that records runs 44 and 44b (tag `v3.0`, where
-tags were fetched). Its hand-off set and the sign-off command's release runs
-are recorded in the commits after it.
+Release 3.0 is commit a0eb69f (tag `v3.0`, where tags were fetched). In the
+clean clone that ran run 44, `make handoff` at a0eb69f collected the hand-off
+set of the tile and both tops (37 files) with a manifest naming that commit
+and a clean tree, rebuilding no stage, `make handoff-check` passed, and the
+sign-off command's release runs (`--release`, run 45) ended in SIGNOFF PASS
+for the tile (28 checks), `dpd_top` (30) and `dpd_top_c512` (30) with
+nothing open, each record check passing (16, 17 and 17 items). The commits
+after a0eb69f change the README, the records in `runs/` and the tools notes,
+and no build input of `make signoff`.
 
 ## Releases
 
@@ -65,7 +71,7 @@ in `eco/` and signs off all three.
 
 | Release | Commit | What it added | Signed off by |
 |---|---|---|---|
-| 3.0 | tag `v3.0` | the long-capture product `dpd_top_c512` beside the base, which is release 2.3's | `make signoff` run 44 at 8a945b0 with the derivative's sign-off again at 388e064, release runs 45 (`runs/derivative_3_0.rst`) |
+| 3.0 | a0eb69f | the long-capture product `dpd_top_c512` beside the base, which is release 2.3's | `make signoff` run 44 at 8a945b0 with the derivative's sign-off again at 388e064, release runs 45 at a0eb69f (`runs/derivative_3_0.rst`) |
 | 2.3 | b33db5b | release 2.2's rule in the RTL, known scan outputs after reset, spares placed again | `make signoff` run 40 at a57cf0e, release runs 41 (`runs/respin_2_3.rst`) |
 | 2.2 | e826997 | frame strobes dropped during a capture, ID 0x03, as a metal-only change with two spare cells on 2.1's routed top | `make signoff` run 37 at 3490ac9, release runs 38 (`runs/eco_2_2.rst`) |
 | 2.1 | 9f998f3 | spare cells at both levels, memories idle in scan shift, no router markers | `make signoff` run 33 at d3c6c40, release runs 34 (`runs/release_2_1.rst`) |
@@ -300,10 +306,11 @@ with the equivalence proof of its placed netlist against the RTL (and its two
 bad netlists), the early sign-off of the tile and both tops, both tops' flows
 through placement, the floorplan checks and the structure checks, each with
 a planted bad input that it must refuse. It ends with a line `N passed, N
-failed`. A dry run from a clean clone of af0a09d with an empty HOME gave
-27 passed, 1 failed in 25 minutes while run 44 shared the machine: the
-strobe mutants' ID mutant no longer matched the slave's ID line, which
-388e064 mends (`make strobe-mutants` then caught 5 of 5). Earlier dry runs: ed25c1c (release 2.3) 19 passed
+failed`. A dry run from a clean clone of a0eb69f (the release commit) with
+an empty HOME gave 28 passed, 0 failed, in 22 minutes while the release runs
+shared the machine. One of af0a09d had given 27 passed, 1 failed in 25
+minutes: the strobe mutants' ID mutant no longer matched the slave's ID line,
+which 388e064 mends. Earlier dry runs: ed25c1c (release 2.3) 19 passed
 in 15 minutes, d4ea4d2 (release 2.0) 14 passed in 19 minutes.
 
 Other targets:
