@@ -68,6 +68,7 @@ Run  Level    Stage reached                  Commit              WNS (ps)  TNS (
 44   all      make signoff, c512 FAIL        8a945b0             +2.0/+44  0         +1.6/+10 0        0     3,067/1,477  ``derivative_3_0.rst``
 44b  c512     sign-off --record, PASS        388e064             +48.5     0         +10.0    0        0     1,726        ``derivative_3_0.rst``
 45   all      sign-off --release, PASS       a0eb69f             as 44/44b 0         as 44    0        0     as 44/44b    ``derivative_3_0.rst``
+46   all      make signoff --record, PASS    2bb09a3             as 44/44b 0         as 44    0        0     as 44/44b    ``derivative_3_0.rst``
 ==== ======== ============================== =================== ========= ========= ======== ======== ===== ============ ==========================
 
 Runs 3, 4, 7 and 8 were made from the working tree of the commit named, with
@@ -154,7 +155,7 @@ configuration, which release 2.3 keeps only as a template. Run 41 is the
 release runs of the tile and the top on run 40's build in the same clone, at
 b33db5b, after ``make handoff`` and ``make handoff-check``.
 
-Runs 42 to 45 are release 3.0's. Run 42 took the long-capture top's logic,
+Runs 42 to 46 are release 3.0's. Run 42 took the long-capture top's logic,
 timing, layout and deck groups on its first layout, and run 43 the logic,
 timing and layout groups on the layout that release 3.0 keeps, before its
 bench could price power. Run 44 is ``make signoff --record`` from a clean
@@ -166,5 +167,7 @@ stopped there. Run 44b is its sign-off with ``--record`` in the same clone at
 holds run 44's ``dpd_tile`` and ``dpd_top`` figures (equal to run 40's) and
 run 44b's ``dpd_top_c512`` figures. Run 45 is the release runs of all three
 in the same clone at the release commit, after ``make handoff`` and ``make
-handoff-check``.
+handoff-check``. Run 46 is ``make signoff --record`` from a clean clone of
+2bb09a3, after the release records: all three passed with run 44's and 44b's
+figures, and ``runs/signoff.csv`` did not change.
 

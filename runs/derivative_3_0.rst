@@ -272,6 +272,12 @@ build ended as follows:
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS dpd_top_c512: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+Run 46 repeated ``make signoff --record`` from a clean clone of 2bb09a3,
+after these records, in 61 minutes. The tile (27 checks), ``dpd_top`` (29)
+and ``dpd_top_c512`` (29) ended in SIGNOFF PASS with every figure of runs 44
+and 44b, so ``runs/signoff.csv`` did not change, and the hand-off check, the
+own checks on both tops and the 35 bad inputs passed as in run 44.
+
 A CI dry run from a clean
 clone of a0eb69f with an empty HOME gave 28 passed, 0 failed, in 22 minutes
 beside the release runs.

@@ -49,6 +49,11 @@ run 44 the hand-off check passed (the tile against release 2.1, the base
 against releases 1.2 and 2.3, the derivative's pins against the base's),
 every own check passed on the final layouts and netlists of both tops, and
 each of 35 planted bad inputs was refused. `signoff/pending` is empty.
+Run 46, `make signoff --record` from a clean clone of 2bb09a3 (after the
+release records, 61 minutes), ended in SIGNOFF PASS for all three (27, 29
+and 29 checks) with every figure of runs 44 and 44b, so `runs/signoff.csv`
+did not change, and its hand-off check, own checks and 35 bad inputs passed
+as in run 44.
 
 Release 3.0 is commit a0eb69f (tag `v3.0`, where tags were fetched). In the
 clean clone that ran run 44, `make handoff` at a0eb69f collected the hand-off
