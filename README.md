@@ -93,7 +93,8 @@ annotated tags `v1.0` to `v3.0` mark them where tags were fetched.
 Every figure of `dpd_top` and `dpd_tile` comes from run 44 (`make signoff`
 at 8a945b0), where they equal release 2.3's run 40, and every `dpd_top_c512`
 figure from run 44b (its sign-off at 388e064 on run 44's layout) or from the
-own checks of run 44. The last column names the report: the sign-off
+own checks of run 44; run 46 (`make signoff` at 2bb09a3) repeated every one
+of them. The last column names the report: the sign-off
 command's, or the own checks (`make -k checks`, `make -k TOP=dpd_top_c512
 checks` and `make -k handoff-check` in the same run). Every target is met by
 both products and the tile, and no row of `signoff/pending` remains. Open are
