@@ -13,6 +13,14 @@ content_stamp = @mkdir -p $(@D); \
 	sum=$$(printf '%s\n%s\n' "$$sums" '$(strip $(2))' | sha256sum); \
 	[ "$$(cat $@ 2>/dev/null)" = "$$sum" ] || echo "$$sum" > $@
 
+# The product: dpd_top and dpd_top_c512 on the 5:1 strip, or dpd_top_s7, the
+# base on the 7:1 strip with its own tile level. The tile targets build the
+# product's tile.
+TOP ?= dpd_top
+TILE_LEVEL := $(if $(filter dpd_top_s7,$(TOP)),dpd_tile_s7,dpd_tile)
+STRIP_RATIO := $(if $(filter dpd_top_s7,$(TOP)),7,5)
+export STRIP_RATIO
+
 include flow/tile.mk
 -include flow/top.mk
 -include flow/eco.mk

@@ -47,7 +47,10 @@ set_input_delay {*}$outside -max 741.3 [get_ports hist_in*]
 set_input_delay {*}$outside -min 20 [get_ports hist_in*]
 set_input_delay {*}$outside -max 333.3 [get_ports wrap_in*]
 set_input_delay {*}$outside -min 0 [get_ports wrap_in*]
-set_output_delay {*}$outside -max 446.0 [get_ports wrap_out*]
+# The 7:1 strip's tile is 8.2 um wider, and its feedthrough takes 29 ps
+# inside: its flow and sign-off set WRAP_OUT_MAX to 444.0.
+set wrap_out_max [expr {[info exists ::env(WRAP_OUT_MAX)] ? $::env(WRAP_OUT_MAX) : 446.0}]
+set_output_delay {*}$outside -max $wrap_out_max [get_ports wrap_out*]
 set_output_delay {*}$outside -min 0 [get_ports wrap_out*]
 
 # codes: the top's port budgets plus 20 ps of wire over the margin

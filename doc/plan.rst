@@ -730,6 +730,95 @@ in global placement                 base's, and 199 cells had spilled over tile 
                                     beyond 20 um of a spare
 =================================== ========================================================
 
+The 7:1 strip
+~~~~~~~~~~~~~
+
+``dpd_top_s7`` is the base partition for a chip whose interpolator and
+serializer lie in a lower, longer strip. Its RTL, netlists, ports, pin order,
+clocks and modes are the base's. Only the layout differs: the tile is hardened
+again at the outline that the rule above gives at 7:1, as the level
+``dpd_tile_s7`` (module ``dpd_tile``), and the top places 16 copies of it.
+Both levels synthesize to the base's netlists byte for byte, because synthesis
+reads the same RTL, constraints and activity, and the top's synthesis reads
+the base tile's slow view. The layout is then timed with the new tile's views.
+
+With the ratio set to 7:1 and the same cells (2,830.9 um2 with scan), the rule
+keeps 840 sites by 400 rows, 45.36 x 108.0 um (4,898.9 um2, 57.8% at the
+start). The neighbouring widths give 6.85:1 (832 sites, 408 rows) and 7.08:1
+(848 sites, 400 rows).
+
+========================== ==========================================================
+Item                       ``dpd_top_s7``
+========================== ==========================================================
+tile outline               45.36 x 108.0 um (840 sites by 400 rows), 57.8% at the start
+channel between tiles      3.888 um
+tile pitch                 49.248 um
+top region at the west end 88.56 um
+north and south margins    8.1 and 8.64 um, as in the base
+die                        876.528 x 124.74 um, 7.03:1, 109,338 um2
+========================== ==========================================================
+
+At the die height of 124.74 um the code capture stands from 38.88 to
+122.88 um, and below it there are 36.88 um, less than the ADC capture's
+42.0 um. The stacking rule then gives the ADC capture a column of its own,
+and that column stands at the west edge, with the code capture and the banks
+east of it, for the data flow:
+
+- the code capture's write port takes the 224-bit capture bus from tile 0
+  through the deskew registers, the widest flow of the top region, so its pin
+  edge faces the logic band directly, 2 um of halo from it;
+- the banks fit under the code capture (33.6 um), one at the column's west
+  edge and one against the code capture's pin edge, so both face the logic
+  band, where the loader reads them and drives the load bus into tile 0;
+- the ADC capture has the fewest pins (49 data bits, address and enables), and
+  its inputs come from the observation pins on the west edge, so its wires are
+  the ones that cross a memory column. It stands at y = 0 with its pins facing
+  the channel at x = 16.72 um, and its wires reach the logic over the banks,
+  which end at 33.6 um, and through the 16 um pocket between them on M5 to M7;
+- the read server reads all four from the logic band, three across their own
+  pin edges and the ADC capture across the banks.
+
+=================================== ========================================================
+Placement in ``dpd_top_s7``         Reason
+=================================== ========================================================
+ADC capture at x = 0, y = 0         too tall for the space under the code capture; its
+                                    wires, the fewest, cross the banks rather than the code
+                                    capture
+code capture at x = 23.76 um, north the capture bus from tile 0 and the 256-bit write port
+                                    face the logic band
+banks at x = 23.76 and 48.384 um    under the code capture, facing the logic band and the
+                                    loader
+=================================== ========================================================
+
+Each memory keeps the base's halo (2 um across, 0.54 um along the rows), its
+pins on M4 at its east edge, and a pair of M7 straps across it (see the power
+grid below). The west-edge pins, on M6, spread over the die's height as in the
+base and reach the logic over the memories.
+
+Inside the tile the lanes keep the base's order on every edge. The feedthrough
+band starts 6 um below the north edge, as in the base, and takes 26.6 um of
+the 108 um edge (a quarter of it, against a fifth in the base), with the side
+pins on M4 at 0.096 um and the wrap lanes on M6 at 0.96 um over the same band.
+Each lane now runs 45.36 um instead of 37.15 um. The wrap repeater stays
+mid-way along its lane, and the history lanes' W1 and W2 registers too, where
+a history input has the 20 um of wire that its hold needs. A wrap feedthrough
+is then about 27 ps at SS with its derate, against 25 ps in the base (see
+Budgets).
+
+The clock trunk runs 438 um from the west edge to the middle of the row, 70 um
+more than in the base, and the binary tree over the 16 tile pins spans 788 um
+instead of 657 um. Its stages keep the base's buffer and spacing, so the
+insertion to the tile pins grows by about one stage. The register tree hangs
+on the trunk where it passes the first-level node on its way east, as in
+``dpd_top_c512``: on the first-level tap the top's registers arrived about
+12 ps after the tiles' at FF, and the hold repair on the capture bus then took
+8.4% of the cell area, over the 8% budget.
+
+The top's grid is the base's: M7 straps at 5.4 um, M8 at 6 um and M9 straps
+of 3.2 um at a 50 um pitch, fed at points on M9 at 50 um for each rail. The
+lower die puts every point of the tile row nearer a feed point than in the
+base, and the three memory stacks carry their M7 pairs as before.
+
 Inside a tile the input registers and alignment sit along the north edge, the
 feedthrough band (wrap, history, capture, load and control) lies just below
 them, and the datapath runs south to the output registers at the south edge.

@@ -1,14 +1,16 @@
 include $(TOOLS_DIR)/checks.mk
 
 # TOP=dpd_top_c512 checks the long-capture product, with the same tile, and
-# keeps its logs apart from the base's
+# TOP=dpd_top_s7 the base on the 7:1 strip, with that strip's tile; each keeps
+# its logs apart from the base's
 TOP ?= dpd_top
 CHECK_PRODUCT := $(TOP)
+CHECK_MODULE := $(if $(filter dpd_top_s7,$(CHECK_PRODUCT)),dpd_top,$(CHECK_PRODUCT))
 CHECK_DIR := $(BUILD_DIR)/checks$(if $(filter-out dpd_top,$(CHECK_PRODUCT)),/$(CHECK_PRODUCT))
 CHECK_CASES := $(CHECK_DIR)/cases
 
 # the levels' final products; CORNER in a parasitics file's name stands for SS or FF
-CHECK_TILE_BUILD := $(BUILD_DIR)/dpd_tile
+CHECK_TILE_BUILD := $(BUILD_DIR)/$(TILE_LEVEL)
 CHECK_TOP_BUILD := $(BUILD_DIR)/$(CHECK_PRODUCT)
 CHECK_TILE_NETLIST ?= $(CHECK_TILE_BUILD)/final/dpd_tile.v
 CHECK_TILE_DEF ?= $(CHECK_TILE_BUILD)/final/dpd_tile.def
@@ -23,7 +25,7 @@ CHECK_TOP_SYNTH ?= $(CHECK_TOP_BUILD)/synth/$(CHECK_PRODUCT).v
 # what the product changes: its define, its SRAM count (the banks and the
 # captures) and, for the benches in tb/ that name dpd_top, a stand-in of that
 # name around the product's top
-ifeq ($(CHECK_PRODUCT),dpd_top)
+ifneq ($(filter dpd_top dpd_top_s7,$(CHECK_PRODUCT)),)
 CHECK_DEFINES :=
 CHECK_SRAMS := 4
 CHECK_STAND_IN :=
@@ -34,7 +36,7 @@ CHECK_SRAMS := 6
 CHECK_STAND_IN := tests/sim/dpd_top_stand_in.sv
 CHECK_SCOPE := dut.u_product
 else ifneq ($(filter check% memory-%,$(MAKECMDGOALS)),)
-$(error the checks know the products dpd_top and dpd_top_c512, not $(CHECK_PRODUCT))
+$(error the checks know the products dpd_top, dpd_top_c512 and dpd_top_s7, not $(CHECK_PRODUCT))
 endif
 
 # kit views: the tile's cells at a corner and the memories' single view
@@ -96,7 +98,7 @@ check-budgets:
 	@mkdir -p $(CHECK_DIR); failed=0; start=$$(date +%s); \
 	python3 scripts/check_budgets.py --level tile=$(CHECK_TILE_DEF) --level top=$(CHECK_TOP_DEF) \
 		--lef $(CHECK_BUDGET_LEFS) --netlist $(CHECK_TILE_SYNTH) --tile-def $(CHECK_TILE_DEF) \
-		--settings $(TILE_SETTINGS) > $(CHECK_DIR)/budgets.log 2>&1; \
+		--settings $(firstword $(TILE_SETTINGS)) > $(CHECK_DIR)/budgets.log 2>&1; \
 	$(call check_verdict,$(CHECK_DIR)/budgets.log,budgets); exit $$failed
 
 check-budgets-bad:
@@ -106,7 +108,7 @@ check-budgets-bad:
 	for case in good bad; do \
 		python3 scripts/check_budgets.py --level tile=$(CHECK_CASES)/budgets_$$case/dpd_tile.def --lef $(TILE_LEFS) \
 			--netlist $(CHECK_CASES)/budgets_$$case/dpd_tile.v --tile-def $(CHECK_CASES)/budgets_$$case/dpd_tile.def \
-			--settings $(TILE_SETTINGS) > $(CHECK_CASES)/budgets_$$case.log 2>&1; \
+			--settings $(firstword $(TILE_SETTINGS)) > $(CHECK_CASES)/budgets_$$case.log 2>&1; \
 		if [ $$case = good ]; then \
 			$(call check_verdict,$(CHECK_CASES)/budgets_good.log,budgets on the good tile); \
 		else \
@@ -209,7 +211,7 @@ CHECK_SCAN_ENABLE := $(CHECK_DIR)/scan_enable
 
 # $(call scan_enable_timing,CORNER,TESTER DELAY,LOG[,TOP NETLIST])
 scan_enable_timing = CHECK_CORNER=$(1) CHECK_LIBS="$(call check_libs,$(1))" CHECK_SDC=constraints/dpd_top_shift.sdc \
-	CHECK_DESIGN=$(CHECK_PRODUCT) CHECK_MEMORIES=$(CHECK_SRAMS) CHECK_TOP_NETLIST=$(or $(4),$(CHECK_TOP_NETLIST)) CHECK_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
+	CHECK_DESIGN=$(CHECK_MODULE) CHECK_MEMORIES=$(CHECK_SRAMS) CHECK_TOP_NETLIST=$(or $(4),$(CHECK_TOP_NETLIST)) CHECK_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
 	CHECK_TOP_SPEF=$(subst CORNER,$(1),$(CHECK_TOP_SPEF)) CHECK_TILE_SPEF=$(subst CORNER,$(1),$(CHECK_TILE_SPEF)) \
 	CHECK_TESTER_DELAY=$(2) $(CHECK_PNR_CMD) scripts/check_scan_enable.tcl > $(3) 2>&1
 
@@ -249,7 +251,7 @@ CHECK_SESSIONS := func:SS func:FF shift:SS shift:FF
 
 # $(call flat_timing,MODE,CORNER,SDC,LOG)
 flat_timing = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBS="$(call check_libs,$(2))" CHECK_SDC=$(strip $(3)) \
-	CHECK_DESIGN=$(CHECK_PRODUCT) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
+	CHECK_DESIGN=$(CHECK_MODULE) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TILE_NETLIST=$(CHECK_TILE_NETLIST) \
 	CHECK_TOP_SPEF=$(if $(filter none,$(CHECK_TOP_SPEF)),none,$(subst CORNER,$(2),$(CHECK_TOP_SPEF))) \
 	CHECK_TILE_SPEF=$(subst CORNER,$(2),$(CHECK_TILE_SPEF)) \
 	$(CHECK_PNR_CMD) scripts/check_flat_timing.tcl > $(strip $(4)) 2>&1
@@ -318,7 +320,7 @@ check-scan-tile: $(CHECK_CELLS)/cells.f
 # the top's reset synchronisers are its only flops without scan
 check-scan-top: $(CHECK_CELLS)/cells.f
 	@mkdir -p $(CHECK_SCAN); failed=0; \
-	$(call scan_check,top,$(CHECK_PRODUCT),18,4,$(CHECK_TOP_SPARE_FLOPS),$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST),$(CHECK_MEMORY_MODELS) $(CHECK_STAND_IN),SCAN_TOP); \
+	$(call scan_check,top,$(CHECK_MODULE),18,4,$(CHECK_TOP_SPARE_FLOPS),$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST),$(CHECK_MEMORY_MODELS) $(CHECK_STAND_IN),SCAN_TOP); \
 	exit $$failed
 
 check-scan-bad: $(CHECK_CELLS)/cells.f
@@ -339,7 +341,7 @@ CHECK_MEMORY := $(CHECK_DIR)/memory
 
 # $(call memory_scan_check,NAME,TOP NETLIST)
 memory_scan_check = start=$$(date +%s); \
-	CHECK_LIBS="$(call check_libs,SS)" CHECK_NETLISTS="$(CHECK_TILE_NETLIST) $(2)" CHECK_TOP=$(CHECK_PRODUCT) CHECK_CHAINS=18 \
+	CHECK_LIBS="$(call check_libs,SS)" CHECK_NETLISTS="$(CHECK_TILE_NETLIST) $(2)" CHECK_TOP=$(CHECK_MODULE) CHECK_CHAINS=18 \
 	CHECK_PLAIN_FLOPS=4 CHECK_SPARE_FLOPS=$(CHECK_TOP_SPARE_FLOPS) CHECK_TABLE=$(CHECK_MEMORY)/$(1)_chains.txt $(CHECK_PNR_CMD) scripts/trace_scan_chains.tcl \
 	> $(CHECK_MEMORY)/$(1)_trace.log 2>&1; \
 	$(call check_verdict,$(CHECK_MEMORY)/$(1)_trace.log,memory scan trace $(1)); \
@@ -422,7 +424,7 @@ check-memory-scan-bad: $(CHECK_CELLS)/cells.f
 MEMORY_RTL_ROOT ?= .
 MEMORY_TEST_DIR ?= $(CHECK_DIR)/memory_test
 MEMORY_RUNS := shift resets read_ports
-MEMORY_DESIGN := designs/$(CHECK_PRODUCT).json
+MEMORY_DESIGN := designs/$(CHECK_MODULE).json
 
 .PHONY: memory-test memory-mutants
 memory-test: $(CHECK_CELLS)/cells.f

@@ -13,7 +13,8 @@ set north_margin_rows 30
 # tracks (0.048 um) and M6 tracks (0.064 um) meet again, so that the tile's
 # side pins on M4 and M6 lie on the top's tracks.
 set south_margin_rows 32
-set die_ratio 5.0
+# about 5:1, or 7:1 for the second chip's lower strip
+set die_ratio [expr {[info exists ::env(STRIP_RATIO)] ? double($::env(STRIP_RATIO)) : 5.0}]
 
 # memories and the top's logic
 set code_capture_master fakeram7_256x256
@@ -42,39 +43,53 @@ proc lef_macro_size {lef master} {
 # Memory places in a die of the given height: the code capture against the
 # west edge at the north, the ADC capture and the banks from the south, each
 # in the first stack where it fits. A stack under the code capture ends below
-# it; a stack of its own to the east is as tall as the die. Sizes are
-# {width height} pairs, the code capture first; the result is the list of
-# {x y} places in the same order and the east edge of the memories.
+# it; a stack of its own to the east is as tall as the die. An ADC capture
+# too tall for the space under the code capture takes a column of its own at
+# the west edge instead, and the code capture and the banks move east of it,
+# so that the code capture's write port and the banks still face the logic.
+# Sizes are {width height} pairs, the code capture first; the result is the
+# list of {x y} places in the same order and the east edge of the memories.
 proc memory_places {die_height sizes} {
     lassign [lindex $sizes 0] code_width code_height
     set code_y [snap_down [expr {$die_height - $code_height}] $::y_grid]
-    set places [list [list 0 $code_y]]
     set under_limit [expr {$code_y - $::memory_gap}]
+    lassign [lindex $sizes 1] adc_width adc_height
+    set west 0
+    if {$adc_height > $under_limit} {
+        set west [snap_up [expr {$adc_width + $::memory_channel}] $::x_grid]
+    }
+    set places [list [list $west $code_y]]
     set under_width 0
     set stacks {}
-    set east_edge $code_width
+    set east_edge [expr {$west + $code_width}]
+    set index 0
     foreach size [lrange $sizes 1 end] {
+        incr index
+        if {$index == 1 && $west > 0} {
+            lappend places [list 0 0]
+            continue
+        }
         lassign $size width height
         set placed 0
-        for {set index 0} {$index < [llength $stacks]} {incr index} {
-            lassign [lindex $stacks $index] x y limit
+        for {set stack 0} {$stack < [llength $stacks]} {incr stack} {
+            lassign [lindex $stacks $stack] x y limit
             if {$y + $height <= $limit + 1e-6} {
                 lappend places [list $x $y]
-                lset stacks $index [list $x [snap_up [expr {$y + $height + $::memory_gap}] $::y_grid] $limit]
+                lset stacks $stack [list $x [snap_up [expr {$y + $height + $::memory_gap}] $::y_grid] $limit]
                 set placed 1
                 break
             }
         }
         if {$placed} continue
 
-        # a new stack: under the code capture, at the west edge and then against
+        # a new stack: under the code capture, at its west edge and then against
         # its pin edge, while there is room, else east of all memories
         if {$height <= $under_limit && $under_width == 0} {
-            set x 0
+            set x $west
             set limit $under_limit
             set under_width $width
         } elseif {$height <= $under_limit && $under_width + $::memory_channel + $width <= $code_width} {
-            set x [snap_down [expr {$code_width - $width}] $::x_grid]
+            set x [expr {$west + [snap_down [expr {$code_width - $width}] $::x_grid]}]
             set limit $under_limit
             set under_width $code_width
         } else {

@@ -1,5 +1,5 @@
 TILE := dpd_tile
-TILE_BUILD := $(BUILD_DIR)/$(TILE)
+TILE_BUILD := $(BUILD_DIR)/$(TILE_LEVEL)
 TILE_STAMPS := $(TILE_BUILD)/stamps
 TILE_LOGS := $(TILE_BUILD)/logs
 TILE_FLOW := flow/tile
@@ -27,9 +27,9 @@ TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
 TILE_RTL := rtl/common/dpd_clock_gate.sv $(sort $(wildcard rtl/tile/*_pkg.sv)) \
             $(filter-out %_pkg.sv,$(sort $(wildcard rtl/tile/*.sv)))
 TILE_NETLIST := $(TILE_BUILD)/synth/$(TILE).v
-TILE_SETTINGS := $(TILE_FLOW)/settings.tcl
+TILE_SETTINGS := $(TILE_FLOW)/settings.tcl $(if $(filter dpd_tile_s7,$(TILE_LEVEL)),$(TILE_FLOW)/outline_s7.tcl)
 
-tile_pnr = mkdir -p $(TILE_LOGS) && TILE_BUILD=$(TILE_BUILD) $(PNR_CMD) $(TILE_FLOW)/$(1).tcl \
+tile_pnr = mkdir -p $(TILE_LOGS) && TILE_BUILD=$(TILE_BUILD) TILE_LEVEL=$(TILE_LEVEL) $(PNR_CMD) $(TILE_FLOW)/$(1).tcl \
 	> $(TILE_LOGS)/$(1).log 2>&1 || (tail -20 $(TILE_LOGS)/$(1).log; exit 1)
 
 # Activity of tile 0's ports in the bench's workload test, by which synthesis
@@ -148,7 +148,7 @@ $(TILE_STAMPS)/views-%: $(TILE_FINAL)/$(TILE).odb $(TILE_FINAL)/$(TILE)_model.sd
 	$(call content_stamp,$(TILE_FINAL)/$(TILE).odb $(TILE_FINAL)/$(TILE)_model.sdc $(TILE_SETTINGS) $(TILE_FLOW)/views.tcl,$(PNR_CMD) $*)
 
 $(TILE_VIEWS)/$(TILE)_%.lib $(TILE_VIEWS)/$(TILE)_%.spef &: $(TILE_STAMPS)/views-%
-	mkdir -p $(TILE_LOGS) && TILE_BUILD=$(TILE_BUILD) TILE_CORNER=$* $(PNR_CMD) $(TILE_FLOW)/views.tcl \
+	mkdir -p $(TILE_LOGS) && TILE_BUILD=$(TILE_BUILD) TILE_LEVEL=$(TILE_LEVEL) TILE_CORNER=$* $(PNR_CMD) $(TILE_FLOW)/views.tcl \
 		> $(TILE_LOGS)/views_$*.log 2>&1 || (tail -20 $(TILE_LOGS)/views_$*.log; exit 1)
 
 # GDS: the DEF merged with the cells' layouts, which stay instances
@@ -166,12 +166,12 @@ $(TILE_FINAL)/$(TILE).gds: $(TILE_STAMPS)/gds
 
 # picture of the routed tile
 OPENROAD ?= openroad
-runs/$(TILE).png: $(TILE_FINAL)/$(TILE).def $(TILE_FLOW)/picture.tcl
-	TILE_BUILD=$(TILE_BUILD) TILE_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash \
+runs/$(TILE_LEVEL).png: $(TILE_FINAL)/$(TILE).def $(TILE_FLOW)/picture.tcl
+	TILE_BUILD=$(TILE_BUILD) TILE_LEVEL=$(TILE_LEVEL) TILE_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash \
 		$(TILE_FLOW)/picture.tcl > $(TILE_LOGS)/picture.log 2>&1 || (tail -20 $(TILE_LOGS)/picture.log; exit 1)
 
 # picture of the routed tile with its spare groups marked
-runs/$(TILE)_spares.png: $(TILE_FINAL)/$(TILE).gds $(TILE_FINAL)/$(TILE).def flow/spare_picture.py
+runs/$(TILE_LEVEL)_spares.png: $(TILE_FINAL)/$(TILE).gds $(TILE_FINAL)/$(TILE).def flow/spare_picture.py
 	$(KLAYOUT) -zz -r flow/spare_picture.py -rd gds=$(TILE_FINAL)/$(TILE).gds -rd design_def=$(TILE_FINAL)/$(TILE).def \
 		-rd picture=$@ -rd width=400 -rd height=1400 > $(TILE_LOGS)/spare_picture.log 2>&1 \
 		|| (tail -20 $(TILE_LOGS)/spare_picture.log; exit 1)
@@ -188,15 +188,15 @@ tile-eco: $(TILE_BUILD)/7_eco.odb
 tile-final: $(TILE_FINAL)/$(TILE).def
 tile-views: $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/$(TILE)_$(corner).lib)
 tile-gds: $(TILE_FINAL)/$(TILE).gds
-tile-picture: runs/$(TILE).png
-tile-spare-picture: runs/$(TILE)_spares.png
+tile-picture: runs/$(TILE_LEVEL).png
+tile-spare-picture: runs/$(TILE_LEVEL)_spares.png
 tile-all: tile-final tile-views tile-gds
 
 tile-early: $(TILE_BUILD)/4_place.def
-	signoff run signoff/$(TILE).toml --early $<
+	signoff run signoff/$(TILE_LEVEL).toml --early $<
 
 tile-check: $(TILE_BUILD)/4_place.def $(TILE_NETLIST)
-	python3 scripts/check_floorplan.py --def $< --netlist $(TILE_NETLIST) --settings $(TILE_SETTINGS) --settings flow/strip.tcl
+	python3 scripts/check_floorplan.py --def $< --netlist $(TILE_NETLIST) $(foreach file,$(TILE_SETTINGS),--settings $(file)) --settings flow/strip.tcl --ratio $(STRIP_RATIO)
 
 # the check must fail on the planted faults of the bad case, and name each of them
 TILE_BAD_FAULTS := 'FAIL pins on their planned layers: wrap_in[3]' \

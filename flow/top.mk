@@ -1,11 +1,14 @@
-# TOP=dpd_top_c512 builds the long-capture product from the same RTL
+# TOP=dpd_top_c512 builds the long-capture product from the same RTL, and
+# TOP=dpd_top_s7 the base's RTL on the 7:1 strip with that strip's tile. Files
+# take the product's name, the design inside them its module's.
 TOP ?= dpd_top
 TOP_DEFINES := $(if $(filter dpd_top_c512,$(TOP)),DPD_TOP_C512)
+TOP_MODULE := $(if $(filter dpd_top_s7,$(TOP)),dpd_top,$(TOP))
 TOP_BUILD := $(BUILD_DIR)/$(TOP)
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_LOGS := $(TOP_BUILD)/logs
 TOP_FLOW := flow/top
-TOP_TILE_BUILD := $(BUILD_DIR)/dpd_tile
+TOP_TILE_BUILD := $(BUILD_DIR)/$(TILE_LEVEL)
 
 # kit views at the slow corner; the first threshold gives the flops
 TOP_KIT := $(FLOW_HOME)/platforms/asap7
@@ -20,8 +23,14 @@ TOP_MEMORIES := fakeregfile_128x64 fakeram7_256x256 fakeram_256x64
 # the tile is timed by its slow view once the tile flow has written one, and
 # is a black box of its RTL's ports until then
 TOP_TILE_VIEW := $(wildcard $(TOP_TILE_BUILD)/views/dpd_tile_SS.lib)
-TOP_LIBS := $(foreach vt,$(TOP_VTS),$(call top_vt_libs,$(vt))) \
-            $(foreach memory,$(TOP_MEMORIES),$(TOP_KIT)/lib/NLDM/$(memory).lib) $(TOP_TILE_VIEW)
+TOP_KIT_LIBS := $(foreach vt,$(TOP_VTS),$(call top_vt_libs,$(vt))) \
+                $(foreach memory,$(TOP_MEMORIES),$(TOP_KIT)/lib/NLDM/$(memory).lib)
+TOP_LIBS := $(TOP_KIT_LIBS) $(TOP_TILE_VIEW)
+# Synthesis reads the base tile's slow view in every product, so that the 7:1
+# strip's top synthesizes to the base's netlist; its layout is timed by its
+# own tile's views.
+TOP_SYNTH_TILE_VIEW := $(wildcard $(BUILD_DIR)/dpd_tile/views/dpd_tile_SS.lib)
+TOP_SYNTH_LIBS := $(TOP_KIT_LIBS) $(TOP_SYNTH_TILE_VIEW)
 TOP_LEFS := $(TOP_KIT)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,$(TOP_VTS),$(TOP_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
             $(foreach memory,$(TOP_MEMORIES),$(TOP_KIT)/lef/$(memory).lef)
@@ -31,7 +40,7 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
                 DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
 
 TOP_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
-ifeq ($(TOP_TILE_VIEW),)
+ifeq ($(TOP_SYNTH_TILE_VIEW),)
 TOP_SYNTH_FILES := $(TOP_RTL) $(sort $(wildcard rtl/tile/*.sv))
 TOP_BLACKBOXES := dpd_tile
 else
@@ -50,20 +59,21 @@ TOP_TILE_GDS := $(TOP_TILE_BUILD)/final/dpd_tile.gds
 
 # $(call top_pnr,STAGE[,VARIABLES[,LOG]])
 top_pnr = mkdir -p $(TOP_LOGS) $(TOP_BUILD)/$(1) && \
-	TOP_BUILD=$(TOP_BUILD) TOP_DESIGN=$(TOP) TILE_ABSTRACT=$(TOP_TILE_ABSTRACT) PNR_THREADS=$(PNR_THREADS) $(2) \
+	TOP_BUILD=$(TOP_BUILD) TOP_DESIGN=$(TOP) TOP_MODULE=$(TOP_MODULE) TILE_ABSTRACT=$(TOP_TILE_ABSTRACT) PNR_THREADS=$(PNR_THREADS) $(2) \
 	$(PNR_CMD) $(TOP_FLOW)/$(1).tcl \
 	> $(TOP_LOGS)/$(or $(3),$(1)).log 2>&1 || (tail -20 $(TOP_LOGS)/$(or $(3),$(1)).log; exit 1)
 
 # synthesis of the top's own logic
 $(TOP_STAMPS)/synth: FORCE
-	$(call content_stamp,$(TOP_SYNTH_FILES) constraints/dpd_top_func.sdc $(SYNTH_SCRIPT) tools/tools.mk $(TOP_TILE_VIEW),\
-		$(TOP_LIBS) $(TOP_DONT_USE) $(TOP_BLACKBOXES) $(SYNTH_THREADS) $(TOP_DEFINES))
+	@[ -n "$(TOP_SYNTH_TILE_VIEW)" ] || [ "$(TOP)" != dpd_top_s7 ] || (echo "no base tile view for $(TOP)'s synthesis: run make tile-views"; exit 1)
+	$(call content_stamp,$(TOP_SYNTH_FILES) constraints/dpd_top_func.sdc $(SYNTH_SCRIPT) tools/tools.mk $(TOP_SYNTH_TILE_VIEW),\
+		$(TOP_SYNTH_LIBS) $(TOP_DONT_USE) $(TOP_BLACKBOXES) $(SYNTH_THREADS) $(TOP_DEFINES))
 
 $(TOP_NETLIST): $(TOP_STAMPS)/synth
 	mkdir -p $(@D) $(TOP_LOGS)
-	SYNTH_TOP=$(TOP) SYNTH_FILES="$(TOP_SYNTH_FILES)" SYNTH_BLACKBOXES="$(TOP_BLACKBOXES)" SYNTH_DEFINES="$(TOP_DEFINES)" \
+	SYNTH_TOP=$(TOP_MODULE) SYNTH_FILES="$(TOP_SYNTH_FILES)" SYNTH_BLACKBOXES="$(TOP_BLACKBOXES)" SYNTH_DEFINES="$(TOP_DEFINES)" \
 	SYNTH_SDC=constraints/dpd_top_func.sdc SYNTH_SDC_DIR=/opt/signoff \
-	SYNTH_LIBS="$$TOP_LIBS" SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_LIBS="$(TOP_SYNTH_LIBS)" SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_OUT=$@ $(SYNTH_CMD) > $(TOP_LOGS)/synth.log 2>&1 || (tail -20 $(TOP_LOGS)/synth.log; exit 1)
 
 # the tile's abstract, its obstructions cut back to its outline
@@ -171,27 +181,29 @@ $(TOP_FINAL)/$(TOP).gds: $(TOP_STAMPS)/gds
 # picture of a layout of the top; the final one by default
 TOP_PICTURE_DEF ?= $(TOP_BUILD)/final/$(TOP).def
 runs/$(TOP).png: $(TOP_PICTURE_DEF) $(TOP_FLOW)/picture.tcl
-	mkdir -p $(TOP_LOGS) && TOP_BUILD=$(TOP_BUILD) TOP_DESIGN=$(TOP) TILE_ABSTRACT=$(TOP_TILE_ABSTRACT) TOP_PICTURE_DEF=$(TOP_PICTURE_DEF) \
+	mkdir -p $(TOP_LOGS) && TOP_BUILD=$(TOP_BUILD) TOP_DESIGN=$(TOP) TOP_MODULE=$(TOP_MODULE) TILE_ABSTRACT=$(TOP_TILE_ABSTRACT) TOP_PICTURE_DEF=$(TOP_PICTURE_DEF) \
 	TOP_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash $(TOP_FLOW)/picture.tcl \
 		> $(TOP_LOGS)/picture.log 2>&1 || (tail -20 $(TOP_LOGS)/picture.log; exit 1)
 
 # the west end: the memories, the logic band and tile 0
-TOP_WEST_AREA := 0 0 170 148.5
+TOP_DIE_HEIGHT := $(if $(filter dpd_top_s7,$(TOP)),124.74,148.5)
+TOP_WEST_AREA := 0 0 $(if $(filter dpd_top_s7,$(TOP)),180,170) $(TOP_DIE_HEIGHT)
 runs/$(TOP)_west.png: $(TOP_PICTURE_DEF) $(TOP_FLOW)/picture.tcl
-	mkdir -p $(TOP_LOGS) && TOP_BUILD=$(TOP_BUILD) TOP_DESIGN=$(TOP) TILE_ABSTRACT=$(TOP_TILE_ABSTRACT) TOP_PICTURE_DEF=$(TOP_PICTURE_DEF) \
+	mkdir -p $(TOP_LOGS) && TOP_BUILD=$(TOP_BUILD) TOP_DESIGN=$(TOP) TOP_MODULE=$(TOP_MODULE) TILE_ABSTRACT=$(TOP_TILE_ABSTRACT) TOP_PICTURE_DEF=$(TOP_PICTURE_DEF) \
 	TOP_PICTURE=$@ TOP_PICTURE_AREA="$(TOP_WEST_AREA)" QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash $(TOP_FLOW)/picture.tcl \
 		> $(TOP_LOGS)/west_picture.log 2>&1 || (tail -20 $(TOP_LOGS)/west_picture.log; exit 1)
 
 # the same area placed, before the clock trees and routing
 runs/$(TOP)_placed_west.png: $(TOP_BUILD)/place/$(TOP).def $(TOP_FLOW)/picture.tcl
-	mkdir -p $(TOP_LOGS) && TOP_BUILD=$(TOP_BUILD) TOP_DESIGN=$(TOP) TILE_ABSTRACT=$(TOP_TILE_ABSTRACT) TOP_PICTURE_DEF=$< \
+	mkdir -p $(TOP_LOGS) && TOP_BUILD=$(TOP_BUILD) TOP_DESIGN=$(TOP) TOP_MODULE=$(TOP_MODULE) TILE_ABSTRACT=$(TOP_TILE_ABSTRACT) TOP_PICTURE_DEF=$< \
 	TOP_PICTURE=$@ TOP_PICTURE_AREA="$(TOP_WEST_AREA)" QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash $(TOP_FLOW)/picture.tcl \
 		> $(TOP_LOGS)/placed_picture.log 2>&1 || (tail -20 $(TOP_LOGS)/placed_picture.log; exit 1)
 
 # the logic area between the memories and tile 0 with each spare group boxed
+TOP_SPARE_AREA := $(if $(filter dpd_top_s7,$(TOP)),55 0 91 124.74,48 0 84 148.5)
 runs/$(TOP)_spares.png: $(TOP_FINAL)/$(TOP).gds $(TOP_FINAL)/$(TOP).def flow/spare_picture.py
 	$(KLAYOUT) -zz -r flow/spare_picture.py -rd gds=$(TOP_FINAL)/$(TOP).gds -rd design_def=$(TOP_FINAL)/$(TOP).def \
-		-rd picture=$@ -rd width=400 -rd height=1500 -rd area='48 0 84 148.5' > $(TOP_LOGS)/spare_picture.log 2>&1 \
+		-rd picture=$@ -rd width=400 -rd height=1500 -rd area='$(TOP_SPARE_AREA)' > $(TOP_LOGS)/spare_picture.log 2>&1 \
 		|| (tail -20 $(TOP_LOGS)/spare_picture.log; exit 1)
 
 # feed points of the grid for the static drop, from the final layout
@@ -225,15 +237,15 @@ top-early: $(TOP_BUILD)/place/$(TOP).def
 # top moved into the first layout's outline, which the check must refuse
 .PHONY: top-check top-check-bad
 top-check: $(TOP_BUILD)/place/$(TOP).def $(TOP_TILE_ABSTRACT)
-	python3 scripts/check_floorplan.py --top-def $< --tile-lef $(TOP_TILE_ABSTRACT) --settings flow/strip.tcl
+	python3 scripts/check_floorplan.py --top-def $< --tile-lef $(TOP_TILE_ABSTRACT) --settings flow/strip.tcl --ratio $(STRIP_RATIO)
 
-TOP_BAD_FAULTS := 'FAIL die ratio within 5% of 5:1: 820.368 x 133.380 um' \
+TOP_BAD_FAULTS := 'FAIL die ratio within 5% of $(STRIP_RATIO):1: 820.368 x 133.380 um' \
                   'FAIL tiles in one row at the tile width and channel'
 top-check-bad: $(TOP_BUILD)/place/$(TOP).def $(TOP_TILE_ABSTRACT)
 	mkdir -p $(TOP_BUILD)/cases
 	python3 tests/cases/make_old_outline.py $< $(TOP_BUILD)/cases/old_outline.def
 	@out=$$(python3 scripts/check_floorplan.py --top-def $(TOP_BUILD)/cases/old_outline.def \
-		--tile-lef $(TOP_TILE_ABSTRACT) --settings flow/strip.tcl); status=$$?; echo "$$out"; \
+		--tile-lef $(TOP_TILE_ABSTRACT) --settings flow/strip.tcl --ratio $(STRIP_RATIO)); status=$$?; echo "$$out"; \
 	[ $$status -eq 1 ] || { echo "the check passed the old outline"; exit 1; }; \
 	for fault in $(TOP_BAD_FAULTS); do \
 		echo "$$out" | grep -qF "$$fault" || { echo "planted fault not found: $$fault"; exit 1; }; \

@@ -24,8 +24,7 @@ WIDTHS = {"hist_in": 28, "hist_out": 28, "wrap_in": 28, "wrap_out": 28, "capt_in
 TARGET_UTILISATION = 58.0
 UTILISATION_SLACK = 3.0
 MAX_CHANNEL = 10.0
-# the strip's outline: about 5:1, held within 5%
-DIE_RATIO = 5.0
+# the strip's outline: about 5:1, or 7:1 for the lower strip, held within 5%
 RATIO_TOLERANCE = 0.05
 TILE_COUNT = 16
 TOP_TILE_LAYER = 6
@@ -185,14 +184,14 @@ def trace_chains(pins, components, nets, chains, report):
     return lengths
 
 
-def check_strip(def_file, tile_lef, settings, report):
+def check_strip(def_file, tile_lef, settings, die_ratio, report):
     text = open(def_file).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
     width, height = (die[2] - die[0]) / units, (die[3] - die[1]) / units
     ratio = width / height
-    report.check(abs(ratio / DIE_RATIO - 1) <= RATIO_TOLERANCE,
-                 f"die ratio within {100 * RATIO_TOLERANCE:.0f}% of {DIE_RATIO:.0f}:1",
+    report.check(abs(ratio / die_ratio - 1) <= RATIO_TOLERANCE,
+                 f"die ratio within {100 * RATIO_TOLERANCE:.0f}% of {die_ratio:g}:1",
                  f"{width:.3f} x {height:.3f} um, {ratio:.3f}:1")
 
     size = re.search(r"MACRO dpd_tile\b.*?SIZE ([\d.]+) BY ([\d.]+)", open(tile_lef).read(), re.S)
@@ -223,6 +222,7 @@ def main():
     parser.add_argument("--tile-lef", help="the tile's abstract, with --top-def")
     parser.add_argument("--settings", required=True, action="append")
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilisation")
+    parser.add_argument("--ratio", type=float, default=5.0, help="the strip's width to height, 5 or 7")
     args = parser.parse_args()
     if bool(args.def_file) == bool(args.top_def) or (args.top_def and not args.tile_lef):
         parser.error("give --def, or --top-def with --tile-lef")
@@ -230,7 +230,7 @@ def main():
     report = Report()
     settings = read_settings(args.settings)
     if args.top_def:
-        check_strip(args.top_def, args.tile_lef, settings, report)
+        check_strip(args.top_def, args.tile_lef, settings, args.ratio, report)
         print(f"{'FAILED' if report.failed else 'PASSED'}: {report.failed} checks failed")
         return 1 if report.failed else 0
     units, die, rows, pins, components, nets = read_def(args.def_file)

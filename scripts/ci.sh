@@ -55,6 +55,16 @@ step c512_place make TOP=dpd_top_c512 top-place
 step c512_early make TOP=dpd_top_c512 top-early
 step c512_floorplan make TOP=dpd_top_c512 top-check
 step c512_structure make TOP=dpd_top_c512 check-structure
+# the base on the 7:1 strip: its own tile level, then its top on that tile
+step s7_tile_place make TOP=dpd_top_s7 tile-place
+step s7_tile_early make TOP=dpd_top_s7 tile-early
+step s7_tile_floorplan make TOP=dpd_top_s7 tile-check
+step s7_tile_views make TOP=dpd_top_s7 tile-views
+step s7_place make TOP=dpd_top_s7 top-place
+step s7_early make TOP=dpd_top_s7 top-early
+step s7_floorplan make TOP=dpd_top_s7 top-check
+step s7_floorplan_bad make TOP=dpd_top_s7 top-check-bad
+step s7_structure make TOP=dpd_top_s7 check-structure
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -185,3 +185,8 @@ proc read_tile_timing {} {
     read_sdc $::sdc_func
     source $::platform_dir/setRC.tcl
 }
+
+# the tile level of the 7:1 strip takes its outline and lanes from a file of its own
+if {[info exists ::env(TILE_LEVEL)] && $::env(TILE_LEVEL) eq "dpd_tile_s7"} {
+    source flow/tile/outline_s7.tcl
+}

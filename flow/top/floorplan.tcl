@@ -3,7 +3,7 @@ set_thread_count $threads
 
 read_top_views
 read_verilog $netlist
-link_design $top
+link_design $top_module
 read_top_timing
 
 set block [ord::get_db_block]

@@ -22,8 +22,10 @@ set corner_libs [dict create \
     TT [string map {_SS_ _TT_ _SS.lib _TT.lib} $top_libs] \
     FF [string map {_SS_ _FF_ _SS.lib _FF.lib} $top_libs]]
 
-# design: the base, or the long-capture product from the same RTL
+# design: the base, the long-capture product from the same RTL, or the base
+# on the 7:1 strip; files take the product's name
 set top [expr {[info exists ::env(TOP_DESIGN)] ? $::env(TOP_DESIGN) : "dpd_top"}]
+set top_module [expr {[info exists ::env(TOP_MODULE)] ? $::env(TOP_MODULE) : $top}]
 set build $::env(TOP_BUILD)
 set netlist $build/synth/$top.v
 set sdc_func constraints/dpd_top_func.sdc
@@ -126,7 +128,7 @@ set register_tap_level 1
 # the tiles' at the fast corner, which the hold repair paid for on the capture
 # bus. There it hangs on the trunk where the trunk passes that node's place on
 # its way east, which skips the trunk's run to the middle and back.
-set register_tap_on_trunk [expr {$top eq "dpd_top_c512"}]
+set register_tap_on_trunk [expr {$top in {dpd_top_c512 dpd_top_s7}}]
 set tap_buffer BUFx12f_ASAP7_75t_SL
 set register_offset 0
 # Each memory's clock pin (25 fF) gets a buffer of its own beside the memory.

@@ -35,4 +35,4 @@ foreach clock {clk hclk} {
 }
 report_tns -digits 1
 
-write_timing_model -library_name ${top}_$corner -cell_name $top $build/views/${top}_$corner.lib
+write_timing_model -library_name ${top}_$corner -cell_name $top_module $build/views/${top}_$corner.lib
