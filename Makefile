@@ -32,6 +32,12 @@ include tools/equiv.mk
 include flow/handoff.mk
 include flow/handoff_check.mk
 
+# the function benches that run outside sign-off: the long capture's reset,
+# strobe and read tests at 250 MHz, both products in lock-step, back-to-back
+# captures, the strobe rule and the memories in shift and reset
+.PHONY: test
+test: long-capture-test lockstep-test capture-series-test strobe-test memory-test
+
 # landing check: function, the tile's flow through placement with its
 # equivalence proof, early sign-off and the floorplan check at both levels
 .PHONY: ci

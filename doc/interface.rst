@@ -215,7 +215,7 @@ Long capture
 ``dpd_top_c512`` has a capture depth N of 256 or 512 words, which the
 CAPTURE_DEPTH register selects. Each capture SRAM of the base is one of a pair:
 words 0 to 255 are held in the first and words 256 to 511 in the second, and
-only one SRAM of a pair is written in a cycle.
+only one SRAM of a pair is enabled in a cycle, whether it is written or read.
 
 =============== =============== ====== =====================================================
 Address         Name            Access Contents
@@ -364,16 +364,25 @@ Event                   What is seen
                         reset ends
 ======================= ====================================================================================
 
-A load or capture that a reset ends sets no IRQ_STATUS bit. A capture that
-either reset ends stops writing both SRAMs at the same edge, whatever its D.
-If c words of the code window were written by then, code words 0 to c - 1 and
-ADC words 0 to c - D - 1 hold the new capture, and every other word keeps its
-old contents. That edge follows the reset pin by the few cycles of its
-synchronisers (see the table). ``hresetn`` returns CAPTURE_DELAY to 0 and does
-not change COMPUTE_READY. ``rst_n`` keeps CAPTURE_DELAY, as it keeps
-IRQ_STATUS, IRQ_ENABLE, LOAD_BANK and LOAD_SET. Reset values: IRQ_STATUS 0,
-IRQ_ENABLE 0, LOAD_BANK and LOAD_SET 0, CAPTURE_DELAY 0, counters 0.
-The bank and capture SRAMs are not cleared by either reset.
+A load or capture that a reset ends sets no IRQ_STATUS bit. ``hresetn``
+returns CAPTURE_DELAY to 0 and does not change COMPUTE_READY. ``rst_n`` keeps
+CAPTURE_DELAY, as it keeps IRQ_STATUS, IRQ_ENABLE, LOAD_BANK and LOAD_SET.
+Reset values: IRQ_STATUS 0, IRQ_ENABLE 0, LOAD_BANK and LOAD_SET 0,
+CAPTURE_DELAY 0, counters 0. The bank and capture SRAMs are not cleared by
+either reset.
+
+A capture that either reset ends stops at the ``clk`` edge s at which its
+capture enable falls, and neither capture SRAM is written at edge s or later,
+whatever N and D. For ``rst_n``, s = r + 2, where r is the first edge that
+samples ``rst_n`` low. For ``hresetn``, s = k + 2, where h is the first
+``hclk`` edge that samples ``hresetn`` low and k is the first ``clk`` edge
+after ``hclk`` edge h + 1. A ``clk`` edge that nearly coincides with ``hclk``
+edge h + 1 may be taken on either side of it by the synchroniser, so s can
+then be one edge later. With c = s - n0 - 18, code words 0 to c - 1 (all N
+words if c exceeds N) and ADC words 0 to c - D - 1 hold the new capture, and
+every other word keeps its old contents. In a cut code window the last code
+word written therefore holds the vector sampled at edge s - 19, and in a cut
+ADC window the last ADC word holds the sample of edge s - 3.
 
 A bank write lands only if ``hresetn`` is still high at the ``hclk`` edge that
 takes its transfer. A write taken at a later edge is lost, even where it gets

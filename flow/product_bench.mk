@@ -98,3 +98,85 @@ c512-bench-bad: $(CHECK_CELLS)/cells.f
 	$(call c512_bad,window_256,$(C512_TOP),$(C512_BAD_WINDOW_256_SED),swap,the strobe drop window closed over code words 256 to 511); \
 	$(call c512_bad,scan_high,$(C512_TOP),$(C512_BAD_SCAN_HIGH_SED),delay_resets,the second code SRAM enabled in scan shift); \
 	exit $$bad
+
+# The long-capture tests, in a bench of their own with hclk at 250 MHz: the reset's
+# stop edge, strobes at the drop window's edges, and the SRAM pairs' enables on reads.
+LONG_CAPTURE_TOP := long_capture_tb
+LONG_CAPTURE_FILE := tests/bench/long_capture_tb.sv
+LONG_CAPTURE_DIR ?= $(BENCH_DIR)/long_capture
+LONG_CAPTURE_RTL_ROOT ?= .
+LONG_CAPTURE_RUNS ?= reset_edge reset_strobes strobe_edges pair_reads
+LONG_CAPTURE_SECONDS ?= 120
+
+.PHONY: long-capture-test long-capture-bad
+long-capture-test: $(CHECK_CELLS)/cells.f
+	@mkdir -p $(LONG_CAPTURE_DIR) || exit 1; \
+	period=$$($(c512_period)) || exit 1; \
+	{ $(call c512_rtl_list,$(LONG_CAPTURE_RTL_ROOT),$(C512_DESIGN)) && echo $(LONG_CAPTURE_FILE); } \
+		> $(LONG_CAPTURE_DIR)/rtl.f || exit 1; \
+	failed=0; \
+	for run in $(LONG_CAPTURE_RUNS); do \
+		start=$$(date +%s.%N); log=$(LONG_CAPTURE_DIR)/$$run.log; \
+		timeout $(LONG_CAPTURE_SECONDS) $(call check_sim,$(LONG_CAPTURE_DIR)/rtl.f,$(LONG_CAPTURE_TOP),DPD_TOP_C512,,test=$$run period_ns=$$period) \
+			> $$log 2>&1; status=$$?; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		if [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
+			printf 'PASS long capture %s: %.1f s, %s\n' $$run $$seconds "$$(grep -m 1 '^run ' $$log | cut -d ' ' -f 3-5 | tr -d ,)"; \
+		else \
+			printf 'FAIL long capture %s: exit %s%s, %s failure lines, %.1f s, see %s\n' $$run $$status \
+				"$$([ $$status -eq 124 ] && echo ' (time-out)')" "$$(grep -c '^BENCH FAIL' $$log)" $$seconds $$log; \
+			grep -E '^BENCH FAIL' $$log | head -n 4 | sed 's/^/    /'; failed=1; \
+		fi; \
+	done; exit $$failed
+
+# Planted faults for the long-capture tests, by the rules of c512-bench-bad.
+LONG_CAPTURE_BAD_DIR := $(BENCH_DIR)/long_capture_bad
+LONG_CAPTURE_SWAP := rtl/top/dpd_swap_control.sv
+LONG_CAPTURE_CODE_SRAM := rtl/common/dpd_sram_256x256.sv
+LONG_CAPTURE_ADC_SRAM := rtl/common/dpd_sram_256x64.sv
+
+# $(call long_capture_bad,NAME,FILE,SED SCRIPT,RUN,CHANGE)
+long_capture_bad = copy=$(LONG_CAPTURE_BAD_DIR)/$(1); rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ || exit 1; \
+	sed -i '$(3)' $$copy/$(2) || exit 1; \
+	if [ "$$(diff $(2) $$copy/$(2) | grep -c '^>')" != 1 ] || [ "$$(diff $(2) $$copy/$(2) | grep -c '^<')" != 1 ]; then \
+		echo "FAIL long capture bad $(1): the sed did not change exactly one line of $(2)"; bad=1; \
+	else \
+		$(MAKE) -s --no-print-directory long-capture-test LONG_CAPTURE_RTL_ROOT=$$copy LONG_CAPTURE_DIR=$$copy/run \
+			LONG_CAPTURE_RUNS='$(4)' > $$copy/make.log 2>&1; status=$$?; \
+		first=$$(grep -m 1 '^BENCH FAIL' $$copy/run/$(4).log); \
+		if [ $$status -ne 0 ] && [ -n "$$first" ] && grep -q '^run $(4): ' $$copy/run/$(4).log; then \
+			echo "PASS long capture bad $(1): run $(4) failed on $(5)"; echo "    $$first"; \
+		elif [ $$status -eq 0 ]; then \
+			echo "FAIL long capture bad $(1): run $(4) passed on $(5), see $$copy/run/$(4).log"; bad=1; \
+		else \
+			echo "FAIL long capture bad $(1): run $(4) did not run to its end on $(5), see $$copy/make.log"; bad=1; \
+		fi; \
+	fi
+
+# one sed script for each fault
+LONG_CAPTURE_ENGINE_RESET = assign engine_reset_n = compute_reset_n \&\& fabric_reset_seen_n;
+LONG_CAPTURE_BAD_FABRIC_LATE_SED = s/^\( *\)$(LONG_CAPTURE_ENGINE_RESET)$$/\1logic fabric_late_n; always_ff @(posedge clk) fabric_late_n <= fabric_reset_seen_n; assign engine_reset_n = compute_reset_n \&\& fabric_late_n;/
+LONG_CAPTURE_BAD_COMPUTE_LATE_SED = s/^\( *\)$(LONG_CAPTURE_ENGINE_RESET)$$/\1logic compute_late_n; always_ff @(posedge clk) compute_late_n <= compute_reset_n; assign engine_reset_n = compute_late_n \&\& fabric_reset_seen_n;/
+LONG_CAPTURE_BAD_UNGATED_SED = s/^\( *assign macro_enable = enable_q\) \&\& reset_n \&\& !scan_en;$$/\1 \&\& !scan_en;/
+LONG_CAPTURE_BAD_ENABLE_COMPUTE_SED = /^ *) u_capture_engine (/,/^ *);/s/^\( *\.reset_n *(\)engine_reset_n),$$/\1fabric_reset_seen_n),/
+LONG_CAPTURE_BAD_ENABLE_FABRIC_SED = /^ *) u_capture_engine (/,/^ *);/s/^\( *\.reset_n *(\)engine_reset_n),$$/\1compute_reset_n),/
+LONG_CAPTURE_BAD_WINDOW_LATE_SED = s/^\( *\)assign accept = sampled \&\& !window_running \&\& !load_running \&\& !capture_running;$$/\1logic capture_late; always_ff @(posedge clk) capture_late <= capture_running; assign accept = sampled \&\& !window_running \&\& !load_running \&\& !capture_late;/
+LONG_CAPTURE_BAD_WINDOW_EARLY_SED = /^ *dpd_swap_control u_swap_control (/,/^ *);/s/^\( *\.capture_running *(capture_enable\)),$$/\1 || u_capture_engine.arrived),/
+LONG_CAPTURE_BAD_WINDOW_SHORT_SED = /^ *dpd_swap_control u_swap_control (/,/^ *);/s/^\( *\.capture_running *(capture_enable\)),$$/\1 \&\& !u_capture_engine.finish),/
+LONG_CAPTURE_BAD_CODE_HIGH_READ_SED = s/ || (server_code_read \&\& server_word_high)),$$/ || server_code_read),/
+LONG_CAPTURE_BAD_ADC_LOW_READ_SED = s/ || (server_adc_read \&\& !server_word_high)),$$/ || server_adc_read),/
+
+long-capture-bad: $(CHECK_CELLS)/cells.f
+	@bad=0; \
+	$(call long_capture_bad,fabric_late,$(C512_TOP),$(LONG_CAPTURE_BAD_FABRIC_LATE_SED),reset_edge,the fabric reset reaching the capture one clk edge late); \
+	$(call long_capture_bad,compute_late,$(C512_TOP),$(LONG_CAPTURE_BAD_COMPUTE_LATE_SED),reset_edge,the compute reset reaching the capture one clk edge late); \
+	$(call long_capture_bad,code_ungated,$(LONG_CAPTURE_CODE_SRAM),$(LONG_CAPTURE_BAD_UNGATED_SED),reset_edge,the code SRAMs' macro enable not gated by their reset); \
+	$(call long_capture_bad,adc_ungated,$(LONG_CAPTURE_ADC_SRAM),$(LONG_CAPTURE_BAD_UNGATED_SED),reset_edge,the ADC SRAMs' macro enable not gated by their reset); \
+	$(call long_capture_bad,enable_compute,$(C512_TOP),$(LONG_CAPTURE_BAD_ENABLE_COMPUTE_SED),reset_strobes,the capture enable kept through rst_n); \
+	$(call long_capture_bad,enable_fabric,$(C512_TOP),$(LONG_CAPTURE_BAD_ENABLE_FABRIC_SED),reset_strobes,the capture enable kept through hresetn); \
+	$(call long_capture_bad,window_late,$(LONG_CAPTURE_SWAP),$(LONG_CAPTURE_BAD_WINDOW_LATE_SED),strobe_edges,the drop window one edge late at both ends); \
+	$(call long_capture_bad,window_early,$(C512_TOP),$(LONG_CAPTURE_BAD_WINDOW_EARLY_SED),strobe_edges,the drop window opened at e - 1); \
+	$(call long_capture_bad,window_short,$(C512_TOP),$(LONG_CAPTURE_BAD_WINDOW_SHORT_SED),strobe_edges,the drop window closed at F - 1); \
+	$(call long_capture_bad,code_high_read,$(C512_TOP),$(LONG_CAPTURE_BAD_CODE_HIGH_READ_SED),pair_reads,the second code SRAM enabled on every code read); \
+	$(call long_capture_bad,adc_low_read,$(C512_TOP),$(LONG_CAPTURE_BAD_ADC_LOW_READ_SED),pair_reads,the first ADC SRAM enabled on every ADC read); \
+	exit $$bad

@@ -33,6 +33,9 @@ step c512_bench_bad make c512-bench-bad
 # both products at depth 256, port by port
 step lockstep make lockstep-test
 step lockstep_bad make lockstep-bad
+# the long capture's reset edge, strobes and pair reads at 250 MHz
+step long_capture make long-capture-test
+step long_capture_bad make long-capture-bad
 # the capture strobe rule
 step strobe_mutants make strobe-mutants
 step capture_series make capture-series-test

@@ -204,6 +204,13 @@ function automatic real clk_phase(input realtime at);
     return since - $floor(since);
 endfunction
 
+// The last clk edge before the rising hclk edge that starts the command. The
+// falling hclk edge is no reference, since the two clocks drift and the clk
+// edges between it and the rising edge can be two or three.
+function automatic int align_reference();
+    return edge_count + int'($floor(($realtime + hclk_period / 2.0 - last_rise) / clk_period));
+endfunction
+
 task automatic align_phase();
     int tries = 0;
     do begin
@@ -218,7 +225,7 @@ endtask
 
 task automatic planned_command(output int command_edge, output int align_edge);
     align_phase();
-    align_edge = edge_count;
+    align_edge = align_reference();
     op(CAPTURE_ADDR, 1, 0, OKAY);
     go(1);
     command_edge = res_edge[0];
@@ -238,7 +245,7 @@ task automatic capture_calibrate();
     capture_settle(command_edge);
     enable_offset = capture_first - 16 - align_edge;
     $display("strobes: capture enable rises %0d clk edges after the aligned hclk edge", enable_offset);
-    if (enable_offset < 4)
+    if (enable_offset < 2)
         fail($sformatf("capture enable rises %0d clk edges after the aligned hclk edge, too early for the bench",
                        enable_offset));
 endtask
@@ -248,7 +255,7 @@ task automatic capture_plan(output int rise_edge);
     if (enable_offset < 0)
         capture_calibrate();
     align_phase();
-    rise_edge = edge_count + enable_offset;
+    rise_edge = align_reference() + enable_offset;
     capture_from = rise_edge;
     capture_to = rise_edge + model_depth + 32 + model_delay;
 endtask

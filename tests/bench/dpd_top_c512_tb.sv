@@ -375,16 +375,7 @@ module dpd_top_c512_tb;
         if (!$value$plusargs("period_ns=%f", clk_period))
             clk_period = 0.83333;
 
-        // A capture read costs about 35 clk edges at the 250 MHz fabric clock and 9
-        // at 1 GHz, and the simulator's time goes by clk edges, so the runs that read
-        // captures back clock the fabric faster, though never faster than clk.
-        // Three runs keep the 250 MHz.
-        case (test_name)
-            "workload", "extremes", "reset_sweep":
-                hclk_period = 4.0;
-            default:
-                hclk_period = 1.0;
-        endcase
+        hclk_period = 4.0;
         void'($value$plusargs("hclk_ns=%f", hclk_period));
 
         $readmemh("tests/cases/params.hex", params);
@@ -408,7 +399,7 @@ module dpd_top_c512_tb;
         if (!$value$plusargs("max_failures=%d", max_failures))
             max_failures = 12;
 
-        limit_ns = 40000.0 * clk_period + 2000.0 * hclk_period;
+        limit_ns = 120000.0 * clk_period + 2000.0 * hclk_period;
         fork
             begin
                 #(limit_ns);
