@@ -531,7 +531,9 @@ check-structure-bad: $(CHECK_TOP_SYNTH)
 		echo "FAIL structure: the check passed a bad input"; exit 1; \
 	else echo "PASS structure: the check failed on the bad input, as it must"; fi
 
-# pin order for the neighbours' owners, from the top's final layout
+# pin order for the neighbours' owners, from the top's final layout; the
+# long-capture product keeps the base's and has no file of its own
 .PHONY: pin-order
 pin-order: $(CHECK_TOP_DEF)
-	python3 scripts/pin_order.py $(CHECK_TOP_DEF) doc/pin_order.csv
+	@[ "$(CHECK_PRODUCT)" != dpd_top_c512 ] || { echo "pin-order: dpd_top_c512 keeps the base's pin order"; exit 1; }
+	python3 scripts/pin_order.py $(CHECK_TOP_DEF) doc/pin_order$(if $(filter dpd_top_s7,$(CHECK_PRODUCT)),_s7).csv
