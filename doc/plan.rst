@@ -566,6 +566,35 @@ its test enable, except the memories' gates (see Memories). The memory clock
 gates stand beside their macro's clock pin and hang on the register trees
 where the memories' clock buffers did before.
 
+In ``dpd_top_s7`` the trunk runs to x = 485 um, the mean of the tile
+pins, and the binary tree's branches are longer than the base's. On the
+first-level tap the top's registers then arrived 12 ps after the tiles' at FF
+and hold buffers took 8.4% of the cell area, over the 8% budget. On the trunk
+where it passes the westmost first-level node they led by 107 ps at FF, and
+four delay buffers left them 46 ps ahead in the tree stage's estimate. Routed,
+they then led by 12 ps at FF and lagged by 6 ps at SS, because delay cells
+and wire scale apart between the corners, and the scan inputs into tile 0
+missed setup by 5 ps. The register tree therefore hangs on the trunk half way
+from that node to the middle (x = 387 um), with no delay buffer. Trials at
+0.3, 0.5, 0.7 and 1.0 of that way gave the following, routed:
+
+===== ================== ================== ============ ===================
+Share Registers after    Registers after    Hold buffers Tile pins at SS
+      tiles' at SS       tiles' at FF
+===== ================== ================== ============ ===================
+0.3   -63.6 ps           -46.6 ps           7.7%         319 to 328 ps
+0.5   -43.7 ps           -28.5 ps           7.2%         320 to 327 ps
+0.7   -25.5 ps           -17.0 ps           6.5%         334 to 341 ps
+1.0   -14.2 ps           -6.8 ps            6.9%         332 to 353 ps
+===== ================== ================== ============ ===================
+
+From 0.7 on, the trunk takes a stage more before the tiles, which moves the
+tile pins past the top tree's 330 ps, and at 1.0 they spread over 20 ps. At
+0.5 the top's worst setup is 35.6 ps and its worst hold 9.8 ps at sign-off
+(slack only, on the trial layout), the tile pins arrive at 320 to 327 ps at
+SS, 23 ps later than the base's, and the tiles' registers at 436 to 463 ps,
+with 27 ps of skew across the row.
+
 Scan
 ----
 
@@ -684,7 +713,10 @@ is built up from the south edge, with 2 um between its memories. The first two
 stand under the code capture, one at the west edge and one against the code
 capture's pin edge, and each must end at least 2 um below it. Otherwise a memory
 starts a stack of its own to the east, 7 um from the memories, which may rise
-to the north edge. The top region is the east
+to the north edge. The ADC capture is the exception: where it is taller than
+the space under the code capture, it takes a column of its own at the west
+edge, level with the code capture's south edge, and the other memories stand
+7 um east of it by the same rule (see The 7:1 strip). The top region is the east
 edge of the memories, their 2 um halo and a logic band of 29.5 um, rounded up
 to the grid.
 
@@ -741,11 +773,15 @@ again at the outline that the rule above gives at 7:1, as the level
 Both levels synthesize to the base's netlists byte for byte, because synthesis
 reads the same RTL, constraints and activity, and the top's synthesis reads
 the base tile's slow view. The layout is then timed with the new tile's views.
+The hand-off names its files by level, while the cells in them keep the
+modules' names, ``dpd_tile`` and ``dpd_top``.
 
 With the ratio set to 7:1 and the same cells (2,830.9 um2 with scan), the rule
-keeps 840 sites by 400 rows, 45.36 x 108.0 um (4,898.9 um2, 57.8% at the
+gives 840 sites by 400 rows, 45.36 x 108.0 um (4,898.9 um2, 57.8% at the
 start). The neighbouring widths give 6.85:1 (832 sites, 408 rows) and 7.08:1
-(848 sites, 400 rows).
+(848 sites, 400 rows). From release 3.1 that outline is held as the base's is,
+so the floorplan stops if later cells need more than 58% of it. The floorplan
+check holds the 7:1 die within 5% of 7:1 (6.65 to 7.35).
 
 ========================== ==========================================================
 Item                       ``dpd_top_s7``
@@ -760,64 +796,67 @@ die                        876.528 x 124.74 um, 7.03:1, 109,338 um2
 
 At the die height of 124.74 um the code capture stands from 38.88 to
 122.88 um, and below it there are 36.88 um, less than the ADC capture's
-42.0 um. The stacking rule then gives the ADC capture a column of its own,
-and that column stands at the west edge, with the code capture and the banks
-east of it, for the data flow:
+42.0 um. The ADC capture then takes a column of its own at the west edge,
+level with the code capture's south edge, and the code capture and the banks
+stand east of it, 23.76 um from the west edge:
 
 - the code capture's write port takes the 224-bit capture bus from tile 0
   through the deskew registers, the widest flow of the top region, so its pin
-  edge faces the logic band directly, 2 um of halo from it;
-- the banks fit under the code capture (33.6 um), one at the column's west
-  edge and one against the code capture's pin edge, so both face the logic
-  band, where the loader reads them and drives the load bus into tile 0;
-- the ADC capture has the fewest pins (49 data bits, address and enables), and
-  its inputs come from the observation pins on the west edge, so its wires are
-  the ones that cross a memory column. It stands at y = 0 with its pins facing
-  the channel at x = 16.72 um, and its wires reach the logic over the banks,
-  which end at 33.6 um, and through the 16 um pocket between them on M5 to M7;
-- the read server reads all four from the logic band, three across their own
-  pin edges and the ADC capture across the banks.
+  edge faces the logic band directly, across the 2 um halo;
+- the banks fit under the code capture (33.6 um). Bank 1 stands against the
+  code capture's pin edge and faces the logic band; bank 0 stands at the
+  column's west edge and faces a 16.3 um pocket and bank 1's back, as bank 0
+  of the base faces bank 1's;
+- every ADC capture pin talks to the logic band (the observation pins are
+  registered there), so its wires must cross the column east of it. At
+  y = 38.88 um they cross the code capture on M5 to M7, where only west pins
+  share the horizontal tracks over 84 um of height. At y = 0 they crossed the
+  banks, and global routing then reported 15 to 19 congested spots over
+  bank 1 after the tree (``scan_in``, ``scan_out`` and ``test_mode`` among
+  them), against 1 in the logic band after the move.
 
 =================================== ========================================================
 Placement in ``dpd_top_s7``         Reason
 =================================== ========================================================
-ADC capture at x = 0, y = 0         too tall for the space under the code capture; its
-                                    wires, the fewest, cross the banks rather than the code
-                                    capture
+ADC capture at x = 0, y = 38.88 um  too tall for the space under the code capture; level
+                                    with the code capture, its wires cross the code capture
+                                    rather than the banks
 code capture at x = 23.76 um, north the capture bus from tile 0 and the 256-bit write port
                                     face the logic band
-banks at x = 23.76 and 48.384 um    under the code capture, facing the logic band and the
-                                    loader
+banks at x = 23.76 and 48.384 um    under the code capture, bank 1 facing the logic band and
+                                    the loader
 =================================== ========================================================
 
 Each memory keeps the base's halo (2 um across, 0.54 um along the rows), its
-pins on M4 at its east edge, and a pair of M7 straps across it (see the power
-grid below). The west-edge pins, on M6, spread over the die's height as in the
-base and reach the logic over the memories.
+pins on M4 at its east edge, and a pair of M7 straps across it. The west-edge
+pins, on M6, keep the base's order and spread evenly over the die's height,
+and reach the logic over the memories.
 
 Inside the tile the lanes keep the base's order on every edge. The feedthrough
 band starts 6 um below the north edge, as in the base, and takes 26.6 um of
 the 108 um edge (a quarter of it, against a fifth in the base), with the side
 pins on M4 at 0.096 um and the wrap lanes on M6 at 0.96 um over the same band.
 Each lane now runs 45.36 um instead of 37.15 um. The wrap repeater stays
-mid-way along its lane, and the history lanes' W1 and W2 registers too, where
-a history input has the 20 um of wire that its hold needs. A wrap feedthrough
-is then about 27 ps at SS with its derate, against 25 ps in the base (see
-Budgets).
+mid-way along its lane, and the history lanes' W1 and W2 registers too. A
+wrap feedthrough then takes 27.2 ps at SS with its derate, against 25.0 ps in
+the base, which the 27 ps of the base's split would miss by 0.2 ps (see
+Budgets). The history lanes' window between setup and hold is narrower than
+in the base, 2 to 3 ps at sign-off, and their buffer choice aims setup 2 ps
+above hold, where the base aims 4 ps.
 
-The clock trunk runs 438 um from the west edge to the middle of the row, 70 um
-more than in the base, and the binary tree over the 16 tile pins spans 788 um
-instead of 657 um. Its stages keep the base's buffer and spacing, so the
-insertion to the tile pins grows by about one stage. The register tree hangs
-on the trunk where it passes the first-level node on its way east, as in
-``dpd_top_c512``: on the first-level tap the top's registers arrived about
-12 ps after the tiles' at FF, and the hold repair on the capture bus then took
-8.4% of the cell area, over the 8% budget.
+The clock trunk runs from the logic band to the mean of the 16 tile clock
+pins, x = 485 um (411 um in the base), with three stages of 200 um at most
+before the binary tree, as in the base. The tree's first-level branches are
+197 um long (164 um in the base), and its leaves span 739 um. The register
+tree hangs on the trunk half way between the westmost first-level node and
+the middle of the row (x = 387 um), so that wire rather than delay cells sets
+its place (see Clocks).
 
 The top's grid is the base's: M7 straps at 5.4 um, M8 at 6 um and M9 straps
 of 3.2 um at a 50 um pitch, fed at points on M9 at 50 um for each rail. The
-lower die puts every point of the tile row nearer a feed point than in the
-base, and the three memory stacks carry their M7 pairs as before.
+feed points follow the product's own straps, so they differ from the base's,
+and the integration notes list them. The lower die puts every point of the
+tile row nearer a feed point than in the base.
 
 Inside a tile the input registers and alignment sit along the north edge, the
 feedthrough band (wrap, history, capture, load and control) lies just below
@@ -1014,6 +1053,29 @@ fixed in picoseconds by the registers, port buffers and loop wires that they
 hold, so the 53 ps that the shorter period takes from the wrap come out of the
 feedthroughs (3 ps each) and the margin (5 ps). The loops and the channels
 keep their lengths, since the channel stays at 3.888 um.
+
+In ``dpd_tile_s7`` a feedthrough crosses 45.36 um, 8.2 um more, and takes
+about 27 ps at SS with its derate, so the 27 ps above would leave it nothing.
+The 7:1 product splits the same 605.5 ps as follows, for 16 pitches of
+49.248 um and the same loops:
+
+===================================================== ==========
+Segment                                               Budget
+===================================================== ==========
+tile 15, launch register to ``hist_out`` pin          40 ps
+east loop, ``hist_out`` to ``wrap_in`` of tile 15     20 ps
+16 wrap feedthroughs, ``wrap_in`` to ``wrap_out``     16 x 29 ps
+west loop, ``wrap_out`` to ``hist_in`` of tile 0      30 ps
+tile 0, ``hist_in`` pin to the W1 and W2 registers    40 ps
+margin                                                11.5 ps
+===================================================== ==========
+
+Each feedthrough stays within the 30 ps that a tile may take, and its output
+budget becomes 833.3 - 333.3 - 27 - 29 = 444.0 ps (``WRAP_OUT_MAX`` in the
+tile's constraints, which its flow and sign-off set). The OCV term grows with
+the wider binary tree by about 2 ps, from the margin. The flat wrap, which
+the flat timing check measures across the whole row, keeps most of its slack,
+because the feedthroughs take less than their budgets there.
 
 The two tile segments of 40 ps hold a port buffer and the wire to the register,
 about 20 to 26 ps for an SLVT buffer at SS with its derate. Both loops are short,

@@ -45,8 +45,10 @@ proc lef_macro_size {lef master} {
 # in the first stack where it fits. A stack under the code capture ends below
 # it; a stack of its own to the east is as tall as the die. An ADC capture
 # too tall for the space under the code capture takes a column of its own at
-# the west edge instead, and the code capture and the banks move east of it,
-# so that the code capture's write port and the banks still face the logic.
+# the west edge instead, level with the code capture's south edge, and the
+# code capture and the banks move east of it. The code capture's write port
+# and the banks then still face the logic, and the ADC capture's wires cross
+# the code capture, over which only west pins run, rather than the banks.
 # Sizes are {width height} pairs, the code capture first; the result is the
 # list of {x y} places in the same order and the east edge of the memories.
 proc memory_places {die_height sizes} {
@@ -66,7 +68,7 @@ proc memory_places {die_height sizes} {
     foreach size [lrange $sizes 1 end] {
         incr index
         if {$index == 1 && $west > 0} {
-            lappend places [list 0 0]
+            lappend places [list 0 $code_y]
             continue
         }
         lassign $size width height

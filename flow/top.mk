@@ -65,7 +65,7 @@ top_pnr = mkdir -p $(TOP_LOGS) $(TOP_BUILD)/$(1) && \
 
 # synthesis of the top's own logic
 $(TOP_STAMPS)/synth: FORCE
-	@[ -n "$(TOP_SYNTH_TILE_VIEW)" ] || [ "$(TOP)" != dpd_top_s7 ] || (echo "no base tile view for $(TOP)'s synthesis: run make tile-views"; exit 1)
+	@[ -n "$(TOP_SYNTH_TILE_VIEW)" ] || [ "$(TOP)" != dpd_top_s7 ] || (echo "no base tile view for $(TOP)'s synthesis: run make TOP=dpd_top tile-views first"; exit 1)
 	$(call content_stamp,$(TOP_SYNTH_FILES) constraints/dpd_top_func.sdc $(SYNTH_SCRIPT) tools/tools.mk $(TOP_SYNTH_TILE_VIEW),\
 		$(TOP_SYNTH_LIBS) $(TOP_DONT_USE) $(TOP_BLACKBOXES) $(SYNTH_THREADS) $(TOP_DEFINES))
 

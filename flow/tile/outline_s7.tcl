@@ -1,12 +1,14 @@
 # dpd_tile_s7: the base's netlist on the outline that the strip's rule gives
-# at 7:1, derived rather than held
-set released_outline {}
+# at 7:1, held from release 3.1 on
+set released_outline {840 400}
 
 # The feedthrough crosses 45.36 um, so the wrap's split gives it 29 ps inside
 # instead of 27 and the row's margin 11.5 ps; the constraints read this.
 set ::env(WRAP_OUT_MAX) 444.0
 
 # With the longer lanes, sign-off read the history lanes' hold 0.4 to 1.3 ps
-# below the router's estimate and their setup at least 3.5 ps above the worst
-# path, so the buffer choice aims setup only 2 ps above hold.
-set lane_setup_bias 2.0
+# below the router's estimate, and the window between their setup and hold
+# is 2 to 3 ps. Aims of setup 2, 1 and 0 ps above hold gave a worst hold of
+# 0.0, 0.8 and 1.3 ps and a worst lane setup of 2.1, 2.1 and 1.9 ps, so the
+# buffer choice aims the two equal.
+set lane_setup_bias 0.0

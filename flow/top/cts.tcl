@@ -88,6 +88,7 @@ if {$register_tap_on_trunk} {
     # the trunk passes the tap on its way east, and a buffer stands there
     set west_half [lrange $leaves 0 [expr {[llength $leaves] / 2 - 1}]]
     set tap_x [mean [lmap leaf $west_half { lindex $leaf 0 }]]
+    set tap_x [expr {$tap_x + $register_tap_share * ($middle - $tap_x)}]
     set tap_net [trunk_chain $net [list $entry_x $port_y] [list $tap_x $tree_y] $trunk_step $trunk_buffer clock_trunk v]
     set net [trunk_chain $tap_net [list $tap_x $tree_y] [list $middle $tree_y] $trunk_step $trunk_buffer clock_trunk h]
     trunk_tree $net $middle $leaves $tree_y $trunk_step $trunk_buffer clock_tile
@@ -159,7 +160,11 @@ for {set added 0} {1} {incr added} {
     set tiles [tile_register_arrival FF]
     set offset [expr {[mean [dict values [register_arrivals clk FF]]] - $tiles}]
     puts [format "cts: registers %.1f ps after the tiles' registers at FF (aim %s)" $offset $register_offset]
-    if {$offset > $register_offset - 10 || $added == $delay_buffers_most} break
+    if {$offset > $register_offset - 10} break
+    if {$added == $delay_buffers_most} {
+        error [format "cts: the registers stay %.1f ps after the tiles' registers with %d delay buffers, aim %s" \
+            $offset $added $register_offset]
+    }
     delay_buffer $register_net $delay_buffer clock_register_delay
     set register_net [[[lindex $::trunk_buffers end] findITerm Y] getNet]
     estimate_parasitics -global_routing
