@@ -12,3 +12,7 @@ set ::env(WRAP_OUT_MAX) 444.0
 # 0.0, 0.8 and 1.3 ps and a worst lane setup of 2.1, 2.1 and 1.9 ps, so the
 # buffer choice aims the two equal.
 set lane_setup_bias 0.0
+
+# The enable's tree in each of 16 tiles in a row left scan_en 62 ps short of
+# the shift period at tile 15, so scan_en_out bypasses the tree (flow/tile/place.tcl).
+set scan_enable_bypass 1

@@ -50,6 +50,37 @@ foreach port [[ord::get_db_block] getBTerms] {
         if {[[$cell getMaster] getName] eq $port_buffer} { $cell swapMaster $fast_master }
     }
 }
+
+# On the 7:1 strip the enable's tree drove scan_en_out from a leaf, about
+# 455 ps from scan_en_in a tile, and the 16 tiles in a row took 7.3 ns of the
+# 10 ns shift period. There scan_en_out hangs on the port's own net through
+# one buffer mid-way along its row, ahead of the tree, and repair leaves both.
+if {$scan_enable_bypass} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm scan_en_in] getNet]
+    set driver ""
+    foreach iterm [[[$block findBTerm scan_en_out] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        error "scan_en_out is not driven by a buffer"
+    }
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $port_net
+    $driver swapMaster [[ord::get_db] findMaster $scan_enable_repeater]
+    set dbu [[$block getTech] getDbUnitsPerMicron]
+    set box [[$block findBTerm scan_en_out] getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
+    lassign [free_site $block [expr {int($y / $row_height)}] [expr {$die_width / 2}] [[$driver getMaster] getWidth]] x row_y orient
+    $driver setOrient $orient
+    $driver setLocation $x $row_y
+    $driver setPlacementStatus PLACED
+    $driver setDoNotTouch 1
+    $port_net setDoNotTouch 1
+    [[$driver findITerm Y] getNet] setDoNotTouch 1
+    puts "scan_en_out: [$driver getName] on the port's net at [format %.3f [expr {$x / double($dbu)}]] um"
+}
 repair_design -case_ports
 detailed_placement
 

@@ -94,6 +94,10 @@ set history_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL B
 set lane_setup_bias 4.0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DFFLQN* DHL* DLL*}
 
+# scan_en_out on the enable's tree, or on the port's own net through this buffer
+set scan_enable_bypass 0
+set scan_enable_repeater BUFx4_ASAP7_75t_R
+
 # spares: 3 columns of 10 groups over the core, about 1.5% of the cell area
 set spare_grid {3 10}
 set spare_stagger 0

@@ -88,7 +88,6 @@ if {$register_tap_on_trunk} {
     # the trunk passes the tap on its way east, and a buffer stands there
     set west_half [lrange $leaves 0 [expr {[llength $leaves] / 2 - 1}]]
     set tap_x [mean [lmap leaf $west_half { lindex $leaf 0 }]]
-    set tap_x [expr {$tap_x + $register_tap_share * ($middle - $tap_x)}]
     set tap_net [trunk_chain $net [list $entry_x $port_y] [list $tap_x $tree_y] $trunk_step $trunk_buffer clock_trunk v]
     set net [trunk_chain $tap_net [list $tap_x $tree_y] [list $middle $tree_y] $trunk_step $trunk_buffer clock_trunk h]
     trunk_tree $net $middle $leaves $tree_y $trunk_step $trunk_buffer clock_tile

@@ -128,21 +128,14 @@ set register_tap_level 1
 # the tiles' at the fast corner, which the hold repair paid for on the capture
 # bus. There it hangs on the trunk where the trunk passes that node's place on
 # its way east, which skips the trunk's run to the middle and back.
-set register_tap_on_trunk [expr {$top in {dpd_top_c512 dpd_top_s7}}]
-# On the 7:1 strip the level 1 tap left the registers 12 ps after the tiles'
-# at FF and 8.4% of the area in hold buffers. The trunk's run to the middle
-# and back is 394 um there, and a tap where the trunk passes the node left the registers 107 ps ahead of the
-# tiles' at FF. Four delay buffers took that to 46 ps, and the routed
-# registers then led at FF and lagged at SS, since cells and wire scale apart
-# between the corners, which cost the scan inputs into tile 0 their setup.
-# There the tap stands half way from the node to the middle, so that wire
-# sets the registers' place: they lead by 29 ps at FF and 44 ps at SS, with
-# the tile pins where the trunk put them and 7.2% in hold buffers. Further
-# east the trunk takes a stage more before the tiles.
-set register_tap_share [expr {$top eq "dpd_top_s7" ? 0.5 : 0.0}]
+set register_tap_on_trunk [expr {$top eq "dpd_top_c512"}]
+# The 7:1 strip keeps the level 1 tap. Its registers then arrive 7 ps (SS)
+# and 11 ps (FF) after the tiles', and sign-off reads 38.7 ps of setup. Taps
+# on the trunk left them 12 to 64 ps ahead at SS, which moved the port
+# budgets away from the tiles' registers, or spread the tile pins over 20 ps
+# near the middle, and with delay buffers they led at FF and lagged at SS.
 set tap_buffer BUFx12f_ASAP7_75t_SL
-# the 7:1 strip's tap sets its registers' lead, so no delay buffer is added there
-set register_offset [expr {$top eq "dpd_top_s7" ? -50 : 0}]
+set register_offset 0
 # Each memory's clock pin (25 fF) gets a buffer of its own beside the memory.
 # The memories' inputs need about 50 ps of hold, and a memory that leads the
 # registers it talks to by about that much needs few hold buffers on its
@@ -159,7 +152,10 @@ set gate_lead_limit 10
 # them: it once took one as a buffer with seven loads, whose slew sign-off
 # read over the limit.
 set hold_cells {*/HB1xp67* */HB2xp67* */HB3xp67* */HB4xp67*}
-set hold_margin 5
+# On the 7:1 strip the registers arrive 13 ps after the tiles' at FF, and a
+# margin of 5 ps left 8.4% of the area in hold buffers; 3 ps left 7.5%, and
+# sign-off then read 8.9 ps of hold.
+set hold_margin [expr {$top eq "dpd_top_s7" ? 3 : 5}]
 # Sign-off's extraction read slews up to 1.5% above the flow's, so electrical
 # repair keeps 5% of each limit in hand.
 set slew_margin 5
