@@ -526,20 +526,22 @@ its findings, and row 92 the bench's own list of what it left out.
    Capture, Frame strobe and swap and Requests that meet give the            words, Long capture gives the rules in N, and the cycle-for-cycle
    numbers of a 256-word capture, and at depth 256 the derivative            claim excepts ID bit 15 and the new addresses.
    is not the base at every port (ID bit 15).
-86 The edge at which a reset stops a capture is given only as the   low      None yet: the bound stays as written.                              open
-   few cycles of the synchronisers; a fabric reset delayed by 8 clk
-   edges passed the derivative bench (24-word band) and the memory
-   bench, which sweeps rst_n only.
-87 The derivative bench's new tests ran with hclk at 1 GHz and 2    low      Runs that read captures clock hclk at 1 GHz, never faster than     the derivative bench (runs 44 and 45); open for the other new
-   GHz, outside the 250 MHz of the interface, and 2 GHz is faster            clk; workload, extremes and reset_sweep keep 250 MHz, and the      tests at 250 MHz
-   than clk.                                                                 workload's 512-word capture runs there. The other new tests run at
-                                                                             250 MHz only through an hclk_ns override.
-88 The strobe tests pass a drop window that opens as late as e +    low      None yet.                                                          open
-   20, and no strobe follows a reset that ends a 512-word capture
-   or falls between back-to-back captures.
-89 That only one SRAM of a pair is enabled in a cycle is seen only  low      None yet: the difference shows only in power.                      open
-   in shift and reset; a design that enables both on reads passes
-   every bench.
+86 The edge at which a reset stops a capture is given only as the   low      The interface gives the stop edge exactly (Resets): s = r + 2 for  make long-capture-test (reset_edge), in make test and CI; make
+   few cycles of the synchronisers; a fabric reset delayed by 8 clk          rst_n, s = k + 2 for hresetn, k being the first clk edge after     long-capture-bad with either reset one clk edge late or either
+   edges passed the derivative bench (24-word band) and the memory           hclk edge h + 1, and c = s - n0 - 18 words kept. A long-capture    pair's enable not gated by its reset. A clk edge that nearly
+   bench, which sweeps rst_n only.                                           bench cuts eight captures at N = 512 and 256 and reads every       coincides with hclk edge h + 1 is not exercised.
+                                                                             boundary word whole.
+87 The derivative bench's new tests ran with hclk at 1 GHz and 2    low      Every run of the derivative's bench clocks hclk at 250 MHz (22 s   make c512-bench and make c512-bench-bad (12 faults still refused);
+   GHz, outside the 250 MHz of the interface, and 2 GHz is faster            in the simulator), and the long-capture bench runs at 250 MHz      the derivative's sign-off bench, coverage and mutants; make long-
+   than clk.                                                                 only.                                                              capture-test
+88 The strobe tests pass a drop window that opens as late as e +    low      strobe_edges runs back-to-back pairs at N = 512 and 256 with       make long-capture-test; make long-capture-bad (window late, opened
+   20, and no strobe follows a reset that ends a 512-word capture            strobes at e - 1 taken, e dropped, F - 1 dropped, F and F + 20     at e - 1, closed at F - 1, enable kept through either reset). The
+   or falls between back-to-back captures.                                   taken; reset_strobes strobes a 512-word capture that rst_n ends,   gap between the pairs is 40 clk edges, not the shortest possible.
+                                                                             and hresetn cuts at s - 1, s and s + 16.
+89 That only one SRAM of a pair is enabled in a cycle is seen only  low      The long-capture bench watches the four capture SRAMs' enables in  make long-capture-test (pair_reads); make long-capture-bad (second
+   in shift and reset; a design that enables both on reads passes            every cycle, and pair_reads reads each half of both captures; the  code SRAM or first ADC SRAM enabled on every read)
+   every bench.                                                              interface says one SRAM of a pair is enabled on reads as on
+                                                                             writes.
 90 The reference model gave no image of words 256 to 511 after a    low      The model gives a pair's image after a short, long or cut capture  python3 model/dpd_model.py --self-test
    short capture or of a cut capture, and took out-of-range parts            and refuses parts out of range. The bench keeps its own copy of
    of an ADC word.                                                           the rule.
@@ -550,3 +552,66 @@ its findings, and row 92 the bench's own list of what it left out.
    reads checked for six or more wait states, not six to eight.
 == ================================================================ ======== ================================================================== ==================================================================
 
+
+Release 3.1 review
+------------------
+
+The plan of the 7:1 product (tile outline and lanes, west end, clock trunk,
+wrap and power grid) was read against the requirements and the budgets in a
+review that had no part in the work. It ran after the first trial layouts of
+both 7:1 levels, whose logs, path reports and congestion reports it also read,
+and before the layouts that ``make signoff`` run 48 built and signed off. It
+ran no flow, sign-off or simulator. The rows below are its findings.
+
+=== ================================================================ ======== ================================================================== ==================================================================
+#   Failing case                                                     Severity Fix                                                                Covered by
+=== ================================================================ ======== ================================================================== ==================================================================
+93  The register tree hung on the trunk where it passes the westmost high     The register tree keeps the base's first-level tap with no delay   the 7:1 top's sign-off slack and clock checks in make signoff run
+    first-level node, as in dpd_top_c512, although the 7:1 top has            buffer; its registers arrive 7 ps (SS) and 11 ps (FF) after the    47; the tree stage's log line of the registers' place
+    the base's 2,405 registers. The tree stage left the registers             tiles'. The hold repair at the top keeps a 3 ps margin, which
+    107 ps ahead of the tiles' at FF and stopped at its cap of four           leaves 7.5% in hold buffers (8.4% at 5 ps). Trunk taps from the
+    delay buffers 46 ps short of its aim without an error. Routed,            node to the middle were tried and left (specification, Clocks; run
+    the registers led at FF and lagged at SS, and the scan and code           record of release 3.1). The tree stage now stops with an error
+    inputs into tile 0 carried hold cells; sign-off then read                 when its delay buffers run out short of the aim. The text names
+    scan_in[2] into tile 0 5 ps short of setup. The plan's 8.4% of            the first-level trial.
+    hold buffers on the first-level tap came from a 7:1 trial that
+    the text did not name.
+94  The trunk was described as 438 um long to the middle and the     medium   Floorplan and Clocks give the trunk to x = 485 um in three stages, the top's sign-off insertion and skew checks, the flat timing
+    tree as spanning 788 um (657 um in the base), with one stage              first-level branches of 197 um, and the routed tile pins at 320 to check (run 48)
+    more to the tile pins; the script builds the same three stages            327 ps at SS (7 ps of spread), against 330 ps and 20 ps.
+    to x = 485 um, the mean of the tile pins, and the leaves span
+    739 um. No insertion or spread was given against the top tree's
+    330 ps and 20 ps.
+95  The 7:1 tile was built and signed off with wrap_out at 444.0 ps  medium   Budgets gives the 7:1 split: 16 feedthroughs of 29 ps, within the  the 7:1 tile's sign-off slack on wrap_out; the flat timing check's
+    (29 ps inside), which Budgets did not derive; Budgets still gave          30 ps a tile may take, and a row margin of 11.5 ps. Sign-off read  wrap paths
+    only the 5:1 split.                                                       the 45.36 um feedthrough at 27.2 ps, 0.2 ps over the base's 27 ps.
+96  With the ADC capture at y = 0, its wires, bank 0's and those of  medium   The ADC capture stands level with the code capture's south edge (y the congestion reports and west-end pictures in the run record of
+    the west pins below 34 um could reach the logic band only over            = 38.88 um), so its wires cross the code capture, over which only  release 3.1; the top's sign-off routing and drc checks (run 48)
+    bank 1, where global routing reported 15 to 19 congested spots            west pins run; one congested spot is left, in the logic band. The
+    after the tree. The plan's data-flow reason was wrong: the                text gives the right reasons and bank 0's facing. The west pins
+    observation pins are registered in the logic band, so the ADC             keep the base's order and even spacing.
+    capture's inputs come from there.
+97  The specification's stacking rule put a memory that fits under   low      Floorplan states the west-column case once, and the 7:1 band of    make TOP=dpd_top_s7 top-check and top-check-bad (CI)
+    no stack in a stack to the east, while the 7:1 layout puts the            6.65 to 7.35.
+    ADC capture in a west column, and the floorplan check's 7:1 band
+    was not stated.
+98  The 7:1 outline was derived again on every build, so a later     medium   From release 3.1 the 7:1 tile's outline of 840 sites by 400 rows   the tile floorplan's fit check; make handoff-check against
+    change of cell area could move the rule to 832 or 848 sites and           is held, and the floorplan stops if the cells need more than 58%   doc/pin_order_s7.csv; open for a 7:1 LEF pin reference in a later
+    shift the second chip's pins.                                             of it. The 7:1 pin order is committed and compared by the hand-off release
+                                                                              check. The 7:1 LEF pins are not yet a reference of their own, as
+                                                                              the base's release 1.2 pins are.
+99  The integration notes told the second chip's owners nothing of   medium   The integration notes' Changes in release 3.1 give these from the  none needed (text); make handoff-check on the pin order file and
+    the 7:1 product: outline, origin, tile origins, pin order file,           final layout, and the reference-register table is corrected for    tile origins
+    west pin heights, feed points, insertion and reference                    every level.
+    registers.
+100 Two products' hand-off views hold cells of the same names at     low      Hand-off files and folders take the level's name, the manifest     make handoff-check compares each level's LEF with its own
+    different sizes (dpd_top, dpd_tile), and a library holding both           says that the cells keep the modules' names, and the notes warn    reference (release 1.2's pins for the base, the 7:1 pitch and
+    would clash without a report.                                             against one library for both products.                             offsets for dpd_top_s7); no planted swap of two LEFs
+101 The tile constraints fall back to 446.0 ps when WRAP_OUT_MAX is  low      tile-early runs the level's own configuration; the hand-off writes make handoff-check-bad (wrap_out[3] planted at 446.0 in the 7:1
+    unset, the tile's early sign-off named the base's configuration           each tile's constraints with its level's value and checks all 28   tile's SDC); CI's s7_tile_early step
+    for the 7:1 tile, and the 7:1 top's synthesis hint pointed at             wrap_out ports; the hint names make TOP=dpd_top tile-views.
+    the wrong command.
+102 W1 and W2 stand mid-way along the 45.36 um lanes, 22.7 um in,    low      Not changed. The buffer choice now aims setup and hold equal,      the 7:1 tile's sign-off slack (run 48); open
+    while a history input needs about 20 um of wire for hold; the             which gave a worst lane hold of 1.3 ps and setup of 1.9 ps at
+    lanes' window is the tile's tightest.                                     sign-off on the trial; registers at 20 um were not tried.
+=== ================================================================ ======== ================================================================== ==================================================================

@@ -12,9 +12,53 @@ specification* and the ports and registers in *Ibarra-DPD interface*.
 From release 3.0 the partition is also built as ``dpd_top_c512``, which
 captures 512 cycles in six SRAMs and is 778.032 x 148.5 um. A chip uses either
 product with the tiles and the east edge in the same place, so the
-derivative's origin lies 40.608 um further west. The notes below give the
-base's figures. Changes in release 3.0 gives what differs for
-``dpd_top_c512``, and its figures are in the run record of release 3.0.
+derivative's origin lies 40.608 um further west. From release 3.1 it is also
+built as ``dpd_top_s7``, the base's function on a lower, longer strip of about
+7:1 for a second chip, 876.528 x 124.74 um. The notes below give the base's
+figures. Changes in release 3.1 and Changes in release 3.0 give what differs
+for the other two products, and their figures are in the run records of those
+releases.
+
+Changes in release 3.1
+----------------------
+
+Release 3.1 adds ``dpd_top_s7`` and its tile level ``dpd_tile_s7``.
+``dpd_top`` is release 2.3's block, ``dpd_top_c512`` release 3.0's and
+``dpd_tile`` release 2.1's, each equal to its release in netlist, layout and
+abstract (hand-off check). ``dpd_top_s7`` has the base's RTL, synthesized
+netlists, ports, pin order, clocks, modes, registers and function, ID
+included, so firmware can't tell it from the base. Its layout is its own.
+
+The second chip's interpolator, serializer and integration owners must match
+the following:
+
+=============================== ===============================================================
+Item                            ``dpd_top_s7``
+=============================== ===============================================================
+outline                         876.528 x 124.74 um (109,338 um2, 7.03:1); origin at the south
+                                west corner, placed in R0
+tiles                           16 copies of ``dpd_tile_s7`` (45.36 x 108.0 um) at
+                                x = 88.56 + 49.248p um, y = 8.64 um, phase p from west to east
+``code_in``, ``code_out`` pins  the base's order, layer (M5) and edges, each bit over or under
+                                its own tile's pin at the 49.248 um pitch; the places are in
+                                ``doc/pin_order_s7.csv``, which the hand-off check compares with
+                                the hand-off's ``dpd_top_s7_pin_order.csv``
+west and east pins              the base's order and layers, spread evenly over the lower edge,
+                                so at other heights than the base's
+SRAMs                           the base's four, the ADC capture in a column of its own at the
+                                west edge
+M9 feed points                  VDD on 17 straps at x = 35.076 + 50.08n um, bumps at y = 12.37,
+                                62.37 and 112.37 um; VSS on 18 straps at x = 10.036 + 50.08n um,
+                                bumps at y = 37.37 and 87.37 um (``signoff/dpd_top_s7.power.toml``)
+=============================== ===============================================================
+
+The hand-off files of the 7:1 levels are named ``dpd_tile_s7.*`` and
+``dpd_top_s7.*``, and the cells in them keep the modules' names ``dpd_tile``
+and ``dpd_top``, since their netlists are the base's. The two products' views
+must therefore never be read into one library. The 7:1 top's clock
+insertion, the reference registers of its hand-off constraints and its scan
+chains' lengths are its own (see Clocks and Scan, and the run record of
+release 3.1).
 
 Changes in release 3.0
 ----------------------

@@ -567,33 +567,19 @@ gates stand beside their macro's clock pin and hang on the register trees
 where the memories' clock buffers did before.
 
 In ``dpd_top_s7`` the trunk runs to x = 485 um, the mean of the tile
-pins, and the binary tree's branches are longer than the base's. On the
-first-level tap the top's registers then arrived 12 ps after the tiles' at FF
-and hold buffers took 8.4% of the cell area, over the 8% budget. On the trunk
-where it passes the westmost first-level node they led by 107 ps at FF, and
-four delay buffers left them 46 ps ahead in the tree stage's estimate. Routed,
-they then led by 12 ps at FF and lagged by 6 ps at SS, because delay cells
-and wire scale apart between the corners, and the scan inputs into tile 0
-missed setup by 5 ps. The register tree therefore hangs on the trunk half way
-from that node to the middle (x = 387 um), with no delay buffer. Trials at
-0.3, 0.5, 0.7 and 1.0 of that way gave the following, routed:
-
-===== ================== ================== ============ ===================
-Share Registers after    Registers after    Hold buffers Tile pins at SS
-      tiles' at SS       tiles' at FF
-===== ================== ================== ============ ===================
-0.3   -63.6 ps           -46.6 ps           7.7%         319 to 328 ps
-0.5   -43.7 ps           -28.5 ps           7.2%         320 to 327 ps
-0.7   -25.5 ps           -17.0 ps           6.5%         334 to 341 ps
-1.0   -14.2 ps           -6.8 ps            6.9%         332 to 353 ps
-===== ================== ================== ============ ===================
-
-From 0.7 on, the trunk takes a stage more before the tiles, which moves the
-tile pins past the top tree's 330 ps, and at 1.0 they spread over 20 ps. At
-0.5 the top's worst setup is 35.6 ps and its worst hold 9.8 ps at sign-off
-(slack only, on the trial layout), the tile pins arrive at 320 to 327 ps at
-SS, 23 ps later than the base's, and the tiles' registers at 436 to 463 ps,
-with 27 ps of skew across the row.
+pins, and the binary tree's branches are longer than the base's. The register
+tree keeps the base's tap, on the wire into the westmost first-level node, and
+its registers arrive 7 ps (SS) and 11 ps (FF) after the tiles', against
+-6 and +2 ps in the base. The hold repair into the top's registers then keeps
+a margin of 3 ps instead of 5 ps, which leaves 7.5% of the cell area in hold
+buffers instead of 8.4%. Taps on the trunk were tried and left: where the
+trunk passes that node the registers led the tiles' by about 100 ps, and
+delay cells that took up the lead scale apart from wire between the corners,
+so the registers led at FF and lagged at SS; taps further east left them 12 to
+64 ps ahead at SS, which moves the port budgets away from the tiles'
+registers, or spread the tile pins over more than 20 ps near the middle of the
+row (see the run record of release 3.1). The tile pins arrive at 315 to 327 ps
+at SS, within the top tree's 330 ps and 22 ps later than the base's.
 
 Scan
 ----
@@ -841,16 +827,22 @@ mid-way along its lane, and the history lanes' W1 and W2 registers too. A
 wrap feedthrough then takes 27.2 ps at SS with its derate, against 25.0 ps in
 the base, which the 27 ps of the base's split would miss by 0.2 ps (see
 Budgets). The history lanes' window between setup and hold is narrower than
-in the base, 2 to 3 ps at sign-off, and their buffer choice aims setup 2 ps
-above hold, where the base aims 4 ps.
+in the base, 2 to 3 ps at sign-off, and their buffer choice aims the two
+equal, where the base aims setup 4 ps above hold.
+
+The base tile drives ``scan_en_out`` from a leaf of the enable's buffer tree,
+about 455 ps after ``scan_en_in`` at SS in the 7:1 tile. Through 16 tiles that
+came to 7.3 ns of the 10 ns shift period, and the scan enable check read
+tile 15's enables 62 ps late with the tester's 2 ns. In ``dpd_tile_s7``
+``scan_en_out`` therefore hangs on the port's own net through one buffer
+mid-way along its row, ahead of the tree, and the row's ``scan_en`` reaches
+tile 15 with 5.6 ns to spare.
 
 The clock trunk runs from the logic band to the mean of the 16 tile clock
 pins, x = 485 um (411 um in the base), with three stages of 200 um at most
 before the binary tree, as in the base. The tree's first-level branches are
 197 um long (164 um in the base), and its leaves span 739 um. The register
-tree hangs on the trunk half way between the westmost first-level node and
-the middle of the row (x = 387 um), so that wire rather than delay cells sets
-its place (see Clocks).
+tree keeps the base's tap (see Clocks).
 
 The top's grid is the base's: M7 straps at 5.4 um, M8 at 6 um and M9 straps
 of 3.2 um at a 50 um pitch, fed at points on M9 at 50 um for each rail. The

@@ -42,7 +42,8 @@ proc misses {} {
 set before [misses]
 puts "eco: $mode before $before"
 if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
-    && [dict get $before slew] == 0 && [dict get $before capacitance] == 0} {
+    && [dict get $before slew] == 0 && [dict get $before capacitance] == 0
+    && !($eco_scan_enable_slew && $mode eq "func")} {
     puts "eco: $mode, nothing to repair"
     foreach kind {odb spef} {
         file copy -force $source.$kind $target.$kind
@@ -55,6 +56,7 @@ if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
     remove_fillers
     keep_channel_nets
     global_route -start_incremental
+    set scan_enable_free [expr {$eco_scan_enable_slew && $mode eq "func"}]
     repair_all [expr {$mode eq "func"}]
     detailed_placement
 

@@ -159,6 +159,12 @@ set hold_margin [expr {$top eq "dpd_top_s7" ? 3 : 5}]
 # Sign-off's extraction read slews up to 1.5% above the flow's, so electrical
 # repair keeps 5% of each limit in hand.
 set slew_margin 5
+# Both modes hold scan_en by case analysis, so the timer gives its tree no
+# slew and the repairs leave it alone. On the 7:1 strip sign-off read 333 ps
+# of slew on the top's scan_en tree against the kit's 320 ps, so there the
+# repair on extracted wires runs its electrical part with scan_en free.
+set eco_scan_enable_slew [expr {$top eq "dpd_top_s7"}]
+set scan_enable_free 0
 set tile_pin_spread_limit 20
 set tile_skew_limit 100
 set insertion_limit 595
@@ -181,7 +187,9 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 # electrical repair, then setup without the delay cells, then hold with them
 proc repair_all {with_setup} {
     if {$with_setup} {
+        if {$::scan_enable_free} { unset_case_analysis [get_ports $::scan_enable_port] }
         repair_design -slew_margin $::slew_margin
+        if {$::scan_enable_free} { set_case_analysis 0 [get_ports $::scan_enable_port] }
         set_dont_use [get_lib_cells $::hold_cells]
         repair_timing -setup
         unset_dont_use [get_lib_cells $::hold_cells]
