@@ -151,6 +151,9 @@ spare_bad_case = failed=0; \
 	$(call check_expect_failure,$(CHECK_CASES)/spares_$(1).log,spares on $(4),$(5)); \
 	[ $$failed -eq 0 ] || bad=1
 
+# the whole microns of the tile's east edge, where the moved column leaves the worst reach
+CHECK_TILE_EAST := $(if $(filter dpd_tile_s7,$(TILE_LEVEL)),45,37)
+
 # one planted fault a layout; a comma or an opening parenthesis in a pattern
 # is spelt as a variable, since call would split or nest the pattern there
 CHECK_COMMA := ,
@@ -163,7 +166,7 @@ check-spares-bad:
 		"^FAIL spare count tile inv: $$((2 * $(CHECK_SPARE_GROUPS_TILE) - 2)) of $$((2 * $(CHECK_SPARE_GROUPS_TILE))) " \
 		'^FAIL spare groups tile: .* missing 07$$'); \
 	$(call spare_bad_case,column,tile,column,the tile with its east column on the middle one,\
-		$(foreach kind,$(CHECK_SPARE_KINDS),'^FAIL spare reach tile $(kind): worst [0-9.]+ um$(CHECK_COMMA) .* at [$(CHECK_PAREN)]37[.]')); \
+		$(foreach kind,$(CHECK_SPARE_KINDS),'^FAIL spare reach tile $(kind): worst [0-9.]+ um$(CHECK_COMMA) .* at [$(CHECK_PAREN)]$(CHECK_TILE_EAST)[.]')); \
 	$(call spare_bad_case,input,tile,input --pin spare_05_nand2/A,the tile with a spare input on a functional net,\
 		'^FAIL spare inputs tile: .*spare_05_nand2/A on [^ ]+$(CHECK_COMMA) not spare_05_high' \
 		'^FAIL spare nets tile: .*first net [^ ]+ reaches spare_05_nand2/A'); \

@@ -58,10 +58,10 @@ make -k checks || status=1
 make -k checks-bad || status=1
 make -k TOP=dpd_top_c512 checks || status=1
 make -k TOP=dpd_top_s7 checks || status=1
-# the bad inputs of the checks that read the six memories, and of the 7:1
-# strip's outline; the others are planted on the base's layout
+# the bad inputs planted on the 7:1 strip's layouts, and those of the checks
+# that read the long capture's six memories
+make -k TOP=dpd_top_s7 checks-bad top-check-bad || status=1
 make -k TOP=dpd_top_c512 check-scan-enable-bad check-memory-scan-bad || status=1
-make -k TOP=dpd_top_s7 top-check-bad || status=1
 
 echo "make signoff: exit $status"
 exit $status
