@@ -13,6 +13,20 @@ dpd_tile,setup_slack_ns,0.002043
 dpd_tile,synth_cells,18233
 dpd_tile,timed_endpoints,12174
 dpd_tile,wire_length_um,88094
+dpd_tile_s7,bench_codes_per_cycle,16
+dpd_tile_s7,bench_cycles,2763
+dpd_tile_s7,cell_area_um2,3061.35
+dpd_tile_s7,core_area_um2,4898.88
+dpd_tile_s7,die_area_um2,4898.88
+dpd_tile_s7,excepted_endpoints,0
+dpd_tile_s7,exceptions,2
+dpd_tile_s7,hold_slack_ns,0.004414
+dpd_tile_s7,period_ns,0.83333
+dpd_tile_s7,power_mw,11.5866
+dpd_tile_s7,setup_slack_ns,0.001601
+dpd_tile_s7,synth_cells,18233
+dpd_tile_s7,timed_endpoints,12174
+dpd_tile_s7,wire_length_um,87505.6
 dpd_top,bench_codes_per_cycle,16
 dpd_top,bench_cycles,2763
 dpd_top,cell_area_um2,1476.97
@@ -58,3 +72,18 @@ dpd_top_eco,setup_slack_ns,0.043902
 dpd_top_eco,synth_cells,6646
 dpd_top_eco,timed_endpoints,20501
 dpd_top_eco,wire_length_um,111327
+dpd_top_s7,bench_codes_per_cycle,16
+dpd_top_s7,bench_cycles,2763
+dpd_top_s7,cell_area_um2,1567.04
+dpd_top_s7,core_area_um2,101976
+dpd_top_s7,die_area_um2,109338
+dpd_top_s7,excepted_endpoints,282
+dpd_top_s7,exceptions,16
+dpd_top_s7,hold_slack_ns,0.009234
+dpd_top_s7,max_delays_ns,3.66666
+dpd_top_s7,period_ns,0.83333
+dpd_top_s7,power_mw,197.354
+dpd_top_s7,setup_slack_ns,0.038738
+dpd_top_s7,synth_cells,6657
+dpd_top_s7,timed_endpoints,20501
+dpd_top_s7,wire_length_um,102999
