@@ -568,13 +568,13 @@ ran no flow, sign-off or simulator. The rows below are its findings.
 === ================================================================ ======== ================================================================== ==================================================================
 93  The register tree hung on the trunk where it passes the westmost high     The register tree keeps the base's first-level tap with no delay   the 7:1 top's sign-off slack and clock checks in make signoff run
     first-level node, as in dpd_top_c512, although the 7:1 top has            buffer; its registers arrive 7 ps (SS) and 11 ps (FF) after the    47; the tree stage's log line of the registers' place
-    the base's 2,405 registers. The tree stage left the registers             tiles'. The hold repair at the top keeps a 3 ps margin, which
-    107 ps ahead of the tiles' at FF and stopped at its cap of four           leaves 7.5% in hold buffers (8.4% at 5 ps). Trunk taps from the
-    delay buffers 46 ps short of its aim without an error. Routed,            node to the middle were tried and left (specification, Clocks; run
-    the registers led at FF and lagged at SS, and the scan and code           record of release 3.1). The tree stage now stops with an error
-    inputs into tile 0 carried hold cells; sign-off then read                 when its delay buffers run out short of the aim. The text names
-    scan_in[2] into tile 0 5 ps short of setup. The plan's 8.4% of            the first-level trial.
-    hold buffers on the first-level tap came from a 7:1 trial that
+    the base's 2,405 registers. The tree stage left the registers             tiles'. The hold repair at the top keeps a 3 ps margin, which left
+    107 ps ahead of the tiles' at FF and stopped at its cap of four           7.5% in hold buffers (8.4% at 5 ps), and 7.84% with the repair of
+    delay buffers 46 ps short of its aim without an error. Routed,            the scan_en tree (run 48). Trunk taps from the node to the middle
+    the registers led at FF and lagged at SS, and the scan and code           were tried and left (specification, Clocks; run record of release
+    inputs into tile 0 carried hold cells; sign-off then read                 3.1). The tree stage now stops with an error when its delay
+    scan_in[2] into tile 0 5 ps short of setup. The plan's 8.4% of            buffers run out short of the aim. The text names the first-level
+    hold buffers on the first-level tap came from a 7:1 trial that            trial.
     the text did not name.
 94  The trunk was described as 438 um long to the middle and the     medium   Floorplan and Clocks give the trunk to x = 485 um in three stages, the top's sign-off insertion and skew checks, the flat timing
     tree as spanning 788 um (657 um in the base), with one stage              first-level branches of 197 um, and the routed tile pins at 320 to check (run 48)

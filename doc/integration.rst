@@ -189,19 +189,24 @@ Hand-off views
 --------------
 
 A release is handed off as the files that ``make handoff`` collects from the
-final layouts of the tile and both tops into ``build/handoff/dpd_tile/``,
-``build/handoff/dpd_top/`` and ``build/handoff/dpd_top_c512/``. ``build/handoff/manifest.txt`` lists every file with
+final layouts of both tile levels and the three tops into
+``build/handoff/dpd_tile/``, ``dpd_tile_s7/``, ``dpd_top/``, ``dpd_top_c512/``
+and ``dpd_top_s7/``. ``build/handoff/manifest.txt`` lists every file with
 its SHA-256 sum, together with the commit at which the set was collected and
 whether the working tree differed from that commit. Running
 ``sha256sum -c manifest.txt`` in ``build/handoff/`` checks a copy of the set.
 None of the files is committed. ``make handoff`` is run after ``make signoff``
 has built every level, and with the layouts current it only copies the files
-and writes the constraints of the two modes. Both tops take their constraints
-from ``constraints/dpd_top_func.sdc`` and ``constraints/dpd_top_shift.sdc``. The tile's files are needed
-wherever the top's netlist, GDS or timing is read with its hierarchy.
+and writes the constraints of the two modes. The three tops take their
+constraints from ``constraints/dpd_top_func.sdc`` and
+``constraints/dpd_top_shift.sdc``, and both tile levels from the tile's, the
+7:1 level with its own ``wrap_out`` budget. A tile level's files are needed
+wherever its top's netlist, GDS or timing is read with its hierarchy: the
+7:1 top with ``dpd_tile_s7``, the other two with ``dpd_tile``. The files of
+the 7:1 levels carry the level's name, and the cells in them the modules'
+names, ``dpd_tile`` and ``dpd_top``.
 
-In the table, NAME stands for ``dpd_tile``, ``dpd_top`` or ``dpd_top_c512``,
-and TOP for either top.
+In the table, NAME stands for any level and TOP for any top.
 
 ====================================== ==========================================================
 File                                   Contents
@@ -343,22 +348,31 @@ The hand-off SDC states each budget against the clock pin of the register whose
 arrival lies nearest that mean (``-reference_pin``). For the SDC files that
 ``make handoff`` writes from the release's layouts these are:
 
-============== ===== ==============================================================
-Level          Clock Reference register clock pin
-============== ===== ==============================================================
-``dpd_tile``   clk   ``u_alignment.x1_q[7]$_DFF_P_/CLK``
-``dpd_top``    clk   ``u_capture_engine.slot[12].delayed.stage[2][9]$_DFF_P_/CLK``
-``dpd_top``    hclk  ``u_slave.bank_bytes[5]$_DFFE_PP_/CLK``
-============== ===== ==============================================================
+=============== ===== ======== ============================================================================
+Level           Clock Mode     Reference register clock pin
+=============== ===== ======== ============================================================================
+``dpd_tile``    clk   both     ``u_multiply.linear_sum_q[7]$_DFF_P_/CLK``
+``dpd_tile_s7`` clk   both     ``u_multiply.term[9].operand_part[0].coefficient_part[0].product_q[18]$_DFF_P_/CLK``
+``dpd_top``     clk   func     ``u_capture_engine.slot[1].delayed.stage[13][4]$_DFF_P_/CLK``
+``dpd_top``     clk   shift    ``u_capture_engine.slot[0].delayed.stage[4][12]$_DFF_P_/CLK``
+``dpd_top``     hclk  both     ``u_read_client.result[8]$_DFFE_PP_/CLK``
+``dpd_top_s7``  clk   func     ``u_capture_engine.slot[7].delayed.stage[0][13]$_DFF_P_/CLK``
+``dpd_top_s7``  clk   shift    ``u_capture_engine.slot[6].delayed.stage[0][3]$_DFF_P_/CLK``
+``dpd_top_s7``  hclk  both     ``bank[1].u_bank.write_data_q[31]$_SDFFE_PP0P_/CLK``
+=============== ===== ======== ============================================================================
 
-The same registers serve in both modes. The chip's tree must deliver ``clk`` to
+The registers come from release 3.1's hand-off set (run 48); the long
+capture's are in its own SDC files. The chip's tree must deliver ``clk`` to
 both channels' instances with the same latency if the channels are to be
 aligned (see Multi-device sync).
 
 The insertion delay of ``clk`` from the block's pin to the tiles' registers is
-402.1 to 440.9 ps at SS and 279.6 to 307.7 ps at FF, and the tiles' port
-registers arrive at a mean of 424.5 ps at SS and 295.3 ps at FF (flat timing
-check, run 30).
+411.9 to 438.7 ps at SS and 284.3 to 310.1 ps at FF, and the tiles' port
+registers arrive at a mean of 426.6 ps at SS and 297.0 ps at FF (flat timing
+check, run 48). In ``dpd_top_s7`` they are 430.6 to 456.2 ps at SS and 302.6
+to 324.1 ps at FF, with the port registers' mean at 443.9 ps at SS and
+313.4 ps at FF, which the second chip's tree must take in place of the
+base's.
 
 The SRAMs' clock pins are driven by clock gates beside them, which open only in
 cycles that read or write the SRAM. By the tree stage's estimate in run 30,

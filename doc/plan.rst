@@ -571,8 +571,11 @@ pins, and the binary tree's branches are longer than the base's. The register
 tree keeps the base's tap, on the wire into the westmost first-level node, and
 its registers arrive 7 ps (SS) and 11 ps (FF) after the tiles', against
 -6 and +2 ps in the base. The hold repair into the top's registers then keeps
-a margin of 3 ps instead of 5 ps, which leaves 7.5% of the cell area in hold
-buffers instead of 8.4%. Taps on the trunk were tried and left: where the
+a margin of 3 ps instead of 5 ps, which left 7.5% of the cell area in hold
+buffers instead of 8.4%, and 7.84% once the repair on extracted wires also
+took the top's ``scan_en`` tree (make signoff run 48). Both modes hold
+``scan_en`` by case analysis, so the timer gave that tree no slew, and
+sign-off read 333 ps on it against the kit's 320 ps until that repair. Taps on the trunk were tried and left: where the
 trunk passes that node the registers led the tiles' by about 100 ps, and
 delay cells that took up the lead scale apart from wire between the corners,
 so the registers led at FF and lagged at SS; taps further east left them 12 to
@@ -1175,7 +1178,9 @@ macro that the specification states for the static drop.
 210.9 mW. Its workload is the base's load and swap traffic with one capture of
 512 words added, so that the second pair's writes, the deskew and the wrapper
 registers of both pairs are clocked in the figure, while the base's workload
-has no capture. Leakage at TT was
+has no capture. ``dpd_top_s7`` and ``dpd_tile_s7`` are held to the base's
+goals on the base's workload, so the longer lanes, trunk and capture bus are
+paid for within them. Leakage at TT was
 0.03 mW a tile in release 1.2. The SLVT cells that the shorter period needs
 cost power mainly through their internal energy, which the kit's TT views give
 as 35 to 100% above LVT for the same cell, while their input capacitance is
@@ -1207,4 +1212,7 @@ their sources in release 1.2's outline, with its pins and pin order.
 Release 2.1 added the spare cells. Release 2.2 drops frame strobes during a
 capture, as a metal-only change on release 2.1's routed top, and its tile is
 release 2.1's. Release 2.3 took that change into the RTL. Release 3.0 adds
-``dpd_top_c512`` beside ``dpd_top``, which is release 2.3's block.
+``dpd_top_c512`` beside ``dpd_top``, which is release 2.3's block. Release 3.1
+adds the base partition on the 7:1 strip, ``dpd_tile_s7`` and ``dpd_top_s7``,
+built from the base's netlists, beside the three released levels, which keep
+their release 3.0 views.

@@ -69,6 +69,9 @@ Run  Level    Stage reached                  Commit              WNS (ps)  TNS (
 44b  c512     sign-off --record, PASS        388e064             +48.5     0         +10.0    0        0     1,726        ``derivative_3_0.rst``
 45   all      sign-off --release, PASS       a0eb69f             as 44/44b 0         as 44    0        0     as 44/44b    ``derivative_3_0.rst``
 46   all      make signoff --record, PASS    2bb09a3             as 44/44b 0         as 44    0        0     as 44/44b    ``derivative_3_0.rst``
+47a  tile s7  sign-off, FAIL (record)        d233490             +1.6      0         +4.4     0        0     3,061        ``outline_3_1.rst``
+47b  top s7   sign-off, FAIL (electrical)    d233490             +38.7     0         +8.9     0        0     1,562        ``outline_3_1.rst``
+48   all five make signoff --record, PASS    cbd29cd             +1.6/+39  0         +4.4/+9  0        0     3,061/1,567  ``outline_3_1.rst``
 ==== ======== ============================== =================== ========= ========= ======== ======== ===== ============ ==========================
 
 Runs 3, 4, 7 and 8 were made from the working tree of the commit named, with
@@ -171,3 +174,10 @@ handoff-check``. Run 46 is ``make signoff --record`` from a clean clone of
 2bb09a3, after the release records: all three passed with run 44's and 44b's
 figures, and ``runs/signoff.csv`` did not change.
 
+Runs 47a and 47b are the development sign-offs of the 7:1 tile and top at
+d233490; the top's power, drop, levels and goals checks found no tile report
+while the tile's run was going, and its electrical check found the top's
+``scan_en`` tree over the slew limit (``outline_3_1.rst``). Run 48 is ``make
+signoff --record`` from a clean clone of cbd29cd with all five levels: every
+one passed, and its figures for the 7:1 levels (the columns give tile/top)
+are in ``runs/signoff.csv``, whose other rows did not change.

@@ -10,17 +10,55 @@ of memory depth three (three linear terms and eleven nonlinear products) with
 a 12-cycle latency from pin to pin, and the row produces 16 corrected codes
 every cycle with no stall.
 
-The partition is built as two products from one RTL: `dpd_top`, which
-captures 256 cycles in two capture SRAMs, and `dpd_top_c512`, which captures
-256 or 512 cycles in four and is otherwise the same block, 40.608 um wider at
-its west end.
+The partition is built as three products from one RTL: `dpd_top`, which
+captures 256 cycles in two capture SRAMs; `dpd_top_c512`, which captures 256
+or 512 cycles in four and is otherwise the same block, 40.608 um wider at its
+west end; and `dpd_top_s7`, the base's function on a lower, longer strip of
+about 7:1 for a second chip, with its tile hardened again at that outline as
+the level `dpd_tile_s7`.
 
-![The routed long-capture top of release 3.0 with its 16 tiles](runs/dpd_top_c512.png)
+![The routed 7:1 top of release 3.1 with its 16 tiles](runs/dpd_top_s7.png)
 
-The routed base top: `runs/dpd_top.png`; the derivative's west end placed and
-routed: `runs/dpd_top_c512_placed_west.png` and `runs/dpd_top_c512_west.png`;
-the routed tile: `runs/dpd_tile.png`. The spare groups are marked in
-`runs/dpd_tile_spares.png` and `runs/dpd_top_spares.png`.
+The routed 7:1 tile: `runs/dpd_tile_s7.png`; the 7:1 west end placed and
+routed: `runs/dpd_top_s7_placed_west.png` and `runs/dpd_top_s7_west.png`. The
+routed base top: `runs/dpd_top.png`; the long capture: `runs/dpd_top_c512.png`,
+with its west end in `runs/dpd_top_c512_placed_west.png` and
+`runs/dpd_top_c512_west.png`; the routed base tile: `runs/dpd_tile.png`. The
+spare groups are marked in `runs/dpd_tile_spares.png` and
+`runs/dpd_top_spares.png`.
+
+## Release 3.1
+
+Version 3.1 adds `dpd_top_s7`, the base partition on a strip of about 7:1 for
+a second chip, beside `dpd_top` and `dpd_top_c512`, from one tree. All five
+levels are signed off. Its RTL, ports, pin order, clocks, modes and function
+are the base's, and both of its levels synthesize to the base's netlists byte
+for byte; only the layout differs. The tile is hardened again at the outline
+that the strip's rule gives at 7:1, 45.36 x 108.0 um (840 sites by 400 rows,
+57.8% at the start), and the die is 876.528 x 124.74 um (109,338 um2,
+7.03:1) with the tiles at a 49.248 um pitch and each code pin over or under
+its own tile's pin (`doc/pin_order_s7.csv`). The ADC capture stands in a
+column of its own at the west edge, level with the code capture; each wrap
+feedthrough gets 29 ps of the 30 ps a tile may take; `scan_en_out` bypasses
+the tile's enable tree; and the top keeps the base's register tap, with a
+hold margin of 3 ps (*Ibarra-DPD specification*, The 7:1 strip, Clocks and
+Budgets). The record is `runs/outline_3_1.rst`, and the findings of the
+review of the plan are *Ibarra-DPD design review*, rows 93 to 102. Rows 86 to
+89 of release 3.0 are closed by a long-capture bench at 250 MHz (`make
+long-capture-test`, part of `make test`), and the long capture's sign-off
+bench now reads captures with `hclk` at 250 MHz too.
+
+`make signoff` from a clean clone of cbd29cd (run 48, with `--record`, 92
+minutes) ended in SIGNOFF PASS for `dpd_tile` (27 checks), `dpd_tile_s7`
+(27), `dpd_top` (29), `dpd_top_c512` (29) and `dpd_top_s7` (29). The three
+released levels kept every figure of release 3.0, so their rows of
+`runs/signoff.csv` did not change. The hand-off check found the tile equal to
+release 2.1, the base to release 2.3 and the long capture to release 3.0 (GDS
+with its dates zeroed), the 7:1 levels' synthesized netlists equal to the
+base's, and the 7:1 pins in the base's order over their own tiles. Every own
+check passed on the final layouts and netlists of the three tops and both
+tiles, and each of 67 planted bad inputs was refused, those planted on the
+7:1 layouts included. `signoff/pending` is empty.
 
 ## Release 3.0
 
@@ -67,7 +105,7 @@ and no build input of `make signoff`.
 
 ## Releases
 
-Releases 1.0, 1.1 and 1.2 run at 1.125 GHz, and 2.0 to 3.0 at 1.2 GHz.
+Releases 1.0, 1.1 and 1.2 run at 1.125 GHz, and 2.0 to 3.1 at 1.2 GHz.
 Each is rebuilt and signed off again by checking out its commit and running
 `make signoff` in a clean checkout, and its figures are in `runs/signoff.csv`
 of that commit. Release 2.2 is so rebuilt at e826997: its `make signoff`
@@ -90,56 +128,57 @@ annotated tags `v1.0` to `v3.0` mark them where tags were fetched.
 
 ## Targets and measured results
 
-Every figure of `dpd_top` and `dpd_tile` comes from run 44 (`make signoff`
-at 8a945b0), where they equal release 2.3's run 40, and every `dpd_top_c512`
-figure from run 44b (its sign-off at 388e064 on run 44's layout) or from the
-own checks of run 44; run 46 (`make signoff` at 2bb09a3) repeated every one
-of them. The last column names the report: the sign-off
-command's, or the own checks (`make -k checks`, `make -k TOP=dpd_top_c512
-checks` and `make -k handoff-check` in the same run). Every target is met by
-both products and the tile, and no row of `signoff/pending` remains. Open are
-the test gaps of design review rows 67, 74, 86, 88 and 89, and the weak
-points below.
+Every figure comes from run 48, `make signoff` with `--record` from a clean
+clone of cbd29cd, in which all five levels passed; the figures of `dpd_tile`,
+`dpd_top` and `dpd_top_c512` are those of release 3.0 (runs 44 and 44b). The
+last column names the report: the sign-off command's, or the own checks
+(`make -k checks`, `make -k TOP=dpd_top_c512 checks`, `make -k
+TOP=dpd_top_s7 checks` and `make -k handoff-check` in the same run). Every
+target is met by the three products and both tiles, and no row of
+`signoff/pending` remains. Open are the test gaps of design review rows 67,
+74, 98 and 102, and the weak points below.
 
-| Target | Limit | `dpd_top` (and tile) | `dpd_top_c512` | From |
-| --- | --- | --- | --- | --- |
-| compute clock, tile, setup at SS | 833.33 ps | +2.0 ps slack | the same tile | tile sign-off, slack |
-| compute clock, top, setup at SS | 833.33 ps | +44.2 ps slack | +48.5 ps | top sign-offs, slack |
-| fabric clock | 4.0 ns | met | met | top sign-offs, slack |
-| hold, all modes and corners | 0 | tile +1.6 ps, top +10.1 ps | +10.0 ps | sign-offs, slack |
-| scan shift at 100 MHz | 10 ns | tile +3.68 ns, top +0.24 ns setup at SS | +0.13 ns | sign-offs, slack |
-| scan_en edges in shift (tester 0 to 2.0 ns) | 0 | setup +686.6 ps (SS), hold +65.2 ps (FF) | setup +567.3 ps (SS), hold +84.2 ps (FF) | scan enable check |
-| setup and hold uncertainty, OCV | 27 ps, 8 ps, 5% | in the constraints; sdc check passes | the same constraints | sign-offs, sdc |
-| port budgets (code_in 355, obs 445, code_out 310 ps, AHB 2.0 ns) | as given, in ps | sdc and slack checks pass | pass | top sign-offs |
-| latency, pin to pin | 12 cycles | 12 cycles, checked at the ports | 12 | benches, sign-offs |
-| throughput | 16 codes a cycle, K = 11 | 16 | 16 | benches, goals check |
-| tile GDS, LEF and netlist | release 2.1's | equal (GDS with its dates zeroed) | the same tile | hand-off check |
-| base top GDS, LEF and netlist | release 2.3's | equal (GDS with its dates zeroed) | | hand-off check |
-| die area | base 112,000 um2, derivative 118,000 um2 | 737.424 x 148.5 um, 109,507 um2 | 778.032 x 148.5 um, 115,538 um2 | goals check |
-| LEF size, pins, pin order | base: release 1.2's; derivative: the base's order and offsets from the tiles | 640 pins, 448 pin order rows: equal | 448 code pins at the base's tile offsets, 174 west and 16 east pins in the base's order | hand-off check |
-| tile starting utilisation, before spares | 58% | 57.83% | the same tile | budget check |
-| spare cells, share of cell area | 1% to 2% a level | tile 1.50%, top 1.66%, none used | 1.42%, none used | spare check |
-| spare reach, every type | 20 um | tile 13.8 um, top 18.3 um | 18.3 um | spare check |
-| spare inputs on routed ties | every unused input | tile 810, top 432 | 432 | spare check |
-| memories in scan shift | idle, contents kept | four: 0 words changed, clock pins still | six: the same | memory scan check, memory bench, derivative bench |
-| router markers | none aimed at | tile 0, top 0 | 0 | route logs, routing check |
-| channel width | at most 10 um | 3.888 um, all 15 | 3.888 um, all 15 | channel check |
-| SLVT share | at most 35% a level | tile 7.6%, top 6.5% | 6.8% | budget check |
-| hold buffers | under 8% of cell area | tile 2.47%, top 4.99% | 4.33% | budget check |
-| insertion delay | at most 595 ps | 411.9 to 438.7 ps at SS | 428.9 to 448.5 ps | flat timing check |
-| skew across all tiles | at most 100 ps | 26.7 ps at SS | 19.6 ps | flat timing check |
-| wrap launch and capture registers | within 35 ps | 19.6 ps | 12.4 ps | flat timing check |
-| port registers of all tiles | within 30 ps of their mean | 13.4 ps | 9.3 ps | flat timing check |
-| static IR drop | tile 1.0%, top 2.0% | tile 0.36%, top 0.90% | 0.66% | sign-offs, ir |
-| flat timing, wrap setup | setup at SS | +247.0 ps | +239.1 ps | flat timing check |
-| flat timing, every path of the array | setup at SS, hold at SS and FF | setup +17.8 ps, hold +10.6 ps (FF) | setup +17.8 ps, hold +10.3 ps (FF) | flat timing check |
-| power, tile, TT on the workload at the clock | at most 12.1 mW | 11.65 mW | the same tile | tile sign-off, power and goals |
-| power, top with 16 tiles | base 206.9 mW; derivative 210.9 mW, with a 512-word capture in the workload | 198.25 mW | 204.22 mW | top sign-offs, power and goals |
-| scan | every flop on a chain but the reset synchronisers and spares | tile 16 chains, top 18; chains 16 and 17 of 203 and 2,403 flops | 18; chains 16 and 17 of 207 and 2,700 flops | scan check |
-| reset and scan outputs after reset | known at the chains' last nine positions | met on the synthesized and final netlists | met | reset and scan end checks |
-| coverage | 90% of lines and branches | tile 100%, 100%; top 99.2%, 99.2% | 99.2%, 99.2% | sign-offs, coverage |
-| mutants | 85% | tile 100%, top 96.7% | 93.3% | sign-offs, mutants |
-| depth 256 as the base | cycle for cycle at the ports | | lock-step bench passes; 5 planted faults refused | `make lockstep-test`, `make lockstep-bad` |
+| Target | Limit | `dpd_top` (and tile) | `dpd_top_c512` | `dpd_top_s7` (and `dpd_tile_s7`) | From |
+| --- | --- | --- | --- | --- | --- |
+| compute clock, tile, setup at SS | 833.33 ps | +2.0 ps slack | the same tile | tile `dpd_tile_s7` +1.6 ps | tile sign-off, slack |
+| compute clock, top, setup at SS | 833.33 ps | +44.2 ps slack | +48.5 ps | +38.7 ps | top sign-offs, slack |
+| fabric clock | 4.0 ns | met | met | met | top sign-offs, slack |
+| hold, all modes and corners | 0 | tile +1.6 ps, top +10.1 ps | +10.0 ps | tile +4.4 ps, top +9.2 ps | sign-offs, slack |
+| scan shift at 100 MHz | 10 ns | tile +3.68 ns, top +0.24 ns setup at SS | +0.13 ns | tile +3.68 ns, top +0.22 ns | sign-offs, slack |
+| scan_en edges in shift (tester 0 to 2.0 ns) | 0 | setup +686.6 ps (SS), hold +65.2 ps (FF) | setup +567.3 ps (SS), hold +84.2 ps (FF) | setup +5,671.9 ps (SS), hold +32.3 ps (FF) | scan enable check |
+| setup and hold uncertainty, OCV | 27 ps, 8 ps, 5% | in the constraints; sdc check passes | the same constraints | the same constraints | sign-offs, sdc |
+| port budgets (code_in 355, obs 445, code_out 310 ps, AHB 2.0 ns) | as given, in ps | sdc and slack checks pass | pass | pass | top sign-offs |
+| latency, pin to pin | 12 cycles | 12 cycles, checked at the ports | 12 | 12 | benches, sign-offs |
+| throughput | 16 codes a cycle, K = 11 | 16 | 16 | 16 | benches, goals check |
+| tile GDS, LEF and netlist | release 2.1's | equal (GDS with its dates zeroed) | the same tile | the 7:1 tile's own layout | hand-off check |
+| base top GDS, LEF and netlist | release 2.3's | equal (GDS with its dates zeroed) | | its own layout | hand-off check |
+| long capture GDS, LEF and netlist | release 3.0's | | equal (GDS with its dates zeroed) | | hand-off check |
+| synthesized netlists of the 7:1 levels | the base's | | | tile and top equal byte for byte | hand-off check |
+| die area | base and 7:1 112,000 um2, long capture 118,000 um2 | 737.424 x 148.5 um, 109,507 um2 | 778.032 x 148.5 um, 115,538 um2 | 876.528 x 124.74 um, 109,338 um2, 7.03:1 | goals check |
+| LEF size, pins, pin order | base: release 1.2's; long capture: the base's order and offsets from the tiles; 7:1: the base's order, code pins over their own tiles | 640 pins, 448 pin order rows: equal | 448 code pins at the base's tile offsets, 174 west and 16 east pins in the base's order | 448 code pins each over or under its own tile's pin at the 49.248 um pitch, as in `doc/pin_order_s7.csv`; 174 west and 16 east pins in the base's order | hand-off check |
+| tile starting utilisation, before spares | 58% | 57.83% | the same tile | 57.79% | budget check |
+| spare cells, share of cell area | 1% to 2% a level | tile 1.50%, top 1.66%, none used | 1.42%, none used | tile 1.50%, top 1.56%, none used | spare check |
+| spare reach, every type | 20 um | tile 13.8 um, top 18.3 um | 18.3 um | tile 13.8 um, top 16.7 um | spare check |
+| spare inputs on routed ties | every unused input | tile 810, top 432 | 432 | tile 810, top 432 | spare check |
+| memories in scan shift | idle, contents kept | four: 0 words changed, clock pins still | six: the same | four: the same | memory scan check, memory bench, derivative bench |
+| router markers | none aimed at | tile 0, top 0 | 0 | tile 0, top 0 | route logs, routing check |
+| channel width | at most 10 um | 3.888 um, all 15 | 3.888 um, all 15 | 3.888 um, all 15 | channel check |
+| SLVT share | at most 35% a level | tile 7.6%, top 6.5% | 6.8% | tile 6.5%, top 5.7% | budget check |
+| hold buffers | under 8% of cell area | tile 2.47%, top 4.99% | 4.33% | tile 2.60%, top 7.84% | budget check |
+| insertion delay | at most 595 ps | 411.9 to 438.7 ps at SS | 428.9 to 448.5 ps | 430.6 to 456.2 ps | flat timing check |
+| skew across all tiles | at most 100 ps | 26.7 ps at SS | 19.6 ps | 25.5 ps | flat timing check |
+| wrap launch and capture registers | within 35 ps | 19.6 ps | 12.4 ps | 13.2 ps | flat timing check |
+| port registers of all tiles | within 30 ps of their mean | 13.4 ps | 9.3 ps | 12.3 ps | flat timing check |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.36%, top 0.90% | 0.66% | tile 0.34%, top 0.52% | sign-offs, ir |
+| flat timing, wrap setup | setup at SS | +247.0 ps | +239.1 ps | +199.0 ps | flat timing check |
+| flat timing, every path of the array | setup at SS, hold at SS and FF | setup +17.8 ps, hold +10.6 ps (FF) | setup +17.8 ps, hold +10.3 ps (FF) | setup +14.9 ps, hold +6.2 ps (FF) | flat timing check |
+| power, tile, TT on the workload at the clock | at most 12.1 mW | 11.65 mW | the same tile | 11.59 mW | tile sign-off, power and goals |
+| power, top with 16 tiles | base and 7:1 206.9 mW; long capture 210.9 mW, with a 512-word capture in the workload | 198.25 mW | 204.22 mW | 197.35 mW | top sign-offs, power and goals |
+| scan | every flop on a chain but the reset synchronisers and spares | tile 16 chains, top 18; chains 16 and 17 of 203 and 2,403 flops | 18; chains 16 and 17 of 207 and 2,700 flops | tile 16 chains, top 18; chains 16 and 17 of 203 and 2,403 flops | scan check |
+| reset and scan outputs after reset | known at the chains' last nine positions | met on the synthesized and final netlists | met | met | reset and scan end checks |
+| coverage | 90% of lines and branches | tile 100%, 100%; top 99.2%, 99.2% | 99.2%, 99.2% | tile 100%, 100%; top 99.2%, 99.2% | sign-offs, coverage |
+| mutants | 85% | tile 100%, top 96.7% | 93.3% | tile 100%, top 96.7% | sign-offs, mutants |
+| depth 256 as the base | cycle for cycle at the ports | | lock-step bench passes; 5 planted faults refused | | `make lockstep-test`, `make lockstep-bad` |
 
 The power goals are release 1.2's energy a cycle at 1.2 GHz plus 5%
 (*Ibarra-DPD specification*, Power), and the workload's activity comes from
@@ -164,40 +203,69 @@ specification*, Kernel), it has fewer, about 344,000 placed cells.
 | partition | | | | 343,919 |
 | `dpd_top_c512` | 7,443 | 11,553 | 1 | 11,553 |
 | long-capture partition | | | | 345,761 |
+| `dpd_tile_s7` | 18,233 | 20,780 | 16 | 332,480 |
+| `dpd_top_s7` | 6,657 | 11,026 | 1 | 11,026 |
+| 7:1 partition | | | | 343,506 |
 
 Placed cells are the standard cells of the final layout, taps, end caps and
-fill left out, as sign-off counts them (runs 44 and 44b), spares included. Releases
+fill left out, as sign-off counts them (runs 44, 44b and 48), spares included. Releases
 2.1 and 2.2 had 6,627 and 9,667 at the top (runs 33 and 37). Release 2.0 had 20,502 and 9,630 (run 30). Release 1.2 had 20,072 placed
 cells a tile and 10,253 in its ECO top, 331,405 in the partition.
 
 ## Hand-off views
 
-`make handoff` collects, for the tile and both tops, GDS, LEF, Liberty at SS,
-TT and FF, the final netlist, SPEF for each corner and the SDC of the
-functional and shift modes into `build/handoff/`, with each top's pin order
-and tile places, and a manifest of checksums and the commit. `make
-handoff-check` compares the tile's and the base's LEF size and pins, and the
-pin order file, with release 1.2's (`flow/reference/`, `doc/pin_order.csv`),
-the tile's GDS (with the stream's dates zeroed), LEF and netlist with the
-digests of release 2.1's hand-off set, the base's with release 2.3's
-(`flow/reference/dpd_tile_2_1.sha256`, `dpd_top_2_3.sha256`), and the
-derivative's code pins with the base's order and tile offsets and its west
-and east pins with the base's order (`scripts/derivative_pins.py`). `make signoff`
-builds and checks them after the levels. *Ibarra-DPD integration notes* say
-what changed for integration, which views the sign-off runs read, which no
+`make handoff` collects, for both tile levels and the three tops, GDS, LEF,
+Liberty at SS, TT and FF, the final netlist, SPEF for each corner and the SDC
+of the functional and shift modes into `build/handoff/` (61 files), with each
+top's pin order and tile places, and a manifest of checksums and the commit.
+The 7:1 levels' files carry their level's name and the cells the modules'
+names. `make handoff-check` compares the tile's and the base's LEF size and
+pins, and the pin order file, with release 1.2's (`flow/reference/`,
+`doc/pin_order.csv`); the tile's GDS (with the stream's dates zeroed), LEF
+and netlist with the digests of release 2.1's hand-off set, the base's with
+release 2.3's and the long capture's with release 3.0's
+(`flow/reference/*.sha256`); the long capture's code pins with the base's
+order and tile offsets and its west and east pins with the base's order
+(`scripts/derivative_pins.py`); the 7:1 top's pins with the base's order on
+every edge, each code pin over its own tile's pin, and its pin order with
+`doc/pin_order_s7.csv` (`scripts/strip_pins.py`); the 7:1 levels' synthesized
+netlists with the base's; and the `wrap_out` budget of each tile level's
+constraints. `make signoff` builds and checks them after the levels.
+*Ibarra-DPD integration notes* say what changed for integration, what the
+second chip's owners must match, which views the sign-off runs read, which no
 run checks, and which rest on the SRAMs' typical-only views.
 
 ## Not run, estimated and weak points
 
-- The long-capture product's bench reads captures back with `hclk` at 1 GHz,
-  not 250 MHz, to stay within the sign-off command's 40 s (38 s); its
-  workload, extremes and reset sweep runs keep 250 MHz. It shortens some base
-  tests, which the locked bench covers on the base (design review, rows 87
-  and 92).
-- Review rows 86, 88 and 89 are open for the derivative: the edge at which a
-  reset stops a capture is not pinned, three strobe cases around long
-  captures are untested, and that only one SRAM of a pair is enabled is seen
-  only in shift, reset and power.
+- The 7:1 top keeps 7.84% of its cell area in hold buffers against the
+  budget of under 8%. Trials whose tiles differed only inside moved that
+  share by up to a point (`runs/outline_3_1.rst`), so a later change of the
+  7:1 tile can push it over.
+- The 7:1 tile keeps +1.6 ps of setup on its wrap feedthrough (27.2 ps of the
+  29 ps that its split gives it) and +4.4 ps of hold; its history lanes have
+  2 to 3 ps between setup and hold at sign-off. The 7:1 split takes 32 ps of
+  the row's wrap margin, which leaves 11.5 ps in the budget; the flat check
+  reads the 7:1 wrap at +199.0 ps.
+- The 7:1 top's registers arrive 7 ps (SS) and 11 ps (FF) after the tiles',
+  against -6 and +2 ps in the base, so its port budgets count from a slightly
+  later reference than the tiles' registers.
+- The repair of the top's `scan_en` tree with the enable free runs on the
+  7:1 product only. The base and the long capture pass sign-off's electrical
+  check as built, and were not rebuilt with it.
+- The 7:1 levels' hand-off files carry the cells `dpd_tile` and `dpd_top`,
+  the base's names at other sizes; a library must never hold both products
+  (*Ibarra-DPD integration notes*).
+- The review of the 7:1 plan ran after the first trial layouts of both 7:1
+  levels, not before them. Rows 98 (no 7:1 LEF pin reference yet for later
+  releases) and 102 (W1 and W2 of the history lanes stay mid-way) are open.
+- The long-capture bench's reset, strobe and pair-read tests run in `make
+  test` and CI, not in the sign-off command's bench. The `hresetn` case whose
+  `hclk` edge nearly coincides with a `clk` edge is not exercised, the stop
+  edge is tested on the long capture only, and the gap between back-to-back
+  captures is 40 `clk` edges, not the shortest possible (design review,
+  rows 86 and 88).
+- The long-capture product's bench shortens some base tests, which the
+  locked bench covers on the base (design review, row 92).
 - A second top mutant survives on the derivative: the read server's
   capture guard on ADC reads held at 1, which the slave's CAPTURE_BUSY rule
   keeps every bus access from reaching (`runs/derivative_3_0.rst`).
@@ -304,15 +372,16 @@ The test command, which CI runs from a clean checkout, is
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench, mutants
-and coverage) on the tile and both tops, the memory bench on both tops, the
-derivative bench's planted faults, the lock-step bench of the two products
-with its planted faults, the hand-written strobe mutants and the capture
-series bench with its two broken copies, the tile's flow through placement
-with the equivalence proof of its placed netlist against the RTL (and its two
-bad netlists), the early sign-off of the tile and both tops, both tops' flows
-through placement, the floorplan checks and the structure checks, each with
-a planted bad input that it must refuse. It ends with a line `N passed, N
-failed`. A dry run from a clean clone of a0eb69f (the release commit) with
+and coverage) on the tile and the base and long-capture tops, the memory
+bench on both, the derivative bench's planted faults, the lock-step bench of
+the two with its planted faults, the long-capture bench and its planted
+faults, the hand-written strobe mutants and the capture series bench with its
+two broken copies, the tile's flow through placement with the equivalence
+proof of its placed netlist against the RTL (and its two bad netlists), the
+7:1 tile's flow to its views, the early sign-off of both tile levels and the
+three tops, the three tops' flows through placement, the floorplan checks and
+the structure checks, each with a planted bad input that it must refuse. It
+ends with a line `N passed, N failed`. A dry run from a clean clone of a0eb69f (the release commit) with
 an empty HOME gave 28 passed, 0 failed, in 22 minutes while the release runs
 shared the machine. One of af0a09d had given 27 passed, 1 failed in 25
 minutes: the strobe mutants' ID mutant no longer matched the slave's ID line,
@@ -323,20 +392,22 @@ Other targets:
 
 | target | what it builds or runs |
 |---|---|
-| `make tile-all`, `make top-all`, `make TOP=dpd_top_c512 top-all` | each level to GDS, LEF, Liberty, netlist, SPEF and SDC (`build/dpd_tile/`, `build/dpd_top/`, `build/dpd_top_c512/`) |
+| `make tile-all`, `make top-all`, `make TOP=dpd_top_c512 top-all`, `make TOP=dpd_top_s7 tile-all top-all` | each level to GDS, LEF, Liberty, netlist, SPEF and SDC (`build/dpd_tile/`, `build/dpd_top/`, `build/dpd_top_c512/`, `build/dpd_tile_s7/`, `build/dpd_top_s7/`); the 7:1 top's synthesis reads the base tile's view |
+| `make test` | the function benches outside sign-off: the long-capture bench, the lock-step bench, the capture series, the strobe tests and the memory bench |
+| `make long-capture-test`, `make long-capture-bad` | the long capture's reset edge, strobes around resets and back-to-back captures, and pair reads at 250 MHz, and on eleven planted faults |
 | `make tile-picture`, `make tile-spare-picture`, `make top-picture`, `make top-spare-picture`, `make TOP=dpd_top_c512 top-west-picture top-placed-picture` | the pictures in `runs/` |
-| `make handoff` | the hand-off set of the tile and both tops in `build/handoff/`, with a manifest of checksums and the commit |
-| `make handoff-check`, `make handoff-check-bad` | the base's LEF and pin order against release 1.2's, the base against release 2.3's and the tile against release 2.1's, the derivative's pins against the base's, and the same on planted faults |
+| `make handoff` | the hand-off set of both tile levels and the three tops in `build/handoff/`, with a manifest of checksums and the commit |
+| `make handoff-check`, `make handoff-check-bad` | the base's LEF and pin order against release 1.2's, the base against release 2.3's, the tile against release 2.1's and the long capture against release 3.0's, the long capture's and the 7:1 top's pins against the base's, the 7:1 netlists against the base's, and the same on planted faults |
 | `make signoff` | every level to GDS, the sign-off command on each, the hand-off set and its check, and the own checks and their bad inputs |
-| `make -k checks`, `make -k checks-bad`, with `TOP=dpd_top_c512` for the derivative | the own checks (flat timing, channels, budgets, scan enable, scan flush, memories in shift, reset, scan ends, spares), and each on its bad inputs |
+| `make -k checks`, `make -k checks-bad`, with `TOP=dpd_top_c512` or `TOP=dpd_top_s7` for the other products | the own checks (flat timing, channels, budgets, scan enable, scan flush, memories in shift, reset, scan ends, spares), and each on its bad inputs |
 | `make c512-bench`, `make c512-bench-base`, `make c512-bench-bad` | the derivative's bench in the simulator on the derivative and on the base, and on twelve planted faults |
 | `make capture-series-test`, `make capture-series-bad` | the capture series bench on the RTL, and on release 2.1's accept term and a drop window opened one edge early |
 | `make strobe-test`, `make strobe-mutants` | the strobe tests of the bench in the simulator, and on each hand-written mutant of release 2.2's terms |
 | `make memory-test`, `make memory-mutants` | the memory bench on the RTL, and on each hand-written mutant of the memory wrappers' idle terms |
 | `make tile-activity` | the VCD of tile 0's ports in the current bench's workload test (`build/activity_now/`); the tile's flow reads release 2.1's |
 | `make tile-equiv`, `make tile-equiv-bad` | the equivalence proof of the placed tile, naming its unpaired points, and on a gate change and two stray flip-flops |
-| `make tile-early`, `make top-early` | the early sign-off of each level |
-| `make pin-order` | the pin order file of the integration notes |
+| `make tile-early`, `make top-early`, with `TOP=` as above | the early sign-off of each level |
+| `make pin-order`, `make TOP=dpd_top_s7 pin-order` | the pin order files of the integration notes (`doc/pin_order.csv`, `doc/pin_order_s7.csv`) |
 | `make eco-all ECO_EDITS=FILE`, `make eco-checks`, `make eco-picture` | a metal-only change on the routed top (below) |
 
 ### A metal-only change on the routed top
