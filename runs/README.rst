@@ -72,6 +72,7 @@ Run  Level    Stage reached                  Commit              WNS (ps)  TNS (
 47a  tile s7  sign-off, FAIL (record)        d233490             +1.6      0         +4.4     0        0     3,061        ``outline_3_1.rst``
 47b  top s7   sign-off, FAIL (electrical)    d233490             +38.7     0         +8.9     0        0     1,562        ``outline_3_1.rst``
 48   all five make signoff --record, PASS    cbd29cd             +1.6/+39  0         +4.4/+9  0        0     3,061/1,567  ``outline_3_1.rst``
+49   all five sign-off --release, PASS       fe68a9f             as 48     0         as 48    0        0     as 48        ``outline_3_1.rst``
 ==== ======== ============================== =================== ========= ========= ======== ======== ===== ============ ==========================
 
 Runs 3, 4, 7 and 8 were made from the working tree of the commit named, with
@@ -180,4 +181,6 @@ while the tile's run was going, and its electrical check found the top's
 ``scan_en`` tree over the slew limit (``outline_3_1.rst``). Run 48 is ``make
 signoff --record`` from a clean clone of cbd29cd with all five levels: every
 one passed, and its figures for the 7:1 levels (the columns give tile/top)
-are in ``runs/signoff.csv``, whose other rows did not change.
+are in ``runs/signoff.csv``, whose other rows did not change. Run 49 is the release runs of all five
+in the same clone at the release commit, after ``make handoff`` and ``make
+handoff-check``.

@@ -238,6 +238,32 @@ capture routines count the planned edge from the last ``clk`` edge before the
 rising ``hclk`` edge, which had put long runs one edge off. Its twelve planted
 faults still fail.
 
+Release runs
+------------
+
+In the clean clone that ran run 48, ``runs/signoff.csv`` was put back, the
+record's pictures and feed points were removed and the clone was brought to
+the release commit fe68a9f, which holds them. ``make handoff`` then rebuilt no
+stage and wrote 61 files with a manifest naming fe68a9f and a clean tree, and
+``make handoff-check`` passed all 35 comparisons::
+
+    # Ibarra-DPD 3.1 hand-off views, written by make handoff
+    # files take the level's name, and the cells in dpd_tile_s7/ and dpd_top_s7/ are dpd_tile and dpd_top
+    # commit fe68a9f96f74ad87cb2dc68d4da852d3cb993d22
+    # tree clean
+
+The release runs (run 49, ``--release``, 66 minutes, the tiles side by side
+and then the tops) all passed with nothing open::
+
+    SIGNOFF PASS dpd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dpd_tile_s7: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dpd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS dpd_top_c512: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS dpd_top_s7: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each record check passed (16, 16, 17, 17 and 17 items). The tag ``v3.1``
+marks fe68a9f.
+
 Not run and open
 ----------------
 

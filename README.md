@@ -60,6 +60,17 @@ check passed on the final layouts and netlists of the three tops and both
 tiles, and each of 67 planted bad inputs was refused, those planted on the
 7:1 layouts included. `signoff/pending` is empty.
 
+Release 3.1 is commit fe68a9f (tag `v3.1`, where tags were fetched). In the
+clean clone that ran run 48, `make handoff` at fe68a9f collected the hand-off
+set of both tile levels and the three tops (61 files) with a manifest naming
+that commit and a clean tree, rebuilding no stage, `make handoff-check`
+passed (35 comparisons), and the sign-off command's release runs
+(`--release`, run 49, 66 minutes) ended in SIGNOFF PASS for `dpd_tile` (28
+checks), `dpd_tile_s7` (28), `dpd_top` (30), `dpd_top_c512` (30) and
+`dpd_top_s7` (30) with nothing open, each record check passing (16, 16, 17,
+17 and 17 items). The commits after fe68a9f change the README and the records
+in `runs/`, and no build input of `make signoff`.
+
 ## Release 3.0
 
 Version 3.0 adds the long-capture product `dpd_top_c512` beside the base
@@ -114,6 +125,7 @@ in `eco/` and signs off all three.
 
 | Release | Commit | What it added | Signed off by |
 |---|---|---|---|
+| 3.1 | fe68a9f | the base partition on the 7:1 strip, `dpd_top_s7` and its tile level `dpd_tile_s7`, beside the three released levels | `make signoff` run 48 at cbd29cd, release runs 49 at fe68a9f (`runs/outline_3_1.rst`) |
 | 3.0 | a0eb69f | the long-capture product `dpd_top_c512` beside the base, which is release 2.3's | `make signoff` run 44 at 8a945b0 with the derivative's sign-off again at 388e064, release runs 45 at a0eb69f (`runs/derivative_3_0.rst`) |
 | 2.3 | b33db5b | release 2.2's rule in the RTL, known scan outputs after reset, spares placed again | `make signoff` run 40 at a57cf0e, release runs 41 (`runs/respin_2_3.rst`) |
 | 2.2 | e826997 | frame strobes dropped during a capture, ID 0x03, as a metal-only change with two spare cells on 2.1's routed top | `make signoff` run 37 at 3490ac9, release runs 38 (`runs/eco_2_2.rst`) |
@@ -124,7 +136,7 @@ in `eco/` and signs off all three.
 | 1.0 | a72aa7e | the first release | `make signoff` run 19, release runs 20 (`runs/make_signoff_3.rst`) |
 
 A fresh clone carries no tags, so the releases are named here by commit; the
-annotated tags `v1.0` to `v3.0` mark them where tags were fetched.
+annotated tags `v1.0` to `v3.1` mark them where tags were fetched.
 
 ## Targets and measured results
 
@@ -347,7 +359,7 @@ run checks, and which rest on the SRAMs' typical-only views.
 ## Later work
 
 Each release is rebuilt from its commit (see Releases). A later change starts
-from the latest release. A metal-only change on release 3.0's routed base top uses
+from the latest release. A metal-only change on release 3.1's routed base top uses
 the stage described under Building and testing, and a later base-layer
 revision takes its patches into the RTL, as release 2.3 did with release
 2.2's. The capture delay ECO of release 1.2 is at commit 06280ac, and release
