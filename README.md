@@ -393,12 +393,14 @@ proof of its placed netlist against the RTL (and its two bad netlists), the
 7:1 tile's flow to its views, the early sign-off of both tile levels and the
 three tops, the three tops' flows through placement, the floorplan checks and
 the structure checks, each with a planted bad input that it must refuse. It
-ends with a line `N passed, N failed`. A dry run from a clean clone of a0eb69f (the release commit) with
-an empty HOME gave 28 passed, 0 failed, in 22 minutes while the release runs
-shared the machine. One of af0a09d had given 27 passed, 1 failed in 25
-minutes: the strobe mutants' ID mutant no longer matched the slave's ID line,
-which 388e064 mends. Earlier dry runs: ed25c1c (release 2.3) 19 passed
-in 15 minutes, d4ea4d2 (release 2.0) 14 passed in 19 minutes.
+ends with a line `N passed, N failed`. A dry run from a clean clone of
+fe68a9f (the release commit) with an empty HOME gave 39 passed, 0 failed, in
+24 minutes with the machine to itself; one with the release runs sharing the
+machine, at the lowest priority, gave the same in 56 minutes. One of cbd29cd
+had given 38 passed, 1 failed: the 7:1 top's early sign-off found no feed
+point file, which the record commit 713236d adds. Earlier dry runs: a0eb69f
+(release 3.0) 28 passed in 22 minutes, ed25c1c (release 2.3) 19 passed in
+15 minutes, d4ea4d2 (release 2.0) 14 passed in 19 minutes.
 
 Other targets:
 
