@@ -71,10 +71,10 @@
    "+test=reset_compute",
    "+test=reset_fabric",
    "+test=reset_sweep",
-   "+test=delay_register",
+   "+test=delay_register_write",
    "+test=delay_capture",
-   "+test=delay_write",
-   "+test=delay_resets"
+   "+test=delay_resets",
+   "+test=capture_strobes"
   ]
  },
  "spec": "doc/plan.rst",
