@@ -392,8 +392,10 @@ domain's reset from its pin.
 =========================== ==========================================================
 After the pin rises         Ready
 =========================== ==========================================================
-``rst_n``                   the ``clk`` side after 3 ``clk`` cycles, the tiles after 35
-                            ``clk`` cycles, and COMPUTE_READY 3 ``hclk`` cycles later
+``rst_n``                   the ``clk`` side after 3 ``clk`` cycles, the tiles at ``clk``
+                            edge r + 34, where r is the first edge that samples ``rst_n``
+                            high (one edge later when the synchroniser resolves late), and
+                            COMPUTE_READY two or three ``hclk`` edges after that
 ``hresetn``                 the AHB slave after 3 ``hclk`` cycles
 =========================== ==========================================================
 

@@ -93,8 +93,11 @@ high is one strobe, which is accepted or dropped:
 
 - It is dropped if an accepted strobe was sampled at any of the 15 edges before
   f (the swap window).
-- It is dropped if a load is running (from the cycle that the load starts until
-  the cycle after its last load word leaves the top).
+- It is dropped if a load is running, that is from edge L to edge L + 268.
+  Edge L, at which the loader takes the command, is the third ``clk`` edge
+  after the ``hclk`` edge that ends the LOAD write's wait state, or the fourth
+  when the synchroniser resolves late. A load that waits for a swap window s to
+  s + 15 is running while it waits and until edge s + 283.
 - It is dropped if a capture is running, that is if f lies in edges e to
   n0 + 272 + D of a capture (see Capture). Edge e is the edge at which the
   capture enable rises, one edge after the command reaches the ``clk`` side,
@@ -151,7 +154,7 @@ Releases 2.2 to 3.0 read version 0x03 in ID and drop frame strobes during a
 capture. Release 2.3 differs from 2.2 only in what the ports show in scan and
 reset (see Scan and memories). Releases 1.2 to 2.1 read version 0x02. Release 1.2 adds
 CAPTURE_DELAY, and releases 1.0 and 1.1 read version 0x01 and answer 0x0020
-with ERROR. Unused bits read 0. STATUS:
+with ERROR. Unused bits read 0, and a write ignores them. STATUS:
 
 ===== ================= ===============================================================
 Bits  Field             Meaning
@@ -165,7 +168,8 @@ Bits  Field             Meaning
 
 LOAD takes bank in bit 0 and set in bits 2:1 of the write data. A set of 3 is an
 error. IRQ_STATUS bits are set when a load or capture completion reaches the
-``hclk`` side, and cleared by writing 1. ``irq`` is high while any bit of
+``hclk`` side, and cleared by writing 1. A completion at the edge that ends a
+write of 1 to its bit leaves the bit set. ``irq`` is high while any bit of
 IRQ_STATUS AND IRQ_ENABLE is set.
 
 A coefficient set j of a bank starts at word 3·(3 + K)·j, with term t of all
@@ -232,7 +236,7 @@ and as a byte or halfword write, and a capture uses the N that the register
 holds when its CAPTURE write gets OKAY. ``hresetn`` returns it to 0x100 and
 ``rst_n`` keeps it. Reads of the new capture words follow the rules of the
 base's capture words: ERROR while CAPTURE_BUSY is 1 or COMPUTE_READY is 0,
-otherwise six or more wait states and OKAY.
+otherwise wait states as in Transfers and OKAY.
 
 A capture of depth N writes words 0 to N - 1 of both captures by the rules of
 Capture, with 256 replaced by N:
@@ -270,23 +274,26 @@ A transfer is taken in the cycle in which ``ahb_hsel``, ``ahb_hready`` and
 the first with ``ahb_hreadyout`` low, as AHB-Lite requires, and the transfer
 has no effect.
 
-=============================================== ============= =================================
-Transfer                                        Wait states   Response
-=============================================== ============= =================================
-read or write of ID, STATUS, CAPTURE,           none          OKAY, or ERROR as listed below
+=============================================== ================================================ =================================
+Transfer                                        Wait states                                      Response
+=============================================== ================================================ =================================
+read or write of ID, STATUS, CAPTURE,           none                                             OKAY, or ERROR as listed below
 IRQ_STATUS, IRQ_ENABLE, CAPTURE_DELAY,
 CAPTURE_DEPTH, and a read of LOAD
-write of LOAD                                   one           OKAY, or ERROR as listed below
-write of a bank word                            none          OKAY, or ERROR as listed below
-read of a bank word, a capture word,            6 or more     OKAY, or ERROR as listed below
-DROP_COUNT or SWAP_COUNT
-=============================================== ============= =================================
+write of LOAD                                   one, or none when the transfer gets ERROR for    OKAY, or ERROR as listed below
+                                                its size, LOAD_BUSY or COMPUTE_READY at the
+                                                edge that takes it
+write of a bank word                            none                                             OKAY, or ERROR as listed below
+read of a bank word, a capture word,            6 to 8, and at most one more while the loader    OKAY, or ERROR as listed below
+DROP_COUNT or SWAP_COUNT                        reads the same bank
+=============================================== ================================================ =================================
 
 A LOAD write takes one wait state because its set field, which decides
-between OKAY and ERROR, arrives with the write data. Any ``ahb_hsize`` up to
-word is accepted for reads, which return the whole
-aligned 32-bit word. Writes to a bank honour the byte lanes of a byte or
-halfword write, and every other write must be a word write.
+between OKAY and ERROR, arrives with the write data. A register read returns
+the value that the register holds in the data phase, after the edge that
+takes the transfer. Any ``ahb_hsize`` up to word is accepted for reads, which
+return the whole aligned 32-bit word. Writes to a bank honour the byte lanes
+of a byte or halfword write, and every other write must be a word write.
 
 ERROR responses
 ~~~~~~~~~~~~~~~
@@ -332,7 +339,9 @@ frame strobe from edge e to edge e + 288 + D of a capture   dropped and counted
 frame strobe within 15 edges after an accepted one          dropped and counted
 strobes 16 or more edges apart                              each accepted
 a load that is taken while a swap window runs               the loader waits for the window to end
-a strobe and the start of a load in one cycle               the strobe is accepted; the load waits for its window
+a strobe sampled at edge L - 1 (see Frame strobe and swap)  the strobe is accepted; the load waits for its window
+a write of 1 to an IRQ_STATUS bit ending as its completion  the bit stays set
+arrives
 =========================================================== ==============================================================
 
 Resets
@@ -357,16 +366,27 @@ Event                   What is seen
                         stops; DROP_COUNT and SWAP_COUNT clear; COMPUTE_READY falls and every access to a
                         ``clk``-side resource gets ERROR; a read that is waiting when the reset reaches the
                         ``hclk`` side ends with ERROR, while one whose data has already crossed ends with
-                        OKAY; LOAD_BUSY and CAPTURE_BUSY clear. Register, bank and IRQ state on ``hclk`` is
-                        kept.
-``rst_n`` rises         COMPUTE_READY rises about 35 ``clk`` cycles plus three ``hclk`` cycles later;
-                        until then ``clk``-side accesses get ERROR; frame strobes are ignored until the tile
-                        reset ends
+                        OKAY. COMPUTE_READY falls two or three ``hclk`` edges after the ``clk`` side enters
+                        reset at edge r + 1, where r is the first ``clk`` edge that samples ``rst_n`` low,
+                        and LOAD_BUSY, CAPTURE_BUSY and the load lock clear one ``hclk`` edge later. A LOAD
+                        or CAPTURE that gets OKAY before COMPUTE_READY falls, the LOAD taken at that very
+                        edge included, is ended by the reset and sets no IRQ_STATUS bit if it has not
+                        completed on the ``clk`` side by edge r - 2. One that completed by then sets its
+                        bit, and one that completes at edge r - 1 may or may not. Register, bank and IRQ
+                        state on ``hclk`` is kept.
+``rst_n`` rises         the tile reset ends at ``clk`` edge r + 34, where r is the first edge that samples
+                        ``rst_n`` high (one edge later when the synchroniser resolves late); frame strobes
+                        sampled before edge r + 34 are ignored and later ones are judged by the other rules;
+                        COMPUTE_READY rises two or three ``hclk`` edges after edge r + 34, and until then
+                        ``clk``-side accesses get ERROR
 ======================= ====================================================================================
 
-A load or capture that a reset ends sets no IRQ_STATUS bit. ``hresetn``
-returns CAPTURE_DELAY to 0 and does not change COMPUTE_READY. ``rst_n`` keeps
-CAPTURE_DELAY, as it keeps IRQ_STATUS, IRQ_ENABLE, LOAD_BANK and LOAD_SET.
+A load or capture that a reset ends sets no IRQ_STATUS bit. COMPUTE_READY
+lags the compute side by two or three ``hclk`` edges, so an ``rst_n`` pulse
+that starts as the previous tile reset ends may show COMPUTE_READY at 1 for
+one ``hclk`` cycle. ``hresetn`` returns CAPTURE_DELAY to 0 and does not change
+COMPUTE_READY. ``rst_n`` keeps CAPTURE_DELAY, as it keeps IRQ_STATUS,
+IRQ_ENABLE, LOAD_BANK and LOAD_SET.
 Reset values: IRQ_STATUS 0, IRQ_ENABLE 0, LOAD_BANK and LOAD_SET 0,
 CAPTURE_DELAY 0, counters 0. The bank and capture SRAMs are not cleared by
 either reset.

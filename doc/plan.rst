@@ -325,13 +325,14 @@ and read server, which either reset pin asserts (see Resets).
 Loader
 ~~~~~~
 
-A load command names a bank and a set. The loader waits, if a swap window is
+A load command names a bank and a set. The loader takes it at edge L
+(*Ibarra-DPD interface*, Frame strobe and swap), waits, if a swap window is
 running, until it ends, and then sends the set's terms in order 0 to 2 + K. For
 each term it reads the three words of the group (three read cycles) and then
 sends 16 load words, one a cycle, for tiles 0 to 15. A load at K = 11 therefore
 takes 14 x 19 = 266 cycles from its first read to its last word. The load is
-running from the cycle that the loader takes the command until the cycle after
-its last word leaves the top. The loader has priority on the bank's read port.
+running from edge L, the wait for a window included, until the cycle after its
+last word leaves the top. The loader has priority on the bank's read port.
 
 Swap control
 ~~~~~~~~~~~~
@@ -444,7 +445,9 @@ wait states on the bus. The ``clk`` side takes the request, reads the source in
 the first cycle in which its port is free (a bank's port is free in every cycle
 in which the loader does not read it), holds the 32-bit result in a register
 and returns the acknowledge toggle. The ``hclk`` side then returns the held
-word. A read costs 6 to 8 ``hclk`` cycles of wait states when the port is free.
+word. A read costs 6 to 8 ``hclk`` cycles of wait states when the port is free,
+and at most one more while the loader reads the same bank, since the loader
+holds the port for three consecutive ``clk`` cycles of every 19.
 
 Long capture
 ~~~~~~~~~~~~
@@ -544,8 +547,10 @@ after any load word or strobe that was on the row has left it.
 Each reset must be held low for at least 12 ns (three ``hclk`` periods) with
 both clocks running. That covers the two-register synchroniser of the slower
 clock, into which each reset also crosses. The ``clk`` side is out of reset 3
-``clk`` cycles after ``rst_n`` rises, the tiles 35 cycles after it, and the
-``hclk`` side sees the compute side ready 3 ``hclk`` cycles after that.
+``clk`` cycles after ``rst_n`` rises. The tiles' reset ends at ``clk`` edge
+r + 34, where r is the first edge that samples ``rst_n`` high (one edge later
+when the synchroniser resolves late), and COMPUTE_READY rises two or three
+``hclk`` edges after that.
 ``hresetn`` releases the slave 3 ``hclk`` cycles after it rises.
 
 Clocks
