@@ -98,3 +98,70 @@ capture-series-bad-early: $(CHECK_CELLS)/cells.f
 		echo "FAIL capture series bad: the swap control's capture_running was not changed in exactly one line"; exit 1; \
 	fi; \
 	$(call capture_series_broken,$(CAPTURE_SERIES_EARLY_DIR),the drop window opened at e - 1)
+
+# Coefficient sets, in a bench of their own: a load cut by hresetn at tile 4's
+# word, and swaps straight after rst_n. On the RTL or on a copy of it under
+# SETS_RTL_ROOT.
+SETS_TOP := coefficient_sets_tb
+SETS_FILE := tests/bench/coefficient_sets_tb.sv
+SETS_DIR ?= $(BENCH_DIR)/sets
+SETS_RTL_ROOT ?= .
+SETS_RUNS ?= load_cut reset_swap
+SETS_SECONDS ?= 120
+
+.PHONY: sets-test sets-bad
+sets-test: $(CHECK_CELLS)/cells.f
+	@mkdir -p $(SETS_DIR) || exit 1; \
+	period=$$($(bench_period)) || exit 1; \
+	{ $(call bench_rtl_list,$(SETS_RTL_ROOT)) && echo $(SETS_FILE); } > $(SETS_DIR)/rtl.f || exit 1; \
+	failed=0; \
+	for run in $(SETS_RUNS); do \
+		start=$$(date +%s.%N); log=$(SETS_DIR)/$$run.log; \
+		timeout $(SETS_SECONDS) $(call check_sim,$(SETS_DIR)/rtl.f,$(SETS_TOP),,,test=$$run period_ns=$$period) \
+			> $$log 2>&1; status=$$?; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		if [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
+			printf 'PASS coefficient sets %s: %.1f s, %s\n' $$run $$seconds "$$(grep -m 1 '^run ' $$log | cut -d ' ' -f 3-5 | tr -d ,)"; \
+		else \
+			printf 'FAIL coefficient sets %s: exit %s%s, %s failure lines, %.1f s, see %s\n' $$run $$status \
+				"$$([ $$status -eq 124 ] && echo ' (time-out)')" "$$(grep -c '^BENCH FAIL' $$log)" $$seconds $$log; \
+			grep -E '^BENCH FAIL' $$log | head -n 4 | sed 's/^/    /'; failed=1; \
+		fi; \
+	done; exit $$failed
+
+# Planted faults, each a copy of rtl/ with one line changed and the run that must
+# fail on it. The first failing line is printed.
+SETS_BAD_DIR := $(BENCH_DIR)/sets_bad
+SETS_COEFFICIENTS := rtl/tile/dpd_tile_coefficients.sv
+
+# $(call sets_bad,NAME,FILE,SED SCRIPT,RUN,CHANGE)
+sets_bad = copy=$(SETS_BAD_DIR)/$(1); rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ || exit 1; \
+	sed -i '$(3)' $$copy/$(2) || exit 1; \
+	if [ "$$(diff $(2) $$copy/$(2) | grep -c '^>')" != 1 ] || [ "$$(diff $(2) $$copy/$(2) | grep -c '^<')" != 1 ]; then \
+		echo "FAIL coefficient sets bad $(1): the sed did not change exactly one line of $(2)"; bad=1; \
+	else \
+		$(MAKE) -s --no-print-directory sets-test SETS_RTL_ROOT=$$copy SETS_DIR=$$copy/run SETS_RUNS='$(4)' \
+			> $$copy/make.log 2>&1; status=$$?; \
+		first=$$(grep -m 1 '^BENCH FAIL' $$copy/run/$(4).log); \
+		if [ $$status -ne 0 ] && [ -n "$$first" ] && grep -q '^run $(4): ' $$copy/run/$(4).log; then \
+			echo "PASS coefficient sets bad $(1): run $(4) failed on $(5)"; echo "    $$first"; \
+		elif [ $$status -eq 0 ]; then \
+			echo "FAIL coefficient sets bad $(1): run $(4) passed on $(5), see $$copy/run/$(4).log"; bad=1; \
+		else \
+			echo "FAIL coefficient sets bad $(1): run $(4) did not run to its end on $(5), see $$copy/make.log"; bad=1; \
+		fi; \
+	fi
+
+# one sed script for each fault
+SETS_BAD_GATE_SED = s/^\( *\.enable *(reset || load_valid\)),$$/\1 || tile_index == 4'"'"'d4),/
+SETS_BAD_UNRESET_SED = /^ *always_ff @(posedge standby_clk) begin$$/,/^ *end$$/s/^\( *\)if (reset) begin$$/\1if (1'"'"'b0) begin/
+sets_bad_unity_sed = s/^\( *standby_q\[t\] <= unity(t)\);$$/\1 ^ 12'"'"'(t == $(1));/
+
+sets-bad: $(CHECK_CELLS)/cells.f
+	@bad=0; \
+	$(call sets_bad,gate_tile4,$(SETS_COEFFICIENTS),$(SETS_BAD_GATE_SED),load_cut,tile 4's standby gate open on any word); \
+	$(call sets_bad,standby_unreset,$(SETS_COEFFICIENTS),$(SETS_BAD_UNRESET_SED),reset_swap,a standby set that rst_n never resets); \
+	$(call sets_bad,unity_term1,$(SETS_COEFFICIENTS),$(call sets_bad_unity_sed,1),reset_swap,bit 0 of term 1's standby reset value inverted); \
+	$(call sets_bad,unity_term3,$(SETS_COEFFICIENTS),$(call sets_bad_unity_sed,3),reset_swap,bit 0 of term 3's standby reset value inverted); \
+	$(call sets_bad,unity_term7,$(SETS_COEFFICIENTS),$(call sets_bad_unity_sed,7),reset_swap,bit 0 of term 7's standby reset value inverted); \
+	exit $$bad
