@@ -404,6 +404,10 @@ every other word keeps its old contents. In a cut code window the last code
 word written therefore holds the vector sampled at edge s - 19, and in a cut
 ADC window the last ADC word holds the sample of edge s - 3.
 
+A load that ``hresetn`` ends stops at the same edge s. The load words that
+left the top before edge s are in the tiles' standby sets, and no later word
+is (*Ibarra-DPD specification*, Loader, gives the edge of each word).
+
 A bank write lands only if ``hresetn`` is still high at the ``hclk`` edge that
 takes its transfer. A write taken at a later edge is lost, even where it gets
 OKAY, because the bank's write port is idle once the fabric reset is asserted.

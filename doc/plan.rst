@@ -330,9 +330,11 @@ A load command names a bank and a set. The loader takes it at edge L
 running, until it ends, and then sends the set's terms in order 0 to 2 + K. For
 each term it reads the three words of the group (three read cycles) and then
 sends 16 load words, one a cycle, for tiles 0 to 15. A load at K = 11 therefore
-takes 14 x 19 = 266 cycles from its first read to its last word. The load is
-running from edge L, the wait for a window included, until the cycle after its
-last word leaves the top. The loader has priority on the bank's read port.
+takes 14 x 19 = 266 cycles from its first read to its last word. With no
+window running, tile p's word of term t leaves the top at edge
+L + 5 + 19t + p, and the last at edge L + 267. The load is running from edge L,
+the wait for a window included, until the cycle after its last word leaves the
+top. The loader has priority on the bank's read port.
 
 Swap control
 ~~~~~~~~~~~~
