@@ -36,7 +36,7 @@ include flow/handoff_check.mk
 # strobe and read tests at 250 MHz, both products in lock-step, back-to-back
 # captures, the strobe rule and the memories in shift and reset
 .PHONY: test
-test: long-capture-test lockstep-test capture-series-test strobe-test memory-test
+test: long-capture-test lockstep-test capture-series-test strobe-test memory-test sets-test
 
 # landing check: function, the tile's flow through placement with its
 # equivalence proof, early sign-off and the floorplan check at both levels

@@ -40,6 +40,9 @@ step long_capture_bad make long-capture-bad
 step strobe_mutants make strobe-mutants
 step capture_series make capture-series-test
 step capture_series_bad make capture-series-bad
+# coefficient sets: a load cut by hresetn, swaps after rst_n
+step sets make sets-test
+step sets_bad make sets-bad
 step tile_place make tile-place
 step tile_equiv make tile-equiv
 step tile_equiv_bad make tile-equiv-bad
