@@ -121,9 +121,9 @@ For integration:
   from the start of the reset (*Ibarra-DPD interface*, Scan and memories).
   A pattern set needs no mask on those bits, and keeps its masks on the rest
   of the first unload.
-- While the top holds the tiles' reset (until 35 ``clk`` cycles after
-  ``rst_n`` rises, and tile p sees it p + 1 cycles later), the tiles' capture
-  feedthrough and the top's deskew are clocked.
+- While the top holds the tiles' reset (until ``clk`` edge r + 34 after
+  ``rst_n`` rises, see Resets, and tile p sees it p + 1 cycles later), the
+  tiles' capture feedthrough and the top's deskew are clocked.
 
 Changes in release 2.2
 ----------------------
