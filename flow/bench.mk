@@ -101,10 +101,18 @@ capture-series-bad-early: $(CHECK_CELLS)/cells.f
 
 # Coefficient sets, in a bench of their own: a load cut by hresetn at tile 4's
 # word, and swaps straight after rst_n. On the RTL or on a copy of it under
-# SETS_RTL_ROOT.
+# SETS_RTL_ROOT, for the base or, with TOP=dpd_top_c512, the long capture.
 SETS_TOP := coefficient_sets_tb
 SETS_FILE := tests/bench/coefficient_sets_tb.sv
+ifeq ($(TOP),dpd_top_c512)
+SETS_DEFINES := DPD_TOP_C512
+SETS_DIR ?= $(BENCH_DIR)/sets_c512
+sets_rtl_list = $(call c512_rtl_list,$(1),$(C512_DESIGN))
+else
+SETS_DEFINES :=
 SETS_DIR ?= $(BENCH_DIR)/sets
+sets_rtl_list = $(call bench_rtl_list,$(1))
+endif
 SETS_RTL_ROOT ?= .
 SETS_RUNS ?= load_cut reset_swap
 SETS_SECONDS ?= 120
@@ -113,11 +121,11 @@ SETS_SECONDS ?= 120
 sets-test: $(CHECK_CELLS)/cells.f
 	@mkdir -p $(SETS_DIR) || exit 1; \
 	period=$$($(bench_period)) || exit 1; \
-	{ $(call bench_rtl_list,$(SETS_RTL_ROOT)) && echo $(SETS_FILE); } > $(SETS_DIR)/rtl.f || exit 1; \
+	{ $(call sets_rtl_list,$(SETS_RTL_ROOT)) && echo $(SETS_FILE); } > $(SETS_DIR)/rtl.f || exit 1; \
 	failed=0; \
 	for run in $(SETS_RUNS); do \
 		start=$$(date +%s.%N); log=$(SETS_DIR)/$$run.log; \
-		timeout $(SETS_SECONDS) $(call check_sim,$(SETS_DIR)/rtl.f,$(SETS_TOP),,,test=$$run period_ns=$$period) \
+		timeout $(SETS_SECONDS) $(call check_sim,$(SETS_DIR)/rtl.f,$(SETS_TOP),$(SETS_DEFINES),,test=$$run period_ns=$$period) \
 			> $$log 2>&1; status=$$?; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 		if [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
@@ -131,7 +139,7 @@ sets-test: $(CHECK_CELLS)/cells.f
 
 # Planted faults, each a copy of rtl/ with one line changed and the run that must
 # fail on it. The first failing line is printed.
-SETS_BAD_DIR := $(BENCH_DIR)/sets_bad
+SETS_BAD_DIR := $(BENCH_DIR)/sets_bad$(if $(SETS_DEFINES),_c512)
 SETS_COEFFICIENTS := rtl/tile/dpd_tile_coefficients.sv
 
 # $(call sets_bad,NAME,FILE,SED SCRIPT,RUN,CHANGE)

@@ -43,6 +43,7 @@ step capture_series_bad make capture-series-bad
 # coefficient sets: a load cut by hresetn, swaps after rst_n
 step sets make sets-test
 step sets_bad make sets-bad
+step c512_sets make TOP=dpd_top_c512 sets-test
 step tile_place make tile-place
 step tile_equiv make tile-equiv
 step tile_equiv_bad make tile-equiv-bad

@@ -38,6 +38,13 @@ files = ["tests/bench/memory_idle_tb.sv"]
 defines = ["DPD_TOP_C512"]
 plusargs = ["+test=shift", "+test=resets", "+test=read_ports"]
 
+# a load cut by hresetn at a known word, and swaps straight after rst_n
+[[extra_bench]]
+top = "coefficient_sets_tb"
+files = ["tests/bench/coefficient_sets_tb.sv"]
+defines = ["DPD_TOP_C512"]
+plusargs = ["+test=load_cut", "+test=reset_swap"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dpd_top_func.sdc"]

@@ -2,14 +2,23 @@
 
 module coefficient_sets_tb;
 
+    // without the define, dpd_top
+`ifdef DPD_TOP_C512
+    localparam bit PRODUCT_LONG = 1;
+`else
     localparam bit PRODUCT_LONG = 0;
+`endif
 
 `include "tests/bench/dpd_bench_stimulus.svh"
 `include "tests/bench/dpd_bench_ahb.svh"
 `include "tests/bench/dpd_bench_capture.svh"
 `include "tests/bench/dpd_bench_runs.svh"
 
+`ifdef DPD_TOP_C512
+    dpd_top_c512 dut (
+`else
     dpd_top dut (
+`endif
         .clk(clk),
         .rst_n(rst_n),
         .code_in(code_in),
@@ -352,7 +361,7 @@ module coefficient_sets_tb;
             $display("BENCH FAIL %s: case files do not fit the bench", test_name);
             $finish;
         end
-        id_word = {16'h4450, 1'b0, 7'h03, 8'(k_terms - 3)};
+        id_word = {16'h4450, PRODUCT_LONG, 7'h03, 8'(k_terms - 3)};
         if (!$value$plusargs("max_failures=%d", max_failures))
             max_failures = 12;
 
