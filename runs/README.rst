@@ -73,6 +73,14 @@ Run  Level    Stage reached                  Commit              WNS (ps)  TNS (
 47b  top s7   sign-off, FAIL (electrical)    d233490             +38.7     0         +8.9     0        0     1,562        ``outline_3_1.rst``
 48   all five make signoff --record, PASS    cbd29cd             +1.6/+39  0         +4.4/+9  0        0     3,061/1,567  ``outline_3_1.rst``
 49   all five sign-off --release, PASS       fe68a9f             as 48     0         as 48    0        0     as 48        ``outline_3_1.rst``
+50a  top      function checks                19090a1             n/a       n/a       n/a      n/a      n/a   n/a          ``bench_3_1.rst``
+50b  top      function checks                544f720             n/a       n/a       n/a      n/a      n/a   n/a          ``bench_3_1.rst``
+50c  top      function checks                bdeb145             n/a       n/a       n/a      n/a      n/a   n/a          ``bench_3_1.rst``
+50d  tile     mutants                        544f720             n/a       n/a       n/a      n/a      n/a   n/a          ``bench_3_1.rst``
+50e  tile     mutants, release 2.1           9f998f3             n/a       n/a       n/a      n/a      n/a   n/a          ``bench_3_1.rst``
+50f  tile     mutants, scratch config        bdeb145             n/a       n/a       n/a      n/a      n/a   n/a          ``bench_3_1.rst``
+51   all five make signoff --record, PASS    bdeb145             as 48     0         as 48    0        0     as 48        ``bench_3_1.rst``
+51b  c512     sign-off --record, PASS        2564772             +48.5     0         +10.0    0        0     1,726        ``bench_3_1.rst``
 ==== ======== ============================== =================== ========= ========= ======== ======== ===== ============ ==========================
 
 Runs 3, 4, 7 and 8 were made from the working tree of the commit named, with
@@ -184,3 +192,14 @@ one passed, and its figures for the 7:1 levels (the columns give tile/top)
 are in ``runs/signoff.csv``, whose other rows did not change. Run 49 is the release runs of all five
 in the same clone at the release commit, after ``make handoff`` and ``make
 handoff-check``.
+
+Runs 50a to 50f took the sign-off command's function groups, or its mutants
+alone, after the base top's bench list gained ``capture_strobes`` and
+``delay_register_write``: 50a on release 3.1's list, 50b on the new one, 50c
+with the coefficient set bench, 50d and 50e on the tile at 544f720
+and at release 2.1, and 50f with the new bench in a scratch copy of the
+tile's configuration (``bench_3_1.rst``). Run 51 is ``make signoff --record``
+from a clean clone of bdeb145 with all five levels: every one passed with
+the recorded figures of runs 44, 44b and 48, and ``runs/signoff.csv`` did not
+change. Run 51b is the long capture's sign-off with ``--record`` in a clone of
+2564772 on run 51's build, after its configuration gained the new bench.

@@ -27,6 +27,28 @@ with its west end in `runs/dpd_top_c512_placed_west.png` and
 spare groups are marked in `runs/dpd_tile_spares.png` and
 `runs/dpd_top_spares.png`.
 
+## Sign-off after release 3.1
+
+Release 3.1's layouts and hand-off set stand unchanged. The base and 7:1
+tops' sign-off bench runs the frame-strobe capture tests (`capture_strobes`)
+and `delay_register_write` among its twelve runs, and the sign-off of all
+three tops lists the coefficient set bench as an extra bench. Its `load_cut`
+run cuts a load with `hresetn` at tile 4's word and catches the mutant that
+holds tile 4's standby clock gate open, which the locked bench leaves; its
+`reset_swap` run swaps straight after `rst_n` and checks the unity set.
+
+`make signoff` from a clean clone of bdeb145 (run 51, with `--record`, about
+90 minutes) ended in SIGNOFF PASS for `dpd_tile` (27 checks), `dpd_tile_s7`
+(27), `dpd_top` (29), `dpd_top_c512` (29) and `dpd_top_s7` (29). Every
+recorded figure was as before, so `runs/signoff.csv` did not change. The
+hand-off check found the tile equal to release 2.1, the base to release 2.3
+and the long capture to release 3.0 (GDS with its dates zeroed), and the 7:1
+levels as in release 3.1; every own check passed and each of 67 planted bad
+inputs was refused. The long capture's configuration lists the new bench from
+2564772 on, and its sign-off with `--record` in a clone of that commit, on run
+51's build, passed with the same figures (run 51b, 29 checks). The record is
+`runs/bench_3_1.rst`. `signoff/pending` is empty.
+
 ## Release 3.1
 
 Version 3.1 adds `dpd_top_s7`, the base partition on a strip of about 7:1 for
@@ -140,9 +162,10 @@ annotated tags `v1.0` to `v3.1` mark them where tags were fetched.
 
 ## Targets and measured results
 
-Every figure comes from run 48, `make signoff` with `--record` from a clean
-clone of cbd29cd, in which all five levels passed; the figures of `dpd_tile`,
-`dpd_top` and `dpd_top_c512` are those of release 3.0 (runs 44 and 44b). The
+Every figure comes from run 51, `make signoff` with `--record` from a clean
+clone of bdeb145, in which all five levels passed with the figures of run 48
+and of release 3.0 (runs 44 and 44b); the long capture's mutants are run
+51b's, at 2564772. The
 last column names the report: the sign-off command's, or the own checks
 (`make -k checks`, `make -k TOP=dpd_top_c512 checks`, `make -k
 TOP=dpd_top_s7 checks` and `make -k handoff-check` in the same run). Every
@@ -189,7 +212,7 @@ target is met by the three products and both tiles, and no row of
 | scan | every flop on a chain but the reset synchronisers and spares | tile 16 chains, top 18; chains 16 and 17 of 203 and 2,403 flops | 18; chains 16 and 17 of 207 and 2,700 flops | tile 16 chains, top 18; chains 16 and 17 of 203 and 2,403 flops | scan check |
 | reset and scan outputs after reset | known at the chains' last nine positions | met on the synthesized and final netlists | met | met | reset and scan end checks |
 | coverage | 90% of lines and branches | tile 100%, 100%; top 99.2%, 99.2% | 99.2%, 99.2% | tile 100%, 100%; top 99.2%, 99.2% | sign-offs, coverage |
-| mutants | 85% | tile 100%, top 96.7% | 93.3% | tile 100%, top 96.7% | sign-offs, mutants |
+| mutants, all and control logic | 85% and 70% | tile 100%, 80%; top 96.7%, 100% (95.0% without the extra benches) | 93.3%, 100% (95.0%) | tile 100%, 80%; top 96.7%, 100% (95.0%) | sign-offs, mutants |
 | depth 256 as the base | cycle for cycle at the ports | | lock-step bench passes; 5 planted faults refused | | `make lockstep-test`, `make lockstep-bad` |
 
 The power goals are release 1.2's energy a cycle at 1.2 GHz plus 5%
@@ -308,10 +331,13 @@ run checks, and which rest on the SRAMs' typical-only views.
 - The bench finds edge e from code word 0, so the interface's "one edge after
   the command reaches the `clk` side" is derived, not tested (design review,
   row 67). No bench run sends CAPTURE during the tile reset hold.
-- Sign-off allows twelve bench runs, so release 2.2's three strobe tests run
-  as one (`capture_strobes`), and `delay_register` and `delay_write` as one.
-  The runs take about 40 to 50 s in all against the 40 s at which the command
-  notes that gatesim and mutants slow down.
+- Sign-off takes at most twelve bench runs. The base and 7:1 tops' sign-off
+  bench runs release 2.2's three strobe tests as one (`capture_strobes`) and
+  `delay_register` and `delay_write` as one (`delay_register_write`). The
+  tiles' sign-off runs the same testbench with the two delay tests apart and
+  no strobe runs, since the strobe rule is the top's. The base top's runs
+  took 43 s in all and the 7:1 top's 45 s (run 51), beyond the 40 s at which
+  the command notes that gatesim and mutants slow down.
 - The sign-off command's mutant draw took none of release 2.2's new terms;
   `make strobe-mutants` kills five hand-written ones (the capture term
   dropped, inverted or moved to the code write enable, capture drops left
@@ -342,13 +368,27 @@ run checks, and which rest on the SRAMs' typical-only views.
   synchroniser inverted). The receiver's `seen` register follows the
   synchronised toggle in reset, so the inversion cancels after any reset; no
   bench test of a reset block can tell them apart.
+- In the control draws of the base and the long capture, tile 4's standby
+  clock gate held open is caught only by the coefficient set bench's
+  `load_cut`, an extra bench, so at a release each top reads 19 of 20 there.
+  The run counts on the simulator's clock phases coming round to a cut at
+  tile 4's word, and fails where they don't (`runs/bench_3_1.rst`).
+- Four mutants of the tile's control draw survive (16 of 20, against 14
+  needed): each loads a word into the standby set while the tile is in reset.
+  Since release 2.3 the loader's idle bus is zero, and a word can meet a
+  tile's last reset edge only through an `rst_n` pulse shorter than the
+  interface's 12 ns, so no legal test shows them. That rests on reasoning,
+  on the drawn mutants passing the coefficient set bench (run 50f) and on
+  hand-planted copies, not on a proof (`runs/bench_3_1.rst`).
 - Capture cycles of a scan test with the resets released can still read and
   write the memories; only shift, and the edges after it with the resets held,
   leave them unchanged (*Ibarra-DPD interface*, Scan and memories).
-- At a release the extra memory bench counts for neither coverage nor
-  mutants, so the new logic's mutants rest on `make memory-mutants` and the
-  memory scan check. The RTL bench sees contents only; the clock gates'
-  wiring is checked only on the netlist.
+- At a release the extra benches (memories, coefficient sets) count for
+  neither coverage nor mutants, so the memory logic's mutants rest on `make
+  memory-mutants` and the memory scan check. The RTL bench sees contents
+  only; the clock gates' wiring is checked only on the netlist. Sign-off's
+  gate-level simulation runs the design's twelve runs alone, so the extra
+  benches have run on no netlist.
 - The top's spare reach is 18.3 of 20 um at the band's north edge (run 40).
 - The placed tile's equivalence names its unpaired points from a listing that
   gives at most 64 of each kind, and judges them by name (`tools/`).
@@ -388,7 +428,8 @@ and coverage) on the tile and the base and long-capture tops, the memory
 bench on both, the derivative bench's planted faults, the lock-step bench of
 the two with its planted faults, the long-capture bench and its planted
 faults, the hand-written strobe mutants and the capture series bench with its
-two broken copies, the tile's flow through placement with the equivalence
+two broken copies, the coefficient set bench on both products with its
+planted faults, the tile's flow through placement with the equivalence
 proof of its placed netlist against the RTL (and its two bad netlists), the
 7:1 tile's flow to its views, the early sign-off of both tile levels and the
 three tops, the three tops' flows through placement, the floorplan checks and
@@ -407,7 +448,8 @@ Other targets:
 | target | what it builds or runs |
 |---|---|
 | `make tile-all`, `make top-all`, `make TOP=dpd_top_c512 top-all`, `make TOP=dpd_top_s7 tile-all top-all` | each level to GDS, LEF, Liberty, netlist, SPEF and SDC (`build/dpd_tile/`, `build/dpd_top/`, `build/dpd_top_c512/`, `build/dpd_tile_s7/`, `build/dpd_top_s7/`); the 7:1 top's synthesis reads the base tile's view |
-| `make test` | the function benches outside sign-off: the long-capture bench, the lock-step bench, the capture series, the strobe tests and the memory bench |
+| `make test` | the function benches outside sign-off: the long-capture bench, the lock-step bench, the capture series, the strobe tests, the memory bench and the coefficient set bench |
+| `make sets-test`, `make sets-bad`, with `TOP=dpd_top_c512` for the long capture | the coefficient set bench (a load cut by `hresetn` at tile 4's word, swaps straight after `rst_n`) on the RTL, and on five planted faults |
 | `make long-capture-test`, `make long-capture-bad` | the long capture's reset edge, strobes around resets and back-to-back captures, and pair reads at 250 MHz, and on eleven planted faults |
 | `make tile-picture`, `make tile-spare-picture`, `make top-picture`, `make top-spare-picture`, `make TOP=dpd_top_c512 top-west-picture top-placed-picture` | the pictures in `runs/` |
 | `make handoff` | the hand-off set of both tile levels and the three tops in `build/handoff/`, with a manifest of checksums and the commit |
@@ -438,7 +480,8 @@ A later fix in the metal layers starts from a built top (`make top-all`):
    `build/dpd_top_eco/`. It stops if a cell is added, removed, moved or
    resized, or if a listed net's driver and loads differ.
 3. Copy `flow/eco/dpd_top_eco.toml` to `signoff/`, point its design file at
-   the patched copy (as `designs/dpd_top_eco.json` does), set its frozen
+   the patched copy (as release 2.2's `designs/dpd_top_eco.json` does, which
+   runs at e826997 and in no build or CI step here), set its frozen
    layers above the layers that the change used and its bound on rerouted
    nets, and run the sign-off command on it.
 4. `make eco-checks ECO_EDITS=FILE` runs the own checks on the changed top,
@@ -456,4 +499,4 @@ The project needs the machine's sign-off command (`signoff`, configured in
 `$FLOW_HOME/platforms/asap7`, KLayout with its Python module for the GDS merge,
 and the synthesis, layout, simulation and equivalence tools that the notes in
 `tools/` name. Only a run of `signoff run` that ends in SIGNOFF PASS signs a
-release off: for release 3.0, on the tile, `dpd_top` and `dpd_top_c512`.
+release off: for release 3.1 and runs 51 and 51b, on all five levels.
