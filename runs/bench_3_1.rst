@@ -166,3 +166,5 @@ Not run or unchecked
   coefficient set bench has run on no netlist.
 - Run 51b took the long capture's sign-off on a copy of run 51's build in a
   second clone, not from a clean checkout; the flows were not run there.
+- No release runs (``--release``) were made at bdeb145 or later; release
+  3.1's are run 49's, on the earlier bench lists.
