@@ -11,9 +11,10 @@ that drops frame strobes during a capture was therefore never run by
 sign-off's gate-level simulation of ``dpd_top`` at releases 2.3 and 3.0, or
 of ``dpd_top_s7`` at 3.1, and the top's coverage and mutant figures of those
 releases were measured without it. It ran on the RTL only, in ``make test``
-and CI. This record covers the function runs 50a to 50e that found what the
-corrected list leaves uncaught, and run 51, ``make signoff --record`` of all
-five levels at bdeb145.
+and CI. This record covers the function runs 50a to 50f that found what the
+corrected list leaves uncaught, run 51, ``make signoff --record`` of all five
+levels at bdeb145, the long capture's run 51b at 2564772 and the tops'
+release runs 52.
 
 What changed
 ------------
@@ -147,6 +148,17 @@ control, design's bench     16 of 20     16 of 20        19 of 20     19 of 20 (
 bench runs in all           40 s         36 s            43 s         62 s (51b)       45 s
 =========================== ============ =============== ============ ================ ==============
 
+Run 52 is the sign-off command's release runs (``--release``) of the three
+tops in run 51's clone at 3a01cc5. Each passed with nothing open, and each
+record check found the figures of ``runs/signoff.csv``. At a release the
+extra benches do not count, so each top's control draw reads 19 of 20 and
+names tile 4's gate mutant as its survivor::
+
+    SIGNOFF PASS dpd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS dpd_top_c512: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS dpd_top_s7: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  record       17 of 17 items passed, 0 s
+
 Not run or unchecked
 --------------------
 
@@ -166,5 +178,8 @@ Not run or unchecked
   coefficient set bench has run on no netlist.
 - Run 51b took the long capture's sign-off on a copy of run 51's build in a
   second clone, not from a clean checkout; the flows were not run there.
-- No release runs (``--release``) were made at bdeb145 or later; release
-  3.1's are run 49's, on the earlier bench lists.
+- Run 52 did not rebuild the hand-off set: the clone's set is run 51's, whose
+  manifest names bdeb145. The commits after it change the bench, its make
+  targets, the long capture's configuration, CI and documents, and no input
+  of a layout or view. The tiles had no release run at these commits; their
+  configurations and bench are those of run 49.

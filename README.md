@@ -46,8 +46,12 @@ and the long capture to release 3.0 (GDS with its dates zeroed), and the 7:1
 levels as in release 3.1; every own check passed and each of 67 planted bad
 inputs was refused. The long capture's configuration lists the new bench from
 2564772 on, and its sign-off with `--record` in a clone of that commit, on run
-51's build, passed with the same figures (run 51b, 29 checks). The record is
-`runs/bench_3_1.rst`. `signoff/pending` is empty.
+51's build, passed with the same figures (run 51b, 29 checks). The sign-off
+command's release runs at 3a01cc5 in run 51's clone (`--release`, run 52)
+ended in SIGNOFF PASS for `dpd_top`, `dpd_top_c512` and `dpd_top_s7` (30
+checks each) with nothing open, each record check passing 17 of 17; at a
+release the extra benches do not count, and each top's control draw reads
+19 of 20. The record is `runs/bench_3_1.rst`. `signoff/pending` is empty.
 
 ## Release 3.1
 
@@ -435,11 +439,9 @@ proof of its placed netlist against the RTL (and its two bad netlists), the
 three tops, the three tops' flows through placement, the floorplan checks and
 the structure checks, each with a planted bad input that it must refuse. It
 ends with a line `N passed, N failed`. A dry run from a clean clone of
-fe68a9f (the release commit) with an empty HOME gave 39 passed, 0 failed, in
-24 minutes with the machine to itself; one with the release runs sharing the
-machine, at the lowest priority, gave the same in 56 minutes. One of cbd29cd
-had given 38 passed, 1 failed: the 7:1 top's early sign-off found no feed
-point file, which the record commit 713236d adds. Earlier dry runs: a0eb69f
+2564772, the last commit that changes a build or test input, with an empty
+HOME gave 42 passed, 0 failed, in 31 minutes with the machine to itself.
+Earlier dry runs: fe68a9f (release 3.1) 39 passed in 24 minutes, a0eb69f
 (release 3.0) 28 passed in 22 minutes, ed25c1c (release 2.3) 19 passed in
 15 minutes, d4ea4d2 (release 2.0) 14 passed in 19 minutes.
 
@@ -499,4 +501,4 @@ The project needs the machine's sign-off command (`signoff`, configured in
 `$FLOW_HOME/platforms/asap7`, KLayout with its Python module for the GDS merge,
 and the synthesis, layout, simulation and equivalence tools that the notes in
 `tools/` name. Only a run of `signoff run` that ends in SIGNOFF PASS signs a
-release off: for release 3.1 and runs 51 and 51b, on all five levels.
+release off: for release 3.1 and runs 51, 51b and 52, on all five levels.
