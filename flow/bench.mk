@@ -99,6 +99,27 @@ capture-series-bad-early: $(CHECK_CELLS)/cells.f
 	fi; \
 	$(call capture_series_broken,$(CAPTURE_SERIES_EARLY_DIR),the drop window opened at e - 1)
 
+# A planted fault: a copy of rtl/ with one line changed by a sed script, and the
+# bench target run on it, which must fail the named run. The target takes its
+# RTL root, folder and runs from PREFIX_RTL_ROOT, PREFIX_DIR and PREFIX_RUNS.
+# $(call planted_fault,LABEL,FOLDER,TARGET,PREFIX,NAME,FILE,SED SCRIPT,RUN,CHANGE)
+planted_fault = copy=$(2)/$(5); rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ || exit 1; \
+	sed -i '$(7)' $$copy/$(6) || exit 1; \
+	if [ "$$(diff $(6) $$copy/$(6) | grep -c '^>')" != 1 ] || [ "$$(diff $(6) $$copy/$(6) | grep -c '^<')" != 1 ]; then \
+		echo "FAIL $(1) bad $(5): the sed did not change exactly one line of $(6)"; bad=1; \
+	else \
+		$(MAKE) -s --no-print-directory $(3) $(4)_RTL_ROOT=$$copy $(4)_DIR=$$copy/run $(4)_RUNS='$(8)' \
+			> $$copy/make.log 2>&1; status=$$?; \
+		first=$$(grep -m 1 '^BENCH FAIL' $$copy/run/$(8).log); \
+		if [ $$status -ne 0 ] && [ -n "$$first" ] && grep -q '^run $(8): ' $$copy/run/$(8).log; then \
+			echo "PASS $(1) bad $(5): run $(8) failed on $(9)"; echo "    $$first"; \
+		elif [ $$status -eq 0 ]; then \
+			echo "FAIL $(1) bad $(5): run $(8) passed on $(9), see $$copy/run/$(8).log"; bad=1; \
+		else \
+			echo "FAIL $(1) bad $(5): run $(8) did not run to its end on $(9), see $$copy/make.log"; bad=1; \
+		fi; \
+	fi
+
 # Coefficient sets, in a bench of their own: a load cut by hresetn at tile 4's
 # word, and swaps straight after rst_n. On the RTL or on a copy of it under
 # SETS_RTL_ROOT, for the base or, with TOP=dpd_top_c512, the long capture.
@@ -143,22 +164,7 @@ SETS_BAD_DIR := $(BENCH_DIR)/sets_bad$(if $(SETS_DEFINES),_c512)
 SETS_COEFFICIENTS := rtl/tile/dpd_tile_coefficients.sv
 
 # $(call sets_bad,NAME,FILE,SED SCRIPT,RUN,CHANGE)
-sets_bad = copy=$(SETS_BAD_DIR)/$(1); rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ || exit 1; \
-	sed -i '$(3)' $$copy/$(2) || exit 1; \
-	if [ "$$(diff $(2) $$copy/$(2) | grep -c '^>')" != 1 ] || [ "$$(diff $(2) $$copy/$(2) | grep -c '^<')" != 1 ]; then \
-		echo "FAIL coefficient sets bad $(1): the sed did not change exactly one line of $(2)"; bad=1; \
-	else \
-		$(MAKE) -s --no-print-directory sets-test SETS_RTL_ROOT=$$copy SETS_DIR=$$copy/run SETS_RUNS='$(4)' \
-			> $$copy/make.log 2>&1; status=$$?; \
-		first=$$(grep -m 1 '^BENCH FAIL' $$copy/run/$(4).log); \
-		if [ $$status -ne 0 ] && [ -n "$$first" ] && grep -q '^run $(4): ' $$copy/run/$(4).log; then \
-			echo "PASS coefficient sets bad $(1): run $(4) failed on $(5)"; echo "    $$first"; \
-		elif [ $$status -eq 0 ]; then \
-			echo "FAIL coefficient sets bad $(1): run $(4) passed on $(5), see $$copy/run/$(4).log"; bad=1; \
-		else \
-			echo "FAIL coefficient sets bad $(1): run $(4) did not run to its end on $(5), see $$copy/make.log"; bad=1; \
-		fi; \
-	fi
+sets_bad = $(call planted_fault,coefficient sets,$(SETS_BAD_DIR),sets-test,SETS,$(1),$(2),$(3),$(4),$(5))
 
 # one sed script for each fault
 SETS_BAD_GATE_SED = s/^\( *\.enable *(reset || load_valid\)),$$/\1 || tile_index == 4'"'"'d4),/

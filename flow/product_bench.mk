@@ -136,22 +136,7 @@ LONG_CAPTURE_CODE_SRAM := rtl/common/dpd_sram_256x256.sv
 LONG_CAPTURE_ADC_SRAM := rtl/common/dpd_sram_256x64.sv
 
 # $(call long_capture_bad,NAME,FILE,SED SCRIPT,RUN,CHANGE)
-long_capture_bad = copy=$(LONG_CAPTURE_BAD_DIR)/$(1); rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ || exit 1; \
-	sed -i '$(3)' $$copy/$(2) || exit 1; \
-	if [ "$$(diff $(2) $$copy/$(2) | grep -c '^>')" != 1 ] || [ "$$(diff $(2) $$copy/$(2) | grep -c '^<')" != 1 ]; then \
-		echo "FAIL long capture bad $(1): the sed did not change exactly one line of $(2)"; bad=1; \
-	else \
-		$(MAKE) -s --no-print-directory long-capture-test LONG_CAPTURE_RTL_ROOT=$$copy LONG_CAPTURE_DIR=$$copy/run \
-			LONG_CAPTURE_RUNS='$(4)' > $$copy/make.log 2>&1; status=$$?; \
-		first=$$(grep -m 1 '^BENCH FAIL' $$copy/run/$(4).log); \
-		if [ $$status -ne 0 ] && [ -n "$$first" ] && grep -q '^run $(4): ' $$copy/run/$(4).log; then \
-			echo "PASS long capture bad $(1): run $(4) failed on $(5)"; echo "    $$first"; \
-		elif [ $$status -eq 0 ]; then \
-			echo "FAIL long capture bad $(1): run $(4) passed on $(5), see $$copy/run/$(4).log"; bad=1; \
-		else \
-			echo "FAIL long capture bad $(1): run $(4) did not run to its end on $(5), see $$copy/make.log"; bad=1; \
-		fi; \
-	fi
+long_capture_bad = $(call planted_fault,long capture,$(LONG_CAPTURE_BAD_DIR),long-capture-test,LONG_CAPTURE,$(1),$(2),$(3),$(4),$(5))
 
 # one sed script for each fault
 LONG_CAPTURE_ENGINE_RESET = assign engine_reset_n = compute_reset_n \&\& fabric_reset_seen_n;

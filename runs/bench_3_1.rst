@@ -176,6 +176,13 @@ Not run or unchecked
 - Sign-off's gate-level simulation runs the design's twelve runs alone. The
   extra benches run on the RTL in the coverage and mutant checks, so the
   coefficient set bench has run on no netlist.
+- After run 52 the start-up of the coefficient set bench and of the
+  long-capture bench moved into one include (``dpd_bench_start.svh``), and
+  their planted-fault targets into one make macro. Both benches and all their
+  planted faults passed as before in ``make sets-test``, ``sets-bad`` (both
+  products), ``long-capture-test`` and ``long-capture-bad``, and the
+  coefficient set bench built and passed with the sign-off command's
+  simulator options, but no sign-off ran this text.
 - Run 51b took the long capture's sign-off on a copy of run 51's build in a
   second clone, not from a clean checkout; the flows were not run there.
 - Run 52 did not rebuild the hand-off set: the clone's set is run 51's, whose
