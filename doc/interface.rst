@@ -369,11 +369,12 @@ Event                   What is seen
                         OKAY. COMPUTE_READY falls two or three ``hclk`` edges after the ``clk`` side enters
                         reset at edge r + 1, where r is the first ``clk`` edge that samples ``rst_n`` low,
                         and LOAD_BUSY, CAPTURE_BUSY and the load lock clear one ``hclk`` edge later. A LOAD
-                        or CAPTURE that gets OKAY before COMPUTE_READY falls, the LOAD taken at that very
-                        edge included, is ended by the reset and sets no IRQ_STATUS bit if it has not
-                        completed on the ``clk`` side by edge r - 2. One that completed by then sets its
-                        bit, and one that completes at edge r - 1 may or may not. Register, bank and IRQ
-                        state on ``hclk`` is kept.
+                        whose wait state ends, or a CAPTURE that is taken, at or before the ``hclk`` edge at
+                        which COMPUTE_READY falls gets OKAY and is ended by the reset, and it sets no
+                        IRQ_STATUS bit if it has not completed on the ``clk`` side by edge r - 2. One that
+                        completed by then sets its bit, and one that completes at edge r - 1 may or may not.
+                        A LOAD taken at that ``hclk`` edge gets ERROR after its wait state. Register, bank
+                        and IRQ state on ``hclk`` is kept.
 ``rst_n`` rises         the tile reset ends at ``clk`` edge r + 34, where r is the first edge that samples
                         ``rst_n`` high (one edge later when the synchroniser resolves late); frame strobes
                         sampled before edge r + 34 are ignored and later ones are judged by the other rules;
