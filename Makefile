@@ -34,9 +34,10 @@ include flow/handoff_check.mk
 
 # the function benches that run outside sign-off: the long capture's reset,
 # strobe and read tests at 250 MHz, both products in lock-step, back-to-back
-# captures, the strobe rule and the memories in shift and reset
+# captures, the strobe rule, the memories in shift and reset, the coefficient
+# sets and IRQ_STATUS
 .PHONY: test
-test: long-capture-test lockstep-test capture-series-test strobe-test memory-test sets-test
+test: long-capture-test lockstep-test capture-series-test strobe-test memory-test sets-test irq-test
 
 # landing check: function, the tile's flow through placement with its
 # equivalence proof, early sign-off and the floorplan check at both levels

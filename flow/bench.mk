@@ -120,47 +120,54 @@ planted_fault = copy=$(2)/$(5); rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$
 		fi; \
 	fi
 
+# The product of the benches below that run on both: the base or, with
+# TOP=dpd_top_c512, the long capture. $(call product_rtl_list,RTL ROOT)
+ifeq ($(TOP),dpd_top_c512)
+PRODUCT_DEFINES := DPD_TOP_C512
+PRODUCT_SUFFIX := _c512
+product_rtl_list = $(call c512_rtl_list,$(1),$(C512_DESIGN))
+else
+PRODUCT_DEFINES :=
+PRODUCT_SUFFIX :=
+product_rtl_list = $(call bench_rtl_list,$(1))
+endif
+
+# $(call bench_runs,LABEL,TOP MODULE,FILE,FOLDER,RTL ROOT,RUNS,SECONDS): each run
+# of a bench of its own on the product, one simulation each under a time limit;
+# a run passes when it exits 0 and its last verdict line is BENCH PASS
+bench_runs = mkdir -p $(4) || exit 1; \
+	period=$$($(bench_period)) || exit 1; \
+	{ $(call product_rtl_list,$(5)) && echo $(3); } > $(4)/rtl.f || exit 1; \
+	failed=0; \
+	for run in $(6); do \
+		start=$$(date +%s.%N); log=$(4)/$$run.log; \
+		timeout $(7) $(call check_sim,$(4)/rtl.f,$(2),$(PRODUCT_DEFINES),,test=$$run period_ns=$$period) \
+			> $$log 2>&1; status=$$?; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		if [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
+			printf 'PASS $(1) %s: %.1f s, %s\n' $$run $$seconds "$$(grep -m 1 '^run ' $$log | cut -d ' ' -f 3-5 | tr -d ,)"; \
+		else \
+			printf 'FAIL $(1) %s: exit %s%s, %s failure lines, %.1f s, see %s\n' $$run $$status \
+				"$$([ $$status -eq 124 ] && echo ' (time-out)')" "$$(grep -c '^BENCH FAIL' $$log)" $$seconds $$log; \
+			grep -E '^BENCH FAIL' $$log | head -n 4 | sed 's/^/    /'; failed=1; \
+		fi; \
+	done; exit $$failed
+
 # Coefficient sets, in a bench of their own: a load cut by hresetn at tile 4's
 # word, and swaps straight after rst_n. On the RTL or on a copy of it under
-# SETS_RTL_ROOT, for the base or, with TOP=dpd_top_c512, the long capture.
-SETS_TOP := coefficient_sets_tb
-SETS_FILE := tests/bench/coefficient_sets_tb.sv
-ifeq ($(TOP),dpd_top_c512)
-SETS_DEFINES := DPD_TOP_C512
-SETS_DIR ?= $(BENCH_DIR)/sets_c512
-sets_rtl_list = $(call c512_rtl_list,$(1),$(C512_DESIGN))
-else
-SETS_DEFINES :=
-SETS_DIR ?= $(BENCH_DIR)/sets
-sets_rtl_list = $(call bench_rtl_list,$(1))
-endif
+# SETS_RTL_ROOT.
+SETS_DIR ?= $(BENCH_DIR)/sets$(PRODUCT_SUFFIX)
 SETS_RTL_ROOT ?= .
 SETS_RUNS ?= load_cut reset_swap
 SETS_SECONDS ?= 120
 
 .PHONY: sets-test sets-bad
 sets-test: $(CHECK_CELLS)/cells.f
-	@mkdir -p $(SETS_DIR) || exit 1; \
-	period=$$($(bench_period)) || exit 1; \
-	{ $(call sets_rtl_list,$(SETS_RTL_ROOT)) && echo $(SETS_FILE); } > $(SETS_DIR)/rtl.f || exit 1; \
-	failed=0; \
-	for run in $(SETS_RUNS); do \
-		start=$$(date +%s.%N); log=$(SETS_DIR)/$$run.log; \
-		timeout $(SETS_SECONDS) $(call check_sim,$(SETS_DIR)/rtl.f,$(SETS_TOP),$(SETS_DEFINES),,test=$$run period_ns=$$period) \
-			> $$log 2>&1; status=$$?; \
-		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-		if [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
-			printf 'PASS coefficient sets %s: %.1f s, %s\n' $$run $$seconds "$$(grep -m 1 '^run ' $$log | cut -d ' ' -f 3-5 | tr -d ,)"; \
-		else \
-			printf 'FAIL coefficient sets %s: exit %s%s, %s failure lines, %.1f s, see %s\n' $$run $$status \
-				"$$([ $$status -eq 124 ] && echo ' (time-out)')" "$$(grep -c '^BENCH FAIL' $$log)" $$seconds $$log; \
-			grep -E '^BENCH FAIL' $$log | head -n 4 | sed 's/^/    /'; failed=1; \
-		fi; \
-	done; exit $$failed
+	@$(call bench_runs,coefficient sets,coefficient_sets_tb,tests/bench/coefficient_sets_tb.sv,$(SETS_DIR),$(SETS_RTL_ROOT),$(SETS_RUNS),$(SETS_SECONDS))
 
 # Planted faults, each a copy of rtl/ with one line changed and the run that must
 # fail on it. The first failing line is printed.
-SETS_BAD_DIR := $(BENCH_DIR)/sets_bad$(if $(SETS_DEFINES),_c512)
+SETS_BAD_DIR := $(BENCH_DIR)/sets_bad$(PRODUCT_SUFFIX)
 SETS_COEFFICIENTS := rtl/tile/dpd_tile_coefficients.sv
 
 # $(call sets_bad,NAME,FILE,SED SCRIPT,RUN,CHANGE)
@@ -178,4 +185,27 @@ sets-bad: $(CHECK_CELLS)/cells.f
 	$(call sets_bad,unity_term1,$(SETS_COEFFICIENTS),$(call sets_bad_unity_sed,1),reset_swap,bit 0 of term 1's standby reset value inverted); \
 	$(call sets_bad,unity_term3,$(SETS_COEFFICIENTS),$(call sets_bad_unity_sed,3),reset_swap,bit 0 of term 3's standby reset value inverted); \
 	$(call sets_bad,unity_term7,$(SETS_COEFFICIENTS),$(call sets_bad_unity_sed,7),reset_swap,bit 0 of term 7's standby reset value inverted); \
+	exit $$bad
+
+# IRQ_STATUS, in a bench of its own: both bits held, with all ones on the write
+# data, through a read of IRQ_STATUS, IDLE and BUSY cycles and another slave's
+# transfers at its address, byte and halfword writes to it that get ERROR, and a
+# bank write and read at an address with the same bits 4:2; then cleared bit by
+# bit by word writes. On the RTL or on a copy of it under IRQ_RTL_ROOT.
+IRQ_DIR ?= $(BENCH_DIR)/irq$(PRODUCT_SUFFIX)
+IRQ_RTL_ROOT ?= .
+IRQ_RUNS ?= status_hold
+IRQ_SECONDS ?= 120
+
+.PHONY: irq-test irq-bad
+irq-test: $(CHECK_CELLS)/cells.f
+	@$(call bench_runs,irq status,irq_status_tb,tests/bench/irq_status_tb.sv,$(IRQ_DIR),$(IRQ_RTL_ROOT),$(IRQ_RUNS),$(IRQ_SECONDS))
+
+# a planted fault: the clear of IRQ_STATUS taken on its address alone
+IRQ_BAD_DIR := $(BENCH_DIR)/irq_bad$(PRODUCT_SUFFIX)
+IRQ_BAD_ADDRESS_SED = s/^\( *data_irq_status <= accepted && ahb_hwrite && in_registers\) && \(index == IRQ_STATUS;\)$$/\1 || \2/
+
+irq-bad: $(CHECK_CELLS)/cells.f
+	@bad=0; \
+	$(call planted_fault,irq status,$(IRQ_BAD_DIR),irq-test,IRQ,address_only,rtl/top/dpd_ahb_slave.sv,$(IRQ_BAD_ADDRESS_SED),status_hold,an IRQ_STATUS clear on the address alone); \
 	exit $$bad

@@ -44,6 +44,10 @@ step capture_series_bad make capture-series-bad
 step sets make sets-test
 step sets_bad make sets-bad
 step c512_sets make TOP=dpd_top_c512 sets-test
+# IRQ_STATUS held through other transfers at its address bits, cleared by word writes
+step irq make irq-test
+step irq_bad make irq-bad
+step c512_irq make TOP=dpd_top_c512 irq-test
 step tile_place make tile-place
 step tile_equiv make tile-equiv
 step tile_equiv_bad make tile-equiv-bad

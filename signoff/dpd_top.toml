@@ -43,6 +43,14 @@ top = "coefficient_sets_tb"
 files = ["tests/bench/coefficient_sets_tb.sv"]
 plusargs = ["+test=load_cut", "+test=reset_swap"]
 
+# IRQ_STATUS held, with all ones on the write data, through a read, IDLE, BUSY,
+# another slave's and ERROR transfers at its address and bank transfers with its
+# address bits 4:2, then cleared bit by bit
+[[extra_bench]]
+top = "irq_status_tb"
+files = ["tests/bench/irq_status_tb.sv"]
+plusargs = ["+test=status_hold"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dpd_top_func.sdc"]
