@@ -168,9 +168,11 @@ Bits  Field             Meaning
 
 LOAD takes bank in bit 0 and set in bits 2:1 of the write data. A set of 3 is an
 error. IRQ_STATUS bits are set when a load or capture completion reaches the
-``hclk`` side, and cleared by writing 1. A completion at the edge that ends a
-write of 1 to its bit leaves the bit set. ``irq`` is high while any bit of
-IRQ_STATUS AND IRQ_ENABLE is set.
+``hclk`` side, and cleared only by a word write to IRQ_STATUS that gets OKAY
+with 1 in the bit, or by ``hresetn`` (see Resets); a read or any other
+transfer leaves them, whatever the write data bus holds. A completion at the
+edge that ends a write of 1 to its bit leaves the bit set. ``irq`` is high
+while any bit of IRQ_STATUS AND IRQ_ENABLE is set.
 
 A coefficient set j of a bank starts at word 3·(3 + K)·j, with term t of all
 tiles in words 3t to 3t + 2 as one 192-bit group (word 3t in the low bits) and
@@ -270,9 +272,9 @@ Transfers
 
 A transfer is taken in the cycle in which ``ahb_hsel``, ``ahb_hready`` and
 ``ahb_htrans[1]`` are high. IDLE and BUSY transfers and cycles without
-``ahb_hsel`` get OKAY with no wait state. An ERROR response takes two cycles,
-the first with ``ahb_hreadyout`` low, as AHB-Lite requires, and the transfer
-has no effect.
+``ahb_hsel`` get OKAY with no wait state and have no effect. An ERROR
+response takes two cycles, the first with ``ahb_hreadyout`` low, as AHB-Lite
+requires, and the transfer has no effect.
 
 =============================================== ================================================ =================================
 Transfer                                        Wait states                                      Response
