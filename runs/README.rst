@@ -82,6 +82,7 @@ Run  Level    Stage reached                  Commit              WNS (ps)  TNS (
 51   all five make signoff --record, PASS    bdeb145             as 48     0         as 48    0        0     as 48        ``bench_3_1.rst``
 51b  c512     sign-off --record, PASS        2564772             +48.5     0         +10.0    0        0     1,726        ``bench_3_1.rst``
 52   tops     sign-off --release, PASS       3a01cc5             as 51     0         as 51    0        0     as 51        ``bench_3_1.rst``
+53   all five make signoff --record, PASS    1c50a77             as 48     0         as 48    0        0     as 48        ``irq_status.rst``
 ==== ======== ============================== =================== ========= ========= ======== ======== ===== ============ ==========================
 
 Runs 3, 4, 7 and 8 were made from the working tree of the commit named, with
@@ -205,3 +206,8 @@ the recorded figures of runs 44, 44b and 48, and ``runs/signoff.csv`` did not
 change. Run 51b is the long capture's sign-off with ``--record`` in a clone of
 2564772 on run 51's build, after its configuration gained the new bench. Run 52
 is the release runs of the three tops in run 51's clone at 3a01cc5.
+
+Run 53 is ``make signoff --record`` from a clean clone of 1c50a77, after the
+three tops' configurations gained the IRQ_STATUS bench as an extra bench:
+every level passed with the recorded figures of runs 48 and 51, and
+``runs/signoff.csv`` did not change (``irq_status.rst``).

@@ -37,6 +37,20 @@ run cuts a load with `hresetn` at tile 4's word and catches the mutant that
 holds tile 4's standby clock gate open, which the locked bench leaves; its
 `reset_swap` run swaps straight after `rst_n` and checks the unity set.
 
+The three tops' sign-off also lists the IRQ_STATUS bench
+(`tests/bench/irq_status_tb.sv`, `make irq-test`) as an extra bench. Its
+`status_hold` run sets both IRQ_STATUS bits and, with all ones on the write
+data bus, drives a read of IRQ_STATUS, IDLE and BUSY cycles and another
+slave's transfers at its address, byte and halfword writes to it that get
+ERROR, and a bank write and read at 0x0810, whose address bits 4:2 are
+IRQ_STATUS's; `irq` and IRQ_STATUS must hold after each, and word writes
+then clear the bits one at a time. It catches a clear of IRQ_STATUS decoded
+from the address alone, which the locked bench and the other benches pass
+(`make irq-bad`, `runs/irq_status.rst`). `make signoff` from a clean clone of 1c50a77 (run
+53, with `--record`, 100 minutes) ended in SIGNOFF PASS for all five levels
+(27, 27, 29, 29 and 29 checks) with every recorded figure as in run 51, so
+`runs/signoff.csv` did not change; the mutant figures are unchanged too.
+
 `make signoff` from a clean clone of bdeb145 (run 51, with `--record`, about
 90 minutes) ended in SIGNOFF PASS for `dpd_tile` (27 checks), `dpd_tile_s7`
 (27), `dpd_top` (29), `dpd_top_c512` (29) and `dpd_top_s7` (29). Every
@@ -169,7 +183,9 @@ annotated tags `v1.0` to `v3.1` mark them where tags were fetched.
 Every figure comes from run 51, `make signoff` with `--record` from a clean
 clone of bdeb145, in which all five levels passed with the figures of run 48
 and of release 3.0 (runs 44 and 44b); the long capture's mutants are run
-51b's, at 2564772. The
+51b's, at 2564772. Run 53, the same from a clean clone of 1c50a77 with the
+IRQ_STATUS bench in the tops' configurations, passed all five levels with
+the same figures. The
 last column names the report: the sign-off command's, or the own checks
 (`make -k checks`, `make -k TOP=dpd_top_c512 checks`, `make -k
 TOP=dpd_top_s7 checks` and `make -k handoff-check` in the same run). Every
@@ -387,12 +403,17 @@ run checks, and which rest on the SRAMs' typical-only views.
 - Capture cycles of a scan test with the resets released can still read and
   write the memories; only shift, and the edges after it with the resets held,
   leave them unchanged (*Ibarra-DPD interface*, Scan and memories).
-- At a release the extra benches (memories, coefficient sets) count for
-  neither coverage nor mutants, so the memory logic's mutants rest on `make
-  memory-mutants` and the memory scan check. The RTL bench sees contents
+- At a release the extra benches (memories, coefficient sets, IRQ_STATUS)
+  count for neither coverage nor mutants, so the memory logic's mutants rest
+  on `make memory-mutants` and the memory scan check. The RTL bench sees contents
   only; the clock gates' wiring is checked only on the netlist. Sign-off's
   gate-level simulation runs the design's twelve runs alone, so the extra
   benches have run on no netlist.
+- The IRQ_STATUS bench's planted fault fails at its first case, the read of
+  IRQ_STATUS, so its later cases (IDLE and BUSY cycles, other slaves'
+  transfers, ERROR writes, the bank at 0x0810) have not been seen to fail on
+  their own; capture SRAM and unmapped addresses with IRQ_STATUS's bits 4:2
+  are not driven (`runs/irq_status.rst`).
 - The top's spare reach is 18.3 of 20 um at the band's north edge (run 40).
 - The placed tile's equivalence names its unpaired points from a listing that
   gives at most 64 of each kind, and judges them by name (`tools/`).
@@ -432,9 +453,10 @@ and coverage) on the tile and the base and long-capture tops, the memory
 bench on both, the derivative bench's planted faults, the lock-step bench of
 the two with its planted faults, the long-capture bench and its planted
 faults, the hand-written strobe mutants and the capture series bench with its
-two broken copies, the coefficient set bench on both products with its
-planted faults, the tile's flow through placement with the equivalence
-proof of its placed netlist against the RTL (and its two bad netlists), the
+two broken copies, the coefficient set bench and the IRQ_STATUS bench on
+both products with their planted faults, the tile's flow through placement
+with the equivalence proof of its placed netlist against the RTL (and its
+two bad netlists), the
 7:1 tile's flow to its views, the early sign-off of both tile levels and the
 three tops, the three tops' flows through placement, the floorplan checks and
 the structure checks, each with a planted bad input that it must refuse. It
@@ -451,8 +473,9 @@ Other targets:
 | target | what it builds or runs |
 |---|---|
 | `make tile-all`, `make top-all`, `make TOP=dpd_top_c512 top-all`, `make TOP=dpd_top_s7 tile-all top-all` | each level to GDS, LEF, Liberty, netlist, SPEF and SDC (`build/dpd_tile/`, `build/dpd_top/`, `build/dpd_top_c512/`, `build/dpd_tile_s7/`, `build/dpd_top_s7/`); the 7:1 top's synthesis reads the base tile's view |
-| `make test` | the function benches outside sign-off: the long-capture bench, the lock-step bench, the capture series, the strobe tests, the memory bench and the coefficient set bench |
+| `make test` | the function benches outside sign-off: the long-capture bench, the lock-step bench, the capture series, the strobe tests, the memory bench, the coefficient set bench and the IRQ_STATUS bench |
 | `make sets-test`, `make sets-bad`, with `TOP=dpd_top_c512` for the long capture | the coefficient set bench (a load cut by `hresetn` at tile 4's word, swaps straight after `rst_n`) on the RTL, and on five planted faults |
+| `make irq-test`, `make irq-bad`, with `TOP=dpd_top_c512` for the long capture | the IRQ_STATUS bench (both bits held through reads, IDLE, BUSY, other slaves' and ERROR transfers at its address bits, with all ones on the write data; cleared bit by bit by word writes) on the RTL, and on one planted fault |
 | `make long-capture-test`, `make long-capture-bad` | the long capture's reset edge, strobes around resets and back-to-back captures, and pair reads at 250 MHz, and on eleven planted faults |
 | `make tile-picture`, `make tile-spare-picture`, `make top-picture`, `make top-spare-picture`, `make TOP=dpd_top_c512 top-west-picture top-placed-picture` | the pictures in `runs/` |
 | `make handoff` | the hand-off set of both tile levels and the three tops in `build/handoff/`, with a manifest of checksums and the commit |
