@@ -461,9 +461,10 @@ two bad netlists), the
 three tops, the three tops' flows through placement, the floorplan checks and
 the structure checks, each with a planted bad input that it must refuse. It
 ends with a line `N passed, N failed`. A dry run from a clean clone of
-b89175c, the last commit that changes a build, test or CI input, with an
-empty HOME gave 42 passed, 0 failed, in 35 minutes with the machine to
-itself (2564772 had given the same in 31 minutes).
+1c50a77, the last commit that changes a build, test or CI input, with an
+empty HOME gave 45 passed, 0 failed, in 35 minutes, with the machine to itself
+but for a two-minute bench probe at its start
+(b89175c had given 42 passed in 35 minutes, 2564772 the same in 31).
 Earlier dry runs: fe68a9f (release 3.1) 39 passed in 24 minutes, a0eb69f
 (release 3.0) 28 passed in 22 minutes, ed25c1c (release 2.3) 19 passed in
 15 minutes, d4ea4d2 (release 2.0) 14 passed in 19 minutes.
