@@ -15,38 +15,7 @@ module coefficient_sets_tb;
 `include "tests/bench/dpd_bench_runs.svh"
 `include "tests/bench/dpd_bench_start.svh"
 
-`ifdef DPD_TOP_C512
-    dpd_top_c512 dut (
-`else
-    dpd_top dut (
-`endif
-        .clk(clk),
-        .rst_n(rst_n),
-        .code_in(code_in),
-        .code_out(code_out),
-        .obs_data(obs_data),
-        .obs_valid(obs_valid),
-        .frame_strobe(frame_strobe),
-        .hclk(hclk),
-        .hresetn(hresetn),
-        .ahb_hsel(ahb_hsel),
-        .ahb_haddr(ahb_haddr),
-        .ahb_htrans(ahb_htrans),
-        .ahb_hwrite(ahb_hwrite),
-        .ahb_hsize(ahb_hsize),
-        .ahb_hburst(ahb_hburst),
-        .ahb_hprot(ahb_hprot),
-        .ahb_hwdata(ahb_hwdata),
-        .ahb_hready(ahb_hready),
-        .ahb_hreadyout(ahb_hreadyout),
-        .ahb_hrdata(ahb_hrdata),
-        .ahb_hresp(ahb_hresp),
-        .irq(irq),
-        .test_mode(test_mode),
-        .scan_en(scan_en),
-        .scan_in(scan_in),
-        .scan_out(scan_out)
-    );
+`include "tests/bench/dpd_bench_dut.svh"
 
     localparam int TERMS = 14;
 
@@ -336,23 +305,11 @@ module coefficient_sets_tb;
     // main
 
     initial begin
-        bit fits;
-        if (!$value$plusargs("test=%s", test_name))
-            test_name = "load_cut";
-        if (!$value$plusargs("period_ns=%f", clk_period))
-            clk_period = 0.83333;
-        hclk_period = 4.0;
-
-        cases_load(fits);
-        if (!fits || k_terms != TERMS || random_sets <= CUT_SET) begin
+        bench_begin("load_cut", 20000.0);
+        if (k_terms != TERMS || random_sets <= CUT_SET) begin
             $display("BENCH FAIL %s: case files do not fit the bench", test_name);
             $finish;
         end
-        if (!$value$plusargs("max_failures=%d", max_failures))
-            max_failures = 12;
-        watchdog_start(20000.0 * clk_period);
-
-        power_up();
         powered = 1;
     end
 

@@ -57,3 +57,26 @@ task automatic power_up();
     rd(ID_ADDR, id_word);
     wait_ready();
 endtask
+
+// The test from +test (first_test without it), the clk period from +period_ns,
+// hclk at 4 ns, the case files, the failure limit from +max_failures (12), a
+// watchdog of the given number of clk periods, and power-up.
+task automatic bench_begin(input string first_test, input real watchdog_periods);
+    bit fits;
+    if (!$value$plusargs("test=%s", test_name))
+        test_name = first_test;
+    if (!$value$plusargs("period_ns=%f", clk_period))
+        clk_period = 0.83333;
+    hclk_period = 4.0;
+
+    cases_load(fits);
+    if (!fits) begin
+        $display("BENCH FAIL %s: case files do not fit the bench", test_name);
+        $finish;
+    end
+    if (!$value$plusargs("max_failures=%d", max_failures))
+        max_failures = 12;
+    watchdog_start(watchdog_periods * clk_period);
+
+    power_up();
+endtask

@@ -14,38 +14,7 @@ module dpd_top_c512_tb;
 `include "tests/bench/dpd_bench_capture.svh"
 `include "tests/bench/dpd_bench_runs.svh"
 
-`ifdef DPD_TOP_C512
-    dpd_top_c512 dut (
-`else
-    dpd_top dut (
-`endif
-        .clk(clk),
-        .rst_n(rst_n),
-        .code_in(code_in),
-        .code_out(code_out),
-        .obs_data(obs_data),
-        .obs_valid(obs_valid),
-        .frame_strobe(frame_strobe),
-        .hclk(hclk),
-        .hresetn(hresetn),
-        .ahb_hsel(ahb_hsel),
-        .ahb_haddr(ahb_haddr),
-        .ahb_htrans(ahb_htrans),
-        .ahb_hwrite(ahb_hwrite),
-        .ahb_hsize(ahb_hsize),
-        .ahb_hburst(ahb_hburst),
-        .ahb_hprot(ahb_hprot),
-        .ahb_hwdata(ahb_hwdata),
-        .ahb_hready(ahb_hready),
-        .ahb_hreadyout(ahb_hreadyout),
-        .ahb_hrdata(ahb_hrdata),
-        .ahb_hresp(ahb_hresp),
-        .irq(irq),
-        .test_mode(test_mode),
-        .scan_en(scan_en),
-        .scan_in(scan_in),
-        .scan_out(scan_out)
-    );
+`include "tests/bench/dpd_bench_dut.svh"
 
     // long capture
 

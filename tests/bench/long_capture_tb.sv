@@ -532,23 +532,7 @@ module long_capture_tb;
     // main
 
     initial begin
-        bit fits;
-        if (!$value$plusargs("test=%s", test_name))
-            test_name = "reset_edge";
-        if (!$value$plusargs("period_ns=%f", clk_period))
-            clk_period = 0.83333;
-        hclk_period = 4.0;
-
-        cases_load(fits);
-        if (!fits) begin
-            $display("BENCH FAIL %s: case files do not fit the bench", test_name);
-            $finish;
-        end
-        if (!$value$plusargs("max_failures=%d", max_failures))
-            max_failures = 12;
-        watchdog_start(150000.0 * clk_period);
-
-        power_up();
+        bench_begin("reset_edge", 150000.0);
         pairs_watched = 1;
         powered = 1;
     end
