@@ -83,6 +83,7 @@ Run  Level    Stage reached                  Commit              WNS (ps)  TNS (
 51b  c512     sign-off --record, PASS        2564772             +48.5     0         +10.0    0        0     1,726        ``bench_3_1.rst``
 52   tops     sign-off --release, PASS       3a01cc5             as 51     0         as 51    0        0     as 51        ``bench_3_1.rst``
 53   all five make signoff --record, PASS    1c50a77             as 48     0         as 48    0        0     as 48        ``irq_status.rst``
+54   tops     function groups, PASS          32ccb4c             n/a       n/a       n/a      n/a      n/a   n/a          ``irq_status.rst``
 ==== ======== ============================== =================== ========= ========= ======== ======== ===== ============ ==========================
 
 Runs 3, 4, 7 and 8 were made from the working tree of the commit named, with
@@ -211,3 +212,7 @@ Run 53 is ``make signoff --record`` from a clean clone of 1c50a77, after the
 three tops' configurations gained the IRQ_STATUS bench as an extra bench:
 every level passed with the recorded figures of runs 48 and 51, and
 ``runs/signoff.csv`` did not change (``irq_status.rst``).
+Run 54 is the sign-off command's function groups (lock, design, bench,
+gatesim, coverage, mutants) on the three tops at 32ccb4c, after the benches'
+shared instance and start-up moved into includes; all passed with run 53's
+figures.

@@ -97,6 +97,32 @@ caught no drawn mutant that the other benches left: the base, the long
 capture and the 7:1 top read 29, 28 and 29 of 30 over all logic and 20 of
 20 in control (19 of 20 by the design's own bench).
 
+Run 54
+------
+
+After run 53 the product-selecting ``dut`` instance of the IRQ_STATUS,
+coefficient set and long capture's benches moved into one include
+(``dpd_bench_dut.svh``), and the start-up that the IRQ_STATUS, coefficient
+set and long-capture benches repeated into one task (``bench_begin`` in
+``dpd_bench_start.svh``). Every planted-fault and bench target of these
+benches passed with the same clk edge counts as before. Run 54 is the
+sign-off command's lock, design, bench, gatesim, coverage and mutant groups
+on the three tops at 32ccb4c, in run 53's clone on its build, each with its
+own output folder and five threads, side by side. All passed with run 53's
+figures; the long capture's groups::
+
+    PASS  bench        16 of 16 items passed, 355 s
+            note: the runs took 71 s in all; over 40 s makes gatesim and mutants slow
+    PASS  coverage     3 of 3 items passed, 515 s
+    PASS  gatesim      24 of 24 items passed, 629 s
+    PASS  mutants      2 of 2 items passed, 915 s
+            pass all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+            pass control: 100 % (at least 70), 20 of 20 caught (2 others proved equivalent, 2 set aside)
+
+The base and the 7:1 top read 29 of 30 and 20 of 20, and every group of the
+three passed (6 of 6 run). The layout groups were not run again at 32ccb4c:
+no input of a layout, view or constraint changed after 1c50a77.
+
 Not run or unchecked
 --------------------
 

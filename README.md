@@ -50,6 +50,10 @@ from the address alone, which the locked bench and the other benches pass
 53, with `--record`, 100 minutes) ended in SIGNOFF PASS for all five levels
 (27, 27, 29, 29 and 29 checks) with every recorded figure as in run 51, so
 `runs/signoff.csv` did not change; the mutant figures are unchanged too.
+After the benches' shared instance and start-up moved into includes, the
+sign-off command's function groups on the three tops at 32ccb4c (run 54)
+passed with the same figures; the layout groups were not run again there,
+as no layout input changed.
 
 `make signoff` from a clean clone of bdeb145 (run 51, with `--record`, about
 90 minutes) ended in SIGNOFF PASS for `dpd_tile` (27 checks), `dpd_tile_s7`
@@ -461,10 +465,9 @@ two bad netlists), the
 three tops, the three tops' flows through placement, the floorplan checks and
 the structure checks, each with a planted bad input that it must refuse. It
 ends with a line `N passed, N failed`. A dry run from a clean clone of
-1c50a77, the last commit that changes a build, test or CI input, with an
-empty HOME gave 45 passed, 0 failed, in 35 minutes, with the machine to itself
-but for a two-minute bench probe at its start
-(b89175c had given 42 passed in 35 minutes, 2564772 the same in 31).
+32ccb4c, the last commit that changes a build, test or CI input, with an
+empty HOME gave 45 passed, 0 failed, in 34 minutes with the machine to
+itself (1c50a77 had given the same in 35 minutes, b89175c 42 passed in 35).
 Earlier dry runs: fe68a9f (release 3.1) 39 passed in 24 minutes, a0eb69f
 (release 3.0) 28 passed in 22 minutes, ed25c1c (release 2.3) 19 passed in
 15 minutes, d4ea4d2 (release 2.0) 14 passed in 19 minutes.
